@@ -1,0 +1,17 @@
+# Feltwort-XBAR build. Each area keeps its targets in mk/.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD   ?= build
+THREADS ?= 4
+export TMPDIR ?= /tmp
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help
+help:
+	@echo "make ci        CI checks: lock, design, bench, mutants, early sign-off, placed-floorplan check"
+	@echo "make model     protocol model checks (rumur)"
+	@echo "make place     both levels through global placement"
+	@echo "make signoff   every level to GDS, then the sign-off runs and own checks"
