@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Each finding below is a failing
+case that they worked through. A second review of the plan added cases S1 to
+S3. The last column names the test or run that covers each row. Bench runs
+are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Under full load with 9,216-byte packets a path buffers at most 192
+       words and each output serves one input at a time, so occupancy falls
+       to about 62%, not 95%.
+     - serious
+     - The 95% target is measured on the peak workload of minimum-size
+       packets. A mixed-size run reports ``mixed_occupancy_pct`` and the plan
+       states its cause.
+     - ``workload`` (asserts 95%), ``mixed`` (reports the figure)
+   * - R2
+     - A link that starts a packet on partial credit stalls half sent and
+       blocks its second output (output 1 at 25%).
+     - serious
+     - A packet starts only when its top queue's credit covers min(W, 128).
+     - ``blocking`` (output 1 at least 75%), link scheduler model
+   * - R3
+     - Ingress credit returned at launch, before the top accepts the word.
+     - moderate
+     - The credit pulse is delayed through as many flops as the link has
+       stages.
+     - bench credit check (credits returned never exceed words delivered
+       plus 128), credit protocol model
+   * - R4
+     - The sizing rule could set ``DESC_ENTRIES`` below the 7 entries that
+       minimum-size packets need.
+     - moderate
+     - ``DESC_ENTRIES`` is chosen only among values at which the workload
+       run reaches 95%.
+     - ``workload`` at the chosen value, trial synthesis record in runs/
+   * - R5
+     - BIST select not locked out from traffic or reset: stale pointers after
+       ``trst_n`` alone, credit granted into macros that BIST owns.
+     - serious
+     - Select is synchronized into ``clk``. While it is set the core is held
+       in reset and ``fabric_ready`` is low. On its fall the core restarts as
+       after ``rst_n``.
+     - ``mbist`` run: entry and exit in mid-traffic, ``rst_n`` alone and
+       ``trst_n`` alone during BIST
+   * - R6
+     - Senders cannot see the fabric's reset, so a re-grant overflows the
+       queues and a late sender keeps too few credits.
+     - serious
+     - Registered ``fabric_ready``. Senders hold their counts at zero while
+       it is low, and the grant starts two cycles after it rises.
+     - ``reset`` run with a sender model that counts from ``fabric_ready``
+   * - R7
+     - An early ``last`` on a long header deadlocks an output.
+     - serious
+     - The header length is authoritative. Extra words are dropped with their
+       credit returned, an early ``last`` is completed with filler words, and
+       invalid headers are dropped whole. Each case is counted.
+     - ``malformed`` run with traffic before and after
+   * - R8
+     - March C- at one or two operations a cycle on 64 macros draws two to
+       four times the signed-off macro power.
+     - serious
+     - Each engine issues one operation every other cycle.
+     - ``mbist`` run cycle count (about 2,600)
+   * - R9
+     - One skid word cannot cover the egress loop: the second read in flight
+       is lost when ``out{o}_ready`` falls.
+     - moderate
+     - A two-word skid buffer.
+     - ``ready`` run with random ``out{o}_ready`` on every output
+   * - R10
+     - The partition's IR share cannot be met with M5 to M7 alone.
+     - serious
+     - The partition owns M8 straps as its supply pins and the top joins
+       them from M9. Split 1.4% partition, 1.0% top.
+     - sign-off IR runs at both levels, fed at the bump points
+   * - R11
+     - Partition area and die outline did not close.
+     - serious
+     - Partition about 222 x 43.2 um, die about 356 x 237 um.
+     - first synthesis and floorplan record, floorplan check in CI
+   * - R12
+     - Macro hold padding (15,000 to 25,000 buffers) was missing from the
+       estimates.
+     - moderate
+     - Macro clocks are tapped about 50 ps ahead of the registers that drive
+       them, and the hold buffer count is reported after each run.
+     - post-route hold buffer count at both levels
+   * - R13
+     - Ten chains exceed 500 flops at 12 descriptor entries.
+     - moderate
+     - 12 chains per partition and 12 at the top.
+     - scan chain check in CI, scan shift simulation
+   * - S1
+     - A packet of 1,016 bytes or more needs an empty top queue to start, and
+       a stream of short packets from the other input refills that queue, so
+       the long packet never starts and its input stalls on every output.
+     - serious
+     - When a queue's turn comes and its packet lacks credit, the top queue
+       is reserved for it until it starts. The link's other output is still
+       served.
+     - ``starvation`` run, link scheduler model
+   * - S2
+     - A sender released from reset after the grant has ended never gets its
+       credit.
+     - serious
+     - Input ``in{p}_sender_ready``. Credit pulses for port p, the grant
+       included, are sent only while it is high. Resetting a sender in
+       traffic also requires ``rst_n``.
+     - ``reset`` run with a sender released late
+   * - S3
+     - After a reset in mid-packet, a sender resumes with payload that the
+       fabric decodes as a header.
+     - serious
+     - The interface requires a sender to abandon a packet interrupted by a
+       fall of ``fabric_ready``, and its first word afterwards to be a header.
+     - ``reset`` run with a sender that was mid-packet

@@ -1,0 +1,233 @@
+Feltwort-XBAR plan
+==================
+
+Feltwort-XBAR is the buffered crossbar fabric of an eight-port 50G switch
+chip, built in ASAP7 at 1.0 GHz. Eight ingress ports write per-crosspoint
+queues in four identical row-group partitions. Each partition forwards whole
+packets over four links to 32 top queues, and eight output schedulers drain
+those queues onto eight egress ports. Packets of 64 to 9,216 bytes cross the
+fabric whole, with no segmentation, as in "New Crossbar directly switches
+Variable-Size Packets" (CARV Laboratory, ICS-FORTH, 2004), sections 2 and 3.
+
+What is seen at the ports and registers is specified in the interface note
+(Feltwort-XBAR interface). This note gives the structure, the floorplan, the
+clocking and the sizes and margins behind them.
+
+Levels
+------
+
+We build two levels. The four partitions are hardened copies of one block,
+so larger family members can tile more of them.
+
+==================  ============================  =======  ======
+Level               Module                        Cells    Macros
+==================  ============================  =======  ======
+Row-group partition ``xbar_rowgroup`` (x4)        21,000   8
+Top                 ``xbar_top``                  17,000   32
+Total placed                                      101,000  64
+==================  ============================  =======  ======
+
+The cell figures are the plan's estimates. Measured counts are in the README
+and in runs/.
+
+Data path
+---------
+
+Partition
+~~~~~~~~~
+
+Partition k serves ingress ports 2k and 2k+1 as its inputs 0 and 1. Column
+group g is outputs 2g and 2g+1.
+
+- Each input has a boundary register, header decode and a write controller
+  for its eight queues. Queue (i, o) is a fixed half of the macro for input i
+  and column group g = o / 2, so each queue holds 64 words and each macro has
+  one writer and one reader.
+- Each queue has a descriptor FIFO of ``DESC_ENTRIES`` entries, pushed when
+  the header is written, so packets cut through. An entry holds the packet's
+  word count W, and its real word count R once the packet is closed.
+- Each of the four link schedulers serves the four queues of its column group
+  by deficit round robin on word counts, which weights the share by bytes to
+  within one word. It keeps one credit counter per top queue (128 words) and
+  checks, decrements and increments it in one cycle, so words leave
+  back-to-back and packets follow each other with no idle cycle.
+- A packet starts only when its top queue's credit covers the smaller of W
+  and 128 (review finding R2). A short packet therefore never holds the link
+  half sent. When a queue's turn comes and its packet lacks that credit, the
+  scheduler reserves the top queue for it. No other packet starts toward that
+  top queue until the reserved one has started, while the link's other top
+  queue is still served. Without the reservation, short packets that refill
+  the top queue would starve a packet of 1,016 bytes or more forever.
+- A word's ingress credit pulse is delayed through as many flops as the link
+  has stages, so the sender gets it in the cycle after the top registers the
+  word (R3). A descriptor credit returns when the packet starts.
+- A packet whose ``last`` comes early is completed on the link with filler
+  words of zero data. Fillers return no ingress credit (R7).
+
+Top
+~~~
+
+- Link receiver (k, g) registers link g of partition k and writes top queue
+  (k, 2g) or (k, 2g + 1). Each top queue is one macro of 128 words.
+- Output scheduler o serves its four top queues by deficit round robin whose
+  deficit may go negative, charged when the header is read, so the top needs
+  no descriptor FIFO. It reads the next header in the cycle after the last
+  word of the current packet. Each read returns one link credit to the
+  partition.
+- The egress register has a skid buffer of two words, because a fall of
+  ``out{o}_ready`` finds two reads already issued (R9). ``out{o}_ready``
+  reaches only flops.
+- One configuration unit serves all outputs. It also counts the error pulses
+  that the partitions send for malformed packets.
+- The TAP, in the ``tck`` domain, starts memory BIST and reads its status.
+
+Latency
+~~~~~~~
+
+The requirement is at most 14 cycles from the header at an ingress port to
+the header at an egress port, with no contention.
+
+=======================================================  ======
+Stage                                                    Cycles
+=======================================================  ======
+Partition input register                                 1
+Queue write request registered at the macro              1
+Macro write, link scheduler decision                     1
+Read request registered at the macro                     1
+Macro read into the link output register                 1
+Trip to the top, link receiver register                  1
+Top queue write request registered at the macro          1
+Macro write, output scheduler decision                   1
+Macro read into the egress register                      1
+Spare for retiming and the scheduler's own registers     5
+Total, at most                                           14
+=======================================================  ======
+
+The measured figure is the testbench's ``max_latency_cycles``.
+
+Credit loops
+~~~~~~~~~~~~
+
+The link credit loop is the one that sizes the top queues. A top queue read
+registers one credit pulse (cycle 1), the partition's input register takes it
+(cycle 2), and the counter updates (cycle 3), against a requirement of 4. A
+word then needs 4 more cycles to reach the top, so the loop is 7 cycles. A
+top queue of 128 words covers it many times over, and its size is set by the
+start rule instead: a packet of 128 words or more starts only on an empty top
+queue, so the top queue must hold at least the largest start requirement.
+
+The ingress credit loop runs from a word's arrival at the top back to the
+sender. Its length depends on the sender. A queue of 64 words holds seven
+minimum-size packets (9 words each).
+
+Descriptor entries
+~~~~~~~~~~~~~~~~~~
+
+A descriptor is freed when its packet starts, so filling a 64-word queue with
+minimum-size packets needs 7 entries. We chose ``DESC_ENTRIES`` = 8. The
+requirements allow 4 to 12, to be set after trial synthesis nearest 21,000
+cells per partition among the values at which the workload run still reaches
+95% (review finding R4). The trial is recorded in runs/.
+
+Throughput with long packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 95% occupancy target is measured on the peak workload, with minimum-size
+packets. With 9,216-byte packets (1,153 words) a path buffers at most
+64 + 128 = 192 words, and the ingress stream is committed to one packet at a
+time. Each output then serves one input at a time, which is the head-of-line
+model of an input-queued switch, about 62% for eight ports (R1). The
+testbench reports the mixed-size figure as ``mixed_occupancy_pct``.
+
+Clocks and modes
+----------------
+
+=========  ==========  ===========  ===========  ==============
+Mode       ``clk``     ``test_mode``  ``scan_en``  BIST select
+=========  ==========  ===========  ===========  ==============
+func       1.0 ns      0            0            0
+shift      10.0 ns     1            1            0
+capture    1.0 ns      1            0            0
+mbist      1.0 ns      0            0            1
+=========  ==========  ===========  ===========  ==============
+
+``tck`` runs at 40 ns in every mode and is asynchronous to ``clk``. BIST
+select and start cross from ``tck`` to ``clk`` through two-flop
+synchronizers, and the status returns the same way. The ``mbist`` mode's case
+analysis is set on the synchronized select at the top, and on ``mbist_en`` at
+the partition.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+- ``clk`` enters at the south edge, near the boundary between the partitions
+  and the top region. A top-level trunk runs north in the corridor east of
+  the partitions and feeds each partition's ``clk`` pin at the middle of its
+  south edge, and the top's slices.
+- Macro clock pins are taken off the tree before clock tree synthesis and
+  hung on the register tree afterwards, at a tap that arrives about 50 ps
+  ahead of the registers that drive the macro inputs. That meets the macros'
+  hold requirement without padding buffers on their 80 timed inputs each (R12).
+- Clock wires use the resistance of M5 and M6, and the trunk uses BUFx12
+  class buffers.
+- Each partition's insertion delay comes from its timing view, and the top's
+  tree is balanced to it.
+
+Test
+~~~~
+
+- Full scan. The flow swaps flops for ``SDFH`` scan flops and stitches the
+  chains by location with the project's own script. Each partition has 12
+  chains and the top 12 more, 60 in all. At 12 descriptor entries a
+  partition holds about 5,200 flops, or 433 per chain, under the limit of 500
+  (R13).
+- Clock gates are wrappers around the kit's ``ICGx1`` cell, with the test
+  enable on ``scan_en``. Each macro's read and write clocks are gated by its
+  read and write enables.
+- The core uses synchronous reset from a synchronized ``rst_n``, because the
+  kit's scan flops have no asynchronous reset. ``test_mode`` bypasses the
+  reset synchronizer.
+- Memory BIST is RTL: one March C- engine per partition and one at the top.
+  An engine issues one macro operation every other cycle, so no macro runs
+  faster than at the peak workload and BIST stays inside the signed-off power
+  (R8).
+
+Floorplan
+---------
+
+The layout follows the data flow from west to east. Ingress enters the west
+edge, egress leaves the east edge, and both keep port order.
+
+- The partition pitch equals the bump pitch, 50 um, so every copy sees the
+  same bumps. A partition is 43.2 um tall (160 rows of 0.27 um), which leaves
+  6.8 um channels between partitions.
+- A partition holds about 5,000 um2 of cells and macros (8 macros of 281 um2,
+  about 4,300 scan flops of 0.36 um2 and 16,700 other cells of about
+  0.07 um2). At the starting utilization of 52% that is about 222 um wide.
+- Inside a partition the eight macros sit in one row, in four pairs by column
+  group, each pair beside the logic column of its link scheduler. Ingress
+  logic is at the west edge, the link output registers at the east edge, and
+  control and test pins on the south edge.
+- The die is about 237 um tall: a south margin of about 25 um for test pins,
+  the TAP and the clock entry, four 50 um bands, and a north margin of about
+  12 um. It is about 1.5 times as wide, 356 um. A 10 um west margin holds the
+  ingress port buffers, and an 8 um corridor east of the partitions carries
+  the clock trunk and the links' vertical runs.
+- The top's region, east of the partitions, is about 116 um wide, or about
+  27,500 um2 for about 10,700 um2 of macros and cells. It has four slices,
+  each 50 um tall and aligned with one partition band. Slice g holds the 8
+  macros of outputs 2g and 2g+1 (one per row group), their link receivers, and
+  the output schedulers at the east edge. Each output reads only macros in
+  its own slice, and links from partition k to slice g cross |k - g| bands
+  over the macro field on M5 to M7.
+
+Power
+-----
+
+The grid, the bump map and the IR split are derived in the power note
+(Feltwort-XBAR power grid). In short, the limit is 3% of 0.70 V at 1.25
+times peak power, shared by the levels: 1.4% for the partition and 1.0% for
+the top at 1.0 times peak (2.4%, or 3% at 1.25 times). The partition owns M8
+straps as its supply pins, and the top joins them from M9 (R10). The macros
+have no power model, so every IR figure that uses the 2.5 mW per macro of the
+requirements is an estimate.
