@@ -1,0 +1,16 @@
+# Layout picture of a database for the run records: IMAGE_ODB to IMAGE_PNG, IMAGE_WIDTH pixels wide
+read_db $::env(IMAGE_ODB)
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+# A window that was never shown has no size, so the area is given
+set box [[ord::get_db_block] getBBox]
+set area [lmap corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $corner }]
+set width [ord::dbu_to_microns [$box getDX]]
+save_image -area $area -resolution [expr {$width / $::env(IMAGE_WIDTH)}] $::env(IMAGE_PNG)
+exit

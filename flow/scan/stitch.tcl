@@ -1,0 +1,168 @@
+# Stitch the scan flops into SCAN_CHAINS chains by location, after global placement.
+# Chain k runs from scan_in[k] to scan_out[k]; SDFH has only QN, so each chain inverts
+# at every flop, which the shift test expects.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set limit $::env(SCAN_CHAIN_LIMIT)
+set sync_first_stage $::env(SCAN_SYNC_FIRST_STAGE)
+set buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+
+proc scan_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_sync_first_stage {inst patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Net on an instance pin, created when the pin is open
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Remove buffers and tie cells left driving nothing
+proc sweep_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  odb::dbNet_destroy $net
+  if {$driver ne {} && [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      sweep_net $input
+    }
+  }
+}
+
+proc place_near {inst location} {
+  lassign $location x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc port_location {port} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# FLOPS BY LOCATION
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [concat [list $inst] [scan_centre $inst]]
+  }
+}
+set count [llength $flops]
+if {$count > $chains * $limit} {
+  error "stitch.tcl: $count scan flops do not fit $chains chains of $limit"
+}
+
+# Chain k takes the k-th slice of the flops sorted west to east, and within it snakes
+# through four columns, up and down, so it starts and ends near the south edge.
+set flops [lsort -integer -index 1 $flops]
+set start 0
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set size [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+  set slice [lrange $flops $start [expr {$start + $size - 1}]]
+  incr start $size
+
+  set order {}
+  set columns 4
+  for {set column 0} {$column < $columns} {incr column} {
+    set from [expr {$column * $size / $columns}]
+    set to [expr {($column + 1) * $size / $columns - 1}]
+    set part [lsort -integer -index 2 [lrange $slice $from $to]]
+    if {$column % 2} {
+      set part [lreverse $part]
+    }
+    foreach entry $part {
+      lappend order [lindex $entry 0]
+    }
+  }
+
+  # End no chain on a synchronizer's first stage
+  set last [expr {[llength $order] - 1}]
+  set swap $last
+  while {$swap > 0 && [is_sync_first_stage [lindex $order $swap] $sync_first_stage]} {
+    incr swap -1
+  }
+  if {[is_sync_first_stage [lindex $order $swap] $sync_first_stage]} {
+    error "stitch.tcl: chain $chain holds only synchronizer first stages"
+  }
+  if {$swap != $last} {
+    set tail [lindex $order $last]
+    lset order $last [lindex $order $swap]
+    lset order $swap $tail
+  }
+
+  # Chain input through a port buffer
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "stitch.tcl: no scan_in\[$chain\] or scan_out\[$chain\] port"
+  }
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $in_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $previous
+  place_near $buffer [port_location $scan_in]
+
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      error "stitch.tcl: [$inst getName]/SI is already connected"
+    }
+    $si connect $previous
+    set previous [pin_net $inst QN]
+  }
+
+  # Chain output through a port buffer; the tie that held it low goes
+  set old_net [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    $scan_out disconnect
+    sweep_net $old_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm Y] connect $out_net
+  $scan_out connect $out_net
+  place_near $buffer [port_location $scan_out]
+
+  lappend lengths [llength $order]
+}
+
+puts "stitch.tcl: $count flops in $chains chains of [join $lengths {, }] flops"

@@ -1,0 +1,84 @@
+export PLATFORM          = asap7
+export DESIGN_NAME       = xbar_rowgroup
+export DESIGN_NICKNAME   = xbar_rowgroup
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ROWGROUP_DIR := $(PROJECT_ROOT)/flow/xbar_rowgroup
+export FLOW_LIB_DIR := $(PROJECT_ROOT)/flow/lib
+SCAN_DIR     := $(PROJECT_ROOT)/flow/scan
+MACRO_BUILD  ?= $(PROJECT_ROOT)/build/lib
+
+# SOURCES
+# A missing module file stops synthesis at the hierarchy check.
+ROWGROUP_RTL_DIR ?= $(PROJECT_ROOT)/rtl
+ROWGROUP_RTL      = xbar_rowgroup xbar_ingress xbar_desc_fifo xbar_credit_return \
+                    xbar_link_scheduler xbar_sram xbar_clock_gate xbar_mbist
+export VERILOG_FILES      = $(wildcard $(foreach module,$(ROWGROUP_RTL),$(ROWGROUP_RTL_DIR)/$(module).sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(ROWGROUP_DIR)/xbar_rowgroup.sdc
+export ROWGROUP_SDC       = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# MACRO VIEWS
+# The run-time Liberty copy has no clock-pin energy (sign-off adds 2.5 mW a macro).
+export MACRO_LIB        = $(MACRO_BUILD)/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS  = $(MACRO_LIB)
+export GDS_ALLOW_EMPTY  = fakeregfile.*
+
+# CORNERS
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+
+# SYNTHESIS
+# The platform assigns DONT_USE_CELLS after this file, so only override keeps DFFHQx4 out.
+export ASAP7_USE_VT    = LVT RVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+export SYNTH_HIERARCHICAL ?= 0
+
+# FLOORPLAN
+# Width from the first synthesis at 52% utilization (doc/constraints.rst), 160 rows tall.
+ROWGROUP_WIDTH  ?= 222.48
+ROWGROUP_HEIGHT  = 43.2
+export DIE_AREA  = 0 0 $(ROWGROUP_WIDTH) $(ROWGROUP_HEIGHT)
+export CORE_AREA = 0 0 $(ROWGROUP_WIDTH) $(ROWGROUP_HEIGHT)
+export ROWGROUP_TARGET_UTILIZATION = 52
+
+export POST_FLOORPLAN_TCL  = $(SCAN_DIR)/swap.tcl
+export MACRO_PLACEMENT_TCL = $(ROWGROUP_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO    = 1.0 0.54
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 0.54
+export TAPCELL_TCL         = $(FLOW_LIB_DIR)/tapcell.tcl
+export TAP_DISTANCE        = 25
+export LAYER_PARASITICS_FILE = $(ROWGROUP_DIR)/setup.tcl
+
+ROWGROUP_PDN  ?= $(PROJECT_ROOT)/flow/power/xbar_rowgroup_pdn.tcl
+export PDN_TCL = $(ROWGROUP_PDN)
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(SCAN_DIR)/stitch.tcl
+export SCAN_CHAINS            = 12
+export SCAN_CHAIN_LIMIT       = 500
+export SCAN_SYNC_FIRST_STAGE  = *first_stage*
+export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+export PRE_CTS_TCL            = $(ROWGROUP_DIR)/clock.tcl
+export POST_CTS_TCL           = $(ROWGROUP_DIR)/eco.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -root_buf BUFx12_ASAP7_75t_L \
+                                -buf_list {$(CTS_BUF_LIST)}
+export MACRO_CLOCK_LEAD_PS    = 50
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0

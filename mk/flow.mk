@@ -1,0 +1,62 @@
+# ORFS runs of the row-group partition, its CI checks and its early sign-off.
+
+ORFS_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+MACRO_BUILD  := $(abspath $(BUILD))/lib
+MACRO_LIB    := $(MACRO_BUILD)/fakeregfile_128x64.lib
+
+ROWGROUP_WORK    := $(abspath $(BUILD))/xbar_rowgroup
+ROWGROUP_RESULTS := $(ROWGROUP_WORK)/results/asap7/xbar_rowgroup/base
+ROWGROUP_LOGS    := $(ROWGROUP_WORK)/logs/asap7/xbar_rowgroup/base
+ROWGROUP_REPORTS := $(ROWGROUP_WORK)/reports/asap7/xbar_rowgroup/base
+ROWGROUP_PLACED  := $(ROWGROUP_RESULTS)/3_place.odb
+ROWGROUP_ORFS     = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/xbar_rowgroup/config.mk) \
+                    WORK_HOME=$(ROWGROUP_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+                    MACRO_BUILD=$(MACRO_BUILD) $(ROWGROUP_ARGS)
+
+.PHONY: rowgroup-synth rowgroup-floorplan rowgroup-place rowgroup-cts rowgroup-clean \
+        rowgroup-place-checks rowgroup-floorplan-check ci-place ci-check-selftest early-rowgroup
+
+# MACRO VIEWS
+$(MACRO_LIB): flow/lib/liberty_without_clock_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+	@mkdir -p $(@D)
+	python3 $< $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+
+# PARTITION STAGES
+rowgroup-synth: $(MACRO_LIB)
+	$(ROWGROUP_ORFS) synth
+
+rowgroup-floorplan: $(MACRO_LIB)
+	$(ROWGROUP_ORFS) floorplan
+
+rowgroup-place: $(MACRO_LIB)
+	$(ROWGROUP_ORFS) place
+	@python3 flow/lib/report_stage.py $(ROWGROUP_LOGS) 3_
+
+rowgroup-cts: $(MACRO_LIB)
+	$(ROWGROUP_ORFS) cts
+	@python3 flow/lib/report_stage.py $(ROWGROUP_LOGS) 4_
+
+rowgroup-clean:
+	rm -rf $(ROWGROUP_WORK)
+
+# CHECKS ON THE PLACED PARTITION
+rowgroup-place-checks: rowgroup-place
+	$(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/checks/place_checks.tcl) \
+	  RUN_LOG_NAME_STEM=place_checks CHECK_ODB=$(ROWGROUP_PLACED)
+
+rowgroup-floorplan-check: rowgroup-place
+	$(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/checks/floorplan_check.tcl) \
+	  RUN_LOG_NAME_STEM=floorplan_check CHECK_ODB=$(ROWGROUP_PLACED) \
+	  CHECK_START_ODB=$(ROWGROUP_RESULTS)/2_1_floorplan.odb CHECK_LEVEL=partition
+
+ci-place: rowgroup-place-checks rowgroup-floorplan-check
+	@echo "ci-place: the placed partition passed its checks"
+
+# The check must fail on each of these bad inputs
+ci-check-selftest: rowgroup-place
+	bash flow/checks/selftest.sh "$(ROWGROUP_ORFS)" $(ROWGROUP_PLACED) $(ROWGROUP_RESULTS)/2_1_floorplan.odb \
+	  $(ROWGROUP_WORK)/selftest
+
+# EARLY SIGN-OFF
+early-rowgroup: rowgroup-place
+	signoff run signoff/xbar_rowgroup.toml --early $(ROWGROUP_PLACED) --out $(BUILD)/signoff-early-rowgroup
