@@ -1,4 +1,4 @@
-// Link receiver: registers one partition link and writes its two top queues.
+// Link receiver: steers one partition link into its two top queues.
 module xbar_link_receiver (
   input  logic             clk,
   input  logic             core_reset,
@@ -10,30 +10,15 @@ module xbar_link_receiver (
   output logic [63:0]      write_data
 );
 
-  logic            valid_q;
-  logic            sel_q;
-  logic [63:0]     data_q;
   logic [1:0][6:0] write_pointer_q;
 
-  // LINK REGISTER
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      valid_q <= 1'b0;
-    end else begin
-      valid_q <= link_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sel_q <= link_sel;
-    data_q <= link_data;
-  end
-
   // QUEUE WRITE
-  assign write_enable[0] = valid_q & ~sel_q;
-  assign write_enable[1] = valid_q & sel_q;
+  // The pin registers of the queue memories are the link's landing
+  // registers, so the link is taken straight into a write request.
+  assign write_enable[0] = link_valid & ~link_sel;
+  assign write_enable[1] = link_valid & link_sel;
   assign write_address = write_pointer_q;
-  assign write_data = data_q;
+  assign write_data = link_data;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
