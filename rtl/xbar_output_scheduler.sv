@@ -23,10 +23,15 @@ module xbar_output_scheduler (
   logic [3:0][7:0]  occupancy_q;
   logic [3:0]       filled_q;
   logic [3:0][6:0]  read_pointer_q;
+  logic [3:0][7:0]  occupancy_up;
+  logic [3:0][7:0]  occupancy_down;
+  logic [3:0]       count_up;
+  logic [3:0]       count_down;
+  logic [3:0]       count_hold;
 
   logic [3:0][11:0] deficit_q;          // signed word count
   logic [3:0]       positive_q;
-  logic [1:0]       pointer_q;
+  logic [3:0]       turn_q;             // one-hot, the queue served last
 
   logic             in_packet_q;
   logic [1:0]       current_q;
@@ -49,11 +54,14 @@ module xbar_output_scheduler (
   logic [13:0]      length_q;
   logic             decode_q;
   logic             charge_q;
+  logic             settle_q;
+  logic [11:0]      served_deficit_q;
 
   logic [3:0]       eligible;
   logic             any_positive;
-  logic [3:0]       candidates;
-  logic [1:0]       search_start;
+  logic [3:0]       pick_positive;
+  logic [3:0]       pick_filled;
+  logic [3:0]       pick_onehot;
   logic [1:0]       pick;
   logic             header_issue;
   logic             payload_issue;
@@ -62,21 +70,43 @@ module xbar_output_scheduler (
   logic [2:0]       issue_bytes;
   logic             replenish;
   logic [11:0]      charged_deficit;
+  logic [11:0]      settled_deficit;
 
   // PACKET CHOICE
+  // A queue keeps its turn while its deficit stays positive. When no filled
+  // queue is positive, every deficit is replenished and the turn moves on.
   assign eligible = filled_q & positive_q;
   assign any_positive = |eligible;
-  assign candidates = any_positive ? eligible : filled_q;
-  assign search_start = any_positive ? pointer_q : pointer_q + 2'd1;
 
   always_comb begin
-    pick = search_start;
-    for (int step = 3; step >= 0; step--) begin
-      if (candidates[2'(search_start + 2'(step))]) begin
-        pick = 2'(search_start + 2'(step));
+    for (int k = 0; k < 4; k++) begin
+      pick_positive[k] = 1'b0;
+      pick_filled[k] = 1'b0;
+      for (int start = 0; start < 4; start++) begin
+        logic blocked_positive;
+        logic blocked_filled;
+        blocked_positive = 1'b0;
+        blocked_filled = 1'b0;
+        for (int step = 0; step < 4; step++) begin
+          if (step < ((k - start) & 3)) begin
+            blocked_positive = blocked_positive | eligible[(start + step) & 3];
+          end
+          if (step < ((k - start - 1) & 3)) begin
+            blocked_filled = blocked_filled | filled_q[(start + 1 + step) & 3];
+          end
+        end
+        if (turn_q[start] && !blocked_positive) begin
+          pick_positive[k] = eligible[k];
+        end
+        if (turn_q[start] && !blocked_filled) begin
+          pick_filled[k] = filled_q[k];
+        end
       end
     end
   end
+
+  assign pick_onehot = any_positive ? pick_positive : pick_filled;
+  assign pick = {pick_onehot[3] | pick_onehot[2], pick_onehot[3] | pick_onehot[1]};
 
   // READ ISSUE
   assign header_issue = ~in_packet_q & (|filled_q) & room;
@@ -89,13 +119,25 @@ module xbar_output_scheduler (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      read_enable[k] = read_issued & (issue_queue == 2'(k));
+      read_enable[k] = room & (in_packet_q ? (current_q == 2'(k)) & filled_q[k] : pick_onehot[k]);
     end
   end
 
   assign read_address = read_pointer_q;
 
   // QUEUE OCCUPANCY
+  // Both neighbours of each count are formed ahead and picked by an AND-OR,
+  // so the late read strobe only selects and no adder is shared behind it.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      occupancy_up[k] = occupancy_q[k] + 8'd1;
+      occupancy_down[k] = occupancy_q[k] - 8'd1;
+      count_up[k] = queue_written[k] & ~read_enable[k];
+      count_down[k] = ~queue_written[k] & read_enable[k];
+      count_hold[k] = ~(count_up[k] | count_down[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (core_reset) begin
@@ -103,7 +145,7 @@ module xbar_output_scheduler (
         filled_q[k] <= 1'b0;
         read_pointer_q[k] <= 7'd0;
       end else begin
-        occupancy_q[k] <= occupancy_q[k] + 8'(queue_written[k]) - 8'(read_enable[k]);
+        occupancy_q[k] <= ({8{count_up[k]}} & occupancy_up[k]) | ({8{count_down[k]}} & occupancy_down[k]) | ({8{count_hold[k]}} & occupancy_q[k]);
         filled_q[k] <= queue_written[k] | (occupancy_q[k] > 8'd1) | ((occupancy_q[k] == 8'd1) & ~read_enable[k]);
         if (read_enable[k]) begin
           read_pointer_q[k] <= read_pointer_q[k] + 7'd1;
@@ -172,12 +214,14 @@ module xbar_output_scheduler (
     if (core_reset) begin
       decode_q <= 1'b0;
       charge_q <= 1'b0;
+      settle_q <= 1'b0;
       length_known_q <= 1'b0;
       last_index_q <= 11'd0;
       bytes_last_q <= 3'd7;
     end else begin
       decode_q <= arrival_valid & arrival_header;
       charge_q <= decode_q;
+      settle_q <= charge_q;
       if (header_issue) begin
         length_known_q <= 1'b0;
       end else if (decode_q) begin
@@ -189,16 +233,23 @@ module xbar_output_scheduler (
   end
 
   // DEFICIT
-  assign charged_deficit = deficit_q[current_q] + {1'b1, ~last_index_q};
+  assign charged_deficit = served_deficit_q + {1'b1, ~last_index_q};
+  assign settled_deficit = deficit_q[current_q];
+
+  always_ff @(posedge clk) begin
+    if (decode_q) begin
+      served_deficit_q <= deficit_q[current_q];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       deficit_q <= '0;
       positive_q <= 4'b0000;
-      pointer_q <= 2'd0;
+      turn_q <= 4'b0001;
     end else begin
       if (header_issue) begin
-        pointer_q <= pick;
+        turn_q <= pick_onehot;
       end
       if (replenish) begin
         for (int k = 0; k < 4; k++) begin
@@ -207,7 +258,8 @@ module xbar_output_scheduler (
         positive_q <= 4'b1111;
       end else if (charge_q) begin
         deficit_q[current_q] <= charged_deficit;
-        positive_q[current_q] <= ~charged_deficit[11] & (charged_deficit != 12'd0);
+      end else if (settle_q) begin
+        positive_q[current_q] <= ~settled_deficit[11] & (settled_deficit != 12'd0);
       end
     end
   end
@@ -222,24 +274,33 @@ module xbar_output_scheduler (
   end
 
   // ASSERTIONS
-  for (genvar k = 0; k < 4; k++) begin : g_check
-    assert property (@(posedge clk) disable iff (core_reset) occupancy_q[k] <= 8'd128)
-      else $error("top queue %0d holds more than 128 words", k);
-    assert property (@(posedge clk) disable iff (core_reset) queue_written[k] |-> occupancy_q[k] < 8'd128)
-      else $error("top queue %0d written while full", k);
-    assert property (@(posedge clk) disable iff (core_reset) read_enable[k] |-> occupancy_q[k] != 8'd0)
-      else $error("top queue %0d read while empty", k);
-    assert property (@(posedge clk) disable iff (core_reset) read_enable[k] |=> link_credit[k])
-      else $error("credit of top queue %0d not returned in the cycle after the read", k);
-    assert property (@(posedge clk) disable iff (core_reset) filled_q[k] == (occupancy_q[k] != 8'd0))
-      else $error("fill flag of top queue %0d disagrees with its count", k);
+  // The top spends one cycle of the credit loop: each read returns its
+  // credit pulse in the next cycle, and no pulse comes without a read.
+  always @(posedge clk) begin
+    if (!core_reset) begin
+      for (int k = 0; k < 4; k++) begin
+        assert (occupancy_q[k] <= 8'd128)
+          else $error("top queue %0d holds more than 128 words", k);
+        assert (!queue_written[k] || occupancy_q[k] < 8'd128)
+          else $error("top queue %0d written while full", k);
+        assert (!read_enable[k] || occupancy_q[k] != 8'd0)
+          else $error("top queue %0d read while empty", k);
+        assert (filled_q[k] == (occupancy_q[k] != 8'd0))
+          else $error("fill flag of top queue %0d disagrees with its count", k);
+        assert (deficit_q[k] >= 12'hb80 || deficit_q[k] <= 12'd1153)
+          else $error("deficit of top queue %0d out of range", k);
+        assert (link_credit[k] == (stage1_valid_q && stage1_queue_q == 2'(k)))
+          else $error("credit of top queue %0d not returned in the cycle after its read", k);
+      end
+      assert ((turn_q & (turn_q - 4'd1)) == 4'd0)
+        else $error("turn held by more than one queue");
+      assert (!decode_q || (length_q >= 14'd64 && length_q <= 14'd9216))
+        else $error("packet length %0d out of range at the top", length_q);
+      assert (!(replenish && charge_q))
+        else $error("replenish and charge in one cycle");
+      assert (!header_issue || !(decode_q || charge_q || settle_q))
+        else $error("header read before the previous length was charged");
+    end
   end
-
-  assert property (@(posedge clk) disable iff (core_reset) decode_q |-> length_q >= 14'd64 && length_q <= 14'd9216)
-    else $error("packet length %0d out of range at the top", length_q);
-  assert property (@(posedge clk) disable iff (core_reset) !(replenish && charge_q))
-    else $error("replenish and charge in one cycle");
-  assert property (@(posedge clk) disable iff (core_reset) header_issue |-> !decode_q && !charge_q)
-    else $error("header read before the previous length was charged");
 
 endmodule
