@@ -34,6 +34,7 @@ module xbar_config_unit #(
   logic [31:0]           scratch_q;
   logic [7:0][2:0]       error_q;
   logic [7:0][2:0][15:0] error_count_q;
+  logic [15:0]           error_count_view [32];   // by address bits 5, 3:0
 
   logic             execute_write;
   logic             error_space;
@@ -109,7 +110,7 @@ module xbar_config_unit #(
 
   always_comb begin
     if (error_space) begin
-      read_value = {16'd0, error_count_q[error_input][error_kind]};
+      read_value = {16'd0, error_count_view[{error_input, error_kind}]};
     end else if (command_address_q == 16'h0000) begin
       read_value = IDENTIFIER;
     end else if (command_address_q == 16'h0001) begin
@@ -139,9 +140,9 @@ module xbar_config_unit #(
   end
 
   // A write and an error on one counter in one cycle keep the written value.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      for (int k = 0; k < 3; k++) begin
+  for (genvar p = 0; p < 8; p++) begin : g_input
+    for (genvar k = 0; k < 3; k++) begin : g_kind
+      always_ff @(posedge clk) begin
         if (core_reset) begin
           error_count_q[p][k] <= 16'd0;
         end else if (execute_write && error_space && error_input == 3'(p) && error_kind == 2'(k)) begin
@@ -150,7 +151,11 @@ module xbar_config_unit #(
           error_count_q[p][k] <= error_count_q[p][k] + 16'd1;
         end
       end
+
+      assign error_count_view[4*p+k] = error_count_q[p][k];
     end
+
+    assign error_count_view[4*p+3] = 16'd0;
   end
 
   // ANSWER
@@ -171,11 +176,17 @@ module xbar_config_unit #(
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (core_reset) take && !outstanding_q && $past(!owner_valid_q) |-> request_header[owner_q])
-    else $error("configuration packet owned from a word other than its header");
-  assert property (@(posedge clk) disable iff (core_reset) take |-> !command_valid_q)
-    else $error("configuration words taken in consecutive cycles");
-  assert property (@(posedge clk) disable iff (core_reset) $onehot0(answer_valid))
-    else $error("configuration answer to several outputs");
+  always @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(take && command_valid_q))
+        else $error("configuration words taken in consecutive cycles");
+      assert ((answer_valid & (answer_valid - 8'd1)) == 8'd0)
+        else $error("configuration answer to several outputs");
+      for (int o = 0; o < 8; o++) begin
+        assert (!request[o] || request_header[o] || (owner_valid_q && owner_q == 3'(o)))
+          else $error("command word waits at output %0d without owning the unit", o);
+      end
+    end
+  end
 
 endmodule

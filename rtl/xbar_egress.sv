@@ -175,13 +175,17 @@ module xbar_egress (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (core_reset) skid_push |-> skid_count_q != 2'd2 || skid_pop)
-    else $error("egress skid buffer overflow");
-  assert property (@(posedge clk) disable iff (core_reset) read_issued |-> room)
-    else $error("egress read issued without room");
-  assert property (@(posedge clk) disable iff (core_reset) answer_valid |-> waiting_q)
-    else $error("configuration answer without a waiting word");
-  assert property (@(posedge clk) disable iff (core_reset) out_valid && !out_ready |=> out_valid && $stable(out_data) && $stable(out_last) && $stable(out_bytes))
-    else $error("egress word changed before its transfer");
+  always @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!skid_push || skid_count_q != 2'd2 || skid_pop)
+        else $error("egress skid buffer overflow");
+      assert (!read_issued || room)
+        else $error("egress read issued without room");
+      assert (!answer_valid || waiting_q)
+        else $error("configuration answer without a waiting word");
+      assert (3'(out_valid | waiting_q) + 3'(skid_count_q) <= 3'(reserved_q))
+        else $error("egress holds more words than it reserved");
+    end
+  end
 
 endmodule

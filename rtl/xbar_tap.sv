@@ -10,32 +10,30 @@ module xbar_tap (
   input  logic [9:0] bist_status     // already synchronized to tck
 );
 
-  typedef enum logic [3:0] {
-    TEST_LOGIC_RESET = 4'd0,
-    RUN_TEST_IDLE    = 4'd1,
-    SELECT_DR_SCAN   = 4'd2,
-    CAPTURE_DR       = 4'd3,
-    SHIFT_DR         = 4'd4,
-    EXIT1_DR         = 4'd5,
-    PAUSE_DR         = 4'd6,
-    EXIT2_DR         = 4'd7,
-    UPDATE_DR        = 4'd8,
-    SELECT_IR_SCAN   = 4'd9,
-    CAPTURE_IR       = 4'd10,
-    SHIFT_IR         = 4'd11,
-    EXIT1_IR         = 4'd12,
-    PAUSE_IR         = 4'd13,
-    EXIT2_IR         = 4'd14,
-    UPDATE_IR        = 4'd15
-  } tap_state_t;
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;
+  localparam logic [3:0] RUN_TEST_IDLE    = 4'd1;
+  localparam logic [3:0] SELECT_DR_SCAN   = 4'd2;
+  localparam logic [3:0] CAPTURE_DR       = 4'd3;
+  localparam logic [3:0] SHIFT_DR         = 4'd4;
+  localparam logic [3:0] EXIT1_DR         = 4'd5;
+  localparam logic [3:0] PAUSE_DR         = 4'd6;
+  localparam logic [3:0] EXIT2_DR         = 4'd7;
+  localparam logic [3:0] UPDATE_DR        = 4'd8;
+  localparam logic [3:0] SELECT_IR_SCAN   = 4'd9;
+  localparam logic [3:0] CAPTURE_IR       = 4'd10;
+  localparam logic [3:0] SHIFT_IR         = 4'd11;
+  localparam logic [3:0] EXIT1_IR         = 4'd12;
+  localparam logic [3:0] PAUSE_IR         = 4'd13;
+  localparam logic [3:0] EXIT2_IR         = 4'd14;
+  localparam logic [3:0] UPDATE_IR        = 4'd15;
 
   localparam logic [3:0]  IDCODE       = 4'b0010;
   localparam logic [3:0]  MBIST_CTRL   = 4'b1000;
   localparam logic [3:0]  MBIST_STATUS = 4'b1001;
   localparam logic [31:0] IDCODE_VALUE = 32'h1584_2001;
 
-  tap_state_t  state_q;
-  tap_state_t  state_next;
+  logic [3:0]  state_q;
+  logic [3:0]  state_next;
   logic [3:0]  instruction_q;
   logic [3:0]  ir_shift_q;
   logic [31:0] dr_shift_q;

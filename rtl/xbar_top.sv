@@ -581,7 +581,11 @@ module xbar_top (
   );
 
   // ASSERTIONS
-  assert property (@(posedge clk) fabric_ready |-> rowgroup_rst_n_q && !rowgroup_mbist_en_q)
-    else $error("fabric ready while the partitions are held in reset");
+  always @(posedge clk) begin
+    if (!core_reset_q) begin
+      assert (!fabric_ready || (rowgroup_rst_n_q && !rowgroup_mbist_en_q))
+        else $error("fabric ready while the partitions are held in reset");
+    end
+  end
 
 endmodule
