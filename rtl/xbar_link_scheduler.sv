@@ -1,0 +1,346 @@
+// Link scheduler of one column group: four queues, two top queues, one link.
+module xbar_link_scheduler (
+  input  logic                  clk,
+  input  logic                  core_reset,
+
+  // DESCRIPTOR FIFO HEADS, INDEXED [INPUT][SEL]
+  input  logic [1:0][1:0]       head_valid,
+  input  logic [1:0][1:0][10:0] head_words,
+  input  logic [1:0][1:0]       head_closed,
+  input  logic [1:0][1:0][10:0] head_real,
+  output logic [1:0][1:0]       pop,
+
+  // INGRESS EVENTS
+  input  logic [1:0][1:0]       word_written,
+  input  logic [1:0]            close_valid,     // per input, for this column group
+  input  logic [1:0]            close_sel,
+  input  logic [1:0][10:0]      close_real,
+
+  // QUEUE MEMORIES, ONE PER INPUT
+  output logic [1:0]            read_enable,
+  output logic [6:0]            read_address,
+  input  logic [1:0][63:0]      read_data,
+
+  // LINK
+  input  logic [1:0]            link_credit,     // boundary register of the top queue credit
+  output logic                  link_valid,
+  output logic                  link_sel,
+  output logic [63:0]           link_data,
+
+  // INGRESS WORD CREDIT
+  output logic                  returned_valid,
+  output logic                  returned_input,
+  output logic                  returned_sel
+);
+
+  localparam logic [7:0] TOP_QUEUE_WORDS = 8'd128;
+
+  // TOP QUEUE CREDIT
+  logic [1:0][7:0]        credit_q;
+  logic [1:0]             credit_left;
+  logic [1:0]             credit_covers;
+
+  // QUEUE CONTENTS
+  logic [1:0][1:0][6:0]   stored_q;        // words written and not yet read
+  logic [1:0][1:0][5:0]   read_pointer_q;
+  logic [1:0][1:0]        stored_any;
+
+  // WAITING PACKETS, ONE SLOT PER TOP QUEUE
+  logic [1:0]             slot_valid_q;
+  logic [1:0]             slot_input_q;
+  logic [1:0][10:0]       slot_words_q;
+  logic [1:0][7:0]        slot_need_q;     // min(W, 128)
+  logic [1:0][11:0]       input_balance_q; // words granted to input 0 minus input 1
+  logic [11:0]            sel_balance_q;   // words started on sel 0 minus sel 1
+
+  // PACKET ON THE LINK
+  logic                   active_q;
+  logic                   active_input_q;
+  logic                   active_sel_q;
+  logic [10:0]            words_left_q;    // link words still to issue
+  logic                   final_word_q;
+  logic                   closed_q;
+  logic [10:0]            real_words_q;    // R, valid when closed
+  logic [10:0]            real_sent_q;
+  logic                   filler_q;        // the next word is filler
+
+  // CLOSE EVENTS, ONE CYCLE LATE
+  logic [1:0]             close_valid_q;
+  logic [1:0]             close_sel_q;
+  logic [1:0][10:0]       close_real_q;
+
+  // READ PIPELINE
+  logic [1:0]             stage_valid_q;
+  logic [1:0]             stage_sel_q;
+  logic [1:0]             stage_input_q;
+  logic [1:0]             stage_filler_q;
+
+  logic [1:0]             fill;
+  logic [1:0]             fill_input;
+  logic [1:0][10:0]       fill_words;
+  logic [1:0]             start_ready;
+  logic [11:0]            sel_raised;
+  logic [11:0]            sel_lowered;
+  logic                   start;
+  logic                   start_sel;
+  logic                   start_input;
+  logic                   go;
+  logic                   issue;
+  logic                   issue_sel;
+  logic                   issue_input;
+  logic                   issue_real;
+  logic [1:0][1:0]        read_word;
+  logic [1:0]             take_credit;
+
+  logic                   start_closed;
+  logic [10:0]            start_real;
+  logic                   active_close;
+  logic                   next_closed;
+  logic [10:0]            next_real;
+  logic                   sent_at_real;
+  logic                   sent_below_real;
+
+  // CREDIT CHECKS
+  for (genvar s = 0; s < 2; s++) begin : g_credit_check
+    assign credit_left[s] = (credit_q[s] != 8'd0);
+    assign credit_covers[s] = (credit_q[s] >= slot_need_q[s]);
+    assign start_ready[s] = slot_valid_q[s] & credit_covers[s];
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_stored_input
+    for (genvar s = 0; s < 2; s++) begin : g_stored_sel
+      assign stored_any[i][s] = (stored_q[i][s] != 7'd0);
+    end
+  end
+
+  // ISSUE
+  // A packet starts only in a cycle with no packet on the link, which the
+  // last word of the previous one leaves, so packets follow back to back.
+  assign start = ~active_q & (|start_ready);
+  always_comb begin
+    if (&start_ready) begin
+      start_sel = ~sel_balance_q[11] & (sel_balance_q != 12'd0);
+    end else begin
+      start_sel = start_ready[1];
+    end
+  end
+  assign start_input = slot_input_q[start_sel];
+
+  assign go = active_q & credit_left[active_sel_q] & (filler_q | stored_any[active_input_q][active_sel_q]);
+  assign issue = go | start;
+  assign issue_sel = active_q ? active_sel_q : start_sel;
+  assign issue_input = active_q ? active_input_q : start_input;
+  assign issue_real = start | ~filler_q;
+
+  for (genvar i = 0; i < 2; i++) begin : g_read
+    assign read_enable[i] = issue & issue_real & (issue_input == i[0]);
+    for (genvar s = 0; s < 2; s++) begin : g_read_sel
+      assign read_word[i][s] = read_enable[i] & (issue_sel == s[0]);
+      assign pop[i][s] = start & (start_input == i[0]) & (start_sel == s[0]);
+    end
+  end
+  assign read_address = {issue_sel, read_pointer_q[issue_input][issue_sel]};
+
+  for (genvar s = 0; s < 2; s++) begin : g_take
+    assign take_credit[s] = issue & (issue_sel == s[0]);
+  end
+
+  // TOP QUEUE CREDIT COUNTERS
+  // Checked, taken and returned in the same cycle.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (core_reset) begin
+        credit_q[s] <= TOP_QUEUE_WORDS;
+      end else if (take_credit[s] && !link_credit[s]) begin
+        credit_q[s] <= credit_q[s] - 8'd1;
+      end else if (!take_credit[s] && link_credit[s]) begin
+        credit_q[s] <= credit_q[s] + 8'd1;
+      end
+    end
+  end
+
+  // QUEUE WORD COUNTS AND READ POINTERS
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (core_reset) begin
+          stored_q[i][s] <= 7'd0;
+          read_pointer_q[i][s] <= 6'd0;
+        end else begin
+          if (word_written[i][s] && !read_word[i][s]) begin
+            stored_q[i][s] <= stored_q[i][s] + 7'd1;
+          end else if (!word_written[i][s] && read_word[i][s]) begin
+            stored_q[i][s] <= stored_q[i][s] - 7'd1;
+          end
+          if (read_word[i][s]) begin
+            read_pointer_q[i][s] <= read_pointer_q[i][s] + 6'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // SLOT FILL
+  // Each top queue has one slot, filled by deficit round robin between the
+  // two inputs. A packet that waits in its slot for credit reserves the top
+  // queue, while the other slot keeps the link busy.
+  //
+  // The balances count words served to one side minus the other. A side with
+  // nothing queued earns no credit, so a lone side's charge stops at zero, but
+  // a debt is kept: a sender of long packets leaves its FIFO empty between
+  // packets and must not have its last packet forgiven.
+  for (genvar s = 0; s < 2; s++) begin : g_fill
+    logic        both;
+    logic [11:0] raised;
+    logic [11:0] lowered;
+
+    assign both = head_valid[0][s] & head_valid[1][s];
+    assign fill[s] = ~slot_valid_q[s] & (head_valid[0][s] | head_valid[1][s]);
+    assign fill_input[s] = both ? (~input_balance_q[s][11] & (input_balance_q[s] != 12'd0)) : head_valid[1][s];
+    assign fill_words[s] = head_words[fill_input[s]][s];
+    assign raised = input_balance_q[s] + {1'b0, fill_words[s]};
+    assign lowered = input_balance_q[s] - {1'b0, fill_words[s]};
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        slot_valid_q[s] <= 1'b0;
+        input_balance_q[s] <= 12'd0;
+      end else if (fill[s]) begin
+        slot_valid_q[s] <= 1'b1;
+        if (fill_input[s]) begin
+          input_balance_q[s] <= (!both && lowered[11]) ? 12'd0 : lowered;
+        end else begin
+          input_balance_q[s] <= (!both && !raised[11]) ? 12'd0 : raised;
+        end
+      end else if (start && start_sel == s[0]) begin
+        slot_valid_q[s] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill[s]) begin
+        slot_input_q[s] <= fill_input[s];
+        slot_words_q[s] <= fill_words[s];
+        slot_need_q[s] <= (fill_words[s][10:7] != 4'd0) ? TOP_QUEUE_WORDS : fill_words[s][7:0];
+      end
+    end
+  end
+
+  // LINK SHARE BETWEEN THE TWO TOP QUEUES
+  // Same rule, where a side counts while its slot is ready to start.
+  assign sel_raised = sel_balance_q + {1'b0, slot_words_q[0]};
+  assign sel_lowered = sel_balance_q - {1'b0, slot_words_q[1]};
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      sel_balance_q <= 12'd0;
+    end else if (start) begin
+      if (start_sel) begin
+        sel_balance_q <= (!(&start_ready) && sel_lowered[11]) ? 12'd0 : sel_lowered;
+      end else begin
+        sel_balance_q <= (!(&start_ready) && !sel_raised[11]) ? 12'd0 : sel_raised;
+      end
+    end
+  end
+
+  // CLOSE EVENTS
+  // The descriptor FIFO takes a close at once, so a packet that starts in the
+  // next cycle reads it there. The link takes it one cycle late, which is
+  // early enough because the packet cannot have issued its closing word yet.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      close_valid_q <= 2'b00;
+    end else begin
+      close_valid_q <= close_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_sel_q <= close_sel;
+    close_real_q <= close_real;
+  end
+
+  // PACKET ON THE LINK
+  assign start_closed = head_closed[start_input][start_sel];
+  assign start_real = head_real[start_input][start_sel];
+  assign active_close = ~closed_q & close_valid_q[active_input_q] & (close_sel_q[active_input_q] == active_sel_q);
+  assign next_closed = closed_q | active_close;
+  assign next_real = closed_q ? real_words_q : close_real_q[active_input_q];
+  assign sent_at_real = (real_sent_q == next_real);
+  assign sent_below_real = (real_sent_q + 11'd1 == next_real);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      active_q <= 1'b0;
+    end else if (start) begin
+      active_q <= 1'b1;
+    end else if (go && final_word_q) begin
+      active_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      active_input_q <= start_input;
+      active_sel_q <= start_sel;
+      words_left_q <= slot_words_q[start_sel] - 11'd1;
+      final_word_q <= (slot_words_q[start_sel] == 11'd2);
+      closed_q <= start_closed;
+      real_words_q <= start_real;
+      real_sent_q <= 11'd1;
+      filler_q <= start_closed & (start_real == 11'd1);
+    end else begin
+      closed_q <= next_closed;
+      real_words_q <= next_real;
+      if (go) begin
+        words_left_q <= words_left_q - 11'd1;
+        final_word_q <= (words_left_q == 11'd2);
+      end
+      if (go && issue_real) begin
+        real_sent_q <= real_sent_q + 11'd1;
+        filler_q <= next_closed & sent_below_real;
+      end else begin
+        filler_q <= next_closed & sent_at_real;
+      end
+    end
+  end
+
+  // READ PIPELINE AND LINK REGISTER
+  // Stage 0 is the request at the memory pins, stage 1 the macro read.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stage_valid_q <= 2'b00;
+      link_valid <= 1'b0;
+    end else begin
+      stage_valid_q <= {stage_valid_q[0], issue};
+      link_valid <= stage_valid_q[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_sel_q <= {stage_sel_q[0], issue_sel};
+    stage_input_q <= {stage_input_q[0], issue_input};
+    stage_filler_q <= {stage_filler_q[0], ~issue_real};
+    link_sel <= stage_sel_q[1];
+    link_data <= read_data[stage_input_q[1]] & {64{~stage_filler_q[1]}};
+  end
+
+  // The ingress credit of a real word leaves with the word, so the pending
+  // counter sends it in the cycle after the top registers the word.
+  assign returned_valid = stage_valid_q[1] & ~stage_filler_q[1];
+  assign returned_input = stage_input_q[1];
+  assign returned_sel = stage_sel_q[1];
+
+  // CHECKS
+  for (genvar s = 0; s < 2; s++) begin : g_check
+    credit_bound: assert property (@(posedge clk) disable iff (core_reset) credit_q[s] <= TOP_QUEUE_WORDS);
+    credit_taken: assert property (@(posedge clk) disable iff (core_reset) !(take_credit[s] && credit_q[s] == 8'd0));
+  end
+  header_stored: assert property (@(posedge clk) disable iff (core_reset) !(start && !stored_any[start_input][start_sel]));
+  for (genvar i = 0; i < 2; i++) begin : g_check_input
+    for (genvar s = 0; s < 2; s++) begin : g_check_sel
+      stored_bound: assert property (@(posedge clk) disable iff (core_reset) stored_q[i][s] <= 7'd64);
+    end
+  end
+
+endmodule
