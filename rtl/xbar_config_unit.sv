@@ -9,6 +9,7 @@ module xbar_config_unit #(
   input  logic [7:0]      request_last,
   input  logic [7:0][63:0] request_word,
   input  logic [7:0][2:0] error,             // per input: error pulses by kind
+  output logic [7:0]      grant,             // per output: owns the unit, so its header may leave
   output logic [7:0]      answer_valid,
   output logic [31:0]     answer_value
 );
@@ -25,7 +26,6 @@ module xbar_config_unit #(
   logic [63:0]      taken_word;
 
   logic             command_valid_q;
-  logic             command_header_q;
   logic [2:0]       command_owner_q;
   logic             command_write_q;
   logic [15:0]      command_address_q;
@@ -56,11 +56,18 @@ module xbar_config_unit #(
     end
   end
 
-  assign take = owner_valid_q & ~outstanding_q & request[owner_q];
+  // The owner releases its header on the grant, so only command words are
+  // taken. An output keeps its request up until the answer has reached its
+  // output register, so a low request of the owner closes the word in flight.
+  assign take = owner_valid_q & ~outstanding_q & request[owner_q] & ~request_header[owner_q];
   assign taken_word = request_word[owner_q];
 
-  // An output keeps its request up until the answer has reached its output
-  // register, so a low request of the owner closes the word in flight.
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      grant[o] = owner_valid_q & (owner_q == 3'(o));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       owner_valid_q <= 1'b0;
@@ -94,7 +101,6 @@ module xbar_config_unit #(
 
   always_ff @(posedge clk) begin
     if (take) begin
-      command_header_q <= request_header[owner_q];
       command_owner_q <= owner_q;
       command_write_q <= taken_word[63];
       command_address_q <= taken_word[47:32];
@@ -103,7 +109,7 @@ module xbar_config_unit #(
   end
 
   // ADDRESS DECODE
-  assign execute_write = command_valid_q & ~command_header_q & command_write_q;
+  assign execute_write = command_valid_q & command_write_q;
   assign error_space = (command_address_q[15:6] == 10'd0) & (command_address_q[5] ^ command_address_q[4]) & (command_address_q[1:0] != 2'd3);
   assign error_input = {command_address_q[5], command_address_q[3:2]};
   assign error_kind = command_address_q[1:0];

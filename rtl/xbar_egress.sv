@@ -13,6 +13,7 @@ module xbar_egress (
   output logic        config_header,
   output logic        config_last,
   output logic [63:0] config_word,
+  input  logic        config_grant,
   input  logic        answer_valid,
   input  logic [31:0] answer_value,
   output logic        out_valid,
@@ -30,6 +31,7 @@ module xbar_egress (
   logic             waiting_q;           // output register holds a configuration word
   logic             output_header_q;
   logic             output_free;
+  logic             header_release;
   logic             load;
 
   logic [1:0]       skid_count_q;
@@ -102,7 +104,7 @@ module xbar_egress (
     end else if (load) begin
       out_valid <= ~load_config;
       waiting_q <= load_config;
-    end else if (answer_valid) begin
+    end else if (answer_valid || header_release) begin
       out_valid <= 1'b1;
       waiting_q <= 1'b0;
     end else if (departure) begin
@@ -110,8 +112,10 @@ module xbar_egress (
     end
   end
 
-  // An answer replaces the low half of a command word in place. For the
-  // header, the answer only releases it, with the reply port as destination.
+  // An answer replaces the low half of a command word in place. The header
+  // leaves with the reply port as destination once the output owns the unit.
+  assign header_release = waiting_q & output_header_q & config_grant;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       out_bytes <= 3'd0;
@@ -126,12 +130,10 @@ module xbar_egress (
     if (load) begin
       out_data <= load_data;
       output_header_q <= load_header;
+    end else if (header_release) begin
+      out_data[3:0] <= {1'b0, out_data[20:18]};
     end else if (answer_valid) begin
-      if (output_header_q) begin
-        out_data[3:0] <= {1'b0, out_data[20:18]};
-      end else begin
-        out_data[31:0] <= answer_value;
-      end
+      out_data[31:0] <= answer_value;
     end
   end
 
@@ -181,8 +183,8 @@ module xbar_egress (
         else $error("egress skid buffer overflow");
       assert (!read_issued || room)
         else $error("egress read issued without room");
-      assert (!answer_valid || waiting_q)
-        else $error("configuration answer without a waiting word");
+      assert (!answer_valid || (waiting_q && !output_header_q))
+        else $error("configuration answer without a waiting command word");
       assert (3'(out_valid | waiting_q) + 3'(skid_count_q) <= 3'(reserved_q))
         else $error("egress holds more words than it reserved");
     end

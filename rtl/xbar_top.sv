@@ -168,6 +168,7 @@ module xbar_top (
   logic [7:0]                  config_header;
   logic [7:0]                  config_last;
   logic [7:0][63:0]            config_word;
+  logic [7:0]                  config_grant;
   logic [7:0]                  answer_valid;
   logic [31:0]                 answer_value;
   logic [3:0][1:0]             slice_answer_valid_q;
@@ -480,6 +481,7 @@ module xbar_top (
       .config_header  (config_header[o]),
       .config_last    (config_last[o]),
       .config_word    (config_word[o]),
+      .config_grant   (config_grant[o]),
       .answer_valid   (slice_answer_valid_q[o/2][o%2]),
       .answer_value   (slice_answer_value_q[o/2]),
       .out_valid      (out_valid[o]),
@@ -541,6 +543,7 @@ module xbar_top (
     .request_last   (config_last),
     .request_word   (config_word),
     .error          (ingress_error),
+    .grant          (config_grant),
     .answer_valid   (answer_valid),
     .answer_value   (answer_value)
   );
