@@ -1,0 +1,71 @@
+export PLATFORM          = asap7
+export DESIGN_NAME       = xbar_top
+export DESIGN_NICKNAME   = xbar_top
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_DIR      := $(PROJECT_ROOT)/flow/xbar_top
+export FLOW_LIB_DIR := $(PROJECT_ROOT)/flow/lib
+MACRO_BUILD  ?= $(PROJECT_ROOT)/build/lib
+ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/xbar_top/abstract
+
+# SOURCES
+# The partition is a hardened block, kept as a black box by its Liberty view. Synthesis
+# reads only its module header (flow/xbar_top/module_header.py), not its units.
+ROWGROUP_UNITS  = xbar_rowgroup xbar_ingress xbar_desc_fifo xbar_credit_return xbar_link_scheduler
+ROWGROUP_HEADER ?= $(PROJECT_ROOT)/build/xbar_top/xbar_rowgroup_header.sv
+export VERILOG_FILES = $(filter-out $(foreach unit,$(ROWGROUP_UNITS),%/$(unit).sv), \
+                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))) $(ROWGROUP_HEADER)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(TOP_DIR)/xbar_top.sdc
+export TOP_SDC            = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# MACRO VIEWS
+# Register files: the run-time Liberty copy has no clock-pin energy. Partition: the
+# abstract of its placed or routed database, one timing view per corner.
+export MACRO_LIB        = $(MACRO_BUILD)/fakeregfile_128x64.lib
+export ROWGROUP_LEF     = $(ABSTRACT_DIR)/xbar_rowgroup.lef
+export ROWGROUP_LIB_SLOW = $(ABSTRACT_DIR)/xbar_rowgroup_slow.lib
+export ROWGROUP_LIB_FAST = $(ABSTRACT_DIR)/xbar_rowgroup_fast.lib
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ROWGROUP_LEF)
+export ADDITIONAL_LIBS  = $(MACRO_LIB) $(ROWGROUP_LIB_SLOW)
+export GDS_ALLOW_EMPTY  = fakeregfile.*
+
+# CORNERS
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIB) $(ROWGROUP_LIB_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIB) $(ROWGROUP_LIB_FAST)
+
+# SYNTHESIS
+# The platform assigns DONT_USE_CELLS after this file, so only override keeps DFFHQx4 out.
+export ASAP7_USE_VT    = LVT RVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+export SYNTH_HIERARCHICAL ?= 0
+
+# FLOORPLAN
+# Die and regions as in the power note (Feltwort-XBAR power grid): four partitions at
+# the west on a 50 um pitch, the top's region east of them. The core is inset by one
+# row at the south and north, so the outer rails keep their vias.
+export DIE_AREA  = 0 0 389.7 237.0
+export CORE_AREA = 0.216 0.27 389.484 236.52
+
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO    = 1.0 0.54
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 0.54
+export TAPCELL_TCL         = $(FLOW_LIB_DIR)/tapcell.tcl
+export TAP_DISTANCE        = 25
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/setup.tcl
+
+TOP_PDN       ?= $(PROJECT_ROOT)/flow/power/xbar_top_pdn.tcl
+export PDN_TCL = $(TOP_PDN)
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.55
+export POST_DETAIL_PLACE_TCL  = $(FLOW_LIB_DIR)/global_connect.tcl
