@@ -39,7 +39,6 @@ module xbar_ingress (
   logic [2:0]       last_bytes_q;
   logic [7:0][5:0]  write_pointer_q;
 
-  logic             accept;
   logic             header;
   logic             payload;
   logic [3:0]       dest;
@@ -52,9 +51,8 @@ module xbar_ingress (
   logic             drop;
 
   // HEADER DECODE
-  assign accept = word_valid & ~core_reset;
-  assign header = accept & ~in_packet_q;
-  assign payload = accept & in_packet_q;
+  assign header = word_valid & ~in_packet_q;
+  assign payload = word_valid & in_packet_q;
 
   assign dest = word_data[3:0];
   assign length = word_data[17:4];
@@ -65,7 +63,7 @@ module xbar_ingress (
   // QUEUE WRITE
   assign packet_queue = in_packet_q ? queue_q : header_queue;
   assign store = (header & header_good) | (payload & forward_q);
-  assign drop = accept & ~store;
+  assign drop = word_valid & ~store;
 
   for (genvar g = 0; g < 4; g++) begin : g_write
     assign write_enable[g] = store & (packet_queue[2:1] == g[1:0]);

@@ -38,7 +38,7 @@ module xbar_link_scheduler (
   // TOP QUEUE CREDIT
   logic [1:0][7:0]        credit_q;
   logic [1:0]             credit_left;
-  logic [1:0]             credit_covers;
+  logic [1:0]             credit_covers_q; // credit covers the slot's need
 
   // QUEUE CONTENTS
   logic [1:0][1:0][6:0]   stored_q;        // words written and not yet read
@@ -51,7 +51,15 @@ module xbar_link_scheduler (
   logic [1:0][10:0]       slot_words_q;
   logic [1:0][7:0]        slot_need_q;     // min(W, 128)
   logic [1:0][11:0]       input_balance_q; // words granted to input 0 minus input 1
+  logic [1:0]             input_favour_q;  // input 1 goes next when both wait
+  logic [1:0]             filled_q;
+  logic [1:0]             filled_both_q;
   logic [11:0]            sel_balance_q;   // words started on sel 0 minus sel 1
+  logic                   sel_favour_q;    // sel 1 goes next when both are ready
+  logic                   started_q;
+  logic                   started_sel_q;
+  logic                   started_both_q;
+  logic [11:0]            sel_charged;
 
   // PACKET ON THE LINK
   logic                   active_q;
@@ -78,6 +86,7 @@ module xbar_link_scheduler (
   logic [1:0]             fill;
   logic [1:0]             fill_input;
   logic [1:0][10:0]       fill_words;
+  logic [1:0][1:0][7:0]   fill_need;       // [input][sel]
   logic [1:0]             start_ready;
   logic [11:0]            sel_raised;
   logic [11:0]            sel_lowered;
@@ -103,8 +112,7 @@ module xbar_link_scheduler (
   // CREDIT CHECKS
   for (genvar s = 0; s < 2; s++) begin : g_credit_check
     assign credit_left[s] = (credit_q[s] != 8'd0);
-    assign credit_covers[s] = (credit_q[s] >= slot_need_q[s]);
-    assign start_ready[s] = slot_valid_q[s] & credit_covers[s];
+    assign start_ready[s] = slot_valid_q[s] & credit_covers_q[s];
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_stored_input
@@ -119,7 +127,7 @@ module xbar_link_scheduler (
   assign start = ~active_q & (|start_ready);
   always_comb begin
     if (&start_ready) begin
-      start_sel = ~sel_balance_q[11] & (sel_balance_q != 12'd0);
+      start_sel = sel_favour_q;
     end else begin
       start_sel = start_ready[1];
     end
@@ -146,32 +154,62 @@ module xbar_link_scheduler (
   end
 
   // TOP QUEUE CREDIT COUNTERS
-  // Checked, taken and returned in the same cycle.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
+  // Checked, taken and returned in the same cycle. Both next values and the
+  // start check for each of them are formed ahead, so the issue decision only
+  // selects. In the cycle that fills a slot the check is made against the
+  // count before it moves and may hold the start back by one cycle.
+  for (genvar s = 0; s < 2; s++) begin : g_credit
+    logic [7:0] credit_taken;
+    logic [7:0] credit_kept;
+    logic       covers_below;    // credit - 1 covers the need
+    logic       covers_now;
+    logic       covers_above;    // credit + 1 covers the need
+    logic       covers_taken;
+    logic       covers_kept;
+    logic [1:0] fill_covers;
+
+    assign credit_taken = link_credit[s] ? credit_q[s] : credit_q[s] - 8'd1;
+    assign credit_kept = link_credit[s] ? credit_q[s] + 8'd1 : credit_q[s];
+    assign covers_below = (credit_q[s] > slot_need_q[s]);
+    assign covers_now = (credit_q[s] >= slot_need_q[s]);
+    assign covers_above = ({1'b0, credit_q[s]} + 9'd1 >= {1'b0, slot_need_q[s]});
+    assign covers_taken = link_credit[s] ? covers_now : covers_below;
+    assign covers_kept = link_credit[s] ? covers_above : covers_now;
+
+    for (genvar i = 0; i < 2; i++) begin : g_fill_check
+      assign fill_covers[i] = (credit_q[s] > fill_need[i][s]);
+    end
+
+    always_ff @(posedge clk) begin
       if (core_reset) begin
         credit_q[s] <= TOP_QUEUE_WORDS;
-      end else if (take_credit[s] && !link_credit[s]) begin
-        credit_q[s] <= credit_q[s] - 8'd1;
-      end else if (!take_credit[s] && link_credit[s]) begin
-        credit_q[s] <= credit_q[s] + 8'd1;
+        credit_covers_q[s] <= 1'b0;
+      end else begin
+        credit_q[s] <= take_credit[s] ? credit_taken : credit_kept;
+        if (fill[s]) begin
+          credit_covers_q[s] <= fill_covers[fill_input[s]];
+        end else begin
+          credit_covers_q[s] <= take_credit[s] ? covers_taken : covers_kept;
+        end
       end
     end
   end
 
   // QUEUE WORD COUNTS AND READ POINTERS
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      for (int s = 0; s < 2; s++) begin
+  for (genvar i = 0; i < 2; i++) begin : g_queue_input
+    for (genvar s = 0; s < 2; s++) begin : g_queue_sel
+      logic [6:0] stored_read;
+      logic [6:0] stored_kept;
+
+      assign stored_read = word_written[i][s] ? stored_q[i][s] : stored_q[i][s] - 7'd1;
+      assign stored_kept = word_written[i][s] ? stored_q[i][s] + 7'd1 : stored_q[i][s];
+
+      always_ff @(posedge clk) begin
         if (core_reset) begin
           stored_q[i][s] <= 7'd0;
           read_pointer_q[i][s] <= 6'd0;
         end else begin
-          if (word_written[i][s] && !read_word[i][s]) begin
-            stored_q[i][s] <= stored_q[i][s] + 7'd1;
-          end else if (!word_written[i][s] && read_word[i][s]) begin
-            stored_q[i][s] <= stored_q[i][s] - 7'd1;
-          end
+          stored_q[i][s] <= read_word[i][s] ? stored_read : stored_kept;
           if (read_word[i][s]) begin
             read_pointer_q[i][s] <= read_pointer_q[i][s] + 6'd1;
           end
@@ -189,58 +227,94 @@ module xbar_link_scheduler (
   // nothing queued earns no credit, so a lone side's charge stops at zero, but
   // a debt is kept: a sender of long packets leaves its FIFO empty between
   // packets and must not have its last packet forgiven.
+  //
+  // A balance is charged in the cycle after its decision, from the slot
+  // registers. Fills of one slot are at least two cycles apart and starts at
+  // least nine, so the next decision always sees the charge.
   for (genvar s = 0; s < 2; s++) begin : g_fill
     logic        both;
     logic [11:0] raised;
     logic [11:0] lowered;
+    logic [11:0] charged;
 
     assign both = head_valid[0][s] & head_valid[1][s];
     assign fill[s] = ~slot_valid_q[s] & (head_valid[0][s] | head_valid[1][s]);
-    assign fill_input[s] = both ? (~input_balance_q[s][11] & (input_balance_q[s] != 12'd0)) : head_valid[1][s];
+    assign fill_input[s] = both ? input_favour_q[s] : head_valid[1][s];
     assign fill_words[s] = head_words[fill_input[s]][s];
-    assign raised = input_balance_q[s] + {1'b0, fill_words[s]};
-    assign lowered = input_balance_q[s] - {1'b0, fill_words[s]};
+    for (genvar i = 0; i < 2; i++) begin : g_need
+      assign fill_need[i][s] = (head_words[i][s][10:7] != 4'd0) ? TOP_QUEUE_WORDS : head_words[i][s][7:0];
+    end
 
-    always_ff @(posedge clk) begin
-      if (core_reset) begin
-        slot_valid_q[s] <= 1'b0;
-        input_balance_q[s] <= 12'd0;
-      end else if (fill[s]) begin
-        slot_valid_q[s] <= 1'b1;
-        if (fill_input[s]) begin
-          input_balance_q[s] <= (!both && lowered[11]) ? 12'd0 : lowered;
-        end else begin
-          input_balance_q[s] <= (!both && !raised[11]) ? 12'd0 : raised;
-        end
-      end else if (start && start_sel == s[0]) begin
-        slot_valid_q[s] <= 1'b0;
+    assign raised = input_balance_q[s] + {1'b0, slot_words_q[s]};
+    assign lowered = input_balance_q[s] - {1'b0, slot_words_q[s]};
+    always_comb begin
+      if (slot_input_q[s]) begin
+        charged = (!filled_both_q[s] && lowered[11]) ? 12'd0 : lowered;
+      end else begin
+        charged = (!filled_both_q[s] && !raised[11]) ? 12'd0 : raised;
       end
     end
 
     always_ff @(posedge clk) begin
+      if (core_reset) begin
+        slot_valid_q[s] <= 1'b0;
+        filled_q[s] <= 1'b0;
+        input_balance_q[s] <= 12'd0;
+        input_favour_q[s] <= 1'b0;
+      end else begin
+        filled_q[s] <= fill[s];
+        if (fill[s]) begin
+          slot_valid_q[s] <= 1'b1;
+        end else if (start && start_sel == s[0]) begin
+          slot_valid_q[s] <= 1'b0;
+        end
+        if (filled_q[s]) begin
+          input_balance_q[s] <= charged;
+          input_favour_q[s] <= ~charged[11] & (charged != 12'd0);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      filled_both_q[s] <= both;
       if (fill[s]) begin
         slot_input_q[s] <= fill_input[s];
         slot_words_q[s] <= fill_words[s];
-        slot_need_q[s] <= (fill_words[s][10:7] != 4'd0) ? TOP_QUEUE_WORDS : fill_words[s][7:0];
+        slot_need_q[s] <= fill_need[fill_input[s]][s];
       end
     end
   end
 
   // LINK SHARE BETWEEN THE TWO TOP QUEUES
-  // Same rule, where a side counts while its slot is ready to start.
+  // Same rule, where a side counts while its slot is ready to start. The
+  // slot still holds the started packet's word count in the next cycle.
   assign sel_raised = sel_balance_q + {1'b0, slot_words_q[0]};
   assign sel_lowered = sel_balance_q - {1'b0, slot_words_q[1]};
+  always_comb begin
+    if (started_sel_q) begin
+      sel_charged = (!started_both_q && sel_lowered[11]) ? 12'd0 : sel_lowered;
+    end else begin
+      sel_charged = (!started_both_q && !sel_raised[11]) ? 12'd0 : sel_raised;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      started_q <= 1'b0;
       sel_balance_q <= 12'd0;
-    end else if (start) begin
-      if (start_sel) begin
-        sel_balance_q <= (!(&start_ready) && sel_lowered[11]) ? 12'd0 : sel_lowered;
-      end else begin
-        sel_balance_q <= (!(&start_ready) && !sel_raised[11]) ? 12'd0 : sel_raised;
+      sel_favour_q <= 1'b0;
+    end else begin
+      started_q <= start;
+      if (started_q) begin
+        sel_balance_q <= sel_charged;
+        sel_favour_q <= ~sel_charged[11] & (sel_charged != 12'd0);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    started_sel_q <= start_sel;
+    started_both_q <= &start_ready;
   end
 
   // CLOSE EVENTS
@@ -332,7 +406,9 @@ module xbar_link_scheduler (
   assign returned_sel = stage_sel_q[1];
 
   // CHECKS
+  late_charge: assert property (@(posedge clk) disable iff (core_reset) !(started_q && start));
   for (genvar s = 0; s < 2; s++) begin : g_check
+    late_fill_charge: assert property (@(posedge clk) disable iff (core_reset) !(filled_q[s] && fill[s]));
     credit_bound: assert property (@(posedge clk) disable iff (core_reset) credit_q[s] <= TOP_QUEUE_WORDS);
     credit_taken: assert property (@(posedge clk) disable iff (core_reset) !(take_credit[s] && credit_q[s] == 8'd0));
   end

@@ -129,7 +129,6 @@ module xbar_rowgroup #(
     rst_n_q <= rst_n;
     mbist_en_q <= mbist_en;
     mbist_start_q <= mbist_start;
-    in_valid_q <= {in1_valid, in0_valid};
     in_data_q <= {in1_data, in0_data};
     in_bytes_q <= {in1_bytes, in0_bytes};
     in_last_q <= {in1_last, in0_last};
@@ -139,6 +138,16 @@ module xbar_rowgroup #(
 
   // The core leaves reset in the cycle in which the top raises fabric_ready.
   assign core_reset = ~rst_n_q | mbist_en_q;
+
+  // Words are dropped here while the core is in reset, so the reset tree
+  // reaches only register inputs and no logic path of the ingress units.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      in_valid_q <= 2'b00;
+    end else begin
+      in_valid_q <= {in1_valid, in0_valid};
+    end
+  end
 
   // INGRESS
   for (genvar i = 0; i < 2; i++) begin : g_input
