@@ -13,18 +13,20 @@ TOP_ORFS      = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/xbar_top/config.mk) \
 # The partition's view for the top: its placed database until it is routed
 ROWGROUP_ABSTRACT_SOURCE ?= 3_place
 ROWGROUP_VIEWS := $(ABSTRACT_DIR)/xbar_rowgroup.lef $(ABSTRACT_DIR)/xbar_rowgroup_slow.lib \
-                  $(ABSTRACT_DIR)/xbar_rowgroup_fast.lib
+                  $(ABSTRACT_DIR)/xbar_rowgroup_typ.lib $(ABSTRACT_DIR)/xbar_rowgroup_fast.lib
 
-.PHONY: rowgroup-abstract synth-top floorplan-top place-top early-top bump-map top-clean
+.PHONY: rowgroup-abstract synth-top floorplan-top place-top early-top bump-map top-clean top-image \
+        ir-report ir-report-selftest
 
 # PARTITION VIEWS
 ROWGROUP_SOURCE_ODB := $(ROWGROUP_RESULTS)/$(ROWGROUP_ABSTRACT_SOURCE).odb
 
 $(ROWGROUP_VIEWS) &: $(wildcard $(ROWGROUP_SOURCE_ODB)) flow/xbar_top/abstract.tcl
 	test -f $(ROWGROUP_SOURCE_ODB) || $(MAKE) rowgroup-place
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/xbar_top/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_SOURCE=$(ROWGROUP_ABSTRACT_SOURCE) ABSTRACT_DIR=$(ABSTRACT_DIR) || exit 1; \
+	    CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB)' \
+	    ABSTRACT_SOURCE=$(ROWGROUP_ABSTRACT_SOURCE) ABSTRACT_DIR=$(ABSTRACT_DIR) || exit 1; \
 	done
 
 rowgroup-abstract: $(ROWGROUP_VIEWS)
@@ -59,3 +61,22 @@ bump-map:
 	  $(if $(wildcard $(ROWGROUP_RESULTS)/2_floorplan.odb),--partition-odb $(ROWGROUP_RESULTS)/2_floorplan.odb) \
 	  $(if $(wildcard $(TOP_RESULTS)/2_floorplan.odb),--top-odb $(TOP_RESULTS)/2_floorplan.odb)
 
+
+# LAYOUT PICTURE
+TOP_IMAGE := runs/xbar_top_placed.png
+top-image: place-top
+	IMAGE_ODB=$(TOP_PLACED) IMAGE_PNG=$(TOP_IMAGE) IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -threads $(THREADS) flow/lib/save_image.tcl
+
+# IR REPORT
+# Both levels at 1.25 times the power of their sign-off runs
+IR_ROWGROUP ?= $(BUILD)/signoff/xbar_rowgroup/ir
+IR_TOP      ?= $(BUILD)/signoff/xbar_top/ir
+ir-report:
+	python3 flow/power/ir_report.py --level partition $(IR_ROWGROUP) --level top $(IR_TOP) \
+	  --out $(BUILD)/power/ir_report.txt
+
+# The report must pass on a clean case and fail on a row it cannot read
+ir-report-selftest:
+	python3 flow/power/ir_report.py --level partition tests/cases/ir_report/good --level top tests/cases/ir_report/good
+	! python3 flow/power/ir_report.py --level partition tests/cases/ir_report/bad --level top tests/cases/ir_report/good

@@ -67,5 +67,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# The partitions block M1 to M8 over 44% of the die, and the placer's congestion
+# estimate counts the nets whose boxes span them as overflow there, so its
+# routability mode only inflates cells without moving them.
 export PLACE_DENSITY          = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL  = $(FLOW_LIB_DIR)/global_connect.tcl

@@ -1,0 +1,62 @@
+include = ["signoff/xbar_top.limits.toml", "signoff/xbar_top_sources.toml"]
+design = "designs/xbar_top.json"
+
+# LAYOUT
+[files]
+synth = "build/xbar_top/results/asap7/xbar_top/base/1_2_yosys.v"
+odb = "build/xbar_top/results/asap7/xbar_top/base/6_final.odb"
+gds = "build/xbar_top/results/asap7/xbar_top/base/6_final.gds"
+
+# MODES
+# One SDC, which reads SIGNOFF_MODE for its case analysis and the shift period
+[[mode]]
+name = "func"
+sdc = ["flow/xbar_top/xbar_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/xbar_top/xbar_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/xbar_top/xbar_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/xbar_top/xbar_top.sdc"]
+
+# CROSSINGS
+# Test modes first: test_mode hands rst_n straight to the core, past its synchronizer
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer; the tester holds rst_n steady through shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "core reset, asserted asynchronously and released through xbar_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TAP reset, asynchronous by IEEE 1149.1; the tester releases it while tck is low and tms is high, so no TAP register changes on the first edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_select", "u_tap.bist_start"]
+to = ["u_bist_control_sync.first_stage*"]
+reason = "BIST select and start, tck to clk through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.*", "u_rowgroup*"]
+to = ["u_bist_status_sync.first_stage*"]
+reason = "BIST done and fail bits of the five engines, clk to tck through two flops; each holds until the next start"
+
+# POWER
+# Feed points: the top's M9 straps under the bumps (signoff/xbar_top_sources.toml)
+[power]
+mode = "func"
