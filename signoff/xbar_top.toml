@@ -25,6 +25,32 @@ sdc = ["flow/xbar_top/xbar_top.sdc"]
 name = "mbist"
 sdc = ["flow/xbar_top/xbar_top.sdc"]
 
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# Status, scan and test ports, and the data ports while scan shifts at 10 ns
+[[timing.port]]
+name = ["fabric_ready"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["in*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["out*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+
 # CROSSINGS
 # Test modes first: test_mode hands rst_n straight to the core, past its synchronizer
 [[crossing]]
