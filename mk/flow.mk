@@ -40,9 +40,13 @@ rowgroup-clean:
 	rm -rf $(ROWGROUP_WORK)
 
 # CHECKS ON THE PLACED PARTITION
+ROWGROUP_MODES = flow func shift capture mbist
+
 rowgroup-place-checks: rowgroup-place
-	$(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/checks/place_checks.tcl) \
-	  RUN_LOG_NAME_STEM=place_checks CHECK_ODB=$(ROWGROUP_PLACED)
+	for mode in $(ROWGROUP_MODES); do \
+	  $(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/checks/place_checks.tcl) RUN_LOG_NAME_STEM=place_checks_$$mode \
+	    CHECK_ODB=$(ROWGROUP_PLACED) CHECK_SDC=$(abspath flow/xbar_rowgroup/xbar_rowgroup.sdc) CHECK_MODE=$$mode || exit 1; \
+	done
 
 rowgroup-floorplan-check: rowgroup-place
 	$(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/checks/floorplan_check.tcl) \
@@ -60,3 +64,17 @@ ci-check-selftest: rowgroup-place
 # EARLY SIGN-OFF
 early-rowgroup: rowgroup-place
 	signoff run signoff/xbar_rowgroup.toml --early $(ROWGROUP_PLACED) --out $(BUILD)/signoff-early-rowgroup
+
+# TRIAL SYNTHESES
+# Cell counts at other descriptor FIFO depths, the RTL unchanged (the parameter is set at elaboration)
+ROWGROUP_TRIAL_ENTRIES ?= 4 8 12
+
+.PHONY: rowgroup-trials
+rowgroup-trials: $(MACRO_LIB)
+	for entries in $(ROWGROUP_TRIAL_ENTRIES); do \
+	  $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/xbar_rowgroup/config.mk) WORK_HOME=$(ROWGROUP_WORK)/trial_$$entries \
+	    FLOW_VARIANT=base NUM_CORES=$(THREADS) MACRO_BUILD=$(MACRO_BUILD) VERILOG_TOP_PARAMS="DESC_ENTRIES $$entries" \
+	    $(ROWGROUP_WORK)/trial_$$entries/results/asap7/xbar_rowgroup/base/1_2_yosys.v || exit 1; \
+	  grep -E "cells$$|DFF|Chip area" $(ROWGROUP_WORK)/trial_$$entries/reports/asap7/xbar_rowgroup/base/synth_stat.txt \
+	    | sed "s/^/DESC_ENTRIES=$$entries: /"; \
+	done

@@ -21,6 +21,9 @@ proc ports_in_order {patterns} {
   set buses {}
   set bterms {}
   foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
     set name [$bterm getName]
     set base $name
     regexp {^(.*)\[[0-9]+\]$} $name -> base

@@ -165,4 +165,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lengths [llength $order]
 }
 
+global_connect
 puts "stitch.tcl: $count flops in $chains chains of [join $lengths {, }] flops"

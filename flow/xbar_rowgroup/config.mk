@@ -42,7 +42,7 @@ export SYNTH_HIERARCHICAL ?= 0
 
 # FLOORPLAN
 # Width from the first synthesis at 52% utilization (doc/constraints.rst), 160 rows tall.
-ROWGROUP_WIDTH  ?= 222.48
+ROWGROUP_WIDTH  ?= 255.636
 ROWGROUP_HEIGHT  = 43.2
 export DIE_AREA  = 0 0 $(ROWGROUP_WIDTH) $(ROWGROUP_HEIGHT)
 export CORE_AREA = 0 0 $(ROWGROUP_WIDTH) $(ROWGROUP_HEIGHT)
@@ -70,6 +70,7 @@ export SCAN_CHAINS            = 12
 export SCAN_CHAIN_LIMIT       = 500
 export SCAN_SYNC_FIRST_STAGE  = *first_stage*
 export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_L
+export POST_DETAIL_PLACE_TCL  = $(FLOW_LIB_DIR)/global_connect.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL            = $(ROWGROUP_DIR)/clock.tcl

@@ -12,8 +12,8 @@ set core_width [expr {double([$core dx]) / $dbu}]
 # logic column between its two macros, whose pin edges face it: macro (1, g) mirrored
 # (pins east) on its west side, macro (0, g) upright (pins west) on its east side.
 # Neighbouring groups put their macros back to back, so no empty channel is left.
-set ingress_width 36.0
-set group_logic_width 24.0
+set ingress_width 40.0
+set group_logic_width 30.0
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -34,11 +34,11 @@ proc site_snap {x} {
 }
 
 # MACROS
-# Macro (input, group) from its instance path, e.g. gen_input[1].gen_group[2].u_sram.u_macro
+# Macro (input, group) from its instance path, g_group[g].g_input[i].u_sram.u_macro
 set slots {}
 foreach inst $macros {
   set name [$inst getName]
-  if {![regexp {\[([01])\\?\].*\[([0-3])\\?\]\.u_sram\.u_macro$} $name -> input group]} {
+  if {![regexp {g_group\\?\[([0-3])\\?\]\.g_input\\?\[([01])\\?\]\.u_sram\.u_macro$} $name -> group input]} {
     error "floorplan.tcl: cannot read input and group from $name"
   }
   if {[dict exists $slots $input,$group]} {

@@ -1,0 +1,156 @@
+Row-group partition constraints
+===============================
+
+The partition ``xbar_rowgroup`` is timed from one SDC,
+``flow/xbar_rowgroup/xbar_rowgroup.sdc``. Sign-off reads it once for each mode
+and sets ``SIGNOFF_MODE``. The flow reads it with no mode, which times the
+functional clock with ``scan_en`` left free, so that shift paths through the
+scan inputs get hold repair as well. Times are in ps and loads in fF.
+
+Clock and modes
+---------------
+
+There is one clock, ``clk``. The partition has no ``test_mode`` port, so the
+capture mode differs from the functional mode only at the top.
+
+=========  ========  ===========  ============
+Mode       Period    ``scan_en``  ``mbist_en``
+=========  ========  ===========  ============
+flow       1,000     free         free
+func       1,000     0            0
+shift      10,000    1            0
+capture    1,000     0            0
+mbist      1,000     0            1
+=========  ========  ===========  ============
+
+``mbist_en`` enters through a boundary register, so its case analysis only
+holds the register's input. The BIST paths are timed in every mode, which costs
+nothing at this period.
+
+Every mode has 30 ps of setup and 8 ps of hold uncertainty, and derates of 5%
+early and late on cells and nets. The register file has a typical view only,
+so its own delays get 10%.
+
+Port budgets
+------------
+
+Every port of the partition is registered inside it, in both directions. A
+path between the partition and the top is therefore a partition register, its
+port buffer, the wire across the top and a register at the other end. All
+delays count from the mean clock arrival at the partition's registers
+(``at_mean_arrival``), and the top balances its tree to the same insertion
+delay, so both levels count from the same instant.
+
+We take the pieces from the slow corner (Liberty SS at 0.63 V, LVT):
+
+===================================================  ========
+Piece                                                Delay
+===================================================  ========
+register clock to QN (DFFHQNx1, light load)          49
+port buffer, BUFx4 into 90 um of M5                  58
+repeater segment, BUFx4 and 90 um of M5 with RC      71
+capture register setup                               23
+setup uncertainty                                    30
+===================================================  ========
+
+A link crosses at most about 270 um of the top (three bands and the width of
+the top region). With three repeater segments that is 215 ps, so the top's
+share of a link path, wire plus setup, is about 240 ps. The partition's share,
+register, port buffer and a short wire to the east edge, is about 120 ps. Of
+the 970 ps left after uncertainty we give 600 ps to the top and 370 ps to the
+partition, which leaves each side more than twice what it needs. The same split
+serves the link credits, the errors, the BIST status and the control inputs,
+which come from top registers near the south edge or travel as far.
+
+The ingress ports go straight to the top's west pins. There the locked limits
+allow the outside 400 ps after the clock on an input and require 450 ps before
+the next edge on an output. The top adds an input or output buffer and about
+15 um of wire (35 ps), which we round to 40 and 50 ps.
+
+==============================================  =====  ===========  ======
+Ports                                           Dir    Max delay    Min
+==============================================  =====  ===========  ======
+``in*_valid``, ``_data``, ``_bytes``, ``_last``,  in     440          0
+``_sender_ready``
+``in*_credit``, ``in*_pkt_credit``              out    500          0
+``lnk*_valid``, ``_sel``, ``_data``, ``error*``   out    600          0
+``lnk*_credit``                                 in     600          0
+``rst_n``, ``mbist_en``, ``mbist_start``        in     600          0
+``scan_en``, ``scan_in``                        in     600          0
+``mbist_done``, ``mbist_fail``, ``scan_out``    out    600          0
+==============================================  =====  ===========  ======
+
+The minimum delays are 0. The earliest change from the top is a register's
+clock to output at the fast corner, about 15 ps after the common instant, so
+an input minimum of 0 is pessimistic by that much. An output minimum of 0
+asks the partition to hold its data past the edge, which covers the top
+register's hold time with the shortest wire. The flow repairs hold with a
+10 ps margin, which keeps the 5 ps that flat timing of both levels needs.
+
+Inputs are driven by a BUFx4 (the top's repeater), and outputs carry 10 fF.
+``scan_en`` reaches every scan flop and clock gate, so its 370 ps inside the
+partition pay for its buffer tree.
+
+Design rules
+------------
+
+Data transitions are held to 200 ps and clock transitions to 90 ps at every
+corner. The clock limit at the slow corner is what keeps the clock pins under
+60 ps at the typical corner. Fanout is held to 32.
+
+Floorplan
+---------
+
+The partition is 160 rows of 0.27 um, 43.2 um tall. The first synthesis at
+the planned ``DESC_ENTRIES`` of 8 gave 5,380 um2 of cells and macros, and the
+scan swap adds 0.073 um2 for each of the 4,978 flops, so 5,743 um2 in all. At
+52% the core is 11,044 um2, or 255.6 um wide (4,734 sites), which is wider than
+the plan's 222 um because the partition has 4,978 flops against the 4,300
+estimated.
+
+The eight register files stand on the core's south edge, which is a row
+boundary and keeps their M4 pins on the M4 tracks (the pins sit on a 48 nm
+pitch from the macro origin, and 2.16 um is the first height on both grids).
+From the west:
+
+==================  ======  =====================================================
+Column              Width   Contents
+==================  ======  =====================================================
+ingress             40 um   input registers, header decode, write controllers
+group g (4 times)   46.7    macro (1, g) mirrored, 30 um of logic, macro (0, g)
+link registers      28.8    link output registers and their credit pipes
+==================  ======  =====================================================
+
+Each macro's pin edge faces the logic column of its group, and neighbouring
+groups put their macros back to back, so no channel is left between macros.
+Rows are cut 1.0 um beside and 0.54 um above a macro, which covers the power
+grid's macro halo of 0.5 um. A strip of 35 rows above the macros runs the full
+width.
+
+The ingress pins are on the west edge and the link and error pins on the east
+edge, both in port order from the north, on M4. Control and test pins are on
+the south edge on M5: the clock at the centre of group 1's logic column with
+the reset and BIST pins beside it, and each chain's ``scan_in`` and
+``scan_out`` near the twelfth of the width that its flops occupy.
+
+Clock
+-----
+
+Clock wires are estimated on M5 and M6, and the tree is built of BUFx4 to
+BUFx12 with a BUFx12 root. The sixteen gates that clock the register files
+are taken off the clock net before the tree is built. Afterwards each is put
+on the tree net whose arrival brings its macro pin 50 ps ahead of the mean
+arrival at the registers that drive that macro's pins. The macro's 50 ps input
+hold is then met by the registers' clock to output, so those pins need no hold
+buffers, and the read path gains the 50 ps.
+
+Scan
+----
+
+The flow swaps each DFFHQN flop for the SDFH flop of its size and threshold
+voltage before placement. Both have only QN, so the function is unchanged,
+and each chain inverts at every flop. After global placement the flops are
+split into 12 chains of equal length by their x position, and each chain
+snakes through four columns of its slice. No chain ends on a synchronizer's
+first stage. The clock gates keep ``scan_en`` on their test enable, as the RTL
+has it.
