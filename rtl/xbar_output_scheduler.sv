@@ -16,9 +16,8 @@ module xbar_output_scheduler (
   output logic [2:0]       arrival_bytes
 );
 
-  // A turn is worth one packet of the largest size, so every queue that is
-  // short of credit is positive again after a single replenish.
-  localparam logic [11:0] QUANTUM = 12'd1153;
+  // An idle queue keeps at most one packet of the largest size in hand.
+  localparam logic [11:0] DEFICIT_CAP = 12'd1153;
 
   logic [3:0][7:0]  occupancy_q;
   logic [3:0]       filled_q;
@@ -56,6 +55,9 @@ module xbar_output_scheduler (
   logic             charge_q;
   logic             settle_q;
   logic [11:0]      served_deficit_q;
+  logic             lift_q;
+  logic             raise_q;
+  logic [11:0]      raise_amount_q;
 
   logic [3:0]       eligible;
   logic             any_positive;
@@ -70,11 +72,12 @@ module xbar_output_scheduler (
   logic [2:0]       issue_bytes;
   logic             replenish;
   logic [11:0]      charged_deficit;
-  logic [11:0]      settled_deficit;
+  logic [3:0][12:0] raised_deficit;
 
   // PACKET CHOICE
   // A queue keeps its turn while its deficit stays positive. When no filled
-  // queue is positive, every deficit is replenished and the turn moves on.
+  // queue is positive, the next filled queue takes the turn and every deficit
+  // is raised by the amount that brings it to one.
   assign eligible = filled_q & positive_q;
   assign any_positive = |eligible;
 
@@ -233,12 +236,23 @@ module xbar_output_scheduler (
   end
 
   // DEFICIT
+  // The raise follows the header read by two cycles and the charge by four,
+  // and the sign flags settle a cycle later. The next header read is at
+  // least nine cycles after the last, so the steps never meet.
   assign charged_deficit = served_deficit_q + {1'b1, ~last_index_q};
-  assign settled_deficit = deficit_q[current_q];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      raised_deficit[k] = {deficit_q[k][11], deficit_q[k]} + {1'b0, raise_amount_q};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (decode_q) begin
       served_deficit_q <= deficit_q[current_q];
+    end
+    if (lift_q) begin
+      raise_amount_q <= 12'd1 - deficit_q[current_q];
     end
   end
 
@@ -247,19 +261,25 @@ module xbar_output_scheduler (
       deficit_q <= '0;
       positive_q <= 4'b0000;
       turn_q <= 4'b0001;
+      lift_q <= 1'b0;
+      raise_q <= 1'b0;
     end else begin
+      lift_q <= replenish;
+      raise_q <= lift_q;
       if (header_issue) begin
         turn_q <= pick_onehot;
       end
-      if (replenish) begin
+      if (raise_q) begin
         for (int k = 0; k < 4; k++) begin
-          deficit_q[k] <= positive_q[k] ? QUANTUM : deficit_q[k] + QUANTUM;
+          deficit_q[k] <= (~raised_deficit[k][12] & (raised_deficit[k][11:0] > DEFICIT_CAP)) ? DEFICIT_CAP : raised_deficit[k][11:0];
         end
-        positive_q <= 4'b1111;
       end else if (charge_q) begin
         deficit_q[current_q] <= charged_deficit;
-      end else if (settle_q) begin
-        positive_q[current_q] <= ~settled_deficit[11] & (settled_deficit != 12'd0);
+      end
+      if (settle_q) begin
+        for (int k = 0; k < 4; k++) begin
+          positive_q[k] <= ~deficit_q[k][11] & (deficit_q[k] != 12'd0);
+        end
       end
     end
   end
@@ -296,10 +316,12 @@ module xbar_output_scheduler (
         else $error("turn held by more than one queue");
       assert (!decode_q || (length_q >= 14'd64 && length_q <= 14'd9216))
         else $error("packet length %0d out of range at the top", length_q);
-      assert (!(replenish && charge_q))
-        else $error("replenish and charge in one cycle");
-      assert (!header_issue || !(decode_q || charge_q || settle_q))
-        else $error("header read before the previous length was charged");
+      assert (!(raise_q && charge_q))
+        else $error("raise and charge in one cycle");
+      assert (!header_issue || !(lift_q || raise_q || decode_q || charge_q || settle_q))
+        else $error("header read before the previous deficit settled");
+      assert (!lift_q || !positive_q[current_q])
+        else $error("raise for a queue with a positive deficit");
     end
   end
 
