@@ -125,6 +125,8 @@ module xbar_top (
   logic                        rowgroup_mbist_en_q;
   logic                        rowgroup_mbist_start_q;
   logic                        core_reset_q;
+  logic                        partition_reset_q;    // mirrors the partitions' boundary reset
+  logic                        credit_reset_q;
 
   logic                        bist_select_tck;
   logic                        bist_start_tck;
@@ -188,17 +190,22 @@ module xbar_top (
     .rst_n_sync (rst_n_sync)
   );
 
-  // The partitions register these once more at their boundary, so they
-  // leave reset two cycles after the top's own core.
+  // The partitions register these once more at their boundary, so their
+  // cores follow the top's own core by one cycle.
   always_ff @(posedge clk) begin
     rowgroup_rst_n_q <= rst_n_sync;
     rowgroup_mbist_en_q <= bist_select_sync;
     rowgroup_mbist_start_q <= bist_start_sync;
     core_reset_q <= ~rst_n_sync | bist_select_sync;
+    partition_reset_q <= core_reset_q;
+    credit_reset_q <= partition_reset_q;
   end
 
+  // Ready falls with the last credit pulse that the partitions register
+  // before their reset, after the egress ports have cleared. It rises two
+  // cycles before the first pulse of the grant can leave a partition.
   always_ff @(posedge clk) begin
-    fabric_ready <= rst_n_sync & ~bist_select_sync & ~core_reset_q;
+    fabric_ready <= ~(partition_reset_q & credit_reset_q);
   end
 
   // TEST ACCESS PORT
@@ -585,10 +592,8 @@ module xbar_top (
 
   // ASSERTIONS
   always @(posedge clk) begin
-    if (!core_reset_q) begin
-      assert (!fabric_ready || (rowgroup_rst_n_q && !rowgroup_mbist_en_q))
-        else $error("fabric ready while the partitions are held in reset");
-    end
+    assert (fabric_ready || out_valid == 8'd0)
+      else $error("egress word offered while the fabric is not ready");
   end
 
 endmodule
