@@ -16,9 +16,6 @@ module xbar_output_scheduler (
   output logic [2:0]       arrival_bytes
 );
 
-  // An idle queue keeps at most one packet of the largest size in hand.
-  localparam logic [11:0] DEFICIT_CAP = 12'd1153;
-
   logic [3:0][7:0]  occupancy_q;
   logic [3:0]       filled_q;
   logic [3:0][6:0]  read_pointer_q;
@@ -58,6 +55,7 @@ module xbar_output_scheduler (
   logic             lift_q;
   logic             raise_q;
   logic [11:0]      raise_amount_q;
+  logic [3:0]       raise_mask_q;       // queues filled at the choice, and the chosen one
 
   logic [3:0]       eligible;
   logic             any_positive;
@@ -72,12 +70,12 @@ module xbar_output_scheduler (
   logic [2:0]       issue_bytes;
   logic             replenish;
   logic [11:0]      charged_deficit;
-  logic [3:0][12:0] raised_deficit;
 
   // PACKET CHOICE
   // A queue keeps its turn while its deficit stays positive. When no filled
-  // queue is positive, the next filled queue takes the turn and every deficit
-  // is raised by the amount that brings it to one.
+  // queue is positive, the next filled queue takes the turn and the deficit
+  // of every filled queue is raised by the amount that brings it to one.
+  // Deficits then stay within one largest packet of zero either way.
   assign eligible = filled_q & positive_q;
   assign any_positive = |eligible;
 
@@ -241,15 +239,12 @@ module xbar_output_scheduler (
   // least nine cycles after the last, so the steps never meet.
   assign charged_deficit = served_deficit_q + {1'b1, ~last_index_q};
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      raised_deficit[k] = {deficit_q[k][11], deficit_q[k]} + {1'b0, raise_amount_q};
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (decode_q) begin
       served_deficit_q <= deficit_q[current_q];
+    end
+    if (replenish) begin
+      raise_mask_q <= filled_q | pick_onehot;
     end
     if (lift_q) begin
       raise_amount_q <= 12'd1 - deficit_q[current_q];
@@ -271,7 +266,9 @@ module xbar_output_scheduler (
       end
       if (raise_q) begin
         for (int k = 0; k < 4; k++) begin
-          deficit_q[k] <= (~raised_deficit[k][12] & (raised_deficit[k][11:0] > DEFICIT_CAP)) ? DEFICIT_CAP : raised_deficit[k][11:0];
+          if (raise_mask_q[k]) begin
+            deficit_q[k] <= deficit_q[k] + raise_amount_q;
+          end
         end
       end else if (charge_q) begin
         deficit_q[current_q] <= charged_deficit;
