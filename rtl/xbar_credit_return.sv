@@ -33,18 +33,43 @@ module xbar_credit_return #(
     end
   end
 
+  // PENDING COUNTERS
+  // The returns arrive late in the cycle, so the counts they may lead to
+  // are formed ahead and the returns only select one.
   for (genvar o = 0; o < 8; o++) begin : g_bit
+    logic [6:0]             word_next;
+    logic [PACKET_BITS-1:0] packet_next;
+
     assign word_credit[o] = send & (word_pending_q[o] != 7'd0);
     assign packet_credit[o] = send & (packet_pending_q[o] != '0);
+
+    always_comb begin
+      case ({link_word[o], drop_word[o], word_credit[o]})
+        3'b001:         word_next = word_pending_q[o] - 7'd1;
+        3'b100, 3'b010: word_next = word_pending_q[o] + 7'd1;
+        3'b110:         word_next = word_pending_q[o] + 7'd2;
+        3'b111:         word_next = word_pending_q[o] + 7'd1;
+        default:        word_next = word_pending_q[o];
+      endcase
+    end
+
+    always_comb begin
+      case ({link_packet[o], drop_packet[o], packet_credit[o]})
+        3'b001:         packet_next = packet_pending_q[o] - PACKET_BITS'(1);
+        3'b100, 3'b010: packet_next = packet_pending_q[o] + PACKET_BITS'(1);
+        3'b110:         packet_next = packet_pending_q[o] + PACKET_BITS'(2);
+        3'b111:         packet_next = packet_pending_q[o] + PACKET_BITS'(1);
+        default:        packet_next = packet_pending_q[o];
+      endcase
+    end
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
         word_pending_q[o] <= 7'(QUEUE_WORDS);
         packet_pending_q[o] <= PACKET_BITS'(DESC_ENTRIES);
       end else begin
-        word_pending_q[o] <= word_pending_q[o] + 7'(link_word[o]) + 7'(drop_word[o]) - 7'(word_credit[o]);
-        packet_pending_q[o] <= packet_pending_q[o] + PACKET_BITS'(link_packet[o]) + PACKET_BITS'(drop_packet[o])
-                               - PACKET_BITS'(packet_credit[o]);
+        word_pending_q[o] <= word_next;
+        packet_pending_q[o] <= packet_next;
       end
     end
 

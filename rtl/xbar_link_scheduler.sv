@@ -37,13 +37,13 @@ module xbar_link_scheduler (
 
   // TOP QUEUE CREDIT
   logic [1:0][7:0]        credit_q;
-  logic [1:0]             credit_left;
+  logic [1:0]             credit_left_q;   // the credit is not zero
   logic [1:0]             credit_covers_q; // credit covers the slot's need
 
   // QUEUE CONTENTS
   logic [1:0][1:0][6:0]   stored_q;        // words written and not yet read
   logic [1:0][1:0][5:0]   read_pointer_q;
-  logic [1:0][1:0]        stored_any;
+  logic [1:0][1:0]        stored_any_q;    // the word count is not zero
 
   // WAITING PACKETS, ONE SLOT PER TOP QUEUE
   logic [1:0]             slot_valid_q;
@@ -111,14 +111,7 @@ module xbar_link_scheduler (
 
   // CREDIT CHECKS
   for (genvar s = 0; s < 2; s++) begin : g_credit_check
-    assign credit_left[s] = (credit_q[s] != 8'd0);
     assign start_ready[s] = slot_valid_q[s] & credit_covers_q[s];
-  end
-
-  for (genvar i = 0; i < 2; i++) begin : g_stored_input
-    for (genvar s = 0; s < 2; s++) begin : g_stored_sel
-      assign stored_any[i][s] = (stored_q[i][s] != 7'd0);
-    end
   end
 
   // ISSUE
@@ -134,7 +127,7 @@ module xbar_link_scheduler (
   end
   assign start_input = slot_input_q[start_sel];
 
-  assign go = active_q & credit_left[active_sel_q] & (filler_q | stored_any[active_input_q][active_sel_q]);
+  assign go = active_q & credit_left_q[active_sel_q] & (filler_q | stored_any_q[active_input_q][active_sel_q]);
   assign issue = go | start;
   assign issue_sel = active_q ? active_sel_q : start_sel;
   assign issue_input = active_q ? active_input_q : start_input;
@@ -164,6 +157,8 @@ module xbar_link_scheduler (
     logic       covers_below;    // credit - 1 covers the need
     logic       covers_now;
     logic       covers_above;    // credit + 1 covers the need
+    logic       left_taken;
+    logic       left_kept;
     logic       covers_taken;
     logic       covers_kept;
     logic [1:0] fill_covers;
@@ -173,6 +168,8 @@ module xbar_link_scheduler (
     assign covers_below = (credit_q[s] > slot_need_q[s]);
     assign covers_now = (credit_q[s] >= slot_need_q[s]);
     assign covers_above = ({1'b0, credit_q[s]} + 9'd1 >= {1'b0, slot_need_q[s]});
+    assign left_taken = link_credit[s] | (credit_q[s] > 8'd1);
+    assign left_kept = link_credit[s] | (credit_q[s] != 8'd0);
     assign covers_taken = link_credit[s] ? covers_now : covers_below;
     assign covers_kept = link_credit[s] ? covers_above : covers_now;
 
@@ -183,9 +180,11 @@ module xbar_link_scheduler (
     always_ff @(posedge clk) begin
       if (core_reset) begin
         credit_q[s] <= TOP_QUEUE_WORDS;
+        credit_left_q[s] <= 1'b1;
         credit_covers_q[s] <= 1'b0;
       end else begin
         credit_q[s] <= take_credit[s] ? credit_taken : credit_kept;
+        credit_left_q[s] <= take_credit[s] ? left_taken : left_kept;
         if (fill[s]) begin
           credit_covers_q[s] <= fill_covers[fill_input[s]];
         end else begin
@@ -196,20 +195,27 @@ module xbar_link_scheduler (
   end
 
   // QUEUE WORD COUNTS AND READ POINTERS
+  // As for the credit, the nonzero flag is formed ahead for both outcomes.
   for (genvar i = 0; i < 2; i++) begin : g_queue_input
     for (genvar s = 0; s < 2; s++) begin : g_queue_sel
       logic [6:0] stored_read;
       logic [6:0] stored_kept;
+      logic       any_read;
+      logic       any_kept;
 
       assign stored_read = word_written[i][s] ? stored_q[i][s] : stored_q[i][s] - 7'd1;
       assign stored_kept = word_written[i][s] ? stored_q[i][s] + 7'd1 : stored_q[i][s];
+      assign any_read = word_written[i][s] | (stored_q[i][s] > 7'd1);
+      assign any_kept = word_written[i][s] | (stored_q[i][s] != 7'd0);
 
       always_ff @(posedge clk) begin
         if (core_reset) begin
           stored_q[i][s] <= 7'd0;
+          stored_any_q[i][s] <= 1'b0;
           read_pointer_q[i][s] <= 6'd0;
         end else begin
           stored_q[i][s] <= read_word[i][s] ? stored_read : stored_kept;
+          stored_any_q[i][s] <= read_word[i][s] ? any_read : any_kept;
           if (read_word[i][s]) begin
             read_pointer_q[i][s] <= read_pointer_q[i][s] + 6'd1;
           end
@@ -411,11 +417,13 @@ module xbar_link_scheduler (
     late_fill_charge: assert property (@(posedge clk) disable iff (core_reset) !(filled_q[s] && fill[s]));
     credit_bound: assert property (@(posedge clk) disable iff (core_reset) credit_q[s] <= TOP_QUEUE_WORDS);
     credit_taken: assert property (@(posedge clk) disable iff (core_reset) !(take_credit[s] && credit_q[s] == 8'd0));
+    credit_flag: assert property (@(posedge clk) disable iff (core_reset) credit_left_q[s] == (credit_q[s] != 8'd0));
   end
-  header_stored: assert property (@(posedge clk) disable iff (core_reset) !(start && !stored_any[start_input][start_sel]));
+  header_stored: assert property (@(posedge clk) disable iff (core_reset) !(start && !stored_any_q[start_input][start_sel]));
   for (genvar i = 0; i < 2; i++) begin : g_check_input
     for (genvar s = 0; s < 2; s++) begin : g_check_sel
       stored_bound: assert property (@(posedge clk) disable iff (core_reset) stored_q[i][s] <= 7'd64);
+      stored_flag: assert property (@(posedge clk) disable iff (core_reset) stored_any_q[i][s] == (stored_q[i][s] != 7'd0));
     end
   end
 
