@@ -1,5 +1,29 @@
 include = ["signoff/xbar_top.limits.toml", "signoff/xbar_top_sources.toml"]
-design = "designs/xbar_top.json"
+design = "design.json"
+
+# MACROS
+# The register file's Liberty view is the run-time copy without clock-pin energy, as at the partition
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "build/lib/fakeregfile_128x64.lib", typical = "build/lib/fakeregfile_128x64.lib", fast = "build/lib/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# The row-group partition, hardened at its own level; the bench simulates its RTL
+[[macro]]
+name = "xbar_rowgroup"
+lef = "build/xbar_rowgroup/views/xbar_rowgroup.lef"
+gds = "build/xbar_rowgroup/views/xbar_rowgroup.gds"
+lib = { SS = "build/xbar_rowgroup/views/xbar_rowgroup_SS.lib", TT = "build/xbar_rowgroup/views/xbar_rowgroup_TT.lib", FF = "build/xbar_rowgroup/views/xbar_rowgroup_FF.lib" }
+model = ["rtl/xbar_clock_gate.sv", "rtl/xbar_sram.sv", "rtl/xbar_mbist.sv", "rtl/xbar_desc_fifo.sv", "rtl/xbar_ingress.sv",
+         "rtl/xbar_credit_return.sv", "rtl/xbar_link_scheduler.sv", "rtl/xbar_rowgroup.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for an SDFH scan flop before placement and stitches the 12 chains after it; the RTL leaves scan_in unread and ties scan_out low"
 
 # LAYOUT
 [files]

@@ -1,0 +1,1583 @@
+module xbar_tb;
+  import xbar_tb_pkg::*;
+
+  // CLOCKS
+  real  period_ns;
+  logic clk;
+  logic tck;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The TAP clock is free-running and out of phase with clk
+  initial begin
+    tck = 1'b0;
+    #7.3;
+    forever #20.0 tck = ~tck;
+  end
+
+  // DESIGN PORTS
+  logic             rst_n;
+  logic             trst_n;
+  logic             fabric_ready;
+  logic [PORTS-1:0] in_valid;
+  logic [63:0]      in_data [PORTS];
+  logic [2:0]       in_bytes [PORTS];
+  logic [PORTS-1:0] in_last;
+  logic [PORTS-1:0] sender_ready;
+  logic [7:0]       in_credit [PORTS];
+  logic [7:0]       in_pkt_credit [PORTS];
+  logic [PORTS-1:0] out_valid;
+  logic [63:0]      out_data [PORTS];
+  logic [2:0]       out_bytes [PORTS];
+  logic [PORTS-1:0] out_last;
+  logic [PORTS-1:0] out_ready;
+  logic             tms;
+  logic             tdi;
+  logic             tdo;
+  logic             scan_en;
+  logic             test_mode;
+  logic [59:0]      scan_in;
+  logic [59:0]      scan_out;
+
+  xbar_top dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .fabric_ready      (fabric_ready),
+    .in0_valid         (in_valid[0]),
+    .in0_data          (in_data[0]),
+    .in0_bytes         (in_bytes[0]),
+    .in0_last          (in_last[0]),
+    .in0_sender_ready  (sender_ready[0]),
+    .in0_credit        (in_credit[0]),
+    .in0_pkt_credit    (in_pkt_credit[0]),
+    .in1_valid         (in_valid[1]),
+    .in1_data          (in_data[1]),
+    .in1_bytes         (in_bytes[1]),
+    .in1_last          (in_last[1]),
+    .in1_sender_ready  (sender_ready[1]),
+    .in1_credit        (in_credit[1]),
+    .in1_pkt_credit    (in_pkt_credit[1]),
+    .in2_valid         (in_valid[2]),
+    .in2_data          (in_data[2]),
+    .in2_bytes         (in_bytes[2]),
+    .in2_last          (in_last[2]),
+    .in2_sender_ready  (sender_ready[2]),
+    .in2_credit        (in_credit[2]),
+    .in2_pkt_credit    (in_pkt_credit[2]),
+    .in3_valid         (in_valid[3]),
+    .in3_data          (in_data[3]),
+    .in3_bytes         (in_bytes[3]),
+    .in3_last          (in_last[3]),
+    .in3_sender_ready  (sender_ready[3]),
+    .in3_credit        (in_credit[3]),
+    .in3_pkt_credit    (in_pkt_credit[3]),
+    .in4_valid         (in_valid[4]),
+    .in4_data          (in_data[4]),
+    .in4_bytes         (in_bytes[4]),
+    .in4_last          (in_last[4]),
+    .in4_sender_ready  (sender_ready[4]),
+    .in4_credit        (in_credit[4]),
+    .in4_pkt_credit    (in_pkt_credit[4]),
+    .in5_valid         (in_valid[5]),
+    .in5_data          (in_data[5]),
+    .in5_bytes         (in_bytes[5]),
+    .in5_last          (in_last[5]),
+    .in5_sender_ready  (sender_ready[5]),
+    .in5_credit        (in_credit[5]),
+    .in5_pkt_credit    (in_pkt_credit[5]),
+    .in6_valid         (in_valid[6]),
+    .in6_data          (in_data[6]),
+    .in6_bytes         (in_bytes[6]),
+    .in6_last          (in_last[6]),
+    .in6_sender_ready  (sender_ready[6]),
+    .in6_credit        (in_credit[6]),
+    .in6_pkt_credit    (in_pkt_credit[6]),
+    .in7_valid         (in_valid[7]),
+    .in7_data          (in_data[7]),
+    .in7_bytes         (in_bytes[7]),
+    .in7_last          (in_last[7]),
+    .in7_sender_ready  (sender_ready[7]),
+    .in7_credit        (in_credit[7]),
+    .in7_pkt_credit    (in_pkt_credit[7]),
+    .out0_valid        (out_valid[0]),
+    .out0_data         (out_data[0]),
+    .out0_bytes        (out_bytes[0]),
+    .out0_last         (out_last[0]),
+    .out0_ready        (out_ready[0]),
+    .out1_valid        (out_valid[1]),
+    .out1_data         (out_data[1]),
+    .out1_bytes        (out_bytes[1]),
+    .out1_last         (out_last[1]),
+    .out1_ready        (out_ready[1]),
+    .out2_valid        (out_valid[2]),
+    .out2_data         (out_data[2]),
+    .out2_bytes        (out_bytes[2]),
+    .out2_last         (out_last[2]),
+    .out2_ready        (out_ready[2]),
+    .out3_valid        (out_valid[3]),
+    .out3_data         (out_data[3]),
+    .out3_bytes        (out_bytes[3]),
+    .out3_last         (out_last[3]),
+    .out3_ready        (out_ready[3]),
+    .out4_valid        (out_valid[4]),
+    .out4_data         (out_data[4]),
+    .out4_bytes        (out_bytes[4]),
+    .out4_last         (out_last[4]),
+    .out4_ready        (out_ready[4]),
+    .out5_valid        (out_valid[5]),
+    .out5_data         (out_data[5]),
+    .out5_bytes        (out_bytes[5]),
+    .out5_last         (out_last[5]),
+    .out5_ready        (out_ready[5]),
+    .out6_valid        (out_valid[6]),
+    .out6_data         (out_data[6]),
+    .out6_bytes        (out_bytes[6]),
+    .out6_last         (out_last[6]),
+    .out6_ready        (out_ready[6]),
+    .out7_valid        (out_valid[7]),
+    .out7_data         (out_data[7]),
+    .out7_bytes        (out_bytes[7]),
+    .out7_last         (out_last[7]),
+    .out7_ready        (out_ready[7]),
+    .tck               (tck),
+    .trst_n            (trst_n),
+    .tms               (tms),
+    .tdi               (tdi),
+    .tdo               (tdo),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  xbar_tb_tap u_tap (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo)
+  );
+
+  // BENCH STATE
+  localparam int LENGTH_FIXED = 0;
+  localparam int LENGTH_SHORT = 1;
+  localparam int LENGTH_MIXED = 2;
+  localparam int LENGTH_SOME_LONG = 3;
+
+  // Output 0 gives each of four backlogged row groups at least 1/(1 + 3 x 1.5) = 18% of its words, and
+  // input 0 gets at least 40% of its row group's share, so a 189-word packet behind a full top queue
+  // leaves within (128 + 189 / 0.4) / 0.18 = 3,340 cycles; the bound adds one deficit round.
+  localparam int LONG_BOUND = 4000;
+  localparam int EGRESS_WORDS = 3;
+
+  string         test_name;
+  longint        cycle;
+  int            error_count;
+  int            error_limit;
+  int            tap_errors_seen;
+  bit            checks_on;
+  bit            reset_window;       // a reset was started and fabric_ready has not fallen yet
+  bit            ready_before;       // fabric_ready at the previous edge
+  longint        ready_rise_cycle;
+  longint        ready_fall_cycle;
+  int            ready_falls;
+  register_model registers;
+
+  // senders
+  int            word_credit [PORTS][PORTS];
+  int            desc_credit [PORTS][PORTS];
+  packet         current [PORTS];
+  int            next_index [PORTS];
+  int            driven_index [PORTS];
+  bit            started [PORTS];
+  packet         offers [PORTS][$];
+  int            serial [PORTS];
+  int            deck [PORTS][$];
+  int            pending_length [PORTS];   // drawn once, so a long packet waits for its credit; 0 for configuration
+  bit            generate_on [PORTS];
+  logic [7:0]    dest_mask [PORTS];
+  int            length_mode [PORTS];
+  int            fixed_length [PORTS];
+  int            config_permille [PORTS];
+  bit            whole_packet [PORTS];
+  longint        packets_in [PORTS];
+
+  // egress MACs and scoreboard
+  packet         expected [PORTS][PORTS][$];
+  packet         open_packet [PORTS];
+  int            open_index [PORTS];
+  packet         config_cursor;
+  int            ready_permille [PORTS];
+  bit            ready_held_low [PORTS];
+  bit            held_valid [PORTS];
+  bit            held_taken [PORTS];
+  logic [63:0]   held_data [PORTS];
+  logic [2:0]    held_bytes [PORTS];
+  bit            held_last [PORTS];
+  longint        packets_out [PORTS];
+  longint        words_out [PORTS];
+  longint        last_move [PORTS];
+  longint        longest_gap [PORTS];
+  longint        last_progress;
+
+  // figures
+  bit            window_on;
+  longint        window_cycles;
+  longint        moved [PORTS];
+  longint        moved_from [PORTS][PORTS];
+  int            latency_max;
+  int            latency_min;
+  int            latency_count;
+  longint        long_max;           // header in to last word out of tracked packets
+  int            long_count;
+  bit            long_tracking;
+  bit            scratch_writes;     // generated configuration packets may write SCRATCH
+
+  // credit bound per row group and output
+  longint        credit_group [PORTS/2][PORTS];
+  longint        delivered_group [PORTS/2][PORTS];
+  longint        dropped_group [PORTS/2][PORTS];
+  longint        held_most;
+
+  // REPORTING
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (error_count >= error_limit) begin
+      $display("BENCH FAIL");
+      $error("%0d errors in test %s", error_count, test_name);
+    end
+  endfunction
+
+  function automatic string word_text(logic [63:0] data, bit last, logic [2:0] bytes);
+    return $sformatf("%016h last %0b bytes %0d", data, last, bytes);
+  endfunction
+
+  // TRAFFIC GENERATION
+  function automatic int draw_length(int port);
+    int pick;
+    case (length_mode[port])
+      LENGTH_FIXED: return fixed_length[port];
+      LENGTH_SHORT: return MIN_LENGTH + int'($urandom % 300);
+      LENGTH_MIXED: begin
+        pick = int'($urandom % 4);
+        if (pick < 2) return MIN_LENGTH;
+        if (pick == 2) return 65 + int'($urandom % 1454);
+        return 1519 + int'($urandom % (MAX_LENGTH - 1518));
+      end
+      default: begin
+        pick = int'($urandom % 16);
+        if (pick == 0) return 1519 + int'($urandom % (MAX_LENGTH - 1518));
+        if (pick < 4) return 301 + int'($urandom % 1218);
+        return MIN_LENGTH + int'($urandom % 237);
+      end
+    endcase
+  endfunction
+
+  function automatic packet data_packet(int port, int dest, int length);
+    packet pk = new(port);
+    pk.words.push_back(make_header(dest, length, 0, port, serial[port]));
+    serial[port]++;
+    for (int index = 1; index < words_of(length); index++) begin
+      pk.words.push_back(random_word());
+    end
+    pk.bytes = last_bytes(length);
+    pk.classify();
+    return pk;
+  endfunction
+
+  function automatic packet config_packet(int port, int reply, logic [63:0] commands[$], int length = 0);
+    packet pk = new(port);
+    if (length == 0) length = 8 * commands.size();
+    pk.words.push_back(make_header(CONFIG_DEST, length, reply, port, serial[port]));
+    serial[port]++;
+    foreach (commands[index]) pk.words.push_back(commands[index]);
+    pk.bytes = last_bytes(length);
+    pk.classify();
+    return pk;
+  endfunction
+
+  // Commands whose answers are known in clean traffic
+  function automatic packet random_config(int port, int reply);
+    logic [63:0] commands[$];
+    int count = 8 + int'($urandom % 9);
+    for (int index = 0; index < count; index++) begin
+      case ($urandom % 6)
+        0: commands.push_back(command(ADDRESS_ID));
+        1: commands.push_back(command(ADDRESS_PARAMETERS));
+        2: commands.push_back(command(scratch_writes ? ADDRESS_SCRATCH : ADDRESS_ID, $urandom, 1'b1));
+        3: commands.push_back(command(error_address(int'($urandom % PORTS), int'($urandom % 3))));
+        4: commands.push_back(command(16'($urandom)));
+        default: commands.push_back(command(ADDRESS_SCRATCH));
+      endcase
+    end
+    return config_packet(port, reply, commands);
+  endfunction
+
+  function automatic bit can_start(int port, int queue, int need);
+    return desc_credit[port][queue] >= 1 && word_credit[port][queue] >= need;
+  endfunction
+
+  // Next packet of a port: a directed offer, else a generated one. Destinations are dealt from a
+  // shuffled deck of the allowed outputs, so every input sends each output its share in every round
+  // and the load stays uniform over short windows. A queue without credit is passed over for now, and
+  // when no queue left in the deck has credit, any queue with credit is taken.
+  function automatic void start_packet(int port);
+    int length;
+    int need;
+    bit is_config;
+    int pick;
+    int dest;
+    int choices[$];
+    if (offers[port].size() > 0) begin
+      current[port] = offers[port].pop_front();
+      next_index[port] = 0;
+      started[port] = 1'b0;
+      return;
+    end
+    if (!generate_on[port] || dest_mask[port] == 0) return;
+
+    if (deck[port].size() == 0) begin
+      for (int dest = 0; dest < PORTS; dest++) begin
+        if (dest_mask[port][dest]) deck[port].push_back(dest);
+      end
+      deck[port].shuffle();
+    end
+    if (pending_length[port] < 0) pending_length[port] = int'($urandom % 1000) < config_permille[port] ? 0 : draw_length(port);
+    length = pending_length[port];
+    is_config = length == 0;
+    need = 1;
+    if (whole_packet[port]) need = is_config ? 17 : (words_of(length) < QUEUE_WORDS ? words_of(length) : QUEUE_WORDS);
+    pick = -1;
+    foreach (deck[port][index]) begin
+      if (pick < 0 && can_start(port, deck[port][index], need)) pick = index;
+    end
+    if (pick >= 0) begin
+      dest = deck[port][pick];
+      deck[port].delete(pick);
+    end else begin
+      for (int queue = 0; queue < PORTS; queue++) begin
+        if (dest_mask[port][queue] && can_start(port, queue, need)) choices.push_back(queue);
+      end
+      if (choices.size() == 0) return;
+      dest = choices[$urandom % choices.size()];
+    end
+    current[port] = is_config ? random_config(port, dest) : data_packet(port, dest, length);
+    pending_length[port] = -1;
+    current[port].long_tracked = long_tracking && current[port].total > 100;
+    next_index[port] = 0;
+    started[port] = 1'b0;
+  endfunction
+
+  // INGRESS
+  function automatic void word_taken(int port);
+    packet pk = current[port];
+    int index = driven_index[port];
+    if (pk == null || index < 0) return;
+    if (index == 0) begin
+      pk.header_in = cycle;
+      started[port] = 1'b1;
+      packets_in[port]++;
+      if (pk.egress >= 0) expected[port][pk.egress].push_back(pk);
+    end
+    if (index < pk.total) pk.time_in.push_back(cycle);
+    if (pk.egress < 0 || index >= pk.total) dropped_group[port / 2][pk.charge]++;
+    if (index == pk.words.size() - 1) begin
+      while (pk.time_in.size() < pk.total) pk.time_in.push_back(cycle);
+      if (pk.error != NO_ERROR) registers.add_error(port, pk.error, pk.header_in, cycle);
+      current[port] = null;
+    end
+  endfunction
+
+  function automatic void abandon(int port);
+    if (current[port] != null && !started[port] && current[port].header_in == 0) begin
+      offers[port].push_front(current[port]);
+    end
+    current[port] = null;
+    driven_index[port] = -1;
+  endfunction
+
+  function automatic void sample_credit(int port, bit ready);
+    logic [7:0] words = in_credit[port];
+    logic [7:0] descs = in_pkt_credit[port];
+    if (checks_on && (words != 0 || descs != 0)) begin
+      if (!ready) fail($sformatf("in%0d credit %02h/%02h while fabric_ready is low", port, words, descs));
+      else if (!sender_ready[port]) fail($sformatf("in%0d credit %02h/%02h while in%0d_sender_ready is low", port, words, descs, port));
+      else if (cycle - ready_rise_cycle < 2) fail($sformatf("in%0d credit %02h/%02h %0d cycles after fabric_ready rose", port, words, descs, cycle - ready_rise_cycle));
+    end
+    if (checks_on && ^{words, descs} === 1'bx) fail($sformatf("in%0d credit is unknown", port));
+    for (int queue = 0; queue < PORTS; queue++) begin
+      if (words[queue]) credit_group[port / 2][queue]++;
+    end
+    if (!ready || !sender_ready[port]) begin
+      for (int queue = 0; queue < PORTS; queue++) begin
+        word_credit[port][queue] = 0;
+        desc_credit[port][queue] = 0;
+      end
+      abandon(port);
+      return;
+    end
+    for (int queue = 0; queue < PORTS; queue++) begin
+      word_credit[port][queue] += int'(words[queue]);
+      desc_credit[port][queue] += int'(descs[queue]);
+      if (word_credit[port][queue] > QUEUE_WORDS) fail($sformatf("in%0d holds %0d word credits toward output %0d", port, word_credit[port][queue], queue));
+      if (desc_credit[port][queue] > DESC_ENTRIES) fail($sformatf("in%0d holds %0d descriptor credits toward output %0d", port, desc_credit[port][queue], queue));
+    end
+  endfunction
+
+  function automatic void drive_sender(int port, bit ready);
+    packet pk;
+    int index;
+    int queue;
+    bit last;
+    driven_index[port] = -1;
+    if (ready && sender_ready[port] && checks_on) begin
+      if (current[port] == null) start_packet(port);
+      pk = current[port];
+      if (pk != null) begin
+        index = next_index[port];
+        queue = pk.charge;
+        if (word_credit[port][queue] >= 1 && (index > 0 || desc_credit[port][queue] >= 1)) begin
+          word_credit[port][queue]--;
+          if (index == 0) desc_credit[port][queue]--;
+          last = index == pk.words.size() - 1;
+          in_valid[port] <= 1'b1;
+          in_data[port] <= pk.words[index];
+          in_last[port] <= last;
+          in_bytes[port] <= last ? 3'(pk.bytes) : 3'($urandom);
+          driven_index[port] = index;
+          next_index[port] = index + 1;
+          return;
+        end
+      end
+    end
+    in_valid[port] <= 1'b0;
+    in_data[port] <= random_word();
+    in_last[port] <= 1'($urandom);
+    in_bytes[port] <= 3'($urandom);
+  endfunction
+
+  // CONFIGURATION ANSWERS
+  function automatic void evaluate(packet pk, int index);
+    logic [63:0] word;
+    logic [31:0] low;
+    logic [31:0] high;
+    if (index == 0) begin
+      pk.answer_min.push_back(pk.answer_header());
+      pk.answer_max.push_back(pk.answer_header());
+      pk.evaluated_at.push_back(cycle);
+      return;
+    end
+    word = pk.forwarded[index];
+    if (index >= pk.time_in.size()) begin
+      fail($sformatf("in%0d configuration word %0d answered before it entered the fabric", pk.source, index));
+      pk.time_in.push_back(cycle);
+    end
+    registers.read_range(word[47:32], pk.time_in[index], cycle, low, high);
+    pk.answer_min.push_back({word[63:32], low});
+    pk.answer_max.push_back({word[63:32], high});
+    pk.evaluated_at.push_back(cycle);
+    if (word[63]) registers.write(word[47:32], word[31:0], pk.time_in[index], cycle);
+  endfunction
+
+  function automatic void evaluate_through(packet pk, int index);
+    while (pk.answer_min.size() <= index && pk.answer_min.size() < pk.total) evaluate(pk, pk.answer_min.size());
+  endfunction
+
+  function automatic void check_answer(int port, packet pk, int index, logic [63:0] data);
+    logic [63:0] low = pk.answer_min[index];
+    logic [63:0] high = pk.answer_max[index];
+    logic [63:0] word = pk.forwarded[index];
+    int counter;
+    if (data[63:32] !== low[63:32] || data[31:0] < low[31:0] || data[31:0] > high[31:0]) begin
+      if (low == high) fail($sformatf("out%0d answer word %0d from in%0d is %016h, expected %016h", port, index, pk.source, data, low));
+      else fail($sformatf("out%0d answer word %0d from in%0d is %016h, expected %08h with low half %08h to %08h",
+                          port, index, pk.source, data, low[63:32], low[31:0], high[31:0]));
+    end
+    if (pk.file_words.size() > index && (pk.file_words[index] < low || pk.file_words[index] > high)) begin
+      fail($sformatf("reference model answers %016h for word %0d from in%0d, the bench's rules %016h to %016h",
+                     pk.file_words[index], index, pk.source, low, high));
+    end
+    counter = registers.counter(word[47:32]);
+    if (index > 0 && !word[63] && counter >= 0 && pk.evaluated_at[index] == cycle) begin
+      registers.rebase(counter, int'(data[31:0]), pk.time_in[index], cycle);
+    end
+  endfunction
+
+  // EGRESS
+  function automatic void egress_word(int port, logic [63:0] data, bit last, logic [2:0] bytes);
+    packet pk;
+    int index;
+    int source;
+    logic [63:0] want;
+    bit want_last;
+    logic [2:0] want_bytes;
+    if (open_packet[port] == null) begin
+      source = source_of(data);
+      if (expected[source][port].size() == 0) begin
+        fail($sformatf("out%0d header %016h names in%0d, which has no packet outstanding to out%0d", port, data, source, port));
+        return;
+      end
+      pk = expected[source][port][0];
+      if (pk.is_config) begin
+        if (config_cursor != null && config_cursor != pk) evaluate_through(config_cursor, config_cursor.total - 1);
+        config_cursor = pk;
+      end
+      pk.header_out = cycle;
+      if (pk.timed) begin
+        latency_count++;
+        if (cycle - pk.header_in > latency_max) latency_max = int'(cycle - pk.header_in);
+        if (cycle - pk.header_in < latency_min) latency_min = int'(cycle - pk.header_in);
+      end
+      open_packet[port] = pk;
+      open_index[port] = 0;
+    end
+
+    pk = open_packet[port];
+    index = open_index[port];
+    want_last = index == pk.total - 1;
+    want_bytes = want_last ? 3'(pk.out_bytes) : 3'd7;
+    if (pk.is_config) begin
+      evaluate_through(pk, index);
+      pk.observed.push_back(data);
+      check_answer(port, pk, index, data);
+    end else begin
+      want = pk.forwarded[index];
+      if (data !== want) fail($sformatf("out%0d word %0d of %0d from in%0d is %016h, expected %016h", port, index, pk.total, pk.source, data, want));
+    end
+    if (last !== want_last || bytes !== want_bytes) begin
+      fail($sformatf("out%0d word %0d of %0d from in%0d has last %b bytes %0d, expected last %0b bytes %0d",
+                     port, index, pk.total, pk.source, last, bytes, want_last, want_bytes));
+    end
+    delivered_group[pk.source / 2][port]++;
+    if (window_on) moved_from[pk.source][port]++;
+    open_index[port] = index + 1;
+    if (want_last || last) begin
+      expected[pk.source][port].delete(0);
+      open_packet[port] = null;
+      packets_out[port]++;
+      pk.last_out = cycle;
+      if (pk.long_tracked) begin
+        long_count++;
+        if (cycle - pk.header_in > long_max) long_max = cycle - pk.header_in;
+      end
+    end
+  endfunction
+
+  function automatic void sample_egress(int port, bit ready);
+    bit taken = out_valid[port] && out_ready[port];
+    if (!checks_on) return;
+    if (out_valid[port] !== 1'b0 && out_valid[port] !== 1'b1) fail($sformatf("out%0d_valid is unknown", port));
+    if (out_valid[port] && !ready) fail($sformatf("out%0d_valid is high while fabric_ready is low", port));
+    if (held_valid[port] && !held_taken[port] && !reset_window && ready && ready_before) begin
+      if (!out_valid[port] || out_data[port] !== held_data[port] || out_bytes[port] !== held_bytes[port] || out_last[port] !== held_last[port]) begin
+        fail($sformatf("out%0d changed before it was taken: %s, was %s", port,
+                       out_valid[port] ? word_text(out_data[port], out_last[port], out_bytes[port]) : "no word",
+                       word_text(held_data[port], held_last[port], held_bytes[port])));
+      end
+    end
+    held_valid[port] = out_valid[port];
+    held_taken[port] = taken;
+    held_data[port] = out_data[port];
+    held_bytes[port] = out_bytes[port];
+    held_last[port] = out_last[port];
+    if (!taken || !ready) return;
+
+    egress_word(port, out_data[port], out_last[port], out_bytes[port]);
+    words_out[port]++;
+    last_progress = cycle;
+    if (window_on) begin
+      moved[port]++;
+      if (cycle - last_move[port] > longest_gap[port]) longest_gap[port] = cycle - last_move[port];
+    end
+    last_move[port] = cycle;
+  endfunction
+
+  function automatic void drive_ready(int port);
+    if (ready_held_low[port]) out_ready[port] <= 1'b0;
+    else if (ready_permille[port] >= 1000) out_ready[port] <= 1'b1;
+    else out_ready[port] <= int'($urandom % 1000) < ready_permille[port];
+  endfunction
+
+  // Word credits come back only for words that the top has taken. Besides the top queue, words that
+  // the egress stage has read but not yet sent (its register and two-word skid buffer) count here.
+  function automatic void check_credit_bound();
+    longint held;
+    for (int group = 0; group < PORTS / 2; group++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        held = credit_group[group][port] - 2 * QUEUE_WORDS - dropped_group[group][port] - delivered_group[group][port];
+        if (held > held_most) held_most = held;
+        if (held > TOP_QUEUE_WORDS + EGRESS_WORDS) begin
+          fail($sformatf("row group %0d returned %0d word credits toward out%0d (%0d for dropped words) for %0d words delivered",
+                         group, credit_group[group][port] - 2 * QUEUE_WORDS, port, dropped_group[group][port], delivered_group[group][port]));
+        end
+      end
+    end
+  endfunction
+
+  // The fabric drops everything at a reset, and the MACs drop their open packets
+  function automatic void forget_traffic();
+    for (int source = 0; source < PORTS; source++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        expected[source][port].delete();
+      end
+    end
+    for (int group = 0; group < PORTS / 2; group++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        credit_group[group][port] = 0;
+        delivered_group[group][port] = 0;
+        dropped_group[group][port] = 0;
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      open_packet[port] = null;
+    end
+    config_cursor = null;
+    registers.reset(cycle);
+  endfunction
+
+  // EDGE PROCESS
+  always @(posedge clk) begin
+    bit ready;
+    cycle++;
+    ready = fabric_ready === 1'b1;
+    if (checks_on && fabric_ready !== 1'b0 && fabric_ready !== 1'b1) fail("fabric_ready is unknown");
+    if (ready && !ready_before) begin
+      ready_rise_cycle = cycle;
+      last_progress = cycle;
+    end
+    if (u_tap.errors != tap_errors_seen) begin
+      tap_errors_seen = u_tap.errors;
+      fail("tdo is not low outside the shift states");
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      if (in_valid[port] && ready) word_taken(port);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      sample_egress(port, ready);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      sample_credit(port, ready);
+    end
+    if (!ready && ready_before) begin
+      ready_fall_cycle = cycle;
+      ready_falls++;
+      reset_window = 1'b0;
+      forget_traffic();
+    end
+    if (checks_on) check_credit_bound();
+    if (window_on) window_cycles++;
+    if (checks_on && ready && cycle - last_progress > 4000 && outstanding() > 0) begin
+      fail($sformatf("no word has left the fabric for %0d cycles with %0d packets outstanding", cycle - last_progress, outstanding()));
+      last_progress = cycle;
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      drive_sender(port, ready);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      drive_ready(port);
+    end
+    ready_before = ready;
+  end
+
+  function automatic int outstanding();
+    int count = 0;
+    for (int source = 0; source < PORTS; source++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        count += expected[source][port].size();
+      end
+    end
+    return count;
+  endfunction
+
+  // SEQUENCE HELPERS
+  // The serial acts on falling edges of clk, so the edge process sees each change whole.
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic set_traffic(logic [7:0] ports, logic [7:0] dests, int mode, int length = MIN_LENGTH, bit whole = 1'b1, int config_share = 0);
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) begin
+        generate_on[port] = 1'b1;
+        dest_mask[port] = dests;
+        length_mode[port] = mode;
+        fixed_length[port] = length;
+        whole_packet[port] = whole;
+        config_permille[port] = config_share;
+        deck[port].delete();
+        pending_length[port] = -1;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int port = 0; port < PORTS; port++) begin
+      generate_on[port] = 1'b0;
+    end
+  endtask
+
+  function automatic bit senders_idle();
+    for (int port = 0; port < PORTS; port++) begin
+      if (current[port] != null || offers[port].size() > 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Wait for every packet to leave, then for the credit to settle
+  task automatic drain(int limit = 20000);
+    int waited = 0;
+    stop_traffic();
+    while ((!senders_idle() || outstanding() > 0) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%0d packets still outstanding after %0d cycles", outstanding(), limit));
+      for (int source = 0; source < PORTS; source++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (expected[source][port].size() > 0) begin
+            $display("  in%0d to out%0d: %0d packets, first header %016h", source, port,
+                     expected[source][port].size(), expected[source][port][0].forwarded[0]);
+          end
+        end
+      end
+    end
+    wait_cycles(64);
+  endtask
+
+  task automatic check_credit_returned();
+    for (int port = 0; port < PORTS; port++) begin
+      if (!sender_ready[port]) continue;
+      for (int queue = 0; queue < PORTS; queue++) begin
+        if (word_credit[port][queue] != QUEUE_WORDS || desc_credit[port][queue] != DESC_ENTRIES) begin
+          fail($sformatf("in%0d holds %0d word and %0d descriptor credits toward out%0d after draining, expected %0d and %0d",
+                         port, word_credit[port][queue], desc_credit[port][queue], queue, QUEUE_WORDS, DESC_ENTRIES));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_ready(bit level, int limit, output int waited);
+    waited = 0;
+    while (fabric_ready !== level && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic send(packet pk);
+    offers[pk.source].push_back(pk);
+  endtask
+
+  // Offer a packet and wait until it has left, or was dropped and its credit returned
+  task automatic send_and_wait(packet pk, int limit = 5000);
+    int waited = 0;
+    send(pk);
+    while ((offers[pk.source].size() > 0 || current[pk.source] == pk || (pk.egress >= 0 && pk.last_out == 0)) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("packet %016h from in%0d did not leave within %0d cycles", pk.words[0], pk.source, limit));
+  endtask
+
+  // Core reset alone: check the reset bounds of the specification
+  task automatic pulse_rst_n(int low_cycles, int late_port = -1);
+    int waited;
+    wait_cycles(1);
+    reset_window = 1'b1;
+    rst_n = 1'b0;
+    wait_ready(1'b0, 20, waited);
+    if (fabric_ready !== 1'b0 || waited > 4) fail($sformatf("fabric_ready fell %0d cycles after rst_n, expected within 4", waited));
+    if (late_port >= 0) sender_ready[late_port] = 1'b0;
+    wait_cycles(low_cycles);
+    rst_n = 1'b1;
+    wait_ready(1'b1, 40, waited);
+    if (fabric_ready !== 1'b1 || waited < 3 || waited > 8) fail($sformatf("fabric_ready rose %0d cycles after rst_n, expected 3 to 8", waited));
+  endtask
+
+  task automatic power_on();
+    int waited;
+    logic [63:0] captured;
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    sender_ready = '0;
+    in_valid = '0;
+    in_last = '0;
+    out_ready = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      in_data[port] = '0;
+      in_bytes[port] = '0;
+    end
+    wait_cycles(4);
+    sender_ready = '1;
+    tap(u_tap.REQUEST_START, 0, 0, captured);
+    wait_cycles(3);
+    checks_on = 1'b1;
+    rst_n = 1'b1;
+    wait_ready(1'b1, 40, waited);
+    if (fabric_ready !== 1'b1 || waited < 3 || waited > 8) fail($sformatf("fabric_ready rose %0d cycles after rst_n, expected 3 to 8", waited));
+    last_progress = cycle;
+  endtask
+
+  task automatic open_window();
+    window_on = 1'b1;
+    window_cycles = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      moved[port] = 0;
+      longest_gap[port] = 0;
+      last_move[port] = cycle;
+      for (int source = 0; source < PORTS; source++) moved_from[source][port] = 0;
+    end
+  endtask
+
+  function automatic real share(longint part, longint whole);
+    return whole > 0 ? 100.0 * real'(part) / real'(whole) : 0.0;
+  endfunction
+
+  function automatic real lowest_occupancy();
+    real lowest = 100.0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (share(moved[port], window_cycles) < lowest) lowest = share(moved[port], window_cycles);
+    end
+    return lowest;
+  endfunction
+
+  function automatic void print_occupancy(string what);
+    string line = "";
+    for (int port = 0; port < PORTS; port++) line = {line, $sformatf(" %0.1f", share(moved[port], window_cycles))};
+    $display("%s: share of %0d cycles that moved a word, per output:%s", what, window_cycles, line);
+  endfunction
+
+  // CONFIGURATION ACCESS
+  // One read or write through a configuration packet from port 0; returns the register's value before it
+  task automatic access(logic [15:0] address, logic [31:0] data, bit write, int reply, output logic [31:0] value);
+    logic [63:0] commands[$];
+    packet pk;
+    commands.push_back(command(address, data, write));
+    repeat (7) commands.push_back(command(ADDRESS_ID));
+    pk = config_packet(0, reply, commands);
+    send_and_wait(pk);
+    value = pk.observed.size() > 1 ? pk.observed[1][31:0] : 'x;
+  endtask
+
+  // TAP ACCESS
+  task automatic tap(int request, logic [63:0] data, int length, output logic [63:0] result);
+    u_tap.request_data = data;
+    u_tap.request_length = length;
+    u_tap.request = request;
+    wait (u_tap.request == u_tap.REQUEST_NONE);
+    result = u_tap.result;
+  endtask
+
+  task automatic tap_ir(logic [3:0] instruction);
+    logic [63:0] captured;
+    tap(u_tap.REQUEST_IR, 64'(instruction), 4, captured);
+    if (captured[3:0] !== 4'b0001) fail($sformatf("Capture-IR gave %b, expected 0001", captured[3:0]));
+  endtask
+
+  task automatic tap_write_ctrl(logic [1:0] value);
+    logic [63:0] captured;
+    tap_ir(IR_MBIST_CTRL);
+    tap(u_tap.REQUEST_DR, 64'(value), 2, captured);
+  endtask
+
+  task automatic tap_status(output logic [9:0] status);
+    logic [63:0] captured;
+    tap_ir(IR_MBIST_STATUS);
+    tap(u_tap.REQUEST_DR, 64'd0, 10, captured);
+    status = captured[9:0];
+  endtask
+
+  // trst_n alone, then IDCODE read from the first tck cycle after it rises
+  task automatic tap_reset_and_idcode();
+    logic [63:0] captured;
+    tap(u_tap.REQUEST_TRST, 64'd0, 32, captured);
+    if (captured[31:0] !== IDCODE) fail($sformatf("IDCODE read %08h after trst_n, expected %08h", captured[31:0], IDCODE));
+  endtask
+
+  // Run the engines after select is set; returns the status and the clk cycles from start to done
+  task automatic run_mbist(output logic [9:0] status, output int cycles_low, output int cycles_high);
+    logic [63:0] sample;
+    realtime previous;
+    realtime start_time;
+    int polls = 0;
+    tap_write_ctrl(2'b11);
+    start_time = u_tap.update_time;
+    previous = start_time;
+    tap_ir(IR_MBIST_STATUS);
+    do begin
+      previous = u_tap.capture_time;
+      tap(u_tap.REQUEST_SAMPLE, 64'd0, 5, sample);
+      polls++;
+    end while (sample[4:0] !== 5'b11111 && polls < 60);
+    tap(u_tap.REQUEST_IDLE, 64'd0, 1, sample);
+    cycles_high = int'((u_tap.capture_time - start_time) / period_ns);
+    cycles_low = int'((previous - start_time) / period_ns);
+    if (polls >= 60) fail($sformatf("memory BIST not done after %0d polls: done bits %b", polls, sample[4:0]));
+    tap_status(status);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real occupancy;
+    set_traffic(8'hFF, 8'hFF, LENGTH_FIXED);
+    wait_cycles(600);
+    open_window();
+    wait_cycles(4000);
+    window_on = 1'b0;
+    occupancy = lowest_occupancy();
+    print_occupancy("workload");
+    $display("FIGURE occupancy_pct %0.2f", occupancy);
+    if (occupancy < 95.0) fail($sformatf("lowest output occupancy %0.2f%% is below 95%%", occupancy));
+    drain();
+    check_credit_returned();
+  endtask
+
+  task automatic test_latency();
+    int order[$];
+    packet pk;
+    for (int pair = 0; pair < PORTS * PORTS; pair++) order.push_back(pair);
+    order.shuffle();
+    wait_cycles(100);
+    foreach (order[index]) begin
+      pk = data_packet(order[index] / PORTS, order[index] % PORTS, MIN_LENGTH + int'($urandom % 200));
+      pk.timed = 1'b1;
+      send_and_wait(pk);
+      wait_cycles(4);
+    end
+    $display("latency: header in to header out over %0d uncontended packets, %0d to %0d cycles", latency_count, latency_min, latency_max);
+    $display("FIGURE max_latency_cycles %0d", latency_max);
+    if (latency_count != PORTS * PORTS) fail($sformatf("%0d latency samples, expected %0d", latency_count, PORTS * PORTS));
+    if (latency_max > 14) fail($sformatf("largest latency %0d cycles is above 14", latency_max));
+    drain();
+    check_credit_returned();
+  endtask
+
+  // The lowest output swings widely with a few 9,216-byte packets per output, so the figure is the
+  // share over all outputs together; the lowest is printed beside it.
+  task automatic test_mixed();
+    real occupancy;
+    longint total;
+    set_traffic(8'hFF, 8'hFF, LENGTH_MIXED);
+    wait_cycles(2000);
+    open_window();
+    wait_cycles(20000);
+    window_on = 1'b0;
+    total = 0;
+    for (int port = 0; port < PORTS; port++) total += moved[port];
+    occupancy = share(total, PORTS * window_cycles);
+    print_occupancy("mixed sizes");
+    $display("FIGURE mixed_occupancy_pct %0.2f", occupancy);
+    $display("FIGURE mixed_lowest_occupancy_pct %0.2f", lowest_occupancy());
+    drain(40000);
+    check_credit_returned();
+  endtask
+
+  // Review case R2: inputs 0, 2, 4 and 6 load output 0, input 1 sends only to output 1
+  task automatic test_blocking();
+    real occupancy;
+    real bound;
+    set_traffic(8'b0101_0101, 8'b0000_0001, LENGTH_FIXED);
+    set_traffic(8'b0000_0010, 8'b0000_0010, LENGTH_FIXED);
+    wait_cycles(1000);
+    open_window();
+    wait_cycles(4000);
+    window_on = 1'b0;
+    occupancy = share(moved[1], window_cycles);
+    bound = 75.0 - share(9, window_cycles);
+    print_occupancy("blocking pattern");
+    $display("FIGURE blocking_occupancy_pct %0.2f", occupancy);
+    if (occupancy < bound) fail($sformatf("output 1 moved a word in %0.2f%% of cycles, below %0.2f%%", occupancy, bound));
+    drain();
+    check_credit_returned();
+  endtask
+
+  // Long packets of input 0 against short ones of input 1, on an output that every row group loads
+  task automatic test_starvation();
+    real long_share;
+    real tolerance;
+    real out1;
+    fixed_length[0] = 1500;
+    set_traffic(8'b0000_0001, 8'b0000_0001, LENGTH_FIXED, 1500);
+    set_traffic(8'b0000_0010, 8'b0000_0011, LENGTH_FIXED);
+    set_traffic(8'b0101_0100, 8'b0000_0001, LENGTH_FIXED);
+    long_tracking = 1'b1;
+    wait_cycles(1500);
+    open_window();
+    wait_cycles(10000);
+    window_on = 1'b0;
+    long_tracking = 1'b0;
+    print_occupancy("starvation");
+    long_share = share(moved_from[0][0], moved_from[0][0] + moved_from[1][0]);
+    tolerance = share(words_of(1500), moved_from[0][0] + moved_from[1][0]);
+    out1 = share(moved[1], window_cycles);
+    $display("starvation: in0 %0d and in1 %0d words to out0, %0d long packets, longest %0d cycles header in to last out, out1 gap %0d",
+             moved_from[0][0], moved_from[1][0], long_count, long_max, longest_gap[1]);
+    $display("FIGURE long_share_pct %0.2f", long_share);
+    $display("FIGURE long_packet_max_cycles %0d", long_max);
+    $display("FIGURE shared_link_out1_pct %0.2f", out1);
+    if (long_share < 40.0 - tolerance || long_share > 60.0 + tolerance) begin
+      fail($sformatf("input 0 took %0.1f%% of the bytes it shares with input 1 on output 0", long_share));
+    end
+    if (long_count < 4) fail($sformatf("only %0d long packets left in the window", long_count));
+    if (long_max > LONG_BOUND) fail($sformatf("a long packet took %0d cycles, above %0d", long_max, LONG_BOUND));
+    if (out1 < 40.0) fail($sformatf("output 1 moved a word in %0.1f%% of cycles while sharing its link", out1));
+    drain();
+    check_credit_returned();
+  endtask
+
+  task automatic test_ready();
+    int choices[5] = '{150, 500, 800, 950, 1000};
+    scratch_writes = 1'b1;
+    set_traffic(8'hFF, 8'hFF, LENGTH_SOME_LONG, MIN_LENGTH, 1'b0, 20);
+    for (int phase = 0; phase < 10; phase++) begin
+      for (int port = 0; port < PORTS; port++) ready_permille[port] = choices[$urandom % 5];
+      wait_cycles(500);
+    end
+
+    // One output stopped until its queues fill: credit must stop at the top queue's size
+    for (int port = 0; port < PORTS; port++) ready_permille[port] = 700;
+    ready_held_low[3] = 1'b1;
+    wait_cycles(1500);
+    for (int group = 0; group < PORTS / 2; group++) begin
+      $display("ready: row group %0d holds %0d words toward the stopped out3", group,
+               credit_group[group][3] - 2 * QUEUE_WORDS - dropped_group[group][3] - delivered_group[group][3]);
+    end
+    ready_held_low[3] = 1'b0;
+    wait_cycles(1000);
+    for (int port = 0; port < PORTS; port++) ready_permille[port] = 1000;
+    drain(40000);
+    check_credit_returned();
+  endtask
+
+  // VECTORS FROM THE REFERENCE MODEL
+  packet case_list[$];
+  int    case_counts [PORTS][3];
+
+  function automatic void read_cases(string path);
+    int fd;
+    int code;
+    int port;
+    int count;
+    int bytes;
+    int egress;
+    int total;
+    int out_bytes;
+    int error;
+    int stored;
+    int dropped;
+    int kind;
+    int value;
+    string tag;
+    string rest;
+    logic [63:0] word;
+    packet pk;
+    case_list.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot read ", path});
+      return;
+    end
+    forever begin
+      code = $fscanf(fd, " %s", tag);
+      if (code != 1 || tag == "E") break;
+      if (tag == "#") begin
+        code = $fgets(rest, fd);
+      end else if (tag == "P") begin
+        code = $fscanf(fd, " %d %d %d", port, count, bytes);
+        pk = new(port);
+        for (int index = 0; index < count; index++) begin
+          code = $fscanf(fd, " w %h", word);
+          pk.words.push_back(word);
+        end
+        pk.bytes = bytes;
+        pk.classify();
+      end else if (tag == "O") begin
+        code = $fscanf(fd, " %d %d %d %d %d %d", egress, total, out_bytes, error, stored, dropped);
+        for (int index = 0; index < total; index++) begin
+          code = $fscanf(fd, " x %h", word);
+          pk.file_words.push_back(word);
+        end
+        if ((egress == PORTS ? -1 : egress) != pk.egress || total != pk.total || error != pk.error
+            || stored != pk.stored || dropped != pk.dropped || (total > 0 && out_bytes != pk.out_bytes)) begin
+          fail($sformatf("%s: packet %016h from in%0d: reference model gives egress %0d, %0d words, bytes %0d, error %0d, credit %0d+%0d; bench rules %0d, %0d, %0d, %0d, %0d+%0d",
+                         path, pk.words[0], pk.source, egress, total, out_bytes, error, stored, dropped,
+                         pk.egress, pk.total, pk.out_bytes, pk.error, pk.stored, pk.dropped));
+        end
+        if (!pk.is_config && total == pk.total) begin
+          foreach (pk.forwarded[index]) begin
+            if (pk.forwarded[index] !== pk.file_words[index]) begin
+              fail($sformatf("%s: packet %016h from in%0d word %0d: reference model %016h, bench rules %016h",
+                             path, pk.words[0], pk.source, index, pk.file_words[index], pk.forwarded[index]));
+            end
+          end
+        end
+        case_list.push_back(pk);
+      end else if (tag == "C") begin
+        code = $fscanf(fd, " %d %d %d", port, kind, value);
+        case_counts[port][kind] = value;
+      end else begin
+        fail($sformatf("%s: unexpected record %s", path, tag));
+        break;
+      end
+    end
+    $fclose(fd);
+    if (case_list.size() == 0) fail({"no packets in ", path});
+  endfunction
+
+  // Read every error counter in one packet and compare with the counts given
+  task automatic check_error_counters(int extra_port = -1, int extra_kind = 0);
+    logic [63:0] commands[$];
+    packet pk;
+    int want;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int kind = 0; kind < 3; kind++) commands.push_back(command(error_address(port, kind)));
+    end
+    pk = config_packet(0, 6, commands);
+    send_and_wait(pk);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        want = case_counts[port][kind] + (port == extra_port && kind == extra_kind ? 1 : 0);
+        if (pk.observed.size() != pk.total || pk.observed[1 + 3 * port + kind][31:0] !== 32'(want)) begin
+          fail($sformatf("error count of in%0d kind %0d is %0d, the reference model gives %0d", port, kind,
+                         pk.observed.size() == pk.total ? pk.observed[1 + 3 * port + kind][31:0] : 0, want));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_malformed();
+    packet pk;
+    longint last_in;
+    int before_words;
+    set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b0);
+    wait_cycles(1500);
+    drain();
+
+    read_cases("tests/cases/malformed.txt");
+    foreach (case_list[index]) send(case_list[index]);
+    drain();
+    check_credit_returned();
+
+    // A dropped packet on an idle queue returns its credit within 4 cycles of its last word
+    pk = new(3);
+    pk.words.push_back(make_header(11, 9216, 0, 3, serial[3]));
+    repeat (19) pk.words.push_back(random_word());
+    pk.classify();
+    send(pk);
+    while (offers[3].size() > 0 || current[3] != null) wait_cycles(1);
+    last_in = cycle;
+    while (cycle < last_in + 5) wait_cycles(1);
+    if (word_credit[3][3] != QUEUE_WORDS || desc_credit[3][3] != DESC_ENTRIES) begin
+      fail($sformatf("in3 has %0d word and %0d descriptor credits back 4 cycles after a dropped packet, expected %0d and %0d",
+                     word_credit[3][3], desc_credit[3][3], QUEUE_WORDS, DESC_ENTRIES));
+    end
+    wait_cycles(40);
+    check_error_counters(3, KIND_DROPPED);
+
+    set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b0);
+    open_window();
+    wait_cycles(1500);
+    window_on = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (moved[port] == 0) fail($sformatf("out%0d moved nothing after the malformed packets", port));
+    end
+    drain();
+    check_credit_returned();
+  endtask
+
+  task automatic wait_left(packet pk, int limit = 5000);
+    int waited = 0;
+    while (pk.last_out == 0 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("packet %016h from in%0d did not leave within %0d cycles", pk.words[0], pk.source, limit));
+  endtask
+
+  task automatic test_config();
+    logic [63:0] commands[$];
+    packet busy;
+    packet early;
+    packet middle;
+    packet late;
+    packet write;
+    packet pk;
+    logic [31:0] value;
+    wait_cycles(50);
+
+    // Vectors from the reference model, one at a time from reset
+    read_cases("tests/cases/config.txt");
+    foreach (case_list[index]) begin
+      send_and_wait(case_list[index]);
+      wait_cycles(20);
+    end
+    check_error_counters();
+
+    // Three packets wait while the unit is busy: the lowest-numbered output goes first
+    repeat (250) commands.push_back(command(ADDRESS_ID));
+    busy = config_packet(0, 7, commands);
+    send(busy);
+    while (busy.header_in == 0) wait_cycles(1);
+    wait_cycles(20);
+    commands.delete();
+    commands = '{command(ADDRESS_SCRATCH, 32'h5555_0005, 1'b1), command(ADDRESS_SCRATCH), command(ADDRESS_ID),
+                 command(ADDRESS_ID), command(ADDRESS_ID), command(ADDRESS_ID), command(ADDRESS_ID), command(ADDRESS_ID)};
+    late = config_packet(4, 5, commands);
+    commands[0] = command(ADDRESS_SCRATCH, 32'h2222_0002, 1'b1);
+    middle = config_packet(6, 2, commands);
+    commands[0] = command(ADDRESS_SCRATCH, 32'h1111_0001, 1'b1);
+    early = config_packet(3, 1, commands);
+    send(late);
+    send(middle);
+    send(early);
+    wait_left(busy);
+    wait_left(late);
+    wait_left(middle);
+    wait_left(early);
+    $display("config: unit busy for out7 from %0d to %0d; answers for out1 at %0d, out2 at %0d, out5 at %0d",
+             busy.header_out, busy.last_out, early.header_out, middle.header_out, late.header_out);
+    if (!(early.header_in < busy.last_out && middle.header_in < busy.last_out && late.header_in < busy.last_out)) begin
+      fail("the three packets did not meet at the busy unit");
+    end
+    if (!(busy.header_out < early.header_out && early.header_out < middle.header_out && middle.header_out < late.header_out)) begin
+      fail("waiting configuration packets were not served lowest-numbered output first");
+    end
+
+    // An error count written while errors of that kind arrive
+    for (int index = 0; index < 120; index++) begin
+      pk = new(3);
+      pk.words.push_back(make_header(10, MIN_LENGTH, 0, 3, serial[3]));
+      pk.classify();
+      send(pk);
+    end
+    wait_cycles(60);
+    commands.delete();
+    commands = '{command(error_address(3, KIND_DROPPED), 32'h0000_1000, 1'b1), command(error_address(3, KIND_DROPPED)),
+                 command(ADDRESS_ID), command(ADDRESS_ID), command(ADDRESS_ID), command(error_address(3, KIND_DROPPED)),
+                 command(ADDRESS_ID), command(ADDRESS_ID)};
+    write = config_packet(0, 4, commands);
+    send_and_wait(write);
+    while (offers[3].size() > 0 || current[3] != null) wait_cycles(1);
+    wait_cycles(40);
+    access(error_address(3, KIND_DROPPED), 0, 1'b0, 4, value);
+    $display("config: count written to 1000 in a stream of errors: read %0h after the write, %0h at the end",
+             write.observed[2][31:0], value);
+    if (value < 32'h1000 || value > 32'h1000 + 120) fail($sformatf("error count %0h after a write of 1000 and 120 errors", value));
+
+    // Error counts stop at FFFF
+    access(error_address(3, KIND_SHORT), 32'h0000_FFFE, 1'b1, 3, value);
+    repeat (3) begin
+      pk = new(3);
+      pk.words.push_back(make_header(0, MIN_LENGTH, 0, 3, serial[3]));
+      pk.classify();
+      send_and_wait(pk);
+    end
+    wait_cycles(40);
+    access(error_address(3, KIND_SHORT), 0, 1'b0, 3, value);
+    if (value !== 32'h0000_FFFF) fail($sformatf("error count %08h after FFFE and three errors, expected 0000FFFF", value));
+
+    // Configuration packets among traffic
+    scratch_writes = 1'b1;
+    set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b1, 50);
+    wait_cycles(2500);
+    drain();
+    check_credit_returned();
+  endtask
+
+  task automatic wait_mid_packet(int port, int words, int limit = 20000);
+    int waited = 0;
+    while (!(current[port] != null && started[port] && next_index[port] > words && next_index[port] < current[port].words.size() - 2)
+           && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("in%0d never got %0d words into a packet", port, words));
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] value;
+    logic [63:0] captured;
+    int          falls;
+    int          waited;
+    set_traffic(8'hFF, 8'hFF, LENGTH_SOME_LONG, MIN_LENGTH, 1'b0, 20);
+    access(ADDRESS_SCRATCH, 32'hDEAD_BEEF, 1'b1, 2, value);
+    tap_ir(IR_BYPASS);
+    wait_cycles(500);
+
+    // rst_n alone with senders mid-packet, and in5 released after the grant would have ended
+    wait_mid_packet(2, 2);
+    $display("reset: rst_n falls at cycle %0d with in2 at word %0d of %0d", cycle, next_index[2], current[2].words.size());
+    generate_on[5] = 1'b0;
+    pulse_rst_n(6, 5);
+    wait_cycles(150);
+    sender_ready[5] = 1'b1;
+    wait_cycles(100);
+    for (int queue = 0; queue < PORTS; queue++) begin
+      if (word_credit[5][queue] != QUEUE_WORDS || desc_credit[5][queue] != DESC_ENTRIES) begin
+        fail($sformatf("in5 released late holds %0d word and %0d descriptor credits toward out%0d, expected %0d and %0d",
+                       word_credit[5][queue], desc_credit[5][queue], queue, QUEUE_WORDS, DESC_ENTRIES));
+      end
+    end
+    generate_on[5] = 1'b1;
+
+    // The TAP kept its instruction through rst_n
+    tap(u_tap.REQUEST_DR, 64'hA5, 8, captured);
+    if (captured[7:0] !== 8'h4A) fail($sformatf("BYPASS after rst_n shifted %02h out for A5 in, expected 4A", captured[7:0]));
+    access(ADDRESS_SCRATCH, 0, 1'b0, 2, value);
+    if (value !== 0) fail($sformatf("SCRATCH is %08h after rst_n, expected 0", value));
+    wait_cycles(500);
+
+    // rst_n alone while in2 is in the middle of its longest packet
+    offers[2].push_back(data_packet(2, 4, MAX_LENGTH));
+    wait_mid_packet(2, 100);
+    $display("reset: rst_n falls at cycle %0d with in2 at word %0d of %0d", cycle, next_index[2], current[2].words.size());
+    pulse_rst_n(3);
+    wait_cycles(1000);
+
+    // trst_n alone: traffic and registers go on, and IDCODE is read in the first tck cycle after it
+    access(ADDRESS_SCRATCH, 32'h600D_0001, 1'b1, 5, value);
+    falls = ready_falls;
+    tap_reset_and_idcode();
+    wait_cycles(500);
+    if (ready_falls != falls || fabric_ready !== 1'b1) fail("fabric_ready fell on trst_n alone");
+    access(ADDRESS_SCRATCH, 0, 1'b0, 5, value);
+    if (value !== 32'h600D_0001) fail($sformatf("SCRATCH is %08h after trst_n alone, expected 600D0001", value));
+    drain(40000);
+    check_credit_returned();
+  endtask
+
+  task automatic enter_mbist();
+    int waited;
+    reset_window = 1'b1;
+    tap_write_ctrl(2'b01);
+    wait_ready(1'b0, 400, waited);
+    if (fabric_ready !== 1'b0) fail("fabric_ready stayed high with BIST select set");
+  endtask
+
+  task automatic leave_mbist();
+    int waited;
+    tap_write_ctrl(2'b00);
+    wait_ready(1'b1, 400, waited);
+    if (fabric_ready !== 1'b1) fail("fabric_ready stayed low after BIST select was cleared");
+  endtask
+
+  task automatic check_mbist(logic [9:0] status, logic [4:0] want_fail);
+    if (status[4:0] !== 5'b11111 || status[9:5] !== want_fail) begin
+      fail($sformatf("MBIST_STATUS done %b fail %b, expected done 11111 fail %b", status[4:0], status[9:5], want_fail));
+    end
+  endtask
+
+  task automatic test_mbist();
+    string       fault;
+    int          fault_group;
+    logic [4:0]  want_fail;
+    logic [7:0]  ports;
+    logic [9:0]  status;
+    logic [31:0] value;
+    int          cycles_low;
+    int          cycles_high;
+    int          waited;
+    fault_group = -1;
+    want_fail = '0;
+    ports = 8'hFF;
+    if ($value$plusargs("sram_fault=%s", fault)) begin
+      for (int group = 0; group < PORTS / 2; group++) begin
+        if (fault == $sformatf("u_rowgroup%0d", group)) fault_group = group;
+      end
+      if (fault_group < 0) fail({"the bench knows no engine for the fault in ", fault});
+      want_fail[fault_group] = 1'b1;
+      ports[2 * fault_group +: 2] = 2'b00;
+    end
+    set_traffic(ports, 8'hFF, LENGTH_SOME_LONG, MIN_LENGTH, 1'b0, 10);
+    access(ADDRESS_SCRATCH, 32'h0BAD_CAFE, 1'b1, 1, value);
+    wait_cycles(1000);
+
+    // Entry and exit in mid-traffic
+    enter_mbist();
+    run_mbist(status, cycles_low, cycles_high);
+    $display("mbist: all engines done between %0d and %0d clk cycles after start, status %b", cycles_low, cycles_high, status);
+    $display("FIGURE mbist_cycles %0d", cycles_high);
+    check_mbist(status, want_fail);
+    if (cycles_high < 1820 || cycles_low > 3380) fail($sformatf("BIST took %0d to %0d cycles, expected about 2,600", cycles_low, cycles_high));
+    leave_mbist();
+    wait_cycles(1000);
+    access(ADDRESS_SCRATCH, 0, 1'b0, 1, value);
+    if (value !== 0) fail($sformatf("SCRATCH is %08h after memory BIST, expected 0", value));
+    if (fault_group >= 0) begin
+      drain();
+      check_credit_returned();
+      return;
+    end
+
+    // rst_n alone stops a running engine and keeps select
+    enter_mbist();
+    tap_write_ctrl(2'b11);
+    wait_cycles(1000);
+    rst_n = 1'b0;
+    wait_cycles(5);
+    rst_n = 1'b1;
+    wait_cycles(100);
+    if (fabric_ready !== 1'b0 || ready_falls == 0) fail("fabric_ready rose after rst_n with BIST select set");
+    tap_status(status);
+    if (status[4:0] !== 5'b00000) fail($sformatf("MBIST_STATUS done %b after rst_n stopped the engines, expected 00000", status[4:0]));
+    tap_write_ctrl(2'b01);
+    run_mbist(status, cycles_low, cycles_high);
+    check_mbist(status, want_fail);
+    leave_mbist();
+    wait_cycles(1000);
+
+    // trst_n alone clears select and the core restarts
+    enter_mbist();
+    tap_write_ctrl(2'b11);
+    wait_cycles(800);
+    tap_reset_and_idcode();
+    wait_ready(1'b1, 400, waited);
+    if (fabric_ready !== 1'b1) fail("fabric_ready stayed low after trst_n cleared BIST select");
+    wait_cycles(1500);
+    drain(40000);
+    check_credit_returned();
+  endtask
+
+  // MAIN SEQUENCE
+  // Each test runs in a process of its own, which keeps the bench's compiled processes small
+  bit powered;
+  bit finished;
+
+  initial begin
+    int seed;
+    registers = new();
+    error_limit = 1;
+    void'($value$plusargs("error_limit=%d", error_limit));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    latency_min = 1 << 30;
+    for (int port = 0; port < PORTS; port++) begin
+      current[port] = null;
+      driven_index[port] = -1;
+      pending_length[port] = -1;
+      ready_permille[port] = 1000;
+      open_packet[port] = null;
+    end
+    if (!(test_name inside {"workload", "latency", "mixed", "blocking", "starvation", "ready", "malformed", "config", "reset", "mbist"})) begin
+      fail({"unknown test ", test_name});
+    end
+    power_on();
+    powered = 1'b1;
+    wait (finished);
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d: %0d packets in, %0d packets and %0d words out", port, packets_in[port], packets_out[port], words_out[port]);
+    end
+    $display("test %s: %0d cycles, %0d errors, at most %0d words held past the credit toward one output", test_name, cycle, error_count, held_most);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "workload") begin
+      test_workload();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "latency") begin
+      test_latency();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "mixed") begin
+      test_mixed();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "blocking") begin
+      test_blocking();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "starvation") begin
+      test_starvation();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "ready") begin
+      test_ready();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "malformed") begin
+      test_malformed();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "config") begin
+      test_config();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "reset") begin
+      test_reset();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test_name == "mbist") begin
+      test_mbist();
+      finished = 1'b1;
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    real limit_ns;
+    limit_ns = 400000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    $display("ERROR watchdog: test %s still running after %0.0f ns", test_name, limit_ns);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule

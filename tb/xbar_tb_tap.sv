@@ -1,0 +1,184 @@
+module xbar_tb_tap (
+  input  logic tck,
+  output logic trst_n,
+  output logic tms,
+  output logic tdi,
+  input  logic tdo
+);
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t state;
+  int         errors;
+  realtime    update_time;      // rising edge that entered the last Update-DR
+  realtime    capture_time;     // rising edge that left the last Capture-DR
+
+  // Requests from the bench, served by one process
+  localparam int REQUEST_NONE   = 0;
+  localparam int REQUEST_START  = 1;      // release trst_n and go to Run-Test-Idle
+  localparam int REQUEST_IR     = 2;
+  localparam int REQUEST_DR     = 3;
+  localparam int REQUEST_SAMPLE = 4;      // capture and shift the low bits, ending in Update-DR
+  localparam int REQUEST_IDLE   = 5;
+  localparam int REQUEST_TRST   = 6;      // trst_n alone, then a data scan in the first tck cycle after it
+
+  int          request;
+  logic [63:0] request_data;
+  int          request_length;
+  logic [63:0] result;
+
+  initial begin
+    state = TEST_LOGIC_RESET;
+    errors = 0;
+    request = REQUEST_NONE;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+  end
+
+  initial begin
+    logic [3:0] captured_ir;
+    forever begin
+      wait (request != REQUEST_NONE);
+      case (request)
+        REQUEST_START: begin
+          @(negedge tck);
+          trst_n = 1'b1;
+          reset_state();
+        end
+        REQUEST_IR: begin
+          scan_ir(request_data[3:0], captured_ir);
+          result = 64'(captured_ir);
+        end
+        REQUEST_DR: scan_dr(request_data, request_length, result);
+        REQUEST_SAMPLE: sample_dr(request_length, result);
+        REQUEST_IDLE: idle(request_length);
+        REQUEST_TRST: begin
+          @(negedge tck);
+          trst_n = 1'b0;
+          state = TEST_LOGIC_RESET;
+          repeat (2) @(negedge tck);
+          trst_n = 1'b1;
+          tms = 1'b0;
+          @(posedge tck);
+          state = RUN_TEST_IDLE;
+          scan_dr(request_data, request_length, result);
+        end
+        default: ;
+      endcase
+      request = REQUEST_NONE;
+    end
+  end
+
+  function automatic tap_state_t next_state(tap_state_t current, bit select);
+    case (current)
+      TEST_LOGIC_RESET: return select ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return select ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        return select ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       return select ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return select ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return select ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return select ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return select ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return select ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        return select ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return select ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return select ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return select ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return select ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return select ? UPDATE_IR : SHIFT_IR;
+      default:          return select ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // One tck cycle; tdo must be low outside the shift states
+  task automatic step(input bit select, input bit data, output bit seen);
+    @(negedge tck);
+    tms <= select;
+    tdi <= data;
+    @(posedge tck);
+    seen = tdo;
+    if (state != SHIFT_DR && state != SHIFT_IR && tdo !== 1'b0) begin
+      errors++;
+      $display("ERROR tap: tdo is %b outside Shift-IR and Shift-DR (state %s)", tdo, state.name());
+    end
+    if (state == CAPTURE_DR) capture_time = $realtime;
+    state = trst_n ? next_state(state, select) : TEST_LOGIC_RESET;
+    if (state == UPDATE_DR) update_time = $realtime;
+  endtask
+
+  task automatic reset_state();
+    bit seen;
+    repeat (5) step(1'b1, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+  endtask
+
+  // From Run-Test-Idle, or Test-Logic-Reset, back to Run-Test-Idle
+  task automatic scan_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    bit seen;
+    if (state == TEST_LOGIC_RESET) step(1'b0, 1'b0, seen);
+    step(1'b1, 1'b0, seen);
+    step(1'b1, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+    for (int index = 0; index < 4; index++) begin
+      step(index == 3, instruction[index], seen);
+      captured[index] = seen;
+    end
+    step(1'b1, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+  endtask
+
+  task automatic scan_dr(input logic [63:0] data, input int length, output logic [63:0] captured);
+    bit seen;
+    captured = '0;
+    if (state == TEST_LOGIC_RESET) step(1'b0, 1'b0, seen);
+    step(1'b1, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+    for (int index = 0; index < length; index++) begin
+      step(index == length - 1, data[index], seen);
+      captured[index] = seen;
+    end
+    step(1'b1, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+  endtask
+
+  // Capture and shift out only the low bits, then loop back to Capture-DR through Update-DR
+  task automatic sample_dr(input int length, output logic [63:0] captured);
+    bit seen;
+    captured = '0;
+    if (state == TEST_LOGIC_RESET) step(1'b0, 1'b0, seen);
+    if (state == RUN_TEST_IDLE || state == UPDATE_DR) step(1'b1, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+    for (int index = 0; index < length; index++) begin
+      step(index == length - 1, 1'b0, seen);
+      captured[index] = seen;
+    end
+    step(1'b1, 1'b0, seen);
+  endtask
+
+  task automatic idle(input int cycles);
+    bit seen;
+    repeat (cycles) step(1'b0, 1'b0, seen);
+  endtask
+
+endmodule
