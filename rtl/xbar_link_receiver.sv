@@ -7,25 +7,25 @@ module xbar_link_receiver (
   input  logic [63:0]      link_data,
   output logic [1:0]       write_enable,
   output logic [1:0][6:0]  write_address,
-  output logic [63:0]      write_data
+  output logic [63:0]      write_data,
+  output logic [1:0][7:0]  write_count       // words written per queue, modulo 256
 );
-
-  logic [1:0][6:0] write_pointer_q;
 
   // QUEUE WRITE
   // The pin registers of the queue memories are the link's landing
   // registers, so the link is taken straight into a write request.
   assign write_enable[0] = link_valid & ~link_sel;
   assign write_enable[1] = link_valid & link_sel;
-  assign write_address = write_pointer_q;
+  assign write_address[0] = write_count[0][6:0];
+  assign write_address[1] = write_count[1][6:0];
   assign write_data = link_data;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (core_reset) begin
-        write_pointer_q[s] <= 7'd0;
+        write_count[s] <= 8'd0;
       end else if (write_enable[s]) begin
-        write_pointer_q[s] <= write_pointer_q[s] + 7'd1;
+        write_count[s] <= write_count[s] + 8'd1;
       end
     end
   end

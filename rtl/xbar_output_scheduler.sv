@@ -3,6 +3,7 @@ module xbar_output_scheduler (
   input  logic             clk,
   input  logic             core_reset,
   input  logic [3:0]       queue_written,    // one word written per queue, from the link receivers
+  input  logic [3:0][7:0]  write_count,      // words written per queue, modulo 256
   output logic [3:0]       read_enable,
   output logic [3:0][6:0]  read_address,
   input  logic [3:0][63:0] read_data,
@@ -16,17 +17,16 @@ module xbar_output_scheduler (
   output logic [2:0]       arrival_bytes
 );
 
-  logic [3:0][7:0]  occupancy_q;
   logic [3:0]       filled_q;
-  logic [3:0][6:0]  read_pointer_q;
-  logic [3:0][7:0]  occupancy_up;
-  logic [3:0][7:0]  occupancy_down;
-  logic [3:0]       count_up;
-  logic [3:0]       count_down;
-  logic [3:0]       count_hold;
+  logic [3:0][7:0]  read_count_q;       // words read per queue, modulo 256
+  logic [3:0][7:0]  read_count_next;
+  logic [3:0][7:0]  occupancy;
+  logic [3:0]       holds_one;
+  logic [3:0]       holds_more;
 
   logic [3:0][11:0] deficit_q;          // signed word count
   logic [3:0]       positive_q;
+  logic [3:0]       deficit_positive;
   logic [3:0]       turn_q;             // one-hot, the queue served last
 
   logic             in_packet_q;
@@ -52,10 +52,13 @@ module xbar_output_scheduler (
   logic             charge_q;
   logic             settle_q;
   logic [11:0]      served_deficit_q;
+  logic             settle_wait_q;
   logic             lift_q;
   logic             raise_q;
+  logic [1:0]       raise_index_q;
   logic [11:0]      raise_amount_q;
-  logic [3:0]       raise_mask_q;       // queues filled at the choice, and the chosen one
+  logic [3:0]       raise_mask_q;       // the other queues filled at the choice
+  logic [11:0]      raised_deficit;
 
   logic [3:0]       eligible;
   logic             any_positive;
@@ -124,32 +127,32 @@ module xbar_output_scheduler (
     end
   end
 
-  assign read_address = read_pointer_q;
+  for (genvar k = 0; k < 4; k++) begin : g_address
+    assign read_address[k] = read_count_q[k][6:0];
+    assign deficit_positive[k] = ~deficit_q[k][11] & (deficit_q[k] != 12'd0);
+  end
 
   // QUEUE OCCUPANCY
-  // Both neighbours of each count are formed ahead and picked by an AND-OR,
-  // so the late read strobe only selects and no adder is shared behind it.
+  // The counts are compared rather than subtracted, so the late read and
+  // write strobes only select.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      occupancy_up[k] = occupancy_q[k] + 8'd1;
-      occupancy_down[k] = occupancy_q[k] - 8'd1;
-      count_up[k] = queue_written[k] & ~read_enable[k];
-      count_down[k] = ~queue_written[k] & read_enable[k];
-      count_hold[k] = ~(count_up[k] | count_down[k]);
+      read_count_next[k] = read_count_q[k] + 8'd1;
+      occupancy[k] = write_count[k] - read_count_q[k];
+      holds_one[k] = write_count[k] == read_count_next[k];
+      holds_more[k] = (write_count[k] != read_count_q[k]) & ~holds_one[k];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (core_reset) begin
-        occupancy_q[k] <= 8'd0;
         filled_q[k] <= 1'b0;
-        read_pointer_q[k] <= 7'd0;
+        read_count_q[k] <= 8'd0;
       end else begin
-        occupancy_q[k] <= ({8{count_up[k]}} & occupancy_up[k]) | ({8{count_down[k]}} & occupancy_down[k]) | ({8{count_hold[k]}} & occupancy_q[k]);
-        filled_q[k] <= queue_written[k] | (occupancy_q[k] > 8'd1) | ((occupancy_q[k] == 8'd1) & ~read_enable[k]);
+        filled_q[k] <= queue_written[k] | holds_more[k] | (holds_one[k] & ~read_enable[k]);
         if (read_enable[k]) begin
-          read_pointer_q[k] <= read_pointer_q[k] + 7'd1;
+          read_count_q[k] <= read_count_next[k];
         end
       end
     end
@@ -215,6 +218,7 @@ module xbar_output_scheduler (
     if (core_reset) begin
       decode_q <= 1'b0;
       charge_q <= 1'b0;
+      settle_wait_q <= 1'b0;
       settle_q <= 1'b0;
       length_known_q <= 1'b0;
       last_index_q <= 11'd0;
@@ -222,7 +226,8 @@ module xbar_output_scheduler (
     end else begin
       decode_q <= arrival_valid & arrival_header;
       charge_q <= decode_q;
-      settle_q <= charge_q;
+      settle_wait_q <= charge_q;
+      settle_q <= settle_wait_q;
       if (header_issue) begin
         length_known_q <= 1'b0;
       end else if (decode_q) begin
@@ -234,17 +239,21 @@ module xbar_output_scheduler (
   end
 
   // DEFICIT
-  // The raise follows the header read by two cycles and the charge by four,
-  // and the sign flags settle a cycle later. The next header read is at
-  // least nine cycles after the last, so the steps never meet.
+  // The chosen queue is set to one the cycle after the header read, and the
+  // other filled queues are raised by the same amount one at a time in the
+  // next four cycles, through one adder. The charge comes four cycles after
+  // the header read and the sign flags settle two cycles later. The next
+  // header read is at least nine cycles after the last, so the steps never
+  // overlap two packets.
   assign charged_deficit = served_deficit_q + {1'b1, ~last_index_q};
+  assign raised_deficit = deficit_q[raise_index_q] + raise_amount_q;
 
   always_ff @(posedge clk) begin
     if (decode_q) begin
       served_deficit_q <= deficit_q[current_q];
     end
     if (replenish) begin
-      raise_mask_q <= filled_q | pick_onehot;
+      raise_mask_q <= filled_q & ~pick_onehot;
     end
     if (lift_q) begin
       raise_amount_q <= 12'd1 - deficit_q[current_q];
@@ -258,24 +267,32 @@ module xbar_output_scheduler (
       turn_q <= 4'b0001;
       lift_q <= 1'b0;
       raise_q <= 1'b0;
+      raise_index_q <= 2'd0;
     end else begin
       lift_q <= replenish;
-      raise_q <= lift_q;
+      if (lift_q) begin
+        raise_q <= 1'b1;
+        raise_index_q <= 2'd0;
+      end else if (raise_q) begin
+        raise_index_q <= raise_index_q + 2'd1;
+        if (raise_index_q == 2'd3) begin
+          raise_q <= 1'b0;
+        end
+      end
       if (header_issue) begin
         turn_q <= pick_onehot;
       end
-      if (raise_q) begin
-        for (int k = 0; k < 4; k++) begin
-          if (raise_mask_q[k]) begin
-            deficit_q[k] <= deficit_q[k] + raise_amount_q;
-          end
-        end
+      if (lift_q) begin
+        deficit_q[current_q] <= 12'd1;
       end else if (charge_q) begin
         deficit_q[current_q] <= charged_deficit;
       end
+      if (raise_q && raise_mask_q[raise_index_q]) begin
+        deficit_q[raise_index_q] <= raised_deficit;
+      end
       if (settle_q) begin
         for (int k = 0; k < 4; k++) begin
-          positive_q[k] <= ~deficit_q[k][11] & (deficit_q[k] != 12'd0);
+          positive_q[k] <= deficit_positive[k];
         end
       end
     end
@@ -296,13 +313,13 @@ module xbar_output_scheduler (
   always @(posedge clk) begin
     if (!core_reset) begin
       for (int k = 0; k < 4; k++) begin
-        assert (occupancy_q[k] <= 8'd128)
+        assert (occupancy[k] <= 8'd128)
           else $error("top queue %0d holds more than 128 words", k);
-        assert (!queue_written[k] || occupancy_q[k] < 8'd128)
+        assert (!queue_written[k] || occupancy[k] < 8'd128)
           else $error("top queue %0d written while full", k);
-        assert (!read_enable[k] || occupancy_q[k] != 8'd0)
+        assert (!read_enable[k] || occupancy[k] != 8'd0)
           else $error("top queue %0d read while empty", k);
-        assert (filled_q[k] == (occupancy_q[k] != 8'd0))
+        assert (filled_q[k] == (occupancy[k] != 8'd0))
           else $error("fill flag of top queue %0d disagrees with its count", k);
         assert (deficit_q[k] >= 12'hb80 || deficit_q[k] <= 12'd1153)
           else $error("deficit of top queue %0d out of range", k);
@@ -313,9 +330,9 @@ module xbar_output_scheduler (
         else $error("turn held by more than one queue");
       assert (!decode_q || (length_q >= 14'd64 && length_q <= 14'd9216))
         else $error("packet length %0d out of range at the top", length_q);
-      assert (!(raise_q && charge_q))
-        else $error("raise and charge in one cycle");
-      assert (!header_issue || !(lift_q || raise_q || decode_q || charge_q || settle_q))
+      assert (!(raise_q && raise_mask_q[raise_index_q] && raise_index_q == current_q))
+        else $error("chosen queue raised twice");
+      assert (!header_issue || !(lift_q || raise_q || decode_q || charge_q || settle_wait_q || settle_q))
         else $error("header read before the previous deficit settled");
       assert (!lift_q || !positive_q[current_q])
         else $error("raise for a queue with a positive deficit");

@@ -145,6 +145,7 @@ module xbar_top (
   logic [3:0][7:0]             queue_write_enable;
   logic [3:0][7:0][6:0]        queue_write_address;
   logic [3:0][3:0][63:0]       queue_write_data;
+  logic [3:0][7:0][7:0]        queue_write_count;
   logic [7:0][3:0]             queue_read_enable;
   logic [7:0][3:0][6:0]        queue_read_address;
   logic [7:0][3:0][63:0]       queue_read_data;
@@ -422,7 +423,8 @@ module xbar_top (
         .link_data     (link_data[k][g]),
         .write_enable  (queue_write_enable[k][2*g+1:2*g]),
         .write_address (queue_write_address[k][2*g+1:2*g]),
-        .write_data    (queue_write_data[k][g])
+        .write_data    (queue_write_data[k][g]),
+        .write_count   (queue_write_count[k][2*g+1:2*g])
       );
 
       for (genvar s = 0; s < 2; s++) begin : g_queue
@@ -451,16 +453,19 @@ module xbar_top (
 
   // OUTPUTS
   for (genvar o = 0; o < 8; o++) begin : g_output
-    logic [3:0] queue_written;
+    logic [3:0]      queue_written;
+    logic [3:0][7:0] write_count;
 
     for (genvar k = 0; k < 4; k++) begin : g_written
       assign queue_written[k] = queue_write_enable[k][o];
+      assign write_count[k] = queue_write_count[k][o];
     end
 
     xbar_output_scheduler u_output_scheduler (
       .clk            (clk),
       .core_reset     (core_reset_q),
       .queue_written  (queue_written),
+      .write_count    (write_count),
       .read_enable    (queue_read_enable[o]),
       .read_address   (queue_read_address[o]),
       .read_data      (queue_read_data[o]),
