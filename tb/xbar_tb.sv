@@ -168,6 +168,7 @@ module xbar_tb;
   localparam int LENGTH_SHORT = 1;
   localparam int LENGTH_MIXED = 2;
   localparam int LENGTH_SOME_LONG = 3;
+  localparam int LENGTH_HEADER_ONLY = 4;    // a header with last: early last after one word
 
   // Output 0 gives each of four backlogged row groups at least 1/(1 + 3 x 1.5) = 18% of its words, and
   // input 0 gets at least 40% of its row group's share, so a 189-word packet behind a full top queue
@@ -204,8 +205,11 @@ module xbar_tb;
   int            length_mode [PORTS];
   int            fixed_length [PORTS];
   int            config_permille [PORTS];
+  int            malformed_permille [PORTS];
   bit            whole_packet [PORTS];
   longint        packets_in [PORTS];
+  longint        first_allowed [PORTS];  // first edge after fabric_ready rose at which credit allowed a header
+  packet         first_packet [PORTS];
 
   // egress MACs and scoreboard
   packet         expected [PORTS][PORTS][$];
@@ -264,6 +268,7 @@ module xbar_tb;
     case (length_mode[port])
       LENGTH_FIXED: return fixed_length[port];
       LENGTH_SHORT: return MIN_LENGTH + int'($urandom % 300);
+      LENGTH_HEADER_ONLY: return MIN_LENGTH + int'($urandom % 200);
       LENGTH_MIXED: begin
         pick = int'($urandom % 4);
         if (pick < 2) return MIN_LENGTH;
@@ -319,6 +324,24 @@ module xbar_tb;
     return config_packet(port, reply, commands);
   endfunction
 
+  // Turn a data packet into one of the malformed cases, charged to the same queue
+  function automatic void spoil(packet pk);
+    int queue = pk.charge;
+    int kind = int'($urandom % 5);
+    if (kind == 0 && queue == 0) kind = 1;
+    case (kind)
+      0: pk.words[0][3:0] = 4'(queue + PORTS);
+      1: pk.words[0][17:4] = $urandom % 2 ? 14'(1 + $urandom % (MIN_LENGTH - 1)) : 14'(MAX_LENGTH + 1 + $urandom % 7000);
+      2: begin
+        while (pk.words.size() > 1 + $urandom % pk.words.size()) pk.words.pop_back();
+        pk.bytes = int'($urandom % 8);
+      end
+      3: repeat (1 + $urandom % 4) pk.words.push_back(random_word());
+      default: pk.bytes = (pk.bytes + 1 + int'($urandom % 7)) % 8;
+    endcase
+    pk.classify();
+  endfunction
+
   function automatic bit can_start(int port, int queue, int need);
     return desc_credit[port][queue] >= 1 && word_credit[port][queue] >= need;
   endfunction
@@ -368,6 +391,11 @@ module xbar_tb;
       dest = choices[$urandom % choices.size()];
     end
     current[port] = is_config ? random_config(port, dest) : data_packet(port, dest, length);
+    if (!is_config && int'($urandom % 1000) < malformed_permille[port]) spoil(current[port]);
+    if (length_mode[port] == LENGTH_HEADER_ONLY) begin
+      while (current[port].words.size() > 1) current[port].words.pop_back();
+      current[port].classify();
+    end
     pending_length[port] = -1;
     current[port].long_tracked = long_tracking && current[port].total > 100;
     next_index[port] = 0;
@@ -382,6 +410,7 @@ module xbar_tb;
     if (index == 0) begin
       pk.header_in = cycle;
       started[port] = 1'b1;
+      if (first_packet[port] == null) first_packet[port] = pk;
       packets_in[port]++;
       if (pk.egress >= 0) expected[port][pk.egress].push_back(pk);
     end
@@ -437,6 +466,11 @@ module xbar_tb;
     bit last;
     driven_index[port] = -1;
     if (ready && sender_ready[port] && checks_on) begin
+      if (first_allowed[port] == 0) begin
+        for (int queue = 0; queue < PORTS; queue++) begin
+          if (word_credit[port][queue] >= 1 && desc_credit[port][queue] >= 1) first_allowed[port] = cycle;
+        end
+      end
       if (current[port] == null) start_packet(port);
       pk = current[port];
       if (pk != null) begin
@@ -650,6 +684,10 @@ module xbar_tb;
     if (ready && !ready_before) begin
       ready_rise_cycle = cycle;
       last_progress = cycle;
+      for (int port = 0; port < PORTS; port++) begin
+        first_allowed[port] = 0;
+        first_packet[port] = null;
+      end
     end
     if (u_tap.errors != tap_errors_seen) begin
       tap_errors_seen = u_tap.errors;
@@ -703,7 +741,8 @@ module xbar_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic set_traffic(logic [7:0] ports, logic [7:0] dests, int mode, int length = MIN_LENGTH, bit whole = 1'b1, int config_share = 0);
+  task automatic set_traffic(logic [7:0] ports, logic [7:0] dests, int mode, int length = MIN_LENGTH, bit whole = 1'b1, int config_share = 0,
+                             int malformed_share = 0);
     for (int port = 0; port < PORTS; port++) begin
       if (ports[port]) begin
         generate_on[port] = 1'b1;
@@ -712,6 +751,7 @@ module xbar_tb;
         fixed_length[port] = length;
         whole_packet[port] = whole;
         config_permille[port] = config_share;
+        malformed_permille[port] = malformed_share;
         deck[port].delete();
         pending_length[port] = -1;
       end
@@ -820,6 +860,7 @@ module xbar_tb;
     end
     wait_cycles(4);
     sender_ready = '1;
+    ctrl_written = 2'b00;
     tap(u_tap.REQUEST_START, 0, 0, captured);
     wait_cycles(3);
     checks_on = 1'b1;
@@ -871,6 +912,8 @@ module xbar_tb;
   endtask
 
   // TAP ACCESS
+  logic [1:0] ctrl_written;
+
   task automatic tap(int request, logic [63:0] data, int length, output logic [63:0] result);
     u_tap.request_data = data;
     u_tap.request_length = length;
@@ -889,6 +932,8 @@ module xbar_tb;
     logic [63:0] captured;
     tap_ir(IR_MBIST_CTRL);
     tap(u_tap.REQUEST_DR, 64'(value), 2, captured);
+    if (captured[1:0] !== ctrl_written) fail($sformatf("MBIST_CTRL captured %b, expected %b as last written", captured[1:0], ctrl_written));
+    ctrl_written = value;
   endtask
 
   task automatic tap_status(output logic [9:0] status);
@@ -902,6 +947,7 @@ module xbar_tb;
   task automatic tap_reset_and_idcode();
     logic [63:0] captured;
     tap(u_tap.REQUEST_TRST, 64'd0, 32, captured);
+    ctrl_written = 2'b00;
     if (captured[31:0] !== IDCODE) fail($sformatf("IDCODE read %08h after trst_n, expected %08h", captured[31:0], IDCODE));
   endtask
 
@@ -1061,6 +1107,7 @@ module xbar_tb;
   endtask
 
   // VECTORS FROM THE REFERENCE MODEL
+  packet first_checked[$];
   packet case_list[$];
   int    case_counts [PORTS][3];
 
@@ -1135,8 +1182,9 @@ module xbar_tb;
     if (case_list.size() == 0) fail({"no packets in ", path});
   endfunction
 
-  // Read every error counter in one packet and compare with the counts given
-  task automatic check_error_counters(int extra_port = -1, int extra_kind = 0);
+  // Read every error counter in one packet; the scoreboard checks the answer against its own count,
+  // and compare also checks it against case_counts
+  task automatic check_error_counters(bit compare = 1'b1);
     logic [63:0] commands[$];
     packet pk;
     int want;
@@ -1147,8 +1195,8 @@ module xbar_tb;
     send_and_wait(pk);
     for (int port = 0; port < PORTS; port++) begin
       for (int kind = 0; kind < 3; kind++) begin
-        want = case_counts[port][kind] + (port == extra_port && kind == extra_kind ? 1 : 0);
-        if (pk.observed.size() != pk.total || pk.observed[1 + 3 * port + kind][31:0] !== 32'(want)) begin
+        want = case_counts[port][kind];
+        if (compare && (pk.observed.size() != pk.total || pk.observed[1 + 3 * port + kind][31:0] !== 32'(want))) begin
           fail($sformatf("error count of in%0d kind %0d is %0d, the reference model gives %0d", port, kind,
                          pk.observed.size() == pk.total ? pk.observed[1 + 3 * port + kind][31:0] : 0, want));
         end
@@ -1159,7 +1207,6 @@ module xbar_tb;
   task automatic test_malformed();
     packet pk;
     longint last_in;
-    int before_words;
     set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b0);
     wait_cycles(1500);
     drain();
@@ -1183,7 +1230,44 @@ module xbar_tb;
                      word_credit[3][3], desc_credit[3][3], QUEUE_WORDS, DESC_ENTRIES));
     end
     wait_cycles(40);
-    check_error_counters(3, KIND_DROPPED);
+    case_counts[3][KIND_DROPPED]++;
+    check_error_counters();
+
+    // Every descriptor of every queue in use: one-word packets while the outputs stop
+    for (int port = 0; port < PORTS; port++) ready_held_low[port] = 1'b1;
+    set_traffic(8'hFF, 8'hFF, LENGTH_HEADER_ONLY, MIN_LENGTH, 1'b0);
+    wait_cycles(400);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int queue = 0; queue < PORTS; queue++) begin
+        if (desc_credit[port][queue] != 0) fail($sformatf("in%0d has %0d descriptor credits toward a stopped out%0d, expected none",
+                                                          port, desc_credit[port][queue], queue));
+      end
+    end
+    stop_traffic();
+    for (int port = 0; port < PORTS; port++) ready_held_low[port] = 1'b0;
+    drain();
+    wait_cycles(40);
+    check_error_counters(1'b0);
+
+    // Early last past word 1024 on every link of every partition
+    for (int port = 0; port < PORTS; port++) begin
+      for (int link = 0; link < 2; link++) begin
+        pk = data_packet(port, 2 * (link + 2 * (port % 2)) + (port / 2) % 2, MAX_LENGTH);
+        while (pk.words.size() > 1030) pk.words.pop_back();
+        pk.classify();
+        send(pk);
+      end
+    end
+    drain();
+    wait_cycles(40);
+    check_error_counters(1'b0);
+
+    // Malformed packets of every kind among full traffic on every queue
+    set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b0, 0, 150);
+    wait_cycles(1500);
+    drain();
+    wait_cycles(40);
+    check_error_counters(1'b0);
 
     set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b0);
     open_window();
@@ -1305,11 +1389,25 @@ module xbar_tb;
     if (waited >= limit) fail($sformatf("in%0d never got %0d words into a packet", port, words));
   endtask
 
+  // Every sender had a packet waiting, so its first header went in at the first edge its credit allowed
+  task automatic check_first_headers(logic [7:0] ports);
+    for (int port = 0; port < PORTS; port++) begin
+      if (!ports[port]) continue;
+      if (first_packet[port] == null || first_packet[port].header_in != first_allowed[port] + 1) begin
+        fail($sformatf("in%0d: credit allowed a header at cycle %0d, and the first header went in at %0d", port, first_allowed[port],
+                       first_packet[port] == null ? 0 : first_packet[port].header_in));
+      end
+      first_checked.push_back(first_packet[port]);
+    end
+  endtask
+
   task automatic test_reset();
+    logic [3:0]  unused_codes[3] = '{4'b0000, 4'b0101, 4'b1011};
     logic [31:0] value;
     logic [63:0] captured;
     int          falls;
     int          waited;
+    int          rise;
     set_traffic(8'hFF, 8'hFF, LENGTH_SOME_LONG, MIN_LENGTH, 1'b0, 20);
     access(ADDRESS_SCRATCH, 32'hDEAD_BEEF, 1'b1, 2, value);
     tap_ir(IR_BYPASS);
@@ -1321,6 +1419,7 @@ module xbar_tb;
     generate_on[5] = 1'b0;
     pulse_rst_n(6, 5);
     wait_cycles(150);
+    check_first_headers(8'b1101_1111);
     sender_ready[5] = 1'b1;
     wait_cycles(100);
     for (int queue = 0; queue < PORTS; queue++) begin
@@ -1334,16 +1433,23 @@ module xbar_tb;
     // The TAP kept its instruction through rst_n
     tap(u_tap.REQUEST_DR, 64'hA5, 8, captured);
     if (captured[7:0] !== 8'h4A) fail($sformatf("BYPASS after rst_n shifted %02h out for A5 in, expected 4A", captured[7:0]));
+    foreach (unused_codes[index]) begin
+      tap_ir(unused_codes[index]);
+      tap(u_tap.REQUEST_DR, 64'h3C, 8, captured);
+      if (captured[7:0] !== 8'h78) fail($sformatf("instruction %b shifted %02h out for 3C in, expected BYPASS to give 78", unused_codes[index], captured[7:0]));
+    end
     access(ADDRESS_SCRATCH, 0, 1'b0, 2, value);
     if (value !== 0) fail($sformatf("SCRATCH is %08h after rst_n, expected 0", value));
     wait_cycles(500);
 
-    // rst_n alone while in2 is in the middle of its longest packet
+    // rst_n alone while in2 is deep in a long packet
     offers[2].push_back(data_packet(2, 4, MAX_LENGTH));
     wait_mid_packet(2, 100);
     $display("reset: rst_n falls at cycle %0d with in2 at word %0d of %0d", cycle, next_index[2], current[2].words.size());
     pulse_rst_n(3);
-    wait_cycles(1000);
+    wait_cycles(200);
+    check_first_headers(8'hFF);
+    wait_cycles(800);
 
     // trst_n alone: traffic and registers go on, and IDCODE is read in the first tck cycle after it
     access(ADDRESS_SCRATCH, 32'h600D_0001, 1'b1, 5, value);
@@ -1353,8 +1459,30 @@ module xbar_tb;
     if (ready_falls != falls || fabric_ready !== 1'b1) fail("fabric_ready fell on trst_n alone");
     access(ADDRESS_SCRATCH, 0, 1'b0, 5, value);
     if (value !== 32'h600D_0001) fail($sformatf("SCRATCH is %08h after trst_n alone, expected 600D0001", value));
+
+    // A rst_n pulse between two clock edges is a reset too, because rst_n asserts asynchronously
+    @(negedge clk);
+    reset_window = 1'b1;
+    #(period_ns / 10.0);
+    rst_n = 1'b0;
+    #(period_ns / 5.0);
+    rst_n = 1'b1;
+    wait_ready(1'b0, 20, waited);
+    if (fabric_ready !== 1'b0 || waited > 4) fail($sformatf("fabric_ready fell %0d cycles after a short rst_n pulse, expected within 4", waited));
+    wait_ready(1'b1, 40, rise);
+    if (fabric_ready !== 1'b1 || waited + rise < 3 || waited + rise > 8) begin
+      fail($sformatf("fabric_ready rose %0d cycles after a short rst_n pulse, expected 3 to 8", waited + rise));
+    end
+    access(ADDRESS_SCRATCH, 0, 1'b0, 5, value);
+    if (value !== 0) fail($sformatf("SCRATCH is %08h after a short rst_n pulse, expected 0", value));
+    wait_cycles(300);
     drain(40000);
     check_credit_returned();
+    foreach (first_checked[index]) begin
+      if (first_checked[index] != null && first_checked[index].egress >= 0 && first_checked[index].last_out == 0) begin
+        fail($sformatf("the first packet from in%0d after a reset never left", first_checked[index].source));
+      end
+    end
   endtask
 
   task automatic enter_mbist();
