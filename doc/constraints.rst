@@ -76,7 +76,8 @@ Ports                                           Dir    Max delay    Min
 ``lnk*_valid``, ``_sel``, ``_data``, ``error*``   out    600          0
 ``lnk*_credit``                                 in     600          0
 ``rst_n``, ``mbist_en``, ``mbist_start``        in     600          0
-``scan_en``, ``scan_in``                        in     600          0
+``scan_in``                                     in     600          0
+``scan_en``                                     in     100          0
 ``mbist_done``, ``mbist_fail``, ``scan_out``    out    600          0
 ==============================================  =====  ===========  ======
 
@@ -88,8 +89,10 @@ register's hold time with the shortest wire. The flow repairs hold with a
 10 ps margin, which keeps the 5 ps that flat timing of both levels needs.
 
 Inputs are driven by a BUFx4 (the top's repeater), and outputs carry 10 fF.
-``scan_en`` reaches every scan flop and clock gate, so its 370 ps inside the
-partition pay for its buffer tree.
+``scan_en`` is held by case analysis in every sign-off mode and changes only
+between shift and capture, whole shift cycles apart. Only the flow times it,
+and its budget of 100 ps leaves 870 ps for its tree to the 5,000 scan flops
+and clock gates, which at 600 ps was the worst path of the placed partition.
 
 Design rules
 ------------
@@ -116,9 +119,10 @@ From the west:
 ==================  ======  =====================================================
 Column              Width   Contents
 ==================  ======  =====================================================
-ingress             40 um   input registers, header decode, write controllers
-group g (4 times)   46.7    macro (1, g) mirrored, 30 um of logic, macro (0, g)
-link registers      28.8    link output registers and their credit pipes
+ingress             44 um   input registers, header decode, write controllers
+group g (4 times)   50.2    macro (1, g) mirrored, 33.5 um of logic, macro (0, g)
+east edge           10.8    link port buffers and the registers that the placer
+                            pulls to the pins
 ==================  ======  =====================================================
 
 Each macro's pin edge faces the logic column of its group, and neighbouring

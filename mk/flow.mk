@@ -13,6 +13,19 @@ ROWGROUP_ORFS     = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/xbar_rowgroup/conf
                     WORK_HOME=$(ROWGROUP_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
                     MACRO_BUILD=$(MACRO_BUILD) $(ROWGROUP_ARGS)
 
+# A run may build the RTL of one commit, so that its record names exactly what was built
+ROWGROUP_INPUTS := $(MACRO_LIB)
+ifneq ($(ROWGROUP_RTL_COMMIT),)
+ROWGROUP_RTL_SNAPSHOT := $(ROWGROUP_WORK)/rtl_$(ROWGROUP_RTL_COMMIT)
+ROWGROUP_ORFS += ROWGROUP_RTL_DIR=$(ROWGROUP_RTL_SNAPSHOT)
+ROWGROUP_INPUTS += $(ROWGROUP_RTL_SNAPSHOT)/.extracted
+
+$(ROWGROUP_RTL_SNAPSHOT)/.extracted:
+	mkdir -p $(@D)
+	git archive $(ROWGROUP_RTL_COMMIT) rtl | tar -x --strip-components=1 -C $(@D)
+	touch $@
+endif
+
 .PHONY: rowgroup-synth rowgroup-floorplan rowgroup-place rowgroup-cts rowgroup-clean \
         rowgroup-place-checks rowgroup-floorplan-check ci-place ci-check-selftest early-rowgroup
 
@@ -22,17 +35,17 @@ $(MACRO_LIB): flow/lib/liberty_without_clock_power.py $(FLOW_HOME)/platforms/asa
 	python3 $< $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
 
 # PARTITION STAGES
-rowgroup-synth: $(MACRO_LIB)
+rowgroup-synth: $(ROWGROUP_INPUTS)
 	$(ROWGROUP_ORFS) synth
 
-rowgroup-floorplan: $(MACRO_LIB)
+rowgroup-floorplan: $(ROWGROUP_INPUTS)
 	$(ROWGROUP_ORFS) floorplan
 
-rowgroup-place: $(MACRO_LIB)
+rowgroup-place: $(ROWGROUP_INPUTS)
 	$(ROWGROUP_ORFS) place
 	@python3 flow/lib/report_stage.py $(ROWGROUP_LOGS) 3_
 
-rowgroup-cts: $(MACRO_LIB)
+rowgroup-cts: $(ROWGROUP_INPUTS)
 	$(ROWGROUP_ORFS) cts
 	@python3 flow/lib/report_stage.py $(ROWGROUP_LOGS) 4_
 
@@ -78,3 +91,16 @@ rowgroup-trials: $(MACRO_LIB)
 	  grep -E "cells$$|DFF|Chip area" $(ROWGROUP_WORK)/trial_$$entries/reports/asap7/xbar_rowgroup/base/synth_stat.txt \
 	    | sed "s/^/DESC_ENTRIES=$$entries: /"; \
 	done
+
+# RUN RECORDS
+# Layout picture and the worst setup paths of the placed partition
+ROWGROUP_IMAGE := runs/xbar_rowgroup_placed.png
+
+.PHONY: rowgroup-image rowgroup-paths
+rowgroup-image: rowgroup-place
+	IMAGE_ODB=$(ROWGROUP_PLACED) IMAGE_PNG=$(ROWGROUP_IMAGE) IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -threads $(THREADS) flow/lib/save_image.tcl
+
+rowgroup-paths: rowgroup-place
+	$(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/worst_paths.tcl) RUN_LOG_NAME_STEM=worst_paths \
+	  PATHS_ODB=$(ROWGROUP_PLACED) PATHS_SDC=$(abspath flow/xbar_rowgroup/xbar_rowgroup.sdc) PATHS_COUNT=20

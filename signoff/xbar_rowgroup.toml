@@ -25,6 +25,41 @@ sdc = ["flow/xbar_rowgroup/xbar_rowgroup.sdc"]
 name = "mbist"
 sdc = ["flow/xbar_rowgroup/xbar_rowgroup.sdc"]
 
+# PORT BUDGETS
+# Derived from the top's paths in doc/constraints.rst; the same in every mode
+[[timing.port]]
+name = ["in*_valid", "in*_data*", "in*_bytes*", "in*_last", "in*_sender_ready"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["in*_credit*", "in*_pkt_credit*"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["lnk*_valid", "lnk*_sel", "lnk*_data*", "error*"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["lnk*_credit*"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["rst_n", "mbist_en", "mbist_start", "scan_in*"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 0.10]
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail", "scan_out*"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # REGISTER FILE
 # The Liberty view is a run-time copy of the kit's without clock-pin energy, because
 # sign-off counts 2.5 mW for each macro; the kit's model has the wrong ports.

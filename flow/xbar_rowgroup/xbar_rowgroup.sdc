@@ -37,8 +37,7 @@ if {$mode eq "mbist"} {
 }
 
 # DRIVERS AND LOADS
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # DESIGN RULES
@@ -76,9 +75,13 @@ set_input_delay {*}$outside -max 600 $link_in
 set_input_delay {*}$outside -min 0 $link_in
 
 # CONTROL AND TEST (south edge)
-set control_in [get_ports {rst_n mbist_en mbist_start scan_en scan_in[*]}]
+set control_in [get_ports {rst_n mbist_en mbist_start scan_in[*]}]
 set_input_delay {*}$outside -max 600 $control_in
 set_input_delay {*}$outside -min 0 $control_in
+
+# scan_en changes only between shift and capture, whole shift cycles apart
+set_input_delay {*}$outside -max 100 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 set control_out [get_ports {mbist_done mbist_fail scan_out[*]}]
 set_output_delay {*}$outside -max 600 $control_out
