@@ -149,7 +149,7 @@ def partition_sources(wires, origin):
 
 
 def top_sources(wires):
-    """Points on the top's M9 straps under the bumps, in die coordinates."""
+    """Points on the top's M9 straps under the bumps, 2 um apart along each strap, in die coordinates."""
     sources = {}
     for net in ("VDD", "VSS"):
         points = []
@@ -158,9 +158,13 @@ def top_sources(wires):
                 continue
             for left, low, right, high in wires.get((net, TOP_FEED_LAYER), []):
                 centre = (left + right) / 2
-                if abs(centre - x) > size / 2 or high - low < right - left or not low <= y <= high:
+                if abs(centre - x) > size / 2 or high - low < right - left:
                     continue
-                points.append((TOP_FEED_LAYER, round(centre, 3), round(y, 3)))
+                offset = -size / 2 + FEED_STEP / 2
+                while offset < size / 2:
+                    if low + (right - left) <= y + offset <= high - (right - left):
+                        points.append((TOP_FEED_LAYER, round(centre, 3), round(y + offset, 3)))
+                    offset += FEED_STEP
         if not points:
             sys.exit(f"bump_map.py: no {TOP_FEED_LAYER} strap of {net} lies under a bump")
         sources[net] = points
