@@ -11,14 +11,15 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # CORE GRID
 # M9 runs over the whole die and takes the bumps. M8 fills the top's own region, the
 # corridor and the channels, and stops at the partitions, whose M8 pins it meets from
-# M9. M7 straps stand 10.8 um apart, so the V7 stacks leave most M7 tracks to the links
-# that cross the macro field.
+# M9. M7 straps stand 5.4 um apart, so the V7 stacks leave 77% of the M7 tracks to the
+# links that cross the macro field. M5 runs at twice the platform's density, because
+# the macros draw three times the cells' current per area through their M4 bars.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.04 -pitch 1.04 -offset 0.3
 add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.04 -pitch 1.04 -offset 0.3 -extend_to_boundary
 

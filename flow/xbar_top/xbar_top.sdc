@@ -84,6 +84,14 @@ set test_in [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 500 $test_in
 set_input_delay {*}$outside -min 0 $test_in
 
+# Sign-off's modes hold scan_en and test_mode by case analysis. The flow's own mode
+# leaves them free so that shift paths get hold repair; they change only between shift
+# and capture, several shift periods from a clock edge, so there they carry no outside
+# delay and their setup to the partitions' pins does not steer placement.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+}
+
 set test_out [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 500 $test_out
 set_output_delay {*}$outside -min 0 $test_out
