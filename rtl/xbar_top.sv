@@ -121,11 +121,13 @@ module xbar_top (
   localparam int DESC_ENTRIES = 8;    // default of xbar_rowgroup, reported in PARAMETERS
 
   logic                        rst_n_sync;
+  logic                        rst_n_hold_q;
   logic                        rowgroup_rst_n_q;
   logic                        rowgroup_mbist_en_q;
   logic                        rowgroup_mbist_start_q;
   logic                        core_reset_q;
-  logic                        partition_reset_q;    // mirrors the partitions' boundary reset
+  logic                        rowgroup_reset;
+  logic                        partition_reset_q;    // mirrors the partitions' core reset
   logic                        credit_reset_q;
 
   logic                        bist_select_tck;
@@ -191,22 +193,26 @@ module xbar_top (
     .rst_n_sync (rst_n_sync)
   );
 
-  // The partitions register these once more at their boundary, so their
-  // cores follow the top's own core by one cycle.
+  // The partitions register these once more at their boundary. Their reset
+  // lasts at least three cycles, even for a short rst_n pulse, so that ready
+  // can be low only while their ingress drops words and no credit leaves.
   always_ff @(posedge clk) begin
-    rowgroup_rst_n_q <= rst_n_sync;
+    rst_n_hold_q <= rst_n_sync;
+    rowgroup_rst_n_q <= rst_n_sync & rst_n_hold_q;
     rowgroup_mbist_en_q <= bist_select_sync;
     rowgroup_mbist_start_q <= bist_start_sync;
     core_reset_q <= ~rst_n_sync | bist_select_sync;
-    partition_reset_q <= core_reset_q;
+    partition_reset_q <= rowgroup_reset;
     credit_reset_q <= partition_reset_q;
   end
 
-  // Ready falls with the last credit pulse that the partitions register
-  // before their reset, after the egress ports have cleared. It rises two
-  // cycles before the first pulse of the grant can leave a partition.
+  // Ready is low from the third cycle of the partitions' reset to its last,
+  // so it falls after their last credit pulse and rises as their cores leave
+  // reset, three cycles before the first pulse of the grant.
+  assign rowgroup_reset = ~rowgroup_rst_n_q | rowgroup_mbist_en_q;
+
   always_ff @(posedge clk) begin
-    fabric_ready <= ~(partition_reset_q & credit_reset_q);
+    fabric_ready <= ~(rowgroup_reset & partition_reset_q & credit_reset_q);
   end
 
   // TEST ACCESS PORT
