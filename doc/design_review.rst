@@ -37,7 +37,7 @@ are named by their ``+test=`` argument.
      - The credit pulse is delayed through as many flops as the link has
        stages.
      - bench credit check (credits returned never exceed words delivered
-       plus 128), credit protocol model
+       plus 131), credit protocol model
    * - R4
      - The sizing rule could set ``DESC_ENTRIES`` below the 7 entries that
        minimum-size packets need.

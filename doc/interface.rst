@@ -91,7 +91,9 @@ a descriptor credit count ``DC[q]``:
 
 The fabric holds 64 words and ``DESC_ENTRIES`` descriptors (8 in this
 design) for each queue. It never sends a credit pulse while ``fabric_ready``
-is low, nor while ``in{p}_sender_ready`` is low. Credit owed during such
+is low, nor while ``in{p}_sender_ready`` is low, except that pulses can
+follow a fall of ``in{p}_sender_ready`` for two cycles, through the port
+registers. Credit owed during such
 cycles is kept and sent later, at most one pulse per bit per cycle, so credit
 returns that coincide on one bit are sent in successive cycles.
 
@@ -121,9 +123,12 @@ a dropped packet                       one descriptor credit at once (within 4 c
 a filler word (see below)              none
 =====================================  =====================================================
 
-A word's credit never returns before the top has accepted the word, so for
+A word's credit never returns before the top has accepted the word. The
+top returns link credit when it reads a word from its queue, and up to three
+words read that way wait in the egress register and its skid buffer. So for
 each output the word credits returned by a row group exceed the words
-delivered on that egress port by at most the top queue size of 128 words.
+delivered on that egress port by at most 131: the top queue's 128 words and
+those three.
 
 Malformed packets
 ~~~~~~~~~~~~~~~~~
