@@ -168,7 +168,7 @@ module xbar_tb;
   localparam int LENGTH_SHORT = 1;
   localparam int LENGTH_MIXED = 2;
   localparam int LENGTH_SOME_LONG = 3;
-  localparam int LENGTH_HEADER_ONLY = 4;    // a header with last: early last after one word
+  localparam int LENGTH_EARLY_LAST = 4;     // last after one to six words
 
   // Output 0 gives each of four backlogged row groups at least 1/(1 + 3 x 1.5) = 18% of its words, and
   // input 0 gets at least 40% of its row group's share, so a 189-word packet behind a full top queue
@@ -268,7 +268,7 @@ module xbar_tb;
     case (length_mode[port])
       LENGTH_FIXED: return fixed_length[port];
       LENGTH_SHORT: return MIN_LENGTH + int'($urandom % 300);
-      LENGTH_HEADER_ONLY: return MIN_LENGTH + int'($urandom % 200);
+      LENGTH_EARLY_LAST: return MIN_LENGTH + int'($urandom % 200);
       LENGTH_MIXED: begin
         pick = int'($urandom % 4);
         if (pick < 2) return MIN_LENGTH;
@@ -392,8 +392,8 @@ module xbar_tb;
     end
     current[port] = is_config ? random_config(port, dest) : data_packet(port, dest, length);
     if (!is_config && int'($urandom % 1000) < malformed_permille[port]) spoil(current[port]);
-    if (length_mode[port] == LENGTH_HEADER_ONLY) begin
-      while (current[port].words.size() > 1) current[port].words.pop_back();
+    if (length_mode[port] == LENGTH_EARLY_LAST) begin
+      while (current[port].words.size() > 1 + $urandom % 6) current[port].words.pop_back();
       current[port].classify();
     end
     pending_length[port] = -1;
@@ -1029,21 +1029,34 @@ module xbar_tb;
     check_credit_returned();
   endtask
 
-  // Review case R2: inputs 0, 2, 4 and 6 load output 0, input 1 sends only to output 1
+  // Review case R2 on every link in turn: inputs 0, 2, 4 and 6 load output 2g, and input 2k+1 sends
+  // only to output 2g+1 over link g of row group k, which leaves it three cycles in four. The loaded
+  // output changes only with g, so the run settles longer then. The bound allows one packet for the
+  // edges of the window.
   task automatic test_blocking();
     real occupancy;
+    real lowest;
     real bound;
-    set_traffic(8'b0101_0101, 8'b0000_0001, LENGTH_FIXED);
-    set_traffic(8'b0000_0010, 8'b0000_0010, LENGTH_FIXED);
-    wait_cycles(1000);
-    open_window();
-    wait_cycles(4000);
-    window_on = 1'b0;
-    occupancy = share(moved[1], window_cycles);
-    bound = 75.0 - share(9, window_cycles);
-    print_occupancy("blocking pattern");
-    $display("FIGURE blocking_occupancy_pct %0.2f", occupancy);
-    if (occupancy < bound) fail($sformatf("output 1 moved a word in %0.2f%% of cycles, below %0.2f%%", occupancy, bound));
+    lowest = 100.0;
+    for (int link = 0; link < PORTS / 2; link++) begin
+      for (int group = 0; group < PORTS / 2; group++) begin
+        stop_traffic();
+        set_traffic(8'b0101_0101, 8'(1 << (2 * link)), LENGTH_FIXED);
+        set_traffic(8'(2 << (2 * group)), 8'(2 << (2 * link)), LENGTH_FIXED);
+        wait_cycles(group == 0 ? 1200 : 300);
+        open_window();
+        wait_cycles(800);
+        window_on = 1'b0;
+        occupancy = share(moved_from[2 * group + 1][2 * link + 1], window_cycles);
+        bound = 75.0 - share(9, window_cycles);
+        if (occupancy < bound) begin
+          fail($sformatf("output %0d moved a word from in%0d in %0.2f%% of cycles, below %0.2f%%", 2 * link + 1, 2 * group + 1, occupancy, bound));
+        end
+        if (occupancy < lowest) lowest = occupancy;
+      end
+    end
+    $display("blocking pattern: output 2g+1 behind link g moved a word in at least %0.2f%% of cycles on all 16 links", lowest);
+    $display("FIGURE blocking_occupancy_pct %0.2f", lowest);
     drain();
     check_credit_returned();
   endtask
@@ -1087,9 +1100,17 @@ module xbar_tb;
     scratch_writes = 1'b1;
     set_traffic(8'hFF, 8'hFF, LENGTH_SOME_LONG, MIN_LENGTH, 1'b0, 20);
     for (int phase = 0; phase < 10; phase++) begin
-      for (int port = 0; port < PORTS; port++) ready_permille[port] = choices[$urandom % 5];
+      for (int port = 0; port < PORTS; port++) ready_permille[port] = choices[(phase + port) % 5];
       wait_cycles(500);
     end
+
+    // Minimum-size packets, so that ready often falls with a header in flight
+    set_traffic(8'hFF, 8'hFF, LENGTH_FIXED);
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int port = 0; port < PORTS; port++) ready_permille[port] = choices[(phase + port) % 3];
+      wait_cycles(400);
+    end
+    set_traffic(8'hFF, 8'hFF, LENGTH_SOME_LONG, MIN_LENGTH, 1'b0, 20);
 
     // One output stopped until its queues fill: credit must stop at the top queue's size
     for (int port = 0; port < PORTS; port++) ready_permille[port] = 700;
@@ -1233,9 +1254,9 @@ module xbar_tb;
     case_counts[3][KIND_DROPPED]++;
     check_error_counters();
 
-    // Every descriptor of every queue in use: one-word packets while the outputs stop
+    // Every descriptor of every queue in use: packets cut short after a few words while the outputs stop
     for (int port = 0; port < PORTS; port++) ready_held_low[port] = 1'b1;
-    set_traffic(8'hFF, 8'hFF, LENGTH_HEADER_ONLY, MIN_LENGTH, 1'b0);
+    set_traffic(8'hFF, 8'hFF, LENGTH_EARLY_LAST, MIN_LENGTH, 1'b0);
     wait_cycles(400);
     for (int port = 0; port < PORTS; port++) begin
       for (int queue = 0; queue < PORTS; queue++) begin
