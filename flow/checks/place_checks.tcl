@@ -110,6 +110,26 @@ if {$gated} {
   puts "note: $gated endpoints behind clock gates held open by scan_en are left to sign-off"
 }
 
+# FIGURES
+set hold_buffers 0
+set area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $size}]
+  } elseif {[$master isCore] && ![string match TAPCELL* [$master getName]]} {
+    set area [expr {$area + $size}]
+  }
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts [format "figures ($mode, SS): wns %.1f ps, tns %.1f ps, hold %.1f ps, %d hold buffers, cells %.0f um2, macros %.0f um2" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] $hold_buffers $area $macro_area]
+
 # MACROS
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]

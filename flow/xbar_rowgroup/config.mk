@@ -64,6 +64,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
+# The stock metric reports cost half a minute a stage; place_checks.tcl prints the figures.
+export SKIP_REPORT_METRICS    = 1
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(SCAN_DIR)/stitch.tcl
 export SCAN_CHAINS            = 12

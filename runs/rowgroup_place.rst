@@ -1,0 +1,91 @@
+Row-group partition through placement
+=====================================
+
+Runs place-2 and place-3 in runs.csv build ``xbar_rowgroup`` at RTL commit
+4206918 (``make ci-place ROWGROUP_RTL_COMMIT=4206918``) through synthesis, the
+floorplan, the scan swap, the power grid, global placement with the chain
+stitch, repair and detailed placement. Timing is at SS with ideal clocks, the
+scan flops and clock gates in place, 5% derates and 30 ps of setup
+uncertainty. Hold is not repaired before the clock tree.
+
+Synthesis gave 24,864 cells (5,026 flops, 272 clock gates, 8 register files)
+and 5,552 um2. SLVT cells are 14% of the netlist (3,491), under the 32% limit.
+The scan swap replaced all 5,026 flops, and the stitch made 12 chains of 418
+and 419 flops.
+
+Cause and fix
+-------------
+
+An earlier run timed ``scan_en`` at 600 ps like the other control inputs, and
+its tree to 5,300 scan enables was the worst path (+20 ps, five buffers). In
+every sign-off mode ``scan_en`` is held by case analysis, so its budget only
+sizes the flow's tree; at 100 ps it leaves the critical list.
+
+Place-2 then left the 28.8 um column east of the last macro almost empty. The
+placer keeps the link output registers next to their schedulers and puts only
+the port buffers at the east pins. Place-3 narrows that column to 10.8 um and
+gives the width to the ingress column (40 to 44 um) and the four group columns
+(30 to 33.5 um). The worst path gained 18 ps.
+
+==============================  =========  =========
+Figure                          place-2    place-3
+==============================  =========  =========
+setup WNS at SS (ps)            +64.9      +83.4
+TNS (ps)                        0          0
+hold WS, both corners (ps)      -10.0      -11.0
+global placement overflow       0.099      0.099
+routing congestion estimate     1.27       1.29
+cell area incl. macros (um2)    6,110      6,102
+start utilization               53.8%      53.8%
+global placement time           5:28       3:51
+==============================  =========  =========
+
+Worst paths
+-----------
+
+From ``make rowgroup-paths`` on place-3 (slack in ps, cells between the
+registers, of which buffers):
+
+.. code-block:: text
+
+    83.4   4  4  error1[0]$_DFF_P_/QN -> error1[0]
+    91.2   4  4  g_group[0].u_link_scheduler.link_sel$_DFF_P_/QN -> lnk0_sel
+   109.2  14  5  g_group[0].u_link_scheduler.active_input_q$_DFFE_PP_/QN
+                 -> g_group[0].u_link_scheduler.read_pointer_q[16]$_SDFFE_PP0P_/D
+   109.6  16  5  g_group[0].u_link_scheduler.active_input_q$_DFFE_PP_/QN
+                 -> g_group[0].u_link_scheduler.stored_q[26]$_SDFFE_PP0P_/D
+
+The first two are port paths that cross the partition: ``error1`` is
+registered in the ingress at the west and leaves on the east edge, 250 um
+away, and group 0's link select travels from its column to the east pins. Both
+are within the 370 ps that the budget leaves the partition. The worst internal
+paths are all in link scheduler 0, from the registered input and output
+choice through the read pointer and stored-word arithmetic, 14 to 16 cells
+deep with 9 to 11 logic levels. They hold 109 ps of slack before the tree, so
+the RTL needs no change for placement.
+
+Checks
+------
+
+The floorplan check passes: 12 chains of at most 419 flops ending on
+``scan_out[k]``, pins on their edges in port order, every macro's pins facing
+a logic column, one macro row, M6 as the top signal layer. The early
+sign-off on place-3 passes lock, taps, sdc, constrained and exceptions in all
+four modes (SIGNOFF PARTIAL).
+
+What fails or was not checked
+-----------------------------
+
+- ``place_checks`` fails in every mode on one item: the VSS followpins of row
+  0 lie on the die's south edge (-9 to +9 nm), and the partition grid joins
+  them to nothing above (PSM-0069, 6 segments between the macros). The core
+  equals the die, as the 50 um pitch needs, so the grid must reach that rail.
+- The start utilization is 53.8%. The width of 255.6 um was set from the first
+  synthesis (5,380 um2) at 52%, and the RTL has grown by 3% since.
+- The congestion estimate of global placement is 1.29 over 10.6% of its tiles.
+  Nothing has been routed yet, so no DRC count exists.
+- The whole ``ci-place`` took about 16 minutes on 4 threads, a minute over the
+  aim; global placement (4 minutes) and loading 30 Liberty files in each of
+  eleven stages (about 25 s each) dominate.
+
+.. image:: xbar_rowgroup_placed.png
