@@ -328,12 +328,13 @@ module xbar_tb;
   function automatic void spoil(packet pk);
     int queue = pk.charge;
     int kind = int'($urandom % 5);
+    int keep = 1 + int'($urandom % pk.words.size());
     if (kind == 0 && queue == 0) kind = 1;
     case (kind)
       0: pk.words[0][3:0] = 4'(queue + PORTS);
       1: pk.words[0][17:4] = $urandom % 2 ? 14'(1 + $urandom % (MIN_LENGTH - 1)) : 14'(MAX_LENGTH + 1 + $urandom % 7000);
       2: begin
-        while (pk.words.size() > 1 + $urandom % pk.words.size()) pk.words.pop_back();
+        while (pk.words.size() > keep) pk.words.pop_back();
         pk.bytes = int'($urandom % 8);
       end
       3: repeat (1 + $urandom % 4) pk.words.push_back(random_word());
@@ -356,6 +357,7 @@ module xbar_tb;
     bit is_config;
     int pick;
     int dest;
+    int keep;
     int choices[$];
     if (offers[port].size() > 0) begin
       current[port] = offers[port].pop_front();
@@ -393,7 +395,8 @@ module xbar_tb;
     current[port] = is_config ? random_config(port, dest) : data_packet(port, dest, length);
     if (!is_config && int'($urandom % 1000) < malformed_permille[port]) spoil(current[port]);
     if (length_mode[port] == LENGTH_EARLY_LAST) begin
-      while (current[port].words.size() > 1 + $urandom % 6) current[port].words.pop_back();
+      keep = 1 + int'($urandom % 6);
+      while (current[port].words.size() > keep) current[port].words.pop_back();
       current[port].classify();
     end
     pending_length[port] = -1;
@@ -423,8 +426,9 @@ module xbar_tb;
     end
   endfunction
 
+  // A packet whose header never went in is offered again; a started one is lost with the fabric's state
   function automatic void abandon(int port);
-    if (current[port] != null && !started[port] && current[port].header_in == 0) begin
+    if (current[port] != null && !started[port]) begin
       offers[port].push_front(current[port]);
     end
     current[port] = null;
@@ -736,7 +740,7 @@ module xbar_tb;
   endfunction
 
   // SEQUENCE HELPERS
-  // The serial acts on falling edges of clk, so the edge process sees each change whole.
+  // The test sequence acts on falling edges of clk, so the edge process sees each change whole
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
   endtask
@@ -1066,10 +1070,12 @@ module xbar_tb;
     real long_share;
     real tolerance;
     real out1;
-    fixed_length[0] = 1500;
+    real pair_share;
+    longint group_words [PORTS / 2];
     set_traffic(8'b0000_0001, 8'b0000_0001, LENGTH_FIXED, 1500);
     set_traffic(8'b0000_0010, 8'b0000_0011, LENGTH_FIXED);
-    set_traffic(8'b0101_0100, 8'b0000_0001, LENGTH_FIXED);
+    set_traffic(8'b0101_0100, 8'b0000_0001, LENGTH_FIXED, 600);
+    set_traffic(8'b1010_1000, 8'b0000_0001, LENGTH_FIXED);
     long_tracking = 1'b1;
     wait_cycles(1500);
     open_window();
@@ -1091,6 +1097,30 @@ module xbar_tb;
     if (long_count < 4) fail($sformatf("only %0d long packets left in the window", long_count));
     if (long_max > LONG_BOUND) fail($sformatf("a long packet took %0d cycles, above %0d", long_max, LONG_BOUND));
     if (out1 < 40.0) fail($sformatf("output 1 moved a word in %0.1f%% of cycles while sharing its link", out1));
+
+    // The other row groups send 600-byte and 64-byte packets from their two inputs: every link 0
+    // and output 0 share their bytes between backlogged queues
+    for (int group = 0; group < PORTS / 2; group++) begin
+      group_words[group] = moved_from[2 * group][0] + moved_from[2 * group + 1][0];
+      if (group > 0) begin
+        pair_share = share(moved_from[2 * group][0], group_words[group]);
+        tolerance = share(words_of(600), group_words[group]);
+        $display("starvation: row group %0d gives in%0d %0.1f%% of its words to out0", group, 2 * group, pair_share);
+        if (pair_share < 40.0 - tolerance || pair_share > 60.0 + tolerance) begin
+          fail($sformatf("in%0d took %0.1f%% of the bytes it shares with in%0d on output 0", 2 * group, pair_share, 2 * group + 1));
+        end
+      end
+    end
+    for (int first = 0; first < PORTS / 2; first++) begin
+      for (int second = first + 1; second < PORTS / 2; second++) begin
+        pair_share = share(group_words[first], group_words[first] + group_words[second]);
+        tolerance = share(words_of(1500), group_words[first] + group_words[second]);
+        $display("starvation: row groups %0d and %0d, %0.1f%% to the first on out0", first, second, pair_share);
+        if (pair_share < 40.0 - tolerance || pair_share > 60.0 + tolerance) begin
+          fail($sformatf("row group %0d took %0.1f%% of the bytes it shares with row group %0d on output 0", first, pair_share, second));
+        end
+      end
+    end
     drain();
     check_credit_returned();
   endtask
