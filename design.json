@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -66,7 +66,8 @@
       "+test=config",
       "+test=reset",
       "+test=mbist",
-      "+test=mbist +sram_fault=u_rowgroup2"
+      "+test=mbist +sram_fault=u_rowgroup2",
+      "+test=mbist +sram_fault=dut"
     ]
   },
   "spec": "doc/interface.rst",

@@ -42,7 +42,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 25,
     "instance": "dut.u_rowgroup0",
     "plusargs": [
       "+test=workload",
@@ -55,7 +55,8 @@
       "+test=config",
       "+test=reset",
       "+test=mbist",
-      "+test=mbist +sram_fault=u_rowgroup2"
+      "+test=mbist +sram_fault=u_rowgroup2",
+      "+test=mbist +sram_fault=dut"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1570,16 +1570,23 @@ module xbar_tb;
     fault_group = -1;
     want_fail = '0;
     ports = 8'hFF;
+    // A fault in every macro of the design fails all five engines; the fabric then carries no traffic
     if ($value$plusargs("sram_fault=%s", fault)) begin
       for (int group = 0; group < PORTS / 2; group++) begin
         if (fault == $sformatf("u_rowgroup%0d", group)) fault_group = group;
       end
+      if (fault == "dut") fault_group = PORTS / 2;
       if (fault_group < 0) fail({"the bench knows no engine for the fault in ", fault});
-      want_fail[fault_group] = 1'b1;
-      ports[2 * fault_group +: 2] = 2'b00;
+      if (fault_group == PORTS / 2) begin
+        want_fail = '1;
+        ports = '0;
+      end else begin
+        want_fail[fault_group] = 1'b1;
+        ports[2 * fault_group +: 2] = 2'b00;
+      end
     end
     set_traffic(ports, 8'hFF, LENGTH_SOME_LONG, MIN_LENGTH, 1'b0, 10);
-    access(ADDRESS_SCRATCH, 32'h0BAD_CAFE, 1'b1, 1, value);
+    if (ports != 0) access(ADDRESS_SCRATCH, 32'h0BAD_CAFE, 1'b1, 1, value);
     wait_cycles(1000);
 
     // Entry and exit in mid-traffic
@@ -1591,8 +1598,10 @@ module xbar_tb;
     if (cycles_high < 1820 || cycles_low > 3380) fail($sformatf("BIST took %0d to %0d cycles, expected about 2,600", cycles_low, cycles_high));
     leave_mbist();
     wait_cycles(1000);
-    access(ADDRESS_SCRATCH, 0, 1'b0, 1, value);
-    if (value !== 0) fail($sformatf("SCRATCH is %08h after memory BIST, expected 0", value));
+    if (ports != 0) begin
+      access(ADDRESS_SCRATCH, 0, 1'b0, 1, value);
+      if (value !== 0) fail($sformatf("SCRATCH is %08h after memory BIST, expected 0", value));
+    end
     if (fault_group >= 0) begin
       drain();
       check_credit_returned();
