@@ -89,7 +89,7 @@ a descriptor credit count ``DC[q]``:
   credit pulses, and abandons any packet that it has started. Its first word
   after ``fabric_ready`` rises is a header.
 
-The fabric holds 64 words and ``DESC_ENTRIES`` descriptors (8 in this
+The fabric holds 64 words and ``DESC_ENTRIES`` descriptors (5 in this
 design) for each queue. It never sends a credit pulse while ``fabric_ready``
 is low, nor while ``in{p}_sender_ready`` is low, except that pulses can
 follow a fall of ``in{p}_sender_ready`` for two cycles, through the port
@@ -223,7 +223,7 @@ Address               Name             Access  Reset       Meaning
 ====================  ===============  ======  ==========  ======================================
 0x0000                ``ID``           RO      0x58424152  design identifier
 0x0001                ``SCRATCH``      RW      0           free for software
-0x0002                ``PARAMETERS``   RO      8           bits 7:0: ``DESC_ENTRIES``
+0x0002                ``PARAMETERS``   RO      5           bits 7:0: ``DESC_ENTRIES``
 0x0010 + 4p + k       ``ERROR_COUNT``  RW      0           errors of kind k (0 to 2) on input p
 ====================  ===============  ======  ==========  ======================================
 

@@ -124,10 +124,25 @@ Descriptor entries
 ~~~~~~~~~~~~~~~~~~
 
 A descriptor is freed when its packet starts, so filling a 64-word queue with
-minimum-size packets needs 7 entries. We chose ``DESC_ENTRIES`` = 8. The
-requirements allow 4 to 12, to be set after trial synthesis nearest 21,000
-cells per partition among the values at which the workload run still reaches
-95% (review finding R4). The trial is recorded in runs/.
+minimum-size packets needs 7 entries. The requirements allow 4 to 12, and the
+plan sets ``DESC_ENTRIES`` after trial synthesis: nearest 21,000 cells per
+partition among the values at which the workload run still reaches 95%
+(review finding R4). Each entry costs about 1,000 cells.
+
+=======  ======  =============================
+Entries  Cells   Workload occupancy (lowest)
+=======  ======  =============================
+4        19,002  see runs/
+5        20,811  99.55%
+6        21,812  99.55%
+8        24,864  99.78%
+=======  ======  =============================
+
+Five entries come nearest 21,000, and the workload run keeps 99.5% there,
+because under uniform load a queue seldom holds more than a few packets. We
+set ``DESC_ENTRIES`` = 5. A queue then holds at most five minimum-size
+packets (45 of its 64 words), which costs throughput only when one output is
+congested and its queues back up.
 
 Throughput with long packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

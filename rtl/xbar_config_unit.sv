@@ -1,6 +1,6 @@
 // Configuration unit: executes the commands of configuration packets and counts ingress errors.
 module xbar_config_unit #(
-  parameter int DESC_ENTRIES = 8
+  parameter int DESC_ENTRIES = 5
 ) (
   input  logic            clk,
   input  logic            core_reset,

@@ -1,6 +1,6 @@
 // Credit return of one input: pending word and descriptor credit, one pulse per bit and cycle.
 module xbar_credit_return #(
-  parameter int DESC_ENTRIES = 8
+  parameter int DESC_ENTRIES = 5
 ) (
   input  logic       clk,
   input  logic       core_reset,

@@ -1,6 +1,6 @@
 // Descriptor FIFO of one queue: word count, closed flag and real word count per packet.
 module xbar_desc_fifo #(
-  parameter int ENTRIES = 8
+  parameter int ENTRIES = 5
 ) (
   input  logic        clk,
   input  logic        core_reset,

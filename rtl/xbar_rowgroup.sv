@@ -1,6 +1,6 @@
 // Row-group partition: two inputs, sixteen queues in eight memories, four links.
 module xbar_rowgroup #(
-  parameter int DESC_ENTRIES = 8
+  parameter int DESC_ENTRIES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -118,7 +118,7 @@ module xbar_top (
   output logic [59:0] scan_out
 );
 
-  localparam int DESC_ENTRIES = 8;    // default of xbar_rowgroup, reported in PARAMETERS
+  localparam int DESC_ENTRIES = 5;    // default of xbar_rowgroup, reported in PARAMETERS
 
   logic                        rst_n_sync;
   logic                        rst_n_hold_q;

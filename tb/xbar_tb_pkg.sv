@@ -3,7 +3,7 @@ package xbar_tb_pkg;
   // SIZES AND CODES
   localparam int PORTS           = 8;
   localparam int QUEUE_WORDS     = 64;
-  localparam int DESC_ENTRIES    = 8;
+  localparam int DESC_ENTRIES    = 5;
   localparam int TOP_QUEUE_WORDS = 128;
   localparam int CONFIG_DEST     = 8;
   localparam int MIN_LENGTH      = 64;

@@ -115,7 +115,7 @@ def test_read_registers_after_reset():
                 xm.command(0x2E), xm.command(0x40)]
     result = fabric.run([(0, xm.config_packet(4, commands, 0, 1))])
     answer = result.egress[4][0]
-    assert [word & 0xFFFFFFFF for word in answer.words[1:]] == [xm.ID_VALUE, 0, 8, 0, 0, 0, 0, 0]
+    assert [word & 0xFFFFFFFF for word in answer.words[1:]] == [xm.ID_VALUE, 0, xm.DESC_ENTRIES, 0, 0, 0, 0, 0]
     assert [word >> 32 for word in answer.words[1:]] == [word >> 32 for word in commands]
 
 
@@ -142,7 +142,7 @@ def test_read_only_and_unmapped_writes_do_nothing():
     commands = [xm.command(0, 1, True), xm.command(2, 1, True), xm.command(0x13, 5, True), xm.command(0x77, 5, True),
                 xm.command(0), xm.command(2), xm.command(0x13), xm.command(0x77)]
     answer = fabric.run([(1, xm.config_packet(2, commands, 1, 1))]).egress[2][0]
-    assert [word & 0xFFFFFFFF for word in answer.words[5:]] == [xm.ID_VALUE, 8, 0, 0]
+    assert [word & 0xFFFFFFFF for word in answer.words[5:]] == [xm.ID_VALUE, xm.DESC_ENTRIES, 0, 0]
 
 
 def test_error_count_is_sixteen_bits_and_saturates():
