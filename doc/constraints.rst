@@ -88,7 +88,9 @@ asks the partition to hold its data past the edge, which covers the top
 register's hold time with the shortest wire. The flow repairs hold with a
 10 ps margin, which keeps the 5 ps that flat timing of both levels needs.
 
-Inputs are driven by a BUFx4 (the top's repeater), and outputs carry 10 fF.
+Every input, the clock too, is driven by a BUFx4 (the top's repeater), and
+outputs carry 10 fF. The sign-off configuration states the same budgets,
+drivers and loads as the partition's port limits.
 ``scan_en`` is held by case analysis in every sign-off mode and changes only
 between shift and capture, whole shift cycles apart. Only the flow times it,
 and its budget of 100 ps leaves 870 ps for its tree to the 5,000 scan flops
@@ -142,7 +144,9 @@ Clock
 
 Clock wires are estimated on M5 and M6, and the tree is built of BUFx4 to
 BUFx12 with a BUFx12 root. The sixteen gates that clock the register files
-are taken off the clock net before the tree is built. Afterwards each is put
+are taken off the clock net before the tree is built, and sized up from the
+RTL's ICGx1 to ICGx4, because ICGx1 drives the macro's 25 fF clock pin with a
+380 ps slew at the slow corner. After the tree each is put
 on the tree net whose arrival brings its macro pin 50 ps ahead of the mean
 arrival at the registers that drive that macro's pins. The macro's 50 ps input
 hold is then met by the registers' clock to output, so those pins need no hold
@@ -154,7 +158,9 @@ Scan
 The flow swaps each DFFHQN flop for the SDFH flop of its size and threshold
 voltage before placement. Both have only QN, so the function is unchanged,
 and each chain inverts at every flop. After global placement the flops are
-split into 12 chains of equal length by their x position, and each chain
-snakes through four columns of its slice. No chain ends on a synchronizer's
+split into 12 chains of equal length by their x position. Each chain snakes
+through four columns of its slice twice, first through the flops behind clock
+gates and then through the rest, so that shifting between the two kinds runs
+from the later clock to the earlier one. No chain ends on a synchronizer's
 first stage. The clock gates keep ``scan_en`` on their test enable, as the RTL
 has it.

@@ -19,6 +19,9 @@ set mode $::env(CHECK_MODE)
 if {$mode ne "flow"} {
   set ::SIGNOFF_MODE $mode
 }
+if {[info exists ::env(CHECK_TREE_BUILT)] && $::env(CHECK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 
 # CONSTRAINTS
 utl::redirectStringBegin

@@ -13,6 +13,18 @@ proc scan_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc behind_clock_gate {inst} {
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock ne "NULL"} {
+    foreach iterm [$clock getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc is_sync_first_stage {inst patterns} {
   foreach pattern $patterns {
     if {[string match $pattern [$inst getName]]} {
@@ -86,6 +98,7 @@ if {$count > $chains * $limit} {
 
 # Chain k takes the k-th slice of the flops sorted west to east, and within it snakes
 # through four columns, up and down, so it starts and ends near the south edge.
+# The slice's columns are snaked twice, once for the gated flops and once for the rest.
 set flops [lsort -integer -index 1 $flops]
 set start 0
 set lengths {}
@@ -94,17 +107,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set slice [lrange $flops $start [expr {$start + $size - 1}]]
   incr start $size
 
+  # The flops behind clock gates come first: their clock arrives after the gate's delay,
+  # so the shift from them into flops on the free clock keeps its hold margin.
   set order {}
-  set columns 4
-  for {set column 0} {$column < $columns} {incr column} {
-    set from [expr {$column * $size / $columns}]
-    set to [expr {($column + 1) * $size / $columns - 1}]
-    set part [lsort -integer -index 2 [lrange $slice $from $to]]
-    if {$column % 2} {
-      set part [lreverse $part]
+  foreach gated {1 0} {
+    set part_slice {}
+    foreach entry $slice {
+      if {[behind_clock_gate [lindex $entry 0]] == $gated} {
+        lappend part_slice $entry
+      }
     }
-    foreach entry $part {
-      lappend order [lindex $entry 0]
+    set part_size [llength $part_slice]
+    set columns 4
+    for {set column 0} {$column < $columns} {incr column} {
+      set from [expr {$column * $part_size / $columns}]
+      set to [expr {($column + 1) * $part_size / $columns - 1}]
+      set part [lsort -integer -index 2 [lrange $part_slice $from $to]]
+      if {$column % 2} {
+        set part [lreverse $part]
+      }
+      foreach entry $part {
+        lappend order [lindex $entry 0]
+      }
     }
   }
 

@@ -20,6 +20,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$gate eq {} || ![string match ICG* [[$gate getMaster] getName]]} {
       error "clock.tcl: [$inst getName]/$pin is not driven by a clock gate"
     }
+    # ICGx1 drives the macro's 25 fF clock pin with a 380 ps slew at SS; the stronger
+    # gate has the same pins and function.
+    $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
     set clock [$gate findITerm CLK]
     lappend ::macro_clock_gates [list [$gate getName] [[$clock getNet] getName] [$inst getName] $pin]
     $clock disconnect

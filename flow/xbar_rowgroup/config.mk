@@ -83,5 +83,6 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -root_buf BUFx12_ASAP7_75t_L \
                                 -buf_list {$(CTS_BUF_LIST)}
 export MACRO_CLOCK_LEAD_PS    = 50
+export MACRO_CLOCK_GATE       = ICGx4_ASAP7_75t_R
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
