@@ -93,7 +93,7 @@ outputs carry 10 fF. The sign-off configuration states the same budgets,
 drivers and loads as the partition's port limits.
 ``scan_en`` is held by case analysis in every sign-off mode and changes only
 between shift and capture, whole shift cycles apart. Only the flow times it,
-and its budget of 100 ps leaves 870 ps for its tree to the 5,000 scan flops
+and its budget of 100 ps leaves 870 ps for its tree to the 4,000 scan flops
 and clock gates, which at 600 ps was the worst path of the placed partition.
 
 Design rules
@@ -106,12 +106,12 @@ corner. The clock limit at the slow corner is what keeps the clock pins under
 Floorplan
 ---------
 
-The partition is 160 rows of 0.27 um, 43.2 um tall. The first synthesis at
-the planned ``DESC_ENTRIES`` of 8 gave 5,380 um2 of cells and macros, and the
-scan swap adds 0.073 um2 for each of the 4,978 flops, so 5,743 um2 in all. At
-52% the core is 11,044 um2, or 255.6 um wide (4,734 sites), which is wider than
-the plan's 222 um because the partition has 4,978 flops against the 4,300
-estimated.
+The partition is 160 rows of 0.27 um, 43.2 um tall. The synthesis at the
+chosen ``DESC_ENTRIES`` of 5 gives 4,964 um2 of cells and macros, and the scan
+swap adds 0.073 um2 for each of the 3,914 flops, so 5,249 um2 in all. At 52%
+the core is 10,094 um2, or 233.7 um wide (4,327 sites). That is wider than the
+plan's 222 um, because the partition has about 900 more cells than estimated
+at that size.
 
 The eight register files stand on the core's south edge, which is a row
 boundary and keeps their M4 pins on the M4 tracks (the pins sit on a 48 nm
@@ -121,8 +121,8 @@ From the west:
 ==================  ======  =====================================================
 Column              Width   Contents
 ==================  ======  =====================================================
-ingress             44 um   input registers, header decode, write controllers
-group g (4 times)   50.2    macro (1, g) mirrored, 33.5 um of logic, macro (0, g)
+ingress             40 um   input registers, header decode, write controllers
+group g (4 times)   45.7    macro (1, g) mirrored, 29 um of logic, macro (0, g)
 east edge           10.8    link port buffers and the registers that the placer
                             pulls to the pins
 ==================  ======  =====================================================

@@ -83,9 +83,10 @@ early-rowgroup: rowgroup-place
 ROWGROUP_TRIAL_ENTRIES ?= 4 8 12
 
 .PHONY: rowgroup-trials
-rowgroup-trials: $(MACRO_LIB)
+rowgroup-trials: $(ROWGROUP_INPUTS)
 	for entries in $(ROWGROUP_TRIAL_ENTRIES); do \
 	  $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/xbar_rowgroup/config.mk) WORK_HOME=$(ROWGROUP_WORK)/trial_$$entries \
+	    $(if $(ROWGROUP_RTL_SNAPSHOT),ROWGROUP_RTL_DIR=$(ROWGROUP_RTL_SNAPSHOT)) \
 	    FLOW_VARIANT=base NUM_CORES=$(THREADS) MACRO_BUILD=$(MACRO_BUILD) VERILOG_TOP_PARAMS="DESC_ENTRIES $$entries" \
 	    $(ROWGROUP_WORK)/trial_$$entries/results/asap7/xbar_rowgroup/base/1_2_yosys.v || exit 1; \
 	  grep -E "cells$$|DFF|Chip area" $(ROWGROUP_WORK)/trial_$$entries/reports/asap7/xbar_rowgroup/base/synth_stat.txt \

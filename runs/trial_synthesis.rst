@@ -3,33 +3,35 @@ Trial syntheses of the row-group partition
 
 The plan sets ``DESC_ENTRIES`` within 4 to 12, nearest 21,000 cells among the
 values at which the workload run still reaches 95% occupancy. We synthesized
-``xbar_rowgroup`` at RTL commit 1b8239b with the partition flow's settings
-(slow corner, LVT, RVT and SLVT, no adder map, ``-noabc``), changing only the
-parameter at elaboration (``make rowgroup-trials``, which passes
-``VERILOG_TOP_PARAMS`` to the flow). Cells include the 8 register files and
-272 clock gates, and are counted before the scan swap.
+``xbar_rowgroup`` with the partition flow's settings (slow corner, LVT, RVT and
+SLVT, no adder map, ``-noabc``), changing only the parameter at elaboration
+(``make rowgroup-trials``, which passes ``VERILOG_TOP_PARAMS`` to the flow).
+Cells include the 8 register files and 272 clock gates, and are counted before
+the scan swap.
 
-============  ======  ======  =========  =====================
-Entries       Cells   Flops   Area um2   Flops per chain (12)
-============  ======  ======  =========  =====================
-4             17,787  3,426   4,575      286
-6             19,966  4,210   4,962      351
-7             21,602  4,578   5,163      382
-8 (RTL)       23,031  4,978   5,380      415
-12            28,299  6,498   6,156      542
-============  ======  ======  =========  =====================
+At RTL commit ddf7aa6 (``make rowgroup-trials ROWGROUP_RTL_COMMIT=ddf7aa6
+ROWGROUP_TRIAL_ENTRIES="4 5 6 7 8 12"``):
 
-Each entry adds about 1,320 cells and 384 flops (16 queues of 24 bits). At
-8 entries the partition is 10% over the 21,000 estimate and well under the
-42,000 ceiling.
+=======  ======  ======  =========  =====================
+Entries  Cells   Flops   Area um2   Flops per chain (12)
+=======  ======  ======  =========  =====================
+4        19,002  3,498   4,705      292
+5        20,811  3,914   4,964      327
+6        21,812  4,282   5,158      357
+7        22,765  4,650   5,302      388
+8        24,630  5,050   5,535      421
+12       29,853  6,570   6,315      548
+=======  ======  ======  =========  =====================
 
-- 7 entries come nearest 21,000 (602 over), then 6 (1,034 under) and 8
-  (2,031 over). The design review found that 7 is the fewest at which a queue
-  fills with minimum-size packets, so 7 is the value to take if the workload
-  run reaches 95% there.
-- At 12 entries, 12 chains would hold 542 flops each, over the limit of 500,
-  because the partition has more flops than the plan's 5,200. That value
-  would need 14 chains.
+The first trial, at RTL commit 1b8239b, gave 17,787, 19,966, 21,602, 23,031
+and 28,299 cells at 4, 6, 7, 8 and 12 entries. The partition grew by 1,200
+to 1,600 cells between the two commits, which reworked the link scheduler.
 
-The floorplan width comes from the first synthesis at 8 entries
-(doc/constraints.rst). At 7 entries the start utilization falls to about 50%.
+- Each entry costs about 1,000 cells and 380 flops (one entry in each of 16
+  queues).
+- The workload run reaches 95% at 4 to 7 entries, so 5 entries, 189 cells under
+  21,000, is the plan's value. The RTL sets it.
+- At 12 entries, 12 chains would hold 548 flops each, over the limit of 500;
+  that value would need 14 chains.
+
+The floorplan width follows the synthesis at 5 entries (doc/constraints.rst).

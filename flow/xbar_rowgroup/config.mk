@@ -42,7 +42,7 @@ export SYNTH_HIERARCHICAL ?= 0
 
 # FLOORPLAN
 # Width from the first synthesis at 52% utilization (doc/constraints.rst), 160 rows tall.
-ROWGROUP_WIDTH  ?= 255.636
+ROWGROUP_WIDTH  ?= 233.658
 ROWGROUP_HEIGHT  = 43.2
 export DIE_AREA  = 0 0 $(ROWGROUP_WIDTH) $(ROWGROUP_HEIGHT)
 export CORE_AREA = 0 0 $(ROWGROUP_WIDTH) $(ROWGROUP_HEIGHT)

@@ -12,8 +12,8 @@ set core_width [expr {double([$core dx]) / $dbu}]
 # logic column between its two macros, whose pin edges face it: macro (1, g) mirrored
 # (pins east) on its west side, macro (0, g) upright (pins west) on its east side.
 # Neighbouring groups put their macros back to back, so no empty channel is left.
-set ingress_width 44.0
-set group_logic_width 33.5
+set ingress_width 40.0
+set group_logic_width 29.0
 
 set macros {}
 foreach inst [$block getInsts] {
