@@ -1,7 +1,7 @@
 Row-group partition clock tree and macro clock taps
 ===================================================
 
-Runs cts-1 and cts-2 in runs.csv carry ``xbar_rowgroup`` at RTL commit
+Runs cts-1 to cts-3 in runs.csv carry ``xbar_rowgroup`` at RTL commit
 4206918 through clock tree synthesis and the repair that ``eco.tcl`` runs
 after it (``make rowgroup-cts ROWGROUP_RTL_COMMIT=4206918``). They start from a
 placement made with the clock driver now in the SDC, so their placement is not
@@ -63,20 +63,43 @@ macro pins               1
 =======================  =======
 
 Nearly all of them pad scan shift paths. A chain link is a QN driving the next
-flop's SI a few microns away, and the SI hold time is negative at FF, so a link
-between flops on one leaf passes. The links that fail shift from a flop on the
-free clock into one of the 2,944 descriptor flops behind the 256 entry
-gates, whose clock comes a gate delay later. ``stitch.tcl`` now snakes through
-each slice's gated flops first and its free-clock flops after, so that most
-links stay inside one kind and the one crossing goes from late to early. The
-run with that order was not finished when this record was written.
+flop's SI a few microns away, and between two flops on one leaf it holds
+without padding. Cts-3 stitched each slice's gated flops before its
+free-clock ones, to keep most links inside one kind of clock, and saved only
+250 buffers (3,127). A padded link of cts-3 at FF shows the real cause, skew
+between two gated branches of the tree:
+
+.. code-block:: text
+
+   160.0 ^ ..g_queue[2]..g_entry[2].words_q[6]/CLK    launch, behind clkbuf_3_6__f_clk
+   187.2 v ..g_queue[2]..g_entry[2].words_q[6]/QN
+   212.5 v ..g_queue[3]..g_entry[4].words_q[10]/SI    after hold9616, hold6991
+   198.4 ^ ..g_queue[3]..g_entry[4].words_q[10]/CLK   capture, behind clkbuf_3_7__f_clk
+   201.1   data required time (8.0 uncertainty, 4.4 hold, -9.7 pessimism removed)
+
+The tree builder balances the 256 gated branches only coarsely, and two
+neighbouring descriptor entries sit 38 ps apart at FF. The fix is to order
+each chain after the tree is built, by leaf and in falling clock arrival, so
+that every link shifts from a later clock to an earlier one; the stitch then
+needs the clock arrivals and moves from global placement to the start of
+``eco.tcl``. That is not done yet.
+
+==================================  =========  =========  =========
+Figure                              cts-1      cts-2      cts-3
+==================================  =========  =========  =========
+chain order                         location   location   gated first
+hold buffers on SI pins             n/a        3,075      2,752
+hold buffers in all                 3,646      3,377      3,127
+setup WNS after repair, SS (ps)     +61.4      +79.4      +71.2
+==================================  =========  =========  =========
 
 What fails or was not checked
 -----------------------------
 
-- The tap search places each gate by a prediction and corrects it once; four
-  macro pins still come up to 16 ps after their registers. Their inputs hold
-  without padding at SS, but the fast corner was not examined pin by pin.
+- The tap search places each gate by a prediction and corrects it once. Four
+  macro clocks of cts-2 and three of cts-3 still come up to 24 ps after their
+  registers, and the hold repair padded their pins (1 buffer in cts-2, 35 in
+  cts-3). A second correction round would close most of that.
 - Nothing is routed: clock wires are estimated on M5 and M6, and the leads
   will move with real wires.
 - The VSS rail failure on the south edge (rowgroup_place.rst) is unchanged.
