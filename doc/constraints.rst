@@ -91,10 +91,11 @@ register's hold time with the shortest wire. The flow repairs hold with a
 Every input, the clock too, is driven by a BUFx4 (the top's repeater), and
 outputs carry 10 fF. The sign-off configuration states the same budgets,
 drivers and loads as the partition's port limits.
+
 ``scan_en`` is held by case analysis in every sign-off mode and changes only
 between shift and capture, whole shift cycles apart. Only the flow times it,
-and its budget of 100 ps leaves 870 ps for its tree to the 4,000 scan flops
-and clock gates, which at 600 ps was the worst path of the placed partition.
+and its budget of 100 ps leaves 870 ps for its tree to the 3,900 scan flops
+and 272 clock gates, which at 600 ps was the worst path of the placed partition.
 
 Design rules
 ------------
@@ -110,8 +111,8 @@ The partition is 160 rows of 0.27 um, 43.2 um tall. The synthesis at the
 chosen ``DESC_ENTRIES`` of 5 gives 4,964 um2 of cells and macros, and the scan
 swap adds 0.073 um2 for each of the 3,914 flops, so 5,249 um2 in all. At 52%
 the core is 10,094 um2, or 233.7 um wide (4,327 sites). That is wider than the
-plan's 222 um, because the partition has about 900 more cells than estimated
-at that size.
+plan's 222 um, because the cells take 5% more area than the plan's estimate
+(5,249 against 5,000 um2).
 
 The eight register files stand on the core's south edge, which is a row
 boundary and keeps their M4 pins on the M4 tracks (the pins sit on a 48 nm
@@ -130,7 +131,7 @@ east edge           10.8    link port buffers and the registers that the placer
 Each macro's pin edge faces the logic column of its group, and neighbouring
 groups put their macros back to back, so no channel is left between macros.
 Rows are cut 1.0 um beside and 0.54 um above a macro, which covers the power
-grid's macro halo of 0.5 um. A strip of 35 rows above the macros runs the full
+grid's macro halo of 0.5 um. A strip of 34 rows above the macros runs the full
 width.
 
 The ingress pins are on the west edge and the link and error pins on the east
@@ -146,8 +147,7 @@ Clock wires are estimated on M5 and M6, and the tree is built of BUFx4 to
 BUFx12 with a BUFx12 root. The sixteen gates that clock the register files
 are taken off the clock net before the tree is built, and sized up from the
 RTL's ICGx1 to ICGx4, because ICGx1 drives the macro's 25 fF clock pin with a
-380 ps slew at the slow corner. After the tree each is put
-on the tree net whose arrival brings its macro pin 50 ps ahead of the mean
+380 ps slew at the slow corner. After the tree each is put on the tree net whose arrival brings its macro pin 50 ps ahead of the mean
 arrival at the registers that drive that macro's pins. The macro's 50 ps input
 hold is then met by the registers' clock to output, so those pins need no hold
 buffers, and the read path gains the 50 ps.
@@ -161,6 +161,8 @@ and each chain inverts at every flop. After global placement the flops are
 split into 12 chains of equal length by their x position. Each chain snakes
 through four columns of its slice twice, first through the flops behind clock
 gates and then through the rest, so that shifting between the two kinds runs
-from the later clock to the earlier one. No chain ends on a synchronizer's
-first stage. The clock gates keep ``scan_en`` on their test enable, as the RTL
+from the later clock to the earlier one. The gated branches themselves end up
+to 38 ps apart after the tree, so links between them still take hold buffers;
+ordering the chains by clock arrival after the tree would remove most of them.
+No chain ends on a synchronizer's first stage. The clock gates keep ``scan_en`` on their test enable, as the RTL
 has it.

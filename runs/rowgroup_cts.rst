@@ -1,7 +1,7 @@
 Row-group partition clock tree and macro clock taps
 ===================================================
 
-Runs cts-1 to cts-3 in runs.csv carry ``xbar_rowgroup`` at RTL commit
+Runs cts-1 to cts-3 of the run table carry ``xbar_rowgroup`` at RTL commit
 4206918 through clock tree synthesis and the repair that ``eco.tcl`` runs
 after it (``make rowgroup-cts ROWGROUP_RTL_COMMIT=4206918``). They start from a
 placement made with the clock driver now in the SDC, so their placement is not
@@ -102,4 +102,5 @@ What fails or was not checked
   cts-3). A second correction round would close most of that.
 - Nothing is routed: clock wires are estimated on M5 and M6, and the leads
   will move with real wires.
-- The VSS rail failure on the south edge (rowgroup_place.rst) is unchanged.
+- The VSS rail failure on the south edge (Row-group partition through
+  placement, What fails) is unchanged.

@@ -1,7 +1,7 @@
 Row-group partition through placement
 =====================================
 
-Runs place-2 and place-3 in runs.csv build ``xbar_rowgroup`` at RTL commit
+Runs place-2 and place-3 of the run table build ``xbar_rowgroup`` at RTL commit
 4206918 (``make ci-place ROWGROUP_RTL_COMMIT=4206918``) through synthesis, the
 floorplan, the scan swap, the power grid, global placement with the chain
 stitch, repair and detailed placement. Timing is at SS with ideal clocks, the

@@ -34,4 +34,5 @@ to 1,600 cells between the two commits, which reworked the link scheduler.
 - At 12 entries, 12 chains would hold 548 flops each, over the limit of 500;
   that value would need 14 chains.
 
-The floorplan width follows the synthesis at 5 entries (doc/constraints.rst).
+The floorplan width follows the synthesis at 5 entries (Row-group partition
+constraints, Floorplan).
