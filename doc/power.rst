@@ -146,7 +146,11 @@ M8     horizontal  0.48        1.04        46.2%           supply pins, sideways
 - The macros' supply pins are M4 bars across the whole macro. The M5 straps
   over the macros meet them (a macro grid with only ``add_pdn_connect``).
 - The V6 arrays use a cut pitch of 0.078 um, since pdngen's default leaves
-  34 nm between cuts and the kit's deck wants 45 nm.
+  34 nm between cuts and the kit's deck wants 45 nm. The kit's deck, run on
+  two windows of the top's grid (which has the same via rules and widths),
+  found only rules that stock blocks break too: M8 and M9 spacing by edge
+  length, and the via-to-strap width rule under wide straps. The partition's
+  grid has not been through the deck yet.
 
 Top grid
 --------
@@ -214,11 +218,11 @@ Level      Rail   At 1.0 (mV)  Share (%)     Worst instance and place (um)
 =========  =====  ===========  ============  ===================================
 Partition  VDD    7.34         1.05 (1.4)    macro of group 2, input 1 (148.6, 16.9)
 Partition  VSS    not solved                 bottom rail cut off, see below
-Top        VDD    9.17         1.31 (1.0)    east egress buffer (389.2, 143.6)
-Top        VSS    7.49         1.07 (1.0)    macro of row group 1 (319.5, 100.8)
+Top        VDD    9.19         1.31 (1.0)    east egress buffer (389.1, 139.3)
+Top        VSS    7.45         1.06 (1.0)    macro of row group 1 (319.5, 100.8)
 =========  =====  ===========  ============  ===================================
 
-- VDD over both levels at 1.25 times this power is 20.6 mV, or 2.94%,
+- VDD over both levels at 1.25 times this power is 20.7 mV, or 2.95%,
   against 3%. The split is not met: the top's VDD takes 1.31% where it has
   1.0%, and the partition leaves 0.35% of its share unused.
 - The top's VDD is worst at the east edge, which lies 60.1 um from the only

@@ -65,7 +65,7 @@ bump-map:
 # LAYOUT PICTURE
 TOP_IMAGE := runs/xbar_top_placed.png
 top-image: place-top
-	IMAGE_ODB=$(TOP_PLACED) IMAGE_PNG=$(TOP_IMAGE) IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	IMAGE_ODB=$(TOP_PLACED) IMAGE_PNG=$(TOP_IMAGE) IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -threads $(THREADS) flow/lib/save_image.tcl
 
 # IR REPORT

@@ -4,3 +4,5 @@ place-3,4206918,3_place (detailed placement),83.4,0.0,-11.0,0,0.099,n/a,6102
 cts-1,4206918,4_cts (tree and timing repair),61.4,0.0,10.0,3646,0.099,n/a,n/a
 cts-2,4206918,4_cts (tree and timing repair),79.4,0.0,10.0,3377,0.099,n/a,6636
 cts-3,4206918,4_cts (tree and timing repair),71.2,0.0,10.0,3127,0.099,n/a,6619
+top-place-1,e92f353,3_place (detailed placement),-73.5,-305.0,-17.2,0,n/a,n/a,5090
+top-place-2,fd20e44,3_place (detailed placement),24.4,0.0,-17.1,0,n/a,n/a,5225
