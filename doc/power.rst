@@ -211,7 +211,8 @@ Estimates
 The figures below come from ``flow/power/ir_report.py`` solving the placed
 databases, with the plan's logic power (25 mW at each level) spread over the
 cells by area, 2.5 mW for each macro and 45 mW for each partition at the
-top. They are estimates until sign-off gives the workload's power.
+top. They are estimates until sign-off gives the workload's power. The
+share is of 0.70 V, with the level's limit in brackets.
 
 =========  =====  ===========  ============  ===================================
 Level      Rail   At 1.0 (mV)  Share (%)     Worst instance and place (um)
