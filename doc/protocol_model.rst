@@ -208,8 +208,8 @@ bit pulses in every cycle, and again in traffic with dense credit returns.
 Runs
 ----
 
-Runs use 4 threads. Times are wall-clock on the shared machine, for the
-verifier alone. Generating and compiling adds about 15 s per run.
+Runs use 4 threads. Times are wall-clock for the verifier alone, on a machine
+that other jobs share. Generating and compiling adds about 15 s per run.
 
 =================  =============================================  =========  ===========  ======  ========
 Run                Configuration                                  States     Rules fired  Time    Result
