@@ -73,6 +73,41 @@ a logic column, one macro row, M6 as the top signal layer. The early
 sign-off on place-3 passes lock, taps, sdc, constrained and exceptions in all
 four modes (SIGNOFF PARTIAL).
 
+Five descriptor entries
+-----------------------
+
+Place-4 builds RTL commit ddf7aa6, which sets ``DESC_ENTRIES`` to 5, on the
+core re-derived at 52% for it: 233.7 um wide, with a 40 um ingress column and
+29 um group columns. Synthesis gave 20,811 cells and 3,914 flops, in 12 chains
+of 326 and 327. The start utilization is 52.7%.
+
+==============================  =========  =========
+Figure                          place-3    place-4
+==============================  =========  =========
+``DESC_ENTRIES``                8          5
+core width (um)                 255.6      233.7
+setup WNS at SS (ps)            +83.4      +84.6
+worst path between registers    +109.2     +252.6
+hold WS, FF (ps)                -11.0      -11.0
+routing congestion estimate     1.29       1.20
+cell area incl. macros (um2)    6,102      5,456
+==============================  =========  =========
+
+The worst paths of place-4 are all port paths (``error0[0]`` at +84.6 ps, the
+link credits at +168 ps). Between registers the worst is the ingress header
+decode into the descriptor FIFOs, 12 cells deep with 8 logic levels:
+
+.. code-block:: text
+
+   252.6  12  4  in_data_q[4]$_DFF_P_/QN
+                 -> g_input[0].g_queue[4].u_desc_fifo.g_entry[3].words_q[9]$_DFF_P_/D
+
+Group 3's logic column and the ingress column's south-west corner stay sparse
+(picture below), since the placer draws the logic toward the ingress. The
+early sign-off on place-4 passes lock, taps, sdc, constrained and exceptions
+in all four modes. ``make ci-place`` took 9 minutes to the placed database
+and 3 more for the checks in five modes.
+
 What fails or was not checked
 -----------------------------
 
@@ -80,12 +115,12 @@ What fails or was not checked
   0 lie on the die's south edge (-9 to +9 nm), and the partition grid joins
   them to nothing above (PSM-0069, 6 segments between the macros). The core
   equals the die, as the 50 um pitch needs, so the grid must reach that rail.
-- The start utilization is 53.8%. The width of 255.6 um was set from the first
-  synthesis (5,380 um2) at 52%, and the RTL has grown by 3% since.
+- Place-2 and place-3 started at 53.8%: their width of 255.6 um came from the
+  first synthesis at 8 entries (5,380 um2), and the RTL grew by 3% after it.
 - The congestion estimate of global placement is 1.29 over 10.6% of its tiles.
   Nothing has been routed yet, so no DRC count exists.
-- The whole ``ci-place`` took about 16 minutes on 4 threads, a minute over the
-  aim; global placement (4 minutes) and loading 30 Liberty files in each of
-  eleven stages (about 25 s each) dominate.
+- Before the stock metric reports were skipped, ``ci-place`` took about 16
+  minutes on 4 threads; loading 30 Liberty files in each of eleven stages
+  (about 25 s each) and global placement dominate.
 
 .. image:: xbar_rowgroup_placed.png

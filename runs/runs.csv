@@ -1,6 +1,7 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,hold_buffers,overflow,drc,area_um2
 place-2,4206918,3_place (detailed placement),64.9,0.0,-10.0,0,0.099,n/a,6110
 place-3,4206918,3_place (detailed placement),83.4,0.0,-11.0,0,0.099,n/a,6102
+place-4,ddf7aa6,3_place (detailed placement),84.6,0.0,-11.0,0,0.099,n/a,5456
 cts-1,4206918,4_cts (tree and timing repair),61.4,0.0,10.0,3646,0.099,n/a,n/a
 cts-2,4206918,4_cts (tree and timing repair),79.4,0.0,10.0,3377,0.099,n/a,6636
 cts-3,4206918,4_cts (tree and timing repair),71.2,0.0,10.0,3127,0.099,n/a,6619

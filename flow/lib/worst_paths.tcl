@@ -10,7 +10,12 @@ source $::env(LAYER_PARASITICS_FILE)
 read_sdc $::env(PATHS_SDC)
 estimate_parasitics -placement
 
-set ends [find_timing_paths -path_delay max -group_path_count $::env(PATHS_COUNT) -endpoint_path_count 1 -sort_by_slack]
+# PATHS_INTERNAL=1 keeps to paths between registers
+set between {}
+if {[info exists ::env(PATHS_INTERNAL)] && $::env(PATHS_INTERNAL)} {
+  set between [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+}
+set ends [find_timing_paths -path_delay max -group_path_count $::env(PATHS_COUNT) -endpoint_path_count 1 -sort_by_slack {*}$between]
 puts [format "%8s %6s %6s  %s -> %s" slack levels buffers startpoint endpoint]
 foreach end $ends {
   set levels 0
