@@ -79,7 +79,7 @@ Five descriptor entries
 Place-4 builds RTL commit ddf7aa6, which sets ``DESC_ENTRIES`` to 5, on the
 core re-derived at 52% for it: 233.7 um wide, with a 40 um ingress column and
 29 um group columns. Synthesis gave 20,811 cells and 3,914 flops, in 12 chains
-of 326 and 327. The start utilization is 52.7%.
+of 326 and 327, with 22.9% SLVT cells. The start utilization is 52.7%.
 
 ==============================  =========  =========
 Figure                          place-3    place-4
