@@ -9,19 +9,19 @@ from pathlib import Path
 
 # DIE AND REGIONS (um, die coordinates, origin at the south-west corner)
 PARTITIONS = 4
-PARTITION_WIDTH = 255.636          # first synthesis at 52% utilization
+PARTITION_WIDTH = 233.658          # synthesis at 52% utilization, 5 descriptor entries
 PARTITION_HEIGHT = 43.2            # 160 rows of 0.27 um
 PARTITION_X = 10.032               # west margin for the ingress port buffers
 PARTITION_Y = 28.416               # southmost copy, above the test pins and the TAP
 PARTITION_PITCH = 50.016           # 1,042 M4 tracks, nearest to the bump pitch
 CORRIDOR_WIDTH = 8.0               # clock trunk and the links' vertical runs
-DIE_WIDTH = 389.7
+DIE_WIDTH = 367.7
 DIE_HEIGHT = 237.0
 
 # BUMPS
 BUMP_PITCH = 50.0
 BUMP_SIZE = 16.0
-BUMP_X_OFFSET = 21.6               # x of the first column
+BUMP_X_OFFSET = 9.4                # x of the first column
 BUMP_Y_OFFSET = 50.0               # y of the southmost row
 BUMP_ROWS = 4
 FIRST_COLUMN_NET = "VDD"

@@ -49,8 +49,8 @@ export SYNTH_HIERARCHICAL ?= 0
 # Die and regions as in the power note (Feltwort-XBAR power grid): four partitions at
 # the west on a 50 um pitch, the top's region east of them. The core is inset by one
 # row at the south and north, so the outer rails keep their vias.
-export DIE_AREA  = 0 0 389.7 237.0
-export CORE_AREA = 0.216 0.27 389.484 236.52
+export DIE_AREA  = 0 0 367.7 237.0
+export CORE_AREA = 0.216 0.27 367.484 236.52
 
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO    = 1.0 0.54
