@@ -1,15 +1,27 @@
-# CI: sign-off of the sources, the model's own tests, the partition through
-# global placement with its floorplan check, and the early sign-off of both levels.
+# CI: sign-off of the sources, the project's own checks, the partition through
+# global placement with its floorplan and scan check, and the early sign-off of
+# both levels. Run as 'make -j3 ci': the three groups are independent.
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-model-tests
-ci: ci-function ci-model-tests ci-place ci-check-selftest early-rowgroup early-top
+.PHONY: ci ci-function ci-own ci-layout early-top-synth
+ci: ci-function ci-own ci-layout
 	@echo "ci: every step passed"
 
+# SIGN-OFF OF THE SOURCES
 ci-function:
-	signoff run signoff/xbar_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
-	signoff run signoff/xbar_rowgroup.toml --only lock,design,bench --out $(CI_OUT)/rowgroup
+	signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/top
+	signoff run signoff/xbar_rowgroup.toml --only lock,design,bench -j 4 --out $(CI_OUT)/rowgroup
 
-ci-model-tests:
+# OWN CHECKS
+ci-own:
 	python3 -m pytest -q tests
+	$(MAKE) --no-print-directory xcheck credit-loop ir-report-selftest
+
+# LAYOUT
+ci-layout: ci-place ci-check-selftest early-rowgroup early-top-synth
+
+# The top is not placed in CI: its early sign-off reads the synthesized netlist
+early-top-synth: rowgroup-place
+	$(MAKE) --no-print-directory synth-top
+	signoff run signoff/xbar_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/early-top
