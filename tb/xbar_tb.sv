@@ -175,6 +175,9 @@ module xbar_tb;
   // leaves within (128 + 189 / 0.4) / 0.18 = 3,340 cycles; the bound adds one deficit round.
   localparam int LONG_BOUND = 4000;
   localparam int EGRESS_WORDS = 3;
+  localparam int FLOW_PACKETS = 12;          // back-to-back packets of each lone flow
+  localparam int SHARE_SETTLE = 300;
+  localparam int SHARE_WINDOW = 1200;
 
   string         test_name;
   longint        cycle;
@@ -207,9 +210,12 @@ module xbar_tb;
   int            config_permille [PORTS];
   int            malformed_permille [PORTS];
   bit            whole_packet [PORTS];
+  int            gap_permille [PORTS];     // chance of an idle cycle before each word after the header
   longint        packets_in [PORTS];
   longint        first_allowed [PORTS];  // first edge after fabric_ready rose at which credit allowed a header
   packet         first_packet [PORTS];
+  longint        drop_check_at [PORTS];    // edge by which an idle queue's dropped packet is paid back
+  int            drop_check_queue [PORTS];
 
   // egress MACs and scoreboard
   packet         expected [PORTS][PORTS][$];
@@ -234,6 +240,7 @@ module xbar_tb;
   longint        window_cycles;
   longint        moved [PORTS];
   longint        moved_from [PORTS][PORTS];
+  longint        bytes_from [PORTS][PORTS];
   int            latency_max;
   int            latency_min;
   int            latency_count;
@@ -303,6 +310,28 @@ module xbar_tb;
     serial[port]++;
     foreach (commands[index]) pk.words.push_back(commands[index]);
     pk.bytes = last_bytes(length);
+    pk.classify();
+    return pk;
+  endfunction
+
+  // A packet that the fabric drops whole, charged to queue: an invalid destination, or a length out of range
+  // on a data or a configuration header
+  function automatic packet dropped_packet(int port, int queue, int words);
+    packet pk = new(port);
+    int dest = queue;
+    int length = $urandom % 2 ? 1 + int'($urandom % (MIN_LENGTH - 1)) : MAX_LENGTH + 1 + int'($urandom % 7000);
+    case ($urandom % 3)
+      0: if (queue > 0) begin
+        dest = queue + PORTS;
+        length = MIN_LENGTH + int'($urandom % 200);
+      end
+      1: dest = CONFIG_DEST;
+      default: ;
+    endcase
+    pk.words.push_back(make_header(dest, length, queue, port, serial[port]));
+    serial[port]++;
+    while (pk.words.size() < words) pk.words.push_back(random_word());
+    pk.bytes = int'($urandom % 8);
     pk.classify();
     return pk;
   endfunction
@@ -422,6 +451,10 @@ module xbar_tb;
     if (index == pk.words.size() - 1) begin
       while (pk.time_in.size() < pk.total) pk.time_in.push_back(cycle);
       if (pk.error != NO_ERROR) registers.add_error(port, pk.error, pk.header_in, cycle);
+      if (pk.idle_drop) begin
+        drop_check_at[port] = cycle + DROP_DELAY;
+        drop_check_queue[port] = pk.charge;
+      end
       current[port] = null;
     end
   endfunction
@@ -480,7 +513,8 @@ module xbar_tb;
       if (pk != null) begin
         index = next_index[port];
         queue = pk.charge;
-        if (word_credit[port][queue] >= 1 && (index > 0 || desc_credit[port][queue] >= 1)) begin
+        if (word_credit[port][queue] >= 1 && (index > 0 || desc_credit[port][queue] >= 1)
+            && !(index > 0 && gap_permille[port] > 0 && int'($urandom % 1000) < gap_permille[port])) begin
           word_credit[port][queue]--;
           if (index == 0) desc_credit[port][queue]--;
           last = index == pk.words.size() - 1;
@@ -593,7 +627,10 @@ module xbar_tb;
                      port, index, pk.total, pk.source, last, bytes, want_last, want_bytes));
     end
     delivered_group[pk.source / 2][port]++;
-    if (window_on) moved_from[pk.source][port]++;
+    if (window_on) begin
+      moved_from[pk.source][port]++;
+      bytes_from[pk.source][port] += int'(bytes) + 1;
+    end
     open_index[port] = index + 1;
     if (want_last || last) begin
       expected[pk.source][port].delete(0);
@@ -658,6 +695,14 @@ module xbar_tb;
     end
   endfunction
 
+  // A packet dropped on an idle queue leaves nothing stored, so the sender holds all its credit again
+  function automatic void check_drop_paid(int port, int queue);
+    if (word_credit[port][queue] != QUEUE_WORDS || desc_credit[port][queue] != DESC_ENTRIES) begin
+      fail($sformatf("in%0d has %0d word and %0d descriptor credits toward out%0d %0d cycles after a dropped packet on an idle queue, expected %0d and %0d",
+                     port, word_credit[port][queue], desc_credit[port][queue], queue, DROP_DELAY, QUEUE_WORDS, DESC_ENTRIES));
+    end
+  endfunction
+
   // The fabric drops everything at a reset, and the MACs drop their open packets
   function automatic void forget_traffic();
     for (int source = 0; source < PORTS; source++) begin
@@ -707,6 +752,12 @@ module xbar_tb;
     for (int port = 0; port < PORTS; port++) begin
       sample_credit(port, ready);
     end
+    for (int port = 0; port < PORTS; port++) begin
+      if (drop_check_at[port] != 0 && cycle >= drop_check_at[port]) begin
+        check_drop_paid(port, drop_check_queue[port]);
+        drop_check_at[port] = 0;
+      end
+    end
     if (!ready && ready_before) begin
       ready_fall_cycle = cycle;
       ready_falls++;
@@ -746,7 +797,7 @@ module xbar_tb;
   endtask
 
   task automatic set_traffic(logic [7:0] ports, logic [7:0] dests, int mode, int length = MIN_LENGTH, bit whole = 1'b1, int config_share = 0,
-                             int malformed_share = 0);
+                             int malformed_share = 0, int gap_share = 0);
     for (int port = 0; port < PORTS; port++) begin
       if (ports[port]) begin
         generate_on[port] = 1'b1;
@@ -756,6 +807,7 @@ module xbar_tb;
         whole_packet[port] = whole;
         config_permille[port] = config_share;
         malformed_permille[port] = malformed_share;
+        gap_permille[port] = gap_share;
         deck[port].delete();
         pending_length[port] = -1;
       end
@@ -881,7 +933,10 @@ module xbar_tb;
       moved[port] = 0;
       longest_gap[port] = 0;
       last_move[port] = cycle;
-      for (int source = 0; source < PORTS; source++) moved_from[source][port] = 0;
+      for (int source = 0; source < PORTS; source++) begin
+        moved_from[source][port] = 0;
+        bytes_from[source][port] = 0;
+      end
     end
   endtask
 
@@ -918,18 +973,19 @@ module xbar_tb;
   // TAP ACCESS
   logic [1:0] ctrl_written;
 
-  task automatic tap(int request, logic [63:0] data, int length, output logic [63:0] result);
+  task automatic tap(int request, logic [63:0] data, int length, output logic [63:0] result, input int pause_at = -1);
     u_tap.request_data = data;
     u_tap.request_length = length;
+    u_tap.request_pause = pause_at;
     u_tap.request = request;
     wait (u_tap.request == u_tap.REQUEST_NONE);
     result = u_tap.result;
   endtask
 
-  task automatic tap_ir(logic [3:0] instruction);
+  task automatic tap_ir(logic [3:0] instruction, int length = 4, int pause_at = -1);
     logic [63:0] captured;
-    tap(u_tap.REQUEST_IR, 64'(instruction), 4, captured);
-    if (captured[3:0] !== 4'b0001) fail($sformatf("Capture-IR gave %b, expected 0001", captured[3:0]));
+    tap(u_tap.REQUEST_IR, 64'(instruction), length, captured, pause_at);
+    if (length == 4 && captured[3:0] !== 4'b0001) fail($sformatf("Capture-IR gave %b, expected 0001", captured[3:0]));
   endtask
 
   task automatic tap_write_ctrl(logic [1:0] value);
@@ -1005,13 +1061,36 @@ module xbar_tb;
       send_and_wait(pk);
       wait_cycles(4);
     end
+    if (latency_count != PORTS * PORTS) fail($sformatf("%0d latency samples, expected %0d", latency_count, PORTS * PORTS));
+    drain();
+
+    // Eight rounds of lone flows at full rate, in which every input sends back-to-back packets to its own
+    // output and the two inputs of a row group use different links, so no packet meets another on a link
+    // or an output. Over the rounds every input reaches every output.
+    for (int round = 0; round < PORTS; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        for (int index = 0; index < FLOW_PACKETS; index++) begin
+          pk = data_packet(port, lone_output(port, round), index % 2 ? MIN_LENGTH : MIN_LENGTH + int'($urandom % 200));
+          pk.timed = 1'b1;
+          send(pk);
+        end
+      end
+      drain();
+    end
     $display("latency: header in to header out over %0d uncontended packets, %0d to %0d cycles", latency_count, latency_min, latency_max);
     $display("FIGURE max_latency_cycles %0d", latency_max);
-    if (latency_count != PORTS * PORTS) fail($sformatf("%0d latency samples, expected %0d", latency_count, PORTS * PORTS));
-    if (latency_max > 14) fail($sformatf("largest latency %0d cycles is above 14", latency_max));
-    drain();
+    if (latency_count != PORTS * PORTS * (1 + FLOW_PACKETS)) begin
+      fail($sformatf("%0d latency samples, expected %0d", latency_count, PORTS * PORTS * (1 + FLOW_PACKETS)));
+    end
+    if (latency_max > LATENCY_MAX) fail($sformatf("largest latency %0d cycles is above %0d", latency_max, LATENCY_MAX));
     check_credit_returned();
   endtask
+
+  // Output of an input in a round of lone flows. In even rounds input 2k+1 goes two outputs further than
+  // input 2k, so the two never share a column group.
+  function automatic int lone_output(int port, int round);
+    return (port + round + 2 * (port % 2) * (1 - round % 2)) % PORTS;
+  endfunction
 
   // The lowest output swings widely with a few 9,216-byte packets per output, so the figure is the
   // share over all outputs together; the lowest is printed beside it.
@@ -1123,12 +1202,73 @@ module xbar_tb;
     end
     drain();
     check_credit_returned();
+
+    // Byte shares on every output and every link
+    for (int phase = 0; phase < PORTS; phase++) share_phase(phase);
+    drain();
+    check_credit_returned();
+  endtask
+
+  // Two queues that stay backlogged each get 40% to 60% of the bytes they share; the window's edges may
+  // cut one packet
+  function automatic void check_share(string what, longint first, longint second, int largest_bytes);
+    real value = share(first, first + second);
+    real tolerance = share(largest_bytes, first + second);
+    if (first + second == 0) begin
+      fail($sformatf("%s moved no bytes while backlogged", what));
+    end else if (value < 40.0 - tolerance || value > 60.0 + tolerance) begin
+      fail($sformatf("%s took %0.1f%% of the bytes they share (%0d and %0d bytes)", what, value, first, second));
+    end
+  endfunction
+
+  // Row groups 0 and 1 load one output from all four inputs and row groups 2 and 3 another, with longer
+  // packets on one input of each row group. Over eight phases every row group meets its pair on every
+  // output, and every link of every row group carries both inputs. Consecutive phases use other column
+  // groups, so the queues that still drain from the last phase share no link with the new load.
+  task automatic share_phase(int phase);
+    int target [2];
+    int length [PORTS];
+    int largest;
+    longint group_bytes [PORTS / 2];
+    string line;
+    target[0] = (2 * phase + phase / 4) % PORTS;
+    target[1] = (target[0] + PORTS / 2) % PORTS;
+    stop_traffic();
+    largest = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      length[port] = port % 2 == phase % 2 ? MIN_LENGTH : 136 + 64 * ((phase + port / 2) % 4);
+      if (8 * words_of(length[port]) > largest) largest = 8 * words_of(length[port]);
+      set_traffic(8'(1 << port), 8'(1 << target[port / 4]), LENGTH_FIXED, length[port]);
+    end
+    wait_cycles(SHARE_SETTLE);
+    open_window();
+    wait_cycles(SHARE_WINDOW);
+    window_on = 1'b0;
+
+    line = "";
+    for (int group = 0; group < PORTS / 2; group++) begin
+      int output_port = target[group / 2];
+      longint first = bytes_from[2 * group][output_port];
+      longint second = bytes_from[2 * group + 1][output_port];
+      group_bytes[group] = first + second;
+      line = {line, $sformatf(" in%0d %0.1f%%", 2 * group, share(first, first + second))};
+      check_share($sformatf("in%0d and in%0d on output %0d", 2 * group, 2 * group + 1, output_port), first, second, largest);
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      line = {line, $sformatf(", row group %0d %0.1f%% of out%0d", 2 * pair, share(group_bytes[2 * pair], group_bytes[2 * pair] + group_bytes[2 * pair + 1]),
+                              target[pair])};
+      check_share($sformatf("row groups %0d and %0d on output %0d", 2 * pair, 2 * pair + 1, target[pair]),
+                  group_bytes[2 * pair], group_bytes[2 * pair + 1], largest);
+    end
+    $display("share phase %0d:%s", phase, line);
   endtask
 
   task automatic test_ready();
     int choices[5] = '{150, 500, 800, 950, 1000};
     scratch_writes = 1'b1;
-    set_traffic(8'hFF, 8'hFF, LENGTH_SOME_LONG, MIN_LENGTH, 1'b0, 20);
+
+    // Senders pause inside packets too, so a link often catches up with its queue in mid-packet
+    set_traffic(8'hFF, 8'hFF, LENGTH_SOME_LONG, MIN_LENGTH, 1'b0, 20, 0, 150);
     for (int phase = 0; phase < 10; phase++) begin
       for (int port = 0; port < PORTS; port++) ready_permille[port] = choices[(phase + port) % 5];
       wait_cycles(500);
@@ -1257,7 +1397,6 @@ module xbar_tb;
 
   task automatic test_malformed();
     packet pk;
-    longint last_in;
     set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b0);
     wait_cycles(1500);
     drain();
@@ -1267,21 +1406,49 @@ module xbar_tb;
     drain();
     check_credit_returned();
 
-    // A dropped packet on an idle queue returns its credit within 4 cycles of its last word
+    // A dropped packet on an idle queue returns its credit within DROP_DELAY cycles of its last word
     pk = new(3);
     pk.words.push_back(make_header(11, 9216, 0, 3, serial[3]));
     repeat (19) pk.words.push_back(random_word());
     pk.classify();
+    pk.idle_drop = 1'b1;
     send(pk);
     while (offers[3].size() > 0 || current[3] != null) wait_cycles(1);
-    last_in = cycle;
-    while (cycle < last_in + 5) wait_cycles(1);
-    if (word_credit[3][3] != QUEUE_WORDS || desc_credit[3][3] != DESC_ENTRIES) begin
-      fail($sformatf("in3 has %0d word and %0d descriptor credits back 4 cycles after a dropped packet, expected %0d and %0d",
-                     word_credit[3][3], desc_credit[3][3], QUEUE_WORDS, DESC_ENTRIES));
-    end
     wait_cycles(40);
     case_counts[3][KIND_DROPPED]++;
+    check_error_counters();
+
+    // Every queue of every input: a dropped packet while the queue is idle, whose credit must all be back
+    // within DROP_DELAY cycles, then one right behind a packet to the same queue, so that the returns of
+    // dropped and stored words meet on one credit bit
+    for (int round = 0; round < PORTS; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        pk = dropped_packet(port, (port + round) % PORTS, 1 + int'($urandom % 12));
+        pk.idle_drop = 1'b1;
+        send(pk);
+      end
+      while (!senders_idle()) wait_cycles(1);
+      wait_cycles(DROP_DELAY + 2);
+      for (int port = 0; port < PORTS; port++) begin
+        send(data_packet(port, (port + round) % PORTS, MIN_LENGTH + int'($urandom % 300)));
+        send(dropped_packet(port, (port + round) % PORTS, 1 + int'($urandom % 12)));
+        case_counts[port][KIND_DROPPED] += 2;
+      end
+      drain(5000);
+    end
+    check_credit_returned();
+    wait_cycles(40);
+    check_error_counters();
+
+    // A one-word packet, which the fabric completes with filler, and one or ten one-word dropped packets on
+    // the same queue, in either order and 0 to 7 cycles apart. In some cycle the return of a stored word or
+    // descriptor meets that of a dropped one on one credit bit. Where both inputs of a row group use one
+    // link, one of them starts late, inside its run of drops, where credit is already waiting.
+    for (int step = 0; step < 32; step++) begin
+      coincide(step % 8, step / 16, (step / 8) % 2 ? 10 : 1, (step + 1) % PORTS);
+    end
+    check_credit_returned();
+    wait_cycles(40);
     check_error_counters();
 
     // Every descriptor of every queue in use: packets cut short after a few words while the outputs stop
@@ -1313,8 +1480,8 @@ module xbar_tb;
     wait_cycles(40);
     check_error_counters(1'b0);
 
-    // Malformed packets of every kind among full traffic on every queue
-    set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b0, 0, 150);
+    // Malformed packets of every kind among traffic on every queue, with pauses inside packets
+    set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b0, 0, 150, 100);
     wait_cycles(1500);
     drain();
     wait_cycles(40);
@@ -1329,6 +1496,30 @@ module xbar_tb;
     end
     drain();
     check_credit_returned();
+  endtask
+
+  // On every input at once: a one-word packet to queue shift + input, and drops one-word dropped packets
+  // on the same queue, gap cycles after it or before it
+  task automatic coincide(int gap, bit drops_first, int drops, int shift);
+    packet short_packet [PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      short_packet[port] = data_packet(port, (port + shift) % PORTS, MIN_LENGTH);
+      while (short_packet[port].words.size() > 1) short_packet[port].words.pop_back();
+      short_packet[port].classify();
+      case_counts[port][KIND_SHORT]++;
+      case_counts[port][KIND_DROPPED] += drops;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (drops_first) repeat (drops) send(dropped_packet(port, (port + shift) % PORTS, 1));
+      else send(short_packet[port]);
+    end
+    while (!senders_idle()) wait_cycles(1);
+    wait_cycles(gap);
+    for (int port = 0; port < PORTS; port++) begin
+      if (drops_first) send(short_packet[port]);
+      else repeat (drops) send(dropped_packet(port, (port + shift) % PORTS, 1));
+    end
+    drain(2000);
   endtask
 
   task automatic wait_left(packet pk, int limit = 5000);
@@ -1489,6 +1680,20 @@ module xbar_tb;
       tap(u_tap.REQUEST_DR, 64'h3C, 8, captured);
       if (captured[7:0] !== 8'h78) fail($sformatf("instruction %b shifted %02h out for 3C in, expected BYPASS to give 78", unused_codes[index], captured[7:0]));
     end
+
+    // Scans that pause in mid-shift and before the update, and updates that follow a capture directly
+    tap_ir(IR_IDCODE, 4, 1);
+    tap(u_tap.REQUEST_DR, 64'd0, 32, captured, 12);
+    if (captured[31:0] !== IDCODE) fail($sformatf("IDCODE read through Pause-DR gave %08h, expected %08h", captured[31:0], IDCODE));
+    tap_ir(IR_MBIST_CTRL, 4, 3);
+    tap(u_tap.REQUEST_DR, 64'd0, 0, captured);
+    tap(u_tap.REQUEST_DR, 64'(ctrl_written), 2, captured, 1);
+    if (captured[1:0] !== ctrl_written) begin
+      fail($sformatf("MBIST_CTRL captured %b after an update with no shift, expected %b as last written", captured[1:0], ctrl_written));
+    end
+    tap_ir(4'b0000, 0);
+    tap(u_tap.REQUEST_DR, 64'h96, 8, captured);
+    if (captured[7:0] !== 8'h2C) fail($sformatf("an instruction update with no shift gave %02h out for 96 in, expected BYPASS to give 2C", captured[7:0]));
     access(ADDRESS_SCRATCH, 0, 1'b0, 2, value);
     if (value !== 0) fail($sformatf("SCRATCH is %08h after rst_n, expected 0", value));
     wait_cycles(500);
@@ -1655,6 +1860,8 @@ module xbar_tb;
       driven_index[port] = -1;
       pending_length[port] = -1;
       ready_permille[port] = 1000;
+      gap_permille[port] = 0;
+      drop_check_at[port] = 0;
       open_packet[port] = null;
     end
     if (!(test_name inside {"workload", "latency", "mixed", "blocking", "starvation", "ready", "malformed", "config", "reset", "mbist"})) begin

@@ -10,6 +10,8 @@ package xbar_tb_pkg;
   localparam int MAX_LENGTH      = 9216;
   localparam int COUNT_DELAY     = 16;       // an error is counted within this many cycles
   localparam int COUNT_MAX       = 'hFFFF;
+  localparam int DROP_DELAY      = 4;        // credit of a dropped word returns within this many cycles
+  localparam int LATENCY_MAX     = 14;
 
   localparam logic [31:0] ID_VALUE = 32'h5842_4152;
   localparam logic [31:0] IDCODE   = 32'h1584_2001;
@@ -109,6 +111,7 @@ package xbar_tb_pkg;
     longint      header_out;
     bit          timed;           // counts toward the latency figure
     bit          long_tracked;    // header-in to last-out is bounded
+    bit          idle_drop;       // dropped on an idle queue: all credit back within DROP_DELAY
     longint      last_out;
 
     // configuration answer: word k lies between answer_min[k] and answer_max[k]

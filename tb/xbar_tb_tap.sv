@@ -42,12 +42,14 @@ module xbar_tb_tap (
   int          request;
   logic [63:0] request_data;
   int          request_length;
+  int          request_pause;     // shift bit after which IR and DR scans pass through Pause, or -1
   logic [63:0] result;
 
   initial begin
     state = TEST_LOGIC_RESET;
     errors = 0;
     request = REQUEST_NONE;
+    request_pause = -1;
     trst_n = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
@@ -64,10 +66,10 @@ module xbar_tb_tap (
           reset_state();
         end
         REQUEST_IR: begin
-          scan_ir(request_data[3:0], captured_ir);
+          scan_ir(request_data[3:0], request_length, request_pause, captured_ir);
           result = 64'(captured_ir);
         end
-        REQUEST_DR: scan_dr(request_data, request_length, result);
+        REQUEST_DR: scan_dr(request_data, request_length, request_pause, result);
         REQUEST_SAMPLE: sample_dr(request_length, result);
         REQUEST_IDLE: idle(request_length);
         REQUEST_TRST: begin
@@ -79,7 +81,7 @@ module xbar_tb_tap (
           tms = 1'b0;
           @(posedge tck);
           state = RUN_TEST_IDLE;
-          scan_dr(request_data, request_length, result);
+          scan_dr(request_data, request_length, -1, result);
         end
         default: ;
       endcase
@@ -130,32 +132,45 @@ module xbar_tb_tap (
     step(1'b0, 1'b0, seen);
   endtask
 
-  // From Run-Test-Idle, or Test-Logic-Reset, back to Run-Test-Idle
-  task automatic scan_ir(input logic [3:0] instruction, output logic [3:0] captured);
+  // From Exit1 through Pause for two cycles to Exit2, then back to Shift unless the scan is complete
+  task automatic pause_shift(input bit complete);
     bit seen;
+    step(1'b0, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+    step(1'b1, 1'b0, seen);
+    if (!complete) step(1'b0, 1'b0, seen);
+  endtask
+
+  // From Run-Test-Idle, or Test-Logic-Reset, back to Run-Test-Idle. A length of zero goes from Capture
+  // straight to Exit1, so Update loads what was captured.
+  task automatic scan_ir(input logic [3:0] instruction, input int length, input int pause_at, output logic [3:0] captured);
+    bit seen;
+    captured = '0;
     if (state == TEST_LOGIC_RESET) step(1'b0, 1'b0, seen);
     step(1'b1, 1'b0, seen);
     step(1'b1, 1'b0, seen);
     step(1'b0, 1'b0, seen);
-    step(1'b0, 1'b0, seen);
-    for (int index = 0; index < 4; index++) begin
-      step(index == 3, instruction[index], seen);
+    step(length == 0, 1'b0, seen);
+    for (int index = 0; index < length; index++) begin
+      step(index == length - 1 || index == pause_at, instruction[index], seen);
       captured[index] = seen;
+      if (index == pause_at) pause_shift(index == length - 1);
     end
     step(1'b1, 1'b0, seen);
     step(1'b0, 1'b0, seen);
   endtask
 
-  task automatic scan_dr(input logic [63:0] data, input int length, output logic [63:0] captured);
+  task automatic scan_dr(input logic [63:0] data, input int length, input int pause_at, output logic [63:0] captured);
     bit seen;
     captured = '0;
     if (state == TEST_LOGIC_RESET) step(1'b0, 1'b0, seen);
     step(1'b1, 1'b0, seen);
     step(1'b0, 1'b0, seen);
-    step(1'b0, 1'b0, seen);
+    step(length == 0, 1'b0, seen);
     for (int index = 0; index < length; index++) begin
-      step(index == length - 1, data[index], seen);
+      step(index == length - 1 || index == pause_at, data[index], seen);
       captured[index] = seen;
+      if (index == pause_at) pause_shift(index == length - 1);
     end
     step(1'b1, 1'b0, seen);
     step(1'b0, 1'b0, seen);
