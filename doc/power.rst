@@ -21,17 +21,18 @@ its 32 queue macros and the egress logic at the east edge.
 ==================  ========  ========  ========  ========
 Region              x (um)    y (um)    width     height
 ==================  ========  ========  ========  ========
-Die                 0         0         389.7     237.0
-``u_rowgroup3``     10.032    28.416    255.636   43.2
-``u_rowgroup2``     10.032    78.432    255.636   43.2
-``u_rowgroup1``     10.032    128.448   255.636   43.2
-``u_rowgroup0``     10.032    178.464   255.636   43.2
-Corridor            265.668   0         8.0       237.0
-Top region          273.668   0         116.032   237.0
+Die                 0         0         367.7     237.0
+``u_rowgroup3``     10.032    28.416    233.658   43.2
+``u_rowgroup2``     10.032    78.432    233.658   43.2
+``u_rowgroup1``     10.032    128.448   233.658   43.2
+``u_rowgroup0``     10.032    178.464   233.658   43.2
+Corridor            243.690   0         8.0       237.0
+Top region          251.690   0         116.010   237.0
 ==================  ========  ========  ========  ========
 
-- The partition is 160 rows (43.2 um) tall. Its width, 255.636 um, comes
-  from its first synthesis at the starting utilization of 52%.
+- The partition is 160 rows (43.2 um) tall. Its width, 233.658 um, comes
+  from its synthesis with 5 descriptor entries at the starting utilization
+  of 52%.
 - The partitions stand 50.016 um apart. That is 1,042 M4 tracks and 1,042 M5
   tracks, so the M4 pins on the partition's west and east edges and the M5
   pins on its south edge land on the top's tracks in every copy. A pitch of
@@ -44,17 +45,17 @@ Top region          273.668   0         116.032   237.0
   logic column in each pair), 2.5 um at its west side and about 18 um for the
   output schedulers and egress registers at the east edge, so it is 116 um
   wide.
-- The die is therefore 389.7 um wide, 1.64 times its height. The plan's
-  356 um assumed a partition of 222 um, and the 34 um that the partition
-  gained at 52% utilization go straight into the die width.
+- The die is therefore 367.7 um wide, 1.55 times its height. The plan's
+  356 um assumed a partition of 222 um, and the 12 um that the partition
+  gained go straight into the die width.
 
 Bump map
 --------
 
 The bumps are 16 um pads on a 50 um grid. There is one row at the centre of
 each partition band (y = 50, 100, 150 and 200 um) and the columns alternate
-VDD and VSS, starting with VDD at x = 21.6 um, so every partition copy sees
-the same pattern. Eight columns fit in the die (x = 21.6 to 371.6 um), which
+VDD and VSS, starting with VDD at x = 9.4 um, so every partition copy sees
+the same pattern. Eight columns fit in the die (x = 9.4 to 359.4 um), which
 gives 16 bumps of each rail. The hand-off file is ``build/power/bump_map.csv``
 (net, x, y and size of each bump, in die coordinates), written by
 ``make bump-map``.
@@ -65,21 +66,26 @@ of a region is served by the nearest pad edge of each rail:
 =========  =====  =========  =====================  =====================
 Region     Rail   Columns    West end to pad (um)   East end to pad (um)
 =========  =====  =========  =====================  =====================
-Partition  VDD    3          3.6                    36.1
-Partition  VSS    3          53.6                   0 (2 um overlap)
-Top        VDD    1          47.9                   60.1
-Top        VSS    2          0                      10.1
+Partition  VDD    3          0                      26.3
+Partition  VSS    2          41.4                   76.3
+Top        VDD    1          57.7                   50.3
+Top        VSS    2          7.7                    0.3
 =========  =====  =========  =====================  =====================
 
 The plan asked for a column of each rail within about 30 um of both ends of
 every region. With alternating columns that cannot hold at an end that lies
 near the die edge: the outer column there belongs to one rail, and the other
-rail's nearest column is 50 um further in. The x offset of 21.6 um was chosen
-to make the longest of these distances, over both regions and both rails, as
-short as it can be. A current that flows to a region end over a distance c
-from the last feed drops j c^2 r / 2, against j L^2 r / 8 between two feeds L
-apart, so an end no more than 50 um from a pad edge costs no more than the
-middle of a region, whose same-rail pads are 84 um apart edge to edge.
+rail's nearest column is 50 um further in. A current that flows to a region
+end over a distance c from the last feed drops j c^2 r / 2, against
+j L^2 r / 8 between two feeds L apart, so an end no more than 42 um from a
+pad edge costs no more than the middle of a region, whose same-rail pads are
+84 um apart edge to edge. Each level can afford a longer end: about 54 um at
+the partition and 44 um at the top, from the drops below. The x offset of
+9.4 um makes the longest end distance, taken as a share of its level's
+allowance, as small as it can be (1.41 at the partition's east end, where VSS
+has only two columns, and 1.31 at the top's west end for VDD). The partition
+width decides this: at 233.658 um one rail has only two columns over the
+partition, whatever the offset.
 
 The partition's feed points are the points of its M8 straps under the pads
 above it, 2 um apart along each strap, in the partition's own coordinates.
@@ -104,9 +110,9 @@ Top region   32      80 mW         25 mW           150 mA
 Die                                                406 mA
 ===========  ======  ============  ==============  ===========
 
-Over the partition's width the current is about 0.25 mA per um. Each rail
-has three columns over the partition, so the middle feed spreads about 25 mA
-(12.5 mA each way) and the outer ones up to 28 mA, most of it along M8. The
+Over the partition's width the current is about 0.27 mA per um. VDD has
+three columns over the partition, each spreading about 21 mA, and VSS two,
+each spreading about 32 mA, most of it along M8. The
 top's bumps carry both levels: each of the 16 bumps of a rail takes about
 25 mA.
 
@@ -132,9 +138,11 @@ M8     horizontal  0.48        1.04        46.2%           supply pins, sideways
   alone. Only M6 and M8 run horizontally over the macro row.
 - M8 takes the sideways current. With 46.2% of M8 for each rail the strip
   is 20.0 um of metal per rail, or 0.020 ohm per um at 0.401 ohm a square.
-  The 53.6 um from the partition's west end to the first VSS pad then drops
-  0.25 mA/um x 53.6^2 x 0.020 / 2 = 7.2 mV (1.0%) at the plan's 45 mW, and
-  the 84 um between pads 4.4 mV. The straps are 0.48 um wide, the widest that
+  At the plan's 45 mW, 53.6 um from a partition end to a pad drops
+  0.27 mA/um x 53.6^2 x 0.020 / 2 = 7.8 mV (1.1%), and the 84 um between
+  pads 4.7 mV. The 76.3 um from the east end to the last VSS pad drops
+  16 mV, over the partition's 9.8 mV, unless the logic draws less than the
+  plan's estimate. The straps are 0.48 um wide, the widest that
   keeps the 40 nm spacing, so the share is the largest that M8 allows.
 - The pads cover 16 of the partition's 43.2 um, so M7 spreads the feed to
   the straps outside them. At 20% per rail M7 drops about 1.2 mV over the
@@ -178,10 +186,10 @@ M9     vertical    0.48        1.04        46.2%           whole die, bumps, par
   of the logic. With the platform's M5 pitch (5.4 um) and M7 straps every
   10.8 um, the top's macros dropped 25 mV at the plan's power. Halving both
   pitches brought the top to the figures below.
-- The top's region has one VDD column, 60.1 um from the die's east edge, so
-  VDD drops most at the egress port buffers. At the plan's density (0.26 mA
-  per um of a 50 um band) 46.2% of M8 gives 0.26 mA/um x 60.1^2 x 0.017 / 2
-  = 8.1 mV at the east edge, which is above the top's 7.0 mV.
+- The top's region has one VDD column, 57.7 um from its west end and
+  50.3 um from the die's east edge. At the plan's density (0.26 mA per um of
+  a 50 um band) 46.2% of M8 gives 0.26 mA/um x 57.7^2 x 0.017 / 2 = 7.4 mV
+  at the west end, which is above the top's 7.0 mV.
 - Each feed point is a square of its strap's width. One point per strap at
   the row's centre crowded the current near it and read 27 mV on VDD, so the
   points stand 2 um apart over the whole 16 um of each pad, as the pad's V9
@@ -208,32 +216,38 @@ above 3%.
 Estimates
 ---------
 
-The figures below come from ``flow/power/ir_report.py`` solving the placed
+The figures below come from ``flow/power/ir_report.py`` solving placed
 databases, with the plan's logic power (25 mW at each level) spread over the
 cells by area, 2.5 mW for each macro and 45 mW for each partition at the
-top. They are estimates until sign-off gives the workload's power. The
-share is of 0.70 V, with the level's limit in brackets.
+top. They are estimates until sign-off gives the workload's power. The share
+is of 0.70 V, with the level's limit in brackets. The partition's figures
+come from a test floorplan of its size (233.658 x 43.2 um, the same grid and
+feed points, the macros in one row and the cells spread evenly), because the
+partition's own floorplan cannot be solved on VSS yet (see below).
 
 =========  =====  ===========  ============  ===================================
 Level      Rail   At 1.0 (mV)  Share (%)     Worst instance and place (um)
 =========  =====  ===========  ============  ===================================
-Partition  VDD    7.34         1.05 (1.4)    macro of group 2, input 1 (148.6, 16.9)
-Partition  VSS    not solved                 bottom rail cut off, see below
-Top        VDD    9.19         1.31 (1.0)    east egress buffer (389.1, 139.3)
-Top        VSS    7.45         1.06 (1.0)    macro of row group 1 (319.5, 100.8)
+Partition  VDD    7.79         1.11 (1.4)    cell near the west end
+Partition  VSS    14.5         2.07 (1.4)    cell near the east end
+Top        VDD    6.75         0.96 (1.0)    macro of row group 0 (258.4, 101.2)
+Top        VSS    11.88        1.70 (1.0)    ``u_rowgroup2`` (127.6, 98.9)
 =========  =====  ===========  ============  ===================================
 
-- VDD over both levels at 1.25 times this power is 20.7 mV, or 2.95%,
-  against 3%. The split is not met: the top's VDD takes 1.31% where it has
-  1.0%, and the partition leaves 0.35% of its share unused.
-- The top's VDD is worst at the east edge, which lies 60.1 um from the only
-  VDD pad over the top's region. A die 10 um narrower (389.7 to 379.7 um,
-  with an egress strip of 8.6 um) would put the VSS column flush with the
-  east edge and bring VDD's distance down to 50 um, about 30% less drop
-  there.
-- The partition's VSS cannot be solved yet: its core reaches the die's south
-  edge, so pdngen removes the vias of the bottom VSS rail and that rail's
-  cells are cut off. A core that starts one row (0.27 um) above the die's
-  edge keeps the vias, as a test floorplan of the partition showed. On that
-  test floorplan, 222 um wide with the same grid and 45 mW, VSS dropped
-  9.1 mV with its first pad 53 um from the west end.
+- VDD over both levels at 1.25 times this power is 18.2 mV, or 2.60%, within
+  the 3%. VSS is 33.0 mV, or 4.71%.
+- The partition's VSS has two columns over it at this width, and its east
+  end lies 76.3 um from the last VSS pad. At the plan's logic power it needs
+  about 60% of its allowance again. A partition about 16 um wider or narrower
+  than a whole number of bump pitches minus the pad (236 or 186 um, or 286 um)
+  would let a pad of each rail reach each end.
+- At the top, PSM draws a hardened block's current evenly from every via on
+  its pins. The partitions' M8 pins span their whole width, so the top's
+  analysis carries their current sideways again, through the top's M8 in the
+  channels, which the partition's own analysis already counts; that is the
+  top's VSS figure. Giving the partition M8 pins only under the bump columns
+  (its feed points) would make both levels count the same path once.
+- The partition's own floorplan has its core at the die's south edge, so
+  pdngen removes the vias of the bottom VSS rail and that rail's cells are
+  cut off. A core that starts one row (0.27 um) above the die's edge keeps
+  the vias, as the test floorplan shows.
