@@ -237,10 +237,10 @@ Top        VSS    11.88        1.70 (1.0)    ``u_rowgroup2`` (127.6, 98.9)
 - VDD over both levels at 1.25 times this power is 18.2 mV, or 2.60%, within
   the 3%. VSS is 33.0 mV, or 4.71%.
 - The partition's VSS has two columns over it at this width, and its east
-  end lies 76.3 um from the last VSS pad. At the plan's logic power it needs
-  about 60% of its allowance again. A partition about 16 um wider or narrower
-  than a whole number of bump pitches minus the pad (236 or 186 um, or 286 um)
-  would let a pad of each rail reach each end.
+  end lies 76.3 um from the last VSS pad, so at the plan's logic power it
+  drops 48% more than its share. A partition width a little over 50 m - 14 um
+  (for example 237 um), so that the pads at both ends overlap it, would give
+  each rail a pad within about 42 um of each end.
 - At the top, PSM draws a hardened block's current evenly from every via on
   its pins. The partitions' M8 pins span their whole width, so the top's
   analysis carries their current sideways again, through the top's M8 in the
