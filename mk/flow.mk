@@ -1,6 +1,7 @@
 # ORFS runs of the row-group partition, its CI checks and its early sign-off.
 
-ORFS_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# ORFS stages are not safe to run side by side, whatever -j the caller gave
+ORFS_MAKE     = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 MACRO_BUILD  := $(abspath $(BUILD))/lib
 MACRO_LIB    := $(MACRO_BUILD)/fakeregfile_128x64.lib
 
