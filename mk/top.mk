@@ -10,9 +10,9 @@ TOP_ORFS      = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/xbar_top/config.mk) \
                 MACRO_BUILD=$(MACRO_BUILD) ABSTRACT_DIR=$(ABSTRACT_DIR) \
                 ROWGROUP_HEADER=$(ROWGROUP_HEADER) $(TOP_ARGS)
 
-# The partition's view for the top: its database after the clock tree until it is routed,
-# since a placed database has an unbuffered clock net, whose latency the view would carry
-ROWGROUP_ABSTRACT_SOURCE ?= 4_cts
+# The partition's view for the top: its placed database until it is routed (4_cts or
+# 6_final when they match the current partition)
+ROWGROUP_ABSTRACT_SOURCE ?= 3_place
 ROWGROUP_VIEWS := $(ABSTRACT_DIR)/xbar_rowgroup.lef $(ABSTRACT_DIR)/xbar_rowgroup_slow.lib \
                   $(ABSTRACT_DIR)/xbar_rowgroup_typ.lib $(ABSTRACT_DIR)/xbar_rowgroup_fast.lib
 
@@ -23,7 +23,7 @@ ROWGROUP_VIEWS := $(ABSTRACT_DIR)/xbar_rowgroup.lef $(ABSTRACT_DIR)/xbar_rowgrou
 ROWGROUP_SOURCE_ODB := $(ROWGROUP_RESULTS)/$(ROWGROUP_ABSTRACT_SOURCE).odb
 
 $(ROWGROUP_VIEWS) &: $(wildcard $(ROWGROUP_SOURCE_ODB)) flow/xbar_top/abstract.tcl
-	test -f $(ROWGROUP_SOURCE_ODB) || $(MAKE) rowgroup-cts
+	test -f $(ROWGROUP_SOURCE_ODB) || $(MAKE) rowgroup-place
 	for corner in slow typ fast; do \
 	  $(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/xbar_top/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB)' \
