@@ -107,16 +107,22 @@ corner. The clock limit at the slow corner is what keeps the clock pins under
 Floorplan
 ---------
 
-The partition is 160 rows of 0.27 um, 43.2 um tall. The synthesis at the
+The partition's core is 160 rows of 0.27 um, 43.2 um tall, and the die adds
+one empty row at the south and north edges, so the block is 43.74 um tall. A
+followpin that lies on the die's edge loses its vias to the grid, and the
+first floorplans, whose core filled the die, left the bottom VSS rail of the
+core open. At the 50.016 um pitch the channels between partitions are
+6.276 um wide. The synthesis at the
 chosen ``DESC_ENTRIES`` of 5 gives 4,964 um2 of cells and macros, and the scan
 swap adds 0.073 um2 for each of the 3,914 flops, so 5,249 um2 in all. At 52%
 the core is 10,094 um2, or 233.7 um wide (4,327 sites). That is wider than the
 plan's 222 um, because the cells take 5% more area than the plan's estimate
 (5,249 against 5,000 um2).
 
-The eight register files stand on the core's south edge, which is a row
-boundary and keeps their M4 pins on the M4 tracks (the pins sit on a 48 nm
-pitch from the macro origin, and 2.16 um is the first height on both grids).
+The eight register files stand 2.16 um above the die's edge, on a row
+boundary. That height is the first that lies on both the row grid and the M4
+track grid, so their M4 pins (48 nm apart from the macro origin) stay on the
+M4 tracks. Seven full-width rows run below them.
 From the west:
 
 ==================  ======  =====================================================
@@ -131,7 +137,7 @@ east edge           10.8    link port buffers and the registers that the placer
 Each macro's pin edge faces the logic column of its group, and neighbouring
 groups put their macros back to back, so no channel is left between macros.
 Rows are cut 1.0 um beside and 0.54 um above a macro, which covers the power
-grid's macro halo of 0.5 um. A strip of 34 rows above the macros runs the full
+grid's macro halo of 0.5 um. A strip of 26 rows above the macros runs the full
 width.
 
 The ingress pins are on the west edge and the link and error pins on the east

@@ -10,7 +10,7 @@ from pathlib import Path
 # DIE AND REGIONS (um, die coordinates, origin at the south-west corner)
 PARTITIONS = 4
 PARTITION_WIDTH = 233.658          # synthesis at 52% utilization, 5 descriptor entries
-PARTITION_HEIGHT = 43.2            # 160 rows of 0.27 um
+PARTITION_HEIGHT = 43.74           # 160 rows of 0.27 um and one spare row at each edge
 PARTITION_X = 10.032               # west margin for the ingress port buffers
 PARTITION_Y = 28.416               # southmost copy, above the test pins and the TAP
 PARTITION_PITCH = 50.016           # 1,042 M4 tracks, nearest to the bump pitch

@@ -42,10 +42,12 @@ export SYNTH_HIERARCHICAL ?= 0
 
 # FLOORPLAN
 # Width from the first synthesis at 52% utilization (doc/constraints.rst), 160 rows tall.
+# The core stands one row inside the die at the south and north edges: a followpin on the
+# die's edge loses its vias in pdngen (PSM-0069), which left the bottom VSS rail open.
 ROWGROUP_WIDTH  ?= 233.658
-ROWGROUP_HEIGHT  = 43.2
+ROWGROUP_HEIGHT  = 43.74
 export DIE_AREA  = 0 0 $(ROWGROUP_WIDTH) $(ROWGROUP_HEIGHT)
-export CORE_AREA = 0 0 $(ROWGROUP_WIDTH) $(ROWGROUP_HEIGHT)
+export CORE_AREA = 0 0.27 $(ROWGROUP_WIDTH) 43.47
 export ROWGROUP_TARGET_UTILIZATION = 52
 
 export POST_FLOORPLAN_TCL  = $(SCAN_DIR)/swap.tcl

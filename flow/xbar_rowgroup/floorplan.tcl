@@ -47,16 +47,18 @@ foreach inst $macros {
   dict set slots $input,$group $name
 }
 
-# Macros sit on the core's south edge, so their lower edges are on a row boundary and
-# their M4 pins, 48 nm apart from the macro origin, stay on the M4 tracks.
+# Macros sit on the first row boundary that is also a multiple of 2.16 um from the die's
+# origin, so their M4 pins, 48 nm apart from the macro origin, stay on the M4 tracks.
+set grid_step 2.16
+set macro_y [expr {ceil($core_y / $grid_step - 1e-6) * $grid_step}]
 set logic_columns [list [list $core_x [expr {$core_x + $ingress_width}]]]
 set x [site_snap [expr {$core_x + $ingress_width}]]
 for {set group 0} {$group < 4} {incr group} {
-  place_macro -macro_name [dict get $slots 1,$group] -location [list $x $core_y] -orientation MY -exact
+  place_macro -macro_name [dict get $slots 1,$group] -location [list $x $macro_y] -orientation MY -exact
   set x [expr {$x + $macro_width}]
   lappend logic_columns [list $x [expr {$x + $group_logic_width}]]
   set x [site_snap [expr {$x + $group_logic_width}]]
-  place_macro -macro_name [dict get $slots 0,$group] -location [list $x $core_y] -orientation R0 -exact
+  place_macro -macro_name [dict get $slots 0,$group] -location [list $x $macro_y] -orientation R0 -exact
   set x [expr {$x + $macro_width}]
 }
 lappend logic_columns [list $x [expr {$core_x + $core_width}]]
