@@ -124,3 +124,32 @@ What fails or was not checked
   (about 25 s each) and global placement dominate.
 
 .. image:: xbar_rowgroup_placed.png
+
+Place-5: the open VSS rail
+--------------------------
+
+Place-4 failed its supply check in every mode on the bottom VSS followpin:
+
+.. code-block:: text
+
+    [WARNING PSM-0069] Check connectivity failed on VSS.
+
+The core filled the die, so that rail lay on the die's south edge, and pdngen
+drops the vias of a followpin there. Place-5 (commit e6c1c85, built by the CI
+target on a clean clone) makes the die one row taller at each edge (43.74 um)
+and keeps the core at 160 rows, with the register files 2.16 um above the
+die's edge, on both the row and the M4 track grids.
+
+==============================  =========  =========
+Figure                          place-4    place-5
+==============================  =========  =========
+VSS connectivity                open       connected
+setup WNS at SS (ps)            +84.6      +75.5
+hold WS at SS before the tree    not read   +11.5
+global placement overflow       0.099      0.0997
+routing congestion estimate     1.20       1.27
+start utilization               52.7%      52.7%
+==============================  =========  =========
+
+The floorplan check, its seven bad-input cases and the early sign-off pass.
+The CI layout and own-check targets took 15 minutes 44 seconds on 4 threads.
