@@ -177,7 +177,7 @@ module xbar_tb;
   localparam int EGRESS_WORDS = 3;
   localparam int FLOW_PACKETS = 12;          // back-to-back packets of each lone flow
   localparam int SHARE_SETTLE = 300;
-  localparam int SHARE_WINDOW = 1200;
+  localparam int SHARE_WINDOW = 2000;
 
   string         test_name;
   longint        cycle;
@@ -1205,6 +1205,7 @@ module xbar_tb;
 
     // Byte shares on every output and every link
     for (int phase = 0; phase < PORTS; phase++) share_phase(phase);
+    for (int phase = 0; phase < PORTS / 2; phase++) link_phase(phase);
     drain();
     check_credit_returned();
   endtask
@@ -1261,6 +1262,38 @@ module xbar_tb;
                   group_bytes[2 * pair], group_bytes[2 * pair + 1], largest);
     end
     $display("share phase %0d:%s", phase, line);
+  endtask
+
+  // Each row group sends from its two inputs to the two outputs of one column group, a different one for
+  // each row group, with longer packets on one input. Its link then carries both top queues backlogged,
+  // while the outputs take what it sends. Over four phases every link of every row group is loaded.
+  task automatic link_phase(int phase);
+    int target [PORTS];
+    int length [PORTS];
+    int largest;
+    string line;
+    stop_traffic();
+    largest = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      target[port] = 2 * ((port / 2 + phase) % 4) + (port + phase) % 2;
+      length[port] = (port + phase / 2) % 2 == 0 ? MIN_LENGTH : 136 + 64 * ((phase + port / 2) % 4);
+      if (8 * words_of(length[port]) > largest) largest = 8 * words_of(length[port]);
+      set_traffic(8'(1 << port), 8'(1 << target[port]), LENGTH_FIXED, length[port]);
+    end
+    wait_cycles(SHARE_SETTLE);
+    open_window();
+    wait_cycles(SHARE_WINDOW);
+    window_on = 1'b0;
+
+    line = "";
+    for (int group = 0; group < PORTS / 2; group++) begin
+      longint first = bytes_from[2 * group][target[2 * group]];
+      longint second = bytes_from[2 * group + 1][target[2 * group + 1]];
+      line = {line, $sformatf(" in%0d %0.1f%% of link %0d", 2 * group, share(first, first + second), target[2 * group] / 2)};
+      check_share($sformatf("in%0d to out%0d and in%0d to out%0d", 2 * group, target[2 * group], 2 * group + 1, target[2 * group + 1]),
+                  first, second, largest);
+    end
+    $display("link phase %0d:%s", phase, line);
   endtask
 
   task automatic test_ready();
@@ -1601,17 +1634,30 @@ module xbar_tb;
              write.observed[2][31:0], value);
     if (value < 32'h1000 || value > 32'h1000 + 120) fail($sformatf("error count %0h after a write of 1000 and 120 errors", value));
 
-    // Error counts stop at FFFF
-    access(error_address(3, KIND_SHORT), 32'h0000_FFFE, 1'b1, 3, value);
-    repeat (3) begin
-      pk = new(3);
-      pk.words.push_back(make_header(0, MIN_LENGTH, 0, 3, serial[3]));
-      pk.classify();
-      send_and_wait(pk);
+    // Every error count stops at FFFF: each is set to FFFE, and each input then shows every kind of error
+    // twice or three times
+    commands.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int kind = 0; kind < 3; kind++) commands.push_back(command(error_address(port, kind), 32'h0000_FFFE, 1'b1));
     end
+    send_and_wait(config_packet(0, 3, commands));
+    for (int port = 0; port < PORTS; port++) begin
+      repeat (2 + $urandom % 2) begin
+        send(dropped_packet(port, int'($urandom % PORTS), 1 + int'($urandom % 4)));
+        pk = data_packet(port, int'($urandom % PORTS), MIN_LENGTH + int'($urandom % 100));
+        pk.words = pk.words[0:$urandom % 6];
+        pk.classify();
+        send(pk);
+        pk = data_packet(port, int'($urandom % PORTS), MIN_LENGTH + int'($urandom % 100));
+        pk.bytes = (pk.bytes + 1 + int'($urandom % 7)) % 8;
+        pk.classify();
+        send(pk);
+      end
+      for (int kind = 0; kind < 3; kind++) case_counts[port][kind] = COUNT_MAX;
+    end
+    drain();
     wait_cycles(40);
-    access(error_address(3, KIND_SHORT), 0, 1'b0, 3, value);
-    if (value !== 32'h0000_FFFF) fail($sformatf("error count %08h after FFFE and three errors, expected 0000FFFF", value));
+    check_error_counters();
 
     // Configuration packets among traffic
     scratch_writes = 1'b1;
