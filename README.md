@@ -12,29 +12,30 @@ scan with clock gating.
 
 ![Placed top level: four partitions at the west, 32 top queue macros in four slices at the east](runs/xbar_top_placed.png)
 
-*Cell density of the placed top level, run top-place-2 at commit fd20e44
-(runs/xbar_top_place.rst).*
+*Cell density of the placed top level, run top-place-2 at commit fd20e44.*
 
 **Status: not signed off.** Both levels are synthesized and placed at full
 size, with scan flops, clock gates, OCV and uncertainty in their timing. The
 partition has also been through clock tree synthesis. Nothing is routed yet,
 so there is no GDS, no full `signoff run`, and no gate-level, equivalence,
 power or IR figure from sign-off. The figures below come from the runs named
-in each row (runs/runs.csv), and from `signoff run --only lock,design,bench`
-and `--only coverage,mutants` on commit ddf7aa6 and later. The RTL is not
-frozen yet.
+in each row (the run table in runs/). Bench, coverage and mutant figures come
+from `signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants`
+(the CI step) on commit 4fae9a0. The RTL is not frozen yet.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.78% (lowest output) | bench `workload`, RTL | met on RTL; netlist not run |
-| Latency, header in to header out, no contention | at most 14 cycles | 10 | bench `latency`, RTL | met on RTL |
+| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) | bench `workload`, RTL, 4fae9a0 | met on RTL; netlist not run |
+| Latency, header in to header out, no contention | at most 14 cycles | 10 | bench, RTL, 4fae9a0 | met on RTL |
 | Credit loop, top queue read to partition counter | at most 4 cycles | 3 | `make credit-loop` | met |
-| Occupancy with mixed packet sizes | reported | 61.2% (average) | bench `mixed` | head-of-line limit, see the plan |
-| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most | bench `mbist` | met on RTL; netlist not run |
-| Partition cells | about 21,000 (ceiling 42,000) | 20,811 at synthesis | runs/trial_synthesis.rst | met |
-| Top cells | about 17,000 (ceiling 34,000) | 36,155 at synthesis | runs/xbar_top_place.rst | **missed** |
+| Occupancy with mixed packet sizes | reported | 63.9% (average), 45.0% lowest output | bench `mixed`, 4fae9a0 | head-of-line limit, see the plan |
+| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most | bench `mbist`, 4fae9a0 | met on RTL; netlist not run |
+| Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | CI, 4fae9a0 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | CI, 4fae9a0 | met |
+| Partition cells | about 21,000 (ceiling 42,000) | 20,811 at synthesis | trial syntheses at ddf7aa6 | met |
+| Top cells | about 17,000 (ceiling 34,000) | 36,155 at synthesis | top-place-2 (fd20e44) | **missed** |
 | Setup at SS, partition | slack at least 0 | +75.5 ps placed, ideal clocks | place-5 (e6c1c85) | not yet routed |
 | Setup at SS, top | slack at least 0 | +24.4 ps placed, ideal clocks | top-place-2 (fd20e44) | not yet routed |
 | Hold at SS and FF | slack at least 0 | +10 ps after repair, 3,127 hold buffers | cts-3 (4206918), partition only | not signed off |
@@ -79,6 +80,12 @@ Build outputs go to `build/`, which is not part of the repository.
 - Not yet done: routing, GDS and views of both levels, the top's scan chains,
   the full sign-off runs, the scan shift simulation through every chain,
   flat timing across the levels, and gate-level runs of the bench.
+- Four mutants of the default draw survive (3, 12, 91, 95). Each changes
+  behaviour by at most one cycle where no port can show it under the
+  specification: the BIST engine's drain count, a read clock gate's test
+  enable while `scan_en` is held low, the settle cycle of an output's
+  deficit flags (hidden by the 9-word minimum packet), and a one-cycle start
+  delay that words already in the top queue cover.
 - The four-state check (`make xcheck`) runs Icarus on a copy of one partition
   file with seven variable selects rewritten, because Icarus cannot read them.
 - The protocol model assumes that a link scheduler takes a close event in the
