@@ -96,6 +96,16 @@ set test_out [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 500 $test_out
 set_output_delay {*}$outside -min 0 $test_out
 
+# The tester drives scan_in and strobes scan_out only while shifting at 10 ns, so at
+# 1 GHz the chains' ports have no path to time. The flow's own mode keeps their hold
+# checks for repair, and gives scan_out no outside delay.
+if {$mode in {func capture mbist}} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+} elseif {$mode eq "flow"} {
+  set_output_delay {*}$outside -max 0 $test_out
+}
+
 # CLK: RESET
 # rst_n asserts at any time and its release is synchronized, so it has a bound of one
 # cycle instead of a budget, and no hold check.
