@@ -1,7 +1,7 @@
 Top level through placement
 ===========================
 
-Runs top-place-1 and top-place-2 of the run table build ``xbar_top``
+Runs top-place-1 to top-place-3 of the run table build ``xbar_top``
 (``make place-top``) through synthesis with the partition as a black box, the
 floorplan, the power grid, global placement, repair and detailed placement.
 The partition is read from its early abstract, written from its placed
@@ -11,8 +11,9 @@ derates and 30 ps of setup uncertainty, in the flow's own mode, where
 tree, and the top's own scan chains are not yet swapped or stitched.
 
 Synthesis gave 36,155 cells besides the 32 register files and 4 partitions,
-which is over the specification's ceiling of 34,000 for the top. The die is 389.7 x 237 um. The
-partitions and macros cover 58% of the core, the cells 13% of what remains.
+which is over the specification's ceiling of 34,000 for the top. Runs 1 and
+2 had a die of 389.7 x 237 um for the 255.636 um partition; run 3 has
+367.7 x 237 um for the 233.658 um partition of 5 descriptor entries.
 
 Cause and fix
 -------------
@@ -36,35 +37,45 @@ it and ``test_mode`` no outside delay in the flow's mode. Top-place-2 also
 halves the M5 and M7 strap pitches over the macro field (estimated VDD drop
 of the top from 12.2 to 9.2 mV).
 
-==============================  ============  ============
-Figure                          top-place-1   top-place-2
-==============================  ============  ============
-WNS at SS (ps)                  -73.5         +24.4
-TNS at SS (ps)                  -305.0        0
-Hold WS, ideal clocks (ps)      -17.2         -17.1
-Instances placed                50,645        51,735
-Cell area, no macros (um2)      5,090         5,225
-==============================  ============  ============
+==============================  ============  ============  ============
+Figure                          top-place-1   top-place-2   top-place-3
+==============================  ============  ============  ============
+WNS at SS (ps)                  -73.5         +24.4         +51.0
+TNS at SS (ps)                  -305.0        0             0
+Hold WS, ideal clocks (ps)      -17.2         -17.1         -17.2
+Instances placed                50,645        51,735        51,176
+Cell area, no macros (um2)      5,090         5,225         5,175
+==============================  ============  ============  ============
 
-Worst paths of top-place-2 at SS (pins counted along the path):
+Top-place-3 first read a partition view written from the placed partition,
+whose one unbuffered clock net gave the view 2.6 ns of clock latency::
 
-======  ==========================  ==================================================  ====
-Slack   Start                       End                                                 Pins
-======  ==========================  ==================================================  ====
-+24.4   ``out4_ready``              ``g_output[4].u_output_scheduler.last_index_q[1]``  22
-+24.6   ``scan_in[8]``              ``u_rowgroup0/scan_in[8]``                          16
-+39.9   ``out3_ready``              ``g_output[3].u_egress.reserved_q[1]``              24
-+134.5  ``u_rowgroup0/scan_out[9]`` ``scan_out[9]``                                     8
-+211.3  ``u_mbist.bist_enable``     ``g_row[0].g_link[0].g_queue[1].u_queue.write_data_q[6]``  18
-======  ==========================  ==================================================  ====
+    -1523.7 -553.7   macro clock tree delay
+    -821.9   slack (VIOLATED)   g_output[0].u_output_scheduler.link_credit[3] -> u_rowgroup3/lnk0_credit[0]
 
-The worst are input ports with their 450 ps budget ahead of up to ten cells
-of the output scheduler, and the scan inputs of the northmost partition,
-200 um from their pins. Register-to-register paths keep 211 ps. The early
-sign-off on the placed database passes lock, placement (taps), sdc,
-constrained and exceptions in all four modes. Paths through the partition
-were not judged there, because its views were not yet in the folder that the
-configuration names.
+The view now takes the ideal clock before the tree (``flow/xbar_top/abstract.tcl``).
+The run then missed by 57.5 ps on ``u_rowgroup0/scan_out[10]`` to the
+``scan_out[10]`` pin, 200 um south, timed at 1 GHz. The tester strobes
+``scan_out`` only while shifting at 10 ns, so the modes at 1 GHz now have
+false paths to ``scan_out`` and from ``scan_in``, and the flow's mode gives
+``scan_out`` no outside delay. Timed again with that SDC, top-place-3 has
+these worst paths at SS (pins counted along the path):
+
+======  =============================  ==========================================================  ====
+Slack   Start                          End                                                         Pins
+======  =============================  ==========================================================  ====
++51.0   ``out0_ready``                 ``g_output[0].u_egress.skid_data_q[18]``                    24
++51.7   ``out0_ready``                 ``g_output[0].u_egress.skid_data_q[22]``                    24
++164.2  ``u_rowgroup0/in0_credit[7]``  ``in0_credit[7]``                                           4
++222.7  ``u_mbist.bist_enable``        ``g_row[0].g_link[0].g_queue[1].u_queue.write_data_q[26]``  20
+======  =============================  ==========================================================  ====
+
+The worst are the ready inputs with their 450 ps budget ahead of about ten
+cells of the egress skid control. Register-to-register paths keep 223 ps. The
+early sign-off on the placed database (``make early-top``) passes lock,
+placement (taps), sdc, constrained and exceptions in all four modes. Paths
+through the partition were not judged there, because its views were not yet
+in the folder that the configuration names.
 
 Not yet done: the top's own scan chains, the clock tree and routing. The
 link wires' routing over the macro field is untested until global routing.
