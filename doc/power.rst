@@ -22,22 +22,23 @@ its 32 queue macros and the egress logic at the east edge.
 Region              x (um)    y (um)    width     height
 ==================  ========  ========  ========  ========
 Die                 0         0         367.7     237.0
-``u_rowgroup3``     10.032    28.416    233.658   43.2
-``u_rowgroup2``     10.032    78.432    233.658   43.2
-``u_rowgroup1``     10.032    128.448   233.658   43.2
-``u_rowgroup0``     10.032    178.464   233.658   43.2
+``u_rowgroup3``     10.032    28.416    233.658   43.74
+``u_rowgroup2``     10.032    78.432    233.658   43.74
+``u_rowgroup1``     10.032    128.448   233.658   43.74
+``u_rowgroup0``     10.032    178.464   233.658   43.74
 Corridor            243.690   0         8.0       237.0
 Top region          251.690   0         116.010   237.0
 ==================  ========  ========  ========  ========
 
-- The partition is 160 rows (43.2 um) tall. Its width, 233.658 um, comes
+- The partition is 160 rows (43.2 um) with one row of margin, 43.74 um in
+  all, so its outer rails keep their vias. Its width, 233.658 um, comes
   from its synthesis with 5 descriptor entries at the starting utilization
   of 52%.
 - The partitions stand 50.016 um apart. That is 1,042 M4 tracks and 1,042 M5
   tracks, so the M4 pins on the partition's west and east edges and the M5
   pins on its south edge land on the top's tracks in every copy. A pitch of
   exactly 50 um would put two of the four copies off the M4 grid. The
-  channels between partitions are 6.816 um wide.
+  channels between partitions are 6.276 um wide.
 - The west margin of 10.032 um (209 M5 tracks) holds the ingress port
   buffers. The south margin of 28.4 um holds the test pins, the TAP and the
   clock entry, and the north margin is 15.3 um.
@@ -221,9 +222,8 @@ databases, with the plan's logic power (25 mW at each level) spread over the
 cells by area, 2.5 mW for each macro and 45 mW for each partition at the
 top. They are estimates until sign-off gives the workload's power. The share
 is of 0.70 V, with the level's limit in brackets. The partition's figures
-come from a test floorplan of its size (233.658 x 43.2 um, the same grid and
-feed points, the macros in one row and the cells spread evenly), because the
-partition's own floorplan cannot be solved on VSS yet (see below).
+come from a test floorplan of its size (233.658 x 43.2 um of rows, the same
+grid and feed points, the macros in one row and the cells spread evenly).
 
 =========  =====  ===========  ============  ===================================
 Level      Rail   At 1.0 (mV)  Share (%)     Worst instance and place (um)
@@ -247,7 +247,8 @@ Top        VSS    11.88        1.70 (1.0)    ``u_rowgroup2`` (127.6, 98.9)
   channels, which the partition's own analysis already counts; that is the
   top's VSS figure. Giving the partition M8 pins only under the bump columns
   (its feed points) would make both levels count the same path once.
-- The partition's own floorplan has its core at the die's south edge, so
-  pdngen removes the vias of the bottom VSS rail and that rail's cells are
-  cut off. A core that starts one row (0.27 um) above the die's edge keeps
-  the vias, as the test floorplan shows.
+- The partition's figures come from the test floorplan because the
+  partition's first floorplans had their core at the die's south edge, where
+  pdngen removes the vias of the bottom VSS rail and cuts that rail's cells
+  off. The partition is now one row taller at each edge, which keeps them;
+  its placed database with that change has not been solved here yet.
