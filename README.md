@@ -12,7 +12,7 @@ scan with clock gating.
 
 ![Placed top level: four partitions at the west, 32 top queue macros in four slices at the east](runs/xbar_top_placed.png)
 
-*Cell density of the placed top level, run top-place-2 at commit fd20e44.*
+*Cell density of the placed top level, run top-place-3 at commit e00f184.*
 
 **Status: not signed off.** Both levels are synthesized and placed at full
 size, with scan flops, clock gates, OCV and uncertainty in their timing. The
@@ -37,15 +37,15 @@ from `signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutant
 | Partition cells | about 21,000 (ceiling 42,000) | 20,811 at synthesis | trial syntheses at ddf7aa6 | met |
 | Top cells | about 17,000 (ceiling 34,000) | 36,155 at synthesis | top-place-2 (fd20e44) | **missed** |
 | Setup at SS, partition | slack at least 0 | +75.5 ps placed, ideal clocks | place-5 (e6c1c85) | not yet routed |
-| Setup at SS, top | slack at least 0 | +24.4 ps placed, ideal clocks | top-place-2 (fd20e44) | not yet routed |
+| Setup at SS, top | slack at least 0 | +51.0 ps placed, ideal clocks | top-place-3 (e00f184) | not yet routed |
 | Hold at SS and FF | slack at least 0 | +10 ps after repair, 3,127 hold buffers | cts-3 (4206918), partition only | not signed off |
 | Partition start utilization | 52% | 52.7% | place-5 | met |
-| Channels between partitions | at most 10 um | 6.276 um | top floorplan | met |
+| Channels between partitions | at most 10 um | 6.276 um | top-place-3 | met |
 | SLVT share of cells | at most 32% | 22.9% (partition) | place-4 | top not measured |
 | Routing layers | partition M1 to M6, top M1 to M7 | set in the flow | floorplan check | not yet routed |
 | Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition | place-4 | top chains not stitched |
 | Static IR drop at 1.25 x peak, both levels | at most 3% per rail | VDD 2.60%, VSS 4.71% (estimates) | power note, placed databases | **VSS missed** |
-| Die | about 1.5 : 1 | 367.7 x 237 um (1.55) | top floorplan | met |
+| Die | about 1.5 : 1 | 367.7 x 237 um (1.55) | top-place-3 | met |
 
 ## Using the repository
 
@@ -77,6 +77,9 @@ Build outputs go to `build/`, which is not part of the repository.
 - The partition's clock tree needs 3,127 hold buffers, about 2,750 of them on
   scan links between gated branches. Ordering the chains by clock arrival
   after the tree is the next step.
+- The top's sign-off configuration points the partition's Liberty at views
+  that only a routed partition will produce, so the early run of the top does
+  not judge paths into the partition yet.
 - Not yet done: routing, GDS and views of both levels, the top's scan chains,
   the full sign-off runs, the scan shift simulation through every chain,
   flat timing across the levels, and gate-level runs of the bench.
