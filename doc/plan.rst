@@ -132,11 +132,15 @@ partition among the values at which the workload run still reaches 95%
 =======  ======  =============================
 Entries  Cells   Workload occupancy (lowest)
 =======  ======  =============================
-4        19,002  see runs/
+4        19,002  99.55%
 5        20,811  99.55%
 6        21,812  99.55%
-8        24,864  99.78%
+7        22,765  99.55%
+8        24,630  99.78%
 =======  ======  =============================
+
+The cell counts are the partition flow's syntheses at commit ddf7aa6, and the
+occupancies are the workload run on the RTL at each value.
 
 Five entries come nearest 21,000, and the workload run keeps 99.5% there,
 because under uniform load a queue seldom holds more than a few packets. We
