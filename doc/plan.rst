@@ -127,7 +127,7 @@ A descriptor is freed when its packet starts, so filling a 64-word queue with
 minimum-size packets needs 7 entries. The requirements allow 4 to 12, and the
 plan sets ``DESC_ENTRIES`` after trial synthesis: nearest 21,000 cells per
 partition among the values at which the workload run still reaches 95%
-(review finding R4). Each entry costs about 1,000 cells.
+(review finding R4). Each entry costs 950 to 1,900 cells.
 
 =======  ======  =============================
 Entries  Cells   Workload occupancy (lowest)
