@@ -50,7 +50,9 @@
       "tb/xbar_tb_tap.sv",
       "tb/xbar_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

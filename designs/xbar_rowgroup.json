@@ -38,7 +38,9 @@
       "tb/xbar_tb_tap.sv",
       "tb/xbar_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -28,7 +28,7 @@ mkdir -p "$out"
 # BUILD
 # A probe name that does not resolve stops the build.
 verilator --binary --timing --assert -Wno-fatal -j 4 --build-jobs 4 -O1 \
-  --top-module credit_loop_tb --Mdir "$out/obj" -o credit_loop_tb "${defines[@]}" \
+  -Itb --top-module credit_loop_tb --Mdir "$out/obj" -o credit_loop_tb "${defines[@]}" \
   tests/credit_loop/credit_loop_tb.sv rtl/*.sv tb/models/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
   > "$out/build.log" 2>&1 || { grep -m 20 "%Error" "$out/build.log"; fail "verilator failed, see $out/build.log"; }
 

@@ -51,7 +51,7 @@ fi
 
 # BUILD
 # The partition's concurrent assertions are skipped; the top's are immediate ones.
-iverilog -g2012 -gsupported-assertions -P xcheck_tb.CHECK_FROM=$check_from -s xcheck_tb -o "$out/xcheck.vvp" \
+iverilog -g2012 -gsupported-assertions -I tb -P xcheck_tb.CHECK_FROM=$check_from -s xcheck_tb -o "$out/xcheck.vvp" \
   tests/xcheck/xcheck_tb.sv "$out"/rtl/*.sv tb/models/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
   > "$out/build.log" 2>&1 || { grep -v "constant selects in always_" "$out/build.log" | head -20; fail "iverilog failed"; }
 
