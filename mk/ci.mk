@@ -4,7 +4,7 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-own ci-layout early-top-synth
+.PHONY: ci ci-function ci-own ci-layout ci-scan early-top-synth
 ci: ci-function ci-own ci-layout
 	@echo "ci: every step passed"
 
@@ -16,10 +16,15 @@ ci-function:
 # OWN CHECKS
 ci-own:
 	python3 -m pytest -q tests
-	$(MAKE) --no-print-directory xcheck credit-loop ir-report-selftest
+	$(MAKE) --no-print-directory xcheck credit-loop ir-report-selftest flat-timing-selftest
 
 # LAYOUT
-ci-layout: ci-place ci-check-selftest early-rowgroup early-top-synth
+ci-layout: ci-place ci-check-selftest ci-scan early-rowgroup early-top-synth
+
+# Scan shift through the placed partition's chains, and the check's own bad inputs
+ci-scan: rowgroup-place
+	$(MAKE) --no-print-directory scan-shift-placed
+	$(MAKE) --no-print-directory scan-shift-selftest SCAN_ROWGROUP_NETLIST=$(SCAN_PLACED_NETLIST)
 
 # The top is not placed in CI: its early sign-off reads the synthesized netlist
 early-top-synth: rowgroup-place
