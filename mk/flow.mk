@@ -27,7 +27,7 @@ $(ROWGROUP_RTL_SNAPSHOT)/.extracted:
 	touch $@
 endif
 
-.PHONY: rowgroup-synth rowgroup-floorplan rowgroup-place rowgroup-cts rowgroup-clean \
+.PHONY: rowgroup-synth rowgroup-floorplan rowgroup-place rowgroup-cts rowgroup-route rowgroup-final rowgroup-clean \
         rowgroup-place-checks rowgroup-floorplan-check ci-place ci-check-selftest early-rowgroup
 
 # MACRO VIEWS
@@ -49,6 +49,14 @@ rowgroup-place: $(ROWGROUP_INPUTS)
 rowgroup-cts: $(ROWGROUP_INPUTS)
 	$(ROWGROUP_ORFS) cts
 	@python3 flow/lib/report_stage.py $(ROWGROUP_LOGS) 4_
+
+rowgroup-route: $(ROWGROUP_INPUTS)
+	$(ROWGROUP_ORFS) route
+	@python3 flow/lib/report_stage.py $(ROWGROUP_LOGS) 5_
+
+rowgroup-final: $(ROWGROUP_INPUTS)
+	$(ROWGROUP_ORFS) finish
+	@python3 flow/lib/report_stage.py $(ROWGROUP_LOGS) 6_
 
 rowgroup-clean:
 	rm -rf $(ROWGROUP_WORK)
@@ -98,10 +106,15 @@ rowgroup-trials: $(ROWGROUP_INPUTS)
 # Layout picture and the worst setup paths of the placed partition
 ROWGROUP_IMAGE := runs/xbar_rowgroup_placed.png
 
-.PHONY: rowgroup-image rowgroup-paths
+.PHONY: rowgroup-image rowgroup-paths rowgroup-route-trial
 rowgroup-image: rowgroup-place
 	IMAGE_ODB=$(ROWGROUP_PLACED) IMAGE_PNG=$(ROWGROUP_IMAGE) IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -threads $(THREADS) flow/lib/save_image.tcl
+
+# Global routing of the placed partition, before the clock tree
+rowgroup-route-trial: rowgroup-place
+	$(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/route_trial.tcl) RUN_LOG_NAME_STEM=route_trial \
+	  TRIAL_ODB=$(ROWGROUP_PLACED) TRIAL_REPORT=$(ROWGROUP_REPORTS)/route_trial_congestion.rpt
 
 rowgroup-paths: rowgroup-place
 	$(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/worst_paths.tcl) RUN_LOG_NAME_STEM=worst_paths \

@@ -6,6 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set limit $::env(SCAN_CHAIN_LIMIT)
 set sync_first_stage $::env(SCAN_SYNC_FIRST_STAGE)
+set offset [expr {[info exists ::env(SCAN_CHAIN_OFFSET)] ? $::env(SCAN_CHAIN_OFFSET) : 0}]
 set buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
 
 proc scan_centre {inst} {
@@ -148,19 +149,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Chain input through a port buffer
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set port [expr {$chain + $offset}]
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-    error "stitch.tcl: no scan_in\[$chain\] or scan_out\[$chain\] port"
+    error "stitch.tcl: no scan_in\[$port\] or scan_out\[$port\] port"
   }
   set in_net [$scan_in getNet]
   if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    set in_net [odb::dbNet_create $block "scan_in\[$port\]"]
     $scan_in connect $in_net
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
   [$buffer findITerm A] connect $in_net
-  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
   [$buffer findITerm Y] connect $previous
   place_near $buffer [port_location $scan_in]
 
@@ -179,9 +181,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $scan_out disconnect
     sweep_net $old_net
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
   [$buffer findITerm A] connect $previous
-  set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  set out_net [odb::dbNet_create $block "scan_out_buffered_$port"]
   [$buffer findITerm Y] connect $out_net
   $scan_out connect $out_net
   place_near $buffer [port_location $scan_out]

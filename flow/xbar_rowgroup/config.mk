@@ -46,8 +46,10 @@ export SYNTH_HIERARCHICAL ?= 0
 # die's edge loses its vias in pdngen (PSM-0069), which left the bottom VSS rail open.
 ROWGROUP_WIDTH  ?= 233.658
 ROWGROUP_HEIGHT  = 43.74
+ROW_HEIGHT       = 0.27
 export DIE_AREA  = 0 0 $(ROWGROUP_WIDTH) $(ROWGROUP_HEIGHT)
-export CORE_AREA = 0 0.27 $(ROWGROUP_WIDTH) 43.47
+export CORE_AREA = 0 $(ROW_HEIGHT) $(ROWGROUP_WIDTH) \
+                   $(shell python3 -c 'print(round($(ROWGROUP_HEIGHT) - $(ROW_HEIGHT), 3))')
 export ROWGROUP_TARGET_UTILIZATION = 52
 
 export POST_FLOORPLAN_TCL  = $(SCAN_DIR)/swap.tcl
@@ -77,8 +79,10 @@ export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL  = $(FLOW_LIB_DIR)/global_connect.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL            = $(ROWGROUP_DIR)/clock.tcl
-export POST_CTS_TCL           = $(ROWGROUP_DIR)/eco.tcl
+export PRE_CTS_TCL            = $(FLOW_LIB_DIR)/macro_clock_gates.tcl
+export POST_CTS_TCL           = $(FLOW_LIB_DIR)/clock_eco.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export SCAN_REORDER_TCL       = $(SCAN_DIR)/reorder.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \

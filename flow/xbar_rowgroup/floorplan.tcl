@@ -66,6 +66,50 @@ if {$x > $core_x + $core_width - 10.0} {
   error "floorplan.tcl: the column plan leaves [expr {$core_x + $core_width - $x}] um for the link registers"
 }
 
+# ROUTING STRIPS OVER THE MACROS
+# Every signal between the columns crosses the macros, which leave it M5 and M6 over
+# their 33.6 um and the full stack only in the strips above and below them. With cells
+# in those strips the first routed run overflowed there (horizontal, GRT-0101), so the
+# rows in the strips lose the macros' width, halo included.
+set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
+set macro_top [expr {$macro_y + $macro_height}]
+set strip_halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set keepouts {}
+foreach inst $macros {
+  lappend keepouts [list [expr {[[$inst getBBox] xMin] - $strip_halo}] [expr {[[$inst getBBox] xMax] + $strip_halo}]]
+}
+set keepouts [lsort -integer -index 0 $keepouts]
+
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_bottom [expr {double([$box yMin]) / $dbu}]
+  set row_top [expr {double([$box yMax]) / $dbu}]
+  if {$row_top > $macro_y && $row_bottom < $macro_top} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set start [$box xMin]
+  set end [$box xMax]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set segment 0
+  foreach keepout [concat $keepouts [list [list $end $end]]] {
+    lassign $keepout left right
+    set sites [expr {($left - $start) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$segment $site $start $y $orient HORIZONTAL $sites $site_width
+      incr segment
+    }
+    set start [expr {max($start, $start + int(ceil(double($right - $start) / $site_width)) * $site_width)}]
+  }
+  incr cut_rows
+}
+puts "floorplan.tcl: $cut_rows rows cut at the macros' width above and below them"
+
 # PINS
 # Ingress on the west and links on the east, both in port order from the north
 set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]

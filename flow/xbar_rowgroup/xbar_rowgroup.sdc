@@ -36,8 +36,15 @@ if {$mode eq "mbist"} {
   set_case_analysis 0 [get_ports mbist_en]
 }
 
+# The partition's timing views are written without driving cells and derates
+# (ROWGROUP_VIEW set): write_timing_model would count the driver into every arc,
+# and the top derates the view's arcs itself.
+set view [info exists ::env(ROWGROUP_VIEW)]
+
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {!$view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # DESIGN RULES
@@ -46,14 +53,16 @@ set_max_transition 90 -clock_path [get_clocks clk]
 set_max_fanout 32 [current_design]
 
 # DERATES
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+if {!$view} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
 
-# The register file has a typical view only, so it gets twice the derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+  # The register file has a typical view only, so it gets twice the derate
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+}
 
 # INGRESS (west edge)
 set outside [at_mean_arrival clk]

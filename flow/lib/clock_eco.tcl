@@ -1,0 +1,151 @@
+# MACRO CLOCK TAPS
+# Each macro clock gate goes back on the clock tree net whose driver, plus an estimate of
+# the wire and the gate, lands the macro pin MACRO_CLOCK_LEAD_PS ahead of the mean
+# arrival at the registers that drive that macro's pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lead $::env(MACRO_CLOCK_LEAD_PS)
+
+# Taps are the outputs of tree buffers that no other clock gate feeds
+proc ungated {buffer} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set input {}
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq {} || $input eq "NULL"} {
+      return 0
+    }
+    if {[llength [$input getBTerms]]} {
+      return 1
+    }
+    set buffer {}
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq {} || ![regexp {^(BUF|INV)} [[$buffer getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] &&
+        [ungated [$iterm getInst]]} {
+      lappend taps [list $net [$iterm getInst]]
+    }
+  }
+}
+if {![llength $taps]} {
+  error "clock_eco.tcl: no clock tree buffers"
+}
+
+# Every gate is placed on its predicted tap, the arrivals are measured once, and each
+# gate that misses its target by more than 10 ps moves once, with its measured delay.
+estimate_parasitics -placement
+set tap_arrivals {}
+foreach tap $taps {
+  lassign $tap net buffer
+  set arrival [clock_arrival "[$buffer getName]/Y"]
+  if {$arrival ne {}} {
+    set box [$buffer getBBox]
+    lappend tap_arrivals [list $net $arrival [$box xMin] [$box yMin]]
+  }
+}
+
+proc best_tap {tap_arrivals gate target gate_delay dbu} {
+  set gate_x [[$gate getBBox] xMin]
+  set gate_y [[$gate getBBox] yMin]
+  set choice {}
+  foreach tap $tap_arrivals {
+    lassign $tap net arrival x y
+    # About 0.5 ps a micron of clock wire at the slow corner
+    set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+    set error [expr {abs($arrival + $gate_delay + 0.5 * $distance - $target)}]
+    if {$choice eq {} || $error < [lindex $choice 0]} {
+      set choice [list $error $net $arrival $distance]
+    }
+  }
+  return [lrange $choice 1 end]
+}
+
+set gates {}
+foreach entry $::macro_clock_gates {
+  lassign $entry gate_name clock_name macro pin
+  set gate [$block findInst $gate_name]
+  set pins [expr {$pin eq "rclk" ? {ren_in raddr_in} : {wen_in waddr_in wdata_in}}]
+  set arrivals {}
+  foreach register [macro_pin_registers $macro $pins] {
+    set arrival [clock_arrival "$register/CLK"]
+    if {$arrival ne {}} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "clock_eco.tcl: no clocked register drives $macro $pins"
+  }
+  set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$registers - $lead}]
+  lassign [best_tap $tap_arrivals $gate $target 25.0 $dbu] net arrival distance
+  [$gate findITerm CLK] connect $net
+  lappend gates [list $gate $macro $pin $registers $target $arrival $distance]
+}
+
+estimate_parasitics -placement
+set moved 0
+foreach entry $gates {
+  lassign $entry gate macro pin registers target arrival distance
+  set measured [clock_arrival "$macro/$pin"]
+  if {abs($measured - $target) > 10.0} {
+    set gate_delay [expr {$measured - $arrival - 0.5 * $distance}]
+    lassign [best_tap $tap_arrivals $gate $target $gate_delay $dbu] net
+    set clock [$gate findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+    incr moved
+  }
+}
+if {$moved} {
+  estimate_parasitics -placement
+}
+
+puts "clock_eco.tcl: macro clock taps ($moved moved once)"
+foreach entry $gates {
+  lassign $entry gate macro pin registers
+  set measured [clock_arrival "$macro/$pin"]
+  puts [format "  %-45s %s  registers %6.1f  macro %6.1f  lead %5.1f ps" \
+    $macro $pin $registers $measured [expr {$registers - $measured}]]
+}
+
+# SCAN CHAIN ORDER BY CLOCK ARRIVAL
+source $::env(SCAN_REORDER_TCL)
+
+# TIMING REPAIR AGAINST THE BUILT TREE
+# The port budgets count from the mean register arrival, so the SDC is read again now.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts "clock_eco.tcl: $hold_buffers hold buffers"
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,78 @@
+# MACRO CLOCK GATES
+# The tree builder would put the register files on a macro tree of their own, clocked
+# after the registers that drive their pins, and their 50 ps input hold would then need
+# padding on 80 pins a macro. So the gates that clock them come off the clock net here,
+# and clock_eco.tcl hangs each on the register tree at a tap that reaches the macro pin about
+# MACRO_CLOCK_LEAD_PS ahead of those registers.
+set ::macro_clock_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst findITerm rclk] eq "NULL"} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set net [[$inst findITerm $pin] getNet]
+    set gate {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq {} || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "macro_clock_gates.tcl: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    # ICGx1 drives the macro's 25 fF clock pin with a 380 ps slew at SS; the stronger
+    # gate has the same pins and function.
+    $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
+    set clock [$gate findITerm CLK]
+    lappend ::macro_clock_gates [list [$gate getName] [[$clock getNet] getName] [$inst getName] $pin]
+    $clock disconnect
+  }
+}
+puts "macro_clock_gates.tcl: [llength $::macro_clock_gates] macro clock gates off the tree"
+
+# Registers whose outputs reach a macro pin through buffers and inverters
+proc macro_pin_registers {macro pins} {
+  set registers {}
+  foreach iterm [[[ord::get_db_block] findInst $macro] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^([a-z_]+)} $name -> base] || $base ni $pins || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver {}
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq {}} {
+        break
+      }
+      if {[[$driver getMaster] isSequential]} {
+        dict set registers [$driver getName] 1
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          set net [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Latest rising arrival at a pin at the slow corner, in ps
+proc clock_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    return {}
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
