@@ -4,31 +4,45 @@ TOP_WORK     := $(abspath $(BUILD))/xbar_top
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/xbar_top/base
 TOP_LOGS     := $(TOP_WORK)/logs/asap7/xbar_top/base
 TOP_PLACED   := $(TOP_RESULTS)/3_place.odb
-ABSTRACT_DIR := $(TOP_WORK)/abstract
+VIEWS_DIR    := $(ROWGROUP_WORK)/views
 TOP_ORFS      = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/xbar_top/config.mk) \
                 WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
-                MACRO_BUILD=$(MACRO_BUILD) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+                MACRO_BUILD=$(MACRO_BUILD) VIEWS_DIR=$(VIEWS_DIR) \
                 ROWGROUP_HEADER=$(ROWGROUP_HEADER) $(TOP_ARGS)
 
-# The partition's view for the top: its placed database until it is routed (4_cts or
-# 6_final when they match the current partition)
-ROWGROUP_ABSTRACT_SOURCE ?= 3_place
-ROWGROUP_VIEWS := $(ABSTRACT_DIR)/xbar_rowgroup.lef $(ABSTRACT_DIR)/xbar_rowgroup_slow.lib \
-                  $(ABSTRACT_DIR)/xbar_rowgroup_typ.lib $(ABSTRACT_DIR)/xbar_rowgroup_fast.lib
+# The partition's views for the top: its routed database once there is one, its placed
+# database before that (CI). VIEWS_DIR/SOURCE names the stage that the views came from.
+ROWGROUP_ABSTRACT_SOURCE ?= $(if $(wildcard $(ROWGROUP_RESULTS)/6_final.odb),6_final,3_place)
+ROWGROUP_VIEWS := $(VIEWS_DIR)/xbar_rowgroup.lef $(VIEWS_DIR)/xbar_rowgroup_SS.lib \
+                  $(VIEWS_DIR)/xbar_rowgroup_TT.lib $(VIEWS_DIR)/xbar_rowgroup_FF.lib
 
-.PHONY: rowgroup-abstract synth-top floorplan-top place-top early-top bump-map top-clean top-image \
-        ir-report ir-report-selftest
+.PHONY: rowgroup-abstract rowgroup-views synth-top floorplan-top place-top cts-top route-top final-top \
+        top-route-trial early-top bump-map top-clean \
+        top-image ir-report ir-report-selftest
 
 # PARTITION VIEWS
+# One session a corner: with several loaded, the fast view gets the slow clock-to-output
 ROWGROUP_SOURCE_ODB := $(ROWGROUP_RESULTS)/$(ROWGROUP_ABSTRACT_SOURCE).odb
+ROWGROUP_VIEW_CORNERS = slow:SS typ:TT fast:FF
 
-$(ROWGROUP_VIEWS) &: $(wildcard $(ROWGROUP_SOURCE_ODB)) flow/xbar_top/abstract.tcl
+$(ROWGROUP_VIEWS) &: $(wildcard $(ROWGROUP_SOURCE_ODB)) flow/xbar_top/abstract.tcl flow/xbar_rowgroup/xbar_rowgroup.sdc
 	test -f $(ROWGROUP_SOURCE_ODB) || $(MAKE) rowgroup-place
-	for corner in slow typ fast; do \
+	for entry in $(ROWGROUP_VIEW_CORNERS); do \
+	  corner=$${entry%:*}; name=$${entry#*:}; \
 	  $(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/xbar_top/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB)' \
-	    ABSTRACT_SOURCE=$(ROWGROUP_ABSTRACT_SOURCE) ABSTRACT_DIR=$(ABSTRACT_DIR) || exit 1; \
+	    ABSTRACT_SOURCE=$(ROWGROUP_ABSTRACT_SOURCE) ABSTRACT_LIB=$(VIEWS_DIR)/xbar_rowgroup_$$name.lib \
+	    $$(test $$corner = slow && echo ABSTRACT_LEF=$(VIEWS_DIR)/xbar_rowgroup.lef) || exit 1; \
 	done
+	echo $(ROWGROUP_ABSTRACT_SOURCE) > $(VIEWS_DIR)/SOURCE
+
+# Hand-off set of the routed partition: LEF, Liberty per corner, GDS, netlist, SPEF, SDC
+rowgroup-views: $(ROWGROUP_VIEWS)
+	test "$$(cat $(VIEWS_DIR)/SOURCE)" = 6_final
+	cp $(ROWGROUP_RESULTS)/6_final.gds $(VIEWS_DIR)/xbar_rowgroup.gds
+	cp $(ROWGROUP_RESULTS)/6_final.v $(VIEWS_DIR)/xbar_rowgroup.v
+	cp $(ROWGROUP_RESULTS)/6_final.spef $(VIEWS_DIR)/xbar_rowgroup.spef
+	cp flow/xbar_rowgroup/xbar_rowgroup.sdc $(VIEWS_DIR)/xbar_rowgroup.sdc
 
 rowgroup-abstract: $(ROWGROUP_VIEWS)
 
@@ -47,6 +61,23 @@ floorplan-top: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
 place-top: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
 	$(TOP_ORFS) place
 	@python3 flow/lib/report_stage.py $(TOP_LOGS) 3_
+
+cts-top: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
+	$(TOP_ORFS) cts
+	@python3 flow/lib/report_stage.py $(TOP_LOGS) 4_
+
+route-top: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
+	$(TOP_ORFS) route
+	@python3 flow/lib/report_stage.py $(TOP_LOGS) 5_
+
+final-top: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
+	$(TOP_ORFS) finish
+	@python3 flow/lib/report_stage.py $(TOP_LOGS) 6_
+
+# Global routing of the placed top, before the clock tree
+top-route-trial: place-top
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/route_trial.tcl) RUN_LOG_NAME_STEM=route_trial \
+	  TRIAL_ODB=$(TOP_PLACED) TRIAL_REPORT=$(TOP_WORK)/reports/asap7/xbar_top/base/route_trial_congestion.rpt
 
 top-clean:
 	rm -rf $(TOP_WORK)

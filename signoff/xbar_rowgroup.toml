@@ -7,6 +7,10 @@ synth = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/base/1_2_yosys.v"
 odb = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/base/6_final.odb"
 gds = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/base/6_final.gds"
 
+[routing]
+top_layer = "M6"
+top_supply_layer = "M8"
+
 # MODES
 # One SDC, which reads SIGNOFF_MODE for its case analysis and the shift period
 [[mode]]

@@ -31,6 +31,10 @@ synth = "build/xbar_top/results/asap7/xbar_top/base/1_2_yosys.v"
 odb = "build/xbar_top/results/asap7/xbar_top/base/6_final.odb"
 gds = "build/xbar_top/results/asap7/xbar_top/base/6_final.gds"
 
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
 # MODES
 # One SDC, which reads SIGNOFF_MODE for its case analysis and the shift period
 [[mode]]

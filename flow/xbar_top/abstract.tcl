@@ -1,29 +1,34 @@
-# Early views of the partition for the top: run in the partition's flow with one
-# corner loaded, since with several every view gets the slow clock-to-output.
+# Views of the partition for the top, written in the partition's flow with one corner
+# loaded: with several, every view gets the slow clock-to-output.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(ABSTRACT_SOURCE)
-load_design $stage.odb $stage.sdc
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# The project's SDC in its view form: no driving cell, which write_timing_model would
+# count into every arc, and no derates, which the top applies to the view itself
+set ::env(ROWGROUP_VIEW) 1
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+source $::env(ROWGROUP_SDC)
 
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -placement
 }
-if {[string index $stage 0] >= 4} {
-  set_propagated_clock [all_clocks]
-}
 
 # write_timing_model counts the source latency into the model
 set_clock_latency -source 0 [all_clocks]
-file mkdir $::env(ABSTRACT_DIR)
-set corner $::env(CORNERS)
-set view $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_timing_model -scene $corner $view
+set view $::env(ABSTRACT_LIB)
+file mkdir [file dirname $view]
+write_timing_model -scene $::env(CORNERS) $view
 
 # Before the clock tree the clock net is one unbuffered net, and write_timing_model
 # gives it the estimated delay of that net (2.6 ns) as the block's clock latency. The
 # view then takes the ideal clock that the top has at the same stage: no latency.
-if {[string index $stage 0] < 4} {
+if {!$::clock_tree_built} {
   set stream [open $view]
   set text [read $stream]
   close $stream
@@ -32,6 +37,7 @@ if {[string index $stage 0] < 4} {
   puts -nonewline $stream $text
   close $stream
 }
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+
+if {[info exists ::env(ABSTRACT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
 }

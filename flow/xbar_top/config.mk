@@ -6,7 +6,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_DIR      := $(PROJECT_ROOT)/flow/xbar_top
 export FLOW_LIB_DIR := $(PROJECT_ROOT)/flow/lib
 MACRO_BUILD  ?= $(PROJECT_ROOT)/build/lib
-ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/xbar_top/abstract
+VIEWS_DIR    ?= $(PROJECT_ROOT)/build/xbar_rowgroup/views
 
 # SOURCES
 # The partition is a hardened block, kept as a black box by its Liberty view. Synthesis
@@ -24,9 +24,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Register files: the run-time Liberty copy has no clock-pin energy. Partition: the
 # abstract of its placed or routed database, one timing view per corner.
 export MACRO_LIB        = $(MACRO_BUILD)/fakeregfile_128x64.lib
-export ROWGROUP_LEF     = $(ABSTRACT_DIR)/xbar_rowgroup.lef
-export ROWGROUP_LIB_SLOW = $(ABSTRACT_DIR)/xbar_rowgroup_slow.lib
-export ROWGROUP_LIB_FAST = $(ABSTRACT_DIR)/xbar_rowgroup_fast.lib
+export ROWGROUP_LEF     = $(VIEWS_DIR)/xbar_rowgroup.lef
+export ROWGROUP_LIB_SLOW = $(VIEWS_DIR)/xbar_rowgroup_SS.lib
+export ROWGROUP_LIB_FAST = $(VIEWS_DIR)/xbar_rowgroup_FF.lib
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ROWGROUP_LEF)
 export ADDITIONAL_LIBS  = $(MACRO_LIB) $(ROWGROUP_LIB_SLOW)
 export GDS_ALLOW_EMPTY  = fakeregfile.*
@@ -73,3 +73,36 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL  = $(FLOW_LIB_DIR)/global_connect.tcl
+
+# SCAN
+# The top's chains are 48 to 59; 0 to 47 run inside the partitions. The TAP and the
+# synchronizer into its clock domain stay off the chains.
+SCAN_DIR := $(PROJECT_ROOT)/flow/scan
+export POST_FLOORPLAN_TCL     = $(SCAN_DIR)/swap.tcl
+export SCAN_EXCLUDE           = u_tap.* u_bist_status_sync.*
+export POST_GLOBAL_PLACE_TCL  = $(SCAN_DIR)/stitch.tcl
+export SCAN_CHAINS            = 12
+export SCAN_CHAIN_OFFSET      = 48
+export SCAN_CHAIN_LIMIT       = 500
+export SCAN_SYNC_FIRST_STAGE  = *first_stage*
+export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+# As in the partition: the register files' clock gates hang on the register tree ahead
+# of their pin registers, the chains are reordered by clock arrival, and timing is
+# repaired against the built tree. The partitions' clock pins count with the insertion
+# delay that their views give.
+export PRE_CTS_TCL            = $(FLOW_LIB_DIR)/macro_clock_gates.tcl
+export POST_CTS_TCL           = $(FLOW_LIB_DIR)/clock_eco.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export SCAN_REORDER_TCL       = $(SCAN_DIR)/reorder.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -root_buf BUFx12_ASAP7_75t_L \
+                                -buf_list {$(CTS_BUF_LIST)}
+export MACRO_CLOCK_LEAD_PS    = 50
+export MACRO_CLOCK_GATE       = ICGx4_ASAP7_75t_R
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+export SKIP_REPORT_METRICS    = 1

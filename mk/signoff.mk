@@ -1,0 +1,21 @@
+# Both levels to GDS, their sign-off runs (the partition first, since the top's run
+# needs its verdict), and the project's own checks on the final netlists.
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: signoff signoff-rowgroup signoff-top own-checks
+
+signoff-rowgroup: rowgroup-final
+	signoff run signoff/xbar_rowgroup.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/xbar_rowgroup
+
+signoff-top: final-top
+	signoff run signoff/xbar_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/xbar_top
+
+own-checks:
+	$(MAKE) --no-print-directory scan-shift-rowgroup scan-shift-top flat-timing ir-report
+
+signoff:
+	$(MAKE) --no-print-directory signoff-rowgroup
+	$(MAKE) --no-print-directory rowgroup-views
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory own-checks
