@@ -92,3 +92,6 @@ export MACRO_CLOCK_LEAD_PS    = 50
 export MACRO_CLOCK_GATE       = ICGx4_ASAP7_75t_R
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export FASTROUTE_TCL = $(ROWGROUP_DIR)/fastroute.tcl
