@@ -94,4 +94,4 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
-export FASTROUTE_TCL = $(ROWGROUP_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ROWGROUP_DIR)/global_route.tcl
