@@ -137,8 +137,17 @@ east edge           10.8    link port buffers and the registers that the placer
 Each macro's pin edge faces the logic column of its group, and neighbouring
 groups put their macros back to back, so no channel is left between macros.
 Rows are cut 1.0 um beside and 0.54 um above a macro, which covers the power
-grid's macro halo of 0.5 um. A strip of 26 rows above the macros runs the full
-width.
+grid's macro halo of 0.5 um. The macros block M1 to M4, so every signal
+between the column groups crosses them on M6 or in the strips above (7.2 um)
+and below (1.4 um) them. The rows in those strips are cut to the macros'
+width as well, and the strips carry wires only: with cells in them the first
+routed run overflowed there.
+
+Global routing derates M2 to M5 by the platform's 25%, and M6 by 10%. Over a
+macro M6 is the only horizontal layer and has no pins or cell wiring, and the
+middle macro pair, which carries the ingress data of groups 2 and 3 and the
+read data of groups 0 and 1, overflowed at 25% once the clock tree was in.
+Signals route on M2 to M6 and the grid takes M5 to M8.
 
 The ingress pins are on the west edge and the link and error pins on the east
 edge, both in port order from the north, on M4. Control and test pins are on
@@ -153,8 +162,8 @@ Clock wires are estimated on M5 and M6, and the tree is built of BUFx4 to
 BUFx12 with a BUFx12 root. The sixteen gates that clock the register files
 are taken off the clock net before the tree is built, and sized up from the
 RTL's ICGx1 to ICGx4, because ICGx1 drives the macro's 25 fF clock pin with a
-380 ps slew at the slow corner. After the tree each is put on the tree net whose arrival brings its macro pin 50 ps ahead of the mean
-arrival at the registers that drive that macro's pins. The macro's 50 ps input
+380 ps slew at the slow corner. After the tree each is put on the tree net
+whose arrival brings its macro pin 50 ps ahead of the mean arrival at the registers that drive that macro's pins. The macro's 50 ps input
 hold is then met by the registers' clock to output, so those pins need no hold
 buffers, and the read path gains the 50 ps.
 
@@ -166,9 +175,21 @@ voltage before placement. Both have only QN, so the function is unchanged,
 and each chain inverts at every flop. After global placement the flops are
 split into 12 chains of equal length by their x position. Each chain snakes
 through four columns of its slice twice, first through the flops behind clock
-gates and then through the rest, so that shifting between the two kinds runs
-from the later clock to the earlier one. The gated branches themselves end up
-to 38 ps apart after the tree, so links between them still take hold buffers;
-ordering the chains by clock arrival after the tree would remove most of them.
-No chain ends on a synchronizer's first stage. The clock gates keep ``scan_en`` on their test enable, as the RTL
+gates and then through the rest. After the tree each chain keeps its flops,
+but they are grouped by the clock net that reaches them, and the groups run
+from the latest mean arrival to the earliest. A link between groups then
+launches no earlier than it captures, so it needs no hold buffer, and a link
+inside a group sees the skew of one leaf net. That took the hold buffers after
+the tree from 3,127 to 873. No chain ends on a synchronizer's first stage. The clock gates keep ``scan_en`` on their test enable, as the RTL
 has it.
+
+Views for the top
+-----------------
+
+The top reads the partition through a LEF abstract and one Liberty view per
+corner (SS, TT, FF), each written by ``write_timing_model`` in a session with
+only that corner loaded. With several corners loaded every view gets the slow
+clock-to-output, which would hide hold misses at the top. The views are
+written from the SDC with ``ROWGROUP_VIEW`` set, which leaves out the driving
+cell and the derates: the timing model would count the driver into every arc,
+and the top applies its own derates to the view's arcs.

@@ -199,7 +199,11 @@ Test
   chains by location with the project's own script. Each partition has 12
   chains and the top 12 more, 60 in all. At 12 descriptor entries a
   partition holds about 5,200 flops, or 433 per chain, under the limit of 500
-  (R13).
+  (R13). The TAP and the synchronizer into ``tck`` are not scanned.
+- Once the clock tree is built, each chain keeps its flops but is reordered by
+  clock net, latest arrival first, so that a shift link rarely launches
+  earlier than it captures. Most hold buffers on scan links between gated
+  branches go away with it.
 - Clock gates are wrappers around the kit's ``ICGx1`` cell, with the test
   enable on ``scan_en``. Each macro's read and write clocks are gated by its
   read and write enables.
@@ -227,6 +231,10 @@ edge, egress leaves the east edge, and both keep port order.
   group, each pair beside the logic column of its link scheduler. Ingress
   logic is at the west edge, the link output registers at the east edge, and
   control and test pins on the south edge.
+- Every signal between the column groups crosses the macros. Over a macro
+  only M5 and M6 are free, so M6 is the only horizontal layer there, and the
+  strips above and below the macros (7.2 um and 1.4 um) carry the rest. Those
+  strips hold no cells.
 - The die is about 237 um tall: a south margin of about 25 um for test pins,
   the TAP and the clock entry, four 50 um bands, and a north margin of about
   12 um. It is about 1.5 times as wide, 356 um. A 10 um west margin holds the
@@ -250,3 +258,11 @@ the top at 1.0 times peak (2.4%, or 3% at 1.25 times). The partition owns M8
 straps as its supply pins, and the top joins them from M9 (R10). The macros
 have no power model, so every IR figure that uses the 2.5 mW per macro of the
 requirements is an estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen as last changed in commit ddf7aa6. The bench covers 100%
+of lines and 99.7% of branches, and CI holds both at 90% or more. The routed
+runs of both levels are built from it. A later RTL change must name its reason (a report, a
+review finding or a failing test) in its commit message.

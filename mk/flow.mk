@@ -106,7 +106,7 @@ rowgroup-trials: $(ROWGROUP_INPUTS)
 # Layout picture and the worst setup paths of the placed partition
 ROWGROUP_IMAGE := runs/xbar_rowgroup_placed.png
 
-.PHONY: rowgroup-image rowgroup-paths rowgroup-route-trial
+.PHONY: rowgroup-image rowgroup-final-image rowgroup-paths rowgroup-route-trial
 rowgroup-image: rowgroup-place
 	IMAGE_ODB=$(ROWGROUP_PLACED) IMAGE_PNG=$(ROWGROUP_IMAGE) IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -threads $(THREADS) flow/lib/save_image.tcl
@@ -115,6 +115,10 @@ rowgroup-image: rowgroup-place
 rowgroup-route-trial: rowgroup-place
 	$(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/route_trial.tcl) RUN_LOG_NAME_STEM=route_trial \
 	  TRIAL_ODB=$(ROWGROUP_PLACED) TRIAL_REPORT=$(ROWGROUP_REPORTS)/route_trial_congestion.rpt
+
+rowgroup-final-image:
+	IMAGE_ODB=$(ROWGROUP_RESULTS)/6_final.odb IMAGE_PNG=runs/xbar_rowgroup_routed.png IMAGE_WIDTH=1200 IMAGE_ROUTED=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(THREADS) flow/lib/save_image.tcl
 
 rowgroup-paths: rowgroup-place
 	$(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/worst_paths.tcl) RUN_LOG_NAME_STEM=worst_paths \

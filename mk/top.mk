@@ -17,8 +17,8 @@ ROWGROUP_VIEWS := $(VIEWS_DIR)/xbar_rowgroup.lef $(VIEWS_DIR)/xbar_rowgroup_SS.l
                   $(VIEWS_DIR)/xbar_rowgroup_TT.lib $(VIEWS_DIR)/xbar_rowgroup_FF.lib
 
 .PHONY: rowgroup-abstract rowgroup-views synth-top floorplan-top place-top cts-top route-top final-top \
-        top-route-trial early-top bump-map top-clean \
-        top-image ir-report ir-report-selftest
+        top-route-trial top-from-floorplan early-top bump-map top-clean \
+        top-image top-final-image ir-report ir-report-selftest
 
 # PARTITION VIEWS
 # One session a corner: with several loaded, the fast view gets the slow clock-to-output
@@ -74,6 +74,12 @@ final-top: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
 	$(TOP_ORFS) finish
 	@python3 flow/lib/report_stage.py $(TOP_LOGS) 6_
 
+# From the saved floorplan on, when only the partition's views changed: synthesis and
+# the floorplan read the views as a black box and its pins
+top-from-floorplan: $(ROWGROUP_VIEWS)
+	test -f $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) do-place do-cts do-route do-finish do-gds
+
 # Global routing of the placed top, before the clock tree
 top-route-trial: place-top
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/route_trial.tcl) RUN_LOG_NAME_STEM=route_trial \
@@ -99,6 +105,10 @@ TOP_IMAGE := runs/xbar_top_placed.png
 top-image: place-top
 	IMAGE_ODB=$(TOP_PLACED) IMAGE_PNG=$(TOP_IMAGE) IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -threads $(THREADS) flow/lib/save_image.tcl
+
+top-final-image:
+	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=runs/xbar_top_routed.png IMAGE_WIDTH=700 IMAGE_ROUTED=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(THREADS) flow/lib/save_image.tcl
 
 # IR REPORT
 # Both levels at 1.25 times the power of their sign-off runs

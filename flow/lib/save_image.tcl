@@ -9,13 +9,19 @@ gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Cells as a density map, which stays readable and small at a few pixels a micron
+# A placed design shows its cells as a density map, which stays readable and small at a
+# few pixels a micron; a routed one shows its wires with the supply nets hidden
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_heatmap Placement GridX 1.35
-gui::set_heatmap Placement GridY 1.35
-gui::set_heatmap Placement rebuild
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {[info exists ::env(IMAGE_ROUTED)] && $::env(IMAGE_ROUTED)} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+} else {
+  gui::set_heatmap Placement GridX 1.35
+  gui::set_heatmap Placement GridY 1.35
+  gui::set_heatmap Placement rebuild
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 # A window that was never shown has no size, so the area is given
 set box [[ord::get_db_block] getBBox]
 set area [lmap corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $corner }]
