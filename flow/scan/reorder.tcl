@@ -30,7 +30,7 @@ proc reorder_driver {net} {
 # The flop or port buffer whose scan input this net reaches, through repair buffers
 proc reorder_next {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
     set next_frontier {}
     foreach current $frontier {
       foreach iterm [$current getITerms] {
