@@ -9,3 +9,11 @@ top-place-1,e92f353,3_place (detailed placement),-73.5,-305.0,-17.2,0,n/a,n/a,50
 top-place-2,fd20e44,3_place (detailed placement),24.4,0.0,-17.1,0,n/a,n/a,5225
 place-5,e6c1c85,3_place (detailed placement),75.5,0.0,11.5,0,0.0997,n/a,5404
 top-place-3,e00f184,3_place (detailed placement),51.0,0.0,-17.2,0,n/a,n/a,5175
+cts-4,6782c6c (rows in the strips not yet cut),4_cts (tree and timing repair),52.3,0.0,10.0,943,n/a,n/a,n/a
+route-1,6782c6c (rows in the strips not yet cut),5_1_grt (stopped; 45 gcells after 20 iterations),n/a,n/a,n/a,943,45,n/a,n/a
+cts-5,6782c6c,4_cts (tree and timing repair),100.4,0.0,10.0,873,n/a,n/a,n/a
+route-2,6782c6c,5_1_grt (stopped; 695 gcells at iteration 25),n/a,n/a,n/a,873,695,n/a,n/a
+route-3,1acb71d,5_1_grt (stopped; 805 gcells at iteration 25),n/a,n/a,n/a,873,805,n/a,n/a
+route-4,85e451c,5_2_route (3 passes; not finished),7.0,0.0,n/a,1216,0,1071,n/a
+top-place-4,85e451c,3_place (detailed placement),n/a,n/a,n/a,0,n/a,n/a,n/a
+top-cts-1,02a38ef,4_cts (tree and timing repair; stopped),-184.1,n/a,9.7,6949,n/a,n/a,n/a

@@ -14,36 +14,40 @@ scan with clock gating.
 
 *Cell density of the placed top level, run top-place-3 at commit e00f184.*
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size, with scan flops, clock gates, OCV and uncertainty in their timing. The
-partition has also been through clock tree synthesis. Nothing is routed yet,
-so there is no GDS, no full `signoff run`, and no gate-level, equivalence,
-power or IR figure from sign-off. The figures below come from the runs named
-in each row (the run table in runs/). Bench, coverage and mutant figures come
-from `signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants`
-(the CI step) on commit 4fae9a0. The RTL is not frozen yet.
+**Status: not signed off.** The RTL is frozen (last RTL change ddf7aa6).
+Both levels are synthesized and placed at full size with scan, and the
+partition has its clock tree and a global route with no overflow (route-4 at
+85e451c). Its detailed routing had not converged when this session ended
+(1,071 violations after three passes), so neither level has a GDS, views or
+a full `signoff run` yet, and there is no gate-level, equivalence, power or
+IR figure from sign-off. The top's first clock tree (top-cts-1) showed faults
+that are listed below. Bench, coverage and mutant figures come from
+`signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants`
+(the CI step) on commit ea0597f, equal to those at 4fae9a0.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) | bench `workload`, RTL, 4fae9a0 | met on RTL; netlist not run |
-| Latency, header in to header out, no contention | at most 14 cycles | 10 | bench, RTL, 4fae9a0 | met on RTL |
-| Credit loop, top queue read to partition counter | at most 4 cycles | 3 | `make credit-loop` | met |
-| Occupancy with mixed packet sizes | reported | 63.9% (average), 45.0% lowest output | bench `mixed`, 4fae9a0 | head-of-line limit, see the plan |
-| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most | bench `mbist`, 4fae9a0 | met on RTL; netlist not run |
-| Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | CI, 4fae9a0 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | CI, 4fae9a0 | met |
-| Partition cells | about 21,000 (ceiling 42,000) | 20,811 at synthesis | trial syntheses at ddf7aa6 | met |
-| Top cells | about 17,000 (ceiling 34,000) | 36,155 at synthesis | top-place-2 (fd20e44) | **missed** |
-| Setup at SS, partition | slack at least 0 | +75.5 ps placed, ideal clocks | place-5 (e6c1c85) | not yet routed |
-| Setup at SS, top | slack at least 0 | +51.0 ps placed, ideal clocks | top-place-3 (e00f184) | not yet routed |
-| Hold at SS and FF | slack at least 0 | +10 ps after repair, 3,127 hold buffers | cts-3 (4206918), partition only | not signed off |
+| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) | bench `workload`, RTL, ea0597f | met on RTL; netlist not run |
+| Latency, header in to header out, no contention | at most 14 cycles | 10 | bench, RTL, ea0597f | met on RTL |
+| Credit loop, top queue read to partition counter | at most 4 cycles | 3 | `make credit-loop`, ea0597f | met |
+| Occupancy with mixed packet sizes | reported | 63.9% (average), 45.0% lowest output | bench `mixed`, ea0597f | head-of-line limit, see the plan |
+| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most | bench `mbist`, ea0597f | met on RTL; netlist not run |
+| Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | CI, ea0597f | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | CI, ea0597f | met |
+| Partition cells | about 21,000 (ceiling 42,000) | 20,811 at synthesis | route-4 (85e451c) | met |
+| Top cells | about 17,000 (ceiling 34,000) | 37,185 at synthesis | synthesis of top-place-4 (85e451c) | **missed** |
+| Setup at SS, partition | slack at least 0 | +7.0 ps at global route, +100.4 ps after the tree | route-4, cts-5 | not routed |
+| Hold, partition | slack at least 0 | +10 ps after repair (flow) | cts-5 | not routed |
+| Hold buffers (R12) | reported | partition 873 after the tree, 1,216 at global route; top 6,949 after its first tree | cts-5, route-4, top-cts-1 | top **missed** |
+| Setup at SS, top | slack at least 0 | -184 ps after the tree (flow mode, scan input links) | top-cts-1 (02a38ef) | **missed** |
 | Partition start utilization | 52% | 52.7% | place-5 | met |
 | Channels between partitions | at most 10 um | 6.276 um | top-place-3 | met |
 | SLVT share of cells | at most 32% | 22.9% (partition) | place-4 | top not measured |
-| Routing layers | partition M1 to M6, top M1 to M7 | set in the flow | floorplan check | not yet routed |
-| Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition | place-4 | top chains not stitched |
+| Routing layers | partition M1 to M6, top M1 to M7 | set in the flow and in the sign-off configurations | route-4 | not yet routed |
+| Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition, 12 of 483 to 484 at the top | route-4, top-place-4 | met |
+| Scan shift through every chain | passes | 12 chains, 3,914 flops on the placed partition | `make ci-scan` on the placement of route-4 | routed netlists not run |
 | Static IR drop at 1.25 x peak, both levels | at most 3% per rail | VDD 2.60%, VSS 4.71% (estimates) | power note, placed databases | **VSS missed** |
 | Die | about 1.5 : 1 | 367.7 x 237 um (1.55) | top-place-3 | met |
 
@@ -57,16 +61,29 @@ needed only for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants), the model's tests, the partition through global placement with its floorplan and scan check, and the early sign-off of both levels |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the model's tests and own checks' self-tests, the partition through global placement with its floorplan, scan and scan shift checks, and the early sign-off of both levels |
+| `make signoff` | both levels to GDS, the partition's and then the top's whole sign-off run, then the scan shift, flat timing and IR checks |
+| `make rowgroup-final`, `make rowgroup-views` | the partition to GDS, and its hand-off views (LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC) |
+| `make final-top`, `make top-from-floorplan` | the top to GDS, or from its saved floorplan when only the partition's views changed |
+| `make rowgroup-route-trial`, `make top-route-trial` | global routing of a placed level, to judge a floorplan change |
+| `make scan-shift-rowgroup`, `make scan-shift-top`, `make flat-timing` | own checks on the final netlists |
 | `make model` | the credit protocol models (Murphi), outside CI |
 | `make xcheck`, `make credit-loop` | four-state reset check in Icarus, and the credit loop bound |
-| `make rowgroup-place`, `make place-top` | each level through placement |
 
 Build outputs go to `build/`, which is not part of the repository.
 
 ## Open items
 
-- The top has 36,155 cells at synthesis, over the specification's ceiling of
+- The partition's detailed routing takes 30 to 46 minutes a pass on 8
+  threads and had 1,071 violations after three passes, mostly at cell pins
+  on M2 and M3. The grid's 14,000 via stacks from the M2 rails to the M5
+  straps (a pair every 2.7 um) are the suspected cause; this is not yet
+  checked against the violation map.
+- The top's first clock tree gives its registers 725 to 762 ps of insertion
+  at SS and needs 6,949 hold buffers. The cause is not yet known. The scan
+  reorder by clock arrival, which suits a partition's narrow chain slices,
+  makes long links at the top and should keep the stitch order there.
+- The top has 37,185 cells at synthesis, over the specification's ceiling of
   34,000. A third of them are the 32 queue wrappers with their BIST
   multiplexers and comparators, and the configuration unit takes 3,750.
 - The VSS drop estimate over both levels is 4.71% at 1.25 times the plan's
@@ -74,15 +91,12 @@ Build outputs go to `build/`, which is not part of the repository.
   bump (the power note gives the width that closes it), and the top's
   analysis counts the partitions' current twice through their full-width M8
   pins.
-- The partition's clock tree needs 3,127 hold buffers, about 2,750 of them on
-  scan links between gated branches. Ordering the chains by clock arrival
-  after the tree is the next step.
-- The top's sign-off configuration points the partition's Liberty at views
-  that only a routed partition will produce, so the early run of the top does
-  not judge paths into the partition yet.
-- Not yet done: routing, GDS and views of both levels, the top's scan chains,
-  the full sign-off runs, the scan shift simulation through every chain,
-  flat timing across the levels, and gate-level runs of the bench.
+- The partition's macro clock taps lead their pin registers by 0.8 to 83 ps
+  (median 36 ps), not the planned 50 ps, because taps are only the tree's
+  buffer outputs.
+- Not yet done: GDS and views of both levels, the full sign-off runs, flat
+  timing, the scan shift simulation on routed netlists, and gate-level runs
+  of the bench.
 - Four mutants of the default draw survive (3, 12, 91, 95). Each changes
   behaviour by at most one cycle where no port can show it under the
   specification: the BIST engine's drain count, a read clock gate's test
@@ -91,6 +105,8 @@ Build outputs go to `build/`, which is not part of the repository.
   delay that words already in the top queue cover.
 - The four-state check (`make xcheck`) runs Icarus on a copy of one partition
   file with seven variable selects rewritten, because Icarus cannot read them.
+- The scan shift simulation checks each chain's length and the total, not the
+  order of flops in a chain, and runs without delays.
 - The protocol model assumes that a link scheduler takes a close event in the
   cycle it is sent. The RTL takes it one cycle later and relies on the stored
   word count lagging by a cycle. The bench's early-last cases pass, and no
@@ -98,9 +114,9 @@ Build outputs go to `build/`, which is not part of the repository.
 
 ## Documents
 
-- `doc/plan.rst`: the plan (structure, latency, sizing, clocks, floorplan)
+- `doc/plan.rst`: the plan (structure, latency, sizing, clocks, floorplan, RTL freeze)
 - `doc/interface.rst`: ports, packet format, credits, registers, TAP, resets
-- `doc/constraints.rst`, `doc/power.rst`: constraints and port budgets, power grid and IR split
+- `doc/constraints.rst`, `doc/power.rst`: constraints, port budgets, floorplan and views; power grid and IR split
 - `doc/protocol_model.rst`: the credit protocol models and what they found
-- `doc/design_review.rst`: the review findings and the tests that cover them
+- `doc/design_review.rst`: the review findings, the tests that cover them and their state
 - `runs/`: the table of runs and a record of each run that decided something
