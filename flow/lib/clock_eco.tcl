@@ -128,7 +128,9 @@ foreach entry $gates {
 }
 
 # SCAN CHAIN ORDER BY CLOCK ARRIVAL
-source $::env(SCAN_REORDER_TCL)
+if {[info exists ::env(SCAN_REORDER_TCL)] && $::env(SCAN_REORDER_TCL) ne ""} {
+  source $::env(SCAN_REORDER_TCL)
+}
 
 # TIMING REPAIR AGAINST THE BUILT TREE
 # The port budgets count from the mean register arrival, so the SDC is read again now.

@@ -89,13 +89,13 @@ export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
 # As in the partition: the register files' clock gates hang on the register tree ahead
-# of their pin registers, the chains are reordered by clock arrival, and timing is
-# repaired against the built tree. The partitions' clock pins count with the insertion
-# delay that their views give.
+# of their pin registers, and timing is repaired against the built tree. The chains keep
+# their stitch order: a top chain spans a whole slice of the region, and ordering it by
+# clock arrival made links across it (top-cts-1). The partitions' clock pins count with
+# the insertion delay that their views give.
 export PRE_CTS_TCL            = $(FLOW_LIB_DIR)/macro_clock_gates.tcl
 export POST_CTS_TCL           = $(FLOW_LIB_DIR)/clock_eco.tcl
 export FLOW_SDC               = $(SDC_FILE)
-export SCAN_REORDER_TCL       = $(SCAN_DIR)/reorder.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
