@@ -2,7 +2,7 @@ Top clock tree, first attempt
 =============================
 
 top-cts-1 builds the top's clock tree at commit 02a38ef. To start before the
-partition was routed, the top was placed (``do-place``, top-place-4) on the
+partition was routed, the top was placed at 85e451c (``do-place``, top-place-4) on the
 views of the placed partition, and the tree was built on views written from
 the partition's clock tree database (``ROWGROUP_ABSTRACT_SOURCE=4_cts``), whose
 clock latency is 315 ps at SS and 180 ps at FF. The run stopped after the tree
@@ -63,4 +63,10 @@ Next
 - Read the tree's levels from the partitions' clock pins to the top's flops,
   and build the top's trunk with the partitions' latency in view.
 
-The top was not routed in this session.
+top-cts-2 (b7a5f99) keeps the stitch order at the top and is otherwise the
+same run. It needed more hold buffers, not fewer (7,574), and its worst setup
+paths are again flow-mode paths: the top's ``scan_in`` ports to the
+partitions' ``scan_in`` pins (-169.4 ps) and egress skid registers of output 2
+(-150 ps). So the reorder was not what made the hold buffers; the tree's
+insertion delay is the first thing to settle. The top was not routed in this
+session.

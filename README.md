@@ -40,8 +40,8 @@ that are listed below. Bench, coverage and mutant figures come from
 | Top cells | about 17,000 (ceiling 34,000) | 37,185 at synthesis | synthesis of top-place-4 (85e451c) | **missed** |
 | Setup at SS, partition | slack at least 0 | +7.0 ps at global route, +100.4 ps after the tree | route-4, cts-5 | not routed |
 | Hold, partition | slack at least 0 | +10 ps after repair (flow) | cts-5 | not routed |
-| Hold buffers (R12) | reported | partition 873 after the tree, 1,216 at global route; top 6,949 after its first tree | cts-5, route-4, top-cts-1 | top **missed** |
-| Setup at SS, top | slack at least 0 | -184 ps after the tree (flow mode, scan input links) | top-cts-1 (02a38ef) | **missed** |
+| Hold buffers (R12) | reported | partition 873 after the tree, 1,216 at global route; top 6,949 and 7,574 after its first trees | cts-5, route-4, top-cts-1 and -2 | top **missed** |
+| Setup at SS, top | slack at least 0 | -169.4 ps after the tree (flow mode, scan ports to partition pins) | top-cts-2 (b7a5f99) | **missed** |
 | Partition start utilization | 52% | 52.7% | place-5 | met |
 | Channels between partitions | at most 10 um | 6.276 um | top-place-3 | met |
 | SLVT share of cells | at most 32% | 22.9% (partition) | place-4 | top not measured |
@@ -79,10 +79,10 @@ Build outputs go to `build/`, which is not part of the repository.
   on M2 and M3. The grid's 14,000 via stacks from the M2 rails to the M5
   straps (a pair every 2.7 um) are the suspected cause; this is not yet
   checked against the violation map.
-- The top's first clock tree gives its registers 725 to 762 ps of insertion
-  at SS and needs 6,949 hold buffers. The cause is not yet known. The scan
-  reorder by clock arrival, which suits a partition's narrow chain slices,
-  makes long links at the top and should keep the stitch order there.
+- The top's first clock trees give its registers 725 to 762 ps of insertion
+  at SS and need 6,949 hold buffers (7,574 with the chains in stitch order,
+  top-cts-2). The cause is not yet known. The top's chains keep their stitch
+  order, because ordering by clock arrival made links across the region.
 - The top has 37,185 cells at synthesis, over the specification's ceiling of
   34,000. A third of them are the 32 queue wrappers with their BIST
   multiplexers and comparators, and the configuration unit takes 3,750.
