@@ -95,14 +95,15 @@ this size: each pass over the block took 30 to 46 minutes on 8 threads, about
    Short                0     45     43      0     18      0      1      0
    eolKeepOut           0    273     55      0     67      0      3      0
 
-The run did not finish in this session, so the partition has no routed
-database, GDS, views or sign-off run yet. The faults left are at the cells'
-pins on M2 and M3. The likely cause is the grid: a VDD and VSS pair of M5
-straps every 2.7 um, each joined to the M2 rails of its net by a V2 to V4
-stack, which leaves about 14,000 stacks whose M3 and M4 landings block the
-tracks beside the pins. We
-have not checked that against the violation map, which the router writes only
-at its end.
+Later passes worked only around the markers and took one to four minutes
+each: 148, 75, 55, 30, 27, 12, 8 and 2 violations, and none after the 26th
+pass. Detailed routing took 2 h 56 min on 8 threads (21 CPU hours), for
+210,900 um of signal wire. The faults that kept the first passes busy sat at
+the cells' pins on M2 and M3. The likely cause is the grid: a VDD and VSS
+pair of M5 straps every 2.7 um, each joined to the M2 rails of its net by a
+V2 to V4 stack, which leaves about 14,000 stacks whose M3 and M4 landings
+block the tracks beside the pins. We have not checked that against a
+violation map.
 
 Figures
 -------
@@ -118,7 +119,7 @@ hold buffers                        3,127      943        873
 global route overflow (gcells)      n/a        45 (r-1)   0 (r-4)
 setup WNS at global route (ps)      n/a        n/a        +7.0
 hold buffers at global route        n/a        n/a        343
-detailed route violations           n/a        n/a        1,071 (3 passes)
+detailed route violations           n/a        n/a        0 (26 passes)
 ==================================  =========  =========  =========
 
 The 873 hold buffers of cts-5 drive 284 further hold buffers, 235 scan

@@ -14,7 +14,7 @@ route-1,6782c6c (rows in the strips not yet cut),5_1_grt (stopped; 45 gcells aft
 cts-5,6782c6c,4_cts (tree and timing repair),100.4,0.0,10.0,873,n/a,n/a,n/a
 route-2,6782c6c,5_1_grt (stopped; 695 gcells at iteration 25),n/a,n/a,n/a,873,695,n/a,n/a
 route-3,1acb71d,5_1_grt (stopped; 805 gcells at iteration 25),n/a,n/a,n/a,873,805,n/a,n/a
-route-4,85e451c,5_2_route (3 passes; not finished),7.0,0.0,n/a,1216,0,1071,n/a
+route-4,85e451c,5_2_route (26 passes; 2 h 56 min),7.0,0.0,n/a,1216,0,0,n/a
 top-place-4,85e451c,3_place (detailed placement),n/a,n/a,n/a,0,n/a,n/a,n/a
 top-cts-1,02a38ef,4_cts (tree and timing repair; stopped),-184.1,n/a,9.7,6949,n/a,n/a,n/a
 top-cts-2,b7a5f99,4_cts (tree and timing repair; stitch order kept),-169.4,n/a,8.9,7574,n/a,n/a,n/a

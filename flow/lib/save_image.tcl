@@ -14,6 +14,7 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 if {[info exists ::env(IMAGE_ROUTED)] && $::env(IMAGE_ROUTED)} {
+  gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
 } else {
