@@ -105,6 +105,35 @@ V2 to V4 stack, which leaves about 14,000 stacks whose M3 and M4 landings
 block the tracks beside the pins. We have not checked that against a
 violation map.
 
+Partial sign-off of the routed partition
+----------------------------------------
+
+The finish stage wrote ``6_final`` (ODB, GDS, netlist, SPEF), and
+``make rowgroup-views`` wrote the views from it, one corner a session
+(clock tree path 343 ps at SS). Two partial ``signoff run`` sessions were
+started on it before the session ended, each with its own ``--out``: ``--only
+timing`` and ``--only placement,macros,grid,routing,antenna,drc,lvs``. The
+whole run, with the function, logic and power groups, has not been run.
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   FAIL  electrical   29 of 37 items passed
+           fail slew/func/SS: 83 pins over; worst place5131/A 0.2451 ns (at most 0.2)
+   FAIL  clocks       13 of 20 items passed
+           fail port_skew/func/SS/clk: 0.050175 ns (at most 0.05), 2 of 477 port registers over
+           fail slew/func/TT: 84.574 ps (at most 60), 17 of 3914 pins over
+   PASS  corners, parasitics, sdc, constrained, exceptions
+   PASS  placement, grid, macros, routing, lvs;  N/A antenna (no rules in the kit)
+
+Setup slack is +4.8 ps at SS and hold slack +0.6 ps at FF, the same in every
+mode (shift setup +9.0 ns at its 10 ns period). The clock reaches the
+registers at 308 ps mean at SS, with 105 ps of skew. The slew misses (83 data
+pins at SS, 17 clock pins at TT) and the two port registers 0.2 ps over the
+port skew bar are for an ECO on the routed database. The scan shift
+simulation passes on the routed netlist (12 chains of 326 and 327, 3,914
+flops).
+
 Figures
 -------
 

@@ -15,15 +15,20 @@ scan with clock gating.
 *Cell density of the placed top level, run top-place-3 at commit e00f184.*
 
 **Status: not signed off.** The RTL is frozen (last RTL change ddf7aa6).
-Both levels are synthesized and placed at full size with scan, and the
-partition has its clock tree and a global route with no overflow (route-4 at
-85e451c). Its detailed routing had not converged when this session ended
-(1,071 violations after three passes), so neither level has a GDS, views or
-a full `signoff run` yet, and there is no gate-level, equivalence, power or
-IR figure from sign-off. The top's first clock tree (top-cts-1) showed faults
-that are listed below. Bench, coverage and mutant figures come from
+The partition is routed to GDS (route-4 at 85e451c, 0 router violations) and
+its views are written. Partial sign-off runs on it (`--only timing` and
+`--only placement,macros,grid,routing,antenna,drc,lvs`) pass slack in every
+mode and corner, placement, grid, macros, routing and LVS, and fail on 83 data
+pins and 17 clock pins over their slew limits and two port registers 0.2 ps
+over the port skew bar. Its whole run (function, logic, power, IR, DRC) and
+everything at the top past its first clock trees are not done yet. Bench,
+coverage and mutant figures come from
 `signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants`
 (the CI step) on commit ea0597f, equal to those at 4fae9a0.
+
+![Routed partition: ingress at the west, four macro pairs, links at the east](runs/xbar_rowgroup_routed.png)
+
+*Signal wires of the routed partition (M6 in light blue runs over the macros), run route-4 at 85e451c.*
 
 ## Targets and results
 
@@ -38,16 +43,18 @@ that are listed below. Bench, coverage and mutant figures come from
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | CI, ea0597f | met |
 | Partition cells | about 21,000 (ceiling 42,000) | 20,811 at synthesis | route-4 (85e451c) | met |
 | Top cells | about 17,000 (ceiling 34,000) | 37,185 at synthesis | synthesis of top-place-4 (85e451c) | **missed** |
-| Setup at SS, partition | slack at least 0 | +7.0 ps at global route, +100.4 ps after the tree | route-4, cts-5 | not routed |
-| Hold, partition | slack at least 0 | +10 ps after repair (flow) | cts-5 | not routed |
+| Setup at SS, partition | slack at least 0 | +4.8 ps routed, extracted, 5% OCV, every mode | `signoff run --only timing` on route-4 | met (partial run) |
+| Hold at SS and FF, partition | slack at least 0 | +0.6 ps (FF), +16.7 ps (SS) | `signoff run --only timing` on route-4 | met (partial run) |
+| Slew and clock limits, partition | Liberty's and the SDC's | 83 data pins over 200 ps at SS, 17 clock pins over 60 ps at TT, port skew 50.2 ps (limit 50) | `signoff run --only timing` on route-4 | **missed** |
+| Routing, LVS, grid, partition | no fault | router 0 violations; routing, LVS (traced), grid, macros, placement pass | route-4, `signoff run --only ...` | met (partial run); DRC not run |
 | Hold buffers (R12) | reported | partition 873 after the tree, 1,216 at global route; top 6,949 and 7,574 after its first trees | cts-5, route-4, top-cts-1 and -2 | top **missed** |
 | Setup at SS, top | slack at least 0 | -169.4 ps after the tree (flow mode, scan ports to partition pins) | top-cts-2 (b7a5f99) | **missed** |
 | Partition start utilization | 52% | 52.7% | place-5 | met |
 | Channels between partitions | at most 10 um | 6.276 um | top-place-3 | met |
 | SLVT share of cells | at most 32% | 22.9% (partition) | place-4 | top not measured |
-| Routing layers | partition M1 to M6, top M1 to M7 | set in the flow and in the sign-off configurations | route-4 | not yet routed |
+| Routing layers | partition M1 to M6, top M1 to M7 | partition signals on M2 to M6, supply to M8 | sign-off routing check on route-4 | partition met; top not routed |
 | Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition, 12 of 483 to 484 at the top | route-4, top-place-4 | met |
-| Scan shift through every chain | passes | 12 chains, 3,914 flops on the placed partition | `make ci-scan` on the placement of route-4 | routed netlists not run |
+| Scan shift through every chain | passes | 12 chains of 326 and 327, 3,914 flops, on the routed partition | `make scan-shift-rowgroup` on route-4 | partition met; top not run |
 | Static IR drop at 1.25 x peak, both levels | at most 3% per rail | VDD 2.60%, VSS 4.71% (estimates) | power note, placed databases | **VSS missed** |
 | Die | about 1.5 : 1 | 367.7 x 237 um (1.55) | top-place-3 | met |
 
@@ -74,11 +81,14 @@ Build outputs go to `build/`, which is not part of the repository.
 
 ## Open items
 
-- The partition's detailed routing takes 30 to 46 minutes a pass on 8
-  threads and had 1,071 violations after three passes, mostly at cell pins
-  on M2 and M3. The grid's 14,000 via stacks from the M2 rails to the M5
-  straps (a pair every 2.7 um) are the suspected cause; this is not yet
-  checked against the violation map.
+- The partition's slew misses (83 data pins at SS, 17 clock pins at TT) and
+  two port registers 0.2 ps over the port skew bar need an ECO on the routed
+  database. Its whole sign-off run has not been made.
+- The partition's detailed routing took 2 h 56 min on 8 threads (26 passes,
+  the first three of 30 to 46 minutes each, at cell pins on M2 and M3). The
+  grid's 14,000 via stacks from the M2 rails to the M5 straps (a pair every
+  2.7 um) are the suspected cause; this is not checked against a violation
+  map.
 - The top's first clock trees give its registers 725 to 762 ps of insertion
   at SS and need 6,949 hold buffers (7,574 with the chains in stitch order,
   top-cts-2). The cause is not yet known. The top's chains keep their stitch
@@ -94,9 +104,9 @@ Build outputs go to `build/`, which is not part of the repository.
 - The partition's macro clock taps lead their pin registers by 0.8 to 83 ps
   (median 36 ps), not the planned 50 ps, because taps are only the tree's
   buffer outputs.
-- Not yet done: GDS and views of both levels, the full sign-off runs, flat
-  timing, the scan shift simulation on routed netlists, and gate-level runs
-  of the bench.
+- Not yet done: the top's routing, GDS and views, the whole sign-off runs of
+  both levels, flat timing, the scan shift simulation on the top's netlist,
+  and gate-level runs of the bench.
 - Four mutants of the default draw survive (3, 12, 91, 95). Each changes
   behaviour by at most one cycle where no port can show it under the
   specification: the BIST engine's drain count, a read clock gate's test
