@@ -117,7 +117,7 @@ rowgroup-route-trial: rowgroup-place
 	  TRIAL_ODB=$(ROWGROUP_PLACED) TRIAL_REPORT=$(ROWGROUP_REPORTS)/route_trial_congestion.rpt
 
 rowgroup-final-image:
-	IMAGE_ODB=$(ROWGROUP_RESULTS)/6_final.odb IMAGE_PNG=runs/xbar_rowgroup_routed.png IMAGE_WIDTH=1200 IMAGE_ROUTED=1 \
+	IMAGE_ODB=$(ROWGROUP_RESULTS)/6_final.odb IMAGE_PNG=runs/xbar_rowgroup_routed.png IMAGE_WIDTH=900 IMAGE_ROUTED=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(THREADS) flow/lib/save_image.tcl
 
 rowgroup-paths: rowgroup-place

@@ -10,9 +10,9 @@ There are 64 register-file macros (`fakeregfile_128x64`), a configuration
 unit reached by packets, memory BIST through an IEEE 1149.1 TAP, and full
 scan with clock gating.
 
-![Placed top level: four partitions at the west, 32 top queue macros in four slices at the east](runs/xbar_top_placed.png)
+![Routed partition: ingress at the west, four macro pairs, links at the east](runs/xbar_rowgroup_routed.png)
 
-*Cell density of the placed top level, run top-place-3 at commit e00f184.*
+*Signal wires of the routed partition (M6 in light blue runs over the macros), run route-4 at 85e451c.*
 
 **Status: not signed off.** The RTL is frozen (last RTL change ddf7aa6).
 The partition is routed to GDS (route-4 at 85e451c, 0 router violations) and
@@ -25,10 +25,6 @@ everything at the top past its first clock trees are not done yet. Bench,
 coverage and mutant figures come from
 `signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants`
 (the CI step) on commit ea0597f, equal to those at 4fae9a0.
-
-![Routed partition: ingress at the west, four macro pairs, links at the east](runs/xbar_rowgroup_routed.png)
-
-*Signal wires of the routed partition (M6 in light blue runs over the macros), run route-4 at 85e451c.*
 
 ## Targets and results
 
