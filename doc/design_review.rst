@@ -95,7 +95,7 @@ Bench runs are named by their ``+test=`` argument.
      - The partition owns M8 straps as its supply pins and the top joins
        them from M9. Split 1.4% partition, 1.0% top.
      - sign-off IR runs at both levels, fed at the bump points
-     - Open: estimates only (VSS 4.71% over both levels at 1.25 times peak); no routed level has a sign-off IR run yet.
+     - Open: estimates only (VSS 4.71% over both levels at 1.25 times peak). The routed partition's flow analysis, fed over all its M8 straps, drops 3.2 mV on VDD; no sign-off IR run at the bump points yet.
    * - R11
      - Partition area and die outline did not close.
      - serious
@@ -115,7 +115,7 @@ Bench runs are named by their ``+test=`` argument.
      - moderate
      - 12 chains per partition and 12 at the top.
      - scan chain check in CI, scan shift simulation
-     - Met in layout: 12 chains of 326 to 327 per partition and 12 of 483 to 484 at the top; the scan shift simulation passes on the placed partition. Not yet run on routed netlists.
+     - Met in layout: 12 chains of 326 to 327 per partition and 12 of 483 to 484 at the top; the scan shift simulation passes on the routed partition (route-4). Not yet run on the top's netlist.
    * - S1
      - A packet of 1,016 bytes or more needs an empty top queue to start, and
        a stream of short packets from the other input refills that queue, so
