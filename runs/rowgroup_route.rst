@@ -124,7 +124,7 @@ whole run, with the function, logic and power groups, has not been run.
            fail port_skew/func/SS/clk: 0.050175 ns (at most 0.05), 2 of 477 port registers over
            fail slew/func/TT: 84.574 ps (at most 60), 17 of 3914 pins over
    PASS  corners, parasitics, sdc, constrained, exceptions
-   PASS  placement, grid, macros, routing, lvs;  N/A antenna (no rules in the kit)
+   PASS  placement, grid, macros, routing, drc, lvs;  N/A antenna (no rules in the kit)
 
 Setup slack is +4.8 ps at SS and hold slack +0.6 ps at FF, the same in every
 mode (shift setup +9.0 ns at its 10 ns period). The clock reaches the

@@ -18,9 +18,9 @@ scan with clock gating.
 The partition is routed to GDS (route-4 at 85e451c, 0 router violations) and
 its views are written. Partial sign-off runs on it (`--only timing` and
 `--only placement,macros,grid,routing,antenna,drc,lvs`) pass slack in every
-mode and corner, placement, grid, macros, routing and LVS, and fail on 83 data
+mode and corner, placement, grid, macros, routing, DRC and LVS, and fail on 83 data
 pins and 17 clock pins over their slew limits and two port registers 0.2 ps
-over the port skew bar. Its whole run (function, logic, power, IR, DRC) and
+over the port skew bar. Its whole run (function, logic, power and IR groups too) and
 everything at the top past its first clock trees are not done yet. Bench,
 coverage and mutant figures come from
 `signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants`
@@ -42,7 +42,7 @@ coverage and mutant figures come from
 | Setup at SS, partition | slack at least 0 | +4.8 ps routed, extracted, 5% OCV, every mode | `signoff run --only timing` on route-4 | met (partial run) |
 | Hold at SS and FF, partition | slack at least 0 | +0.6 ps (FF), +16.7 ps (SS) | `signoff run --only timing` on route-4 | met (partial run) |
 | Slew and clock limits, partition | Liberty's and the SDC's | 83 data pins over 200 ps at SS, 17 clock pins over 60 ps at TT, port skew 50.2 ps (limit 50) | `signoff run --only timing` on route-4 | **missed** |
-| Routing, LVS, grid, partition | no fault | router 0 violations; routing, LVS (traced), grid, macros, placement pass | route-4, `signoff run --only ...` | met (partial run); DRC not run |
+| Routing, DRC, LVS, grid, partition | no fault | router 0 violations; routing, DRC, LVS (traced), grid, macros, placement pass | route-4, `signoff run --only ...` | met (partial run) |
 | Hold buffers (R12) | reported | partition 873 after the tree, 1,216 at global route; top 6,949 and 7,574 after its first trees | cts-5, route-4, top-cts-1 and -2 | top **missed** |
 | Setup at SS, top | slack at least 0 | -169.4 ps after the tree (flow mode, scan ports to partition pins) | top-cts-2 (b7a5f99) | **missed** |
 | Partition start utilization | 52% | 52.7% | place-5 | met |
