@@ -77,6 +77,9 @@ Build outputs go to `build/`, which is not part of the repository.
 
 ## Open items
 
+Each failing or unmet item also stands in `signoff/pending` with its figure
+and reason.
+
 - The partition's slew misses (83 data pins at SS, 17 clock pins at TT) and
   two port registers 0.2 ps over the port skew bar need an ECO on the routed
   database. Its whole sign-off run has not been made.
