@@ -71,27 +71,12 @@ export MAX_ROUTING_LAYER = M6
 # The stock metric reports cost half a minute a stage; place_checks.tcl prints the figures.
 export SKIP_REPORT_METRICS    = 1
 export PLACE_DENSITY          = 0.62
-export POST_GLOBAL_PLACE_TCL  = $(SCAN_DIR)/stitch.tcl
-export SCAN_CHAINS            = 12
-export SCAN_CHAIN_LIMIT       = 500
-export SCAN_SYNC_FIRST_STAGE  = *first_stage*
-export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL  = $(FLOW_LIB_DIR)/global_connect.tcl
 
-# CLOCK TREE
-export PRE_CTS_TCL            = $(FLOW_LIB_DIR)/macro_clock_gates.tcl
-export POST_CTS_TCL           = $(FLOW_LIB_DIR)/clock_eco.tcl
-export FLOW_SDC               = $(SDC_FILE)
+# SCAN AND CLOCK TREE
+# The chains are reordered by clock arrival once the tree is built.
+include $(FLOW_LIB_DIR)/clock_and_scan.mk
 export SCAN_REORDER_TCL       = $(SCAN_DIR)/reorder.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -root_buf BUFx12_ASAP7_75t_L \
-                                -buf_list {$(CTS_BUF_LIST)}
-export MACRO_CLOCK_LEAD_PS    = 50
-export MACRO_CLOCK_GATE       = ICGx4_ASAP7_75t_R
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ROWGROUP_DIR)/global_route.tcl

@@ -80,29 +80,12 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_LIB_DIR)/global_connect.tcl
 SCAN_DIR := $(PROJECT_ROOT)/flow/scan
 export POST_FLOORPLAN_TCL     = $(SCAN_DIR)/swap.tcl
 export SCAN_EXCLUDE           = u_tap.* u_bist_status_sync.*
-export POST_GLOBAL_PLACE_TCL  = $(SCAN_DIR)/stitch.tcl
-export SCAN_CHAINS            = 12
 export SCAN_CHAIN_OFFSET      = 48
-export SCAN_CHAIN_LIMIT       = 500
-export SCAN_SYNC_FIRST_STAGE  = *first_stage*
-export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
-# As in the partition: the register files' clock gates hang on the register tree ahead
-# of their pin registers, and timing is repaired against the built tree. The chains keep
-# their stitch order: a top chain spans a whole slice of the region, and ordering it by
-# clock arrival made links across it (top-cts-1). The partitions' clock pins count with
-# the insertion delay that their views give.
-export PRE_CTS_TCL            = $(FLOW_LIB_DIR)/macro_clock_gates.tcl
-export POST_CTS_TCL           = $(FLOW_LIB_DIR)/clock_eco.tcl
-export FLOW_SDC               = $(SDC_FILE)
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -root_buf BUFx12_ASAP7_75t_L \
-                                -buf_list {$(CTS_BUF_LIST)}
-export MACRO_CLOCK_LEAD_PS    = 50
-export MACRO_CLOCK_GATE       = ICGx4_ASAP7_75t_R
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# As in the partition, but the chains keep their stitch order: a top chain spans a whole
+# slice of the region, and ordering it by clock arrival made links across it
+# (top-cts-1). The partitions' clock pins count with the insertion delay that their
+# views give.
+include $(FLOW_LIB_DIR)/clock_and_scan.mk
 export SKIP_REPORT_METRICS    = 1

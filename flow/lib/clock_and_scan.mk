@@ -1,0 +1,25 @@
+# Scan chains and clock tree settings that both levels share; each level's config.mk
+# includes this after its placement settings.
+
+# SCAN CHAINS
+export POST_GLOBAL_PLACE_TCL  = $(SCAN_DIR)/stitch.tcl
+export SCAN_CHAINS            = 12
+export SCAN_CHAIN_LIMIT       = 500
+export SCAN_SYNC_FIRST_STAGE  = *first_stage*
+export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+# The register files' clock gates hang on the register tree ahead of their pin
+# registers, and timing is repaired against the built tree.
+export PRE_CTS_TCL            = $(FLOW_LIB_DIR)/macro_clock_gates.tcl
+export POST_CTS_TCL           = $(FLOW_LIB_DIR)/clock_eco.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -root_buf BUFx12_ASAP7_75t_L \
+                                -buf_list {$(CTS_BUF_LIST)}
+export MACRO_CLOCK_LEAD_PS    = 50
+export MACRO_CLOCK_GATE       = ICGx4_ASAP7_75t_R
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
