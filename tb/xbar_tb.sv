@@ -793,6 +793,12 @@ module xbar_tb;
   task automatic power_on();
     int waited;
     logic [63:0] captured;
+    // Power-on reset with a falling edge ahead of the first clock: in simulation an
+    // asynchronous reset acts on that edge, and gate-level runs start every register at
+    // a random value, so a reset low from time 0 would leave the reset synchronizers
+    // unreset until the first clock edge
+    rst_n = 1'b1;
+    #(period_ns / 10.0);
     rst_n = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
