@@ -12,36 +12,41 @@ TOP_ORFS      = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/xbar_top/config.mk) \
 
 # The partition's views for the top: its routed database once there is one, its placed
 # database before that (CI). VIEWS_DIR/SOURCE names the stage that the views came from.
-ROWGROUP_ABSTRACT_SOURCE ?= $(if $(wildcard $(ROWGROUP_RESULTS)/6_final.odb),6_final,3_place)
+# The eco variant (make rowgroup-eco) is the routed partition once it exists.
+ROWGROUP_VIEW_VARIANT    ?= $(if $(wildcard $(ROWGROUP_ECO_RESULTS)/6_final.odb),eco,base)
+ROWGROUP_VIEW_RESULTS    := $(ROWGROUP_WORK)/results/asap7/xbar_rowgroup/$(ROWGROUP_VIEW_VARIANT)
+ROWGROUP_VIEW_ORFS        = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(ROWGROUP_VIEW_VARIANT),$(ROWGROUP_ORFS))
+ROWGROUP_ABSTRACT_SOURCE ?= $(if $(wildcard $(ROWGROUP_VIEW_RESULTS)/6_final.odb),6_final,3_place)
 ROWGROUP_VIEWS := $(VIEWS_DIR)/xbar_rowgroup.lef $(VIEWS_DIR)/xbar_rowgroup_SS.lib \
                   $(VIEWS_DIR)/xbar_rowgroup_TT.lib $(VIEWS_DIR)/xbar_rowgroup_FF.lib
 
 .PHONY: rowgroup-abstract rowgroup-views synth-top floorplan-top place-top cts-top route-top final-top \
-        top-route-trial top-from-floorplan early-top bump-map top-clean \
+        top-route-trial top-from-floorplan top-from-cts early-top bump-map top-clean \
         top-image top-final-image ir-report ir-report-selftest
 
 # PARTITION VIEWS
 # One session a corner: with several loaded, the fast view gets the slow clock-to-output
-ROWGROUP_SOURCE_ODB := $(ROWGROUP_RESULTS)/$(ROWGROUP_ABSTRACT_SOURCE).odb
+ROWGROUP_SOURCE_ODB := $(ROWGROUP_VIEW_RESULTS)/$(ROWGROUP_ABSTRACT_SOURCE).odb
 ROWGROUP_VIEW_CORNERS = slow:SS typ:TT fast:FF
 
 $(ROWGROUP_VIEWS) &: $(wildcard $(ROWGROUP_SOURCE_ODB)) flow/xbar_top/abstract.tcl flow/xbar_rowgroup/xbar_rowgroup.sdc
 	test -f $(ROWGROUP_SOURCE_ODB) || $(MAKE) rowgroup-place
 	for entry in $(ROWGROUP_VIEW_CORNERS); do \
 	  corner=$${entry%:*}; name=$${entry#*:}; \
-	  $(ROWGROUP_ORFS) run RUN_SCRIPT=$(abspath flow/xbar_top/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
+	  $(ROWGROUP_VIEW_ORFS) run RUN_SCRIPT=$(abspath flow/xbar_top/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB)' \
 	    ABSTRACT_SOURCE=$(ROWGROUP_ABSTRACT_SOURCE) ABSTRACT_LIB=$(VIEWS_DIR)/xbar_rowgroup_$$name.lib \
+	    ABSTRACT_MEAN_CLOCK=$(VIEWS_DIR)/xbar_rowgroup_$$name.mean_clock_ps \
 	    $$(test $$corner = slow && echo ABSTRACT_LEF=$(VIEWS_DIR)/xbar_rowgroup.lef) || exit 1; \
 	done
-	echo $(ROWGROUP_ABSTRACT_SOURCE) > $(VIEWS_DIR)/SOURCE
+	echo $(ROWGROUP_VIEW_VARIANT)/$(ROWGROUP_ABSTRACT_SOURCE) > $(VIEWS_DIR)/SOURCE
 
 # Hand-off set of the routed partition: LEF, Liberty per corner, GDS, netlist, SPEF, SDC
 rowgroup-views: $(ROWGROUP_VIEWS)
-	test "$$(cat $(VIEWS_DIR)/SOURCE)" = 6_final
-	cp $(ROWGROUP_RESULTS)/6_final.gds $(VIEWS_DIR)/xbar_rowgroup.gds
-	cp $(ROWGROUP_RESULTS)/6_final.v $(VIEWS_DIR)/xbar_rowgroup.v
-	cp $(ROWGROUP_RESULTS)/6_final.spef $(VIEWS_DIR)/xbar_rowgroup.spef
+	test "$$(cat $(VIEWS_DIR)/SOURCE)" = $(ROWGROUP_VIEW_VARIANT)/6_final
+	cp $(ROWGROUP_VIEW_RESULTS)/6_final.gds $(VIEWS_DIR)/xbar_rowgroup.gds
+	cp $(ROWGROUP_VIEW_RESULTS)/6_final.v $(VIEWS_DIR)/xbar_rowgroup.v
+	cp $(ROWGROUP_VIEW_RESULTS)/6_final.spef $(VIEWS_DIR)/xbar_rowgroup.spef
 	cp flow/xbar_rowgroup/xbar_rowgroup.sdc $(VIEWS_DIR)/xbar_rowgroup.sdc
 
 rowgroup-abstract: $(ROWGROUP_VIEWS)
@@ -79,6 +84,13 @@ final-top: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
 top-from-floorplan: $(ROWGROUP_VIEWS)
 	test -f $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) do-place do-cts do-route do-finish do-gds
+
+# From the saved clock tree on: routing, the final report and the GDS
+top-from-cts:
+	test -f $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-route do-finish do-gds
+	@python3 flow/lib/report_stage.py $(TOP_LOGS) 5_
+	@python3 flow/lib/report_stage.py $(TOP_LOGS) 6_
 
 # Global routing of the placed top, before the clock tree
 top-route-trial: place-top

@@ -6,6 +6,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lead $::env(MACRO_CLOCK_LEAD_PS)
 
+# A level's own trunk for its hardened blocks, hung on the built tree first
+if {[info exists ::env(CLOCK_TRUNK_TCL)] && $::env(CLOCK_TRUNK_TCL) ne ""} {
+  source $::env(CLOCK_TRUNK_TCL)
+}
+
 # Taps are the outputs of tree buffers that no other clock gate feeds
 proc ungated {buffer} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -34,6 +39,9 @@ proc ungated {buffer} {
   return 0
 }
 
+# Buffers of a level's own trunk (MACRO_CLOCK_TAP_EXCLUDE, a pattern) are no taps
+set tap_exclude [expr {[info exists ::env(MACRO_CLOCK_TAP_EXCLUDE)] && $::env(MACRO_CLOCK_TAP_EXCLUDE) ne "" ?
+                       $::env(MACRO_CLOCK_TAP_EXCLUDE) : "\0"}]
 set taps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -41,7 +49,7 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] &&
-        [ungated [$iterm getInst]]} {
+        ![string match $tap_exclude [[$iterm getInst] getName]] && [ungated [$iterm getInst]]} {
       lappend taps [list $net [$iterm getInst]]
     }
   }
@@ -63,10 +71,16 @@ foreach tap $taps {
   }
 }
 
-proc best_tap {tap_arrivals gate target gate_delay dbu} {
+# A tap beyond MACRO_CLOCK_TAP_REACH_UM (when set) is taken only if none lies within it:
+# at the top, a gate hung 160 um from a level-2 tap arrived 170 ps late, since that wire
+# is far slower than the estimate and loads the tap's own branch.
+set tap_reach [expr {[info exists ::env(MACRO_CLOCK_TAP_REACH_UM)] && $::env(MACRO_CLOCK_TAP_REACH_UM) ne "" ?
+                     $::env(MACRO_CLOCK_TAP_REACH_UM) : 1e9}]
+proc best_tap {tap_arrivals gate target gate_delay dbu reach} {
   set gate_x [[$gate getBBox] xMin]
   set gate_y [[$gate getBBox] yMin]
   set choice {}
+  set near {}
   foreach tap $tap_arrivals {
     lassign $tap net arrival x y
     # About 0.5 ps a micron of clock wire at the slow corner
@@ -75,6 +89,12 @@ proc best_tap {tap_arrivals gate target gate_delay dbu} {
     if {$choice eq {} || $error < [lindex $choice 0]} {
       set choice [list $error $net $arrival $distance]
     }
+    if {$distance <= $reach && ($near eq {} || $error < [lindex $near 0])} {
+      set near [list $error $net $arrival $distance]
+    }
+  }
+  if {$near ne {}} {
+    set choice $near
   }
   return [lrange $choice 1 end]
 }
@@ -96,7 +116,7 @@ foreach entry $::macro_clock_gates {
   }
   set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set target [expr {$registers - $lead}]
-  lassign [best_tap $tap_arrivals $gate $target 25.0 $dbu] net arrival distance
+  lassign [best_tap $tap_arrivals $gate $target 25.0 $dbu $tap_reach] net arrival distance
   [$gate findITerm CLK] connect $net
   lappend gates [list $gate $macro $pin $registers $target $arrival $distance]
 }
@@ -108,7 +128,7 @@ foreach entry $gates {
   set measured [clock_arrival "$macro/$pin"]
   if {abs($measured - $target) > 10.0} {
     set gate_delay [expr {$measured - $arrival - 0.5 * $distance}]
-    lassign [best_tap $tap_arrivals $gate $target $gate_delay $dbu] net
+    lassign [best_tap $tap_arrivals $gate $target $gate_delay $dbu $tap_reach] net
     set clock [$gate findITerm CLK]
     $clock disconnect
     $clock connect $net

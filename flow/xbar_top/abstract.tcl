@@ -19,6 +19,13 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   estimate_parasitics -placement
 }
 
+# The mean register clock arrival at this corner, in ps, for the top's clock trunk
+if {$::clock_tree_built && [info exists ::env(ABSTRACT_MEAN_CLOCK)]} {
+  set stream [open $::env(ABSTRACT_MEAN_CLOCK) w]
+  puts $stream [format %.1f [mean_clock_arrival clk]]
+  close $stream
+}
+
 # write_timing_model counts the source latency into the model
 set_clock_latency -source 0 [all_clocks]
 set view $::env(ABSTRACT_LIB)

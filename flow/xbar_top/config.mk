@@ -88,4 +88,16 @@ export SCAN_CHAIN_OFFSET      = 48
 # (top-cts-1). The partitions' clock pins count with the insertion delay that their
 # views give.
 include $(FLOW_LIB_DIR)/clock_and_scan.mk
+# A macro clock gate hangs on a tap within this distance where there is one (top-cts-2:
+# gates hung on taps 160 um away arrived 170 ps after their registers)
+export MACRO_CLOCK_TAP_REACH_UM = 40
+# The partitions' clock pins get a trunk of their own (partition_trunk.tcl), hung on the
+# built tree where the partitions' mean register arrival meets the top's
+export PRE_CTS_TCL                  = $(TOP_DIR)/pre_cts.tcl
+export CLOCK_TRUNK_TCL              = $(TOP_DIR)/partition_trunk_tap.tcl
+export PARTITION_TRUNK_BUFFER       = BUFx12_ASAP7_75t_L
+export PARTITION_TRUNK_CORRIDOR_OFFSET_UM = 2.0
+export PARTITION_TRUNK_TAP_REACH_UM = 60
+export PARTITION_MEAN_CLOCK_FILE    = $(VIEWS_DIR)/xbar_rowgroup_SS.mean_clock_ps
+export MACRO_CLOCK_TAP_EXCLUDE      = partition_clock_*
 export SKIP_REPORT_METRICS    = 1
