@@ -189,8 +189,18 @@ Clock structure
   hold requirement without padding buffers on their 80 timed inputs each (R12).
 - Clock wires use the resistance of M5 and M6, and the trunk uses BUFx12
   class buffers.
-- Each partition's insertion delay comes from its timing view, and the top's
-  tree is balanced to it.
+- The partitions' clock pins have a trunk of their own, drawn before the
+  top's tree is built: an H of 11 BUFx12 buffers from a root in the corridor
+  at the partitions' mid-height, through a driver for each pair, one where
+  each channel meets the corridor and one under each pin, so every pin has
+  the same wire length from the root. The tree builder never sees the pins:
+  given them, it drove them across the partitions, which block every routing
+  layer of the top (top-cts-3).
+- After the tree, the trunk hangs on the clock port, and a chain of buffers
+  at the port delays the top's own tree until the top's mean register arrival
+  equals the partitions' (pin arrival plus the partition's mean register
+  arrival, written with its views). The top's registers are then balanced to
+  the partitions' registers on average, not to their latest.
 
 Test
 ~~~~

@@ -18,3 +18,6 @@ route-4,85e451c,5_2_route (26 passes; 2 h 56 min),7.0,0.0,n/a,1216,0,0,n/a
 top-place-4,85e451c,3_place (detailed placement),n/a,n/a,n/a,0,n/a,n/a,n/a
 top-cts-1,02a38ef,4_cts (tree and timing repair; stopped),-184.1,n/a,9.7,6949,n/a,n/a,n/a
 top-cts-2,b7a5f99,4_cts (tree and timing repair; stitch order kept),-169.4,n/a,8.9,7574,n/a,n/a,n/a
+top-cts-3,03febd0,4_cts (diagnosis in a scratch session; no repair),n/a,n/a,n/a,0,n/a,n/a,n/a
+top-cts-4,03febd0,4_cts (trunk without delay chain; stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top-cts-5,46d95b6,4_cts (partition trunk; tree and timing repair),-109.6,n/a,8.8,3760,n/a,n/a,n/a

@@ -70,3 +70,73 @@ partitions' ``scan_in`` pins (-169.4 ps) and egress skid registers of output 2
 (-150 ps). So the reorder was not what made the hold buffers; the tree's
 insertion delay is the first thing to settle. The top was not routed in this
 session.
+
+Diagnosis: top-cts-3
+--------------------
+
+top-cts-3 (at 03febd0, on the partition's views from its routed database, SS
+clock tree path 190 to 343 ps) rebuilt the tree of top-cts-2 in a scratch session
+and read it before any repair. The tree builder's own lines:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 4 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 5806 sinks.
+   [INFO CTS-0101]  Average sink wire length 368.01 um
+   [INFO CTS-0033] Balancing latency for clock clk
+   [INFO CTS-0036]  inserted 11 delay buffers
+
+- The four partition clock pins were one macro group, driven from two buffers in
+  the channel between partitions 1 and 2 (y = 122.9 um). Pins of partitions 0
+  and 3 lie 50 and 95 um away across partitions, which block every routing layer
+  of the top, so their real wires detour through the corridor. Even on the
+  placement estimate the pins arrived over 263 to 325 ps at SS (62 ps apart).
+- The tree builder then delayed the whole register tree by 11 buffers to meet
+  the latest partition pin plus the view's latest register (343 ps): the top's
+  registers arrived at 649 ps (median), 78 ps after partition 1's registers.
+- Before any repair there were only 376 hold misses at FF, 238 of them from the
+  partitions' link outputs to the top's queue registers.
+- The register-file clock gates were hung on taps up to 161 um away (for
+  example ``clknet_2_1_0_clk_regs`` for the gates of row 0, link 0) and arrived
+  166 ps after their registers; their 50 ps input hold then needed padding on
+  about 80 pins a macro.
+
+Fix: top-cts-5 (46d95b6)
+------------------------
+
+- ``partition_trunk.tcl`` draws an H trunk of 11 buffers before the tree: a root
+  in the corridor at the partitions' mid-height, a driver for each pair 50 um
+  above and below it, one where each channel meets the corridor, and one under
+  each clock pin. The pins leave the clock net while the tree is built.
+- ``partition_trunk_tap.tcl`` hangs the root on the port's net after the tree,
+  measures the trunk, and puts a chain of buffers at the port ahead of the top's
+  tree, sized from one measured stage, so that the top's mean register arrival
+  meets the partitions' (pin plus the partition's mean register arrival, 308.4 ps
+  at SS in its sign-off run on route-4).
+- Register-file clock gates take taps within 40 um.
+
+.. code-block:: text
+
+   partition_trunk_tap.tcl: 10 delay stages of 25.9 ps ahead of the top's tree (1 loads of the port)
+   partition_trunk_tap.tcl: trunk 207.5 ps (spread 0.1 ps over the pins), top registers' mean 598.2 ps,
+     partition's mean 308.4 ps: tap wanted at 82.4 ps, took clk at 90.8 ps, 0.0 um from the root
+     u_rowgroup0/clk  pin  291.4 ps, registers at about  599.8 ps
+   clock_eco.tcl: 3760 hold buffers
+   worst slack max -109.63
+   worst slack min 8.76
+
+Before (top-cts-2) and after (top-cts-5): hold buffers 7,574 and 3,760; register
+arrival 725 to 762 ps and 598 ps mean at SS, now matched to the partitions'; the
+worst setup paths in the flow's mode are still scan paths (``scan_in[11]`` to
+``u_rowgroup0/scan_in[11]`` -137.4 ps, ``scan_en`` to the partitions -82 ps),
+which sign-off times in shift mode only. top-cts-4 had the trunk without the
+delay chain: the top's registers then came at 362 ps, 245 ps before the
+partitions' (stopped at once).
+
+Where the 3,760 hold buffers went, by the pin they end on: 1,077 AO21 inputs
+and 522 flop D pins behind the partitions' link outputs, 728 and 281 inverter
+inputs, 439 scan inputs, 562 register-file pins. The partition's link outputs
+leave its registers about 30 ps after its mean clock at FF, and the trunk and the
+top's tree share only the port's wire, so the 5% derates count on both whole
+branches. The register-file clock leads still spread from -145 to +63 ps
+(median +6.6 ps) against the planned 50 ps.

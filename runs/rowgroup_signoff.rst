@@ -1,0 +1,46 @@
+Partition sign-off runs
+=======================
+
+rowgroup-whole-1
+----------------
+
+``signoff run signoff/xbar_rowgroup.toml -j 6`` (whole, without ``--record``) on
+the routed partition of route-4, at commit 03febd0. Verdict: SIGNOFF FAIL
+(23 passed; failed gatesim, ir, record; open clocks, electrical). The tool's
+lines for the checks that did not pass:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 970 s
+           fail drop/VSS: 1.7009 % (at most 1.4), 11.9 mV at clkbuf_leaf_161_clk_regs (230.58, 20.25)
+           note: static, with ideal supplies: VDD at the 304 points of power.sources; VSS at the 240 points of power.sources
+   FAIL  gatesim      0 of 24 items passed, 1179 s
+           fail synth/test=workload: fails from seed1: %Error: xbar_config_unit.sv:190: Assertion failed in
+           xbar_tb.dut.u_config_unit: configuration answer to several outputs
+   OPEN  electrical   29 of 37 items passed, 821 s
+   OPEN  clocks       (slew/*/TT 84.574 ps, port_skew/*/SS 0.050175 ns)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for xbar_rowgroup: run once with --record, and commit it
+
+Passed: lock, placement, grid, size, design, structure, equiv, lvs, routing,
+crossings, macros, power, parasitics, slack (72 of 72), corners, coverage,
+bench, rtl, drc, constrained, sdc. Not applicable: frozen, antenna, rebuilt,
+levels, goals, faults. Figures: setup slack +4.8 ps, hold slack +0.6 ps, power
+31.15 mW, 20,803 cells at synthesis, wire length 210,900 um.
+
+Diagnosis and what followed:
+
+- gatesim: every test failed only with seed 1, whose registers start at random
+  values; the ``ones`` draw and seeds 2 and 3 passed. The top's reset
+  synchronizers reset asynchronously on a falling edge of ``rst_n`` in
+  simulation, and the bench held ``rst_n`` low from time 0, so with seed 1 the
+  configuration unit ran its assertions on power-up values at the first clock.
+  The bench now raises ``rst_n`` at time 0 and lowers it a tenth of a period
+  later (c56bf22). The design is unchanged.
+- ir: VSS drops 1.70% at the partition's east end against its share of 1.4%
+  (VDD 1.04%). The east end lies 76 um from the last VSS bump; the grid is fixed
+  by the routed database, so this stays open (signoff/pending).
+- clocks and electrical: the ECO on the routed database (``make rowgroup-eco``)
+  is the fix; its record follows.
+- record: the run was made without ``--record``; the run that decides the
+  partition's figures is made with it.
