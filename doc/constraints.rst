@@ -183,6 +183,28 @@ inside a group sees the skew of one leaf net. That took the hold buffers after
 the tree from 3,127 to 873. No chain ends on a synchronizer's first stage. The clock gates keep ``scan_en`` on their test enable, as the RTL
 has it.
 
+ECO on the routed database
+--------------------------
+
+``make rowgroup-eco`` runs ``flow/xbar_rowgroup/eco.tcl`` on the routed
+database (the ``base`` variant's ``6_final.odb``, with the final report's
+extraction) and writes the ``eco`` variant, whose final report and GDS the
+sign-off run, the views and the scan check then read. Its thresholds sit a
+little inside sign-off's bars:
+
+- A port register more than 45 ps after the mean register arrival at SS has
+  its clock driver (leaf buffer or clock gate) moved one level up the tree,
+  past the buffer that feeds it; a buffer left without loads is removed.
+- Register clock pins over 55 ps of slew at TT move, per driver, to a copy of
+  that driver placed at their centroid (a clock gate's copy takes the same
+  enables). Sizing the drivers up did not serve: the slew comes from the wire
+  to a far sink (24.8 ps of wire delay to ``g_group[3].u_link_scheduler.active_q``).
+- ``repair_design`` with a 10% slew margin, then ``repair_timing -hold`` with
+  5 ps of margin, since the moved clocks shift some registers.
+- Cells the ECO left alone are locked during legalisation; the nets of every
+  new, resized or moved cell and every net whose pins changed are routed again
+  by an incremental global route and the detailed router.
+
 Views for the top
 -----------------
 
@@ -192,4 +214,6 @@ only that corner loaded. With several corners loaded every view gets the slow
 clock-to-output, which would hide hold misses at the top. The views are
 written from the SDC with ``ROWGROUP_VIEW`` set, which leaves out the driving
 cell and the derates: the timing model would count the driver into every arc,
-and the top applies its own derates to the view's arcs.
+and the top applies its own derates to the view's arcs. Each session also
+writes the partition's mean register clock arrival at its corner, which the
+top's clock trunk is balanced to.

@@ -27,7 +27,7 @@ $(ROWGROUP_RTL_SNAPSHOT)/.extracted:
 	touch $@
 endif
 
-.PHONY: rowgroup-synth rowgroup-floorplan rowgroup-place rowgroup-cts rowgroup-route rowgroup-final rowgroup-clean \
+.PHONY: rowgroup-synth rowgroup-floorplan rowgroup-place rowgroup-cts rowgroup-route rowgroup-final rowgroup-eco rowgroup-clean \
         rowgroup-place-checks rowgroup-floorplan-check ci-place ci-check-selftest early-rowgroup
 
 # MACRO VIEWS
@@ -57,6 +57,27 @@ rowgroup-route: $(ROWGROUP_INPUTS)
 rowgroup-final: $(ROWGROUP_INPUTS)
 	$(ROWGROUP_ORFS) finish
 	@python3 flow/lib/report_stage.py $(ROWGROUP_LOGS) 6_
+
+# ECO ON THE ROUTED PARTITION
+# flow/xbar_rowgroup/eco.tcl mends sign-off's slew and clock misses on the base variant's
+# routed database and writes the eco variant's 6_1_fill.odb; the final report and the
+# GDS then run in that variant. Sign-off and the views read the eco variant.
+ROWGROUP_ECO_RESULTS := $(ROWGROUP_WORK)/results/asap7/xbar_rowgroup/eco
+ROWGROUP_ECO_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ROWGROUP_ORFS))
+ROWGROUP_ECO_ARGS     = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45 ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN_PS=5
+
+rowgroup-eco: $(ROWGROUP_INPUTS) $(ROWGROUP_RESULTS)/6_final.odb
+	mkdir -p $(ROWGROUP_ECO_RESULTS)
+	cp $(ROWGROUP_RESULTS)/6_final.odb $(ROWGROUP_ECO_RESULTS)/eco_input.odb
+	cp $(ROWGROUP_RESULTS)/6_final.sdc $(ROWGROUP_ECO_RESULTS)/eco_input.sdc
+	cp $(ROWGROUP_RESULTS)/5_route.sdc $(ROWGROUP_ECO_RESULTS)/5_route.sdc
+	$(ROWGROUP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/xbar_rowgroup/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB)' \
+	  ECO_SPEF=$(ROWGROUP_RESULTS)/6_final.spef $(ROWGROUP_ECO_ARGS)
+	$(ROWGROUP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+$(ROWGROUP_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory rowgroup-final
 
 rowgroup-clean:
 	rm -rf $(ROWGROUP_WORK)

@@ -5,14 +5,14 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff-rowgroup signoff-top own-checks
 
-signoff-rowgroup: rowgroup-final
+signoff-rowgroup: rowgroup-eco
 	signoff run signoff/xbar_rowgroup.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/xbar_rowgroup
 
 signoff-top: final-top
 	signoff run signoff/xbar_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/xbar_top
 
 own-checks:
-	$(MAKE) --no-print-directory scan-shift-rowgroup scan-shift-top flat-timing ir-report
+	$(MAKE) --no-print-directory scan-shift-rowgroup scan-shift-top flat-timing ir-report cell-mix
 
 signoff:
 	$(MAKE) --no-print-directory signoff-rowgroup

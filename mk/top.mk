@@ -22,7 +22,7 @@ ROWGROUP_VIEWS := $(VIEWS_DIR)/xbar_rowgroup.lef $(VIEWS_DIR)/xbar_rowgroup_SS.l
 
 .PHONY: rowgroup-abstract rowgroup-views synth-top floorplan-top place-top cts-top route-top final-top \
         top-route-trial top-from-floorplan top-from-cts early-top bump-map top-clean \
-        top-image top-final-image ir-report ir-report-selftest
+        top-image top-final-image cell-mix ir-report ir-report-selftest
 
 # PARTITION VIEWS
 # One session a corner: with several loaded, the fast view gets the slow clock-to-output
@@ -121,6 +121,12 @@ top-image: place-top
 top-final-image:
 	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=runs/xbar_top_routed.png IMAGE_WIDTH=700 IMAGE_ROUTED=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(THREADS) flow/lib/save_image.tcl
+
+# CELL MIX
+# Threshold-voltage shares and hold buffers of both levels' final netlists
+cell-mix:
+	python3 flow/checks/cell_mix.py $(ROWGROUP_ECO_RESULTS)/6_final.v
+	python3 flow/checks/cell_mix.py $(TOP_RESULTS)/6_final.v
 
 # IR REPORT
 # Both levels at 1.25 times the power of their sign-off runs

@@ -4,8 +4,9 @@ design = "designs/xbar_rowgroup.json"
 # LAYOUT
 [files]
 synth = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/base/1_2_yosys.v"
-odb = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/base/6_final.odb"
-gds = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/base/6_final.gds"
+# The routed database after its ECO (make rowgroup-eco)
+odb = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/eco/6_final.odb"
+gds = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/eco/6_final.gds"
 
 [routing]
 top_layer = "M6"

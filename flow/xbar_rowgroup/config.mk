@@ -16,7 +16,6 @@ ROWGROUP_RTL      = xbar_rowgroup xbar_ingress xbar_desc_fifo xbar_credit_return
 export VERILOG_FILES      = $(wildcard $(foreach module,$(ROWGROUP_RTL),$(ROWGROUP_RTL_DIR)/$(module).sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(ROWGROUP_DIR)/xbar_rowgroup.sdc
-export ROWGROUP_SDC       = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # MACRO VIEWS

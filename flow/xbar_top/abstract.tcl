@@ -11,7 +11,7 @@ source $::env(LAYER_PARASITICS_FILE)
 # count into every arc, and no derates, which the top applies to the view itself
 set ::env(ROWGROUP_VIEW) 1
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
-source $::env(ROWGROUP_SDC)
+source $::env(FLOW_SDC)
 
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef

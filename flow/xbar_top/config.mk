@@ -30,6 +30,8 @@ export ROWGROUP_LIB_FAST = $(VIEWS_DIR)/xbar_rowgroup_FF.lib
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ROWGROUP_LEF)
 export ADDITIONAL_LIBS  = $(MACRO_LIB) $(ROWGROUP_LIB_SLOW)
 export GDS_ALLOW_EMPTY  = fakeregfile.*
+# The partition's own GDS (make rowgroup-views) goes into the top's
+export ADDITIONAL_GDS   = $(VIEWS_DIR)/xbar_rowgroup.gds
 
 # CORNERS
 export CORNER          = WC
