@@ -74,7 +74,7 @@ rowgroup-eco: $(ROWGROUP_INPUTS) $(ROWGROUP_RESULTS)/6_final.odb
 	$(ROWGROUP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/xbar_rowgroup/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB)' \
 	  ECO_SPEF=$(ROWGROUP_RESULTS)/6_final.spef $(ROWGROUP_ECO_ARGS)
-	$(ROWGROUP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	$(ROWGROUP_ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 $(ROWGROUP_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory rowgroup-final
