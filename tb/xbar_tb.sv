@@ -797,6 +797,10 @@ module xbar_tb;
     // asynchronous reset acts on that edge, and gate-level runs start every register at
     // a random value, so a reset low from time 0 would leave the reset synchronizers
     // unreset until the first clock edge
+    // Design assertions stay off until the reset has reached every register: the
+    // core reset register itself has no reset, so it holds its power-up value at the
+    // first clock edge
+    $assertoff;
     rst_n = 1'b1;
     #(period_ns / 10.0);
     rst_n = 1'b0;
@@ -816,6 +820,7 @@ module xbar_tb;
     ctrl_written = 2'b00;
     tap(u_tap.REQUEST_START, 0, 0, captured);
     wait_cycles(3);
+    $asserton;
     checks_on = 1'b1;
     rst_n = 1'b1;
     wait_ready(1'b1, 40, waited);
