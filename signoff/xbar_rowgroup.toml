@@ -1,12 +1,15 @@
 include = ["signoff/xbar_rowgroup.limits.toml", "signoff/xbar_rowgroup_sources.toml"]
 design = "designs/xbar_rowgroup.json"
 
+[vars]
+variant = "eco"
+
 # LAYOUT
 [files]
 synth = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/base/1_2_yosys.v"
-# The routed database after its ECO (make rowgroup-eco)
-odb = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/eco/6_final.odb"
-gds = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/eco/6_final.gds"
+# The routed database after its ECO (make rowgroup-eco); -D variant=base reads the one before it
+odb = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/$variant/6_final.odb"
+gds = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/$variant/6_final.gds"
 
 [routing]
 top_layer = "M6"

@@ -88,6 +88,13 @@ modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizer; the tester holds rst_n steady through shift and capture"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_rowgroup*.scan_in"]
+modes = ["func", "capture", "mbist"]
+reason = "the tester drives scan_in only while shifting at 10 ns; outside shift scan_en is 0, so no flop behind the partitions' scan_in pins takes it, and their Liberty view cannot show that mux"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
