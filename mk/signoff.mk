@@ -5,7 +5,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff-rowgroup signoff-top own-checks
 
-signoff-rowgroup: rowgroup-eco
+signoff-rowgroup: rowgroup-final
 	signoff run signoff/xbar_rowgroup.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/xbar_rowgroup
 
 signoff-top: final-top

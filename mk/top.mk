@@ -12,8 +12,8 @@ TOP_ORFS      = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/xbar_top/config.mk) \
 
 # The partition's views for the top: its routed database once there is one, its placed
 # database before that (CI). VIEWS_DIR/SOURCE names the stage that the views came from.
-# The eco variant (make rowgroup-eco) is the routed partition once it exists.
-ROWGROUP_VIEW_VARIANT    ?= $(if $(wildcard $(ROWGROUP_ECO_RESULTS)/6_final.odb),eco,base)
+# ROWGROUP_VIEW_VARIANT=eco writes them from the result of make rowgroup-eco
+ROWGROUP_VIEW_VARIANT    ?= base
 ROWGROUP_VIEW_RESULTS    := $(ROWGROUP_WORK)/results/asap7/xbar_rowgroup/$(ROWGROUP_VIEW_VARIANT)
 ROWGROUP_VIEW_ORFS        = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(ROWGROUP_VIEW_VARIANT),$(ROWGROUP_ORFS))
 ROWGROUP_ABSTRACT_SOURCE ?= $(if $(wildcard $(ROWGROUP_VIEW_RESULTS)/6_final.odb),6_final,3_place)
@@ -29,7 +29,17 @@ ROWGROUP_VIEWS := $(VIEWS_DIR)/xbar_rowgroup.lef $(VIEWS_DIR)/xbar_rowgroup_SS.l
 ROWGROUP_SOURCE_ODB := $(ROWGROUP_VIEW_RESULTS)/$(ROWGROUP_ABSTRACT_SOURCE).odb
 ROWGROUP_VIEW_CORNERS = slow:SS typ:TT fast:FF
 
-$(ROWGROUP_VIEWS) &: $(wildcard $(ROWGROUP_SOURCE_ODB)) flow/xbar_top/abstract.tcl flow/xbar_rowgroup/xbar_rowgroup.sdc
+# The stamp changes, and the views are written again, when another variant or stage is asked for
+ROWGROUP_VIEW_STAMP := $(VIEWS_DIR)/WANTED
+$(ROWGROUP_VIEW_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo $(ROWGROUP_VIEW_VARIANT)/$(ROWGROUP_ABSTRACT_SOURCE) | cmp -s - $@ || \
+	  echo $(ROWGROUP_VIEW_VARIANT)/$(ROWGROUP_ABSTRACT_SOURCE) > $@
+
+.PHONY: FORCE
+FORCE:
+
+$(ROWGROUP_VIEWS) &: $(wildcard $(ROWGROUP_SOURCE_ODB)) $(ROWGROUP_VIEW_STAMP) flow/xbar_top/abstract.tcl flow/xbar_rowgroup/xbar_rowgroup.sdc
 	test -f $(ROWGROUP_SOURCE_ODB) || $(MAKE) rowgroup-place
 	for entry in $(ROWGROUP_VIEW_CORNERS); do \
 	  corner=$${entry%:*}; name=$${entry#*:}; \
@@ -125,7 +135,7 @@ top-final-image:
 # CELL MIX
 # Threshold-voltage shares and hold buffers of both levels' final netlists
 cell-mix:
-	python3 flow/checks/cell_mix.py $(ROWGROUP_ECO_RESULTS)/6_final.v
+	python3 flow/checks/cell_mix.py $(ROWGROUP_RESULTS)/6_final.v
 	python3 flow/checks/cell_mix.py $(TOP_RESULTS)/6_final.v
 
 # IR REPORT
