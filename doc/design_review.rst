@@ -25,7 +25,7 @@ Bench runs are named by their ``+test=`` argument.
        packets. A mixed-size run reports ``mixed_occupancy_pct`` and the plan
        states its cause.
      - ``workload`` (asserts 95%), ``mixed`` (reports the figure)
-     - Met on RTL: 99.33% on the peak workload; mixed sizes 63.9% (reported). Netlist not simulated yet.
+     - Met: 99.33% on the peak workload on RTL, and the workload run's 95% assertion passes on both routed netlists (rowgroup-gatesim-1, top-gatesim-1); mixed sizes 63.9% (reported).
    * - R2
      - A link that starts a packet on partial credit stalls half sent and
        blocks its second output (output 1 at 25%).
@@ -95,7 +95,7 @@ Bench runs are named by their ``+test=`` argument.
      - The partition owns M8 straps as its supply pins and the top joins
        them from M9. Split 1.4% partition, 1.0% top.
      - sign-off IR runs at both levels, fed at the bump points
-     - Open: estimates only (VSS 4.71% over both levels at 1.25 times peak). The routed partition's flow analysis, fed over all its M8 straps, drops 3.2 mV on VDD; no sign-off IR run at the bump points yet.
+     - Open: at the bump points the partition drops 1.70% on VSS against its share of 1.4% (rowgroup-whole-2), and the top 1.03% on VDD and 1.19% on VSS against 1% (top-whole-1).
    * - R11
      - Partition area and die outline did not close.
      - serious
@@ -109,13 +109,13 @@ Bench runs are named by their ``+test=`` argument.
      - Macro clocks are tapped about 50 ps ahead of the registers that drive
        them, and the hold buffer count is reported after each run.
      - post-route hold buffer count at both levels
-     - Partly met: partition 873 hold buffers after the tree and 343 more at global routing (route-4); macro taps lead by 0.8 to 83 ps, not 50. Top not routed (top-cts-1 needed 6,949).
+     - Partly met: partition 873 hold buffers after the tree and 343 more at global routing (route-4); top 3,760 after its tree and 4,118 routed (top-cts-5, top-route-1), about 2,000 of them on the partitions' link outputs. Macro taps lead by 0.8 to 83 ps in the partition and -145 to +63 ps at the top, not 50.
    * - R13
      - Ten chains exceed 500 flops at 12 descriptor entries.
      - moderate
      - 12 chains per partition and 12 at the top.
      - scan chain check in CI, scan shift simulation
-     - Met in layout: 12 chains of 326 to 327 per partition and 12 of 483 to 484 at the top; the scan shift simulation passes on the routed partition (route-4). Not yet run on the top's netlist.
+     - Met in layout: 12 chains of 326 to 327 per partition and 12 of 483 to 484 at the top; the scan shift simulation passes on the routed partition (route-4) and on the routed top with its four partition copies, 21,460 flops in 60 chains (top-route-1).
    * - S1
      - A packet of 1,016 bytes or more needs an empty top queue to start, and
        a stream of short packets from the other input refills that queue, so

@@ -44,3 +44,24 @@ Diagnosis and what followed:
   is the fix; its record follows.
 - record: the run was made without ``--record``; the run that decides the
   partition's figures is made with it.
+
+rowgroup-whole-2
+----------------
+
+The same database (route-4, ``-D variant=base``), whole and with ``--record``,
+at 0a1b0f9, after the first bench change. Verdict: SIGNOFF FAIL (23 passed;
+failed gatesim; open ir, clocks, electrical). Gatesim still failed every seed-1
+test: the top's core reset register has no reset of its own, so at the first
+clock edge it holds its power-up value and the configuration unit's assertions
+ran on random state. The bench now turns assertions off until the reset has
+been low for several cycles (9692975). ``--only gatesim,bench`` on route-4 then
+passed 24 of 24 and 15 of 15 (rowgroup-gatesim-1).
+
+rowgroup-whole-3
+----------------
+
+The eco variant (eco-1), whole and with ``--record``. Setup failed at SS
+(-11.3 ps, 1 endpoint) and hold at FF (-8.4 ps, 14 endpoints, scan links
+behind the moved clocks), and 40 data pins stayed over 200 ps at SS with the
+worst at 342 ps. The ECO's record gives the cause. The base variant stays the
+signed-off one.

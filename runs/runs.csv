@@ -21,3 +21,5 @@ top-cts-2,b7a5f99,4_cts (tree and timing repair; stitch order kept),-169.4,n/a,8
 top-cts-3,03febd0,4_cts (diagnosis in a scratch session; no repair),n/a,n/a,n/a,0,n/a,n/a,n/a
 top-cts-4,03febd0,4_cts (trunk without delay chain; stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 top-cts-5,46d95b6,4_cts (partition trunk; tree and timing repair),-109.6,n/a,8.8,3760,n/a,n/a,n/a
+top-route-1,46d95b6,6_final (28 passes; 2 h 13 min; sign-off top-whole-1),-9.5,-39.6,2.0,4118,0,0,n/a
+eco-1,a1d38a0,6_final of the eco variant (8 passes; 3 h 40 min on 4 threads; sign-off rowgroup-whole-3),-11.3,-11.3,-8.4,n/a,n/a,0,n/a

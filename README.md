@@ -10,48 +10,49 @@ There are 64 register-file macros (`fakeregfile_128x64`), a configuration
 unit reached by packets, memory BIST through an IEEE 1149.1 TAP, and full
 scan with clock gating.
 
-![Routed partition: ingress at the west, four macro pairs, links at the east](runs/xbar_rowgroup_routed.png)
+![Routed top: the four partitions at the west, the top's queues and schedulers at the east](runs/xbar_top_routed.png)
 
-*Signal wires of the routed partition (M6 in light blue runs over the macros), run route-4 at 85e451c.*
+*Signal wires of the routed top (top-route-1 at 46d95b6); the partitions are drawn as their abstracts.*
 
-**Status: not signed off.** The RTL is frozen (last RTL change ddf7aa6).
-The partition is routed to GDS (route-4 at 85e451c, 0 router violations) and
-its views are written. Partial sign-off runs on it (`--only timing` and
-`--only placement,macros,grid,routing,antenna,drc,lvs`) pass slack in every
-mode and corner, placement, grid, macros, routing, DRC and LVS, and fail on 83 data
-pins and 17 clock pins over their slew limits and two port registers 0.2 ps
-over the port skew bar. Its whole run (function, logic, power and IR groups too) and
-everything at the top past its first clock trees are not done yet. Bench,
-coverage and mutant figures come from
-`signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants`
-(the CI step) on commit ea0597f, equal to those at 4fae9a0.
+**Status: not signed off.** The RTL is frozen (last RTL change ddf7aa6). Both
+levels are routed to GDS with no router violation: the partition in route-4
+(85e451c) and the top in top-route-1 (46d95b6, on the partition's route-4
+views). Each level has a recorded whole sign-off run, and neither passes. The
+misses stand in `signoff/pending` and below. Figures come from the runs named
+in the table; the records in `runs/` hold the tool's own lines.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) | bench `workload`, RTL, ea0597f | met on RTL; netlist not run |
-| Latency, header in to header out, no contention | at most 14 cycles | 10 | bench, RTL, ea0597f | met on RTL |
-| Credit loop, top queue read to partition counter | at most 4 cycles | 3 | `make credit-loop`, ea0597f | met |
-| Occupancy with mixed packet sizes | reported | 63.9% (average), 45.0% lowest output | bench `mixed`, ea0597f | head-of-line limit, see the plan |
-| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most | bench `mbist`, ea0597f | met on RTL; netlist not run |
-| Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | CI, ea0597f | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | CI, ea0597f | met |
-| Partition cells | about 21,000 (ceiling 42,000) | 20,811 at synthesis | route-4 (85e451c) | met |
-| Top cells | about 17,000 (ceiling 34,000) | 37,185 at synthesis | synthesis of top-place-4 (85e451c) | **missed** |
-| Setup at SS, partition | slack at least 0 | +4.8 ps routed, extracted, 5% OCV, every mode | `signoff run --only timing` on route-4 | met (partial run) |
-| Hold at SS and FF, partition | slack at least 0 | +0.6 ps (FF), +16.7 ps (SS) | `signoff run --only timing` on route-4 | met (partial run) |
-| Slew and clock limits, partition | Liberty's and the SDC's | 83 data pins over 200 ps at SS, 17 clock pins over 60 ps at TT, port skew 50.2 ps (limit 50) | `signoff run --only timing` on route-4 | **missed** |
-| Routing, DRC, LVS, grid, partition | no fault | router 0 violations; routing, DRC, LVS (traced), grid, macros, placement pass | route-4, `signoff run --only ...` | met (partial run) |
-| Hold buffers (R12) | reported | partition 873 after the tree, 1,216 at global route; top 6,949 and 7,574 after its first trees | cts-5, route-4, top-cts-1 and -2 | top **missed** |
-| Setup at SS, top | slack at least 0 | -169.4 ps after the tree (flow mode, scan ports to partition pins) | top-cts-2 (b7a5f99) | **missed** |
+| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) on RTL; the bench's 95% assertion also passes on both routed netlists | bench `workload`; rowgroup-gatesim-1, top-gatesim-1 | met |
+| Latency, header in to header out, no contention | at most 14 cycles | 10 on RTL; the bound's assertion passes on both routed netlists | bench `latency`; rowgroup-gatesim-1, top-gatesim-1 | met |
+| Credit loop, top queue read to partition counter | at most 4 cycles | 3 | `make credit-loop` | met |
+| Occupancy with mixed packet sizes | reported | 63.9% (average), 45.0% lowest output | bench `mixed` | head-of-line limit, see the plan |
+| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, also on both routed netlists | bench `mbist`; rowgroup-gatesim-1, top-gatesim-1 | met |
+| Gate-level bench, partition netlists | passes | 24 of 24 (synthesized and routed, four draws of power-up values) | rowgroup-gatesim-1 (9692975) | met |
+| Gate-level bench, top netlists | passes | routed top 12 of 12; synthesized top 9 of 12: with random power-up values (seed 3) tests config, mixed and ready fail the credit check | top-gatesim-1 (9692975) | **missed** |
+| Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | top-whole-1 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | top-whole-1 | met |
+| Partition cells | about 21,000 (ceiling 42,000) | 20,803 at synthesis, 24,608 routed | rowgroup-whole-2, `make cell-mix` on route-4 | met |
+| Top cells | about 17,000 (ceiling 34,000) | 37,149 at synthesis, 47,232 routed (4,118 hold buffers) | top-whole-1, `make cell-mix` on top-route-1 | **missed** |
+| Setup at SS, partition | slack at least 0 | +4.8 ps, extracted, 5% OCV, every mode | rowgroup-whole-2 (route-4) | met |
+| Hold at SS and FF, partition | slack at least 0 | +0.6 ps | rowgroup-whole-2 (route-4) | met |
+| Setup at SS, top | slack at least 0 | -9.5 ps, 11 endpoints (egress ready inputs to the output schedulers) | top-whole-1 | **missed** |
+| Hold at SS and FF, top | slack at least 0 | +2.0 ps | top-whole-1 | met |
+| Flat timing across both levels, SS and FF | slack at least 0 | setup +8.7 ps; hold -11.8 ps at FF (egress ready inputs, against a mean that counts the partitions' registers) | `make flat-timing` on top-whole-1 and rowgroup-whole-2 | **missed** |
+| Slew and clock limits, partition | Liberty's and the SDC's | 83 data pins over 200 ps at SS, 17 clock pins over 60 ps at TT, port skew 50.2 ps (limit 50) | rowgroup-whole-2 | **missed** |
+| Slew and clock limits, top | Liberty's and the SDC's | 57 pins over 200 ps at SS (scan nets to the partitions), 2 clock pins at 73 ps at TT; port skew met | top-whole-1 | **missed** |
+| Routing, DRC, LVS, grid | no fault | both levels: router 0 violations; routing, DRC, LVS (traced), grid, placement pass | rowgroup-whole-2, top-whole-1 | met |
+| Partition abstract at the top | the LEF the top was built with | the routed partition's obstructions reach 0.216 um higher than the placed one's that the top was built on | top-whole-1 | **missed** |
+| Hold buffers (R12) | reported | partition 1,216; top 4,118 (3,760 after its tree) | route-4, top-route-1, top-cts-5 | reported |
 | Partition start utilization | 52% | 52.7% | place-5 | met |
 | Channels between partitions | at most 10 um | 6.276 um | top-place-3 | met |
-| SLVT share of cells | at most 32% | 22.9% (partition) | place-4 | top not measured |
-| Routing layers | partition M1 to M6, top M1 to M7 | partition signals on M2 to M6, supply to M8 | sign-off routing check on route-4 | partition met; top not routed |
+| SLVT share of cells | at most 32% | partition 15.2%, top 8.8% | `make cell-mix` on route-4 and top-route-1 | met |
+| Routing layers | partition M1 to M6, top M1 to M7 | as limited; supply to M8 and M9 | routing check in both whole runs | met |
 | Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition, 12 of 483 to 484 at the top | route-4, top-place-4 | met |
-| Scan shift through every chain | passes | 12 chains of 326 and 327, 3,914 flops, on the routed partition | `make scan-shift-rowgroup` on route-4 | partition met; top not run |
-| Static IR drop at 1.25 x peak, both levels | at most 3% per rail | VDD 2.60%, VSS 4.71% (estimates) | power note, placed databases | **VSS missed** |
+| Scan shift through every chain | passes | partition 3,914 flops in 12 chains; top with four partition copies 21,460 flops in 60 chains | `make scan-shift-rowgroup` on route-4, `make scan-shift-top` on top-route-1 | met |
+| Static IR drop at 1.25 x peak, at the bumps | at most 3% per rail over both levels (shares: partition 1.4%, top 1%, at 1.0 x peak) | partition VDD 1.04%, VSS 1.70%; top VDD 1.03%, VSS 1.19% | rowgroup-whole-2, top-whole-1 | **missed** (VSS at both levels, VDD at the top) |
 | Die | about 1.5 : 1 | 367.7 x 237 um (1.55) | top-place-3 | met |
 
 ## Using the repository
@@ -65,11 +66,12 @@ needed only for `make model`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the model's tests and own checks' self-tests, the partition through global placement with its floorplan, scan and scan shift checks, and the early sign-off of both levels |
-| `make signoff` | both levels to GDS, the partition's and then the top's whole sign-off run, then the scan shift, flat timing and IR checks |
-| `make rowgroup-final`, `make rowgroup-views` | the partition to GDS, and its hand-off views (LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC) |
-| `make final-top`, `make top-from-floorplan` | the top to GDS, or from its saved floorplan when only the partition's views changed |
+| `make signoff` | both levels to GDS, the partition's and then the top's whole sign-off run, then the scan shift, flat timing, IR and cell-mix checks |
+| `make rowgroup-final`, `make rowgroup-views` | the partition to GDS, and its hand-off views (LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC, mean clock arrival per corner) |
+| `make rowgroup-eco` | the ECO on the partition's routed database, into the `eco` variant (sign-off reads it with `-D variant=eco`) |
+| `make final-top`, `make top-from-floorplan`, `make top-from-cts` | the top to GDS, or from its saved floorplan when only the partition's views changed, or from its saved clock tree |
 | `make rowgroup-route-trial`, `make top-route-trial` | global routing of a placed level, to judge a floorplan change |
-| `make scan-shift-rowgroup`, `make scan-shift-top`, `make flat-timing` | own checks on the final netlists |
+| `make scan-shift-rowgroup`, `make scan-shift-top`, `make flat-timing`, `make cell-mix` | own checks on the final netlists (scan shift, flat timing, threshold-voltage mix and hold buffers) |
 | `make model` | the credit protocol models (Murphi), outside CI |
 | `make xcheck`, `make credit-loop` | four-state reset check in Icarus, and the credit loop bound |
 
@@ -80,32 +82,54 @@ Build outputs go to `build/`, which is not part of the repository.
 Each failing or unmet item also stands in `signoff/pending` with its figure
 and reason.
 
-- The partition's slew misses (83 data pins at SS, 17 clock pins at TT) and
-  two port registers 0.2 ps over the port skew bar need an ECO on the routed
-  database. Its whole sign-off run has not been made.
-- The partition's detailed routing took 2 h 56 min on 8 threads (26 passes,
-  the first three of 30 to 46 minutes each, at cell pins on M2 and M3). The
-  grid's 14,000 via stacks from the M2 rails to the M5 straps (a pair every
-  2.7 um) are the suspected cause; this is not checked against a violation
-  map.
-- The top's first clock trees give its registers 725 to 762 ps of insertion
-  at SS and need 6,949 hold buffers (7,574 with the chains in stitch order,
-  top-cts-2). The cause is not yet known. The top's chains keep their stitch
-  order, because ordering by clock arrival made links across the region.
-- The top has 37,185 cells at synthesis, over the specification's ceiling of
-  34,000. A third of them are the 32 queue wrappers with their BIST
-  multiplexers and comparators, and the configuration unit takes 3,750.
-- The VSS drop estimate over both levels is 4.71% at 1.25 times the plan's
-  power, against 3%. The partition's east end lies 76 um from its last VSS
-  bump (the power note gives the width that closes it), and the top's
-  analysis counts the partitions' current twice through their full-width M8
-  pins.
-- The partition's macro clock taps lead their pin registers by 0.8 to 83 ps
-  (median 36 ps), not the planned 50 ps, because taps are only the tree's
-  buffer outputs.
-- Not yet done: the top's routing, GDS and views, the whole sign-off runs of
-  both levels, flat timing, the scan shift simulation on the top's netlist,
-  and gate-level runs of the bench.
+- Partition (route-4): 83 data pins over the 200 ps slew limit at SS, 17
+  clock pins over 60 ps at TT and two port registers 0.2 ps over the port
+  skew bar. The ECO stage (`make rowgroup-eco`) mends clock slew and port skew
+  by moving clock sinks, but its first run (eco-1) sized the data nets on
+  wire-load models, because no parasitic estimate was made after the
+  incremental route started, and lost setup and hold (runs/rowgroup_eco.rst).
+  Sign-off therefore reads route-4; the ECO's next run estimates from the
+  incremental global route first.
+- Top (top-route-1): 11 setup endpoints miss by up to 9.5 ps at SS (egress
+  ready inputs into the output schedulers), 57 scan nets between the top's
+  scan ports and the partitions' scan pins are over the slew limit (up to
+  843 ps), and two reset-synchronizer clock pins are at 73 ps at TT. All need
+  an ECO on the routed top.
+- The top was built on the placed partition's abstract; the routed partition's
+  abstract reaches 0.216 um higher on every layer. DRC of the merged GDS
+  passes, but sign-off's LEF check fails until the top is rebuilt from its
+  floorplan on the final views (`make top-from-floorplan`).
+- Static IR drop at the bumps: the partition's VSS drops 1.70% against its
+  share of 1.4% at its east end, 76 um from the last VSS bump; the top drops
+  1.03% (VDD) and 1.19% (VSS) against its 1%. The grids were not changed after
+  routing.
+- The synthesized top with random power-up values (seed 3) fails the bench's
+  credit check in three tests; the routed top and the RTL with the same
+  values pass. The cause is not known.
+- Flat timing (both levels' netlists and extractions in one session) misses
+  hold by up to 11.8 ps at FF on egress ready inputs: the SDC's port budgets
+  count from the mean register arrival, which in a flat session includes the
+  partitions' registers. The flat sessions also leave 1,873 drivers without
+  parasitics, which is not explained yet.
+- The top has 37,149 cells at synthesis and 47,232 routed, over the
+  specification's ceiling of 34,000. A third of the synthesized cells are the
+  32 queue wrappers with their BIST multiplexers and comparators; 4,118 of the
+  routed ones are hold buffers, about 2,000 of them on the partitions' link
+  outputs, where the partitions' trunk and the top's tree share only the
+  port's wire.
+- Register-file clock taps lead their pin registers by 0.8 to 83 ps in the
+  partition (median 36 ps) and by -145 to +63 ps at the top (median +6.6 ps),
+  not the planned 50 ps, because taps are only tree buffer outputs near the
+  gate.
+- Detailed routing is slow at both levels: 2 h 56 min for the partition
+  (8 threads), 2 h 13 min for the top (8 threads), 3 h 40 min for the ECO's
+  reroute (4 threads). Every pass sweeps the whole block. The partition's
+  14,000 via stacks from the M2 rails to the M5 straps are the suspected cause
+  there; this is not checked against a violation map.
+- The partitions' views are written from route-4, so their mean register
+  clock arrival (278 ps at SS in the view session) replaces the 308.4 ps of
+  the partition's sign-off run that top-cts-5 was balanced to; the top's next
+  tree uses the file that the views write.
 - Four mutants of the default draw survive (3, 12, 91, 95). Each changes
   behaviour by at most one cycle where no port can show it under the
   specification: the BIST engine's drain count, a read clock gate's test
@@ -128,4 +152,6 @@ and reason.
 - `doc/constraints.rst`, `doc/power.rst`: constraints, port budgets, floorplan and views; power grid and IR split
 - `doc/protocol_model.rst`: the credit protocol models and what they found
 - `doc/design_review.rst`: the review findings, the tests that cover them and their state
-- `runs/`: the table of runs and a record of each run that decided something
+- `runs/`: the table of runs and a record of each run that decided something;
+  `runs/signoff.csv` holds the figures of the recorded sign-off runs, written
+  by `signoff run --record`
