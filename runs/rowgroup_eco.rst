@@ -40,12 +40,16 @@ rowgroup-whole-3 (whole sign-off run on the eco variant) against route-4
 =========================================  ===================  ====================
 Item                                       route-4              eco-1
 =========================================  ===================  ====================
+Clock pins over 60 ps at TT                17 (worst 84.6 ps)   0
+Port registers over 50 ps from the mean    2 (50.2 ps)          0
 Setup at SS                                +4.8 ps              -11.3 ps (1 endpoint)
 Hold at FF                                 +0.6 ps              -8.4 ps (14 endpoints)
 Data pins over 200 ps at SS                83 (worst 245 ps)    40 (worst 342 ps)
 =========================================  ===================  ====================
 
-Diagnosis: ``repair_design`` ran without parasitics (EST-0027: the SPEF that the
+The clock part worked: every clock pin is under 60 ps at TT and every port
+register within 50 ps of the mean (sign-off reports the two pending rows as
+having nothing left under them). Diagnosis of the rest: ``repair_design`` ran without parasitics (EST-0027: the SPEF that the
 script read is not an estimate, and no estimate was made after the incremental
 route started), so it sized and buffered on wire-load models and left the
 worst nets worse; ``repair_timing -hold`` saw the extraction on old nets and

@@ -60,7 +60,9 @@ passed 24 of 24 and 15 of 15 (rowgroup-gatesim-1).
 rowgroup-whole-3
 ----------------
 
-The eco variant (eco-1), whole and with ``--record``. Setup failed at SS
+The eco variant (eco-1), whole and with ``--record``. Its clock checks have
+nothing left under their pending rows: no clock pin over 60 ps at TT and no port
+register over 50 ps from the mean. Setup failed at SS
 (-11.3 ps, 1 endpoint) and hold at FF (-8.4 ps, 14 endpoints, scan links
 behind the moved clocks), and 40 data pins stayed over 200 ps at SS with the
 worst at 342 ps. The ECO's record gives the cause. The base variant stays the

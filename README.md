@@ -40,7 +40,7 @@ in the table; the records in `runs/` hold the tool's own lines.
 | Hold at SS and FF, partition | slack at least 0 | +0.6 ps | rowgroup-whole-2 (route-4) | met |
 | Setup at SS, top | slack at least 0 | -9.5 ps, 11 endpoints (egress ready inputs to the output schedulers) | top-whole-1 | **missed** |
 | Hold at SS and FF, top | slack at least 0 | +2.0 ps | top-whole-1 | met |
-| Flat timing across both levels, SS and FF | slack at least 0 | setup +8.7 ps; hold -11.8 ps at FF (egress ready inputs, against a mean that counts the partitions' registers) | `make flat-timing` on top-whole-1 and rowgroup-whole-2 | **missed** |
+| Flat timing across both levels, every mode, SS and FF | slack at least 0 | setup +8.7 ps; hold -5.3 ps at SS and -11.8 ps at FF (egress ready inputs, against a mean that counts the partitions' registers) | `make flat-timing` on top-whole-1 and rowgroup-whole-2 | **missed** |
 | Slew and clock limits, partition | Liberty's and the SDC's | 83 data pins over 200 ps at SS, 17 clock pins over 60 ps at TT, port skew 50.2 ps (limit 50) | rowgroup-whole-2 | **missed** |
 | Slew and clock limits, top | Liberty's and the SDC's | 57 pins over 200 ps at SS (scan nets to the partitions), 2 clock pins at 73 ps at TT; port skew met | top-whole-1 | **missed** |
 | Routing, DRC, LVS, grid | no fault | both levels: router 0 violations; routing, DRC, LVS (traced), grid, placement pass | rowgroup-whole-2, top-whole-1 | met |
@@ -84,10 +84,11 @@ and reason.
 
 - Partition (route-4): 83 data pins over the 200 ps slew limit at SS, 17
   clock pins over 60 ps at TT and two port registers 0.2 ps over the port
-  skew bar. The ECO stage (`make rowgroup-eco`) mends clock slew and port skew
-  by moving clock sinks, but its first run (eco-1) sized the data nets on
-  wire-load models, because no parasitic estimate was made after the
-  incremental route started, and lost setup and hold (runs/rowgroup_eco.rst).
+  skew bar. The ECO stage (`make rowgroup-eco`) mended every clock slew and
+  port skew miss in its first run (eco-1) by moving clock sinks, but it sized
+  the data nets on wire-load models, because no parasitic estimate was made
+  after the incremental route started, and lost setup (-11.3 ps) and hold
+  (-8.4 ps) (runs/rowgroup_eco.rst).
   Sign-off therefore reads route-4; the ECO's next run estimates from the
   incremental global route first.
 - Top (top-route-1): 11 setup endpoints miss by up to 9.5 ps at SS (egress
