@@ -95,7 +95,7 @@ Bench runs are named by their ``+test=`` argument.
      - The partition owns M8 straps as its supply pins and the top joins
        them from M9. Split 1.4% partition, 1.0% top.
      - sign-off IR runs at both levels, fed at the bump points
-     - Open: at the bump points the partition drops 1.70% on VSS against its share of 1.4% (rowgroup-whole-2), and the top 1.03% on VDD and 1.19% on VSS against 1% (top-whole-1).
+     - Open: at the bump points the partition drops 1.70% on VSS against its share of 1.4% (rowgroup-whole-4), and the top 1.03% on VDD and 1.19% on VSS against 1% (top-whole-1).
    * - R11
      - Partition area and die outline did not close.
      - serious

@@ -67,3 +67,13 @@ register over 50 ps from the mean. Setup failed at SS
 behind the moved clocks), and 40 data pins stayed over 200 ps at SS with the
 worst at 342 ps. The ECO's record gives the cause. The base variant stays the
 signed-off one.
+
+rowgroup-whole-4
+----------------
+
+route-4 again, whole and with ``--record``, at 50d1288 with the bench of
+9692975. Verdict: SIGNOFF OPEN (24 passed; open ir, clocks, electrical). Every
+failing item is on the pending list: 83 data pins over 200 ps at SS, 17 clock
+pins over 60 ps at TT, two port registers 0.2 ps over the port skew bar, and
+VSS at 1.70% against 1.4%. Gatesim passes 24 of 24. Its figures are the
+partition's rows in ``runs/signoff.csv``.

@@ -17,8 +17,10 @@ scan with clock gating.
 **Status: not signed off.** The RTL is frozen (last RTL change ddf7aa6). Both
 levels are routed to GDS with no router violation: the partition in route-4
 (85e451c) and the top in top-route-1 (46d95b6, on the partition's route-4
-views). Each level has a recorded whole sign-off run, and neither passes. The
-misses stand in `signoff/pending` and below. Figures come from the runs named
+views). Each level has a recorded whole sign-off run: the partition's ends
+SIGNOFF OPEN (rowgroup-whole-4: 24 checks pass, every miss is on the pending
+list) and the top's SIGNOFF FAIL (top-whole-1). The misses stand in
+`signoff/pending` and below. Figures come from the runs named
 in the table; the records in `runs/` hold the tool's own lines.
 
 ## Targets and results
@@ -34,16 +36,16 @@ in the table; the records in `runs/` hold the tool's own lines.
 | Gate-level bench, top netlists | passes | routed top 12 of 12; synthesized top 9 of 12: with random power-up values (seed 3) tests config, mixed and ready fail the credit check | top-gatesim-1 (9692975) | **missed** |
 | Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | top-whole-1 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | top-whole-1 | met |
-| Partition cells | about 21,000 (ceiling 42,000) | 20,803 at synthesis, 24,608 routed | rowgroup-whole-2, `make cell-mix` on route-4 | met |
+| Partition cells | about 21,000 (ceiling 42,000) | 20,803 at synthesis, 24,608 routed | rowgroup-whole-4, `make cell-mix` on route-4 | met |
 | Top cells | about 17,000 (ceiling 34,000) | 37,149 at synthesis, 47,232 routed (4,118 hold buffers) | top-whole-1, `make cell-mix` on top-route-1 | **missed** |
-| Setup at SS, partition | slack at least 0 | +4.8 ps, extracted, 5% OCV, every mode | rowgroup-whole-2 (route-4) | met |
-| Hold at SS and FF, partition | slack at least 0 | +0.6 ps | rowgroup-whole-2 (route-4) | met |
+| Setup at SS, partition | slack at least 0 | +4.8 ps, extracted, 5% OCV, every mode | rowgroup-whole-4 (route-4) | met |
+| Hold at SS and FF, partition | slack at least 0 | +0.6 ps | rowgroup-whole-4 (route-4) | met |
 | Setup at SS, top | slack at least 0 | -9.5 ps, 11 endpoints (egress ready inputs to the output schedulers) | top-whole-1 | **missed** |
 | Hold at SS and FF, top | slack at least 0 | +2.0 ps | top-whole-1 | met |
 | Flat timing across both levels, every mode, SS and FF | slack at least 0 | setup +8.7 ps; hold -5.3 ps at SS and -11.8 ps at FF (egress ready inputs, against a mean that counts the partitions' registers) | `make flat-timing` on top-whole-1 and rowgroup-whole-2 | **missed** |
-| Slew and clock limits, partition | Liberty's and the SDC's | 83 data pins over 200 ps at SS, 17 clock pins over 60 ps at TT, port skew 50.2 ps (limit 50) | rowgroup-whole-2 | **missed** |
+| Slew and clock limits, partition | Liberty's and the SDC's | 83 data pins over 200 ps at SS, 17 clock pins over 60 ps at TT, port skew 50.2 ps (limit 50) | rowgroup-whole-4 | **missed** |
 | Slew and clock limits, top | Liberty's and the SDC's | 57 pins over 200 ps at SS (scan nets to the partitions), 2 clock pins at 73 ps at TT; port skew met | top-whole-1 | **missed** |
-| Routing, DRC, LVS, grid | no fault | both levels: router 0 violations; routing, DRC, LVS (traced), grid, placement pass | rowgroup-whole-2, top-whole-1 | met |
+| Routing, DRC, LVS, grid | no fault | both levels: router 0 violations; routing, DRC, LVS (traced), grid, placement pass | rowgroup-whole-4, top-whole-1 | met |
 | Partition abstract at the top | the LEF the top was built with | the routed partition's obstructions reach 0.216 um higher than the placed one's that the top was built on | top-whole-1 | **missed** |
 | Hold buffers (R12) | reported | partition 1,216; top 4,118 (3,760 after its tree) | route-4, top-route-1, top-cts-5 | reported |
 | Partition start utilization | 52% | 52.7% | place-5 | met |
@@ -52,7 +54,7 @@ in the table; the records in `runs/` hold the tool's own lines.
 | Routing layers | partition M1 to M6, top M1 to M7 | as limited; supply to M8 and M9 | routing check in both whole runs | met |
 | Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition, 12 of 483 to 484 at the top | route-4, top-place-4 | met |
 | Scan shift through every chain | passes | partition 3,914 flops in 12 chains; top with four partition copies 21,460 flops in 60 chains | `make scan-shift-rowgroup` on route-4, `make scan-shift-top` on top-route-1 | met |
-| Static IR drop at 1.25 x peak, at the bumps | at most 3% per rail over both levels (shares: partition 1.4%, top 1%, at 1.0 x peak) | partition VDD 1.04%, VSS 1.70%; top VDD 1.03%, VSS 1.19% | rowgroup-whole-2, top-whole-1 | **missed** (VSS at both levels, VDD at the top) |
+| Static IR drop at 1.25 x peak, at the bumps | at most 3% per rail over both levels (shares: partition 1.4%, top 1%, at 1.0 x peak) | partition VDD 1.04%, VSS 1.70%; top VDD 1.03%, VSS 1.19% | rowgroup-whole-4, top-whole-1 | **missed** (VSS at both levels, VDD at the top) |
 | Die | about 1.5 : 1 | 367.7 x 237 um (1.55) | top-place-3 | met |
 
 ## Using the repository
