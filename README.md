@@ -54,7 +54,7 @@ in the table; the records in `runs/` hold the tool's own lines.
 | Routing layers | partition M1 to M6, top M1 to M7 | as limited; supply to M8 and M9 | routing check in both whole runs | met |
 | Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition, 12 of 483 to 484 at the top | route-4, top-place-4 | met |
 | Scan shift through every chain | passes | partition 3,914 flops in 12 chains; top with four partition copies 21,460 flops in 60 chains | `make scan-shift-rowgroup` on route-4, `make scan-shift-top` on top-route-1 | met |
-| Static IR drop at 1.25 x peak, at the bumps | at most 3% per rail over both levels (shares: partition 1.4%, top 1%, at 1.0 x peak) | partition VDD 1.04%, VSS 1.70%; top VDD 1.03%, VSS 1.19% | rowgroup-whole-4, top-whole-1 | **missed** (VSS at both levels, VDD at the top) |
+| Static IR drop at 1.25 x peak, both levels, at the bumps | at most 3% per rail | VDD 2.60%, VSS 3.61% (the levels' worst drops added: partition VSS 2.13% at its east end, top VSS 1.49% at `u_rowgroup1`) | `make ir-report` on rowgroup-whole-4 and top-whole-1 | **VSS missed** |
 | Die | about 1.5 : 1 | 367.7 x 237 um (1.55) | top-place-3 | met |
 
 ## Using the repository
