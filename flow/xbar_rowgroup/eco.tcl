@@ -1,12 +1,7 @@
 # ECO ON THE ROUTED PARTITION
-# Mends the slew and clock misses that sign-off finds on the routed partition, on its
-# routed database, and writes 6_1_fill.odb/.sdc of the eco variant for the final
-# report and the GDS. The make target copies the base variant's 6_final.odb/.sdc here
-# as eco_input.odb/.sdc; ECO_SPEF is the base variant's extraction. Thresholds sit a
-# little inside sign-off's bars:
-#   ECO_CLOCK_SLEW_PS   register clock pins at the typical corner (sign-off: 60 ps)
-#   ECO_PORT_SKEW_PS    port registers from the mean register arrival at the slow corner (sign-off: 50 ps)
-#   ECO_SLEW_MARGIN     repair_design's slew margin, percent of the SDC's limit
+# Reads the base variant's routed database (eco_input.odb) and its extraction, and
+# writes 6_1_fill.odb of the eco variant. The ECO_* thresholds sit a little inside
+# sign-off's bars.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
 set block [ord::get_db_block]

@@ -1,17 +1,8 @@
-# PARTITION CLOCK TRUNK, BEFORE THE TREE
-# The tree builder took the four partitions' clock pins as one macro sink group and drove
-# them from buffers in the channel between partitions 1 and 2 (top-cts-3 trial): its
-# Steiner estimate crossed the partitions, which block every routing layer of the top,
-# so the real wires detour through the corridor, and the pins' arrivals spread over 62 ps
-# before that. It also delayed the whole register tree to the partitions' latest
-# register (11 delay buffers at its root).
-#
-# So the partitions get a trunk of their own, drawn here: a root in the corridor at the
-# partitions' mid-height, a driver for each pair of partitions 50 um above and below it,
-# a driver for each partition where its channel meets the corridor, and one under each
-# partition's clock pin at the west end of the channel. Every pin is then the same
-# wire length from the root. The pins leave the clock net for the tree builder, and
-# partition_trunk_tap.tcl hangs the root on the built tree after it.
+# PARTITION CLOCK TRUNK
+# Given the partitions' clock pins, the tree builder drove them across the partitions,
+# which block every routing layer, and delayed the whole register tree to the latest
+# partition register (top-cts-3). So the pins get an H trunk of their own here and
+# leave the clock net until partition_trunk_tap.tcl hangs the trunk on the built tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer [[ord::get_db] findMaster $::env(PARTITION_TRUNK_BUFFER)]
