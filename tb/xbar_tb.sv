@@ -793,14 +793,15 @@ module xbar_tb;
   task automatic power_on();
     int waited;
     logic [63:0] captured;
-    // Power-on reset with a falling edge ahead of the first clock: in simulation an
-    // asynchronous reset acts on that edge, and gate-level runs start every register at
-    // a random value, so a reset low from time 0 would leave the reset synchronizers
-    // unreset until the first clock edge
     // Design assertions stay off until the reset has reached every register: the
     // core reset register itself has no reset, so it holds its power-up value at the
     // first clock edge
     $assertoff;
+
+    // Power-on reset with a falling edge ahead of the first clock: in simulation an
+    // asynchronous reset acts on that edge, and gate-level runs start every register at
+    // a random value, so a reset low from time 0 would leave the reset synchronizers
+    // unreset until the first clock edge
     rst_n = 1'b1;
     #(period_ns / 10.0);
     rst_n = 1'b0;

@@ -111,7 +111,6 @@ dict for {pin corners} $pins {
     set orphan [$feeder getInst]
     set orphan_net [$feeder_net getNet]
     dict unset touched [$orphan_net getName]
-    dict set touched [[$upper getNet] getName] 1
     puts "eco.tcl: [$orphan getName] drives nothing now and is removed"
     odb::dbInst_destroy $orphan
     odb::dbNet_destroy $orphan_net
@@ -202,7 +201,7 @@ set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    dict set changed $name [[$inst getBBox] xMin],[[$inst getBBox] yMin]
+    dict set changed $name 1
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -217,7 +216,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco.tcl: [dict size $changed] new or resized cells"
 
-# The nets of every new, resized or moved cell are routed again
+# The nets of every new or resized cell, and every net whose pins changed, are routed again
 set nets {}
 foreach name [dict keys $changed] {
   foreach iterm [[$block findInst $name] getITerms] {
