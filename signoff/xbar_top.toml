@@ -15,6 +15,8 @@ name = "xbar_rowgroup"
 lef = "build/xbar_rowgroup/views/xbar_rowgroup.lef"
 gds = "build/xbar_rowgroup/views/xbar_rowgroup.gds"
 lib = { SS = "build/xbar_rowgroup/views/xbar_rowgroup_SS.lib", TT = "build/xbar_rowgroup/views/xbar_rowgroup_TT.lib", FF = "build/xbar_rowgroup/views/xbar_rowgroup_FF.lib" }
+# The partition's recorded whole run, which make signoff writes there
+report = "build/signoff/xbar_rowgroup/report.json"
 model = ["rtl/xbar_clock_gate.sv", "rtl/xbar_sram.sv", "rtl/xbar_mbist.sv", "rtl/xbar_desc_fifo.sv", "rtl/xbar_ingress.sv",
          "rtl/xbar_credit_return.sv", "rtl/xbar_link_scheduler.sv", "rtl/xbar_rowgroup.sv"]
 

@@ -147,6 +147,66 @@ foreach entry $gates {
     $macro $pin $registers $measured [expr {$registers - $measured}]]
 }
 
+# FAR CLOCK SINKS
+# Registers farther than CLOCK_SINK_REACH_UM (when set) from their tree buffer move to
+# a copy of that buffer at their centroid. The tree builder left the top's reset
+# synchronizer, at the die's south edge, 73 um from its leaf buffer, over the clock
+# slew limit (top-whole-1).
+if {[info exists ::env(CLOCK_SINK_REACH_UM)] && $::env(CLOCK_SINK_REACH_UM) ne ""} {
+  set reach [expr {$::env(CLOCK_SINK_REACH_UM) * $dbu}]
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq {} || ![regexp {^BUF} [[$driver getMaster] getName]] ||
+        [string match $tap_exclude [$driver getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > $reach} {
+        lappend far $sink
+        incr x $sink_x
+        incr y $sink_y
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set name "clock_reach_$copies"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink $far {
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    puts "clock_eco.tcl: $name ([[$driver getMaster] getName]) takes [llength $far] sinks of [$driver getName] beyond $::env(CLOCK_SINK_REACH_UM) um"
+    incr copies
+  }
+  if {$copies} {
+    estimate_parasitics -placement
+  }
+}
+
 # SCAN CHAIN ORDER BY CLOCK ARRIVAL
 if {[info exists ::env(SCAN_REORDER_TCL)] && $::env(SCAN_REORDER_TCL) ne ""} {
   source $::env(SCAN_REORDER_TCL)

@@ -45,6 +45,29 @@ if {!$::clock_tree_built} {
   close $stream
 }
 
+# Obstructions over the whole outline on every layer, so that the placed and the routed
+# partition give the same view and the top can be built before the partition is routed
 if {[info exists ::env(ABSTRACT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  0 0 %.3f %.3f ;" [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
+  set stream [open $::env(ABSTRACT_LEF)]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set in_obstruction 0
+  set text {}
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set in_obstruction 1
+    } elseif {[string trim $line] eq "END"} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [string match "*RECT *" $line]} {
+      set line "     $outline"
+    }
+    lappend text $line
+  }
+  set stream [open $::env(ABSTRACT_LEF) w]
+  puts -nonewline $stream [join $text "\n"]
+  close $stream
 }

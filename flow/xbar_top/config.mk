@@ -68,6 +68,16 @@ export PDN_TCL = $(TOP_PDN)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# The routed scan nets to the partitions' scan pins extracted at up to 843 ps of slew
+# where the global route's estimate passed them (top-whole-1), so repair aims inside
+# the limits.
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 20
+
+# A violation report after every pass of the detailed router, to see where it spends
+# its passes
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
+
 # PLACEMENT
 # The partitions block M1 to M8 over 44% of the die, and the placer's congestion
 # estimate counts the nets whose boxes span them as overflow there, so its
@@ -102,4 +112,5 @@ export PARTITION_TRUNK_CORRIDOR_OFFSET_UM = 2.0
 export PARTITION_TRUNK_TAP_REACH_UM = 60
 export PARTITION_MEAN_CLOCK_FILE    = $(VIEWS_DIR)/xbar_rowgroup_SS.mean_clock_ps
 export MACRO_CLOCK_TAP_EXCLUDE      = partition_clock_*
+export CLOCK_SINK_REACH_UM          = 50
 export SKIP_REPORT_METRICS    = 1
