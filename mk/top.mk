@@ -20,7 +20,7 @@ ROWGROUP_ABSTRACT_SOURCE ?= $(if $(wildcard $(ROWGROUP_VIEW_RESULTS)/6_final.odb
 ROWGROUP_VIEWS := $(VIEWS_DIR)/xbar_rowgroup.lef $(VIEWS_DIR)/xbar_rowgroup_SS.lib \
                   $(VIEWS_DIR)/xbar_rowgroup_TT.lib $(VIEWS_DIR)/xbar_rowgroup_FF.lib
 
-.PHONY: rowgroup-abstract rowgroup-views synth-top floorplan-top place-top cts-top route-top final-top \
+.PHONY: rowgroup-abstract rowgroup-views synth-top floorplan-top place-top cts-top grt-top route-top final-top \
         top-route-trial top-from-floorplan top-from-cts early-top bump-map top-clean \
         top-image top-final-image cell-mix ir-report ir-report-selftest
 
@@ -80,6 +80,10 @@ place-top: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
 cts-top: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
 	$(TOP_ORFS) cts
 	@python3 flow/lib/report_stage.py $(TOP_LOGS) 4_
+
+# Global routing alone, to judge a run before detailed routing
+grt-top: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
+	$(TOP_ORFS) grt
 
 route-top: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
 	$(TOP_ORFS) route
