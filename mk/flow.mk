@@ -65,7 +65,9 @@ rowgroup-final: $(ROWGROUP_INPUTS)
 # variant, so sign-off and the views read the base variant unless told otherwise.
 ROWGROUP_ECO_RESULTS := $(ROWGROUP_WORK)/results/asap7/xbar_rowgroup/eco
 ROWGROUP_ECO_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ROWGROUP_ORFS))
-ROWGROUP_ECO_ARGS     = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45 ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN_PS=5
+# The extraction of the partition's recorded sign-off run, one SPEF a corner
+ROWGROUP_ECO_SPEF_DIR ?= $(BUILD)/signoff/xbar_rowgroup/parasitics
+ROWGROUP_ECO_ARGS     = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45 ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN_PS=5
 
 rowgroup-eco: $(ROWGROUP_INPUTS) $(ROWGROUP_RESULTS)/6_final.odb
 	mkdir -p $(ROWGROUP_ECO_RESULTS)
@@ -74,7 +76,7 @@ rowgroup-eco: $(ROWGROUP_INPUTS) $(ROWGROUP_RESULTS)/6_final.odb
 	cp $(ROWGROUP_RESULTS)/5_route.sdc $(ROWGROUP_ECO_RESULTS)/5_route.sdc
 	$(ROWGROUP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/xbar_rowgroup/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB)' \
-	  ECO_SPEF=$(ROWGROUP_RESULTS)/6_final.spef $(ROWGROUP_ECO_ARGS)
+	  ECO_SPEF_DIR=$(ROWGROUP_ECO_SPEF_DIR) $(ROWGROUP_ECO_ARGS)
 	$(ROWGROUP_ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 $(ROWGROUP_RESULTS)/6_final.odb:

@@ -8,7 +8,11 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
-read_spef $::env(ECO_SPEF)
+
+# Sign-off's own extraction, one file a corner
+foreach {corner name} {slow SS typ TT fast FF} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+}
 
 set clock_slew_limit [expr {$::env(ECO_CLOCK_SLEW_PS) * 1e-12}]
 set port_skew_limit [expr {$::env(ECO_PORT_SKEW_PS) * 1e-12}]
@@ -179,8 +183,11 @@ foreach entry [clock_slews $clock_slew_limit] {
 }
 
 # DATA SLEWS
-# repair_design against the SDC's max_transition, less ECO_SLEW_MARGIN percent. It
-# estimates the nets that it changes from the incremental global route.
+# repair_design against the SDC's max_transition, less ECO_SLEW_MARGIN percent, on
+# parasitics from the incremental global route. With only the extraction loaded it
+# sized the nets that it changed on wire-load models (EST-0027) and lost setup and
+# hold (eco-1).
+estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 set before {}
 foreach inst [$block getInsts] {
@@ -189,7 +196,7 @@ foreach inst [$block getInsts] {
   }
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # HOLD
 # The moved clock drivers and the copies shift some registers' clocks
@@ -237,7 +244,7 @@ dict for {name net} $nets {
 }
 puts "eco.tcl: [dict size $nets] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 
 # FILL AND SUPPLY
 filler_placement $::env(FILL_CELLS)
