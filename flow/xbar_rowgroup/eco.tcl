@@ -74,7 +74,11 @@ proc clock_slews {limit} {
 }
 
 # Every edit from here on is routed again by the incremental global route
+# The routed database keeps no global route, and the incremental route and its
+# parasitic estimates need one
 remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_iterations 30 -verbose
 global_route -start_incremental
 
 # LATE PORT REGISTERS
