@@ -74,11 +74,7 @@ proc clock_slews {limit} {
 }
 
 # Every edit from here on is routed again by the incremental global route
-# The routed database keeps no global route, and the incremental route and its
-# parasitic estimates need one
 remove_fillers
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_iterations 30 -verbose
 global_route -start_incremental
 
 # LATE PORT REGISTERS
@@ -188,10 +184,10 @@ foreach entry [clock_slews $clock_slew_limit] {
 
 # DATA SLEWS
 # repair_design against the SDC's max_transition, less ECO_SLEW_MARGIN percent, on
-# parasitics from the incremental global route. With only the extraction loaded it
-# sized the nets that it changed on wire-load models (EST-0027) and lost setup and
-# hold (eco-1).
-estimate_parasitics -global_routing
+# placement parasitics. With only the extraction loaded it sized the nets that it
+# changed on wire-load models (EST-0027) and lost setup and hold (eco-1). The global
+# router skips nets that are already routed, so it gives no estimate here (EST-0005).
+estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 set before {}
 foreach inst [$block getInsts] {
