@@ -297,6 +297,12 @@ behind it is in reset: ingress words are ignored while ``fabric_ready`` is
 low, and ``out{o}_valid`` is low. A sender's first word after a reset is the
 first that its credit allows, and it is taken.
 
+At power-on the registers start at arbitrary values, so ``fabric_ready`` can
+be high until ``rst_n`` has acted as the table gives. The credit outputs are
+low in every cycle in which ``fabric_ready`` is low, from power-on too, so a
+sender that counts as above holds no credit when ``fabric_ready`` first
+rises.
+
 Row-group partition ``xbar_rowgroup``
 -------------------------------------
 

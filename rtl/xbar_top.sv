@@ -143,6 +143,8 @@ module xbar_top (
   logic [3:0][3:0][63:0]       link_data;
   logic [3:0][3:0][1:0]        link_credit;
   logic [7:0][2:0]             ingress_error;
+  logic [7:0][7:0]             rowgroup_credit;
+  logic [7:0][7:0]             rowgroup_pkt_credit;
 
   logic [3:0][7:0]             queue_write_enable;
   logic [3:0][7:0][6:0]        queue_write_address;
@@ -248,15 +250,15 @@ module xbar_top (
     .in0_bytes         (in0_bytes),
     .in0_last          (in0_last),
     .in0_sender_ready  (in0_sender_ready),
-    .in0_credit        (in0_credit),
-    .in0_pkt_credit    (in0_pkt_credit),
+    .in0_credit        (rowgroup_credit[0]),
+    .in0_pkt_credit    (rowgroup_pkt_credit[0]),
     .in1_valid         (in1_valid),
     .in1_data          (in1_data),
     .in1_bytes         (in1_bytes),
     .in1_last          (in1_last),
     .in1_sender_ready  (in1_sender_ready),
-    .in1_credit        (in1_credit),
-    .in1_pkt_credit    (in1_pkt_credit),
+    .in1_credit        (rowgroup_credit[1]),
+    .in1_pkt_credit    (rowgroup_pkt_credit[1]),
     .lnk0_valid        (link_valid[0][0]),
     .lnk0_sel          (link_sel[0][0]),
     .lnk0_data         (link_data[0][0]),
@@ -292,15 +294,15 @@ module xbar_top (
     .in0_bytes         (in2_bytes),
     .in0_last          (in2_last),
     .in0_sender_ready  (in2_sender_ready),
-    .in0_credit        (in2_credit),
-    .in0_pkt_credit    (in2_pkt_credit),
+    .in0_credit        (rowgroup_credit[2]),
+    .in0_pkt_credit    (rowgroup_pkt_credit[2]),
     .in1_valid         (in3_valid),
     .in1_data          (in3_data),
     .in1_bytes         (in3_bytes),
     .in1_last          (in3_last),
     .in1_sender_ready  (in3_sender_ready),
-    .in1_credit        (in3_credit),
-    .in1_pkt_credit    (in3_pkt_credit),
+    .in1_credit        (rowgroup_credit[3]),
+    .in1_pkt_credit    (rowgroup_pkt_credit[3]),
     .lnk0_valid        (link_valid[1][0]),
     .lnk0_sel          (link_sel[1][0]),
     .lnk0_data         (link_data[1][0]),
@@ -336,15 +338,15 @@ module xbar_top (
     .in0_bytes         (in4_bytes),
     .in0_last          (in4_last),
     .in0_sender_ready  (in4_sender_ready),
-    .in0_credit        (in4_credit),
-    .in0_pkt_credit    (in4_pkt_credit),
+    .in0_credit        (rowgroup_credit[4]),
+    .in0_pkt_credit    (rowgroup_pkt_credit[4]),
     .in1_valid         (in5_valid),
     .in1_data          (in5_data),
     .in1_bytes         (in5_bytes),
     .in1_last          (in5_last),
     .in1_sender_ready  (in5_sender_ready),
-    .in1_credit        (in5_credit),
-    .in1_pkt_credit    (in5_pkt_credit),
+    .in1_credit        (rowgroup_credit[5]),
+    .in1_pkt_credit    (rowgroup_pkt_credit[5]),
     .lnk0_valid        (link_valid[2][0]),
     .lnk0_sel          (link_sel[2][0]),
     .lnk0_data         (link_data[2][0]),
@@ -380,15 +382,15 @@ module xbar_top (
     .in0_bytes         (in6_bytes),
     .in0_last          (in6_last),
     .in0_sender_ready  (in6_sender_ready),
-    .in0_credit        (in6_credit),
-    .in0_pkt_credit    (in6_pkt_credit),
+    .in0_credit        (rowgroup_credit[6]),
+    .in0_pkt_credit    (rowgroup_pkt_credit[6]),
     .in1_valid         (in7_valid),
     .in1_data          (in7_data),
     .in1_bytes         (in7_bytes),
     .in1_last          (in7_last),
     .in1_sender_ready  (in7_sender_ready),
-    .in1_credit        (in7_credit),
-    .in1_pkt_credit    (in7_pkt_credit),
+    .in1_credit        (rowgroup_credit[7]),
+    .in1_pkt_credit    (rowgroup_pkt_credit[7]),
     .lnk0_valid        (link_valid[3][0]),
     .lnk0_sel          (link_sel[3][0]),
     .lnk0_data         (link_data[3][0]),
@@ -417,6 +419,27 @@ module xbar_top (
   );
 
   assign scan_out[59:48] = 12'd0;
+
+  // INGRESS CREDIT PORTS
+  // Until rst_n has reached them, the partitions' credit registers show their
+  // power-up values. The ports are masked with fabric_ready, so that no pulse
+  // leaves while it is low, at power-on too.
+  assign in0_credit = rowgroup_credit[0] & {8{fabric_ready}};
+  assign in0_pkt_credit = rowgroup_pkt_credit[0] & {8{fabric_ready}};
+  assign in1_credit = rowgroup_credit[1] & {8{fabric_ready}};
+  assign in1_pkt_credit = rowgroup_pkt_credit[1] & {8{fabric_ready}};
+  assign in2_credit = rowgroup_credit[2] & {8{fabric_ready}};
+  assign in2_pkt_credit = rowgroup_pkt_credit[2] & {8{fabric_ready}};
+  assign in3_credit = rowgroup_credit[3] & {8{fabric_ready}};
+  assign in3_pkt_credit = rowgroup_pkt_credit[3] & {8{fabric_ready}};
+  assign in4_credit = rowgroup_credit[4] & {8{fabric_ready}};
+  assign in4_pkt_credit = rowgroup_pkt_credit[4] & {8{fabric_ready}};
+  assign in5_credit = rowgroup_credit[5] & {8{fabric_ready}};
+  assign in5_pkt_credit = rowgroup_pkt_credit[5] & {8{fabric_ready}};
+  assign in6_credit = rowgroup_credit[6] & {8{fabric_ready}};
+  assign in6_pkt_credit = rowgroup_pkt_credit[6] & {8{fabric_ready}};
+  assign in7_credit = rowgroup_credit[7] & {8{fabric_ready}};
+  assign in7_pkt_credit = rowgroup_pkt_credit[7] & {8{fabric_ready}};
 
   // LINK RECEIVERS AND TOP QUEUES
   for (genvar k = 0; k < 4; k++) begin : g_row
