@@ -124,11 +124,11 @@ a filler word (see below)              none
 =====================================  =====================================================
 
 A word's credit never returns before the top has accepted the word. The
-top returns link credit when it reads a word from its queue, and up to three
+top returns link credit when it reads a word from its queue, and up to four
 words read that way wait in the egress register and its skid buffer. So for
 each output the word credits returned by a row group exceed the words
-delivered on that egress port by at most 131: the top queue's 128 words and
-those three.
+delivered on that egress port by at most 132: the top queue's 128 words and
+those four.
 
 Malformed packets
 ~~~~~~~~~~~~~~~~~

@@ -74,9 +74,12 @@ Top
   no descriptor FIFO. It reads the next header in the cycle after the last
   word of the current packet. Each read returns one link credit to the
   partition.
-- The egress register has a skid buffer of two words, because a fall of
-  ``out{o}_ready`` finds two reads already issued (R9). ``out{o}_ready``
-  reaches only flops.
+- The egress register has a skid buffer of three words. A fall of
+  ``out{o}_ready`` finds two reads already issued (R9), and the egress frees
+  a read slot only in the cycle after a word leaves, so ``out{o}_ready``
+  reaches only the egress flops and never the output scheduler's read
+  decision. It arrives 450 ps into the cycle, which leaves too little for
+  the scheduler (top-whole-1 missed setup by 9.5 ps on that path).
 - One configuration unit serves all outputs. It also counts the error pulses
   that the partitions send for malformed packets.
 - The TAP, in the ``tck`` domain, starts memory BIST and reads its status.

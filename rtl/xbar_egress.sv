@@ -1,4 +1,4 @@
-// Egress port: output register with a two-word skid buffer and the answer path of configuration packets.
+// Egress port: output register with a three-word skid buffer and the answer path of configuration packets.
 module xbar_egress (
   input  logic        clk,
   input  logic        core_reset,
@@ -23,7 +23,9 @@ module xbar_egress (
   input  logic        out_ready
 );
 
-  logic [1:0]       reserved_q;          // words held or in flight, at most three
+  localparam int SKID_WORDS = 3;
+
+  logic [2:0]       reserved_q;          // words held or in flight, at most four
   logic             departure;
   logic             config_packet_q;
   logic             arrival_config;
@@ -34,14 +36,15 @@ module xbar_egress (
   logic             header_release;
   logic             load;
 
-  logic [1:0]       skid_count_q;
-  logic [1:0][63:0] skid_data_q;
-  logic [1:0]       skid_header_q;
-  logic [1:0]       skid_last_q;
-  logic [1:0][2:0]  skid_bytes_q;
-  logic [1:0]       skid_config_q;
-  logic             skid_push;
-  logic             skid_pop;
+  logic [1:0]                  skid_count_q;
+  logic [SKID_WORDS-1:0][63:0] skid_data_q;
+  logic [SKID_WORDS-1:0]       skid_header_q;
+  logic [SKID_WORDS-1:0]       skid_last_q;
+  logic [SKID_WORDS-1:0][2:0]  skid_bytes_q;
+  logic [SKID_WORDS-1:0]       skid_config_q;
+  logic                        skid_push;
+  logic                        skid_pop;
+  logic [1:0]                  skid_write_index;
 
   logic [63:0]      load_data;
   logic             load_header;
@@ -51,15 +54,18 @@ module xbar_egress (
 
   // SLOTS
   // The read for a word is issued two cycles before the word arrives, so a
-  // slot is taken at the read and given back when the word leaves the port.
+  // slot is taken at the read and given back in the cycle after the word
+  // leaves the port. Room therefore depends on flops only, and out_ready
+  // never reaches the output scheduler. Four slots keep the port busy in
+  // every cycle.
   assign departure = out_valid & out_ready;
-  assign room = (reserved_q != 2'd3) | departure;
+  assign room = reserved_q != 3'd4;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      reserved_q <= 2'd0;
+      reserved_q <= 3'd0;
     end else begin
-      reserved_q <= reserved_q + 2'(read_issued) - 2'(departure);
+      reserved_q <= reserved_q + 3'(read_issued) - 3'(departure);
     end
   end
 
@@ -151,27 +157,22 @@ module xbar_egress (
     end
   end
 
+  assign skid_write_index = skid_count_q - 2'(skid_pop);
+
   always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      skid_data_q[0] <= skid_data_q[1];
-      skid_header_q[0] <= skid_header_q[1];
-      skid_last_q[0] <= skid_last_q[1];
-      skid_bytes_q[0] <= skid_bytes_q[1];
-      skid_config_q[0] <= skid_config_q[1];
-    end
-    if (skid_push) begin
-      if (skid_count_q - 2'(skid_pop) == 2'd0) begin
-        skid_data_q[0] <= arrival_data;
-        skid_header_q[0] <= arrival_header;
-        skid_last_q[0] <= arrival_last;
-        skid_bytes_q[0] <= arrival_bytes;
-        skid_config_q[0] <= arrival_config;
-      end else begin
-        skid_data_q[1] <= arrival_data;
-        skid_header_q[1] <= arrival_header;
-        skid_last_q[1] <= arrival_last;
-        skid_bytes_q[1] <= arrival_bytes;
-        skid_config_q[1] <= arrival_config;
+    for (int slot = 0; slot < SKID_WORDS; slot++) begin
+      if (skid_push && skid_write_index == 2'(slot)) begin
+        skid_data_q[slot] <= arrival_data;
+        skid_header_q[slot] <= arrival_header;
+        skid_last_q[slot] <= arrival_last;
+        skid_bytes_q[slot] <= arrival_bytes;
+        skid_config_q[slot] <= arrival_config;
+      end else if (skid_pop && slot < SKID_WORDS - 1) begin
+        skid_data_q[slot] <= skid_data_q[slot + 1];
+        skid_header_q[slot] <= skid_header_q[slot + 1];
+        skid_last_q[slot] <= skid_last_q[slot + 1];
+        skid_bytes_q[slot] <= skid_bytes_q[slot + 1];
+        skid_config_q[slot] <= skid_config_q[slot + 1];
       end
     end
   end
@@ -179,7 +180,7 @@ module xbar_egress (
   // ASSERTIONS
   always @(posedge clk) begin
     if (!core_reset) begin
-      assert (!skid_push || skid_count_q != 2'd2 || skid_pop)
+      assert (!skid_push || skid_count_q != 2'(SKID_WORDS) || skid_pop)
         else $error("egress skid buffer overflow");
       assert (!read_issued || room)
         else $error("egress read issued without room");

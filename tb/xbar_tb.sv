@@ -65,7 +65,7 @@ module xbar_tb;
   // input 0 gets at least 40% of its row group's share, so a 189-word packet behind a full top queue
   // leaves within (128 + 189 / 0.4) / 0.18 = 3,340 cycles; the bound adds one deficit round.
   localparam int LONG_BOUND = 4000;
-  localparam int EGRESS_WORDS = 3;
+  localparam int EGRESS_WORDS = 4;
   localparam int FLOW_PACKETS = 12;          // back-to-back packets of each lone flow
   localparam int SHARE_SETTLE = 300;
   localparam int SHARE_WINDOW = 2000;
@@ -571,7 +571,7 @@ module xbar_tb;
   endfunction
 
   // Word credits come back only for words that the top has taken. Besides the top queue, words that
-  // the egress stage has read but not yet sent (its register and two-word skid buffer) count here.
+  // the egress stage has read but not yet sent (its register and three-word skid buffer) count here.
   function automatic void check_credit_bound();
     longint held;
     for (int group = 0; group < PORTS / 2; group++) begin
