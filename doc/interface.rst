@@ -36,12 +36,12 @@ Port                              Dir    Width    Meaning
 ``tdo``                           out    1        TAP data out, changes on the falling edge of ``tck``
 ``scan_en``                       in     1        scan shift enable, 0 in functional operation
 ``test_mode``                     in     1        scan test mode, 0 in functional operation
-``scan_in``                       in     60       scan chain inputs
-``scan_out``                      out    60       scan chain outputs
+``scan_in``                       in     62       scan chain inputs
+``scan_out``                      out    62       scan chain outputs
 ================================  =====  =======  ============================================
 
 ``scan_in`` and ``scan_out`` bits ``12k`` to ``12k+11`` belong to row-group
-partition ``k`` (k = 0 to 3), and bits 48 to 59 to the top. The chains exist
+partition ``k`` (k = 0 to 3), and bits 48 to 61 to the top. The chains exist
 only in the netlist after scan insertion. In the RTL ``scan_out`` is tied low.
 
 Packet format

@@ -210,9 +210,11 @@ Test
 
 - Full scan. The flow swaps flops for ``SDFH`` scan flops and stitches the
   chains by location with the project's own script. Each partition has 12
-  chains and the top 12 more, 60 in all. At 12 descriptor entries a
+  chains and the top 14 more, 62 in all. At 12 descriptor entries a
   partition holds about 5,200 flops, or 433 per chain, under the limit of 500
-  (R13). The TAP and the synchronizer into ``tck`` are not scanned.
+  (R13). The top holds 6,372 flops since its skid buffers grew to three words,
+  or 455 per chain in 14 chains; 12 chains would hold 531. The TAP and the
+  synchronizer into ``tck`` are not scanned.
 - Once the clock tree is built, each chain keeps its flops but is reordered by
   clock net, latest arrival first, so that a shift link rarely launches
   earlier than it captures. Most hold buffers on scan links between gated

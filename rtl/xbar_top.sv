@@ -114,8 +114,8 @@ module xbar_top (
   // SCAN
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [59:0] scan_in,
-  output logic [59:0] scan_out
+  input  logic [61:0] scan_in,
+  output logic [61:0] scan_out
 );
 
   localparam int DESC_ENTRIES = 5;    // default of xbar_rowgroup, reported in PARAMETERS
@@ -418,7 +418,7 @@ module xbar_top (
     .scan_out          (scan_out[47:36])
   );
 
-  assign scan_out[59:48] = 12'd0;
+  assign scan_out[61:48] = 14'd0;
 
   // INGRESS CREDIT PORTS
   // Until rst_n has reached them, the partitions' credit registers show their

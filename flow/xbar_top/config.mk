@@ -100,6 +100,8 @@ export SCAN_CHAIN_OFFSET      = 48
 # (top-cts-1). The partitions' clock pins count with the insertion delay that their
 # views give.
 include $(FLOW_LIB_DIR)/clock_and_scan.mk
+# 6,372 flops since the three-word egress skid buffers: 531 a chain in 12
+export SCAN_CHAINS = 14
 # A macro clock gate hangs on a tap within this distance where there is one (top-cts-2:
 # gates hung on taps 160 um away arrived 170 ps after their registers)
 export MACRO_CLOCK_TAP_REACH_UM = 40

@@ -49,8 +49,8 @@ module xcheck_tb #(
   logic             tdo;
   logic             scan_en;
   logic             test_mode;
-  logic [59:0]      scan_in;
-  logic [59:0]      scan_out;
+  logic [61:0]      scan_in;
+  logic [61:0]      scan_out;
 
   `include "xbar_top_instance.svh"
 
