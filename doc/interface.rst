@@ -36,12 +36,12 @@ Port                              Dir    Width    Meaning
 ``tdo``                           out    1        TAP data out, changes on the falling edge of ``tck``
 ``scan_en``                       in     1        scan shift enable, 0 in functional operation
 ``test_mode``                     in     1        scan test mode, 0 in functional operation
-``scan_in``                       in     60       scan chain inputs
-``scan_out``                      out    60       scan chain outputs
+``scan_in``                       in     62       scan chain inputs
+``scan_out``                      out    62       scan chain outputs
 ================================  =====  =======  ============================================
 
 ``scan_in`` and ``scan_out`` bits ``12k`` to ``12k+11`` belong to row-group
-partition ``k`` (k = 0 to 3), and bits 48 to 59 to the top. The chains exist
+partition ``k`` (k = 0 to 3), and bits 48 to 61 to the top. The chains exist
 only in the netlist after scan insertion. In the RTL ``scan_out`` is tied low.
 
 Packet format
@@ -124,11 +124,11 @@ a filler word (see below)              none
 =====================================  =====================================================
 
 A word's credit never returns before the top has accepted the word. The
-top returns link credit when it reads a word from its queue, and up to three
+top returns link credit when it reads a word from its queue, and up to four
 words read that way wait in the egress register and its skid buffer. So for
 each output the word credits returned by a row group exceed the words
-delivered on that egress port by at most 131: the top queue's 128 words and
-those three.
+delivered on that egress port by at most 132: the top queue's 128 words and
+those four.
 
 Malformed packets
 ~~~~~~~~~~~~~~~~~

@@ -166,9 +166,12 @@ Top
   no descriptor FIFO. It reads the next header in the cycle after the last
   word of the current packet. Each read returns one link credit to the
   partition.
-- The egress register has a skid buffer of two words, because a fall of
-  ``out{o}_ready`` finds two reads already issued (R9). ``out{o}_ready``
-  reaches only flops.
+- The egress register has a skid buffer of three words. A fall of
+  ``out{o}_ready`` finds two reads already issued (R9), and the egress frees
+  a read slot only in the cycle after a word leaves, so ``out{o}_ready``
+  reaches only the egress flops and never the output scheduler's read
+  decision. It arrives 450 ps into the cycle, which leaves too little for
+  the scheduler (top-whole-1 missed setup by 9.5 ps on that path).
 - One configuration unit serves all outputs. It also counts the error pulses
   that the partitions send for malformed packets.
 - The TAP, in the ``tck`` domain, starts memory BIST and reads its status.
@@ -299,9 +302,11 @@ Test
 
 - Full scan. The flow swaps flops for ``SDFH`` scan flops and stitches the
   chains by location with the project's own script. Each partition has 12
-  chains and the top 12 more, 60 in all. At 12 descriptor entries a
+  chains and the top 14 more, 62 in all. At 12 descriptor entries a
   partition holds about 5,200 flops, or 433 per chain, under the limit of 500
-  (R13). The TAP and the synchronizer into ``tck`` are not scanned.
+  (R13). The top holds 6,372 flops since its skid buffers grew to three words,
+  or 455 per chain in 14 chains; 12 chains would hold 531. The TAP and the
+  synchronizer into ``tck`` are not scanned.
 - Once the clock tree is built, each chain keeps its flops but is reordered by
   clock net, latest arrival first, so that a shift link rarely launches
   earlier than it captures. Most hold buffers on scan links between gated
