@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan's review findings are listed below, each as a failing case with the
-fix that the design took. A second review of the plan added cases S1 to S3.
+fix that the design took. A second review of the plan added cases S1 to S5.
 The last two columns name the test or run that covers each row and its state.
 Bench runs are named by their ``+test=`` argument.
 
@@ -95,7 +95,7 @@ Bench runs are named by their ``+test=`` argument.
      - The partition owns M8 straps as its supply pins and the top joins
        them from M9. Split 1.4% partition, 1.0% top.
      - sign-off IR runs at both levels, fed at the bump points
-     - Open: at the bump points the partition drops 1.70% on VSS against its share of 1.4% (rowgroup-whole-4), and the top 1.03% on VDD and 1.19% on VSS against 1% (top-whole-1).
+     - Met at the bump points with the checkerboard of S4: partition 0.51% and 0.50% against 1.4% (ir_rowgroup_1), top 0.81% and 0.85% against 1% (ir_top_3), both levels 1.68% at most at 1.25 times peak (ir_report_1).
    * - R11
      - Partition area and die outline did not close.
      - serious
@@ -143,3 +143,40 @@ Bench runs are named by their ``+test=`` argument.
        fall of ``fabric_ready``, and its first word afterwards to be a header.
      - ``reset`` run with a sender that was mid-packet
      - Met on RTL.
+   * - S4
+     - With the rails alternating by column, each rail has a column every
+       100 um, and no offset puts both rails near both ends of the 233.7 um
+       partition. At 9.4 um the partition's east end lies 76.3 um from the
+       last VSS pad and drops 1.70% (share 1.4%), the top drops 1.19% on VSS
+       at ``u_rowgroup1`` (share 1.0%), and both levels 3.61% at 1.25 times
+       peak (limit 3%).
+     - serious
+     - The rails alternate along both axes. Every column carries both rails,
+       one from its pad and one down the top's M9 from the next band, so
+       each partition is fed with both rails every 50 um and its ends lie at
+       most 26.3 um from a pad. The partition is signed off with the pad
+       footprints of all five columns for both rails, the same set in every
+       band.
+     - sign-off IR runs of both levels at the new feed points (ir_rowgroup_1,
+       ir_top_1), ``make ir-report`` on them
+     - Met at the bump points: partition 0.51% (VDD) and 0.50% (VSS),
+       top 0.81% and 0.85%, both levels 1.66% and 1.68% at 1.25 times peak
+       (ir_rowgroup_1, ir_top_3, ir_report_1).
+   * - S5
+     - A header with ``dest`` 9 to 15 is dropped, but it has used credit on
+       one of its input's eight queues. Unless the interface names that
+       queue, a sender can charge it to one index while the fabric returns
+       the credit on another. Every such packet then takes credit from one
+       count and adds it to the other, so one queue's sender stalls and the
+       other's overruns its queue.
+     - moderate
+     - The charge index of such a packet is ``dest mod 8``, as the interface
+       states. The ingress takes ``dest[2:0]`` as the queue of every header
+       other than ``dest`` 8, drops the packet up to ``last`` and returns
+       its word and descriptor credit on that index. Only the partition
+       sees these packets, so the output schedulers never do.
+     - ``malformed`` run: dropped packets with ``dest`` 9 to 15 on queues 1
+       to 7 of every input, on an idle queue and behind a stored packet,
+       then the check that all credit has returned
+     - Met on RTL (rowgroup-whole-4) and on the routed netlists of both
+       levels (rowgroup-gatesim-1, top-gatesim-1).

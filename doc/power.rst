@@ -53,48 +53,70 @@ Top region          251.690   0         116.010   237.0
 Bump map
 --------
 
-The bumps are 16 um pads on a 50 um grid. There is one row at the centre of
-each partition band (y = 50, 100, 150 and 200 um) and the columns alternate
-VDD and VSS, starting with VDD at x = 9.4 um, so every partition copy sees
-the same pattern. Eight columns fit in the die (x = 9.4 to 359.4 um), which
-gives 16 bumps of each rail. The hand-off file is ``build/power/bump_map.csv``
-(net, x, y and size of each bump, in die coordinates), written by
-``make bump-map``.
+The bumps are 16 um pads on a 50 um grid, with one row at the centre of each
+partition band (y = 50, 100, 150 and 200 um). Eight columns fit in the die,
+at x = 9.4 to 359.4 um. An offset of 9.7 um is the largest that keeps the
+eighth column inside the die, and 9.4 um keeps 0.3 um of margin. The rails
+alternate along both axes: the pad in column i and row j, counted from the
+south-west corner from 0, is VDD when i + j is even and VSS otherwise. Each
+rail has 16 pads.
 
-A pad feeds a level only where it lies over that level's region, so each end
-of a region is served by the nearest pad edge of each rail:
+=================  ========  ============================  ============================
+Band               Row y     VDD pads (x, um)              VSS pads (x, um)
+=================  ========  ============================  ============================
+``u_rowgroup0``    200       59.4, 159.4, 259.4, 359.4     9.4, 109.4, 209.4, 309.4
+``u_rowgroup1``    150       9.4, 109.4, 209.4, 309.4      59.4, 159.4, 259.4, 359.4
+``u_rowgroup2``    100       59.4, 159.4, 259.4, 359.4     9.4, 109.4, 209.4, 309.4
+``u_rowgroup3``    50        9.4, 109.4, 209.4, 309.4      59.4, 159.4, 259.4, 359.4
+=================  ========  ============================  ============================
 
-=========  =====  =========  =====================  =====================
-Region     Rail   Columns    West end to pad (um)   East end to pad (um)
-=========  =====  =========  =====================  =====================
-Partition  VDD    3          0                      26.3
-Partition  VSS    2          41.4                   76.3
-Top        VDD    1          57.7                   50.3
-Top        VSS    2          7.7                    0.3
-=========  =====  =========  =====================  =====================
+The hand-off file is ``build/power/bump_map.csv`` (net, x, y and size of
+each pad, in die coordinates), written by ``make bump-map``.
 
-The plan asked for a column of each rail within about 30 um of both ends of
-every region. With alternating columns that cannot hold at an end that lies
-near the die edge: the outer column there belongs to one rail, and the other
-rail's nearest column is 50 um further in. A current that flows to a region
-end over a distance c from the last feed drops j c^2 r / 2, against
-j L^2 r / 8 between two feeds L apart, so an end no more than 42 um from a
-pad edge costs no more than the middle of a region, whose same-rail pads are
-84 um apart edge to edge. Each level can afford a longer end: about 54 um at
-the partition and 44 um at the top, from the drops below. The x offset of
-9.4 um makes the longest end distance, taken as a share of its level's
-allowance, as small as it can be (1.41 at the partition's east end, where VSS
-has only two columns, and 1.31 at the top's west end for VDD). The partition
-width decides this: at 233.658 um one rail has only two columns over the
-partition, whatever the offset.
+We first alternated the rails by column only, with VDD in every row at
+x = 9.4, 109.4, 209.4 and 309.4 um. Each rail then had a column every 100 um,
+and on a partition 233.7 um wide no offset puts both rails near both ends. At
+9.4 um VSS had two columns over the partition, and its east end lay 76.3 um
+from the last VSS pad. A drop grows with the square of such a reach, and the
+reach between columns of one rail set the worst drop at both levels (see
+Results).
 
-The partition's feed points are the points of its M8 straps under the pads
-above it, 2 um apart along each strap, in the partition's own coordinates.
-The top's feed points are the points of its M9 straps under the pads, 2 um
-apart along each strap.
-``make bump-map`` writes both into ``signoff/xbar_rowgroup_sources.toml`` and
-``signoff/xbar_top_sources.toml`` from the grids in the floorplan databases,
-and checks that the partitions stand where the bump map places them.
+With the checkerboard every column carries both rails. In each band one rail
+has its pad in the column, and the other comes down the top's M9 straps from
+the pads of the bands to the north and south, 50 um away. So every partition
+is fed with both rails at each of the five columns over it, 50 um apart, and
+the top's region with both rails at each of its three columns:
+
+=========  ========  =======================  =======================
+Region     Columns   West end to pad (um)     East end to pad (um)
+=========  ========  =======================  =======================
+Partition  5         0                        26.3
+Top        3         7.7                      0.3
+=========  ========  =======================  =======================
+
+The figures hold for both rails, and the edges of the pads are 34 um apart
+along a row. The bands now differ in which rail has the pad in a column, and
+the northmost and southmost bands get the other rail from one side only.
+
+Feed points
+~~~~~~~~~~~
+
+The partition's feed points are the points of its M8 straps under the
+footprint of every pad above it, for both rails, 2 um apart along each strap,
+in the partition's own coordinates. The rail that has no pad in a column
+enters the same straps over the whole column, through the V8 arrays under the
+top's M9, so the pad's footprint is the smaller of the two entries and serves
+both rails. That set is the same in every band, and it is the one that the
+partition is signed off with. ``bump_map.py`` works it out for each of the
+four bands and keeps the points that all four share (525 per rail): the
+bands' offsets from the pad rows differ by a few nanometres, and the
+southmost band's footprint holds one VDD strap fewer at its edge.
+
+The top's feed points are the points of its M9 straps under each pad, 2 um
+apart along each strap. ``make bump-map`` writes both sets into
+``signoff/xbar_rowgroup_sources.toml`` and ``signoff/xbar_top_sources.toml``
+from the grids in the floorplan databases, and checks that the partitions
+stand where the bump map places them.
 
 Currents
 --------
@@ -103,19 +125,18 @@ The requirements give 2.5 mW for each macro at the peak workload. The
 macros have no power model, so every figure below that uses this value is an
 estimate.
 
-===========  ======  ============  ==============  ===========
-Level        Macros  Macro power   Logic (plan)    Per rail
-===========  ======  ============  ==============  ===========
-Partition    8       20 mW         25 mW           64 mA
-Top region   32      80 mW         25 mW           150 mA
-Die                                                406 mA
-===========  ======  ============  ==============  ===========
+=========  ======  ============  ==================  ===========
+Level      Macros  Macro power   Sign-off power      Per rail
+=========  ======  ============  ==================  ===========
+Partition  8       20 mW         31.2 mW             44 mA
+Die        64      160 mW        232.9 mW            333 mA
+=========  ======  ============  ==================  ===========
 
-Over the partition's width the current is about 0.27 mA per um. VDD has
-three columns over the partition, each spreading about 21 mA, and VSS two,
-each spreading about 32 mA, most of it along M8. The
-top's bumps carry both levels: each of the 16 bumps of a rail takes about
-25 mA.
+The power is that of the sign-off runs on the workload (rowgroup-whole-4 for
+the partition, top-whole-1 for the die, which counts each partition at its
+own run's power). Over the partition's width the current is about
+0.19 mA per um and rail, or about 9 mA for each 50 um column. Each pad
+carries about 21 mA.
 
 Memory BIST issues one macro operation every other cycle, which is no more
 than the macros' access rate at the peak workload, so BIST stays within the
@@ -139,12 +160,17 @@ M8     horizontal  0.48        1.04        46.2%           supply pins, sideways
   alone. Only M6 and M8 run horizontally over the macro row.
 - M8 takes the sideways current. With 46.2% of M8 for each rail the strip
   is 20.0 um of metal per rail, or 0.020 ohm per um at 0.401 ohm a square.
-  At the plan's 45 mW, 53.6 um from a partition end to a pad drops
-  0.27 mA/um x 53.6^2 x 0.020 / 2 = 7.8 mV (1.1%), and the 84 um between
-  pads 4.7 mV. The 76.3 um from the east end to the last VSS pad drops
-  16 mV, over the partition's 9.8 mV, unless the logic draws less than the
-  plan's estimate. The straps are 0.48 um wide, the widest that
-  keeps the 40 nm spacing, so the share is the largest that M8 allows.
+  A reach c from the end of a region to a pad drops j c^2 r / 2, and a gap L
+  between pads j L^2 r / 8. At 0.19 mA per um the old east end
+  (c = 76.3 um) gives 11 mV, against 11.9 mV measured there in
+  rowgroup-whole-4, and the old 84 um gap between pads of one rail gives
+  3.4 mV. The other 3 to 4 mV of the measured drop appears within a few um
+  of a pad, in the vias and the lower grid.
+- With the checkerboard the east end is 26.3 um from a pad, which gives
+  1.3 mV, and the 34 um gaps give 0.6 mV. The vias and the lower grid then
+  set most of the drop.
+- The straps are 0.48 um wide, the widest that keeps the 40 nm spacing, so
+  the share is the largest that M8 allows.
 - The pads cover 16 of the partition's 43.2 um, so M7 spreads the feed to
   the straps outside them. At 20% per rail M7 drops about 1.2 mV over the
   13.6 um from a pad's edge to the partition's edge.
@@ -155,11 +181,8 @@ M8     horizontal  0.48        1.04        46.2%           supply pins, sideways
 - The macros' supply pins are M4 bars across the whole macro. The M5 straps
   over the macros meet them (a macro grid with only ``add_pdn_connect``).
 - The V6 arrays use a cut pitch of 0.078 um, since pdngen's default leaves
-  34 nm between cuts and the kit's deck wants 45 nm. The kit's deck, run on
-  two windows of the top's grid (which has the same via rules and widths),
-  found only rules that stock blocks break too: M8 and M9 spacing by edge
-  length, and the via-to-strap width rule under wide straps. The partition's
-  grid has not been through the deck yet.
+  34 nm between cuts and the kit's deck wants 45 nm. Sign-off's DRC passes
+  on the grids of both levels (rowgroup-whole-4, top-whole-1).
 
 Top grid
 --------
@@ -180,17 +203,18 @@ M9     vertical    0.48        1.04        46.2%           whole die, bumps, par
 - M8 fills the top's region, the corridor, the west margin and the channels,
   and stops at the partitions, whose M8 pins M9 meets through V8 (a macro
   grid with only ``add_pdn_connect``, cut pitch 0.114 um).
+- Over a partition M9 is the top's only metal. With the checkerboard it
+  carries the rail that has no pad in a band from the pads 50 um north and
+  south, about 9 mA for each column of a partition. M9 and the partition's
+  M8 then form one mesh over the partition, and the top's M8 in the
+  channels joins the M9 straps of a column across its width.
 - The 1,056 link wires cross the top's macro field on M5 to M7. An M7 strap
   pair every 5.4 um takes 19 of the 84 M7 tracks there, so 77% of M7 (about
   1,400 tracks across the top's region) is left to the links' vertical runs.
 - A macro draws 3.6 mA through its M4 bars, three times the current per area
   of the logic. With the platform's M5 pitch (5.4 um) and M7 straps every
   10.8 um, the top's macros dropped 25 mV at the plan's power. Halving both
-  pitches brought the top to the figures below.
-- The top's region has one VDD column, 57.7 um from its west end and
-  50.3 um from the die's east edge. At the plan's density (0.26 mA per um of
-  a 50 um band) 46.2% of M8 gives 0.26 mA/um x 57.7^2 x 0.017 / 2 = 7.4 mV
-  at the west end, which is above the top's 7.0 mV.
+  pitches brought them within the top's share.
 - Each feed point is a square of its strap's width. One point per strap at
   the row's centre crowded the current near it and read 27 mV on VDD, so the
   points stand 2 um apart over the whole 16 um of each pad, as the pad's V9
@@ -208,47 +232,65 @@ at the peak workload the levels share 2.4%:
   partitions' M8 pins.
 
 These are the ``ir_drop_pct`` limits of the two levels. Sign-off analyses
-each level at the power of the workload run. ``flow/power/ir_report.py``
-reads the voltage files of both levels (sign-off's ``ir`` folders, or its
-own solution of a database at a given power), scales the worst drop of each
-rail by 1.25, gives its instance and location, adds the levels and fails
-above 3%.
+each level at the power of the workload run.
 
-Estimates
----------
+The levels meet at the V8 arrays between the top's M9 and the partition's M8
+pins. The partition's analysis starts at its feed points on M8 and covers M8,
+M7, M6, M5 and the rails. The top's analysis covers the pads, M9, V8 and its
+own region's whole grid. It sees a partition only through its abstract: the
+M8 pins and one current for the whole partition, which the solver reports as
+one node at the partition's centre (x = 126.861 um). The drop at that node
+grows with the distance from the centre to the nearest pad of the rail in
+the band (17.5 um or 32.5 um), so the top's figure includes current carried
+along the partition's M8 pins, which the partition's analysis counts as
+well. The sum over the levels counts that stretch twice. We leave it so,
+because it errs on the safe side.
 
-The figures below come from ``flow/power/ir_report.py`` solving placed
-databases, with the plan's logic power (25 mW at each level) spread over the
-cells by area, 2.5 mW for each macro and 45 mW for each partition at the
-top. They are estimates until sign-off gives the workload's power. The share
-is of 0.70 V, with the level's limit in brackets. The partition's figures
-come from a test floorplan of its size (233.658 x 43.2 um of rows, the same
-grid and feed points, the macros in one row and the cells spread evenly).
+``flow/power/ir_report.py`` reads the voltage files of both levels
+(sign-off's ``ir`` folders, or its own solution of a database at a given
+power), scales the worst drop of each rail by 1.25, gives its instance and
+location, adds the levels and fails above 3%.
 
-=========  =====  ===========  ============  ===================================
-Level      Rail   At 1.0 (mV)  Share (%)     Worst instance and place (um)
-=========  =====  ===========  ============  ===================================
-Partition  VDD    7.79         1.11 (1.4)    cell near the west end
-Partition  VSS    14.5         2.07 (1.4)    cell near the east end
-Top        VDD    6.75         0.96 (1.0)    macro of row group 0 (258.4, 101.2)
-Top        VSS    11.88        1.70 (1.0)    ``u_rowgroup2`` (127.6, 98.9)
-=========  =====  ===========  ============  ===================================
+Results
+-------
 
-- VDD over both levels at 1.25 times this power is 18.2 mV, or 2.60%, within
-  the 3%. VSS is 33.0 mV, or 4.71%.
-- The partition's VSS has two columns over it at this width, and its east
-  end lies 76.3 um from the last VSS pad, so at the plan's logic power it
-  drops 48% more than its share. A partition width a little over 50 m - 14 um
-  (for example 237 um), so that the pads at both ends overlap it, would give
-  each rail a pad within about 42 um of each end.
-- At the top, PSM draws a hardened block's current evenly from every via on
-  its pins. The partitions' M8 pins span their whole width, so the top's
-  analysis carries their current sideways again, through the top's M8 in the
-  channels, which the partition's own analysis already counts; that is the
-  top's VSS figure. Giving the partition M8 pins only under the bump columns
-  (its feed points) would make both levels count the same path once.
-- The partition's figures come from the test floorplan because the
-  partition's first floorplans had their core at the die's south edge, where
-  pdngen removes the vias of the bottom VSS rail and cuts that rail's cells
-  off. The partition is now one row taller at each edge, which keeps them;
-  its placed database with that change has not been solved here yet.
+Both levels were analysed by sign-off on their routed databases (route-4 for
+the partition, top-route-1 for the top), with the workload's power, fed at
+the bump points. The figures use 2.5 mW for each register file and their
+typical timing view, so they are estimates. The share is of 0.70 V at 1.0
+times peak, against the level's limit.
+
+=========  =====  ===============================  ===============================
+Level      Rail   Columns by rail (whole runs)     Checkerboard (ir runs)
+=========  =====  ===============================  ===============================
+Partition  VDD    7.31 mV, 1.04% (limit 1.4)       3.57 mV, 0.51%
+Partition  VSS    11.91 mV, 1.70% (limit 1.4)      3.48 mV, 0.50%
+Top        VDD    7.24 mV, 1.03% (limit 1.0)       5.70 mV, 0.81%
+Top        VSS    8.32 mV, 1.19% (limit 1.0)       5.92 mV, 0.85%
+=========  =====  ===============================  ===============================
+
+The whole runs are rowgroup-whole-4 and top-whole-1, and the checkerboard's
+are ir_rowgroup_1 and ir_top_3. Over both levels at 1.25 times peak,
+``make ir-report`` gives VDD 1.66% and VSS 1.68% against 3% (ir_report_1),
+where the columns gave 2.60% and 3.61%.
+
+==========  =====  ===========  ===================================================================
+Level       Rail   At 1.25      Worst instance and place (um, from the level's origin)
+==========  =====  ===========  ===================================================================
+Partition   VDD    4.47 mV      ``delaybuf_10_clk`` (49.95, 16.74)
+Partition   VSS    4.35 mV      ``clkbuf_1_0_0_clk`` (49.95, 28.89)
+Top         VDD    7.12 mV      ``g_row[2].g_link[0].g_queue[0].u_queue.u_macro`` (305.932, 200.544)
+Top         VSS    7.40 mV      ``g_row[2].g_link[3].g_queue[0].u_queue.u_macro`` (305.932, 51.12)
+==========  =====  ===========  ===================================================================
+
+- The partition's east end now reads 2.8 mV. Its worst place lies under the
+  pads at x = 49.4 um, among the first buffers of the clock tree, which read
+  7.3 mV midway between VDD pads before. The vias and the lower grid now set
+  its drop.
+- The top's worst places are macros in the northmost and southmost bands
+  under the column at x = 309.4 um. There the rail that has no pad in the
+  band comes down M9 from one side only. The partitions' nodes read 1.2 to
+  1.9 mV where their band's pad of the rail is 17.5 um from the centre, and
+  up to 5.6 mV where it is 32.5 um away.
+- No grid was changed. The top's margin is 1.1 mV on VSS, and the sum counts
+  the partition's M8 between its nearest pad and its centre twice.

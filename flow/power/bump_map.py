@@ -19,12 +19,14 @@ DIE_WIDTH = 367.7
 DIE_HEIGHT = 237.0
 
 # BUMPS
+# The rails alternate along both axes, so every column carries both rails and the
+# top's M9 brings the rail that has no pad in a band from the pads 50 um north and south
 BUMP_PITCH = 50.0
 BUMP_SIZE = 16.0
-BUMP_X_OFFSET = 9.4                # x of the first column
+BUMP_X_OFFSET = 9.4                # x of the first column; eight columns fit up to 9.7
 BUMP_Y_OFFSET = 50.0               # y of the southmost row
 BUMP_ROWS = 4
-FIRST_COLUMN_NET = "VDD"
+CORNER_NET = "VDD"                 # the south-west pad
 OTHER_NET = {"VDD": "VSS", "VSS": "VDD"}
 
 # FEED POINTS
@@ -34,7 +36,7 @@ TOP_FEED_LAYER = "M9"
 PARTITION_INSTANCE = "u_rowgroup{}"
 
 TOP_REGION_X = PARTITION_X + PARTITION_WIDTH + CORRIDOR_WIDTH
-HEADER = "# Written by flow/power/bump_map.py from the {} grid; run it again after a grid change.\n"
+HEADER = "# Written by flow/power/bump_map.py from the bump map and the {} grid; run it again after a change to either.\n"
 
 
 def partition_origin(index):
@@ -42,26 +44,31 @@ def partition_origin(index):
     return PARTITION_X, round(PARTITION_Y + (PARTITIONS - 1 - index) * PARTITION_PITCH, 3)
 
 
-def bumps():
-    """(net, x, y, size) of every bump: one row at the centre of each band, columns alternating."""
-    columns = []
+def columns():
+    """x of every bump column that fits in the die."""
+    result = []
     x = BUMP_X_OFFSET
     while x + BUMP_SIZE / 2 <= DIE_WIDTH:
-        columns.append(x)
+        result.append(round(x, 3))
         x += BUMP_PITCH
-    if not columns or columns[0] < BUMP_SIZE / 2:
+    if not result or result[0] < BUMP_SIZE / 2:
         sys.exit("bump_map.py: the first bump column lies outside the die")
+    return result
+
+
+def bumps():
+    """(net, x, y, size) of every bump: one row at the centre of each band, rails in a checkerboard."""
     result = []
     for row in range(BUMP_ROWS):
         y = BUMP_Y_OFFSET + row * BUMP_PITCH
-        for index, x in enumerate(columns):
-            net = FIRST_COLUMN_NET if index % 2 == 0 else OTHER_NET[FIRST_COLUMN_NET]
-            result.append((net, round(x, 3), round(y, 3), BUMP_SIZE))
+        for index, x in enumerate(columns()):
+            net = CORNER_NET if (row + index) % 2 == 0 else OTHER_NET[CORNER_NET]
+            result.append((net, x, round(y, 3), BUMP_SIZE))
     return result
 
 
 def ends():
-    """For each region and rail, the distance from each region end to the nearest bump edge over it."""
+    """For each region and rail, the columns that carry the rail over it and the reach from each end to a pad edge."""
     regions = {"partition": (PARTITION_X, PARTITION_X + PARTITION_WIDTH),
                "top": (PARTITION_X + PARTITION_WIDTH, DIE_WIDTH)}
     rows = []
@@ -75,6 +82,13 @@ def ends():
             east = max(0.0, high - over[-1] - BUMP_SIZE / 2)
             rows.append((region, net, len(over), round(west, 2), round(east, 2)))
     return rows
+
+
+def band_nets(index):
+    """Rail of the pad of each column in the band of partition `index`."""
+    _, y0 = partition_origin(index)
+    centre = y0 + PARTITION_HEIGHT / 2
+    return {x: net for net, x, y, size in bumps() if abs(y - centre) <= size / 2}
 
 
 # STRAPS FROM THE DATABASE
@@ -124,15 +138,18 @@ def straps(odb):
 
 
 def partition_sources(wires, origin):
-    """Points on the partition's M8 straps under the bumps above it, in the partition's coordinates."""
+    """Points on the partition's M8 straps under every pad above it, for both rails, in the partition's coordinates.
+
+    The rail without a pad in a column enters the same straps over the whole column
+    from M9, so the pad's footprint is the smaller entry of either rail."""
     x0, y0 = origin
     sources = {}
     for net in ("VDD", "VSS"):
         points = []
-        for bump_net, bump_x, bump_y, size in bumps():
-            if bump_net != net:
-                continue
+        for _, bump_x, bump_y, size in bumps():
             x, y = bump_x - x0, bump_y - y0
+            if not 0 <= y <= PARTITION_HEIGHT:
+                continue
             for left, low, right, high in wires.get((net, PARTITION_FEED_LAYER), []):
                 centre = (low + high) / 2
                 if abs(centre - y) > size / 2 or right - left < high - low:
@@ -171,9 +188,11 @@ def top_sources(wires):
     return sources
 
 
-def write_sources(path, level, sources):
+def write_sources(path, level, sources, note=""):
     with open(path, "w") as out:
         out.write(HEADER.format(level))
+        if note:
+            out.write(f"# {note}\n")
         out.write("[power.sources]\n")
         for net, points in sources.items():
             out.write(f"{net} = [\n")
@@ -207,10 +226,25 @@ def main():
     print(f"bump_map.py: die {DIE_WIDTH:g} x {DIE_HEIGHT:g} um, {len(bumps())} bumps")
     for region, net, count, west, east in ends():
         print(f"bump_map.py: {region:9} {net}: {count} columns, {west:g} um and {east:g} um from the ends to a bump edge")
+    for index in range(PARTITIONS):
+        pads = band_nets(index)
+        print(f"bump_map.py: {PARTITION_INSTANCE.format(index)} band: " + " ".join(f"{pads[x]}@{x:g}" for x in sorted(pads)))
 
+    # The bands differ only in which rail has the pad, but a strap can fall in or out of
+    # a footprint by the few nm that the band offsets differ, so keep what all bands share
     if args.partition_odb:
         wires, _ = straps(args.partition_odb)
-        write_sources(args.partition_sources, "partition", partition_sources(wires, partition_origin(0)))
+        bands = [partition_sources(wires, partition_origin(index)) for index in range(PARTITIONS)]
+        common = {net: [point for point in bands[0][net] if all(point in band[net] for band in bands[1:])]
+                  for net in bands[0]}
+        for net, points in common.items():
+            if not points:
+                sys.exit(f"bump_map.py: the bands share no feed point of {net}")
+            if any(len(band[net]) != len(points) for band in bands):
+                print(f"bump_map.py: {net}: bands give " + ", ".join(str(len(band[net])) for band in bands)
+                      + f" points, {len(points)} in common")
+        write_sources(args.partition_sources, "partition", common,
+                      "Both rails under every pad over the partition, the points that all four bands share")
     if args.top_odb:
         wires, instances = straps(args.top_odb)
         for index in range(PARTITIONS):

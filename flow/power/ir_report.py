@@ -12,6 +12,7 @@ SUPPLY_V = 0.70
 SCALE = 1.25                       # the requirement's margin over the peak workload
 LIMIT_PCT = 3.0                    # both levels together, per rail
 RAILS = ("VDD", "VSS")
+FILLERS = ("FILLER", "TAP")
 # Sheet and cut resistances (ohm) that sign-off uses for ASAP7; the kit has none above M7
 OHMS = {"M1": 1.268, "M2": 0.832, "M3": 0.654, "M4": 0.487, "M5": 0.463, "M6": 0.380, "M7": 0.401,
         "M8": 0.401, "M9": 0.401, "V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8,
@@ -42,9 +43,11 @@ def worst(path, rail):
         drop = SUPPLY_V - volts if rail == "VDD" else volts
         if not -1e-6 <= drop < SUPPLY_V:
             fail(f"{path} line {number} gives {volts} V on {rail}, outside the supply")
-        if found is None or drop > found[0]:
-            found = (drop, row["Instance"], x, y)
-    return found
+        # Fillers share the rail node of the cells beside them, so on a tie name a working cell
+        rank = (round(drop, 7), not row["Instance"].startswith(FILLERS))
+        if found is None or rank > found[0]:
+            found = (rank, (drop, row["Instance"], x, y))
+    return found[1]
 
 
 # SOLVING A GRID
@@ -161,9 +164,18 @@ def solve(odb, sources_toml, cells_mw, macros, folder):
 
 
 # REPORT
+NOTES = [
+    "Register files count 2.5 mW per macro, the specification's figure at the peak workload, since they",
+    "have no power model, and their Liberty view is the typical one at every corner. These figures are",
+    "estimates. Memory BIST issues one macro operation every other cycle, no more than the workload's",
+    "access rate, so it stays within the analysed power.",
+]
+
+
 def report(levels, out):
     lines = [f"Static IR drop at {SCALE:g} times the analysed power, {SUPPLY_V:g} V supply", ""]
-    lines.append(f"{'level':10} {'rail':5} {'at 1.0 (mV)':>12} {'at ' + format(SCALE, 'g') + ' (mV)':>13} {'share':>7}  worst instance and location (um)")
+    lines.append(f"{'level':10} {'rail':5} {'at 1.0 (mV)':>12} {'at ' + format(SCALE, 'g') + ' (mV)':>13} {'share':>7}  "
+                 "worst instance and location (um, from the level's own origin)")
     total = {rail: 0.0 for rail in RAILS}
     for level, folder in levels:
         for rail in RAILS:
@@ -178,7 +190,7 @@ def report(levels, out):
         share = 100 * total[rail] / SUPPLY_V
         verdict &= share <= LIMIT_PCT
         lines.append(f"{rail}: {total[rail] * 1e3:.2f} mV over the levels, {share:.2f}% against {LIMIT_PCT:g}%")
-    lines.append("PASS" if verdict else "FAIL")
+    lines += [""] + NOTES + ["", "PASS" if verdict else "FAIL"]
     text = "\n".join(lines) + "\n"
     if out:
         Path(out).parent.mkdir(parents=True, exist_ok=True)

@@ -1,0 +1,137 @@
+Static IR drop: ir_rowgroup_1 and ir_top_3
+==========================================
+
+Both levels missed their IR shares at the bump points in their whole runs
+(rowgroup-whole-4 on route-4, top-whole-1 on top-route-1), and the sum over
+the levels missed 3% on VSS:
+
+.. code-block:: text
+
+   rowgroup-whole-4  fail drop/VSS: 1.7009 % (at most 1.4), 11.9 mV at clkbuf_leaf_161_clk_regs (230.58, 20.25)
+   top-whole-1       fail drop/VDD: 1.034 % (at most 1), 7.24 mV at g_row[0].g_link[1].g_queue[0].u_queue.u_macro (258.412, 150.864)
+   top-whole-1       fail drop/VSS: 1.1891 % (at most 1), 8.32 mV at u_rowgroup1 (126.861, 150.248)
+   make ir-report    VDD: 18.19 mV over the levels, 2.60% against 3%
+                     VSS: 25.29 mV over the levels, 3.61% against 3%
+
+Where the drop arose
+--------------------
+
+We binned both levels' voltage files (sign-off's ``ir`` folders) by place.
+The pads then alternated by column, so each rail had a column every 100 um.
+
+- Partition, VSS: about 4 mV at the VSS pad at x = 149.4 um (partition
+  coordinates), rising steadily to 11.9 mV at the east end, 76 um from that
+  pad's edge. Near any pad the drop is 2 to 4 mV, which is the via stacks
+  and the lower grid. The rest, 8 mV, is the reach along M8 to the farthest
+  feed. VDD peaks at 7.3 mV midway between its pads, at the first buffers of
+  the clock tree (``delaybuf_10_clk``, x = 49.95 um).
+- Top, VSS: over the partitions the channels read 2.0 to 2.2 mV under the
+  VSS columns and 7.4 to 7.9 mV midway between them. The worst node is the
+  partition's own, which the solver places at its centre (x = 126.861 um),
+  32.5 um from the nearest VSS pad of its band. The VDD node, 17.5 um from a
+  VDD pad, read 1.1 mV.
+- Top, VDD: 7.24 mV at a macro at the west end of the top's region
+  (x = 258.4 um), 51 um from the VDD column at x = 309.4 um.
+
+So at both levels the drop came from the lateral reach between columns of
+one rail, not from the via stacks under a pad, and not from the top's M9,
+which carried little current along y while every band had pads of both rails.
+
+The levels meet at the V8 arrays between the top's M9 and the partition's M8
+pins. The partition's analysis starts at its feed points on M8. The top's
+covers the pads, M9, V8 and its own region, but it draws each partition's
+current at one node through the partition's M8 pins, so the stretch of M8
+from the nearest pad to the partition's centre is counted at both levels.
+That errs on the safe side, and we left it.
+
+Change
+------
+
+The rails now alternate along both axes (``flow/power/bump_map.py``): the pad
+in column i and row j is VDD when i + j is even. Every column then carries
+both rails, one from its pad and the other down the top's M9 from the bands
+50 um north and south, so each partition is fed with both rails at all five
+of its columns and its east end lies 26.3 um from a pad edge. The x offset
+(9.4 um) and the grids are unchanged. Before relying on it we solved the
+routed top's grid with ``flow/power/ir_report.py --solve`` in build/ir_whatif
+(cells at 24 mW spread by area, 2.5 mW for each macro, 31.15 mW for each
+partition): the
+column pattern gave 6.81 mV (VDD) and 8.34 mV (VSS), close to top-whole-1,
+and the checkerboard 5.55 and 5.78 mV, so no grid change was needed.
+
+The partition's feed set is both rails under the footprint of every pad over
+it, the points that all four bands share (525 per rail). The rail without a
+pad in a column enters the same straps over the whole column, so this set is
+the smaller entry in every band.
+
+Runs, all on the same databases as before:
+
+.. code-block:: text
+
+   python3 flow/power/bump_map.py --out build/ir_bump_map \
+     --partition-odb build/xbar_rowgroup/results/asap7/xbar_rowgroup/base/2_floorplan.odb \
+     --top-odb <top-route-1>/2_floorplan.odb
+   signoff run signoff/xbar_rowgroup.toml --only ir -j 4 --out build/ir_rowgroup_1
+   signoff run build/ir_top_config/xbar_top.toml --only ir -j 4 --out build/ir_top_3
+   make ir-report IR_ROWGROUP=build/ir_rowgroup_1/ir IR_TOP=build/ir_top_3/ir BUILD=build/ir_report_1
+
+The top's run reads a copy of ``signoff/xbar_top.toml`` that differs in one
+line: the partition's ``report`` points at ``build/signoff/rowgroup-whole-4``,
+the partition's recorded run, because ``build/signoff/xbar_rowgroup`` does
+not exist yet. The run from ``signoff/xbar_top.toml`` itself (ir_top_1, and
+ir_top_2 with the partition's power given under ``[power]``) stopped on
+``macro.report: there is no file build/signoff/xbar_rowgroup/report.json``.
+
+Results
+-------
+
+.. code-block:: text
+
+   ir_rowgroup_1  pass drop/VDD: 0.51043 % (at most 1.4), 3.57 mV at delaybuf_10_clk (49.95, 16.74)
+                  pass drop/VSS: 0.49743 % (at most 1.4), 3.48 mV at clkbuf_1_0_0_clk (49.95, 28.89)
+                  note: static, with ideal supplies: VDD at the 525 points of power.sources; VSS at the 525 points of power.sources
+   ir_top_3       pass drop/VDD: 0.81386 % (at most 1), 5.7 mV at g_row[2].g_link[0].g_queue[0].u_queue.u_macro (305.932, 200.544)
+                  pass drop/VSS: 0.84529 % (at most 1), 5.92 mV at g_row[2].g_link[3].g_queue[0].u_queue.u_macro (305.932, 51.12)
+                  note: static, with ideal supplies: VDD at the 1984 points of power.sources; VSS at the 1952 points of power.sources
+   ir_report_1    VDD: 11.59 mV over the levels, 1.66% against 3%
+                  VSS: 11.75 mV over the levels, 1.68% against 3%
+                  PASS
+
+Both runs end SIGNOFF FAIL only on their pending rows
+(``xbar_rowgroup:ir:drop/VSS`` and ``xbar_top:ir:drop/*``), under which
+nothing fails now. The share is of 0.70 V at 1.0 times peak:
+
+=====================  =====  ==================  ==================  ======
+Level                  Rail   Before              After               Limit
+=====================  =====  ==================  ==================  ======
+Partition              VDD    7.31 mV, 1.04%      3.57 mV, 0.51%      1.4%
+Partition              VSS    11.91 mV, 1.70%     3.48 mV, 0.50%      1.4%
+Top                    VDD    7.24 mV, 1.03%      5.70 mV, 0.81%      1.0%
+Top                    VSS    8.32 mV, 1.19%      5.92 mV, 0.85%      1.0%
+Both, 1.25 x peak      VDD    2.60%               1.66%               3%
+Both, 1.25 x peak      VSS    3.61%               1.68%               3%
+=====================  =====  ==================  ==================  ======
+
+Before is rowgroup-whole-4, top-whole-1 and ``make ir-report`` on them
+(ir_report_0), after is ir_rowgroup_1, ir_top_3 and ir_report_1. The
+partition's east end now reads 2.8 mV, and its worst place lies under the
+pads at x = 49.4 um, among the first buffers of the clock tree, which read
+7.3 mV before. The vias and the lower grid set it now. The top's worst places are macros of the
+northmost and southmost bands under the column at x = 309.4 um, where the
+rail without a pad in the band comes down M9 from one side only. The figures
+use 2.5 mW for each register file and their typical timing view, so they are
+estimates.
+
+Not run or not checked
+----------------------
+
+- The top's run from ``signoff/xbar_top.toml`` itself, which needs
+  ``build/signoff/xbar_rowgroup/report.json``. It should be repeated when
+  that run exists.
+- Only the ``ir`` check ran. The bump map changes no layout, but neither
+  level's grid was checked again against the deck or for current density
+  (sign-off does not judge current density).
+- The top's next build was not analysed. Its new floorplan database gives
+  the same top feed points as top-route-1.
+- The partition's ECO variant was not analysed.
+- The new power plan has not yet been through an independent review.
