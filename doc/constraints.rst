@@ -217,3 +217,48 @@ cell and the derates: the timing model would count the driver into every arc,
 and the top applies its own derates to the view's arcs. Each session also
 writes the partition's mean register clock arrival at its corner, which the
 top's clock trunk is balanced to.
+
+Flat timing
+-----------
+
+``make flat-timing`` times both levels together, one sta session for each
+sign-off mode at SS and FF. Each session links ``xbar_top`` from the
+``layout/final.v`` of the top's and the partition's sign-off runs, reads the
+top's extraction, and reads the partition's extraction once for each of the
+four copies with ``read_spef -path``. The top's SDC is then read in the
+session's mode. Paths between the levels run through the partitions' own cells
+and wires instead of their Liberty views.
+
+================  ====================================================
+Input             Source
+================  ====================================================
+netlists          each sign-off run's ``layout/final.v``
+parasitics        each sign-off run's ``parasitics/SS.spef``, ``FF.spef``
+constraints       ``flow/xbar_top/xbar_top.sdc`` with ``SIGNOFF_MODE``
+clock reference   the top run's ``timing/MODE/CORNER/sta.tsv``
+================  ====================================================
+
+The top's port budgets are defined at the top's boundary, so the flat session
+gives the ports exactly the constraints and the clock reference of the top's
+own sign-off run. In that run the partitions are views, and
+``at_mean_arrival`` picks the register nearest the mean clock arrival of the
+top's registers. In a flat session the same helper would average over the
+partitions' registers as well and move the reference of every port, which
+alone made the egress ready inputs miss hold in flat-1. The session therefore
+replaces ``at_mean_arrival``, once the SDC has sourced it, by the pin that the
+top's sign-off run recorded for the same mode and corner, and fails if the
+record has no pin for a clock that the SDC asks for. It also reports the
+pin's clock arrival against the recorded one.
+
+Every driver must have parasitics. The clock tree's dummy loads (``clkload*``,
+629 at the top and 311 in each partition copy) have an output pin but no
+output net, so no extraction holds them, and ``report_parasitic_annotation``
+lists them as unannotated. The session gives each of them a zero pi model,
+which is the load it drives. Any other driver without parasitics, any driver
+whose extracted network misses one of its loads, and any line of the report
+that the script does not read then fail the session.
+
+``make flat-timing-selftest`` runs the session on a small top with four copies
+of a one-register partition. It must pass on their own extractions, and must
+fail with the top's extraction read into the partition copies and with a
+record that has no reference for ``clk``.

@@ -1,5 +1,136 @@
-Flat timing: flat-1
-===================
+Flat timing across both levels
+==============================
+
+Flat timing links the top and the four partition copies from their sign-off
+runs' netlists, reads each level's extraction (the partition's once for each
+copy, with ``read_spef -path``) and times the top's SDC in one sta session for
+each mode and corner. Two runs are recorded here.
+
+flat-2
+------
+
+flat-2 reads top-whole-1 (top-route-1) and rowgroup-whole-4 (route-4). Its
+``layout/final.v`` is the same file as rowgroup-whole-2's, which flat-1 read,
+and its extraction is a new one. Every session used OpenSTA 3.1.0
+(``sta -version``) with 4 threads:
+
+.. code-block:: text
+
+   make flat-timing FLAT_OUT=build/flat_timing_new/after \
+     FLAT_TOP_RUN=build/signoff/top-whole-1 FLAT_BLOCK_RUN=build/signoff/rowgroup-whole-4
+   make flat-timing-selftest FLAT_OUT=build/flat_timing_new/selftest_out
+
+For the figures before the change, flat-1's script (commit a695ba9) was run
+on the same inputs in ``build/flat_timing_new/before``. It gives exactly
+flat-1's figures.
+
+Two changes were made to ``flow/checks/flat_timing.tcl``.
+
+- The SDC's port budgets count from ``at_mean_arrival``, the register nearest
+  the mean clock arrival. The session now replaces that helper by the pin
+  that the top's sign-off run recorded for the same mode and corner
+  (``timing/MODE/CORNER/sta.tsv``). flat-1's helper averaged over the
+  partitions' registers as well and picked a partition register whose clock
+  arrives earlier. In flat-2 the clock arrival at each recorded pin equals the
+  recorded one to 0.1 ps.
+- The 1,873 drivers without parasitics are the clock tree's dummy loads
+  (``clkload*``): 629 at the top and 311 in each partition copy. They have an
+  output pin and no output net, so no extraction holds them. Every other
+  driver was annotated, and none had a network that missed a load. The
+  session now gives those pins a zero pi model and fails on any driver still
+  unannotated or partly annotated, and on any line of
+  ``report_parasitic_annotation`` that it does not read.
+
+==========  ==========================================================================  ==============  ==========
+Clock, SS   Reference pin                                                               Arrival ps      flat-1 ps
+==========  ==========================================================================  ==============  ==========
+``clk``     ``u_config_unit.error_count_q[59]$_SDFFE_PP0P_/CLK``                          591.8           551.6
+``tck``     ``u_tap.state_q[2]$_DFF_PN0_/CLK``                                            110.4           110.4
+==========  ==========================================================================  ==============  ==========
+
+==========  ==========================================================================  ==============  ==========
+Clock, FF   Reference pin                                                               Arrival ps      flat-1 ps
+==========  ==========================================================================  ==============  ==========
+``clk``     ``g_row[1].g_link[2].g_queue[1].u_queue.read_address_q[4]$_DFF_P_/CLK``      355.2           331.0
+``tck``     ``u_tap.state_q[1]$_DFF_PN0_/CLK``                                            62.6            62.6
+==========  ==========================================================================  ==============  ==========
+
+The arrivals are midway between early and late, in the func mode. flat-1's
+reference for ``clk`` was ``u_rowgroup3/g_input[1].g_queue[3].u_desc_fifo.g_entry[1].words_q[9]``
+at SS and ``u_rowgroup1/u_mbist.element[2]`` at FF, 40.2 ps and 24.2 ps earlier
+than the top's own. These flat-1 pins were found in two extra sessions of
+flat-1's script (``build/flat_timing_new/explore``).
+
+Results
+~~~~~~~
+
+=======  ======  ============  ============  ===========  ===========  ===========
+Mode     Corner  Setup WNS ps  Setup WNS ps  Setup TNS    Hold WHS ps  Hold WHS ps
+                 before        after         ps after     before       after
+=======  ======  ============  ============  ===========  ===========  ===========
+func     SS      8.7           -9.5          -39.6        -5.3         16.1
+func     FF      229.8         204.9         0.0          -11.8        1.0
+shift    SS      378.5         378.5         0.0          3.4          16.1
+shift    FF      605.4         605.4         0.0          -3.4         1.0
+capture  SS      8.7           -9.5          -39.6        -5.3         16.1
+capture  FF      229.8         204.9         0.0          -11.8        1.0
+mbist    SS      8.7           -9.5          -39.6        -5.3         16.1
+mbist    FF      229.8         204.9         0.0          -11.8        1.0
+=======  ======  ============  ============  ===========  ===========  ===========
+
+After the change every session annotates every driver (1,873 of them with a
+zero load), hold is met in every mode and corner, and the summary fails on
+setup at SS alone:
+
+.. code-block:: text
+
+   flat timing: func SS: setup_wns_ps -9.5
+   flat timing: capture SS: setup_wns_ps -9.5
+   flat timing: mbist SS: setup_wns_ps -9.5
+   flat timing: FAIL
+
+The setup miss is the top's own. Its worst path is ``out2_ready`` to
+``g_output[2].u_output_scheduler.read_address[3]``, which is the path, the
+slack and the total (-39.6 ps) of top-whole-1's sign-off run at SS. The
+worst hold path is a link from a partition into a top queue,
+``u_rowgroup1/g_group[2].u_link_scheduler.link_data[17]`` to
+``g_row[1].g_link[2].g_queue[1].u_queue.write_data_q[17]``, at +1.0 ps at FF.
+The egress ready inputs, which missed hold in flat-1, now meet it.
+
+Bad inputs
+~~~~~~~~~~
+
+One func session at SS, started by hand with the variables of the
+``make flat-timing`` rule, read rowgroup-whole-3's extraction
+(``FLAT_PARTITION_SPEF=build/signoff/rowgroup-whole-3/parasitics/SS.spef``),
+which belongs to another routed netlist, into the copies of rowgroup-whole-4.
+It failed before timing, with no report written
+(``build/flat_timing_new/wrong_spef``):
+
+.. code-block:: text
+
+   Error: flat_timing.tcl, 101 flat_timing.tcl: 12 drivers without parasitics and 524 with some loads missing
+
+``make flat-timing-selftest`` builds a top with four copies of a one-register
+partition and needs no database. Its session passes on the fixture's own
+extractions (5 dummy loads given a zero load), and fails with the top's
+extraction read into the partition copies and with a sign-off record that has
+no reference pin for ``clk``. An annotation report with a line the script does
+not read was shown to fail once, on a copy of the script whose report gained
+an extra line. That case is not in the self-test.
+
+Not run
+~~~~~~~
+
+- The TT corner, as in flat-1.
+- The libraries are the platform's. The top's sign-off run reads copies of
+  the SEQ libraries in which the clock gates' output arcs have no ``when``
+  condition. The setup figures at the top's ports still equal that run's.
+- ``make flat-timing`` with its default inputs (``build/signoff/xbar_top`` and
+  ``build/signoff/xbar_rowgroup``), since those runs do not exist yet.
+
+flat-1
+------
 
 ``make flat-timing`` on the netlists and extractions of top-whole-1 and
 rowgroup-whole-2 (route-4 for each of the four partition copies, each read

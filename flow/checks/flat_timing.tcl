@@ -31,23 +31,144 @@ foreach partition $partitions {
   read_spef -path [get_full_name $partition] $::env(FLAT_PARTITION_SPEF)
 }
 
+# PARASITIC ANNOTATION
+# Returns {unannotated partial}, the driver pins that report_parasitic_annotation lists
+# under each count, and stops on any line it does not know.
+proc annotation_report {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set section ""
+  set counts {}
+  set drivers {unannotated {} partial {}}
+  foreach line [split [string trimright $text \n] \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+      set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+      set section partial
+    } elseif {$section ne "" && [regexp {^ (\S.*)$} $line -> name]} {
+      dict lappend drivers $section $name
+      continue
+    } elseif {$section eq "partial" && [regexp {^  +\S} $line]} {
+      continue
+    } else {
+      error "flat_timing.tcl: unparsed line in the annotation report: '$line'"
+    }
+    if {[dict exists $counts $section]} {
+      error "flat_timing.tcl: the annotation report counts $section drivers twice"
+    }
+    dict set counts $section $count
+  }
+  foreach section {unannotated partial} {
+    if {![dict exists $counts $section]} {
+      error "flat_timing.tcl: the annotation report has no count of $section drivers"
+    }
+    if {[llength [dict get $drivers $section]] != [dict get $counts $section]} {
+      error "flat_timing.tcl: the annotation report counts [dict get $counts $section] $section drivers\
+             and lists [llength [dict get $drivers $section]]"
+    }
+  }
+  return [list [dict get $drivers unannotated] [dict get $drivers partial]]
+}
+
+# The clock tree's dummy loads (clkload*) have an output pin and no output net, so no
+# extraction holds them. A zero pi model gives them the load they have, and any driver
+# left without parasitics after that is a real gap and fails the session.
+set floating 0
+lassign [annotation_report] unannotated partial
+foreach name $unannotated {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "flat_timing.tcl: the annotation report names $name, which is not a pin"
+  }
+  if {[$pin net] ne "NULL"} continue
+  foreach edge {rise fall} {
+    sta::set_pi_model_cmd $pin $edge all 0 0 0
+  }
+  incr floating
+}
+
+lassign [annotation_report] unannotated partial
+if {[llength $unannotated] || [llength $partial]} {
+  foreach name [lrange $unannotated 0 19] {
+    puts "flat_timing.tcl: no parasitics for $name"
+  }
+  foreach name [lrange $partial 0 19] {
+    puts "flat_timing.tcl: parasitics of $name miss some of its loads"
+  }
+  error "flat_timing.tcl: [llength $unannotated] drivers without parasitics and\
+         [llength $partial] with some loads missing"
+}
+puts "flat_timing.tcl: every driver annotated, $floating without an output net given a zero load"
+
+# CLOCK REFERENCE
+# The top's port budgets count from the register nearest the mean clock arrival of the
+# top's own registers. Here at_mean_arrival would average over the partitions' registers
+# as well and move every port, so once the SDC has sourced the helper, it is replaced by
+# the pin that the top's sign-off run recorded for the same mode and corner.
+set references {}
+set facts [open $::env(FLAT_TOP_FACTS)]
+foreach line [split [read $facts] \n] {
+  set fields [split $line \t]
+  if {[lindex $fields 0] ne "reference"} continue
+  if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
+    error "flat_timing.tcl: unparsed reference in $::env(FLAT_TOP_FACTS): '$line'"
+  }
+  dict set references [lindex $fields 1] [lrange $fields 2 3]
+}
+close $facts
+
+proc top_reference {clock} {
+  set name [get_name [get_clocks $clock]]
+  if {![dict exists $::references $name]} {
+    error "flat_timing.tcl: the top's sign-off run gives no reference pin for $name"
+  }
+  set pins [get_pins -quiet [lindex [dict get $::references $name] 0]]
+  if {[llength $pins] != 1} {
+    error "flat_timing.tcl: reference pin [lindex [dict get $::references $name] 0] of $name not found"
+  }
+  dict set ::chosen $name [lindex $pins 0]
+  return [list -clock $name -reference_pin [lindex $pins 0]]
+}
+
+proc replace_mean_arrival {command code result operation} {
+  if {[file tail [lindex $command end]] eq "sdc.tcl"} {
+    proc ::at_mean_arrival {clock} { top_reference $clock }
+  }
+}
+
 # CONSTRAINTS
+set chosen {}
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
+trace add execution source leave replace_mean_arrival
 source $::env(FLAT_SDC)
+trace remove execution source leave replace_mean_arrival
+if {![dict size $chosen]} {
+  error "flat_timing.tcl: the SDC asked for no reference, so the helper was not replaced"
+}
+set_operating_conditions -analysis_type on_chip_variation
 
 # RESULTS
-set stream [open $report w]
-puts $stream "mode $mode corner $corner"
-report_parasitic_annotation
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set setup_ps [sta::time_sta_ui $setup]
 set hold_ps [sta::time_sta_ui $hold]
+set stream [open $report w]
+puts $stream "mode $mode corner $corner"
 puts $stream [format "setup_wns_ps %.1f" $setup_ps]
 puts $stream [format "hold_whs_ps %.1f" $hold_ps]
 puts $stream [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $stream [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $stream "unannotated_drivers 0"
+puts $stream "floating_drivers $floating"
+dict for {name pin} $chosen {
+  set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  set signoff [sta::time_sta_ui [expr {[lindex [dict get $references $name] 1] * 1e-9}]]
+  puts $stream [format "${name}_reference_shift_ps %.1f" [expr {round(($arrival - $signoff) * 10) / 10.0 + 0.0}]]
+  puts "flat_timing.tcl: $name counts from [get_full_name $pin],\
+        [format %.1f $arrival] ps here and [format %.1f $signoff] ps in the top's sign-off run"
+}
 close $stream
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $report.setup_paths
