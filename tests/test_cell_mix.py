@@ -35,3 +35,15 @@ def test_fails_on_an_unreadable_master():
 def test_fails_on_a_missing_file():
     result = run("absent.v")
     assert result.returncode != 0
+
+
+def test_counts_hold_buffers_at_register_file_inputs():
+    result = run("macro_hold.v", "--max-slvt-pct", "40")
+    assert result.returncode == 0, result.stderr
+    assert "hold buffers at register-file inputs 3 on 2 of 4 inputs" in result.stdout
+
+
+def test_fails_on_a_hold_buffer_without_its_output():
+    result = run("hold_without_output.v", "--max-slvt-pct", "40")
+    assert result.returncode != 0
+    assert "without pins A and Y" in result.stderr

@@ -34,6 +34,51 @@ def count(path):
     return counts, others, hold
 
 
+# HOLD BUFFERS AT REGISTER-FILE INPUTS
+STATEMENT_END = re.compile(r";\s*$")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^(){}]*?)\s*\)")
+MACRO = "fakeregfile_128x64"
+
+
+def statements(path):
+    """(master, name, {pin: net}) of every instance, joined across lines."""
+    text = []
+    with open(path) as stream:
+        for line in stream:
+            text.append(line)
+            if STATEMENT_END.search(line):
+                joined = " ".join(part.strip() for part in text)
+                text = []
+                match = INSTANCE.match(joined)
+                if match and match.group(1) not in KEYWORDS:
+                    pins = {pin: [bit.strip() for bit in net.strip("{} ").split(",")]
+                            for pin, net in PIN.findall(joined)}
+                    yield match.group(1), match.group(2).lstrip("\\"), pins
+
+
+def macro_hold(path):
+    """Hold buffers in the chains that end at register-file inputs, and the inputs that have any."""
+    drivers = {}
+    macro_inputs = []
+    for master, name, pins in statements(path):
+        if master == MACRO:
+            macro_inputs += [net for pin, nets in pins.items() if pin.endswith("_in") for net in nets]
+        elif name.startswith("hold"):
+            if len(pins.get("A", [])) != 1 or len(pins.get("Y", [])) != 1:
+                sys.exit(f"cell_mix.py: {path}: hold buffer {name} without pins A and Y")
+            drivers[pins["Y"][0]] = pins["A"][0]
+    buffers = 0
+    padded = 0
+    for net in macro_inputs:
+        depth = 0
+        while net in drivers:
+            net = drivers.pop(net)
+            depth += 1
+        buffers += depth
+        padded += depth > 0
+    return len(macro_inputs), padded, buffers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -49,6 +94,8 @@ def main():
     for name, value in counts.items():
         print(f"{name} {value} ({100.0 * value / total:.1f}%)")
     print(f"hold buffers {hold}")
+    inputs, padded, buffers = macro_hold(args.netlist)
+    print(f"hold buffers at register-file inputs {buffers} on {padded} of {inputs} inputs")
     for master, value in sorted(others.items()):
         print(f"not counted: {value} x {master}")
     share = 100.0 * counts["SLVT"] / total
