@@ -1231,6 +1231,34 @@ module xbar_tb;
     for (int port = 0; port < PORTS; port++) ready_permille[port] = 1000;
     drain(40000);
     check_credit_returned();
+
+    // Configuration packets queued behind data: each input sends two data packets and then a configuration
+    // packet to one output while every output is stopped. Ready then toggles, mostly low, so that the egress
+    // stage still holds data words when each configuration header reaches it.
+    for (int round = 0; round < 4; round++) config_behind_data(round);
+    for (int port = 0; port < PORTS; port++) ready_permille[port] = 1000;
+    drain();
+    check_credit_returned();
+  endtask
+
+  task automatic config_behind_data(int round);
+    packet answers[$];
+    packet pk;
+    int output_port;
+    for (int port = 0; port < PORTS; port++) ready_held_low[port] = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      output_port = (port + round) % PORTS;
+      repeat (2) send(data_packet(port, output_port, MIN_LENGTH + int'($urandom % 200)));
+      pk = random_config(port, output_port);
+      answers.push_back(pk);
+      send(pk);
+    end
+    wait_cycles(60);
+    for (int port = 0; port < PORTS; port++) begin
+      ready_permille[port] = 150 + 100 * ((port + round) % 4);
+      ready_held_low[port] = 1'b0;
+    end
+    foreach (answers[index]) wait_left(answers[index]);
   endtask
 
   // VECTORS FROM THE REFERENCE MODEL
