@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan's review findings are listed below, each as a failing case with the
-fix that the design took. A second review of the plan added cases S1 to S5.
+fix that the design took or the reason for none. A second review of the plan
+added cases S1 to S5, and a review of the power plan added cases P1 to P6.
 The last two columns name the test or run that covers each row and its state.
 Bench runs are named by their ``+test=`` argument.
 
@@ -158,7 +159,7 @@ Bench runs are named by their ``+test=`` argument.
        footprints of all five columns for both rails, the same set in every
        band.
      - sign-off IR runs of both levels at the new feed points (ir_rowgroup_1,
-       ir_top_1), ``make ir-report`` on them
+       ir_top_3), ``make ir-report`` on them
      - Met at the bump points: partition 0.51% (VDD) and 0.50% (VSS),
        top 0.81% and 0.85%, both levels 1.66% and 1.68% at 1.25 times peak
        (ir_rowgroup_1, ir_top_3, ir_report_1).
@@ -180,3 +181,85 @@ Bench runs are named by their ``+test=`` argument.
        then the check that all credit has returned
      - Met on RTL (rowgroup-whole-4) and on the routed netlists of both
        levels (rowgroup-gatesim-1, top-gatesim-1).
+   * - P1
+     - The top's IR analysis draws each partition's whole current at one node
+       (x = 126.861 um). On the review's sheet model of M8 and M9 that node
+       drops 30.0 to 35.6 mV against the top's 7.0 mV, and at the partitions'
+       outer feed columns the drop is 2.35 to 3.70 mV where the lumped node
+       shows 0.19 to 1.13 mV.
+     - serious
+     - The top's model is sign-off's own, which treats each partition as it
+       treats any hardened block, and we cannot change it. Sign-off measured
+       5.92 mV at worst at the top (ir_top_3), so the claim that the top
+       cannot pass does not hold for the tool's figure. The under-report at
+       the outer feed columns stands. The review's fix, which spreads each
+       partition's current over its M8 pin nodes or runs the top's IR flat
+       and takes the voltage at the partition's feed points as the boundary
+       between the levels, is not done.
+     - ir_top_3 (the tool's figure), none for the outer feed columns
+     - Open.
+   * - P2
+     - No bumps lie over the top's region south of y = 42 um or north of
+       y = 208 um, so in each column the rail without a pad in the outer row
+       reaches 92 um (south) and 79 um (north) along M9. On the review's
+       mesh of M8 and M9 the region drops 10.35 mV (VDD) and 8.50 mV (VSS)
+       against 7.0 mV, and the VDD pad at (309.4, 50) carries 37.6 mA where
+       the average is 21 mA.
+     - serious
+     - None. Sign-off measured the top at 0.81% (VDD) and 0.85% (VSS)
+       against 1.0% (ir_top_3). The worst place is a macro near the pad row
+       at y = 50 um, 1.1 mV inside the share. Bump rows moved to the channel
+       centres (five rows, y = 25.3 + 50k um) were not evaluated.
+     - ir_top_3
+     - Open.
+   * - P3
+     - BIST issues one operation every other cycle, 0.5 per cycle per macro.
+       With minimum-size packets at a 50 Gb/s line rate an input sends 0.88
+       words per cycle, so a macro sees 0.44 operations per cycle (0.33 with
+       the Ethernet preamble and gap) and BIST runs at 1.14 to 1.5 times
+       peak. March writes also flip all 64 bits, against 32 on average for
+       random payload.
+     - moderate
+     - No change. The peak workload of the requirements is every input at
+       full rate, which the fabric and its bench take as one word per cycle
+       per input, so each macro sees 0.5 operations per cycle at peak, the
+       same as BIST. The bit activity of March writes was not analysed.
+     - none
+     - No change (0.5 operations per cycle per macro at peak and in BIST).
+   * - P4
+     - The M8 model gives 11.06 mV at the old east end. With the 3 to 4 mV
+       that the plan put in the vias and the lower grid near a pad, it
+       predicts 14.1 to 15.1 mV against the 11.9 mV measured
+       (rowgroup-whole-4), so the claim that the vias and the lower grid set
+       most of the drop has no support.
+     - minor
+     - The claim is removed from Feltwort-XBAR power grid (section Partition
+       grid) and from the record of ir_rowgroup_1 and ir_top_3 until a
+       partition run on the new feed set calibrates the model. That run has
+       not been made.
+     - none
+     - Documents mended.
+   * - P5
+     - The partition's sign-off assumes pads at x = 9.4 um and y = 0 um
+       modulo 50 um in die coordinates, and nothing ties the block to a
+       chip's bump grid. Shifted half a pitch in x, only seven columns fit,
+       no pad lies over the signed-off footprints and the top's mesh drops
+       11.6 mV (VDD) and 14.3 mV (VSS).
+     - minor
+     - Feltwort-XBAR power grid (section Bump map) states that the
+       partition's feed set assumes pads at x = 9.4 + 50i um and
+       y = 50 + 50j um in die coordinates.
+     - none
+     - Documented.
+   * - P6
+     - The north margin is 237 - (178.464 + 43.74) = 14.796 um, not 15.3 um.
+       The partition's 43.74 um is 162 rows (160 and a margin row at each
+       edge), and its 50.016 um pitch is 1,042 M4 tracks, not M5 tracks,
+       since M5 runs vertically.
+     - minor
+     - Feltwort-XBAR power grid (section Die and regions) gives the north
+       margin as 14.796 um, the partition as 162 rows and the pitch in M4
+       tracks. The M5 pins on the south edge line up through the shared
+       x origin of 10.032 um.
+     - none
+     - Documents mended.

@@ -30,18 +30,19 @@ Corridor            243.690   0         8.0       237.0
 Top region          251.690   0         116.010   237.0
 ==================  ========  ========  ========  ========
 
-- The partition is 160 rows (43.2 um) with one row of margin, 43.74 um in
-  all, so its outer rails keep their vias. Its width, 233.658 um, comes
-  from its synthesis with 5 descriptor entries at the starting utilization
-  of 52%.
-- The partitions stand 50.016 um apart. That is 1,042 M4 tracks and 1,042 M5
-  tracks, so the M4 pins on the partition's west and east edges and the M5
-  pins on its south edge land on the top's tracks in every copy. A pitch of
-  exactly 50 um would put two of the four copies off the M4 grid. The
-  channels between partitions are 6.276 um wide.
+- The partition is 162 rows (43.74 um) tall: 160 rows (43.2 um) of core and
+  a spare row at its south and north edges, so its outer rails keep their
+  vias. Its width, 233.658 um, comes from its synthesis with 5 descriptor
+  entries at the starting utilization of 52%.
+- The partitions stand 50.016 um apart. That is 1,042 M4 tracks, so the M4
+  pins on the partition's west and east edges land on the top's tracks in
+  every copy. A pitch of exactly 50 um would put two of the four copies off
+  the M4 grid. Every copy stands at x = 10.032 um, a whole number of M5
+  tracks, so the M5 pins on its south edge land on the top's tracks as well.
+  The channels between partitions are 6.276 um wide.
 - The west margin of 10.032 um (209 M5 tracks) holds the ingress port
   buffers. The south margin of 28.4 um holds the test pins, the TAP and the
-  clock entry, and the north margin is 15.3 um.
+  clock entry, and the north margin is 14.796 um.
 - The top's region needs four pairs of macros per slice (94.9 um with a 7 um
   logic column in each pair), 2.5 um at its west side and about 18 um for the
   output schedulers and egress registers at the east edge, so it is 116 um
@@ -72,6 +73,11 @@ Band               Row y     VDD pads (x, um)              VSS pads (x, um)
 
 The hand-off file is ``build/power/bump_map.csv`` (net, x, y and size of
 each pad, in die coordinates), written by ``make bump-map``.
+
+The partition's feed set assumes pads at x = 9.4 + 50i um and y = 50 + 50j um
+in die coordinates (i from 0 to 7, j from 0 to 3). Where the block is placed
+in a chip, the chip's bump grid must put its pads at these points, because
+the partition is signed off only for them.
 
 We first alternated the rails by column only, with VDD in every row at
 x = 9.4, 109.4, 209.4 and 309.4 um. Each rail then had a column every 100 um,
@@ -164,11 +170,10 @@ M8     horizontal  0.48        1.04        46.2%           supply pins, sideways
   between pads j L^2 r / 8. At 0.19 mA per um the old east end
   (c = 76.3 um) gives 11 mV, against 11.9 mV measured there in
   rowgroup-whole-4, and the old 84 um gap between pads of one rail gives
-  3.4 mV. The other 3 to 4 mV of the measured drop appears within a few um
-  of a pad, in the vias and the lower grid.
+  3.4 mV. The model is not yet calibrated against a run, so it does not
+  say how much of the drop near a pad the vias and the lower grid take.
 - With the checkerboard the east end is 26.3 um from a pad, which gives
-  1.3 mV, and the 34 um gaps give 0.6 mV. The vias and the lower grid then
-  set most of the drop.
+  1.3 mV, and the 34 um gaps give 0.6 mV.
 - The straps are 0.48 um wide, the widest that keeps the 40 nm spacing, so
   the share is the largest that M8 allows.
 - The pads cover 16 of the partition's 43.2 um, so M7 spreads the feed to
@@ -243,8 +248,12 @@ one node at the partition's centre (x = 126.861 um). The drop at that node
 grows with the distance from the centre to the nearest pad of the rail in
 the band (17.5 um or 32.5 um), so the top's figure includes current carried
 along the partition's M8 pins, which the partition's analysis counts as
-well. The sum over the levels counts that stretch twice. We leave it so,
-because it errs on the safe side.
+well. That stretch is therefore counted at both levels. The single node
+also draws none of the partition's current at its ends, so the top's figure
+can under-report the drop at the partition's outer feed columns (Design
+review, row P1). Sign-off models every hardened block this way, and neither
+a flat analysis nor a spread of the partition's current over its M8 pin
+nodes has been run.
 
 ``flow/power/ir_report.py`` reads the voltage files of both levels
 (sign-off's ``ir`` folders, or its own solution of a database at a given
@@ -285,8 +294,7 @@ Top         VSS    7.40 mV      ``g_row[2].g_link[3].g_queue[0].u_queue.u_macro`
 
 - The partition's east end now reads 2.8 mV. Its worst place lies under the
   pads at x = 49.4 um, among the first buffers of the clock tree, which read
-  7.3 mV midway between VDD pads before. The vias and the lower grid now set
-  its drop.
+  7.3 mV midway between VDD pads before.
 - The top's worst places are macros in the northmost and southmost bands
   under the column at x = 309.4 um. There the rail that has no pad in the
   band comes down M9 from one side only. The partitions' nodes read 1.2 to

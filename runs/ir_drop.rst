@@ -21,10 +21,9 @@ The pads then alternated by column, so each rail had a column every 100 um.
 
 - Partition, VSS: about 4 mV at the VSS pad at x = 149.4 um (partition
   coordinates), rising steadily to 11.9 mV at the east end, 76 um from that
-  pad's edge. Near any pad the drop is 2 to 4 mV, which is the via stacks
-  and the lower grid. The rest, 8 mV, is the reach along M8 to the farthest
-  feed. VDD peaks at 7.3 mV midway between its pads, at the first buffers of
-  the clock tree (``delaybuf_10_clk``, x = 49.95 um).
+  pad's edge. Near any pad the drop is 2 to 4 mV. VDD peaks at 7.3 mV
+  midway between its pads, at the first buffers of the clock tree
+  (``delaybuf_10_clk``, x = 49.95 um).
 - Top, VSS: over the partitions the channels read 2.0 to 2.2 mV under the
   VSS columns and 7.4 to 7.9 mV midway between them. The worst node is the
   partition's own, which the solver places at its centre (x = 126.861 um),
@@ -42,7 +41,9 @@ pins. The partition's analysis starts at its feed points on M8. The top's
 covers the pads, M9, V8 and its own region, but it draws each partition's
 current at one node through the partition's M8 pins, so the stretch of M8
 from the nearest pad to the partition's centre is counted at both levels.
-That errs on the safe side, and we left it.
+The single node also draws none of the partition's current at its ends, so
+the top's figure can under-report the drop at the partition's outer feed
+columns. We left the top's model as sign-off builds it.
 
 Change
 ------
@@ -116,11 +117,10 @@ Before is rowgroup-whole-4, top-whole-1 and ``make ir-report`` on them
 (ir_report_0), after is ir_rowgroup_1, ir_top_3 and ir_report_1. The
 partition's east end now reads 2.8 mV, and its worst place lies under the
 pads at x = 49.4 um, among the first buffers of the clock tree, which read
-7.3 mV before. The vias and the lower grid set it now. The top's worst places are macros of the
-northmost and southmost bands under the column at x = 309.4 um, where the
-rail without a pad in the band comes down M9 from one side only. The figures
-use 2.5 mW for each register file and their typical timing view, so they are
-estimates.
+7.3 mV before. The top's worst places are macros of the northmost and
+southmost bands under the column at x = 309.4 um, where the rail without a
+pad in the band comes down M9 from one side only. The figures use 2.5 mW
+for each register file and their typical timing view, so they are estimates.
 
 Not run or not checked
 ----------------------
@@ -134,4 +134,5 @@ Not run or not checked
 - The top's next build was not analysed. Its new floorplan database gives
   the same top feed points as top-route-1.
 - The partition's ECO variant was not analysed.
-- The new power plan has not yet been through an independent review.
+- The new power plan was then reviewed by a reviewer who had no part in it.
+  Its findings are rows P1 to P6 of the design review; P1 and P2 stay open.
