@@ -1,0 +1,400 @@
+Feltwort-XBAR integration notes
+===============================
+
+Feltwort-XBAR is the crossbar fabric of the eight-port switch chip, delivered
+as one hard block, ``xbar_top``, that holds four placed copies of the
+hardened row-group partition ``xbar_rowgroup``. Ingress enters on the west
+edge, egress leaves on the east edge, the clock, reset and test pins are on
+the south edge, and the supply comes down from the bump array onto M9 over
+the whole block. What is seen at the ports and registers is specified in the
+interface note (Feltwort-XBAR interface), and the structure behind it in the
+plan (Feltwort-XBAR plan).
+
+The block is not signed off. Both levels are routed to GDS with no router
+violation, and the misses are listed under Known limits and open items.
+Every figure names the run that made it, and the records in ``runs/`` hold
+the tools' own lines.
+
+Views
+-----
+
+``make handoff`` builds the hand-off set in ``build/handoff`` from the final
+databases and the recorded sign-off runs, and reads every view back once.
+The set of record is handoff-1 (the record "Hand-off build: handoff-1"),
+which takes the partition from route-4 with its sign-off run
+rowgroup-whole-4 and the top from top-route-1 with top-whole-1.
+
+==============  ======================================  ================================================
+View            Files                                   How it is made
+==============  ======================================  ================================================
+GDS             ``LEVEL.gds``                           the flow's final GDS; the top's holds the
+                                                        partition's four times
+LEF             ``LEVEL.lef``                           ``write_abstract_lef``, with obstructions over
+                                                        the whole outline on every layer in use
+Liberty         ``LEVEL_SS.lib``, ``_TT``, ``_FF``      ``write_timing_model``, one corner per session
+Clock arrival   ``LEVEL_SS.mean_clock_ps``, ...         mean register clock arrival from the ``clk`` pin
+Netlist         ``LEVEL.v``                             the flow's final netlist
+SPEF            ``LEVEL_SS.spef``, ``_TT``, ``_FF``     the sign-off run's extraction
+SDC             ``LEVEL_func.sdc``, ``_shift``,         the flow's SDC in each mode, on the final
+                ``_capture``, ``_mbist``                database at SS, in ps and fF
+Bump map        ``block/bump_map.csv``                  ``flow/power/bump_map.py``: rail, centre and
+                                                        size of every bump
+Grid            ``block/grid.txt``                      read from both final databases: straps, via
+                                                        rules and supply pins per level
+IR report       ``block/ir_report.txt``                 ``make ir-report`` on sign-off's IR runs
+Timing reports  ``block/timing/``                       sign-off's worst setup and hold paths for every
+                                                        mode and corner, with a summary
+==============  ======================================  ================================================
+
+- A Liberty view is written with only its own corner loaded, because with
+  several corners loaded every view gets the slow clock-to-output. The views
+  carry no driving cell and no derate, so the chip applies its own.
+- The three SPEF files of a level hold one extraction, because the kit's
+  extraction rules have a single process corner.
+- The SDC files reference every port delay to the register nearest the mean
+  clock arrival at SS. At TT and FF sign-off takes that register again, so
+  the read-back differs from sign-off there by up to 4.8 ps (handoff-1).
+- The 64 register files are the kit's ``fakeregfile_128x64``, which has LEF
+  and Liberty but no layout. Their cells in both GDS files are empty, and
+  sign-off's DRC and LVS ran against their abstracts.
+- Each view was read back by the tool that would use it: LEF and Liberty into
+  OpenROAD (the same pins in both, the outline equal to the die), the netlist
+  with each corner's SPEF and every mode's SDC into OpenROAD's timer, and the
+  GDS into KLayout.
+
+The RTL has changed since top-route-1 was built: the egress skid buffer is
+three words deep, the ingress credit outputs are held low while
+``fabric_ready`` is low, and the top has 14 scan chains of its own instead
+of 12. The top is being rebuilt with it on the routed partition's views.
+Once that top has its sign-off run, ``make handoff`` with its defaults
+builds the set from it. Until then the set's top has the earlier RTL and 60
+scan ports.
+
+Outline and pins
+----------------
+
+The block is 367.7 x 237.0 um and the partition 233.658 x 43.74 um. The
+partitions stand on a pitch of 50.016 um, which leaves 6.276 um channels
+between them (Feltwort-XBAR power grid, Die and regions):
+
+=================  ========  =========
+Instance           x (um)    y (um)
+=================  ========  =========
+``u_rowgroup0``    10.032    178.464
+``u_rowgroup1``    10.032    128.448
+``u_rowgroup2``    10.032    78.432
+``u_rowgroup3``    10.032    28.416
+=================  ========  =========
+
+Partition k serves ingress ports 2k and 2k + 1, and slice g of the top's
+region, in the same band as partition g, serves outputs 2g and 2g + 1. Signal
+pins are minimum-width pins on the die edge, on M4 at the west and east
+edges and on M5 at the south edge. The places below are from the top's LEF
+in handoff-1:
+
+=====  =====  ================================================  ========================================
+Edge   Layer  Ports                                             Order and place (um)
+=====  =====  ================================================  ========================================
+West   M4     ``in{p}_valid``, ``_data``, ``_bytes``,           port 0 at the north to port 7 at the
+              ``_last``, ``_sender_ready``, ``in{p}_credit``,   south, each in its partition's band,
+              ``in{p}_pkt_credit``                              y = 221.7 down to 28.9
+West   M4     ``fabric_ready``                                  y = 225.2
+East   M4     ``out{o}_valid``, ``_data``, ``_bytes``,          port 0 at the north to port 7 at the
+              ``_last``, ``out{o}_ready``                       south, each in its slice's band,
+                                                                y = 221.7 down to 28.9
+South  M5     ``scan_in``, ``scan_out``                         bit 0 at the west, ``scan_in`` at
+                                                                x = 12.0 to 71.5 and ``scan_out`` at
+                                                                72.5 to 132.0 (60 bits each)
+South  M5     ``rst_n``, ``scan_en``, ``test_mode``, ``clk``    x = 239.7, 242.7, 245.7, 247.7
+South  M5     ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``    x = 267.7, 270.2, 272.7, 275.2, 277.7
+All    M9     ``VDD``, ``VSS``                                  straps 0.48 um wide, 1.04 um apart,
+                                                                over the whole height
+=====  =====  ================================================  ========================================
+
+The rebuilt top has 62 bits of ``scan_in`` and ``scan_out``, so the south
+edge's scan pins will move.
+
+Clock
+-----
+
+``clk`` enters on the south edge at x = 247.7 um, beside the corridor east
+of the partitions. A chain of buffers at the port feeds two trees: an H
+trunk of BUFx12 buffers in the corridor that reaches every partition's
+``clk`` pin (the middle of its south edge) over the same wire length, and
+the top's own tree. The chain delays the top's tree until the top's mean
+register arrival equals the partitions' (plan, Clock structure).
+
+======  ================================  ==================================
+Corner  Top, mean register arrival        Partition, mean register arrival
+        (ps from the block's ``clk``)     (ps from its own ``clk`` pin)
+======  ================================  ==================================
+SS      527.5                             278.1
+TT      402.8                             207.3
+FF      331.9                             168.0
+======  ================================  ==================================
+
+Both columns are the ``mean_clock_ps`` files of handoff-1, written with the
+Liberty views from an ideal edge at the pin. Sign-off's own figure for the
+top (591.8 ps at SS in top-whole-1) also counts the BUFx2 that the block's
+SDC puts on every input, the clock included. Every port budget in the
+``clk`` domain counts from the top's mean register arrival. A chip register
+that sends to the block or takes from it must therefore be clocked at that
+instant, and the chip's tree must reach the block's ``clk`` pin that much
+earlier than its own registers. The top's Liberty views give the spread
+around the mean as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+``clk`` (183.5 and 640.6 ps at SS for a rising edge).
+
+``tck`` runs at 25 MHz, asynchronous to ``clk``. The BIST select, start and
+status cross between the two through two-flop synchronizers, and the SDC
+bounds each crossing to one ``clk`` period.
+
+The top's port budgets are set in ``flow/xbar_top/xbar_top.sdc``, in ps.
+Every minimum delay is 0, and the block's own timing drives the inputs with
+a BUFx2 and loads the outputs with 10 fF.
+
+================================================  =====  =====================================
+Ports                                             Dir    Budget
+================================================  =====  =====================================
+``in{p}_valid``, ``_data``, ``_bytes``,           in     arrives 400 after the clock
+``_last``, ``_sender_ready``
+``in{p}_credit``, ``in{p}_pkt_credit``,           out    needed 450 before the next clock
+``fabric_ready``
+``out{o}_valid``, ``_data``, ``_bytes``,          out    needed 500 before the next clock
+``_last``
+``out{o}_ready``                                  in     arrives 450 after the clock
+``scan_en``, ``test_mode``, ``scan_in``           in     arrives 500 after the clock
+``scan_out``                                      out    needed 500 before the next clock
+``tms``, ``tdi``                                  in     18,000 after ``tck`` (45% of 40 ns)
+``tdo``                                           out    18,000 before ``tck``
+``rst_n``                                         in     1,000 from the pin, no hold check
+``trst_n``                                        in     10,000 from the pin, no hold check
+================================================  =====  =====================================
+
+Outside the shift mode the chains' ports are false paths, since the tester
+drives and strobes them only while shifting.
+
+Resets and flow control
+-----------------------
+
+``rst_n`` asserts asynchronously and is released through a synchronizer in
+the top. ``trst_n`` resets the TAP alone and must be low at power-on. While
+the core is in reset, and while memory BIST is selected, ``fabric_ready``
+is low, ingress words are ignored, every ``out{o}_valid`` is low and no
+credit pulse leaves. The cycle counts of each reset, and what a reset of one
+domain alone does, are in the interface note (Resets).
+
+A sender on ingress port p must:
+
+- raise ``in{p}_sender_ready`` once it is out of its own reset and counting
+  credit, and keep it high while it runs. The fabric sends credit only while
+  it is high, apart from the pulses already in its port registers when it
+  falls (interface, Credit counting).
+- keep word and descriptor credit per charge index, send a word only against
+  credit, and charge a header one credit of each kind (interface, Credit
+  counting).
+- hold both counts at zero and ignore credit pulses while ``fabric_ready`` is
+  low. A packet that it has started when ``fabric_ready`` falls is
+  abandoned, so the rest of it is never sent, and the first word after
+  ``fabric_ready`` rises is a header. The fabric then grants every queue its
+  full credit again (interface, Grant after reset).
+- not be reset alone while the fabric runs. It would lose the credit that it
+  holds, so a sender reset in traffic comes with ``rst_n``.
+
+On egress a word is held until ``out{o}_ready`` takes it, and
+``out{o}_ready`` may change in any cycle. It reaches only the egress flops,
+whose skid buffer absorbs the reads already issued when it falls. The depth
+of that buffer and the credit that it keeps in flight are given in the
+interface note (Egress, and When credit returns). While ``fabric_ready`` is
+low, ``out{o}_valid`` is low, and an egress MAC must drop a packet that it
+has open.
+
+Power
+-----
+
+The bumps are 16 um pads on a 50 um grid, one row at the centre of each
+partition band (y = 50, 100, 150 and 200 um) and eight columns (x = 9.4 to
+359.4 um). The rails alternate along both axes: counted from the south-west
+corner from 0, the pad in column i and row j is VDD when i + j is even and
+VSS otherwise, 16 pads each. ``block/bump_map.csv`` gives every pad, and the
+power note tabulates them by band (Feltwort-XBAR power grid, Bump map). The
+partition is signed off only for pads at these points, so the chip's bump
+grid must put its pads at x = 9.4 + 50i um and y = 50 + 50j um in the
+block's coordinates (Design review, row P5).
+
+- The top's M9 straps (vertical, 0.48 um wide on a 1.04 um pitch, 46.2% of
+  the layer per rail) run over the whole die and take the pads. They are the
+  block's supply pins.
+- Each partition's M8 straps (horizontal, the same width and pitch) are its
+  supply pins, and M9 meets them through V8 arrays. The top's own M8 fills
+  its region, the corridor, the west margin and the channels.
+- In each band one rail has its pad in a column, and the other comes down
+  M9 from the pads 50 um north and south, so each partition is fed with both
+  rails at each of the five columns over it. The northmost and southmost
+  bands get the other rail from one side only.
+- M8 and M9 carry power only. The partitions route signals on M1 to M6 and
+  the top on M1 to M7.
+
+The limit is 3% of 0.70 V per rail at 1.25 times the peak workload's power,
+for both levels together. Static drop scales with current, so at the
+workload's power the partition has 1.4% (9.8 mV), from its M8 feed points
+to its cells, and the top 1.0% (7.0 mV), from the pads to its own cells and
+to the partitions' M8 pins (power note, IR split).
+
+The figures of record are ``make ir-report`` on sign-off's IR runs of the
+routed databases with the present pads, ir_rowgroup_1 (route-4) and
+ir_top_3 (top-route-1), as copied into handoff-1 (the record "Static IR
+drop: ir_rowgroup_1 and ir_top_3"):
+
+=========  =====  ===========  ============  ==========================================
+Level      Rail   At 1.0 (mV)  At 1.25 (%)   Worst place (um, in the level)
+=========  =====  ===========  ============  ==========================================
+Partition  VDD    3.57         0.64          clock tree buffer at (49.95, 16.74)
+Partition  VSS    3.48         0.62          clock tree buffer at (49.95, 28.89)
+Top        VDD    5.70         1.02          register file at (305.932, 200.544)
+Top        VSS    5.92         1.06          register file at (305.932, 51.12)
+Both       VDD                 1.66          against 3%
+Both       VSS                 1.68          against 3%
+=========  =====  ===========  ============  ==========================================
+
+At the workload's power each level is within its share: the partition at
+0.51% of its 1.4%, and the top at 0.85% of its 1.0%. The top's worst places
+are register files in the northmost and southmost bands, where the rail
+without a pad in the band comes down M9 from one side only (power note,
+Results). These figures rest on:
+
+- the power of the sign-off runs on the workload: 31.2 mW for a partition
+  and 232.9 mW for the die.
+- 2.5 mW for each register file, the requirements' figure, because the
+  macros have no power model. The figures are estimates.
+- static analysis with ideal supplies at the feed points under the pads.
+  The top's analysis draws each partition's current at one node at its
+  centre. It counts the partition's M8 from the band's pad to that node at
+  both levels, and it can under-report the drop at the partition's outer
+  feed columns (Design review, row P1, open).
+- the pads as they are. No pad lies over the top's region south of
+  y = 42 um or north of y = 208 um, so in each column the rail without a pad
+  in the outer row comes a long way along M9 (Design review, row P2, open).
+  The top's worst places are there, 1.1 mV inside its share.
+
+The earlier pads, with the rails alternating by column only, gave 2.60% on
+VDD and 3.61% on VSS over both levels (rowgroup-whole-4 and top-whole-1). No
+grid was changed between the two.
+
+Test access
+-----------
+
+The TAP follows IEEE 1149.1 and has four instructions: IDCODE, BYPASS,
+MBIST_CTRL (BIST select and start) and MBIST_STATUS (done and fail of each
+of the five engines). Their codes and registers are in the interface note
+(Test access port). Memory BIST tests all 64 register files in parallel,
+with one March C- engine in each partition and one at the top. The bench's
+``mbist`` run takes 2,720 ``clk`` cycles at most, also on both routed
+netlists (rowgroup-gatesim-1, top-gatesim-1).
+
+The block has full scan with clock gating:
+
+===========  =======================================================================
+Item         Value
+===========  =======================================================================
+Chains       62, with ``scan_in`` and ``scan_out`` bits 12k to 12k + 11 inside
+             partition k and bits 48 to 61 in the top
+Lengths      12 chains of 326 or 327 flops in a partition (3,914, route-4), and
+             14 of about 455 at the top (6,372, plan)
+Shift        ``clk`` at 10 ns (100 MHz), ``scan_en`` = 1, ``test_mode`` = 1
+Capture      ``clk`` at 1.0 ns, ``scan_en`` = 0, ``test_mode`` = 1
+Functional   ``scan_en`` = 0, ``test_mode`` = 0
+Not scanned  the TAP and the synchronizer into ``tck``
+===========  =======================================================================
+
+- The top of handoff-1 (top-route-1) has the earlier 12 chains of its own,
+  483 or 484 flops each (5,804), and 60 chain ports. The scan shift
+  simulation passed through all 60 chains of its netlist, with route-4's
+  netlist in each partition (``make scan-shift-top``). It checks each chain's
+  length, not the order of its flops.
+- ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` resets the core
+  directly during test.
+- ``scan_en`` and ``test_mode`` change only between shift and capture, whole
+  shift cycles from a clock edge. Every sign-off mode holds them by case
+  analysis.
+- The scan flops have only an inverted output, so each chain inverts at every
+  flop (Row-group partition constraints, Scan), and a bit leaves a chain with
+  an odd number of flops inverted.
+
+Larger family members
+---------------------
+
+A larger family member stacks more copies of ``xbar_rowgroup`` along its
+west edge, at the same pitch, each with its two ingress ports, four links,
+12 scan chains and a BIST engine of its own. The partition itself stays as
+it is, and the bump array and the top follow it:
+
+- The pitch is 50.016 um, the bump pitch rounded up to a whole number of M4
+  tracks (1,042), so the partition's west and east pins land on the top's
+  tracks in every copy. Every copy stands at x = 10.032 um, a whole number
+  of M5 tracks, for its south pins. Each further copy moves 16 nm against
+  its pad row. Over four bands that already costs the southmost band one VDD
+  strap at the edge of a pad's footprint, so a longer stack must work out
+  the common feed points again (``flow/power/bump_map.py`` keeps those that
+  every band shares).
+- The bump array must give every band a row of pads at its centre, with the
+  columns at the same x in every row, so that every copy sees the same pads
+  (the first column's centre 0.632 um west of the partition's west edge).
+  With the rails alternating along both axes the bands alternate which rail
+  has the pad in a column, and M9 must bring the other rail from the rows
+  north and south. The end bands of any stack get it from one side only.
+- Every copy is fed at the same feed points, so its 1.4% share of the IR
+  limit holds in every band. The top's share covers M9 and its own region,
+  which grow with the stack.
+- The partitions' clock trunk is an H with one branch per pair of
+  partitions. More copies need a deeper H, so that every ``clk`` pin keeps
+  the same wire length from the root, and the delay chain at the port is
+  sized again.
+- The top's queues, output schedulers and MBIST_STATUS register are sized
+  for four row groups (interface, Test access port), so each member needs a
+  top of its own, and its scan ports grow by 12 bits per copy.
+
+Known limits and open items
+---------------------------
+
+The open items that bear on the chip, with their figures and the runs that
+gave them. All but the last two stand in ``signoff/pending``, and those two
+are open rows of the design review (Design review, rows P1 and P2).
+
+=================================================  ==============================================  ==================
+Item                                               Figure                                          Run
+=================================================  ==============================================  ==================
+Setup at SS from ``out{o}_ready`` into the output  -9.5 ps at 11 endpoints                         top-whole-1
+schedulers
+Flat timing of both levels in one session          setup -9.5 ps at SS (the top's own miss), hold  flat-2
+                                                   met (+1.0 ps at FF)
+Data slew over 200 ps at SS, partition             83 pins, worst 245 ps                           rowgroup-whole-4
+Data slew over 200 ps at SS, top                   57 pins, nearly all scan nets to the            top-whole-1
+                                                   partitions, worst 843 ps
+Clock slew over 60 ps at TT                        17 pins in the partition (worst 84.6 ps), 2     rowgroup-whole-4,
+                                                   at the top (73.1 ps)                            top-whole-1
+Port skew in the partition                         2 registers at 50.2 ps against 50 ps            rowgroup-whole-4
+Partition abstract under the top                   the top was built on the placed partition's     top-whole-1
+                                                   abstract, and the routed one reaches
+                                                   0.216 um higher
+Synthesized top with random power-up values        3 bench tests fail the credit check (seed 3)    top-gatesim-1
+Top cells                                          37,149 at synthesis and 47,232 routed (4,118    top-whole-1,
+                                                   hold buffers), against a ceiling of 34,000      top-route-1
+Register-file clock taps                           lead by -145 to +63 ps at the top and 0.8 to    top-cts-5, cts-5
+                                                   83 ps in the partition, against 50 ps
+IR at the partitions' outer feed columns, as the   not analysed                                    none
+top sees them
+IR in the top's region beyond the outer pad rows   within the share by 1.1 mV in sign-off, over    ir_top_3
+                                                   it in the review's mesh model
+=================================================  ==============================================  ==================
+
+- The three-word skid buffer takes ``out{o}_ready`` off the output
+  schedulers' read decision, which is the path of the setup miss (plan, Top).
+  Holding the credit outputs low while ``fabric_ready`` is low keeps the
+  partitions' power-up credit pulses inside the block, which is what failed
+  the seed-3 runs. Neither change has been through a netlist yet.
+- The partition's views are written from route-4, whose mean register
+  arrival in the view session (278.1 ps at SS) replaces the 308.4 ps that
+  the tree of top-route-1 was balanced to. The rebuilt top is balanced to the
+  views' figure.
+- The register files have no power model. Every IR figure uses the 2.5 mW a
+  macro of the requirements and is an estimate.

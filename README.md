@@ -70,6 +70,7 @@ needed only for `make model`.
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the model's tests and own checks' self-tests, the partition through global placement with its floorplan, scan and scan shift checks, and the early sign-off of both levels |
 | `make signoff` | both levels to GDS, the partition's and then the top's whole sign-off run, then the scan shift, flat timing, IR and cell-mix checks |
 | `make rowgroup-final`, `make rowgroup-views` | the partition to GDS, and its hand-off views (LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC, mean clock arrival per corner) |
+| `make handoff` | the hand-off set in `build/handoff` from the final databases and the recorded sign-off runs: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF per corner and SDC per mode of both levels, each read back once, with the bump map, the grid description and the IR and timing reports |
 | `make rowgroup-eco` | the ECO on the partition's routed database, into the `eco` variant (sign-off reads it with `-D variant=eco`) |
 | `make final-top`, `make top-from-floorplan`, `make top-from-cts` | the top to GDS, or from its saved floorplan when only the partition's views changed, or from its saved clock tree |
 | `make rowgroup-route-trial`, `make top-route-trial` | global routing of a placed level, to judge a floorplan change |
