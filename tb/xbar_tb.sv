@@ -946,6 +946,7 @@ module xbar_tb;
     window_on = 1'b0;
     occupancy = lowest_occupancy();
     print_occupancy("workload");
+    for (int port = 0; port < PORTS; port++) $display("OCCUPANCY out%0d %0.2f%%", port, share(moved[port], window_cycles));
     $display("FIGURE occupancy_pct %0.2f", occupancy);
     if (occupancy < 95.0) fail($sformatf("lowest output occupancy %0.2f%% is below 95%%", occupancy));
     drain();
@@ -981,6 +982,8 @@ module xbar_tb;
       drain();
     end
     $display("latency: header in to header out over %0d uncontended packets, %0d to %0d cycles", latency_count, latency_min, latency_max);
+    $display("LATENCY header in to header out: %0d cycles (largest of %0d packets)", latency_max, latency_count);
+    $display("LATENCY header in to header out: %0d cycles (smallest of %0d packets)", latency_min, latency_count);
     $display("FIGURE max_latency_cycles %0d", latency_max);
     if (latency_count != PORTS * PORTS * (1 + FLOW_PACKETS)) begin
       fail($sformatf("%0d latency samples, expected %0d", latency_count, PORTS * PORTS * (1 + FLOW_PACKETS)));
