@@ -1,0 +1,65 @@
+Detailed routing time
+=====================
+
+Detailed routing is most of every layout run here: 2 h 56 min for the
+partition (route-4, 8 threads, 10 to 12 GB), 2 h 13 min for the top
+(top-route-1, 8 threads, 18.7 GB) and 3 h 40 min for the ECO's reroute
+(eco-1, 4 threads). The sign-off tool's notes on closing (asap7, at 20,000
+cells and more) give about 40 minutes to GDS for 21,000 to 35,000 cells on 8
+cores, half of it in detailed routing, so something in these blocks makes
+each pass slow. Every pass sweeps the whole block, even in an ECO, so the
+cost is paid per pass.
+
+Passes of the partition (route-4):
+
+====  ==========  ===========  ======================================================
+Pass  Violations  Wall time    Largest groups
+====  ==========  ===========  ======================================================
+0     9,513       30 min       M2 eolKeepOut 2,412, M2 Recheck 1,573, M3 Recheck 1,085
+1     not kept    46 min
+2     not kept    33 min
+3     not kept    28 min
+====  ==========  ===========  ======================================================
+
+The flow then kept a violation report only every fifth pass. After the fifth
+pass, all 55 of the partition's violations involve a supply net and lie within
+0.3 um of an M5 strap pair (34% would for an even spread), so the few that
+outlast the early passes sit at the stacked vias from the M2 rails to the M5
+straps. That is what first made the stacks the suspect.
+
+Reports after every pass
+------------------------
+
+The ECO's second run (eco-2) and the top's second build (top-route-2) keep a
+report after every pass (``-drc_report_iter_step 1``), and
+``flow/lib/drc_passes.py`` sums each: violations with a supply net, violations
+near an M5 strap pair, the largest types and the densest 25 um squares.
+
+.. code-block:: text
+
+   6_eco_drc.rpt-1.rpt: 860 violations
+     with a supply net: 666 (77.4%)
+     within 0.3 um of an M5 strap in x: 325 (37.8%) (a uniform spread gives 33.8%)
+        478  Metal Spacing on M2
+        315  Metal Spacing on M1
+        164  at x 50 to 75, y 0 to 25 um
+
+After the ECO's second pass the violations are not at the straps (37.8%
+against 33.8% for an even spread). They are M1 and M2 spacing faults at the
+rails, and 823 of the 860 involve a clock net: 310 clock nets in all, most of
+them the root nets of the gated clocks of the descriptor FIFOs
+(``clknet_0_...u_words_gate.gated_clk``, ``..._status_clk``). In the routed
+partition 328 of its 956 clock nets carry the tree builder's non-default rule
+(double width and spacing), because each clock gate's subtree has a root of
+its own, and the tree builder gives every root net the rule. At the top only
+10 of 971 clock nets carry it.
+
+So the stacks are not shown to be the cause. The partition's early passes
+spend their time on clock nets with double spacing that must reach cell pins
+between the M1 and M2 rails. The next partition build takes the rule off
+(``clock_tree_synthesis -apply_ndr none``) and is judged by the same reports.
+The top's reports are summed in its route record.
+
+Not checked: whether the partition's routing time falls without the rule (it
+needs a new clock tree and routing of the partition), and the stacks' share of
+the early passes in the base flow, whose per-pass reports were not kept.
