@@ -43,6 +43,10 @@ near an M5 strap pair, the largest types and the densest 25 um squares.
         478  Metal Spacing on M2
         315  Metal Spacing on M1
         164  at x 50 to 75, y 0 to 25 um
+   6_eco_drc.rpt-2.rpt: 845 violations
+     with a supply net: 670 (79.3%)
+     with a clock net: 829 (98.1%)
+     within 0.3 um of an M5 strap in x: 315 (37.3%) (a uniform spread gives 33.8%)
 
 After the ECO's second pass the violations are not at the straps (37.8%
 against 33.8% for an even spread). They are M1 and M2 spacing faults at the

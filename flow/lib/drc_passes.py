@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--strap-offset", type=float, default=0.3, help="west edge of the first pair, um")
     parser.add_argument("--strap-span", type=float, default=0.312, help="width of a pair, um")
     parser.add_argument("--near", type=float, default=0.3, help="distance to a strap that counts as near, um")
+    parser.add_argument("--clock-pattern", default=r"^net:.*(clk|clock)", help="names of clock nets")
     parser.add_argument("--bin", type=float, default=25.0, help="size of the location bins, um")
     args = parser.parse_args()
 
@@ -50,6 +51,7 @@ def main():
         violations = read(path)
         total = len(violations)
         supply = sum(1 for entry in violations if SUPPLY & set(entry[1]))
+        clock = sum(1 for entry in violations if any(re.search(args.clock_pattern, name) for name in entry[1]))
         near = 0
         for _, _, _, x, _ in violations:
             phase = (x - args.strap_offset + args.near) % args.strap_pitch
@@ -58,6 +60,7 @@ def main():
         if not total:
             continue
         print(f"  with a supply net: {supply} ({100.0 * supply / total:.1f}%)")
+        print(f"  with a clock net: {clock} ({100.0 * clock / total:.1f}%)")
         print(f"  within {args.near} um of an M5 strap in x: {near} ({100.0 * near / total:.1f}%)"
               f" (a uniform spread gives {100.0 * (args.strap_span + 2 * args.near) / args.strap_pitch:.1f}%)")
         layers = Counter(f"{kind} on {layer}" for kind, _, layer, _, _ in violations)
