@@ -58,11 +58,28 @@ partition 328 of its 956 clock nets carry the tree builder's non-default rule
 its own, and the tree builder gives every root net the rule. At the top only
 10 of 971 clock nets carry it.
 
-So the stacks are not shown to be the cause. The partition's early passes
+At the top it is the other way round. After the second pass of top-route-2:
+
+.. code-block:: text
+
+   5_route_drc.rpt-1.rpt: 2265 violations
+     with a supply net: 606 (26.8%)
+     with a clock net: 22 (1.0%)
+     within 0.3 um of an M5 strap in x: 1291 (57.0%) (a uniform spread gives 33.8%)
+        729  Lef58EolKeepOut on M2
+        426  Metal Spacing on M3
+        172  at x 250 to 275, y 75 to 100 um
+
+The densest squares lie in the top's own region (x above 253 um), where its
+M5 straps stand at twice the platform's density over the register files, and
+57% of the violations lie at a strap pair, 1.7 times an even spread. There the
+stacks from the M2 rails to the M5 straps are the likely cost. In the
+partition the stacks are not shown to be the cause. The partition's early passes
 spend their time on clock nets with double spacing that must reach cell pins
 between the M1 and M2 rails. The next partition build takes the rule off
-(``clock_tree_synthesis -apply_ndr none``) and is judged by the same reports.
-The top's reports are summed in its route record.
+(``clock_tree_synthesis -apply_ndr none``), and the next top build thins the
+M5 straps over its logic to the platform's pitch where the register files do
+not need them; both are judged by the same reports.
 
 Not checked: whether the partition's routing time falls without the rule (it
 needs a new clock tree and routing of the partition), and the stacks' share of
