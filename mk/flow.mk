@@ -61,12 +61,11 @@ rowgroup-final: $(ROWGROUP_INPUTS)
 # ECO ON THE ROUTED PARTITION
 # flow/xbar_rowgroup/eco.tcl mends sign-off's slew and clock misses on the base variant's
 # routed database and writes the eco variant's 6_1_fill.odb; the final report and the
-# GDS then run in that variant. Its first run (eco-1) came out worse than the base
-# variant, so sign-off and the views read the base variant unless told otherwise.
+# GDS then run in that variant, which sign-off and the views read.
 ROWGROUP_ECO_RESULTS := $(ROWGROUP_WORK)/results/asap7/xbar_rowgroup/eco
 ROWGROUP_ECO_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ROWGROUP_ORFS))
-# The extraction of the partition's recorded sign-off run, one SPEF a corner
-ROWGROUP_ECO_SPEF_DIR ?= $(BUILD)/signoff/xbar_rowgroup/parasitics
+# Sign-off's extraction of the base variant, one SPEF a corner (make signoff writes it there)
+ROWGROUP_ECO_SPEF_DIR ?= $(abspath $(BUILD))/signoff/xbar_rowgroup-base/parasitics
 ROWGROUP_ECO_ARGS     = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45 ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN_PS=5
 
 rowgroup-eco: $(ROWGROUP_INPUTS) $(ROWGROUP_RESULTS)/6_final.odb

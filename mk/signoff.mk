@@ -5,7 +5,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff-rowgroup signoff-top own-checks
 
+# The partition's ECO repairs on sign-off's extraction of the routed database, and
+# sign-off's recorded run judges the ECO's result
 signoff-rowgroup: rowgroup-final
+	signoff run signoff/xbar_rowgroup.toml -D variant=base --only parasitics -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/xbar_rowgroup-base
+	$(MAKE) --no-print-directory rowgroup-eco ROWGROUP_ECO_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/xbar_rowgroup-base/parasitics
 	signoff run signoff/xbar_rowgroup.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/xbar_rowgroup
 
 signoff-top: final-top

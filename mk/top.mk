@@ -12,8 +12,8 @@ TOP_ORFS      = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/xbar_top/config.mk) \
 
 # The partition's views for the top: its routed database once there is one, its placed
 # database before that (CI). VIEWS_DIR/SOURCE names the stage that the views came from.
-# ROWGROUP_VIEW_VARIANT=eco writes them from the result of make rowgroup-eco
-ROWGROUP_VIEW_VARIANT    ?= base
+# They come from the ECO's result (make rowgroup-eco) once there is one.
+ROWGROUP_VIEW_VARIANT    ?= $(if $(wildcard $(ROWGROUP_WORK)/results/asap7/xbar_rowgroup/eco/6_final.odb),eco,base)
 ROWGROUP_VIEW_RESULTS    := $(ROWGROUP_WORK)/results/asap7/xbar_rowgroup/$(ROWGROUP_VIEW_VARIANT)
 ROWGROUP_VIEW_ORFS        = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(ROWGROUP_VIEW_VARIANT),$(ROWGROUP_ORFS))
 ROWGROUP_ABSTRACT_SOURCE ?= $(if $(wildcard $(ROWGROUP_VIEW_RESULTS)/6_final.odb),6_final,3_place)

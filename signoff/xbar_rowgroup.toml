@@ -2,12 +2,12 @@ include = ["signoff/xbar_rowgroup.limits.toml", "signoff/xbar_rowgroup_sources.t
 design = "designs/xbar_rowgroup.json"
 
 [vars]
-variant = "base"
+variant = "eco"
 
 # LAYOUT
 [files]
 synth = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/base/1_2_yosys.v"
-# The routed database; -D variant=eco reads the result of make rowgroup-eco
+# The routed database after the ECO (make rowgroup-eco); -D variant=base reads the one before it
 odb = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/$variant/6_final.odb"
 gds = "build/xbar_rowgroup/results/asap7/xbar_rowgroup/$variant/6_final.gds"
 
