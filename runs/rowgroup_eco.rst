@@ -1,5 +1,60 @@
-Partition ECO: eco-1
-====================
+Partition ECO
+=============
+
+eco-2
+-----
+
+``make rowgroup-eco THREADS=6`` at b37dbb5 on route-4's routed database, with
+sign-off's own extraction of route-4 for each corner
+(``ROWGROUP_ECO_SPEF_DIR`` at rowgroup-whole-4's parasitics). Against eco-1 the
+script reads one SPEF a corner, repairs data slew on placement parasitics with
+a 25% slew and 20% capacitance margin, and keeps a router report after every
+pass. The first try of this run estimated from the global route instead, and
+stopped: the routed database keeps no global route, and a full
+``global_route`` on it routed no net, since every net is already routed
+(EST-0005, ``Routed nets: 0``). The script now estimates from placement.
+
+.. code-block:: text
+
+   eco.tcl: round 1, 5 clock drivers with sinks over 55.0 ps at TT
+   eco.tcl: round 2, 0 clock drivers with sinks over 55.0 ps at TT
+   [INFO RSZ-0034] Found 44 slew violations.
+   [INFO RSZ-0038] Inserted 87 buffers in 43 nets.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco.tcl: 94 new or resized cells
+   eco.tcl: 150 nets to route again
+
+The router took 2 h 18 min on 6 threads: violations 2,339, 860, 845, 11, 3,
+3, 0. After its second and third passes 98% of the violations involve a clock
+net (runs/route_time.rst).
+
+rowgroup-whole-5, the whole sign-off run on eco-2 (``-D variant=eco``), against
+route-4 (rowgroup-whole-4):
+
+=========================================  ===================  ==========================
+Item                                       route-4              eco-2
+=========================================  ===================  ==========================
+Setup at SS                                +4.8 ps              +8.5 ps
+Hold                                       +0.6 ps              +1.9 ps
+Clock pins over 60 ps at TT                17 (worst 84.6 ps)   0
+Port registers over 50 ps from the mean    2 (50.2 ps)          0
+Data pins over 200 ps at SS                83 (worst 245 ps)    56 (worst 243 ps)
+Pins over 200 ps at TT                     1 (209 ps)           1 (202 ps, a clock gate's CLK)
+IR at 1.0 x peak, VDD and VSS              1.04%, 1.70%         pass (checkerboard feeds)
+=========================================  ===================  ==========================
+
+Every other check passes, gatesim 24 of 24 among them. The ECO kept setup and
+hold this time and mended every clock miss, so eco-2 is the partition's final
+database and sign-off reads the eco variant. The slew repair reached only
+part of the data nets. It found 44 nets over its 150 ps target on placement
+parasitics, while sign-off still finds 56 pins over 200 ps, so the placement
+estimate of most of those nets is likely more than 25% under the extraction.
+This was not checked net by net. The next build carries a repair margin before
+routing, so that the routed database comes out nearly clean and the ECO has
+little left to do.
+
+eco-1
+-----
 
 ``make rowgroup-eco`` at a1d38a0 (its first run, 4 threads) on route-4's
 routed database, to mend the slew and clock misses of rowgroup-whole-1.
