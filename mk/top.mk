@@ -21,7 +21,7 @@ ROWGROUP_VIEWS := $(VIEWS_DIR)/xbar_rowgroup.lef $(VIEWS_DIR)/xbar_rowgroup_SS.l
                   $(VIEWS_DIR)/xbar_rowgroup_TT.lib $(VIEWS_DIR)/xbar_rowgroup_FF.lib
 
 .PHONY: rowgroup-abstract rowgroup-views synth-top floorplan-top place-top cts-top grt-top route-top final-top \
-        top-route-trial top-from-floorplan top-from-cts early-top bump-map top-clean \
+        top-route-trial top-from-floorplan top-from-cts top-from-route early-top bump-map top-clean \
         top-image top-final-image cell-mix ir-report ir-report-selftest
 
 # PARTITION VIEWS
@@ -104,6 +104,14 @@ top-from-cts:
 	test -f $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-route do-finish do-gds
 	@python3 flow/lib/report_stage.py $(TOP_LOGS) 5_
+	@python3 flow/lib/report_stage.py $(TOP_LOGS) 6_
+
+# From the routed database on: fill, the final report and the GDS. Called by its
+# do- steps, because the flow's own targets rebuild everything from synthesis once
+# the partition's views are newer than the top's netlist.
+top-from-route:
+	test -f $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish do-gds
 	@python3 flow/lib/report_stage.py $(TOP_LOGS) 6_
 
 # Global routing of the placed top, before the clock tree
