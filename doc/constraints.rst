@@ -67,19 +67,19 @@ allow the outside 400 ps after the clock on an input and require 450 ps before
 the next edge on an output. The top adds an input or output buffer and about
 15 um of wire (35 ps), which we round to 40 and 50 ps.
 
-==============================================  =====  ===========  ======
-Ports                                           Dir    Max delay    Min
-==============================================  =====  ===========  ======
-``in*_valid``, ``_data``, ``_bytes``, ``_last``,  in     440          0
+==================================================  =====  ===========  ======
+Ports                                               Dir    Max delay    Min
+==================================================  =====  ===========  ======
+``in*_valid``, ``_data``, ``_bytes``, ``_last``,    in     440          0
 ``_sender_ready``
-``in*_credit``, ``in*_pkt_credit``              out    500          0
-``lnk*_valid``, ``_sel``, ``_data``, ``error*``   out    600          0
-``lnk*_credit``                                 in     600          0
-``rst_n``, ``mbist_en``, ``mbist_start``        in     600          0
-``scan_in``                                     in     600          0
-``scan_en``                                     in     100          0
-``mbist_done``, ``mbist_fail``, ``scan_out``    out    600          0
-==============================================  =====  ===========  ======
+``in*_credit``, ``in*_pkt_credit``                  out    500          0
+``lnk*_valid``, ``_sel``, ``_data``, ``error*``     out    600          0
+``lnk*_credit``                                     in     600          0
+``rst_n``, ``mbist_en``, ``mbist_start``            in     600          0
+``scan_in``                                         in     600          0
+``scan_en``                                         in     100          0
+``mbist_done``, ``mbist_fail``, ``scan_out``        out    600          0
+==================================================  =====  ===========  ======
 
 The minimum delays are 0. The earliest change from the top is a register's
 clock to output at the fast corner, about 15 ps after the common instant, so

@@ -28,8 +28,9 @@ Total placed                                     121,000  64
 ===================  ==========================  =======  ======
 
 The cell figures are the plan's estimates. The top's was 17,000 cells until
-its first synthesis gave 37,149 (top-whole-1), and it now stands at about
-37,000 at synthesis. The specification's ceiling of 34,000 cells for the top
+its first synthesis gave 37,149 (top-whole-1), and it was corrected to about
+37,000. Its three-word egress skid buffers and the masked credit ports have
+since brought it to 40,484 (top-route-2). The specification's ceiling of 34,000 cells for the top
 stays, so the top is over it. Measured counts are in the README and in runs/.
 
 Cells of the top
@@ -40,41 +41,43 @@ units hold its cells, we synthesize it once more with every module kept, and
 with the top flow's other settings and the partition's views unchanged. A flat
 synthesis of the same RTL in the same work area, run once by hand with the
 hierarchy setting as the only change, gave top-route-1's synthesized netlist
-cell for cell, so the other settings match. The counts below are standard
+cell for cell, so the other settings match (checked once, on the RTL of
+ddf7aa6). The counts below are standard
 cells, without the 4 partitions and the 32 register files.
 
 =====================================================  =========  ==============  ======  =====  ===========  ======
 Unit                                                   Instances  Cells each      Cells   Flops  Flops, flat  Share
 =====================================================  =========  ==============  ======  =====  ===========  ======
-Queue wrappers with BIST multiplexers (``xbar_sram``)  32         343             10,976  2,720  1,572        24.1%
-Link receivers (``xbar_link_receiver``)                16         165             2,640   256    256          5.8%
-Output schedulers (``xbar_output_scheduler``)          8          1,988 to 1,998  15,967  1,528  1,528        35.1%
-Egress ports (``xbar_egress``)                         8          1,231           9,848   1,728  1,728        21.6%
-Configuration unit (``xbar_config_unit``)              1          4,942           4,942   539    529          10.9%
+Queue wrappers with BIST multiplexers (``xbar_sram``)  32         343             10,976  2,720  1,572        22.3%
+Link receivers (``xbar_link_receiver``)                16         165             2,640   256    256          5.4%
+Output schedulers (``xbar_output_scheduler``)          8          1,991 to 1,998  15,970  1,528  1,528        32.5%
+Egress ports (``xbar_egress``)                         8          1,676           13,408  2,296  2,296        27.3%
+Configuration unit (``xbar_config_unit``)              1          4,787           4,787   539    529          9.7%
 MBIST engine (``xbar_mbist``)                          1          226             226     33     33           0.5%
-TAP (``xbar_tap``)                                     1          285             285     59     59           0.6%
+TAP (``xbar_tap``)                                     1          298             298     59     59           0.6%
 Reset synchronizer (``xbar_reset_sync``)               1          6               6       2      2            0.0%
 BIST synchronizers (``xbar_sync``)                     2          8 to 40         48      24     24           0.1%
-Glue in ``xbar_top``                                                              610     144    154          1.3%
-Total                                                                             45,548  7,033  5,885        100.0%
+Glue in ``xbar_top``                                                              754     144    154          1.5%
+Total                                                                             49,113  7,601  6,453        100.0%
 =====================================================  =========  ==============  ======  =====  ===========  ======
 
-With the hierarchy kept the top has 45,548 cells, 8,399 (22.6%) more than the
+With the hierarchy kept the top has 49,113 cells, 8,665 (21.4%) more than the
 flat synthesis, so the shares are a better guide than the counts. The flat
 synthesis merges registers that hold the same value in different modules. The
 two queue wrappers of a link register the same write data and BIST state, and
 the flat netlist keeps one copy (1,572 flops where the wrappers have 2,720).
-The rest of the difference is 2,014 buffers at module ports and 5,237 cells of
+The rest of the difference is 2,175 buffers at module ports and 5,342 cells of
 logic that is not optimized across them. The flat flop column counts the flat
 netlist's flops by the register names that it keeps.
 
-The output schedulers, egress ports and configuration unit hold two thirds of
-the cells, and the queue wrappers a quarter.
+The output schedulers, egress ports and configuration unit hold 70% of the
+cells, and the queue wrappers a fifth. The egress ports grew from 1,231 to
+1,676 cells each with their third skid word.
 
 Cells added by the flow
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed top of top-route-1 has 47,232 cells. The table follows each
+The routed top of top-route-2 has 49,231 cells. The table follows each
 synthesized cell into the routed netlist by its instance name, and sorts the
 cells that the flow added by the name prefixes of the steps that added them.
 Tie cells are counted by their masters instead, because the flow names each
@@ -84,43 +87,44 @@ filler cells are not in the netlist that the flow writes, and are not counted.
 ===========================================  ===========================================================  ======
 Cells                                        Instance names                                               Count
 ===========================================  ===========================================================  ======
-Synthesized cells                                                                                         37,149
-Removed: buffers                                                                                          -3,146
+Synthesized cells                                                                                         40,448
+Removed: buffers                                                                                          -3,393
 Removed: tie cells                                                                                        -2
 Removed: logic cells                                                                                      -1
-Kept: unchanged                                                                                           27,207
-Kept: resized                                                                                             889
+Kept: unchanged                                                                                           29,697
+Kept: resized                                                                                             857
 Kept: clock gates resized                                                                                 64
-Kept: threshold voltage changed                                                                           35
-Kept: replaced by an equivalent cell                                                                      1
-Kept: swapped for scan flops                                                                              5,804
-Added: hold buffers                          ``hold``                                                     4,118
-Added: repair buffers                        ``place``, ``wire``, ``load_slew``, ``rebuffer``, ``split``  4,225
-Added: port buffers                          ``input``, ``output``                                        1,290
-Added: clock tree buffers                    ``clkbuf_``                                                  850
-Added: clock tree dummy loads                ``clkload``                                                  629
-Added: partition clock trunk and port delay  ``partition_clock_``, ``top_clock_delay_``                   21
-Added: clock buffer copies for far sinks     ``clock_reach_``                                             0
-Added: scan port buffers                     ``scan_in_buffer_``, ``scan_out_buffer_``                    24
+Kept: threshold voltage changed                                                                           62
+Kept: replaced by an equivalent cell                                                                      0
+Kept: swapped for scan flops                                                                              6,372
+Added: hold buffers                          ``hold``                                                     2,482
+Added: repair buffers                        ``place``, ``wire``, ``load_slew``, ``rebuffer``, ``split``  4,629
+Added: port buffers                          ``input``, ``output``                                        1,291
+Added: clock tree buffers                    ``clkbuf_``                                                  949
+Added: clock tree dummy loads                ``clkload``                                                  705
+Added: partition clock trunk and port delay  ``partition_clock_``, ``top_clock_delay_``                   19
+Added: clock buffer copies for far sinks     ``clock_reach_``                                             1
+Added: scan port buffers                     ``scan_in_buffer_``, ``scan_out_buffer_``                    28
 Added: copies of synthesized cells           the original's name and ``_N``                               1
 Added: tie cells                             ``TIEHI``, ``TIELO`` masters                                 2,074
-Routed cells                                                                                              47,232
+Routed cells                                                                                              49,231
 ===========================================  ===========================================================  ======
 
 The flow removes every synthesized buffer at placement. Hold buffers and
-repair buffers then make up most of the 10,083 cells that routing has over
-synthesis.
+repair buffers then make up most of the 8,783 cells that routing has over
+synthesis. The hold buffers fell from 4,118 in top-route-1 to 2,482.
 
 Both tables are generated by flow/checks/cells_by_unit.py and pasted from the
-output of the command below, run at commit b37dbb5 on the RTL of ddf7aa6 (the
-RTL freeze), with the partition's views from route-4. The routed and
-synthesized netlists are those of top-route-1. Without ``CELLS_NETLIST`` the
+output of the command below, run on the RTL of 8e90ac9, with the partition's
+views from route-4. The routed and synthesized netlists are those of
+top-route-2. The script counts 40,448 cells in the flat netlist, and the
+flow's synthesis report gives 40,484; the difference was not traced. Without ``CELLS_NETLIST`` the
 target reads the top's own routed netlist in the build folder, and the
 synthesized netlist is by default the one beside the routed netlist.
 
 .. code-block:: text
 
-   make cells-by-unit CELLS_RTL_COMMIT=ddf7aa6 CELLS_NETLIST=<top-route-1>/results/6_final.v
+   make cells-by-unit CELLS_RTL_COMMIT=8e90ac9
 
 Data path
 ---------
@@ -256,14 +260,14 @@ testbench reports the mixed-size figure as ``mixed_occupancy_pct``.
 Clocks and modes
 ----------------
 
-=========  ==========  ===========  ===========  ==============
+=========  ==========  =============  ===========  ==============
 Mode       ``clk``     ``test_mode``  ``scan_en``  BIST select
-=========  ==========  ===========  ===========  ==============
-func       1.0 ns      0            0            0
-shift      10.0 ns     1            1            0
-capture    1.0 ns      1            0            0
-mbist      1.0 ns      0            0            1
-=========  ==========  ===========  ===========  ==============
+=========  ==========  =============  ===========  ==============
+func       1.0 ns      0              0            0
+shift      10.0 ns     1              1            0
+capture    1.0 ns      1              0            0
+mbist      1.0 ns      0              0            1
+=========  ==========  =============  ===========  ==============
 
 ``tck`` runs at 40 ns in every mode and is asynchronous to ``clk``. BIST
 select and start cross from ``tck`` to ``clk`` through two-flop
@@ -352,7 +356,7 @@ edge, egress leaves the east edge, and both keep port order.
   each 50 um tall and aligned with one partition band. Slice g holds the 8
   macros of outputs 2g and 2g+1 (one per row group), their link receivers, and
   the output schedulers at the east edge. Each output reads only macros in
-  its own slice, and links from partition k to slice g cross |k - g| bands
+  its own slice, and links from partition k to slice g cross ``|k - g|`` bands
   over the macro field on M5 to M7.
 
 Power

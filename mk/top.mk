@@ -147,7 +147,7 @@ top-final-image:
 # CELL MIX
 # Threshold-voltage shares and hold buffers of both levels' final netlists
 cell-mix:
-	python3 flow/checks/cell_mix.py $(ROWGROUP_RESULTS)/6_final.v
+	python3 flow/checks/cell_mix.py $(ROWGROUP_VIEW_RESULTS)/6_final.v
 	python3 flow/checks/cell_mix.py $(TOP_RESULTS)/6_final.v
 
 # IR REPORT
