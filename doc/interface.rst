@@ -310,26 +310,26 @@ The four partitions ``u_rowgroup0`` to ``u_rowgroup3`` are hardened copies of
 one block. Partition k serves ingress ports 2k and 2k+1 as its inputs 0 and 1.
 Every port is registered inside the partition, in both directions.
 
-=============================  =====  =====  ===============================================
-Port                           Dir    Width  Meaning
-=============================  =====  =====  ===============================================
-``clk``, ``rst_n``             in     1      ``rst_n`` here is synchronous, driven by a top register
-``in{i}_valid``, ``_data``,    in            ingress of input i (0, 1), as at the top
+================================  ======  =====  ========================================================
+Port                              Dir     Width  Meaning
+================================  ======  =====  ========================================================
+``clk``, ``rst_n``                in      1      ``rst_n`` here is synchronous, driven by a top register
+``in{i}_valid``, ``_data``,       in             ingress of input i (0, 1), as at the top
 ``_bytes``, ``_last``,
 ``_sender_ready``
-``in{i}_credit``,              out    8      as at the top
+``in{i}_credit``,                 out     8      as at the top
 ``in{i}_pkt_credit``
-``lnk{g}_valid``               out    1      a word on link g (0 to 3)
-``lnk{g}_sel``                 out    1      0: for output 2g, 1: for output 2g+1
-``lnk{g}_data``                out    64     word
-``lnk{g}_credit``              in     2      bit s: one word freed in top queue (k, 2g+s)
-``error{i}``                   out    3      bit j: one error of kind j on input i (a pulse)
-``mbist_en``                   in     1      BIST select, synchronized at the top
-``mbist_start``                in     1      BIST start, synchronized at the top
-``mbist_done``, ``mbist_fail``  out    1      engine status
-``scan_en``                    in     1      as at the top
-``scan_in``, ``scan_out``      in/out 12     the partition's chains
-=============================  =====  =====  ===============================================
+``lnk{g}_valid``                  out     1      a word on link g (0 to 3)
+``lnk{g}_sel``                    out     1      0: for output 2g, 1: for output 2g+1
+``lnk{g}_data``                   out     64     word
+``lnk{g}_credit``                 in      2      bit s: one word freed in top queue (k, 2g+s)
+``error{i}``                      out     3      bit j: one error of kind j on input i (a pulse)
+``mbist_en``                      in      1      BIST select, synchronized at the top
+``mbist_start``                   in      1      BIST start, synchronized at the top
+``mbist_done``, ``mbist_fail``    out     1      engine status
+``scan_en``                       in      1      as at the top
+``scan_in``, ``scan_out``         in/out  12     the partition's chains
+================================  ======  =====  ========================================================
 
 A link carries the words of whole packets, each word with its output
 select. A link word is sent only against credit of the target top queue,
