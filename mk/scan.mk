@@ -1,7 +1,7 @@
 # Scan shift simulation through every chain of the gate-level netlists.
 
 SCAN_SHIFT_OUT        := $(BUILD)/scan_shift
-SCAN_ROWGROUP_NETLIST ?= $(ROWGROUP_RESULTS)/6_final.v
+SCAN_ROWGROUP_NETLIST ?= $(ROWGROUP_VIEW_RESULTS)/6_final.v
 SCAN_TOP_NETLIST      ?= $(TOP_RESULTS)/6_final.v
 SCAN_PLACED_NETLIST   := $(SCAN_SHIFT_OUT)/xbar_rowgroup_place.v
 SCAN_SHIFT             = python3 flow/checks/scan_shift.py \
