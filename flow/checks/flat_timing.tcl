@@ -71,9 +71,26 @@ proc annotation_report {} {
   return [list [dict get $drivers unannotated] [dict get $drivers partial]]
 }
 
-# The clock tree's dummy loads (clkload*) have an output pin and no output net, so no
-# extraction holds them. A zero pi model gives them the load they have, and any driver
-# left without parasitics after that is a real gap and fails the session.
+# The clock tree's dummy loads (clkload*) have an output pin and no output net, and a
+# buffer whose loads an ECO moved away drives a net with no load, so no extraction
+# holds either. A zero pi model gives them the load they have, and any driver left
+# without parasitics after that is a real gap and fails the session.
+proc has_load {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      $pins finish
+      return 1
+    }
+  }
+  $pins finish
+  return 0
+}
+
 set floating 0
 lassign [annotation_report] unannotated partial
 foreach name $unannotated {
@@ -81,7 +98,7 @@ foreach name $unannotated {
   if {$pin eq "NULL"} {
     error "flat_timing.tcl: the annotation report names $name, which is not a pin"
   }
-  if {[$pin net] ne "NULL"} continue
+  if {[has_load $pin]} continue
   foreach edge {rise fall} {
     sta::set_pi_model_cmd $pin $edge all 0 0 0
   }
@@ -99,7 +116,7 @@ if {[llength $unannotated] || [llength $partial]} {
   error "flat_timing.tcl: [llength $unannotated] drivers without parasitics and\
          [llength $partial] with some loads missing"
 }
-puts "flat_timing.tcl: every driver annotated, $floating without an output net given a zero load"
+puts "flat_timing.tcl: every driver annotated, $floating without a load given a zero load"
 
 # CLOCK REFERENCE
 # The top's port budgets count from the register nearest the mean clock arrival of the
