@@ -1,6 +1,36 @@
 Partition sign-off runs
 =======================
 
+rowgroup-whole-5 and the recorded run on eco-2
+----------------------------------------------
+
+``signoff run signoff/xbar_rowgroup.toml -D variant=eco -j 6`` (rowgroup-whole-5,
+at b37dbb5's flow with the checkerboard feed points of ca56a7e) on the ECO's
+second run. Verdict: SIGNOFF FAIL, 27 passed, only because the pending rows of
+the clock slew and port skew items had nothing left under them. With those
+rows removed, ``signoff run signoff/xbar_rowgroup.toml -j 6 --record --out
+build/signoff/xbar_rowgroup`` at 0b246f4 (sign-off now reads the eco variant
+by default) ended SIGNOFF OPEN:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 693 s
+   OPEN  electrical   25 of 37 items passed
+           fail slew/func/SS: 56 pins over; worst g_input[1].g_queue[4].u_desc_fifo.g_entry[2].words_q[3]$_DFF_P_/SI
+             0.2434 ns (at most 0.2), _23422_/A 0.2407 ns (at most 0.2)
+           fail slew/func/TT: 1 pins over; worst g_group[3].g_input[0].u_sram.u_read_gate.u_icg/CLK 0.2024 ns (at most 0.2)
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF OPEN xbar_rowgroup (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna,
+     rebuilt, levels, faults, record
+
+Figures: setup slack +8.5 ps, hold slack +1.9 ps, 35,836 timed endpoints, power
+31.16 mW, wire length 211,408 um, 20,803 cells at synthesis, die 10,220 um2
+(goal 10,225). Every check but the slew items passes, IR among them with the
+feed points under every pad column for both rails. The run's figures stand in
+runs/signoff.csv.
+
+
 rowgroup-whole-1
 ----------------
 

@@ -23,3 +23,5 @@ top-cts-4,03febd0,4_cts (trunk without delay chain; stopped),n/a,n/a,n/a,n/a,n/a
 top-cts-5,46d95b6,4_cts (partition trunk; tree and timing repair),-109.6,n/a,8.8,3760,n/a,n/a,n/a
 top-route-1,46d95b6,6_final (28 passes; 2 h 13 min; sign-off top-whole-1),-9.5,-39.6,2.0,4118,0,0,n/a
 eco-1,a1d38a0,6_final of the eco variant (8 passes; 3 h 40 min on 4 threads; sign-off rowgroup-whole-3),-11.3,-11.3,-8.4,n/a,n/a,0,n/a
+eco-2,b37dbb5,6_final of the eco variant (7 passes; 2 h 18 min on 6 threads; sign-off rowgroup-whole-5 and the recorded build/signoff/xbar_rowgroup),8.5,0.0,1.9,1217,n/a,0,3491
+top-route-2,8e90ac9,6_final (25 passes; 2 h 6 min on 8 threads; sign-off build/signoff/xbar_top),-4.2,-19.8,-1.1,2482,0,0,n/a
