@@ -4,7 +4,56 @@ Flat timing across both levels
 Flat timing links the top and the four partition copies from their sign-off
 runs' netlists, reads each level's extraction (the partition's once for each
 copy, with ``read_spef -path``) and times the top's SDC in one sta session for
-each mode and corner. Two runs are recorded here.
+each mode and corner. Three runs are recorded here.
+
+flat-3
+------
+
+``make flat-timing THREADS=4`` with the script of 13d8ea7 on the recorded runs
+(build/signoff/xbar_top on top-route-2, build/signoff/xbar_rowgroup on eco-2).
+Its first start failed as the check should:
+
+.. code-block:: text
+
+   flat_timing.tcl: no parasitics for u_rowgroup0/clkbuf_1_1__f_g_input\[1\].g_queue\[7\].u_desc_fifo.g_entry\[0\].u_words_gate.gated_clk/Y
+   Error: flat_timing.tcl, 101 flat_timing.tcl: 8 drivers without parasitics and 0 with some loads missing
+
+The eight are two clock buffers in each partition copy whose every sink the
+ECO moved to buffer copies (eco-2), so their nets have no load and no
+extraction holds them. The script now gives a zero load to a driver whose net
+has no load, as to the dummy loads, and any other unannotated driver still
+fails (``every driver annotated, 1957 without a load given a zero load``).
+
+=======  ======  ============  ============  ===========  ===========
+Mode     Corner  Setup WNS ps  Setup TNS ps  Hold WHS ps  Hold TNS ps
+=======  ======  ============  ============  ===========  ===========
+func     SS      -4.2          -19.8         -7.0         -88.2
+func     FF      214.0         0.0           -20.3        -3,639.2
+shift    SS      389.7         0.0           -7.0         -88.2
+shift    FF      576.5         0.0           -20.3        -3,639.2
+=======  ======  ============  ============  ===========  ===========
+
+Capture and BIST modes give the func figures. Setup is the top's own miss
+(``out0_ready`` into the egress skid words). Hold fails on paths from the
+partitions into the top:
+
+.. code-block:: text
+
+   Startpoint: u_rowgroup1/error0[1]$_DFF_P_
+   Endpoint: u_config_unit.error_q[7]$_SDFF_PP0_
+                         307.0  307.0   clock network delay (propagated)
+                         388.3  388.3   clock network delay (propagated)
+                                -20.3   slack (VIOLATED)
+
+At FF the partition's register is clocked at 307 ps and the top's at 388 ps.
+The top's tree is balanced to the partitions' mean register arrival at SS
+(top-route-2: 578.5 against about 570 ps), and the top's delay chain and tree
+scale less from SS to FF than the trunk and the partitions' own trees. The
+top's own sign-off, which reads the partition's FF view, reports -1.1 ps on the
+same endpoint, so the view and the flat netlist disagree by about 19 ps there;
+flat-2 on the earlier databases agreed within a few ps. Not traced yet: the
+view's clock-to-output at FF against the flat netlist, and whether eco-2's
+clock edits or the rebuilt top's tree moved it.
 
 flat-2
 ------
