@@ -136,3 +136,31 @@ Not run or not checked
 - The partition's ECO variant was not analysed.
 - The new power plan was then reviewed by a reviewer who had no part in it.
   Its findings are rows P1 to P6 of the design review; P1 and P2 stay open.
+
+
+On the final databases
+----------------------
+
+``make ir-report`` on the recorded sign-off runs of eco-2
+(build/signoff/xbar_rowgroup) and top-route-2 (build/signoff/xbar_top), whose
+``ir`` checks both pass:
+
+.. code-block:: text
+
+   Static IR drop at 1.25 times the analysed power, 0.7 V supply
+
+   level      rail   at 1.0 (mV)  at 1.25 (mV)   share  worst instance and location (um, from the level's own origin)
+   partition  VDD           3.56          4.46   0.64%  delaybuf_10_clk (49.95, 16.74)
+   partition  VSS           3.48          4.35   0.62%  clkbuf_1_0_0_clk (49.95, 28.89)
+   top        VDD           5.82          7.28   1.04%  g_row\[2\].g_link\[0\].g_queue\[0\].u_queue.u_macro (305.932, 200.544)
+   top        VSS           6.36          7.94   1.13%  clkbuf_6_9__f_clk (287.928, 59.67)
+
+   VDD: 11.73 mV over the levels, 1.68% against 3%
+   VSS: 12.29 mV over the levels, 1.76% against 3%
+
+   Register files count 2.5 mW per macro, the specification's figure at the peak workload, since they
+   have no power model, and their Liberty view is the typical one at every corner. These figures are
+   estimates. Memory BIST issues one macro operation every other cycle, no more than the workload's
+   access rate, so it stays within the analysed power.
+
+   PASS
