@@ -1,6 +1,72 @@
 Top sign-off runs
 =================
 
+The recorded run on top-route-2
+-------------------------------
+
+``signoff run signoff/xbar_top.toml -j 8 --record --out build/signoff/xbar_top``
+at a109d21 on top-route-2, with the partition's views and recorded run from
+eco-2. Verdict: SIGNOFF FAIL (26 passed; failed slack; open electrical and
+levels), in 3,872 s, most of it DRC.
+
+.. code-block:: text
+
+   FAIL  slack        77 of 84 items passed, 631 s
+           fail setup/func/SS: -0.004241 ns (at least 0), out0_ready to g_output[0].u_egress.skid_data_q[75]$_DFFE_PP_/D;
+             13 of 16039 endpoints miss, by 0.01976 ns in all
+           fail hold/func/FF: -0.001123 ns (at least 0), u_rowgroup1/error0[1] to u_config_unit.error_q[7]$_SDFF_PP0_/D;
+             4 of 16026 endpoints miss, by 0.002347 ns in all
+   OPEN  electrical   25 of 37 items passed, 613 s
+           fail slew/func/SS: 40 pins over; worst u_rowgroup0/mbist_start 0.6008 ns (at most 0.2),
+             u_rowgroup0/scan_in[11] 0.5864 ns (at most 0.2)
+   PASS  macros       11 of 11 items passed, 822 s
+   PASS  lvs          7 of 7 items passed, 1167 s
+   PASS  gatesim      24 of 24 items passed, 1462 s
+   PASS  clocks       32 of 32 items passed, 2095 s
+   PASS  ir           2 of 2 items passed, 2820 s
+   PASS  drc          3 of 3 items passed, 3872 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail xbar_rowgroup: build/signoff/xbar_rowgroup/report.json says OPEN
+   SIGNOFF FAIL xbar_top (not signed off): 26 passed; failed: slack; open: electrical, levels
+
+Figures: setup slack -4.2 ps, hold slack -1.1 ps, 67,105 timed endpoints,
+power 234.5 mW, wire length 460,550 um, 40,448 cells at synthesis, die
+87,145 um2 (goal 87,150).
+
+Against top-whole-1 (top-route-1):
+
+==========================================  =====================  =====================
+Item                                        top-whole-1            top-route-2
+==========================================  =====================  =====================
+Setup at SS                                 -9.5 ps, 11 endpoints  -4.2 ps, 13 endpoints
+Hold at FF                                  +2.0 ps                -1.1 ps, 4 endpoints
+Pins over the slew limit at SS              57 (worst 843 ps)      40 (worst 601 ps)
+Clock pins over 60 ps at TT                 2 (73 ps)              0
+Partition LEF against the top's             14 differences         none
+IR at 1.0 x peak, VDD and VSS               1.03%, 1.19%           pass (checkerboard)
+Gatesim                                     21 of 24 (seed 3)      24 of 24
+Hold buffers                                4,118                  2,482
+==========================================  =====================  =====================
+
+What each miss is, and what follows:
+
+- slack, setup: ``out{o}_ready`` no longer reaches the output scheduler, but
+  it still enables all three skid words (210 flops) and the output register
+  of its egress through a buffer tree, 450 ps into the cycle. A skid buffer
+  kept with pointers, whose pop moves a pointer rather than every word, takes
+  it off those enables.
+- slack, hold: four paths from the partitions' error pins into the
+  configuration unit at FF. The top was repaired on the views of route-4 and
+  is judged on those of eco-2. An ECO on the routed top is the way, and no
+  such stage exists for the top yet.
+- electrical: the long nets from the south edge (scan ports, the BIST start
+  synchronizer) to the partitions' pins. The flow's 30% margin (top-route-2)
+  cut the worst from 843 to 601 ps but left 40 pins over.
+- levels: the partition's recorded run is OPEN on its slew row.
+
+The two slack rows joined ``signoff/pending`` after this run had read it, so
+the run counts them as failures; with them every miss is listed.
+
 top-whole-1
 -----------
 

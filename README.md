@@ -12,49 +12,60 @@ scan with clock gating.
 
 ![Routed top: the four partitions at the west, the top's queues and schedulers at the east](runs/xbar_top_routed.png)
 
-*Signal wires of the routed top (top-route-1 at 46d95b6); the partitions are drawn as their abstracts.*
+*Signal wires of the routed top (top-route-2, built at 8e90ac9); the partitions are drawn as their abstracts.*
 
-**Status: not signed off.** The RTL is frozen (last RTL change ddf7aa6). Both
-levels are routed to GDS with no router violation: the partition in route-4
-(85e451c) and the top in top-route-1 (46d95b6, on the partition's route-4
-views). Each level has a recorded whole sign-off run: the partition's ends
-SIGNOFF OPEN (rowgroup-whole-4: 24 checks pass, every miss is on the pending
-list) and the top's SIGNOFF FAIL (top-whole-1). The misses stand in
-`signoff/pending` and below. Figures come from the runs named
-in the table; the records in `runs/` hold the tool's own lines.
+**Status: not signed off.** Both levels are routed to GDS with no router
+violation: the partition in eco-2 (route-4 and the ECO stage, b37dbb5) and the
+top in top-route-2 (8e90ac9, on the partition's route-4 views). The
+partition's recorded whole sign-off run (build/signoff/xbar_rowgroup, at
+0b246f4) ends SIGNOFF OPEN: 27 checks pass, and 56 data pins over the slew
+limit stand on the pending list. The top's recorded run (build/signoff/xbar_top,
+at a109d21) ends SIGNOFF FAIL: 26 checks pass, DRC, LVS, IR, gatesim and
+clocks among them; setup misses by 4.2 ps and hold by 1.1 ps (these two rows
+joined the pending list after the run had read it), 40 long nets are over the
+slew limit, and the levels check follows the partition's OPEN. The RTL
+changed after its first freeze (ddf7aa6) for three closure fixes, each named
+by the report or test that asked for it: the egress keeps `out{o}_ready` off
+the output scheduler (three-word skid buffer), the ingress credit ports are
+masked while `fabric_ready` is low (a gate-level power-up failure), and the
+top has 14 scan chains of its own (62 in all). The misses stand in
+`signoff/pending` and below. Figures come from the runs named in the table;
+the records in `runs/` hold the tool's own lines.
 
 ## Targets and results
 
+Runs: the partition's recorded sign-off run on eco-2 (**rg-rec**: build/signoff/xbar_rowgroup at 0b246f4) and the top's on top-route-2 (**top-rec**: build/signoff/xbar_top at a109d21); the own checks name theirs.
+
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) on RTL; the bench's 95% assertion also passes on both routed netlists | bench `workload`; rowgroup-gatesim-1, top-gatesim-1 | met |
-| Latency, header in to header out, no contention | at most 14 cycles | 10 on RTL; the bound's assertion passes on both routed netlists | bench `latency`; rowgroup-gatesim-1, top-gatesim-1 | met |
+| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output); the bench's 95% assertion passes on every netlist of both levels | bench `workload`; gatesim in rg-rec and top-rec | met |
+| Latency, header in to header out, no contention | at most 14 cycles | 10; the bound's assertion passes on every netlist of both levels | bench `latency`; gatesim in rg-rec and top-rec | met |
 | Credit loop, top queue read to partition counter | at most 4 cycles | 3 | `make credit-loop` | met |
 | Occupancy with mixed packet sizes | reported | 63.9% (average), 45.0% lowest output | bench `mixed` | head-of-line limit, see the plan |
-| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, also on both routed netlists | bench `mbist`; rowgroup-gatesim-1, top-gatesim-1 | met |
-| Gate-level bench, partition netlists | passes | 24 of 24 (synthesized and routed, four draws of power-up values) | rowgroup-gatesim-1 (9692975) | met |
-| Gate-level bench, top netlists | passes | routed top 12 of 12; synthesized top 9 of 12: with random power-up values (seed 3) tests config, mixed and ready fail the credit check | top-gatesim-1 (9692975) | **missed** |
-| Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | top-whole-1 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | top-whole-1 | met |
-| Partition cells | about 21,000 (ceiling 42,000) | 20,803 at synthesis, 24,608 routed | rowgroup-whole-4, `make cell-mix` on route-4 | met |
-| Top cells | about 17,000 (ceiling 34,000) | 37,149 at synthesis, 47,232 routed (4,118 hold buffers) | top-whole-1, `make cell-mix` on top-route-1 | **missed** |
-| Setup at SS, partition | slack at least 0 | +4.8 ps, extracted, 5% OCV, every mode | rowgroup-whole-4 (route-4) | met |
-| Hold at SS and FF, partition | slack at least 0 | +0.6 ps | rowgroup-whole-4 (route-4) | met |
-| Setup at SS, top | slack at least 0 | -9.5 ps, 11 endpoints (egress ready inputs to the output schedulers) | top-whole-1 | **missed** |
-| Hold at SS and FF, top | slack at least 0 | +2.0 ps | top-whole-1 | met |
-| Flat timing across both levels, every mode, SS and FF | slack at least 0 | setup +8.7 ps; hold -5.3 ps at SS and -11.8 ps at FF (egress ready inputs, against a mean that counts the partitions' registers) | `make flat-timing` on top-whole-1 and rowgroup-whole-2 | **missed** |
-| Slew and clock limits, partition | Liberty's and the SDC's | 83 data pins over 200 ps at SS, 17 clock pins over 60 ps at TT, port skew 50.2 ps (limit 50) | rowgroup-whole-4 | **missed** |
-| Slew and clock limits, top | Liberty's and the SDC's | 57 pins over 200 ps at SS (scan nets to the partitions), 2 clock pins at 73 ps at TT; port skew met | top-whole-1 | **missed** |
-| Routing, DRC, LVS, grid | no fault | both levels: router 0 violations; routing, DRC, LVS (traced), grid, placement pass | rowgroup-whole-4, top-whole-1 | met |
-| Partition abstract at the top | the LEF the top was built with | the routed partition's obstructions reach 0.216 um higher than the placed one's that the top was built on | top-whole-1 | **missed** |
-| Hold buffers (R12) | reported | partition 1,216; top 4,118 (3,760 after its tree) | route-4, top-route-1, top-cts-5 | reported |
+| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, on every netlist of both levels | bench `mbist`; gatesim in rg-rec and top-rec | met |
+| Gate-level bench | passes | partition 24 of 24, top 24 of 24 (synthesized and routed netlists, four draws of power-up values) | rg-rec, top-rec | met |
+| Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | top-rec | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | top-rec | met |
+| Partition cells | about 21,000 (ceiling 42,000) | 20,803 at synthesis, 24,700 routed | rg-rec, `make cell-mix` on eco-2 | met |
+| Top cells | about 37,000 at synthesis by the plan (ceiling 34,000) | 40,484 at synthesis, 49,231 routed (2,482 hold buffers); table by unit in the plan | top-rec, `make cells-by-unit` on top-route-2 | over the ceiling, listed in the plan |
+| Setup at SS, partition | slack at least 0 | +8.5 ps, extracted, 5% OCV, every mode | rg-rec | met |
+| Hold at SS and FF, partition | slack at least 0 | +1.9 ps | rg-rec | met |
+| Setup at SS, top | slack at least 0 | -4.2 ps, 13 endpoints (`out0_ready` into the egress skid words) | top-rec | **missed** |
+| Hold at SS and FF, top | slack at least 0 | -1.1 ps at FF, 4 endpoints (partition error pins into the configuration unit) | top-rec | **missed** |
+| Flat timing across both levels, every mode, SS and FF | slack at least 0 | setup -4.2 ps at SS (the top's own miss); hold -7.0 ps at SS and -20.3 ps at FF on partition-to-top paths, where the partitions' registers are clocked 81 ps ahead of the top's at FF; every driver annotated | `make flat-timing` on rg-rec and top-rec (flat-3) | **missed** |
+| Slew and clock limits, partition | Liberty's and the SDC's | 56 data pins over 200 ps at SS (worst 243 ps), one clock gate pin at 202 ps at TT; clock slew and port skew met | rg-rec | **missed** |
+| Slew and clock limits, top | Liberty's and the SDC's | 40 pins over 200 ps at SS (long nets from the south edge to the partitions' pins, worst 601 ps); clock slew and port skew met | top-rec | **missed** |
+| Routing, DRC, LVS, grid | no fault | router 0 violations at both levels; DRC, LVS, routing, grid and placement pass at both levels (the top's DRC on 178 of its 888 windows, as the command samples them) | rg-rec, top-rec | met |
+| Partition abstract at the top | the LEF the top was built with | the same: the abstract's obstructions cover the outline, so placed and routed partitions give one view | top-rec (`macros`) | met |
+| Hold buffers (R12) | reported | partition 1,217 (14 at register-file inputs); top 2,482 (341 at register-file inputs; 4,118 in top-route-1) | `make cell-mix` on eco-2 and top-route-2 | reported |
 | Partition start utilization | 52% | 52.7% | place-5 | met |
 | Channels between partitions | at most 10 um | 6.276 um | top-place-3 | met |
-| SLVT share of cells | at most 32% | partition 15.2%, top 8.8% | `make cell-mix` on route-4 and top-route-1 | met |
-| Routing layers | partition M1 to M6, top M1 to M7 | as limited; supply to M8 and M9 | routing check in both whole runs | met |
-| Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition, 12 of 483 to 484 at the top | route-4, top-place-4 | met |
-| Scan shift through every chain | passes | partition 3,914 flops in 12 chains; top with four partition copies 21,460 flops in 60 chains | `make scan-shift-rowgroup` on route-4, `make scan-shift-top` on top-route-1 | met |
-| Static IR drop at 1.25 x peak, both levels, at the bumps | at most 3% per rail | VDD 2.60%, VSS 3.61% (the levels' worst drops added: partition VSS 2.13% at its east end, top VSS 1.49% at `u_rowgroup1`) | `make ir-report` on rowgroup-whole-4 and top-whole-1 | **VSS missed** |
+| Outline | partition at most 10,225 um2, top at most 87,150 um2 | 10,220 um2; 87,145 um2 | rg-rec, top-rec (`goals`) | met |
+| SLVT share of cells | at most 32% | partition 15.2%, top 5.3% | `make cell-mix` on eco-2 and top-route-2 | met |
+| Routing layers | partition M1 to M6, top M1 to M7 | as limited; supply to M8 and M9 | `routing` in rg-rec and top-rec | met |
+| Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition; 14 at the top | eco-2, top-route-2 | met |
+| Scan shift through every chain | passes | partition 3,914 flops in 12 chains; top with four partition copies 22,028 flops in 62 chains | `make scan-shift-rowgroup` on eco-2, `make scan-shift-top` on top-route-2 | met |
+| Static IR drop at 1.25 x peak, both levels, at the bumps | at most 3% per rail | VDD 1.68%, VSS 1.76% (the levels' worst drops added; at 1.0 x peak the partition drops 0.51% and 0.50% of its 1.4% share, the top 0.83% and 0.91% of its 1.0%); estimates, since the register files count 2.5 mW each | `make ir-report` on rg-rec and top-rec; `ir` in both | met |
 | Die | about 1.5 : 1 | 367.7 x 237 um (1.55) | top-place-3 | met |
 
 ## Using the repository
@@ -85,55 +96,44 @@ Build outputs go to `build/`, which is not part of the repository.
 Each failing or unmet item also stands in `signoff/pending` with its figure
 and reason.
 
-- Partition (route-4): 83 data pins over the 200 ps slew limit at SS, 17
-  clock pins over 60 ps at TT and two port registers 0.2 ps over the port
-  skew bar. The ECO stage (`make rowgroup-eco`) mended every clock slew and
-  port skew miss in its first run (eco-1) by moving clock sinks, but it sized
-  the data nets on wire-load models, because no parasitic estimate was made
-  after the incremental route started, and lost setup (-11.3 ps) and hold
-  (-8.4 ps) (runs/rowgroup_eco.rst).
-  Sign-off therefore reads route-4; the ECO's next run estimates from the
-  incremental global route first.
-- Top (top-route-1): 11 setup endpoints miss by up to 9.5 ps at SS (egress
-  ready inputs into the output schedulers), 57 scan nets between the top's
-  scan ports and the partitions' scan pins are over the slew limit (up to
-  843 ps), and two reset-synchronizer clock pins are at 73 ps at TT. All need
-  an ECO on the routed top.
-- The top was built on the placed partition's abstract; the routed partition's
-  abstract reaches 0.216 um higher on every layer. DRC of the merged GDS
-  passes, but sign-off's LEF check fails until the top is rebuilt from its
-  floorplan on the final views (`make top-from-floorplan`).
-- Static IR drop at the bumps: the partition's VSS drops 1.70% against its
-  share of 1.4% at its east end, 76 um from the last VSS bump; the top drops
-  1.03% (VDD) and 1.19% (VSS) against its 1%. The grids were not changed after
-  routing.
-- The synthesized top with random power-up values (seed 3) fails the bench's
-  credit check in three tests; the routed top and the RTL with the same
-  values pass. The cause is not known.
-- Flat timing (both levels' netlists and extractions in one session) misses
-  hold by up to 11.8 ps at FF on egress ready inputs: the SDC's port budgets
-  count from the mean register arrival, which in a flat session includes the
-  partitions' registers. The flat sessions also leave 1,873 drivers without
-  parasitics, which is not explained yet.
-- The top has 37,149 cells at synthesis and 47,232 routed, over the
-  specification's ceiling of 34,000. A third of the synthesized cells are the
-  32 queue wrappers with their BIST multiplexers and comparators; 4,118 of the
-  routed ones are hold buffers, about 2,000 of them on the partitions' link
-  outputs, where the partitions' trunk and the top's tree share only the
-  port's wire.
-- Register-file clock taps lead their pin registers by 0.8 to 83 ps in the
-  partition (median 36 ps) and by -145 to +63 ps at the top (median +6.6 ps),
-  not the planned 50 ps, because taps are only tree buffer outputs near the
-  gate.
-- Detailed routing is slow at both levels: 2 h 56 min for the partition
-  (8 threads), 2 h 13 min for the top (8 threads), 3 h 40 min for the ECO's
-  reroute (4 threads). Every pass sweeps the whole block. The partition's
-  14,000 via stacks from the M2 rails to the M5 straps are the suspected cause
-  there; this is not checked against a violation map.
-- The partitions' views are written from route-4, so their mean register
-  clock arrival (278 ps at SS in the view session) replaces the 308.4 ps of
-  the partition's sign-off run that top-cts-5 was balanced to; the top's next
-  tree uses the file that the views write.
+- Partition (eco-2): 56 data pins over the 200 ps slew limit at SS (worst
+  243 ps) and one register-file clock gate pin at 202 ps at TT. The ECO stage
+  (`make rowgroup-eco`) repaired on placement parasitics with a 25% margin and
+  did not reach them, because the routed database holds no global route to
+  estimate from (runs/rowgroup_eco.rst). The ECO also leaves two clock buffers
+  per partition without loads, whose sinks it moved to buffer copies.
+- Top (top-route-2): setup misses by 4.2 ps on 13 endpoints, from
+  `out0_ready` into the egress skid words, which it still enables through a
+  buffer tree; a skid buffer with pointers would take it off those enables.
+  Hold misses by 1.1 ps at FF on 4 endpoints from the partitions' error pins,
+  because the top was built on the views of route-4 and is judged on those of
+  eco-2. 40 long nets from the south edge to the partitions' pins are over the
+  slew limit (worst `u_rowgroup0/mbist_start`, 601 ps), since the flow's 30%
+  margin does not cover how far the global route's estimate lies under their
+  extraction. These need an ECO on the routed top, or buffering of those nets
+  along their channels in the next build.
+- The levels check follows the partition's recorded run, which is OPEN.
+- Flat timing (flat-3) misses hold by 20.3 ps at FF and 7.0 ps at SS on paths
+  from the partitions into the top. At FF the partitions' registers are
+  clocked 81 ps ahead of the top's, because the top's tree is balanced to
+  them at SS only. The top's own sign-off on the partition's views sees only
+  -1.1 ps on those paths, and the views' clock-to-output at FF has not yet
+  been traced against the flat netlist.
+- Detailed routing takes 2 to 3 hours at each level (runs/route_time.rst).
+  In the partition the early passes fight clock nets that carry the tree
+  builder's double-spacing rule (98% of the violations after the ECO's third
+  pass; 328 of its 956 clock nets carry the rule); at the top they sit at its
+  M5 strap pairs (57%). Neither fix (no rule on the partition's clock nets,
+  fewer M5 straps over the top's logic) has been built yet.
+- Insertion delay is about 580 ps at SS at both levels: the partitions' own
+  trees take 278 ps, the trunk to their pins 208 ps, and the top's registers
+  are delayed to match. It was not reduced in this round; the top's hold
+  buffers fell from 4,118 to 2,482 without it.
+- The review of the new power plan (design review, P1 and P2) found that the
+  top's IR analysis draws each partition's current at one node, which can
+  under-report the drop at the partitions' outer feed columns, and that no
+  pad covers the top's region south of 42 um or north of 208 um. Sign-off
+  measures the top within its share; neither point has a run of its own.
 - Four mutants of the default draw survive (3, 12, 91, 95). Each changes
   behaviour by at most one cycle where no port can show it under the
   specification: the BIST engine's drain count, a read clock gate's test
@@ -148,6 +148,9 @@ and reason.
   cycle it is sent. The RTL takes it one cycle later and relies on the stored
   word count lagging by a cycle. The bench's early-last cases pass, and no
   model of the RTL's own timing exists.
+- `make handoff` was built and read back once (handoff-1) from the earlier
+  databases (route-4, top-route-1); it has not been run on eco-2 and
+  top-route-2.
 
 ## Documents
 
@@ -156,6 +159,7 @@ and reason.
 - `doc/constraints.rst`, `doc/power.rst`: constraints, port budgets, floorplan and views; power grid and IR split
 - `doc/protocol_model.rst`: the credit protocol models and what they found
 - `doc/design_review.rst`: the review findings, the tests that cover them and their state
+- `doc/integration.rst`: notes for chip integration: views, outline and pins, clock, resets, power, test access, tiling
 - `runs/`: the table of runs and a record of each run that decided something;
   `runs/signoff.csv` holds the figures of the recorded sign-off runs, written
   by `signoff run --record`
