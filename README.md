@@ -79,13 +79,13 @@ needed only for `make model`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the model's tests and own checks' self-tests, the partition through global placement with its floorplan, scan and scan shift checks, and the early sign-off of both levels |
-| `make signoff` | both levels to GDS, the partition's and then the top's whole sign-off run, then the scan shift, flat timing, IR and cell-mix checks |
+| `make signoff` | both levels to GDS with the partition's ECO, the partition's and then the top's recorded sign-off run, then the scan shift, flat timing, IR and cell-mix checks |
 | `make rowgroup-final`, `make rowgroup-views` | the partition to GDS, and its hand-off views (LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC, mean clock arrival per corner) |
 | `make handoff` | the hand-off set in `build/handoff` from the final databases and the recorded sign-off runs: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF per corner and SDC per mode of both levels, each read back once, with the bump map, the grid description and the IR and timing reports |
-| `make rowgroup-eco` | the ECO on the partition's routed database, into the `eco` variant (sign-off reads it with `-D variant=eco`) |
-| `make final-top`, `make top-from-floorplan`, `make top-from-cts` | the top to GDS, or from its saved floorplan when only the partition's views changed, or from its saved clock tree |
+| `make rowgroup-eco` | the ECO on the partition's routed database, into the `eco` variant, which sign-off and the views read |
+| `make final-top`, `make grt-top`, `make top-from-floorplan`, `make top-from-cts`, `make top-from-route` | the top to GDS or through global routing, or from its saved floorplan, clock tree or routed database |
 | `make rowgroup-route-trial`, `make top-route-trial` | global routing of a placed level, to judge a floorplan change |
-| `make scan-shift-rowgroup`, `make scan-shift-top`, `make flat-timing`, `make cell-mix` | own checks on the final netlists (scan shift, flat timing, threshold-voltage mix and hold buffers) |
+| `make scan-shift-rowgroup`, `make scan-shift-top`, `make flat-timing`, `make cell-mix`, `make ir-report`, `make cells-by-unit` | own checks on the final netlists (scan shift, flat timing, threshold-voltage mix and hold buffers, IR over both levels at 1.25 x peak) and the top's cells by unit |
 | `make model` | the credit protocol models (Murphi), outside CI |
 | `make xcheck`, `make credit-loop` | four-state reset check in Icarus, and the credit loop bound |
 
