@@ -187,10 +187,10 @@ ECO on the routed database
 --------------------------
 
 ``make rowgroup-eco`` runs ``flow/xbar_rowgroup/eco.tcl`` on the routed
-database (the ``base`` variant's ``6_final.odb``, with the final report's
-extraction) and writes the ``eco`` variant, whose final report and GDS the
-sign-off run, the views and the scan check then read. Its thresholds sit a
-little inside sign-off's bars:
+database (the ``base`` variant's ``6_final.odb``, with sign-off's own
+extraction of it, one SPEF a corner) and writes the ``eco`` variant, whose
+final report and GDS the sign-off run, the views and the scan check then read.
+Its thresholds sit a little inside sign-off's bars:
 
 - A port register more than 45 ps after the mean register arrival at SS has
   its clock driver (leaf buffer or clock gate) moved one level up the tree,
@@ -199,14 +199,21 @@ little inside sign-off's bars:
   that driver placed at their centroid (a clock gate's copy takes the same
   enables). Sizing the drivers up did not serve: the slew comes from the wire
   to a far sink (24.8 ps of wire delay to ``g_group[3].u_link_scheduler.active_q``).
-- ``repair_design`` with a 10% slew margin, then ``repair_timing -hold`` with
-  5 ps of margin, since the moved clocks shift some registers.
+- ``repair_design`` with a 25% slew and 20% capacitance margin on placement
+  parasitics, then ``repair_timing -hold`` with 5 ps of margin, since the
+  moved clocks shift some registers. The routed database keeps no global route
+  to estimate from, and with the extraction alone the repair sized new nets on
+  wire-load models (eco-1).
 - Cells the ECO left alone are locked during legalisation; the nets of every
   new, resized or moved cell and every net whose pins changed are routed again
   by an incremental global route and the detailed router.
 
 Views for the top
 -----------------
+
+The LEF abstract's obstructions cover the whole outline on every layer, so
+the placed and the routed partition give the same view and the top can be
+built before the partition is routed.
 
 The top reads the partition through a LEF abstract and one Liberty view per
 corner (SS, TT, FF), each written by ``write_timing_model`` in a session with

@@ -40,7 +40,7 @@ Bench runs are named by their ``+test=`` argument.
      - The credit pulse is delayed through as many flops as the link has
        stages.
      - bench credit check (credits returned never exceed words delivered
-       plus 131), credit protocol model
+       plus 132), credit protocol model
      - Met on RTL and in the credit protocol model.
    * - R4
      - The sizing rule could set ``DESC_ENTRIES`` below the 7 entries that
@@ -87,9 +87,11 @@ Bench runs are named by their ``+test=`` argument.
      - One skid word cannot cover the egress loop: the second read in flight
        is lost when ``out{o}_ready`` falls.
      - moderate
-     - A two-word skid buffer.
-     - ``ready`` run with random ``out{o}_ready`` on every output
-     - Met on RTL.
+     - A two-word skid buffer, since grown to three, so that ``out{o}_ready``
+       reaches only the egress flops (top-whole-1 missed setup from it).
+     - ``ready`` run with random ``out{o}_ready`` on every output, with
+       configuration packets through the skid buffer
+     - Met on RTL and on the netlists of top-route-2 (gatesim in its recorded run).
    * - R10
      - The partition's IR share cannot be met with M5 to M7 alone.
      - serious

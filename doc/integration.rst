@@ -306,11 +306,11 @@ Functional   ``scan_en`` = 0, ``test_mode`` = 0
 Not scanned  the TAP and the synchronizer into ``tck``
 ===========  =======================================================================
 
-- The top of handoff-1 (top-route-1) has the earlier 12 chains of its own,
-  483 or 484 flops each (5,804), and 60 chain ports. The scan shift
-  simulation passed through all 60 chains of its netlist, with route-4's
-  netlist in each partition (``make scan-shift-top``). It checks each chain's
-  length, not the order of its flops.
+- The scan shift simulation passed through all 62 chains of the routed top
+  (top-route-2), 22,028 flops with eco-2's netlist in each partition
+  (``make scan-shift-top``). It checks each chain's length, not the order of
+  its flops. The top of handoff-1 (top-route-1) still had 12 chains of its
+  own and 60 chain ports.
 - ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` resets the core
   directly during test.
 - ``scan_en`` and ``test_mode`` change only between shift and capture, whole
