@@ -38,8 +38,8 @@ Runs: the partition's recorded sign-off run on eco-2 (**rg-rec**: build/signoff/
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output); the bench's 95% assertion passes on every netlist of both levels | bench `workload`; gatesim in rg-rec and top-rec | met |
-| Latency, header in to header out, no contention | at most 14 cycles | 10; the bound's assertion passes on every netlist of both levels | bench `latency`; gatesim in rg-rec and top-rec | met |
+| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) on RTL and on the routed top with its routed partitions, in four draws of power-up values | bench `workload`; gatesim in rg-rec and top-rec (runs/exit_criteria.rst) | met |
+| Latency, header in to header out, no contention | at most 14 cycles | 10 on RTL and on the routed top, largest and smallest of 832 packets | bench `latency`; gatesim in rg-rec and top-rec (runs/exit_criteria.rst) | met |
 | Credit loop, top queue read to partition counter | at most 4 cycles | 3 | `make credit-loop` | met |
 | Occupancy with mixed packet sizes | reported | 63.9% (average), 45.0% lowest output | bench `mixed` | head-of-line limit, see the plan |
 | Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, on every netlist of both levels | bench `mbist`; gatesim in rg-rec and top-rec | met |
