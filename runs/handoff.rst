@@ -1,5 +1,30 @@
-Hand-off build: handoff-1
-=========================
+Hand-off builds
+===============
+
+handoff-2
+---------
+
+``make handoff THREADS=4`` at 939b429 with its defaults, on the final databases
+(eco-2 and top-route-2) and their recorded sign-off runs. The partition's set
+built and read back whole (``build/handoff/readback/xbar_rowgroup.ok``), and so
+did the top's LEF, Liberty views and its netlist with the SS and FF
+extraction. The top's read-back at TT stopped: OpenROAD crashed while the
+session read the top's SDC.
+
+.. code-block:: text
+
+   Signal 11 received
+    2# sta::Sdc::deleteClkPinMappings(sta::Clock*) in /usr/local/bin/openroad.bin
+    3# sta::Sdc::makeClock(...) in /usr/local/bin/openroad.bin
+   handoff: xbar_top netlist, TT SPEF or SDC fail to read back
+
+The build stops there, as a read-back failure must. The crash was not
+repeated or traced, and the rest of the top's set (GDS read-back, block
+files) was not built in this run.
+
+
+handoff-1
+---------
 
 ``make handoff THREADS=2`` on 50636e4 with ``mk/handoff.mk`` and
 ``flow/handoff/`` as committed with this record, pointed at the runs of

@@ -148,9 +148,11 @@ and reason.
   cycle it is sent. The RTL takes it one cycle later and relies on the stored
   word count lagging by a cycle. The bench's early-last cases pass, and no
   model of the RTL's own timing exists.
-- `make handoff` was built and read back once (handoff-1) from the earlier
-  databases (route-4, top-route-1); it has not been run on eco-2 and
-  top-route-2.
+- `make handoff` built and read back every view once (handoff-1) from the
+  earlier databases (route-4, top-route-1). On the final databases
+  (handoff-2) the partition's set and most of the top's read back, and the
+  top's TT read-back stopped on an OpenROAD crash while it read the SDC
+  (runs/handoff.rst); it was not repeated.
 
 ## Documents
 
