@@ -373,7 +373,19 @@ requirements is an estimate.
 RTL freeze
 ----------
 
-The RTL is frozen as last changed in commit ddf7aa6. The bench covers 100%
-of lines and 99.7% of branches, and CI holds both at 90% or more. The routed
-runs of both levels are built from it. A later RTL change must name its reason (a report, a
-review finding or a failing test) in its commit message.
+The RTL was frozen in commit ddf7aa6. A later RTL change must name its
+reason (a report, a review finding or a failing test) in its commit message.
+Three top-level changes followed, each for a miss of the first full runs:
+
+- 6318cdd: the egress frees a read slot only after the word leaves, with a
+  three-word skid buffer, so that ``out{o}_ready`` no longer reaches the
+  output scheduler (top-whole-1 missed setup by 9.5 ps on that path).
+- 8aa124f: the ingress credit ports are masked with ``fabric_ready``
+  (gate-level simulation of the synthesized top, seed 3, saw power-up credit
+  pulses).
+- 8e90ac9: the top has 14 scan chains of its own, since it then held 6,372
+  flops.
+
+The partition's RTL is unchanged since ddf7aa6. The bench covers 100% of lines
+and 99.7% of branches, and CI holds both at 90% or more. The partition's
+routed runs are built from ddf7aa6 and the top's (top-route-2) from 8e90ac9.
