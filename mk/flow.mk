@@ -65,7 +65,7 @@ rowgroup-final: $(ROWGROUP_INPUTS)
 ROWGROUP_ECO_RESULTS := $(ROWGROUP_WORK)/results/asap7/xbar_rowgroup/eco
 ROWGROUP_ECO_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ROWGROUP_ORFS))
 # Sign-off's extraction of the base variant, one SPEF a corner (make signoff writes it there)
-ROWGROUP_ECO_SPEF_DIR ?= $(abspath $(BUILD))/signoff/xbar_rowgroup-base/parasitics
+ROWGROUP_ECO_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/xbar_rowgroup-base/parasitics
 ROWGROUP_ECO_ARGS     = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45 ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN_PS=5
 
 rowgroup-eco: $(ROWGROUP_INPUTS) $(ROWGROUP_RESULTS)/6_final.odb

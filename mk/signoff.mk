@@ -10,7 +10,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 signoff-rowgroup: rowgroup-final
 	signoff run signoff/xbar_rowgroup.toml -D variant=base --only parasitics -j $(THREADS) \
 	  --out $(SIGNOFF_OUT)/xbar_rowgroup-base
-	$(MAKE) --no-print-directory rowgroup-eco ROWGROUP_ECO_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/xbar_rowgroup-base/parasitics
+	$(MAKE) --no-print-directory rowgroup-eco
 	signoff run signoff/xbar_rowgroup.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/xbar_rowgroup
 
 signoff-top: final-top
