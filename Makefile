@@ -7,6 +7,13 @@ BUILD   ?= build
 THREADS ?= 4
 export TMPDIR ?= /tmp
 
+# Inputs whose content is unchanged keep the date make first saw them with, so that a
+# checkout sends no stage back (flow/lib/content_dates.py)
+CONTENT_DATES := $(shell python3 flow/lib/content_dates.py $(BUILD)/content_dates.json 2>&1 || echo failed)
+ifneq ($(CONTENT_DATES),)
+$(error content dates: $(CONTENT_DATES))
+endif
+
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help

@@ -4,8 +4,8 @@ TOP_WORK     := $(abspath $(BUILD))/xbar_top
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/xbar_top/base
 TOP_LOGS     := $(TOP_WORK)/logs/asap7/xbar_top/base
 TOP_PLACED   := $(TOP_RESULTS)/3_place.odb
-# The final database: the ECO's (make top-eco) once there is one
-TOP_FINAL_VARIANT ?= $(if $(wildcard $(TOP_WORK)/results/asap7/xbar_top/eco/6_final.odb),eco,base)
+# The final database: the ECO's last round (make top-trim, make top-eco) once there is one
+TOP_FINAL_VARIANT ?= $(firstword $(foreach variant,trim eco,$(if $(wildcard $(TOP_WORK)/results/asap7/xbar_top/$(variant)/6_final.odb),$(variant))) base)
 TOP_FINAL_RESULTS  = $(TOP_WORK)/results/asap7/xbar_top/$(TOP_FINAL_VARIANT)
 VIEWS_DIR    := $(ROWGROUP_WORK)/views
 TOP_ORFS      = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/xbar_top/config.mk) \
@@ -25,7 +25,7 @@ ROWGROUP_VIEWS := $(VIEWS_DIR)/xbar_rowgroup.lef $(VIEWS_DIR)/xbar_rowgroup_SS.l
 
 .PHONY: rowgroup-abstract rowgroup-views synth-top floorplan-top place-top cts-top grt-top route-top final-top \
         top-route-trial top-from-floorplan top-from-cts top-from-route early-top bump-map top-clean \
-        top-image top-final-image cell-mix ir-report ir-report-selftest top-eco
+        top-image top-final-image cell-mix ir-report ir-report-selftest top-eco top-trim
 
 # PARTITION VIEWS
 # One session a corner: with several loaded, the fast view gets the slow clock-to-output
@@ -142,6 +142,28 @@ top-eco: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_flavour.tcl) RUN_LOG_NAME_STEM=6_eco_flavour \
 	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB) $(VIEWS_DIR)/xbar_rowgroup_TT.lib'
 	$(TOP_ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# The ECO's second round on the eco variant, from sign-off's extraction of it, writes
+# the trim variant. Its new buffers take the prefix trim, so no name of the first round
+# is made again.
+TOP_TRIM_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/trim
+TOP_TRIM_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=trim,$(TOP_ORFS))
+TOP_TRIM_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/xbar_top-eco/parasitics
+TOP_TRIM_ARGS     = $(TOP_ECO_ARGS) ECO_NAME_PREFIX=trim
+
+top-trim: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
+	test -f $(TOP_ECO_RESULTS)/6_final.odb
+	mkdir -p $(TOP_TRIM_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TRIM_RESULTS)/eco_input.odb
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_TRIM_RESULTS)/eco_input.sdc
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_TRIM_RESULTS)/eco_input.def
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_TRIM_RESULTS)/5_route.sdc
+	$(TOP_TRIM_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_targeted.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB) $(VIEWS_DIR)/xbar_rowgroup_TT.lib' \
+	  ECO_SPEF_DIR=$(TOP_TRIM_SPEF_DIR) $(TOP_TRIM_ARGS)
+	$(TOP_TRIM_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_flavour.tcl) RUN_LOG_NAME_STEM=6_eco_flavour \
+	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB) $(VIEWS_DIR)/xbar_rowgroup_TT.lib'
+	$(TOP_TRIM_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Global routing of the placed top, before the clock tree
 top-route-trial: place-top

@@ -25,6 +25,10 @@ foreach {corner name} {slow SS typ TT fast FF} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
 }
 
+# New buffers are named after the round (ECO_NAME_PREFIX, eco by default), so that a
+# second round on an ECO's result makes no name that the first one took
+set prefix [expr {[info exists ::env(ECO_NAME_PREFIX)] ? $::env(ECO_NAME_PREFIX) : "eco"}]
+
 proc eco_state {label} {
   puts "eco: $label"
   report_worst_slack -max -digits 1
@@ -171,7 +175,7 @@ dict for {name sinks} $clock_targets {
   set x [expr {($x / [llength $sinks] + [$from xMin]) / 2.0 / $dbu}]
   set y [expr {($y / [llength $sinks] + [$from yMin]) / 2.0 / $dbu}]
   insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets $name] -load_pins $loads \
-    -location [list $x $y] -buffer_name eco_clock_split_$split
+    -location [list $x $y] -buffer_name ${prefix}_clock_split_$split
   [[lindex $sinks 0] getNet] setSigType CLOCK
   incr split
   puts [format "eco: clock net %s, %d sinks over the limit, buffer at (%.1f, %.1f)" $name [llength $sinks] $x $y]
@@ -284,7 +288,7 @@ if {[info exists ::env(ECO_ROUTE_STEP_UM)] && [llength $targets]} {
       set x [expr {$x0 + ($x1 - $x0) * $share}]
       set y [expr {$y0 + ($y1 - $y0) * $share}]
       insert_buffer -buffer_cell $::env(ECO_ROUTE_BUFFER) -net [load_net $load] -location [list $x $y] \
-        -buffer_name eco_route_$chained
+        -buffer_name ${prefix}_route_$chained
       incr chained
     }
     puts [format "eco: %s, %.0f um along its route, %d buffers" $name $length $count]
