@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD   ?= build
+SIGNOFF_OUT := $(BUILD)/signoff
 THREADS ?= 4
 export TMPDIR ?= /tmp
 

@@ -66,15 +66,24 @@ ROWGROUP_ECO_RESULTS := $(ROWGROUP_WORK)/results/asap7/xbar_rowgroup/eco
 ROWGROUP_ECO_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ROWGROUP_ORFS))
 # Sign-off's extraction of the base variant, one SPEF a corner (make signoff writes it there)
 ROWGROUP_ECO_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/xbar_rowgroup-base/parasitics
+# Every ECO session loads the three corners
+ROWGROUP_ECO_CORNERS  = CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB)'
 ROWGROUP_ECO_ARGS     = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45 ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN_PS=5
 
-rowgroup-eco: $(ROWGROUP_INPUTS) $(ROWGROUP_RESULTS)/6_final.odb
+# The rounds are file targets, so that make signoff taken up again redoes only a round
+# whose database, extraction or scripts changed
+ROWGROUP_ECO_SCRIPTS  := flow/lib/odb_procs.tcl flow/xbar_rowgroup/eco.tcl flow/xbar_rowgroup/xbar_rowgroup.sdc
+
+rowgroup-eco: $(ROWGROUP_ECO_RESULTS)/6_final.gds
+
+$(ROWGROUP_ECO_RESULTS)/6_final.gds: $(ROWGROUP_INPUTS) $(ROWGROUP_RESULTS)/6_final.gds $(ROWGROUP_ECO_SPEF_DIR)/SS.spef \
+                                     $(ROWGROUP_ECO_SCRIPTS)
 	mkdir -p $(ROWGROUP_ECO_RESULTS)
 	cp $(ROWGROUP_RESULTS)/6_final.odb $(ROWGROUP_ECO_RESULTS)/eco_input.odb
 	cp $(ROWGROUP_RESULTS)/6_final.sdc $(ROWGROUP_ECO_RESULTS)/eco_input.sdc
 	cp $(ROWGROUP_RESULTS)/5_route.sdc $(ROWGROUP_ECO_RESULTS)/5_route.sdc
 	$(ROWGROUP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/xbar_rowgroup/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
-	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB)' \
+	  $(ROWGROUP_ECO_CORNERS) \
 	  ECO_SPEF_DIR=$(ROWGROUP_ECO_SPEF_DIR) $(ROWGROUP_ECO_ARGS)
 	$(ROWGROUP_ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
@@ -85,23 +94,32 @@ rowgroup-eco: $(ROWGROUP_INPUTS) $(ROWGROUP_RESULTS)/6_final.odb
 ROWGROUP_TRIM_RESULTS := $(ROWGROUP_WORK)/results/asap7/xbar_rowgroup/trim
 ROWGROUP_TRIM_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=trim,$(ROWGROUP_ORFS))
 ROWGROUP_TRIM_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/xbar_rowgroup-eco/parasitics
+ROWGROUP_TRIM_SCRIPTS  = flow/lib/odb_procs.tcl flow/lib/eco_procs.tcl flow/lib/eco_targeted.tcl flow/lib/eco_flavour.tcl \
+                         flow/lib/route_paths.py flow/xbar_rowgroup/xbar_rowgroup.sdc
 ROWGROUP_TRIM_ARGS     = ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_SLEW_MARGIN=60 ECO_CAP_MARGIN=40 ECO_MAX_WIRE_UM=25
 
-rowgroup-trim: $(ROWGROUP_INPUTS)
-	test -f $(ROWGROUP_ECO_RESULTS)/6_final.odb
+rowgroup-trim: $(ROWGROUP_TRIM_RESULTS)/6_final.gds
+
+$(ROWGROUP_TRIM_RESULTS)/6_final.gds: $(ROWGROUP_INPUTS) $(ROWGROUP_ECO_RESULTS)/6_final.gds $(ROWGROUP_TRIM_SPEF_DIR)/SS.spef \
+                                      $(ROWGROUP_TRIM_SCRIPTS)
 	mkdir -p $(ROWGROUP_TRIM_RESULTS)
 	cp $(ROWGROUP_ECO_RESULTS)/6_final.odb $(ROWGROUP_TRIM_RESULTS)/eco_input.odb
 	cp $(ROWGROUP_ECO_RESULTS)/6_final.sdc $(ROWGROUP_TRIM_RESULTS)/eco_input.sdc
 	cp $(ROWGROUP_ECO_RESULTS)/5_route.sdc $(ROWGROUP_TRIM_RESULTS)/5_route.sdc
 	$(ROWGROUP_TRIM_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_targeted.tcl) RUN_LOG_NAME_STEM=6_eco \
-	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB)' \
+	  $(ROWGROUP_ECO_CORNERS) \
 	  ECO_SPEF_DIR=$(ROWGROUP_TRIM_SPEF_DIR) $(ROWGROUP_TRIM_ARGS)
 	$(ROWGROUP_TRIM_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_flavour.tcl) RUN_LOG_NAME_STEM=6_eco_flavour \
-	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB)'
+	  $(ROWGROUP_ECO_CORNERS)
 	$(ROWGROUP_TRIM_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-$(ROWGROUP_RESULTS)/6_final.odb:
+$(ROWGROUP_RESULTS)/6_final.odb $(ROWGROUP_RESULTS)/6_final.gds &:
 	$(MAKE) --no-print-directory rowgroup-final
+
+# Sign-off's extraction of a variant, one SPEF a corner, which the next round repairs on
+$(abspath $(SIGNOFF_OUT))/xbar_rowgroup-%/parasitics/SS.spef: $(ROWGROUP_WORK)/results/asap7/xbar_rowgroup/%/6_final.gds
+	signoff run signoff/xbar_rowgroup.toml -D variant=$* --only parasitics -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/xbar_rowgroup-$*
 
 rowgroup-clean:
 	rm -rf $(ROWGROUP_WORK)

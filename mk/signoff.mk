@@ -1,26 +1,29 @@
 # Both levels to GDS, their sign-off runs (the partition first, since the top's run
 # needs its verdict), and the project's own checks on the final netlists.
 
-SIGNOFF_OUT := $(BUILD)/signoff
-
 .PHONY: signoff signoff-rowgroup signoff-top own-checks
 
 # Each ECO round repairs on sign-off's extraction of the database before it, and
-# sign-off's recorded run judges the last round's result
-signoff-rowgroup: rowgroup-final
-	signoff run signoff/xbar_rowgroup.toml -D variant=base --only parasitics -j $(THREADS) \
-	  --out $(SIGNOFF_OUT)/xbar_rowgroup-base
-	$(MAKE) --no-print-directory rowgroup-eco
-	signoff run signoff/xbar_rowgroup.toml -D variant=eco --only parasitics -j $(THREADS) \
-	  --out $(SIGNOFF_OUT)/xbar_rowgroup-eco
-	$(MAKE) --no-print-directory rowgroup-trim
+# sign-off's recorded run judges the last round's result. The recorded runs are file
+# targets too, redone when the final database or anything that sign-off reads changed.
+SIGNOFF_SOURCES := design.json $(wildcard signoff/* rtl/*.sv tb/*.sv tb/*.svh tb/*/*.sv)
+ROWGROUP_RECORD := $(abspath $(SIGNOFF_OUT))/xbar_rowgroup/report.json
+TOP_RECORD      := $(abspath $(SIGNOFF_OUT))/xbar_top/report.json
+
+$(ROWGROUP_RECORD): $(ROWGROUP_TRIM_RESULTS)/6_final.gds $(SIGNOFF_SOURCES)
 	signoff run signoff/xbar_rowgroup.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/xbar_rowgroup
 
-signoff-top: final-top
-	signoff run signoff/xbar_top.toml -D variant=base --only parasitics -j $(THREADS) \
-	  --out $(SIGNOFF_OUT)/xbar_top-base
-	$(MAKE) --no-print-directory top-eco
+# The top's variables are read after this file
+.SECONDEXPANSION:
+$(TOP_RECORD): $$(TOP_TRIM_RESULTS)/6_final.gds $(ROWGROUP_RECORD) $$(ROWGROUP_VIEWS) $(SIGNOFF_SOURCES)
 	signoff run signoff/xbar_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/xbar_top
+
+# ORFS is called first at each level, since its stages keep their own dates
+signoff-rowgroup: rowgroup-final
+	$(MAKE) --no-print-directory $(ROWGROUP_RECORD)
+
+signoff-top: final-top
+	$(MAKE) --no-print-directory $(TOP_RECORD)
 
 own-checks:
 	$(MAKE) --no-print-directory scan-shift-rowgroup scan-shift-top flat-timing ir-report cell-mix

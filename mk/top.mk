@@ -126,21 +126,30 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/eco
 TOP_ECO_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_ORFS))
 # Sign-off's extraction of the base variant, one SPEF a corner (make signoff writes it there)
 TOP_ECO_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/xbar_top-base/parasitics
+# Every ECO session loads the three corners, with the partition's typical view
+TOP_ECO_CORNERS   = CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB) $(VIEWS_DIR)/xbar_rowgroup_TT.lib'
 TOP_ECO_ARGS      = ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_SETUP_MARGIN_PS=12 ECO_HOLD_MARGIN_PS=3 ECO_SLEW_MARGIN=50 ECO_CAP_MARGIN=30 ECO_MAX_WIRE_UM=40 \
                     ECO_ROUTE_STEP_UM=50 ECO_ROUTE_BUFFER=BUFx4_ASAP7_75t_L
 
-top-eco: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
-	test -f $(TOP_RESULTS)/6_final.odb
+# The rounds are file targets, so that make signoff taken up again redoes only a round
+# whose database, extraction, views or scripts changed
+TOP_ECO_SCRIPTS := flow/lib/odb_procs.tcl flow/lib/eco_procs.tcl flow/lib/eco_targeted.tcl flow/lib/eco_flavour.tcl \
+                   flow/lib/route_paths.py flow/xbar_top/xbar_top.sdc
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER) $(TOP_RESULTS)/6_final.gds \
+                                $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SCRIPTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_input.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_input.sdc
 	cp $(TOP_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/eco_input.def
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_targeted.tcl) RUN_LOG_NAME_STEM=6_eco \
-	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB) $(VIEWS_DIR)/xbar_rowgroup_TT.lib' \
+	  $(TOP_ECO_CORNERS) \
 	  ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) $(TOP_ECO_ARGS)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_flavour.tcl) RUN_LOG_NAME_STEM=6_eco_flavour \
-	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB) $(VIEWS_DIR)/xbar_rowgroup_TT.lib'
+	  $(TOP_ECO_CORNERS)
 	$(TOP_ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # The ECO's second round on the eco variant, from sign-off's extraction of it, writes
@@ -151,19 +160,29 @@ TOP_TRIM_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=trim,$(TOP_ORFS))
 TOP_TRIM_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/xbar_top-eco/parasitics
 TOP_TRIM_ARGS     = $(TOP_ECO_ARGS) ECO_NAME_PREFIX=trim
 
-top-trim: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER)
-	test -f $(TOP_ECO_RESULTS)/6_final.odb
+top-trim: $(TOP_TRIM_RESULTS)/6_final.gds
+
+$(TOP_TRIM_RESULTS)/6_final.gds: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER) $(TOP_ECO_RESULTS)/6_final.gds \
+                                 $(TOP_TRIM_SPEF_DIR)/SS.spef $(TOP_ECO_SCRIPTS)
 	mkdir -p $(TOP_TRIM_RESULTS)
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TRIM_RESULTS)/eco_input.odb
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_TRIM_RESULTS)/eco_input.sdc
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_TRIM_RESULTS)/eco_input.def
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_TRIM_RESULTS)/5_route.sdc
 	$(TOP_TRIM_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_targeted.tcl) RUN_LOG_NAME_STEM=6_eco \
-	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB) $(VIEWS_DIR)/xbar_rowgroup_TT.lib' \
+	  $(TOP_ECO_CORNERS) \
 	  ECO_SPEF_DIR=$(TOP_TRIM_SPEF_DIR) $(TOP_TRIM_ARGS)
 	$(TOP_TRIM_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_flavour.tcl) RUN_LOG_NAME_STEM=6_eco_flavour \
-	  CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB) $(VIEWS_DIR)/xbar_rowgroup_TT.lib'
+	  $(TOP_ECO_CORNERS)
 	$(TOP_TRIM_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &:
+	$(MAKE) --no-print-directory final-top
+
+# Sign-off's extraction of a variant, one SPEF a corner, which the next round repairs on
+$(abspath $(SIGNOFF_OUT))/xbar_top-%/parasitics/SS.spef: $(TOP_WORK)/results/asap7/xbar_top/%/6_final.gds
+	signoff run signoff/xbar_top.toml -D variant=$* --only parasitics -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/xbar_top-$*
 
 # Global routing of the placed top, before the clock tree
 top-route-trial: place-top
