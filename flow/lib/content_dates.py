@@ -8,11 +8,15 @@ import sys
 
 
 def repository_files(root):
-    if os.path.isdir(os.path.join(root, ".git")):
+    # Git can refuse a checkout that another user owns; the walk below then serves
+    try:
         listing = subprocess.run(
             ["git", "-C", root, "ls-files", "-z", "--cached", "--others", "--exclude-standard"],
-            check=True, capture_output=True).stdout.decode()
-        return sorted(name for name in listing.split("\0") if name)
+            capture_output=True)
+    except FileNotFoundError:
+        listing = None
+    if listing and listing.returncode == 0 and os.path.isdir(os.path.join(root, ".git")):
+        return sorted(name for name in listing.stdout.decode().split("\0") if name)
     names = []
     for folder, subfolders, files in os.walk(root):
         subfolders[:] = [name for name in subfolders if name not in (".git", "build")]
