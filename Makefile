@@ -23,3 +23,4 @@ help:
 	@echo "make model     protocol model checks (rumur)"
 	@echo "make place     both levels through global placement"
 	@echo "make signoff   every level to GDS, then the sign-off runs and own checks"
+	@echo "make exit-criteria  bench workload, latency and memory BIST on the routed top with four routed partitions"

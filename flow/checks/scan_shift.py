@@ -7,22 +7,13 @@ import sys
 import time
 from pathlib import Path
 
+from gate_models import ModelError, cell_library, read_netlists
+
 # Held during shift. The reset pin stays inactive so that no asynchronous reset
 # acts while the chains shift, and every other input is tied low.
 HELD_INPUTS = {"scan_en": 1, "test_mode": 1, "rst_n": 1}
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(?:L|R|SL)$")
 OTHER_FLOP = re.compile(r"^(?:DFF|SDF|DHL|DLL)\w*_ASAP7_75t_(?:L|R|SL)$")
-KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
-
-MODULE = re.compile(r"^\s*module\s+(\S+)\s*\((.*?)^\s*endmodule", re.S | re.M)
-PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;", re.M)
-INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
-
-# The kit's flop models have no delay, so a flop behind a deeper clock buffer
-# tree would sample its neighbour's new value. The run-time copy gives every
-# flop and latch output a small delay, well inside the shift period.
-OUTPUT_BUFFER = re.compile(r"\bbuf \((QN?), (int_fwire_IQN?)\);")
-CLOCK_TO_Q_NS = 0.05
 HALF_PERIOD_NS = 5
 
 
@@ -30,57 +21,6 @@ def fail(message):
     print(f"scan_shift: {message}")
     print("SCAN SHIFT FAIL")
     sys.exit(1)
-
-
-# Without SDF the specify blocks do nothing, yet the gates that form their
-# conditions take about 40% of the run time. The copy keeps the function alone,
-# with the inputs read directly in place of the copies the timing checks drive.
-def function_only(module):
-    ports = re.findall(r"\w+", re.match(r"module \w+\s*(\([^)]*\))?", module).group(1) or "")
-    function = module.removesuffix("endmodule").split("\t// Timing")[0]
-    for port in ports:
-        function = re.sub(rf"\bdelayed_{port}\b", port, function)
-
-    # The declarations of the delayed copies now name the ports themselves
-    def port_declaration(line):
-        names = re.findall(r"\w+", line.group(0))[1:]
-        return "" if set(names) <= set(ports) else line.group(0)
-
-    function = re.sub(r"^\twire [^;]*;\n", port_declaration, function, flags=re.M)
-    return OUTPUT_BUFFER.sub(rf"buf #({CLOCK_TO_Q_NS}) (\1, \2);", function.rstrip()) + "\nendmodule"
-
-
-def cell_library(kit_dir, path):
-    sources = sorted(source for source in kit_dir.glob("*.v") if source.name != "dff.v")
-    if not sources:
-        fail(f"no cell models in {kit_dir}")
-
-    # The kit ships only the RVT models; the LVT and SLVT cells have the same function
-    text = []
-    for source in sources:
-        copies = []
-        body = re.sub(r"^module \w+.*?^endmodule", lambda module: function_only(module.group(0)),
-                      source.read_text(), flags=re.S | re.M)
-        for module in re.findall(r"^module \w+_ASAP7_75t_R\b.*?^endmodule", body, re.S | re.M):
-            for vt in ("L", "SL"):
-                copies.append(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", module, count=1))
-        text += [body, "`celldefine"] + copies + ["`endcelldefine"]
-    path.write_text("\n".join(text) + "\n")
-
-
-def read_netlists(paths):
-    modules = {}
-    for path in paths:
-        if not path.is_file():
-            fail(f"netlist {path} not found")
-        for name, body in MODULE.findall(path.read_text()):
-            if name in modules:
-                fail(f"module {name} is defined twice")
-            ports = [(direction, int(msb) - int(lsb) + 1 if msb else 1, port)
-                     for direction, msb, lsb, port in PORT.findall(body)]
-            masters = [master for master, _ in INSTANCE.findall(body) if master not in KEYWORDS]
-            modules[name] = {"ports": ports, "masters": masters}
-    return modules
 
 
 def flop_counts(modules, name, counts=None):
@@ -198,7 +138,10 @@ def main():
     started = time.monotonic()
 
     # NETLISTS
-    modules = read_netlists(args.netlist)
+    try:
+        modules = read_netlists(args.netlist)
+    except ModelError as error:
+        fail(error)
     if args.top not in modules:
         fail(f"no module {args.top} in {', '.join(map(str, args.netlist))}")
     ports = modules[args.top]["ports"]
@@ -224,7 +167,10 @@ def main():
     stimulus = ["".join(generator.choice("01") for _ in range(chains)) for _ in range(cycles)]
     (args.out / "stimulus.txt").write_text("\n".join(stimulus) + "\n")
     write_testbench(args.out / "scan_shift_tb.v", args.top, ports, chains, cycles)
-    cell_library(args.cell_models, args.out / "asap7_cells.v")
+    try:
+        cell_library(args.cell_models, args.out / "asap7_cells.v")
+    except ModelError as error:
+        fail(error)
 
     # SIMULATION
     sources = ["scan_shift_tb.v", "asap7_cells.v"]
