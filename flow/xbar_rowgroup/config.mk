@@ -79,3 +79,5 @@ export SCAN_REORDER_TCL       = $(SCAN_DIR)/reorder.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ROWGROUP_DIR)/global_route.tcl
+
+include $(FLOW_LIB_DIR)/stage_inputs.mk

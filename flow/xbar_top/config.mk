@@ -116,3 +116,8 @@ export PARTITION_MEAN_CLOCK_FILE    = $(VIEWS_DIR)/xbar_rowgroup_SS.mean_clock_p
 export MACRO_CLOCK_TAP_EXCLUDE      = partition_clock_*
 export CLOCK_SINK_REACH_UM          = 50
 export SKIP_REPORT_METRICS    = 1
+
+# pre_cts.tcl sources the trunk script
+STAGE_CTS_INPUTS = $(TOP_DIR)/partition_trunk.tcl
+
+include $(FLOW_LIB_DIR)/stage_inputs.mk
