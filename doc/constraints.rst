@@ -246,6 +246,13 @@ net beside the targeted ones (trim-1: one pin at 205.8 ps). The extraction
 runs in a session of its own, because the extractor rewrites the database's
 wires in a form whose GDS stream lost three M2 stubs.
 
+The top takes the same round twice. The second (``make top-trim``) runs on
+the ``eco`` variant with sign-off's extraction of it and writes the ``trim``
+variant, which sign-off reads. Its new buffers are named with the prefix
+``trim`` (``ECO_NAME_PREFIX``), so that no name of the first round is made
+again. In top-trim-1 it buffered the two nets that the first round's reroute
+had lengthened, along their new routes.
+
 Note that OpenROAD sources a script line by line, so a script must not be
 edited while a run is reading it.
 

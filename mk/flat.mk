@@ -22,7 +22,9 @@ FLAT_SESSION = FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_REPORT=$(s
   FLAT_PARTITION_NETLIST=$(strip $(8)) FLAT_PARTITION_SPEF=$(strip $(9)) \
   sta -no_init -no_splash -threads $(THREADS) -exit flow/checks/flat_timing.tcl > $(strip $(3)).log 2>&1
 
-$(FLAT_OUT)/%.txt: flow/checks/flat_timing.tcl flow/xbar_top/xbar_top.sdc $(MACRO_LIB)
+# A new recorded run of either level rewrites its report.json, and the sessions are redone
+$(FLAT_OUT)/%.txt: flow/checks/flat_timing.tcl flow/xbar_top/xbar_top.sdc $(MACRO_LIB) \
+                   $(FLAT_TOP_RUN)/report.json $(FLAT_BLOCK_RUN)/report.json
 	@mkdir -p $(@D)
 	rm -f $@
 	session=$*; mode=$${session%_*}; corner=$${session#*_}; \

@@ -157,3 +157,33 @@ SLVT share                                 5.3%                 5.4%
 
 top-route-2's hold was judged on views with the output load; on the views
 without it, its hold at FF is -12.7 ps in the ECO session.
+
+top-trim-1 (top, second round)
+------------------------------
+
+``make top-trim THREADS=8`` (17b96d7's recipe; the settings of top-eco-2 with
+the buffer prefix ``trim``) on top-eco-2's routed database, with sign-off's
+recorded extraction of it (build/signoff/xbar_top/parasitics of the run at
+5464688). It buffered the two nets along their routes and repaired the few
+hold paths that the extraction put inside the flow mode's 3 ps margin:
+
+.. code-block:: text
+
+   eco: sign-off's extraction, before, functional mode
+   worst slack max 15.3
+   worst slack min 3.5
+   eco: 0 cells moved to SLVT for setup
+   eco: 2 pins or ports over a slew or capacitance limit, on 2 nets
+   eco: net14582, 172 um along its route, 3 buffers
+   eco: net17666, 185 um along its route, 3 buffers
+   eco: 115 new or resized cells, 0 flavour swaps in place
+   eco: 226 nets to route again
+   eco_flavour: 0 pins over the slew limit
+
+Both nets had taken long detours on M2 and M3 in top-eco-2's reroute
+(``net14582``, which drives ``u_rowgroup0/scan_in[3]``, ran west to the die's
+edge and back). Most of the 109 new hold buffers sit on the link queues' write data
+(``g_row[*].g_link[*].g_queue[*].u_queue.write_data_q``), where the flow
+mode's hold was -3.2 ps with its margin. The router took 1 h 29 min on 8
+threads (340, 51, 44, 3, 3, then 0 violations); its first two passes walked
+the whole die for 40 and 43 minutes.

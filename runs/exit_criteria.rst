@@ -63,15 +63,15 @@ run ends ``BENCH PASS`` in every draw.
 Routed top with the routed partitions
 -------------------------------------
 
-We simulated the routed top of top-eco-2 (eco variant) with the routed
-partition netlist of trim-1 (trim variant) in each of the four instances
+We simulated the routed top of top-trim-1 (trim variant, the final top) with
+the routed partition netlist of trim-1 (trim variant) in each of the four instances
 ``u_rowgroup0`` to ``u_rowgroup3``. The partitions keep their instance names,
 so the register-file model finds its fault path, and the two netlists hold the
 64 macros. The command was
 
 .. code-block:: text
 
-   make exit-criteria THREADS=4
+   make exit-criteria THREADS=2
 
 which runs our own script (flow/checks/exit_criteria.py, output in
 build/exit_criteria/final) and not the sign-off tool. It compiles the bench,
@@ -79,7 +79,7 @@ both netlists, the kit's cell models and the register-file model once in
 Verilator, without timing delays, and runs each case at 1 GHz in four draws of
 power-up values (all ones and seeds 1 to 3). The netlists read were
 
-* build/xbar_top/results/asap7/xbar_top/eco/6_final.v (sha256 02a36d9164b4)
+* build/xbar_top/results/asap7/xbar_top/trim/6_final.v (sha256 96ee7a38dc64)
 * build/xbar_rowgroup/results/asap7/xbar_rowgroup/trim/6_final.v (sha256 7063bd1534c3)
 
 Note that the run-time copy of the cell models keeps the kit's gates but
@@ -132,9 +132,11 @@ default.
      - reported
      - status 1111111111, every engine fails
 
-The compile took 473 s with four build jobs. The runs went four side by side
-and took 3 to 4 s each for ``workload`` and ``latency``, 16 to 20 s for
-``mbist`` and 5 to 8 s for each fault run, so the whole target took 8 min 35 s.
+The compile took 526 s with two build jobs. The runs took 3 to 4 s each for
+``workload`` and ``latency``, 16 to 20 s for ``mbist`` and 5 to 8 s for each
+fault run. The same target on the top before its second ECO round (top-eco-2,
+``eco/6_final.v``, sha256 02a36d9164b4, four build jobs, 473 s to compile and
+8 min 35 s in all) printed exactly the same lines.
 
 The script fails when a run fails, crashes or runs out of time, when a
 line it expects is missing, on an occupancy or latency outside its limit, and
@@ -150,4 +152,4 @@ expects every engine to fail.
 
 Not run: the exit criteria on the partition alone beyond its own sign-off
 gatesim (24 of 24 in build/signoff/xbar_rowgroup), any simulation with
-timing delays, and the combined simulation on a later top variant (trim).
+timing delays.

@@ -12,7 +12,7 @@ scan with clock gating.
 
 ![Routed top: the four partitions at the west, the top's queues and schedulers at the east](runs/xbar_top_routed.png)
 
-*Signal wires of the routed top (top-eco-2, the ECO on top-route-2); the partitions are drawn as their abstracts.*
+*Signal wires of the routed top (top-trim-1, the ECO's second round on top-route-2); the partitions are drawn as their abstracts.*
 
 **Status: not signed off.** The partition is signed off: its recorded run
 (build/signoff/xbar_rowgroup, at 9f10eaa) on trim-1, the second ECO round on
@@ -80,14 +80,25 @@ needed only for `make model`.
 | `make signoff` | both levels to GDS with their ECO rounds, the partition's and then the top's recorded sign-off run, then the scan shift, flat timing, IR and cell-mix checks |
 | `make rowgroup-final`, `make rowgroup-views` | the partition to GDS, and its hand-off views (LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC, mean clock arrival per corner) |
 | `make handoff` | the hand-off set in `build/handoff` from the final databases and the recorded sign-off runs: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF per corner and SDC per mode of both levels, each read back once, with the bump map, the grid description and the IR and timing reports |
-| `make rowgroup-eco`, `make rowgroup-trim`, `make top-eco` | the ECO rounds on the routed databases: the partition's first round (`eco` variant) and its targeted second round (`trim`), and the top's targeted round (`eco`); sign-off, the views and the own checks read the last one |
+| `make rowgroup-eco`, `make rowgroup-trim`, `make top-eco`, `make top-trim` | the ECO rounds on the routed databases: the partition's first round (`eco` variant) and its targeted second round (`trim`), and the top's two targeted rounds (`eco`, `trim`); sign-off, the views and the own checks read the last one |
 | `make final-top`, `make grt-top`, `make top-from-floorplan`, `make top-from-cts`, `make top-from-route` | the top to GDS or through global routing, or from its saved floorplan, clock tree or routed database |
 | `make rowgroup-route-trial`, `make top-route-trial` | global routing of a placed level, to judge a floorplan change |
 | `make scan-shift-rowgroup`, `make scan-shift-top`, `make flat-timing`, `make cell-mix`, `make ir-report`, `make cells-by-unit` | own checks on the final netlists (scan shift, flat timing, threshold-voltage mix and hold buffers, IR over both levels at 1.25 x peak) and the top's cells by unit |
+| `make exit-criteria` | the exit criteria's workload, latency and memory BIST runs on the routed top with the routed partition netlist in each of its four instances, in four power-up draws (Verilator, no delays) |
 | `make model` | the credit protocol models (Murphi), outside CI |
 | `make xcheck`, `make credit-loop` | four-state reset check in Icarus, and the credit loop bound |
 
 Build outputs go to `build/`, which is not part of the repository.
+
+make judges inputs by content. Before it reads its rules,
+`flow/lib/content_dates.py` gives each file of the repository whose content
+it has seen before the date it had then (the record is
+`build/content_dates.json`), so a new checkout over a kept `build/` redoes
+nothing, and an edit redoes the stages that read the file. ORFS's own stage
+rules name the RTL, the SDC and the libraries, and `flow/lib/stage_inputs.mk`
+adds the configuration and each stage's hook scripts. The ECO rounds, the
+extractions between them and the recorded sign-off runs are file targets as
+well, so a `make signoff` that stopped goes on from the stage it was in.
 
 ## Open items
 
