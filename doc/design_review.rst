@@ -91,7 +91,7 @@ Bench runs are named by their ``+test=`` argument.
        reaches only the egress flops (top-whole-1 missed setup from it).
      - ``ready`` run with random ``out{o}_ready`` on every output, with
        configuration packets through the skid buffer
-     - Met on RTL and on the netlists of top-eco-2 (gatesim in its recorded run, the partitions as RTL).
+     - Met on RTL, on the netlists of top-eco-2 (gatesim in its recorded run, the partitions as RTL), and on top-trim-1 with the routed partitions (``make exit-criteria``).
    * - R10
      - The partition's IR share cannot be met with M5 to M7 alone.
      - serious
@@ -112,13 +112,13 @@ Bench runs are named by their ``+test=`` argument.
      - Macro clocks are tapped about 50 ps ahead of the registers that drive
        them, and the hold buffer count is reported after each run.
      - post-route hold buffer count at both levels
-     - Revised. The taps lead by 0.8 to 83 ps in the partition and -145 to +63 ps at the top, not 50, because a tap can only be a tree buffer near the gate. The padding that the row feared did not arise: 14 hold buffers on 14 of the partition's 1,152 register-file inputs (eco-2) and 341 on 277 of the top's 4,608 (top-route-2), 397 in the whole block against 15,000 to 25,000 (``make cell-mix``). All hold buffers: partition 1,217, top 2,940 in top-eco-2 (2,482 in top-route-2, 4,118 in top-route-1).
+     - Revised. The taps lead by 0.8 to 83 ps in the partition and -145 to +63 ps at the top, not 50, because a tap can only be a tree buffer near the gate. The padding that the row feared did not arise: 14 hold buffers on 14 of the partition's 1,152 register-file inputs (eco-2) and 341 on 277 of the top's 4,608 (top-route-2), 397 in the whole block against 15,000 to 25,000 (``make cell-mix``). All hold buffers: partition 1,217, top 3,049 in top-trim-1 (2,940 in top-eco-2, 2,482 in top-route-2, 4,118 in top-route-1).
    * - R13
      - Ten chains exceed 500 flops at 12 descriptor entries.
      - moderate
      - 12 chains per partition and 12 at the top, then 14 at the top once its three-word egress skid buffers brought it to 6,372 flops (531 a chain in 12).
      - scan chain check in CI, scan shift simulation
-     - Met in layout: 12 chains of 326 to 327 per partition and 14 at the top (top-eco-2); the scan shift simulation's figures for the final netlists stand in the README.
+     - Met in layout: 12 chains of 326 to 327 per partition and 14 at the top (top-eco-2, top-trim-1); the scan shift simulation's figures for the final netlists stand in the README.
    * - S1
      - A packet of 1,016 bytes or more needs an empty top queue to start, and
        a stream of short packets from the other input refills that queue, so

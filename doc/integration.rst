@@ -313,7 +313,7 @@ Not scanned  the TAP and the synchronizer into ``tck``
 ===========  =======================================================================
 
 - The scan shift simulation passed through all 62 chains of the routed top
-  (top-eco-2), 22,028 flops with trim-1's netlist in each partition
+  (top-trim-1, and top-eco-2 before it), 22,028 flops with trim-1's netlist in each partition
   (``make scan-shift-top``). It checks each chain's length, not the order of
   its flops.
 - ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` resets the core
@@ -362,19 +362,21 @@ Known limits and open items
 ---------------------------
 
 The partition is signed off (build/signoff/xbar_rowgroup on trim-1, SIGNOFF
-PASS). The top is not: its recorded run on top-eco-2 (build/signoff/xbar_top)
-is SIGNOFF OPEN on two pins over the slew limit, which stand in
-``signoff/pending``. The other rows are open rows of the design review or
-runs that have not been made.
+PASS). The top is not. Its last complete recorded run, on top-eco-2, is
+SIGNOFF OPEN on two pins over the slew limit. The second ECO round
+(top-trim-1) buffered both nets and is the final top database, but its
+recorded run stopped before its end (drc, ir, mutants, clocks, routing and
+levels not run), so the top has no complete sign-off run. The other rows are
+open rows of the design review or runs that have not been made.
 
 =================================================  ==============================================  ==================
 Item                                               Figure                                          Run
 =================================================  ==============================================  ==================
-Data slew over 200 ps at SS, top                   2 pins: ``u_rowgroup0/scan_in[3]`` 226 ps,      top-eco-2
-                                                   ``place14616/A`` 201 ps
-Routed top with the four routed partition          not simulated together; the top's               none
-netlists in one simulation                         gate-level bench runs the partitions as RTL
-Top cells                                          40,484 at synthesis and 49,855 routed (2,940    top-eco-2
+Data slew over 200 ps at SS, top                   top-eco-2: 2 pins, ``u_rowgroup0/scan_in[3]``   top-eco-2,
+                                                   226 ps, ``place14616/A`` 201 ps; top-trim-1:    top-trim-1
+                                                   none in the ECO's slew step, no complete
+                                                   sign-off run
+Top cells                                          40,484 at synthesis and 49,970 routed (3,049    top-trim-1
                                                    hold buffers), against a ceiling of 34,000
 IR at the partitions' outer feed columns, as the   not analysed                                    none
 top sees them
@@ -382,6 +384,10 @@ IR in the top's region beyond the outer pad rows   within the share in sign-off,
                                                    review's mesh model
 =================================================  ==============================================  ==================
 
+- The routed top (top-trim-1) with the routed partition netlist (trim-1) in
+  each of its four instances passes the exit criteria's workload, latency and
+  memory BIST runs in four draws of power-up values, without delays
+  (``make exit-criteria``, the record "Exit criteria on the final netlists").
 - Flat timing of both levels in one session passes in every mode and corner
   (flat-4: setup +6.3 ps at SS, hold +1.3 ps at FF), with the partitions'
   own cells and wires in place of their views.

@@ -16,53 +16,60 @@ scan with clock gating.
 
 **Status: not signed off.** The partition is signed off: its recorded run
 (build/signoff/xbar_rowgroup, at 9f10eaa) on trim-1, the second ECO round on
-the routed partition, ends SIGNOFF PASS with 28 checks passed. The top's
-recorded run (build/signoff/xbar_top, at 5464688) on top-eco-2, the ECO on the
-routed top, ends SIGNOFF OPEN with 28 checks passed: setup, hold, DRC, LVS,
-IR, gatesim, clocks and levels among them. Two pins over the slew limit
-(226 ps and 201 ps against 200 ps) stand on the pending list. Flat timing
-across both levels passes in every mode and corner (flat-4: setup +6.3 ps,
-hold +1.3 ps), and so do the scan shift, IR and cell-mix checks. The RTL
-changed after its first freeze (ddf7aa6) for three closure fixes, each named
-by the report or test that asked for it (doc/plan.rst). Figures come from the
-runs named in the table, and the records in `runs/` hold the tool's own lines.
-A `make signoff` from a clean checkout was not run for these figures. It
-rebuilds both levels from synthesis and takes longer than a working session,
-so the databases were built stage by stage with the same make targets.
+the routed partition, ends SIGNOFF PASS with 28 checks passed. The top's last
+complete recorded run (build/signoff/xbar_top, at 5464688) on top-eco-2, the
+first ECO round on the routed top, ends SIGNOFF OPEN with 28 checks passed:
+setup, hold, DRC, LVS, IR, gatesim, clocks and levels among them, and two pins
+over the slew limit (226 ps and 201 ps against 200 ps). The second ECO round
+(top-trim-1) buffered both nets along their routes and is the final top
+database. Its recorded run (at 17b96d7) was cut off with the machine it ran
+on, after 18 of its checks (electrical 37 of 37 among them) and before drc,
+ir, mutants, clocks, routing, levels and the record, so the top has no
+complete sign-off run on its final database. Flat timing across both levels
+passes in every mode and corner (flat-4, on top-eco-2: setup +6.3 ps, hold
++1.3 ps), and so do the scan shift, IR and cell-mix checks and the exit
+criteria on the routed netlists of both levels together. The RTL changed after
+its first freeze (ddf7aa6) for three closure fixes, each named by the report
+or test that asked for it (doc/plan.rst). Figures come from the runs named in
+the table, and the records in `runs/` hold the tool's own lines. The build
+folders of these runs were on a machine that was replaced; `runs/` keeps
+their excerpts. A `make signoff` from a clean checkout (release-3, at 7120764,
+12 threads) was started on the new machine and had not ended when these
+figures were written.
 
 ## Targets and results
 
-Runs: the partition's recorded sign-off run on trim-1 (**rg-rec**: build/signoff/xbar_rowgroup at 9f10eaa) and the top's on top-eco-2 (**top-rec**: build/signoff/xbar_top at 5464688); the own checks name theirs.
+Runs: the partition's recorded sign-off run on trim-1 (**rg-rec**: build/signoff/xbar_rowgroup at 9f10eaa) and the top's on top-eco-2 (**top-rec**: build/signoff/xbar_top at 5464688); the own checks name theirs. top-trim-1 is the top's final database; its recorded run did not complete.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) on RTL and on the routed top netlist with the partitions as RTL, in four draws of power-up values | bench `workload`; gatesim in rg-rec and top-rec (runs/exit_criteria.rst) | met |
-| Latency, header in to header out, no contention | at most 14 cycles | 10 on RTL and on the routed top netlist (partitions as RTL), largest and smallest of 832 packets | bench `latency`; gatesim in rg-rec and top-rec (runs/exit_criteria.rst) | met |
+| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) on RTL, on the routed top netlist with the partitions as RTL, and on the routed top with the four routed partition netlists, in four draws of power-up values | bench `workload`; gatesim in rg-rec and top-rec; `make exit-criteria` on top-trim-1 with trim-1 (runs/exit_criteria.rst) | met |
+| Latency, header in to header out, no contention | at most 14 cycles | 10 on RTL, on the routed top netlist (partitions as RTL) and on the routed top with the routed partitions, largest and smallest of 832 packets | bench `latency`; gatesim in rg-rec and top-rec; `make exit-criteria` on top-trim-1 with trim-1 | met |
 | Credit loop, top queue read to partition counter | at most 4 cycles | 3 | `make credit-loop` | met |
 | Occupancy with mixed packet sizes | reported | 63.9% (average), 45.0% lowest output | bench `mixed` | head-of-line limit, see the plan |
-| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, on the routed netlist of each level | bench `mbist`; gatesim in rg-rec and top-rec | met |
+| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, on the routed netlist of each level and on both together | bench `mbist`; gatesim in rg-rec and top-rec; `make exit-criteria` on top-trim-1 with trim-1 | met |
 | Gate-level bench | passes | partition 24 of 24, top 24 of 24 (synthesized and routed netlists, four draws of power-up values; at the top the partitions run as RTL) | rg-rec, top-rec | met |
 | Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | top-rec | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | top-rec | met |
 | Partition cells | about 21,000 (ceiling 42,000) | 20,803 at synthesis, 24,765 routed | rg-rec, `make cell-mix` on trim-1 | met |
-| Top cells | about 37,000 at synthesis by the plan (ceiling 34,000) | 40,484 at synthesis, 49,855 routed (2,940 hold buffers); table by unit in the plan | top-rec, `make cell-mix` on top-eco-2 | over the ceiling, listed in the plan |
+| Top cells | about 37,000 at synthesis by the plan (ceiling 34,000) | 40,484 at synthesis, 49,970 routed (3,049 hold buffers); table by unit in the plan | top-rec, `make cell-mix` on top-trim-1 | over the ceiling, listed in the plan |
 | Setup at SS, partition | slack at least 0 | +14.7 ps, extracted, 5% OCV, every mode | rg-rec | met |
 | Hold at SS and FF, partition | slack at least 0 | +1.3 ps | rg-rec | met |
 | Setup at SS, top | slack at least 0 | +6.3 ps, every mode | top-rec | met |
 | Hold at SS and FF, top | slack at least 0 | +3.5 ps at FF, +13.6 ps at SS | top-rec | met |
 | Flat timing across both levels, every mode, SS and FF | slack at least 0 | setup +6.3 ps at SS; hold +1.3 ps at FF (inside a partition) and +13.6 ps at SS; every driver annotated | `make flat-timing` on rg-rec and top-rec (flat-4) | met |
 | Slew and clock limits, partition | Liberty's and the SDC's | every pin within its limit; clock slew and port skew met | rg-rec | met |
-| Slew and clock limits, top | Liberty's and the SDC's | 2 pins over 200 ps at SS (`u_rowgroup0/scan_in[3]` 226 ps, `place14616/A` 201 ps), 40 before the ECO; clock slew and port skew met | top-rec | **missed** |
+| Slew and clock limits, top | Liberty's and the SDC's | top-eco-2: 2 pins over 200 ps at SS (`u_rowgroup0/scan_in[3]` 226 ps, `place14616/A` 201 ps), 40 before the ECO; clock slew and port skew met. top-trim-1: both nets buffered, the ECO's own slew step finds no pin over; sign-off's electrical check passed 37 of 37 in a recorded run that did not complete | top-rec; top-trim-1 (runs/eco_targeted.rst) | **open**: no complete run on top-trim-1 |
 | Routing, DRC, LVS, grid | no fault | router 0 violations at both levels, also after the ECO rounds; DRC, LVS, routing, grid and placement pass at both levels (the top's DRC on 178 of its 888 windows, as the command samples them) | rg-rec, top-rec | met |
 | Partition abstract at the top | the LEF the top was built with | the same: the abstract's obstructions cover the outline, so placed and routed partitions give one view | top-rec (`macros`) | met |
-| Hold buffers (R12) | reported | partition 1,217 (14 at register-file inputs); top 2,940 (341 at register-file inputs; 458 added by the ECO) | `make cell-mix` on trim-1 and top-eco-2 | reported |
+| Hold buffers (R12) | reported | partition 1,217 (14 at register-file inputs); top 3,049 (341 at register-file inputs; 458 added by the first ECO round, 109 by the second) | `make cell-mix` on trim-1 and top-trim-1 | reported |
 | Partition start utilization | 52% | 52.7% | place-5 | met |
 | Channels between partitions | at most 10 um | 6.276 um | top-place-3 | met |
 | Outline | partition at most 10,225 um2, top at most 87,150 um2 | 10,220 um2; 87,145 um2 | rg-rec, top-rec (`goals`) | met |
-| SLVT share of cells | at most 32% | partition 15.3%, top 5.4% | `make cell-mix` on trim-1 and top-eco-2 | met |
+| SLVT share of cells | at most 32% | partition 15.3%, top 5.4% | `make cell-mix` on trim-1 and top-trim-1 | met |
 | Routing layers | partition M1 to M6, top M1 to M7 | as limited; supply to M8 and M9 | `routing` in rg-rec and top-rec | met |
-| Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition; 14 at the top | trim-1, top-eco-2 | met |
-| Scan shift through every chain | passes | partition 3,914 flops in 12 chains; top with four partition copies 22,028 flops in 62 chains | `make scan-shift-rowgroup` on trim-1, `make scan-shift-top` on top-eco-2 | met |
+| Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition; 14 at the top | trim-1, top-trim-1 | met |
+| Scan shift through every chain | passes | partition 3,914 flops in 12 chains; top with four partition copies 22,028 flops in 62 chains | `make scan-shift-rowgroup` on trim-1, `make scan-shift-top` on top-trim-1 | met |
 | Static IR drop at 1.25 x peak, both levels, at the bumps | at most 3% per rail | VDD 1.68%, VSS 1.70% (the levels' worst drops added; at 1.0 x peak the partition drops 0.51% and 0.45% of its 1.4% share, the top 0.83% and 0.91% of its 1.0%); estimates, since the register files count 2.5 mW each | `make ir-report` on rg-rec and top-rec; `ir` in both | met |
 | Die | about 1.5 : 1 | 367.7 x 237 um (1.55) | top-place-3 | met |
 
@@ -105,19 +112,22 @@ well, so a `make signoff` that stopped goes on from the stage it was in.
 Each failing or unmet item also stands in `signoff/pending` with its figure
 and reason.
 
-- Top (top-eco-2): two pins are over the 200 ps slew limit at SS,
-  `u_rowgroup0/scan_in[3]` at 226 ps and `place14616/A` at 201 ps. Both sit on
-  nets beside the 40 long nets that the ECO buffered along their routes, and
-  the reroute lengthened them. Their drivers are already BUFx12f in SLVT, so
-  the flavour step cannot mend them; the next ECO round buffers them along
-  their routes as well (runs/eco_targeted.rst).
-- A `make signoff` from a clean checkout has not been run. It rebuilds both
-  levels from synthesis, with the partition's routing (about 3 hours), its two
-  ECO rounds (about 2 hours 20 minutes each) and the top's routing and ECO
-  (about 2 hours and 1 hour 20 minutes), which does not fit in one working
-  session. The ORFS stages are redone when an input's date changes, not only
-  its content, so a change to a shared file such as an SDC sends `make
-  signoff` back to synthesis.
+- Top: the final database (top-trim-1) has no complete recorded sign-off
+  run. Its run at 17b96d7 stopped with the machine it ran on, after 18
+  checks had passed (electrical 37 of 37, slack 84 of 84, gatesim 24 of 24
+  among them) and before drc, ir, mutants, clocks, routing and levels; that
+  run's folder was lost with the machine. The pending list is empty, since
+  the slew misses of top-eco-2 were buffered away, so only a complete run can
+  tell PASS from FAIL.
+- A `make signoff` from a clean checkout has not ended. The build folders of
+  every earlier run were lost when the machine was replaced, so release-3 (at
+  7120764, `make signoff THREADS=12` in a fresh clone) rebuilds both levels
+  from synthesis: the partition's routing (about 3 hours), its two ECO rounds
+  (about 2 hours 20 minutes each), the top's routing and its two ECO rounds
+  (about 2 hours, 1 hour 20 minutes and 1 hour 30 minutes) and the recorded
+  runs, which does not fit in one working session. make judges stage inputs
+  by content, so a later session with the same build folder goes on from the
+  stage that was cut off.
 - Detailed routing takes most of the build time at both levels, even for
   small ECOs (runs/route_time.rst). In the partition the router's passes fight
   clock nets that carry the tree builder's double-spacing rule (94% of the
@@ -152,11 +162,6 @@ and reason.
   cycle it is sent. The RTL takes it one cycle later and relies on the stored
   word count lagging by a cycle. The bench's early-last cases pass, and no
   model of the RTL's own timing exists.
-- The exit criteria's workload, latency and BIST runs were simulated on the
-  routed top netlist with the partitions as RTL (the top's sign-off gatesim),
-  and on the routed partition netlist inside its own bench. The routed top
-  with the four routed partition netlists in one simulation has not been run;
-  an earlier record said otherwise and is corrected (runs/exit_criteria.rst).
 - `make handoff` built and read back every view of both levels on the final
   databases (handoff-3, at 3c2c383, runs/handoff.rst). The release has not
   been made: a release needs the clean-checkout `make signoff` above.
