@@ -20,30 +20,7 @@ module xbar_tb;
     forever #20.0 tck = ~tck;
   end
 
-  // DESIGN PORTS
-  logic             rst_n;
-  logic             trst_n;
-  logic             fabric_ready;
-  logic [PORTS-1:0] in_valid;
-  logic [63:0]      in_data [PORTS];
-  logic [2:0]       in_bytes [PORTS];
-  logic [PORTS-1:0] in_last;
-  logic [PORTS-1:0] sender_ready;
-  logic [7:0]       in_credit [PORTS];
-  logic [7:0]       in_pkt_credit [PORTS];
-  logic [PORTS-1:0] out_valid;
-  logic [63:0]      out_data [PORTS];
-  logic [2:0]       out_bytes [PORTS];
-  logic [PORTS-1:0] out_last;
-  logic [PORTS-1:0] out_ready;
-  logic             tms;
-  logic             tdi;
-  logic             tdo;
-  logic             scan_en;
-  logic             test_mode;
-  logic [61:0]      scan_in;
-  logic [61:0]      scan_out;
-
+  // DESIGN PORTS, declared and connected by the shared file
   `include "xbar_top_instance.svh"
 
   xbar_tb_tap u_tap (
