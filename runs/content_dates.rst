@@ -26,9 +26,7 @@ after ``make help`` had run the date step:
    (nothing)
 
 With the checkout's dates every stage from synthesis would run again; with
-the kept dates none does. ``tests/test_content_dates.py`` covers the step
-itself (same content takes back its date, changed content keeps its new one,
-``build/`` is not tracked).
+the kept dates none does.
 
 Note that ``make -n`` through the project's Makefile does not show what ORFS
 would run, because make executes a recursive call under ``-n`` only where the
