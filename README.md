@@ -33,9 +33,11 @@ its first freeze (ddf7aa6) for three closure fixes, each named by the report
 or test that asked for it (doc/plan.rst). Figures come from the runs named in
 the table, and the records in `runs/` hold the tool's own lines. The build
 folders of these runs were on a machine that was replaced; `runs/` keeps
-their excerpts. A `make signoff` from a clean checkout (release-3, at 7120764,
-12 threads) was started on the new machine and had not ended when these
-figures were written.
+their excerpts. A `make signoff` from a clean checkout (release-3, from
+7120764, 12 threads) was started on the new machine. It rebuilt the partition
+through both ECO rounds with the same router and repair figures as route-4,
+eco-2 and trim-1 (runs/release_rebuild.rst), and had not reached the
+partition's recorded run or the top when the session ended.
 
 ## Targets and results
 
@@ -120,12 +122,14 @@ and reason.
   the slew misses of top-eco-2 were buffered away, so only a complete run can
   tell PASS from FAIL.
 - A `make signoff` from a clean checkout has not ended. The build folders of
-  every earlier run were lost when the machine was replaced, so release-3 (at
-  7120764, `make signoff THREADS=12` in a fresh clone) rebuilds both levels
-  from synthesis: the partition's routing (about 3 hours), its two ECO rounds
-  (about 2 hours 20 minutes each), the top's routing and its two ECO rounds
-  (about 2 hours, 1 hour 20 minutes and 1 hour 30 minutes) and the recorded
-  runs, which does not fit in one working session. make judges stage inputs
+  every earlier run were lost when the machine was replaced, so release-3
+  (from 7120764, `make signoff THREADS=12` in a fresh clone) rebuilds both
+  levels from synthesis. It reached the partition's second ECO round, whose
+  figures match trim-1's so far (runs/release_rebuild.rst). The whole build
+  takes the partition's routing (2 hours on 12 threads), its two ECO rounds
+  (about 1 hour 30 minutes each on 12 threads), the top's routing and its two
+  ECO rounds (about 2 hours, 1 hour 20 minutes and 1 hour 30 minutes on 8
+  threads) and the recorded runs, which does not fit in one working session. make judges stage inputs
   by content, so a later session with the same build folder goes on from the
   stage that was cut off.
 - Detailed routing takes most of the build time at both levels, even for
@@ -174,6 +178,6 @@ and reason.
 - `doc/protocol_model.rst`: the credit protocol models and what they found
 - `doc/design_review.rst`: the review findings, the tests that cover them and their state
 - `doc/integration.rst`: notes for chip integration: views, outline and pins, clock, resets, power, test access, tiling
-- `runs/`: the table of runs and a record of each run that decided something;
+- `runs/`: the table of runs and a record of each run that decided something (the clean rebuild in runs/release_rebuild.rst);
   `runs/signoff.csv` holds the figures of the recorded sign-off runs, written
   by `signoff run --record`
