@@ -27,7 +27,7 @@ Item                                   earlier run                 release-3
 Global route, slack at SS              +6.964 ps (route-4)         +6.964 ps
 Global route overflow                  0                           0
 Router violations, passes 1 to 4       9,513, 1,443, 1,071, 148    9,513, 1,443, 1,071, 148
-Router passes to 0 violations          26 (route-4)                27
+Router passes to 0 violations          26 (route-4)                27 (iterations 0 to 26)
 Detailed routing time                  2 h 56 min on 8 threads     2 h 2 min on 12 threads
 First ECO round                        94 new or resized cells,    94 new or resized cells,
                                        150 nets (eco-2)            150 nets
@@ -38,7 +38,9 @@ Second round, slew and capacitance     56 pins on 24 nets          56 pins on 24
                                        (trim-1)
 Second round                           80 new or resized cells,    80 new or resized cells,
                                        119 nets (trim-1)           119 nets
-Second round router, passes            1,309, 482, 457, 2, 0       1,309, 482, ...
+Second round router, passes            1,309, 482, 457, 2, 0       1,309, 482, 457, 2, 0
+                                       (trim-1, 2 h 20 min on 6    (1 h 26 min on 12
+                                       threads)                    threads)
 =====================================  ==========================  ==========================
 
 .. code-block:: text
@@ -60,12 +62,13 @@ Second round router, passes            1,309, 482, 457, 2, 0       1,309, 482, .
    eco: 80 new or resized cells, 0 flavour swaps in place
    eco: 119 nets to route again
 
-Synthesis to the clock tree took 20 minutes and global routing 5. The
+route-4's router log was not kept, so whether its 26 passes were counted
+the same way is not known. Synthesis to the clock tree took 20 minutes and global routing 5. The
 partition's first ECO round started 2 h 38 min after the clone, its second
 round 2 h 13 min later.
 
-Not reached in this run, because the working session ended first: the end of
-the second round's routing, the partition's recorded sign-off run, its views,
+Not reached in this run, because the working session ended first: the
+second round's flavour step and GDS, the partition's recorded sign-off run, its views,
 every stage of the top, the top's recorded run and the own checks. Since make
 judges inputs by content, the same command in the same folder goes on from
 the stage that was cut off; a new folder starts again from synthesis.

@@ -124,8 +124,8 @@ and reason.
 - A `make signoff` from a clean checkout has not ended. The build folders of
   every earlier run were lost when the machine was replaced, so release-3
   (from 7120764, `make signoff THREADS=12` in a fresh clone) rebuilds both
-  levels from synthesis. It reached the partition's second ECO round, whose
-  figures match trim-1's so far (runs/release_rebuild.rst). The whole build
+  levels from synthesis. It routed the partition's second ECO round with
+  trim-1's figures (runs/release_rebuild.rst) and stopped there. The whole build
   takes the partition's routing (2 hours on 12 threads), its two ECO rounds
   (about 1 hour 30 minutes each on 12 threads), the top's routing and its two
   ECO rounds (about 2 hours, 1 hour 20 minutes and 1 hour 30 minutes on 8
