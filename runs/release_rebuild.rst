@@ -63,12 +63,12 @@ Second round router, passes            1,309, 482, 457, 2, 0       1,309, 482, 4
    eco: 119 nets to route again
 
 route-4's router log was not kept, so whether its 26 passes were counted
-the same way is not known. Synthesis to the clock tree took 20 minutes and global routing 5. The
-partition's first ECO round started 2 h 38 min after the clone, its second
-round 2 h 13 min later.
+the same way is not known. Synthesis to the clock tree took 20 minutes and
+global routing 5. The partition's first ECO round started 2 h 38 min after
+the clone, its second round 2 h 13 min later.
 
 Not reached in this run, because the working session ended first: the
-second round's flavour step and GDS, the partition's recorded sign-off run, its views,
-every stage of the top, the top's recorded run and the own checks. Since make
+second round's flavour step and GDS, the partition's recorded sign-off run,
+its views, every stage of the top, the top's recorded run and the own checks. Since make
 judges inputs by content, the same command in the same folder goes on from
 the stage that was cut off; a new folder starts again from synthesis.

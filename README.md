@@ -125,12 +125,12 @@ and reason.
   every earlier run were lost when the machine was replaced, so release-3
   (from 7120764, `make signoff THREADS=12` in a fresh clone) rebuilds both
   levels from synthesis. It routed the partition's second ECO round with
-  trim-1's figures (runs/release_rebuild.rst) and stopped there. The whole build
-  takes the partition's routing (2 hours on 12 threads), its two ECO rounds
-  (about 1 hour 30 minutes each on 12 threads), the top's routing and its two
-  ECO rounds (about 2 hours, 1 hour 20 minutes and 1 hour 30 minutes on 8
-  threads) and the recorded runs, which does not fit in one working session. make judges stage inputs
-  by content, so a later session with the same build folder goes on from the
+  trim-1's figures (runs/release_rebuild.rst) and stopped there. The whole
+  build takes the partition's routing (2 hours on 12 threads), its two ECO
+  rounds (about 1 hour 30 minutes each on 12 threads), the top's routing and
+  its two ECO rounds (about 2 hours, 1 hour 20 minutes and 1 hour 30 minutes
+  on 8 threads) and the recorded runs, which does not fit in one working
+  session. make judges stage inputs by content, so a later session with the same build folder goes on from the
   stage that was cut off.
 - Detailed routing takes most of the build time at both levels, even for
   small ECOs (runs/route_time.rst). In the partition the router's passes fight
@@ -178,6 +178,7 @@ and reason.
 - `doc/protocol_model.rst`: the credit protocol models and what they found
 - `doc/design_review.rst`: the review findings, the tests that cover them and their state
 - `doc/integration.rst`: notes for chip integration: views, outline and pins, clock, resets, power, test access, tiling
-- `runs/`: the table of runs and a record of each run that decided something (the clean rebuild in runs/release_rebuild.rst);
+- `runs/`: the table of runs and a record of each run that decided
+  something (the clean rebuild in runs/release_rebuild.rst);
   `runs/signoff.csv` holds the figures of the recorded sign-off runs, written
   by `signoff run --record`
