@@ -130,8 +130,8 @@ and reason.
   rounds (about 1 hour 30 minutes each on 12 threads), the top's routing and
   its two ECO rounds (about 2 hours, 1 hour 20 minutes and 1 hour 30 minutes
   on 8 threads) and the recorded runs, which does not fit in one working
-  session. make judges stage inputs by content, so a later session with the same build folder goes on from the
-  stage that was cut off.
+  session. make judges stage inputs by content, so a later session with the
+  same build folder goes on from the stage that was cut off.
 - Detailed routing takes most of the build time at both levels, even for
   small ECOs (runs/route_time.rst). In the partition the router's passes fight
   clock nets that carry the tree builder's double-spacing rule (94% of the
