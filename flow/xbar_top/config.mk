@@ -92,6 +92,20 @@ export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL  = $(FLOW_LIB_DIR)/global_connect.tcl
 
+# The partitions' reset, test and BIST pins face the channels under them, in one column.
+# Each gets a fixed chain of buffers along its channel to the corridor before global
+# placement (channel_chains.tcl), so that the top's control logic meets them there: in
+# release-4 the placer put that logic in the column, and the wires between channels
+# went round the partitions' east ends (setup -120.5 ps, slew 644 ps at top-trim-2).
+# Rows 1.89 um and more under a partition, 0.54 um apart; the clock trunk takes 1.35.
+export PRE_GLOBAL_PLACE_TCL         = $(TOP_DIR)/channel_chains.tcl
+export CHANNEL_CHAIN_PINS           = rst_n scan_en mbist_en mbist_start mbist_done mbist_fail
+export CHANNEL_CHAIN_BUFFER         = BUFx4_ASAP7_75t_L
+export CHANNEL_CHAIN_STEP_UM        = 45
+export CHANNEL_CHAIN_MOUTH_UM       = 1.2
+export CHANNEL_CHAIN_ROW_OFFSET_UM  = 1.89
+export CHANNEL_CHAIN_ROW_PITCH_UM   = 0.54
+
 # SCAN
 # The top's chains are 48 to 59; 0 to 47 run inside the partitions. The TAP and the
 # synchronizer into its clock domain stay off the chains.
@@ -131,4 +145,5 @@ export SKIP_REPORT_METRICS    = 1
 STAGE_CTS_INPUTS = $(TOP_DIR)/partition_trunk.tcl
 
 include $(FLOW_LIB_DIR)/stage_inputs.mk
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
