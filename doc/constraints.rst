@@ -183,6 +183,38 @@ inside a group sees the skew of one leaf net. That took the hold buffers after
 the tree from 3,127 to 873. No chain ends on a synchronizer's first stage. The clock gates keep ``scan_en`` on their test enable, as the RTL
 has it.
 
+Partition control pins at the top
+---------------------------------
+
+A partition's ``rst_n``, ``scan_en``, ``mbist_en``, ``mbist_start``,
+``mbist_done`` and ``mbist_fail`` pins sit on its south edge about 125 um west
+of its east end, beside its ``clk`` pin, so each faces the channel under the
+partition, and the same pins of the four copies stand in one column 50 um
+apart. The placer measures a net by its bounding box, which takes that column
+for a 50 um wire, while every wire between two channels is routed round a
+partition's east end. In release-4 the placer put the top's BIST and reset
+registers in the column (channel 2|3, x = 120 um) and its buffers in the other
+channels, and each segment between them went round a partition: 750 ps from
+``rowgroup_mbist_en_q`` to ``u_rowgroup0/mbist_en`` and 630 ps of wire from
+``u_rowgroup0/mbist_done`` to the status synchronizer, the top's setup misses
+of top-rec-4 (-120.5 ps and -118.0 ps) and 10 of its slew misses.
+
+Before global placement, ``flow/xbar_top/channel_chains.tcl`` gives each of
+these 24 pins a chain of three BUFx4 buffers along its own row of the channel,
+from the pin to the channel's mouth in the corridor, at most 45 um apart, and
+places them FIRM. The rows are 1.89 um and more under the partition, 0.54 um
+apart; the clock trunk takes the row at 1.35 um. The top's logic then meets
+the pins at the mouths, which stand in one column in the corridor. On
+release-5's top the placer put the BIST and reset registers and the status
+synchronizer in the corridor (x = 245 to 251 um), and at global routing, on
+the flow's estimate at SS, the path to ``u_rowgroup0/mbist_en`` had +299.2 ps
+and the worst into the status synchronizer +246.9 ps. The buffers are not
+``dont_touch``: the resizer then cannot buffer a net that feeds one
+(RSZ-3006 on the reset net); FIRM alone kept them from the placer's buffer
+removal. The partitions' scan pins are not chained; their nets from the scan
+ports on the die's south edge still go round the partitions and are buffered
+by the ECO rounds along their routes.
+
 Global routing at the top
 -------------------------
 
@@ -197,7 +229,9 @@ and after the repair keep close to the net. In release-3 they ran a resized
 whose buffer was removed, straight across ``u_rowgroup2`` and stopped the stage
 (GRT-0232). Holding such nets out of the repair made the resizer stop instead
 (RSZ-3006, a held cell as the load of a net that it would buffer).
-``post_global_route.tcl`` lists the nets routed round a partition (142), which
+``post_global_route.tcl`` lists the nets routed round a partition (142 in
+release-3, 141 in release-4, 120 in release-5: 61 of them end on a scan pin
+or port, and 59 join two buffers), which
 the ECO repairs along their routed paths.
 
 ECO on the routed database
