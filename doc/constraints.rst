@@ -206,7 +206,8 @@ places them FIRM. The rows are 1.89 um and more under the partition, 0.54 um
 apart; the clock trunk takes the row at 1.35 um. The top's logic then meets
 the pins at the mouths, which stand in one column in the corridor. On
 release-5's top the placer put the BIST and reset registers and the status
-synchronizer in the corridor (x = 245 to 251 um), and at global routing, on
+synchronizer in the corridor (x = 244.9 to 250.2 um after detailed
+placement), and at global routing, on
 the flow's estimate at SS, the path to ``u_rowgroup0/mbist_en`` had +299.2 ps
 and the worst into the status synchronizer +246.9 ps. The buffers are not
 ``dont_touch``: the resizer then cannot buffer a net that feeds one

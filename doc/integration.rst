@@ -10,19 +10,22 @@ the whole block. What is seen at the ports and registers is specified in the
 interface note (Feltwort-XBAR interface), and the structure behind it in the
 plan (Feltwort-XBAR plan).
 
-The block is not signed off. Both levels are routed to GDS with no router
-violation, and the misses are listed under Known limits and open items.
-Every figure names the run that made it, and the records in ``runs/`` hold
-the tools' own lines.
+Both levels are signed off by their recorded sign-off runs (rg-rec-5 and
+top-rec-5, SIGNOFF PASS, on the partition of release-4 and the top of
+release-5), and no release has been made; the limits and open items are
+listed under Known limits and open items. Every figure names the run that
+made it, and the records in ``runs/`` hold the tools' own lines.
 
 Views
 -----
 
 ``make handoff`` builds the hand-off set in ``build/handoff`` from the final
 databases and the recorded sign-off runs, and reads every view back once.
-The set of record is handoff-3 (the record "Hand-off builds: handoff-3"),
-which takes the partition from trim-1 and the top from top-eco-2, with their
-recorded sign-off runs.
+The set of record is handoff-5 (the record "Top with channel chains
+(release-5)"), which takes the partition from release-4's second ECO round
+and the top from top-trim-5, with their recorded sign-off runs rg-rec-5 and
+top-rec-5. Earlier sets (handoff-1 and handoff-3) are named where a figure
+below still comes from them.
 
 ==============  ======================================  ================================================
 View            Files                                   How it is made
@@ -134,13 +137,13 @@ register arrival equals the partitions' (plan, Clock structure).
 Corner  Top, mean register arrival        Partition, mean register arrival
         (ps from the block's ``clk``)     (ps from its own ``clk`` pin)
 ======  ================================  ==================================
-SS      520.4                             277.2
-TT      400.1                             206.8
-FF      331.0                             167.4
+SS      532.3                             296.6
+TT      401.9                             222.0
+FF      328.6                             180.2
 ======  ================================  ==================================
 
-Both columns are the ``mean_clock_ps`` files of handoff-3 (top-eco-2 and
-trim-1), written with the Liberty views from an ideal edge at the pin. Sign-off's own figure for the
+Both columns are the ``mean_clock_ps`` files of handoff-5 (top-trim-5 and
+release-4's second ECO round of the partition), written with the Liberty views from an ideal edge at the pin. Sign-off's own figure for the
 top (591.8 ps at SS in top-whole-1) also counts the BUFx2 that the block's
 SDC puts on every input, the clock included. Every port budget in the
 ``clk`` domain counts from the top's mean register arrival. A chip register
@@ -148,7 +151,7 @@ that sends to the block or takes from it must therefore be clocked at that
 instant, and the chip's tree must reach the block's ``clk`` pin that much
 earlier than its own registers. The top's Liberty views give the spread
 around the mean as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``clk`` (183.5 and 640.6 ps at SS for a rising edge).
+``clk`` (206.5 and 583.1 ps at SS for a rising edge, handoff-5).
 
 ``tck`` runs at 25 MHz, asynchronous to ``clk``. The BIST select, start and
 status cross between the two through two-flop synchronizers, and the SDC
@@ -361,22 +364,20 @@ it is, and the bump array and the top follow it:
 Known limits and open items
 ---------------------------
 
-The partition is signed off (build/signoff/xbar_rowgroup on trim-1, SIGNOFF
-PASS). The top is not. Its last complete recorded run, on top-eco-2, is
-SIGNOFF OPEN on two pins over the slew limit. The second ECO round
-(top-trim-1) buffered both nets and is the final top database, but its
-recorded run stopped before its end (drc, ir, mutants, clocks, routing and
-levels not run), so the top has no complete sign-off run. The other rows are
-open rows of the design review or runs that have not been made.
+Both levels are signed off: the partition by rg-rec-5 (setup +19.1 ps, hold
++0.4 ps) and the top by top-rec-5 (setup +28.2 ps, hold +2.3 ps), both
+SIGNOFF PASS at 9978703. Release 1.0 has not been made: its bar, one
+``make signoff`` from a clean checkout at the release commit, has not been
+run. The rows below are thin margins, open rows of the design review, and
+runs that have not been made.
 
 =================================================  ==============================================  ==================
 Item                                               Figure                                          Run
 =================================================  ==============================================  ==================
-Data slew over 200 ps at SS, top                   top-eco-2: 2 pins, ``u_rowgroup0/scan_in[3]``   top-eco-2,
-                                                   226 ps, ``place14616/A`` 201 ps; top-trim-1:    top-trim-1
-                                                   none in the ECO's slew step, no complete
-                                                   sign-off run
-Top cells                                          40,484 at synthesis and 49,970 routed (3,049    top-trim-1
+Data slew at SS, top                               199.2 ps, ``u_rowgroup0/scan_in[3]`` (at most   top-rec-5
+                                                   200); the scan nets run round the partitions
+Hold, partition and flat                           +0.4 ps at FF, partition alone and flat         rg-rec-5, flat-6
+Top cells                                          40,448 at synthesis and 49,394 routed (2,809    top-trim-5
                                                    hold buffers), against a ceiling of 34,000
 IR at the partitions' outer feed columns, as the   not analysed                                    none
 top sees them
@@ -384,16 +385,17 @@ IR in the top's region beyond the outer pad rows   within the share in sign-off,
                                                    review's mesh model
 =================================================  ==============================================  ==================
 
-- The routed top (top-trim-1) with the routed partition netlist (trim-1) in
-  each of its four instances passes the exit criteria's workload, latency and
-  memory BIST runs in four draws of power-up values, without delays
-  (``make exit-criteria``, the record "Exit criteria on the final netlists").
+- The routed top (top-trim-5) with the routed partition netlist (release-4's
+  trim variant) in each of its four instances passes the exit criteria's
+  workload, latency and memory BIST runs in four draws of power-up values,
+  without delays (``make exit-criteria``; lowest output occupancy 99.33%,
+  latency 10 cycles).
 - Flat timing of both levels in one session passes in every mode and corner
-  (flat-4: setup +6.3 ps at SS, hold +1.3 ps at FF), with the partitions'
+  (flat-6: setup +25.0 ps at SS, hold +0.4 ps at FF), with the partitions'
   own cells and wires in place of their views.
-- The partition's views are written from trim-1, whose mean register arrival
-  in the view session is 277.2 ps at SS, 206.8 ps at TT and 167.4 ps at FF.
-  The top's tree was balanced to the earlier views' 278.1 ps at SS
-  (top-route-2), and its ECO repaired hold against the new views.
+- The partition's views are written from release-4's second ECO round
+  (trim variant), whose mean register arrival in the view session is
+  296.6 ps at SS, 222.0 ps at TT and 180.2 ps at FF; the top of release-5
+  was built and balanced on these views.
 - The register files have no power model. Every IR figure uses the 2.5 mW a
   macro of the requirements and is an estimate.

@@ -465,3 +465,199 @@ both levels from release-4's final databases and read each view back:
 
 The set is that of a top that is not signed off: its setup miss stands in the
 top's timing reports.
+
+Top with channel chains (release-5)
+===================================
+
+release-5 is the release-4 clone, pulled to b3bcc22, which adds one flow
+change at the top: before global placement, each partition's ``rst_n``,
+``scan_en``, ``mbist_en``, ``mbist_start``, ``mbist_done`` and ``mbist_fail``
+pin gets a fixed chain of three BUFx4 buffers along its own row of the
+channel under the partition, from the pin to the channel's mouth in the
+corridor (``flow/xbar_top/channel_chains.tcl``, doc/constraints.rst). The
+cause it answers is the one of top-rec-4's misses: these pins stand in one
+column 50 um apart, the placer put the top's BIST and reset registers in
+that column (channel 2|3 at x = 120 um, in release-4's global placement) and
+their buffers in the other channels, and every wire between two channels
+went round a partition's east end. The partition's databases and views are
+release-4's; its flow did not change. On 12 threads:
+
+.. code-block:: text
+
+   make final-top THREADS=10   (beside)   partition's recorded run, 4 threads
+   make signoff THREADS=12
+   make own-checks THREADS=12
+
+The idea was judged first on release-4's placement input
+(``3_2_place_iop.odb``) in a scratch folder: the chains placed, and global
+placement moved the BIST and reset registers and the status synchronizer
+into the corridor:
+
+.. code-block:: text
+
+   channel_chains.tcl: u_rowgroup0/rst_n, 130.3 um to the mouth, 3 buffers
+   ...
+   channel_chains.tcl: 72 fixed buffers on 24 partition pins
+   rowgroup_mbist_en_q$_DFF_P_                   (247.6, 55.7) um   (release-4: (239.0, 74.3) after detailed placement)
+   u_bist_status_sync.first_stage[0]$_DFF_P_     (245.6, 35.2) um   (release-4: (204.8, 27.5))
+
+Two tries of the script failed first. With the buffers ``dont_touch`` the
+placer's timing-driven repair stopped (``[ERROR RSZ-3006] Failed to insert
+buffer before loads for net rowgroup_rst_n_q``, a held chain buffer as a
+load of a net that it buffers); FIRM placement alone keeps the buffers from
+the placer's buffer removal (3,393 buffers removed with and without
+``dont_touch``).
+
+In release-5's own detailed placement (``3_place.odb``) the three BIST and
+reset registers and the ten first stages of the status synchronizer stand at
+x = 244.9 to 250.2 um. At global routing, on the flow's estimate at SS in the
+functional mode
+(``estimate_parasitics -global_routing`` on ``5_1_grt.odb``, a script outside
+the flow):
+
+.. code-block:: text
+
+   post_global_route.tcl: 120 nets routed round a partition   (release-4: 141)
+   [INFO GRT-0018] Total wirelength: 541735 um                  (no overflow)
+   u_rowgroup0/mbist_en: slack 299.2 ps, through _71497_, place12220 and the three chain buffers
+   u_bist_status_sync.first_stage[0]$_DFF_P_/D: slack 246.9 ps (1 ns bound)
+   worst: g_output[5].u_egress.skid_data_q[118]$_DFFE_PP_/D -27.0 ps (the ready inputs)
+   165 pins over the slew limit, on scan nets and the output ports' nets
+
+Of the 120 nets routed round a partition, 61 end on a scan pin or port and
+59 join two buffers. The detailed router took 21 min 16 s (15,502, 2,224,
+1,661, 67, ... 4, 1, 0 violations). Sign-off's extraction of the base
+variant, read by the first ECO round:
+
+.. code-block:: text
+
+   eco: sign-off's extraction, before, functional mode
+   worst slack max -30.6
+   worst slack min -8.1
+   eco: round 1, 775 endpoints under 12.0 ps, worst -30.6 ps at g_output[4].u_egress.config_word[35]$_DFFE_PP_/D from out4_ready
+   eco: 1806 cells moved to SLVT for setup
+   eco: 158 pins or ports over a slew or capacitance limit, on 99 nets
+   [INFO RSZ-0032] Inserted 15 hold buffers.
+   eco: 83 nets buffered along their routes with 335 buffers
+   eco: 383 new or resized cells, 1806 flavour swaps in place
+   [INFO DRT-0267] cpu time = 02:40:09, elapsed time = 00:16:30
+
+The BIST and reset nets into the partitions are no longer among the worst:
+the worst paths are the ready inputs into the egress registers, the class
+that the first full pass met at global routing. The second round, on the
+extraction of the first:
+
+.. code-block:: text
+
+   eco: sign-off's extraction, before, functional mode
+   worst slack max 29.8
+   worst slack min 1.8
+   eco: 0 cells moved to SLVT for setup
+   eco: 3 pins or ports over a slew or capacitance limit, on 3 nets
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: 3 nets buffered along their routes with 8 buffers
+   eco: 9 new or resized cells, 0 flavour swaps in place
+   [INFO DRT-0267] cpu time = 02:42:16, elapsed time = 00:16:33
+
+``make signoff``'s top run on the second round (top-trim-5) at b3bcc22
+ended SIGNOFF FAIL only on the two pending rows, which had nothing left
+under them:
+
+.. code-block:: text
+
+   FAIL  electrical   37 of 38 items passed
+         fail pending/slew/*: nothing fails under the pending row xbar_top:electrical:slew/*: remove the row
+   FAIL  slack        84 of 85 items passed
+         fail pending/setup/*: nothing fails under the pending row xbar_top:slack:setup/*: remove the row
+
+The own checks then ran on these databases (``make own-checks``):
+
+.. code-block:: text
+
+   scan_shift: 3914 flops in 12 of 12 chains, 3914 SDFH scan flops in the netlist, 20 s
+   SCAN SHIFT PASS
+   scan_shift: 22028 flops in 62 of 62 chains, 22028 SDFH scan flops in the netlist, 222 s
+   SCAN SHIFT PASS
+   mode     corner setup WNS ps setup TNS ps hold WHS ps hold TNS ps no net clk ref shift ps
+   func     SS             25.0          0.0        17.3         0.0   1895              0.0
+   func     FF            206.2          0.0         0.4         0.0   1895              0.0
+   shift    SS            575.2          0.0        17.3         0.0   1895              0.0
+   shift    FF            763.4          0.0         0.4         0.0   1895              0.0
+   flat timing: PASS
+   partition  VDD           3.45          4.32   0.62%  delaybuf_10_clk (49.95, 16.74)
+   partition  VSS           3.47          4.34   0.62%  clkbuf_1_0_0_clk (49.95, 28.89)
+   top        VDD           5.89          7.36   1.05%  clkbuf_6_34__f_clk (264.168, 159.3)
+   top        VSS           6.79          8.49   1.21%  clkbuf_1_1_0_clk (311.688, 151.47)
+   VDD: 11.68 mV over the levels, 1.67% against 3%
+   VSS: 12.83 mV over the levels, 1.83% against 3%
+   standard cells 49394, SLVT 4335 (8.8%), hold buffers 2809, 205 at register-file inputs on 163 of 4608 inputs
+
+Flat timing (flat-6) passes in every mode at SS and FF, with hold at FF
++0.4 ps, thin. The pending rows of the top and the flat timing row were then
+dropped (9978703), and both recorded runs were repeated at that commit on
+the same databases, the partition's on 4 threads beside the top's on 10:
+
+.. code-block:: text
+
+   signoff 1.6d: xbar_rowgroup (block, asap7)
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... synth_cells=20803 ... setup_slack_ns=0.019088 hold_slack_ns=0.00039 ...
+   SIGNOFF PASS xbar_rowgroup: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   signoff 1.6d: xbar_top (block, asap7)
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        84 of 84 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       32 of 32 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   figures: ... synth_cells=40448 ... setup_slack_ns=0.028242 hold_slack_ns=0.002338 ...
+   SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's run is rg-rec-5 and the top's top-rec-5. The top's worst
+setup path is ``out7_ready`` into ``g_output[7].u_egress.skid_data_q[112]``
+(+28.2 ps at SS), its worst hold +2.3 ps at FF, and its worst slew
+``u_rowgroup0/scan_in[3]`` at 199.2 ps against 200 ps, on a scan net that
+still runs round the partitions. A first try of the top's run beside the
+partition's stopped on ``ir`` (``macro.report: there is no file
+build/signoff/xbar_rowgroup/report.json``), since the partition's run had
+emptied its folder; it was stopped and repeated after the partition's run.
+
+``make exit-criteria THREADS=4`` on top-trim-5 with the release-4 partition
+netlist in its four instances:
+
+.. code-block:: text
+
+   exit_criteria: top netlist .../xbar_top/trim/6_final.v sha256 52b3b7358852
+   exit_criteria: partition netlist .../xbar_rowgroup/trim/6_final.v sha256 50b19ff6f03d, 4 instances u_rowgroup0 to u_rowgroup3, 64 macros
+   exit_criteria: workload seed1 pass 2 s: OCCUPANCY out0 99.78% out1 99.78% out2 99.78% out3 99.55% out4 99.78% out5 99.78% out6 99.33% out7 99.55%
+   exit_criteria: latency seed1 pass 2 s: LATENCY largest 10 cycles of 832 packets; LATENCY smallest 10 cycles of 832 packets
+   exit_criteria: mbist,sram_fault=u_rowgroup2 seed1 pass 3 s: status 0010011111 done in 2360 to 2720 cycles
+   exit_criteria: 20 of 20 runs pass, summary in build/exit_criteria/final/summary.txt
+   EXIT CRITERIA PASS
+
+The lowest output occupancy over the four draws is 99.33% and the latency 10
+cycles in every draw, as on release-4.
+
+``make handoff THREADS=12`` (handoff-5, at 9978703) built the hand-off set of
+both levels from these databases and their recorded runs, and read each view
+back:
+
+.. code-block:: text
+
+   readback: xbar_rowgroup 233.658 x 43.74 um, 483 pins (VDD, VSS and 481 signals) in both views
+   readback: xbar_rowgroup at slow: 24721 instances, func setup 19.1 ps, hold 22.9 ps
+   readback: xbar_rowgroup at fast: 24721 instances, func setup 204.7 ps, hold 0.4 ps
+   readback_gds.py: .../xbar_rowgroup.gds: xbar_rowgroup 233.658 x 43.74 um, 199 cells, 44 of 44 layers with shapes, fakeregfile_128x64=8
+   readback: xbar_top 367.7 x 237.0 um, 1384 pins (VDD, VSS and 1382 signals) in both views
+   readback: xbar_top at slow: 49430 instances, func setup 28.2 ps, hold 17.3 ps
+   readback: xbar_top at fast: 49430 instances, func setup 207.9 ps, hold 2.3 ps
+   readback_gds.py: .../xbar_top.gds: xbar_top 367.7 x 237 um, 246 cells, 48 of 48 layers with shapes, xbar_rowgroup=4, fakeregfile_128x64=32
+
+The top's mean register arrival in its views is 532.3 ps at SS, 401.9 ps at
+TT and 328.6 ps at FF.

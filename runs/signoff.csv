@@ -29,16 +29,16 @@ xbar_top,bench_mixed_lowest_occupancy_pct,44.96
 xbar_top,bench_mixed_occupancy_pct,63.87
 xbar_top,bench_occupancy_pct,99.33
 xbar_top,bench_shared_link_out1_pct,79.69
-xbar_top,cell_area_um2,6404.56
+xbar_top,cell_area_um2,6332.02
 xbar_top,core_area_um2,86763.8
 xbar_top,die_area_um2,87144.9
 xbar_top,excepted_endpoints,684
 xbar_top,exceptions,15
-xbar_top,hold_slack_ns,0.003002
+xbar_top,hold_slack_ns,0.002338
 xbar_top,max_delays_ns,11
 xbar_top,period_ns,1
-xbar_top,power_mw,234.872
-xbar_top,setup_slack_ns,-0.120521
+xbar_top,power_mw,234.136
+xbar_top,setup_slack_ns,0.028242
 xbar_top,synth_cells,40448
 xbar_top,timed_endpoints,67105
-xbar_top,wire_length_um,461609
+xbar_top,wire_length_um,455279

@@ -12,71 +12,67 @@ scan with clock gating.
 
 ![Routed top: the four partitions at the west, the top's queues and schedulers at the east](runs/xbar_top_routed.png)
 
-*Signal wires of the routed top (top-trim-2: release-4's second ECO round on the routed top); the partitions are drawn as their abstracts.*
+*Signal wires of the routed top (top-trim-5: release-5's second ECO round on the routed top); the partitions are drawn as their abstracts.*
 
-**Status: not signed off.** A clean rebuild from a fresh clone (release-4,
-12 threads, runs/release_rebuild.rst) took both levels from synthesis to
-their recorded sign-off runs in one working session, since the clock trees
-no longer carry the non-default rule that made detailed routing slow
-(runs/route_time.rst: the partition's routing fell from 2 h 2 min to 8 min,
-the top's from 1 h 17 min to 16 min).
+**Status: both levels signed off by their recorded runs; no release made.**
+The top was rebuilt from synthesis with fixed buffer chains from the
+partitions' reset, test and BIST pins along their channels to the corridor
+(release-5, runs/release_rebuild.rst), on the partition of release-4, a
+clean rebuild from a fresh clone. Both recorded runs were made at 9978703 on
+these databases:
 
-- The partition is signed off: its recorded run on release-4's second ECO
-  round (**rg-rec-4**, build/signoff/xbar_rowgroup at 39e3bc6) ends
-  SIGNOFF PASS with 28 checks passed (setup +19.1 ps, hold +0.4 ps).
-- The top is not: its recorded run on release-4's second ECO round
-  (**top-rec-4**, build/signoff/xbar_top at 6185111) ends SIGNOFF OPEN. Two
-  checks miss and stand in `signoff/pending`: setup at SS (-120.5 ps on 4
-  endpoints of the BIST nets into the partitions, and -118.0 ps into the
-  BIST status synchronizer in shift mode) and slew (10 pins over 200 ps, up
-  to 644 ps). Every other check passes, DRC, LVS, hold (+3.0 ps), IR,
-  gatesim, clocks and levels among them. Both misses sit on nets that cross
-  the partitions' rows, which the top now reaches without the repair after
-  global routing (db37dff) and which its ECO rounds buffered along detours
-  (open items).
+- The partition: **rg-rec-5** (build/signoff/xbar_rowgroup at 9978703),
+  SIGNOFF PASS, 28 checks passed (setup +19.1 ps, hold +0.4 ps).
+- The top: **top-rec-5** (build/signoff/xbar_top at 9978703, on the top's
+  second ECO round, top-trim-5), SIGNOFF PASS, 29 checks passed (setup
+  +28.2 ps, hold +2.3 ps, every pin within its slew limit).
+- The own checks on the same databases pass: scan shift at both levels,
+  flat timing (flat-6: setup +25.0 ps at SS, hold +0.4 ps at FF), IR over
+  both levels (VDD 1.67%, VSS 1.83% at 1.25 x peak, against 3%) and the cell
+  mix.
 
-An earlier top (top-eco-2, built with that repair and with the clock rule,
-at 5464688) met setup and hold and missed slew on 2 pins by up to 26 ps
-(top-rec); its second ECO round (top-trim-1) had no complete recorded run.
-The RTL changed after its first freeze (ddf7aa6) for three closure fixes,
-each named by the report or test that asked for it (doc/plan.rst). Figures
-come from the runs named in the table, and the records in `runs/` hold the
-tool's own lines.
+The build that these runs judged was made by `make` in one clone over two
+sessions and several calls (runs/release_rebuild.rst), not by one
+`make signoff` from a clean checkout, so release 1.0 has not been made (open
+items). The RTL changed after its first freeze (ddf7aa6) for three closure
+fixes, each named by the report or test that asked for it (doc/plan.rst).
+Figures come from the runs named in the table, and the records in `runs/`
+hold the tool's own lines.
 
 ## Targets and results
 
-Runs: the recorded sign-off runs of release-4, the partition's on its second ECO round (**rg-rec-4**: build/signoff/xbar_rowgroup at 39e3bc6) and the top's on its second ECO round, top-trim-2 (**top-rec-4**: build/signoff/xbar_top at 6185111); the own checks name theirs. Rows marked top-trim-1 or top-rec are from the earlier top (runs/runs.csv) and were not run again on release-4.
+Runs: the recorded sign-off runs at 9978703, the partition's on release-4's second ECO round (**rg-rec-5**: build/signoff/xbar_rowgroup) and the top's on release-5's second ECO round, top-trim-5 (**top-rec-5**: build/signoff/xbar_top); the own checks name theirs. Rows marked top-trim-1, top-rec or place/cts stages are from earlier runs (runs/runs.csv) and were not run again.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) on RTL, on the routed top netlist with the partitions as RTL, and on the routed top with the four routed partition netlists, in four draws of power-up values | bench `workload`; gatesim in rg-rec-4 and top-rec-4; `make exit-criteria` on top-trim-2 with the release-4 partition, lowest output 99.33% (runs/release_rebuild.rst) | met |
-| Latency, header in to header out, no contention | at most 14 cycles | 10 on RTL, on the routed top netlist (partitions as RTL) and on the routed top with the routed partitions, largest and smallest of 832 packets | bench `latency`; gatesim in rg-rec-4 and top-rec-4; `make exit-criteria` on top-trim-2 with the release-4 partition | met |
+| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) on RTL, on the routed top netlist with the partitions as RTL, and on the routed top with the four routed partition netlists, in four draws of power-up values | bench `workload`; gatesim in rg-rec-5 and top-rec-5; `make exit-criteria` on top-trim-5 with the release-4 partition, lowest output 99.33% (runs/release_rebuild.rst) | met |
+| Latency, header in to header out, no contention | at most 14 cycles | 10 on RTL, on the routed top netlist (partitions as RTL) and on the routed top with the routed partitions, largest and smallest of 832 packets | bench `latency`; gatesim in rg-rec-5 and top-rec-5; `make exit-criteria` on top-trim-5 with the release-4 partition | met |
 | Credit loop, top queue read to partition counter | at most 4 cycles | 3 | `make credit-loop` | met |
 | Occupancy with mixed packet sizes | reported | 63.9% (average), 45.0% lowest output | bench `mixed` | head-of-line limit, see the plan |
-| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, on the routed netlist of each level and on both together | bench `mbist`; gatesim in rg-rec-4 and top-rec-4; `make exit-criteria` on top-trim-2 with the release-4 partition | met |
-| Gate-level bench | passes | partition 24 of 24, top 24 of 24 (synthesized and routed netlists, four draws of power-up values; at the top the partitions run as RTL) | rg-rec-4, top-rec-4 | met |
-| Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | top-rec-4 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | top-rec-4 | met |
-| Partition cells | about 21,000 (ceiling 42,000) | 20,803 at synthesis, 24,713 routed | rg-rec-4, `make cell-mix` on release-4 | met |
-| Top cells | about 37,000 at synthesis by the plan (ceiling 34,000) | 40,448 at synthesis, 50,156 routed (3,396 hold buffers); table by unit in the plan (top-rec) | top-rec-4, `make cell-mix` on top-trim-2 | over the ceiling, listed in the plan |
-| Setup at SS, partition | slack at least 0 | +19.1 ps, extracted, 5% OCV, every mode | rg-rec-4 | met |
-| Hold at SS and FF, partition | slack at least 0 | +0.4 ps at FF | rg-rec-4 | met |
-| Setup at SS, top | slack at least 0 | -120.5 ps (func, capture, mbist; 4 endpoints of the BIST nets into `u_rowgroup0`), -118.0 ps (shift, into the BIST status synchronizer); top-eco-2 had +6.3 ps | top-rec-4 | **open** |
-| Hold at SS and FF, top | slack at least 0 | +3.0 ps at FF, +22.9 ps at SS | top-rec-4 | met |
-| Flat timing across both levels, every mode, SS and FF | slack at least 0 | setup -144.0 ps at SS (func, capture, mbist: `rowgroup_mbist_en_q` to `u_rowgroup0/mbist_en_q`; also `mbist_start` -89.2 ps and `rst_n` -11.8 ps into `u_rowgroup0`), shift +179.7 ps; hold +1.3 ps at FF and +22.9 ps at SS; every driver annotated | `make flat-timing` on rg-rec-4 and top-rec-4 (flat-5) | **open**: the top's setup miss |
-| Slew and clock limits, partition | Liberty's and the SDC's | every pin within its limit; clock slew and port skew met | rg-rec-4 | met |
-| Slew and clock limits, top | Liberty's and the SDC's | 10 pins over 200 ps at SS, worst `wire19107/A` 644 ps and `wire19106/A` 579 ps (147 pins over before the first ECO round, 13 before the second); clock slew and port skew met | top-rec-4 | **open** |
-| Routing, DRC, LVS, grid | no fault | router 0 violations at both levels, also after the ECO rounds; DRC, LVS, routing, grid and placement pass at both levels (the top's DRC on 178 of its 888 windows, as the command samples them) | rg-rec-4, top-rec-4 | met |
-| Partition abstract at the top | the LEF the top was built with | the same: the abstract's obstructions cover the outline, so placed and routed partitions give one view | top-rec-4 (`macros`) | met |
-| Hold buffers (R12) | reported | partition 1,182 (42 at register-file inputs); top 3,396 (324 at register-file inputs; 3,250 after the clock tree) | `make cell-mix` on release-4 (trim variant, top-trim-2) | reported |
+| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, on the routed netlist of each level and on both together | bench `mbist`; gatesim in rg-rec-5 and top-rec-5; `make exit-criteria` on top-trim-5 with the release-4 partition | met |
+| Gate-level bench | passes | partition 24 of 24, top 24 of 24 (synthesized and routed netlists, four draws of power-up values; at the top the partitions run as RTL) | rg-rec-5, top-rec-5 | met |
+| Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | top-rec-5 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | top-rec-5 | met |
+| Partition cells | about 21,000 (ceiling 42,000) | 20,803 at synthesis, 24,713 routed | rg-rec-5, `make cell-mix` on release-5 | met |
+| Top cells | about 37,000 at synthesis by the plan (ceiling 34,000) | 40,448 at synthesis, 49,394 routed (2,809 hold buffers); table by unit in the plan (top-rec) | top-rec-5, `make cell-mix` on top-trim-5 | over the ceiling, listed in the plan |
+| Setup at SS, partition | slack at least 0 | +19.1 ps, extracted, 5% OCV, every mode | rg-rec-5 | met |
+| Hold at SS and FF, partition | slack at least 0 | +0.4 ps at FF | rg-rec-5 | met |
+| Setup at SS, top | slack at least 0 | +28.2 ps, extracted, 5% OCV, every mode (`out7_ready` into the egress skid buffer); top-rec-4 had -120.5 ps on the BIST nets into `u_rowgroup0` | top-rec-5 | met |
+| Hold at SS and FF, top | slack at least 0 | +2.3 ps at FF, +17.3 ps at SS | top-rec-5 | met |
+| Flat timing across both levels, every mode, SS and FF | slack at least 0 | setup +25.0 ps at SS (func, capture, mbist), shift +575.2 ps; hold +0.4 ps at FF and +17.3 ps at SS; every driver annotated; flat-5 on release-4 had -144.0 ps | `make flat-timing` on release-5's databases (flat-6) | met |
+| Slew and clock limits, partition | Liberty's and the SDC's | every pin within its limit; clock slew and port skew met | rg-rec-5 | met |
+| Slew and clock limits, top | Liberty's and the SDC's | every pin within its limit, worst `u_rowgroup0/scan_in[3]` 199.2 ps at SS (158 pins over before the first ECO round, 3 before the second); clock slew and port skew met | top-rec-5 | met |
+| Routing, DRC, LVS, grid | no fault | router 0 violations at both levels, also after the ECO rounds; DRC, LVS, routing, grid and placement pass at both levels (the top's DRC on 178 of its 888 windows, as the command samples them) | rg-rec-5, top-rec-5 | met |
+| Partition abstract at the top | the LEF the top was built with | the same: the abstract's obstructions cover the outline, so placed and routed partitions give one view | top-rec-5 (`macros`) | met |
+| Hold buffers (R12) | reported | partition 1,182 (42 at register-file inputs); top 2,809 (205 at register-file inputs; 2,793 after the clock tree) | `make cell-mix` on release-5 (trim variants; top-trim-5) | reported |
 | Partition start utilization | 52% | 52.7% | place-5 | met |
 | Channels between partitions | at most 10 um | 6.276 um | top-place-3 | met |
-| Outline | partition at most 10,225 um2, top at most 87,150 um2 | 10,220 um2; 87,145 um2 | rg-rec-4, top-rec-4 (`goals`) | met |
-| SLVT share of cells | at most 32% | partition 15.3%, top 7.0% | `make cell-mix` on release-4 | met |
-| Routing layers | partition M1 to M6, top M1 to M7 | as limited; supply to M8 and M9 | `routing` in rg-rec-4 and top-rec-4 | met |
-| Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition; 14 at the top | trim-1, top-trim-1; 62 chains of the top with four partition copies in release-4 | met |
-| Scan shift through every chain | passes | partition 3,914 flops in 12 chains; top with four partition copies 22,028 flops in 62 chains | `make scan-shift-rowgroup` and `make scan-shift-top` on release-4 | met |
-| Static IR drop at 1.25 x peak, both levels, at the bumps | at most 3% per rail | VDD 1.68%, VSS 1.76% (the levels' worst drops added; at 1.0 x peak the partition drops 0.49% and 0.50% of its 1.4% share, the top 0.85% and 0.91% of its 1.0%); estimates, since the register files count 2.5 mW each | `make ir-report` on rg-rec-4 and top-rec-4; `ir` in both | met |
+| Outline | partition at most 10,225 um2, top at most 87,150 um2 | 10,220 um2; 87,145 um2 | rg-rec-5, top-rec-5 (`goals`) | met |
+| SLVT share of cells | at most 32% | partition 15.3%, top 8.8% | `make cell-mix` on release-5 | met |
+| Routing layers | partition M1 to M6, top M1 to M7 | as limited; supply to M8 and M9 | `routing` in rg-rec-5 and top-rec-5 | met |
+| Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition; 14 at the top | trim-1, top-trim-1; 62 chains of the top with four partition copies in release-5 | met |
+| Scan shift through every chain | passes | partition 3,914 flops in 12 chains; top with four partition copies 22,028 flops in 62 chains | `make scan-shift-rowgroup` and `make scan-shift-top` on release-5 | met |
+| Static IR drop at 1.25 x peak, both levels, at the bumps | at most 3% per rail | VDD 1.67%, VSS 1.83% (the levels' worst drops added; at 1.0 x peak the partition drops 0.49% and 0.50% of its 1.4% share, the top 0.84% and 0.97% of its 1.0%); estimates, since the register files count 2.5 mW each | `make ir-report` on rg-rec-5 and top-rec-5; `ir` in both | met |
 | Die | about 1.5 : 1 | 367.7 x 237 um (1.55) | top-place-3 | met |
 
 ## Using the repository
@@ -115,37 +111,30 @@ well, so a `make signoff` that stopped goes on from the stage it was in.
 
 ## Open items
 
-Each failing or unmet item also stands in `signoff/pending` with its figure
-and reason.
+No check of either level's recorded run fails, so `signoff/pending` is gone.
+What stays open or thin:
 
-- Top, setup and slew (top-rec-4, both in `signoff/pending`). Setup misses
-  by 120.5 ps at SS on 4 endpoints, `rowgroup_mbist_en_q` to
-  `u_rowgroup0/mbist_en` (func, capture, mbist), and by 118.0 ps from
-  `u_rowgroup0/mbist_done` into the BIST status synchronizer, whose crossing
-  the SDC bounds to 1 ns (shift). Ten pins are over the 200 ps slew limit,
-  up to 644 ps (`wire19107/A`). The cause is the same for both: the nets
-  cross the partitions' rows, the placement's repair buffered them along
-  their Steiner trees, which ignore the partitions, and legalization put
-  those buffers in the channels between partitions, so each segment is
-  routed round a partition end (the worst path goes east past the
-  partitions, back west to a buffer at x = 149 um and east again). The top
-  has had no repair after global routing since db37dff, and its ECO rounds
-  buffer such segments along their detours and move cells to SLVT, which
-  was not enough; the second round's `repair_design` also placed its
-  buffers on the straight line over the partitions. Not built: removing the
-  channel buffers of those nets and buffering each net once along its full
-  route, or letting the top route over the partitions on M7 between the
-  partition's M7 straps, which would remove the detours.
-- `make signoff` from a fresh clone (release-4) reached both recorded runs in
-  one session, but not in one call: it was started at b96b5d8 and stopped
-  three times at the top, on faults of the flow that it found (the partition's
-  GDS view, the ECO's net names, and the ECO router's DRT-1231); each fix was
-  pulled into the clone and the call repeated (runs/release_rebuild.rst). Its
-  last call stopped after the top's recorded run failed; the pending rows
-  were then written and the top's run repeated by the same command at
-  6185111, after the partition's GDS view had been copied again (its older
-  copy failed the top's `levels` check). The own checks then ran by their
-  make targets.
+- Release 1.0 has not been made. Its bar is one `make signoff` from a clean
+  checkout at the release commit, then `signoff run --release` at both
+  levels. The databases that rg-rec-5 and top-rec-5 judged were built by
+  `make` in one clone: the partition from a fresh clone at b96b5d8 (release-4,
+  in four calls, each after a flow fault that the call found was fixed), and
+  the top again from synthesis at b3bcc22 (release-5, `make final-top` and
+  `make signoff`, whose top run failed only on the pending rows, which were
+  then dropped and both runs repeated by `signoff run` at 9978703). No clean
+  build was run at 9978703 or later.
+- Thin margins: hold is +0.4 ps in the partition (rg-rec-5) and in flat
+  timing at FF (flat-6), +2.3 ps at the top; the worst slew at the top is
+  199.2 ps against 200 ps, on `u_rowgroup0/scan_in[3]`. The partitions' scan
+  pins are not chained along their channels like their control pins: their
+  nets from the scan ports on the die's south edge still go round the
+  partitions (61 of the 120 nets that global routing routes round a
+  partition end on a scan pin or port), and only the ECO rounds buffer them
+  along their routes.
+- Top setup is bound by the ready inputs (`out*_ready`, 450 ps outside):
+  +28.2 ps at SS after the first ECO round moved 1,806 cells to SLVT; before
+  it, sign-off's extraction of the routed top read -30.6 ps on 775 endpoints
+  under the round's 12 ps margin.
 - The top's ECO rounds route every signal net again from the global route's
   guides (`ECO_REROUTE_ALL`, 15 minutes a round), because the incremental
   router stopped on a pin of an untouched net (DRT-1231) and a second router
@@ -197,9 +186,10 @@ and reason.
   cycle it is sent. The RTL takes it one cycle later and relies on the stored
   word count lagging by a cycle. The bench's early-last cases pass, and no
   model of the RTL's own timing exists.
-- `make handoff` built and read back every view of both levels on release-4's
-  final databases (handoff-4, at 8a3fd17, runs/release_rebuild.rst). No
-  release has been made: the top is not signed off.
+- `make handoff` built and read back every view of both levels on the
+  databases of rg-rec-5 and top-rec-5 (handoff-5, at 9978703,
+  runs/release_rebuild.rst). It is not a release set, since no release has
+  been made.
 
 ## Documents
 
