@@ -661,3 +661,18 @@ back:
 
 The top's mean register arrival in its views is 532.3 ps at SS, 401.9 ps at
 TT and 328.6 ps at FF.
+
+The release bars were then run on the same databases, each into a folder of
+its own (``signoff run signoff/LEVEL.toml --release --out
+build/signoff/LEVEL-release``, at 9978703, 4 and 6 threads). They are a
+check of these databases, not the release: its bar, one ``make signoff`` from
+a clean checkout at the release commit, has not been run.
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS xbar_rowgroup: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 2129 s
+         note: the deck ran on 178 of the die's 888 windows; --seed draws others
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

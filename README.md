@@ -122,7 +122,10 @@ What stays open or thin:
   the top again from synthesis at b3bcc22 (release-5, `make final-top` and
   `make signoff`, whose top run failed only on the pending rows, which were
   then dropped and both runs repeated by `signoff run` at 9978703). No clean
-  build was run at 9978703 or later.
+  build was run at 9978703 or later. `signoff run --release` on these same
+  databases, into folders of their own, ends SIGNOFF PASS at both levels
+  (runs/release_rebuild.rst); that is a check of these databases, not the
+  release.
 - Thin margins: hold is +0.4 ps in the partition (rg-rec-5) and in flat
   timing at FF (flat-6), +2.3 ps at the top; the worst slew at the top is
   199.2 ps against 200 ps, on `u_rowgroup0/scan_in[3]`. The partitions' scan
