@@ -31,8 +31,8 @@ these databases:
   both levels (VDD 1.67%, VSS 1.83% at 1.25 x peak, against 3%) and the cell
   mix.
 
-The build that these runs judged was made by `make` in one clone over two
-sessions and several calls (runs/release_rebuild.rst), not by one
+The build that these runs judged was made by `make` in one clone in several
+calls (runs/release_rebuild.rst), not by one
 `make signoff` from a clean checkout, so release 1.0 has not been made (open
 items). The RTL changed after its first freeze (ddf7aa6) for three closure
 fixes, each named by the report or test that asked for it (doc/plan.rst).
@@ -147,7 +147,8 @@ What stays open or thin:
   had not shown.
 - Detailed routing no longer takes most of the build time: without the clock
   trees' non-default rule the partition routes in 8 minutes and each of its
-  ECO rounds in 2, the top in 16 (runs/route_time.rst). The top's M5 strap
+  ECO rounds in 2, the top in 16 (release-4) and 21 minutes (release-5)
+  (runs/route_time.rst, runs/release_rebuild.rst). The top's M5 strap
   pairs, the other suspect, were not changed.
 - Insertion delay is about 580 ps at SS at both levels: the partitions' own
   trees take 277 ps, the trunk to their pins 208 ps, and the top's registers
