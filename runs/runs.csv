@@ -41,6 +41,6 @@ release-4-top-3,6df0b3c,top: first ECO round's incremental router stopped with D
 top-trim-2,39e3bc6,top: 6_final of the trim variant; both ECO rounds route every net again (19 passes each; about 15 min on 12 threads); recorded run top-rec-4 at 6185111 SIGNOFF OPEN (setup and slew pending),-120.5,-317.0,3.0,3396,0,0,6405
 flat-5,6185111,flat timing on rg-rec-4 and top-rec-4 (FAIL: setup at SS into u_rowgroup0),-144.0,-245.0,1.3,n/a,n/a,n/a,n/a
 release-5-top-grt,b3bcc22,top: 5_1_grt with the channel chains; flow's estimate at SS in the functional mode (120 nets routed round a partition; 165 pins over the slew limit),-27.0,n/a,n/a,2793,0,n/a,n/a
-top-trim-5,b3bcc22,top: 6_final of the trim variant on release-5 (base routed in 21 min 16 s; ECO rounds 16 min 30 s and 16 min 33 s on 12 threads); make signoff's top run failed only on its pending rows; recorded run top-rec-5 at 9978703 SIGNOFF PASS,28.2,0.0,2.3,2809,0,0,6332
+top-trim-5,b3bcc22,top: 6_final of the trim variant on release-5 (base routed in 21 min 16 s; the ECO rounds' detailed routing 16 min 30 s and 16 min 33 s on 12 threads); make signoff's top run failed only on its pending rows; recorded run top-rec-5 at 9978703 SIGNOFF PASS,28.2,0.0,2.3,2809,0,0,6332
 flat-6,b3bcc22,flat timing on release-5's databases (PASS),25.0,0.0,0.4,n/a,n/a,n/a,n/a
 rg-rec-5,9978703,partition: recorded run on release-4's trim variant (SIGNOFF PASS; repeated after the pending rows were dropped),19.1,0.0,0.4,1182,0,0,3494
