@@ -10,10 +10,11 @@ the whole block. What is seen at the ports and registers is specified in the
 interface note (Feltwort-XBAR interface), and the structure behind it in the
 plan (Feltwort-XBAR plan).
 
-Both levels are signed off by their recorded sign-off runs (rg-rec-5 and
-top-rec-5, SIGNOFF PASS, on the partition of release-4 and the top of
-release-5), and no release has been made; the limits and open items are
-listed under Known limits and open items. Every figure names the run that
+This note describes release 1.0 (tag ``v1.0``). Both levels were built by one
+``make signoff`` from a clean checkout (release-6) and are signed off by its
+recorded sign-off runs (rg-rec-6 and top-rec-6, SIGNOFF PASS), and both pass
+the release bars (rg-rel-6 and top-rel-6). One defect found after the build
+is listed under Known limits and open items, with the rule that avoids it. Every figure names the run that
 made it, and the records in ``runs/`` hold the tools' own lines.
 
 Views
@@ -21,10 +22,9 @@ Views
 
 ``make handoff`` builds the hand-off set in ``build/handoff`` from the final
 databases and the recorded sign-off runs, and reads every view back once.
-The set of record is handoff-5 (the record "Top with channel chains
-(release-5)"), which takes the partition from release-4's second ECO round
-and the top from top-trim-5, with their recorded sign-off runs rg-rec-5 and
-top-rec-5. Earlier sets (handoff-1 and handoff-3) are named where a figure
+The set of record is handoff-6 (the record "Release 1.0 (release-6)"),
+which takes the partition from release-6's second ECO round and the top
+from top-trim-6, with their recorded sign-off runs rg-rec-6 and top-rec-6. Earlier sets (handoff-1 and handoff-3) are named where a figure
 below still comes from them.
 
 ==============  ======================================  ================================================
@@ -142,8 +142,8 @@ TT      401.9                             222.0
 FF      328.6                             180.2
 ======  ================================  ==================================
 
-Both columns are the ``mean_clock_ps`` files of handoff-5 (top-trim-5 and
-release-4's second ECO round of the partition), written with the Liberty views from an ideal edge at the pin. Sign-off's own figure for the
+Both columns are the ``mean_clock_ps`` files of handoff-6 (top-trim-6 and
+release-6's second ECO round of the partition), written with the Liberty views from an ideal edge at the pin. Sign-off's own figure for the
 top (591.8 ps at SS in top-whole-1) also counts the BUFx2 that the block's
 SDC puts on every input, the clock included. Every port budget in the
 ``clk`` domain counts from the top's mean register arrival. A chip register
@@ -151,7 +151,7 @@ that sends to the block or takes from it must therefore be clocked at that
 instant, and the chip's tree must reach the block's ``clk`` pin that much
 earlier than its own registers. The top's Liberty views give the spread
 around the mean as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``clk`` (206.5 and 583.1 ps at SS for a rising edge, handoff-5).
+``clk`` (206.5 and 583.1 ps at SS for a rising edge, handoff-6).
 
 ``tck`` runs at 25 MHz, asynchronous to ``clk``. The BIST select, start and
 status cross between the two through two-flop synchronizers, and the SDC
@@ -364,20 +364,27 @@ it is, and the bump array and the top follow it:
 Known limits and open items
 ---------------------------
 
-Both levels are signed off: the partition by rg-rec-5 (setup +19.1 ps, hold
-+0.4 ps) and the top by top-rec-5 (setup +28.2 ps, hold +2.3 ps), both
-SIGNOFF PASS at 9978703. Release 1.0 has not been made: its bar, one
-``make signoff`` from a clean checkout at the release commit, has not been
-run. The rows below are thin margins, open rows of the design review, and
-runs that have not been made.
+Both levels are signed off: the partition by rg-rec-6 (setup +19.1 ps, hold
++0.4 ps) and the top by top-rec-6 (setup +28.2 ps, hold +2.3 ps), both
+SIGNOFF PASS in release 1.0's clean build. The rows below are thin margins,
+open rows of the design review, and runs that have not been made.
+
+One functional defect was found after the release build. If ``trst_n``
+falls within about two ``clk`` cycles of the ``tck`` edge that sets BIST
+select, select reaches the partitions as a core reset of one or two cycles,
+while ``fabric_ready`` stays high. The partitions then drop their queued
+words and grant their full credit again to senders that still hold credit,
+so words are lost and credit counts go wrong. In v1.0 the chip must keep
+``trst_n`` high for at least three ``clk`` cycles after a ``tck`` edge that
+sets select. Other uses of ``trst_n`` are not affected.
 
 =================================================  ==============================================  ==================
 Item                                               Figure                                          Run
 =================================================  ==============================================  ==================
-Data slew at SS, top                               199.2 ps, ``u_rowgroup0/scan_in[3]`` (at most   top-rec-5
+Data slew at SS, top                               199.2 ps, ``u_rowgroup0/scan_in[3]`` (at most   top-rec-6
                                                    200); the scan nets run round the partitions
-Hold, partition and flat                           +0.4 ps at FF, partition alone and flat         rg-rec-5, flat-6
-Top cells                                          40,448 at synthesis and 49,394 routed (2,809    top-trim-5
+Hold, partition and flat                           +0.4 ps at FF, partition alone and flat         rg-rec-6, flat-7
+Top cells                                          40,448 at synthesis and 49,394 routed (2,809    top-trim-6
                                                    hold buffers), against a ceiling of 34,000
 IR at the partitions' outer feed columns, as the   not analysed                                    none
 top sees them
@@ -385,17 +392,17 @@ IR in the top's region beyond the outer pad rows   within the share in sign-off,
                                                    review's mesh model
 =================================================  ==============================================  ==================
 
-- The routed top (top-trim-5) with the routed partition netlist (release-4's
+- The routed top (top-trim-6) with the routed partition netlist (release-6's
   trim variant) in each of its four instances passes the exit criteria's
   workload, latency and memory BIST runs in four draws of power-up values,
   without delays (``make exit-criteria``; lowest output occupancy 99.33%,
   latency 10 cycles).
 - Flat timing of both levels in one session passes in every mode and corner
-  (flat-6: setup +25.0 ps at SS, hold +0.4 ps at FF), with the partitions'
+  (flat-7: setup +25.0 ps at SS, hold +0.4 ps at FF), with the partitions'
   own cells and wires in place of their views.
-- The partition's views are written from release-4's second ECO round
+- The partition's views are written from release-6's second ECO round
   (trim variant), whose mean register arrival in the view session is
-  296.6 ps at SS, 222.0 ps at TT and 180.2 ps at FF; the top of release-5
+  296.6 ps at SS, 222.0 ps at TT and 180.2 ps at FF; the top of release-6
   was built and balanced on these views.
 - The register files have no power model. Every IR figure uses the 2.5 mW a
   macro of the requirements and is an estimate.

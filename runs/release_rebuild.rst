@@ -676,3 +676,132 @@ a clean checkout at the release commit, has not been run.
          note: the deck ran on 178 of the die's 888 windows; --seed draws others
    PASS  record       24 of 24 items passed
    SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 (release-6)
+=======================
+
+release-6 is the bar of release 1.0: one ``make signoff`` from a fresh clone
+of main at da57154, into an empty build folder, on 12 threads. After it, the
+exit criteria and the hand-off set were built beside the release bars of
+both levels:
+
+.. code-block:: text
+
+   git clone <repository> release6 && cd release6
+   make signoff THREADS=12                                       23:30 to 02:17, 2 h 46 min
+   make exit-criteria THREADS=4   (beside)   make handoff THREADS=4
+   signoff run signoff/xbar_rowgroup.toml -j 4 --release --out build/signoff/xbar_rowgroup-release
+   signoff run signoff/xbar_top.toml -j 6 --release --out build/signoff/xbar_top-release
+
+=======================================  =====================  ======================
+Step                                     Partition              Top
+=======================================  =====================  ======================
+Synthesis to the second ECO round        37 min                 1 h 31 min
+Detailed routing                         8 min 38 s             17 min 27 s
+ECO rounds' detailed routing             (in the 37 min)        15 min 47 s, 15 min 7 s
+Recorded sign-off run                    6 min                  about 19 min
+=======================================  =====================  ======================
+
+The sources are release-5's, whose top was built in separate calls with 10
+threads, and the results are the same. The top's global route has the same
+database checksum (``sha1sum .odb [0:20)`` 213eeb5decafd14dd0e1 in both), the
+ECO rounds made the same edits (the second: 3 nets buffered along their
+routes with 8 buffers, 9 new or resized cells, on an extraction reading
++29.8 ps and +1.8 ps), and the final netlists have the same SHA-256 at both
+levels (top 52b3b7358852, partition 50b19ff6f03d). The recorded runs:
+
+.. code-block:: text
+
+   signoff 1.6d: xbar_rowgroup (block, asap7)
+   PASS  slack        72 of 72 items passed, 81 s
+   PASS  gatesim      24 of 24 items passed, 250 s
+   PASS  drc          3 of 3 items passed, 273 s
+   PASS  ir           2 of 2 items passed, 290 s
+   PASS  mutants      2 of 2 items passed, 320 s
+   figures: ... synth_cells=20803 ... setup_slack_ns=0.019088 hold_slack_ns=0.00039 ...
+   SIGNOFF PASS xbar_rowgroup: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   signoff 1.6d: xbar_top (block, asap7)
+   PASS  electrical   37 of 37 items passed, 204 s
+   PASS  slack        84 of 84 items passed, 206 s
+   PASS  gatesim      24 of 24 items passed, 289 s
+   PASS  lvs          7 of 7 items passed, 428 s
+   PASS  clocks       32 of 32 items passed, 469 s
+   PASS  mutants      2 of 2 items passed, 794 s
+   PASS  ir           2 of 2 items passed, 951 s
+   PASS  drc          3 of 3 items passed, 971 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... synth_cells=40448 ... setup_slack_ns=0.028242 hold_slack_ns=0.002338 ...
+   SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's run is rg-rec-6 and the top's top-rec-6; runs/signoff.csv
+came out unchanged. The own checks in the same ``make signoff``:
+
+.. code-block:: text
+
+   scan_shift: 3914 flops in 12 of 12 chains, 3914 SDFH scan flops in the netlist, 20 s
+   SCAN SHIFT PASS
+   scan_shift: 22028 flops in 62 of 62 chains, 22028 SDFH scan flops in the netlist, 237 s
+   SCAN SHIFT PASS
+   func     SS             25.0          0.0        17.3         0.0   1895              0.0
+   func     FF            206.2          0.0         0.4         0.0   1895              0.0
+   shift    SS            575.2          0.0        17.3         0.0   1895              0.0
+   flat timing: PASS
+   VDD: 11.68 mV over the levels, 1.67% against 3%
+   VSS: 12.83 mV over the levels, 1.83% against 3%
+   standard cells 49394, SLVT 4335 (8.8%), hold buffers 2809, 205 at register-file inputs on 163 of 4608 inputs
+
+Flat timing is flat-7. ``make exit-criteria`` on top-trim-6 with the
+release-6 partition netlist in its four instances:
+
+.. code-block:: text
+
+   exit_criteria: top netlist .../xbar_top/trim/6_final.v sha256 52b3b7358852
+   exit_criteria: partition netlist .../xbar_rowgroup/trim/6_final.v sha256 50b19ff6f03d, 4 instances u_rowgroup0 to u_rowgroup3, 64 macros
+   exit_criteria: workload seed1 pass 1 s: OCCUPANCY out0 99.78% out1 99.78% out2 99.78% out3 99.55% out4 99.78% out5 99.78% out6 99.33% out7 99.55%
+   exit_criteria: latency ones pass 1 s: LATENCY largest 10 cycles of 832 packets; LATENCY smallest 10 cycles of 832 packets
+   exit_criteria: 20 of 20 runs pass, summary in build/exit_criteria/final/summary.txt
+   EXIT CRITERIA PASS
+
+``make handoff THREADS=4`` (handoff-6) built the hand-off set of both levels
+from these databases and their recorded runs, and read each view back with
+the figures of handoff-5:
+
+.. code-block:: text
+
+   readback: xbar_rowgroup 233.658 x 43.74 um, 483 pins (VDD, VSS and 481 signals) in both views
+   readback: xbar_rowgroup at slow: 24721 instances, func setup 19.1 ps, hold 22.9 ps
+   readback: xbar_rowgroup at fast: 24721 instances, func setup 204.7 ps, hold 0.4 ps
+   readback_gds.py: .../xbar_rowgroup.gds: xbar_rowgroup 233.658 x 43.74 um, 199 cells, 44 of 44 layers with shapes, fakeregfile_128x64=8
+   readback: xbar_top 367.7 x 237.0 um, 1384 pins (VDD, VSS and 1382 signals) in both views
+   readback: xbar_top at slow: 49430 instances, func setup 28.2 ps, hold 17.3 ps
+   readback: xbar_top at fast: 49430 instances, func setup 207.9 ps, hold 2.3 ps
+
+The mean register arrivals in the views are 532.3, 401.9 and 328.6 ps at
+SS, TT and FF for the top, and 296.6, 222.0 and 180.2 ps for the partition.
+The routed picture (``make top-final-image``) came out byte for byte as
+release-5's.
+
+The release bars on the same databases, each run into a folder of its own
+(rg-rel-6 on 4 threads, top-rel-6 on 6, beside the exit criteria and the
+hand-off set), pass at both levels:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 683 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS xbar_rowgroup: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1801 s
+         note: the deck ran on 178 of the die's 888 windows; --seed draws others
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is tagged ``v1.0`` on the commit that adds these records to
+da57154. It changes only README.md, doc/integration.rst and files in
+``runs/``, which no build stage and no sign-off run reads.
+
+One defect was found after this build, while the partition's surviving
+mutants were analysed: a BIST select that ``trst_n`` clears within about two
+``clk`` cycles of the ``tck`` edge that set it resets the partitions for one
+or two cycles while ``fabric_ready`` stays high. The bench of v1.0 has no
+run of this case, and v1.0's layout has it (README, open items).

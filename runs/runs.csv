@@ -44,3 +44,6 @@ release-5-top-grt,b3bcc22,top: 5_1_grt with the channel chains; flow's estimate 
 top-trim-5,b3bcc22,top: 6_final of the trim variant on release-5 (base routed in 21 min 16 s; the ECO rounds' detailed routing 16 min 30 s and 16 min 33 s on 12 threads); make signoff's top run failed only on its pending rows; recorded run top-rec-5 at 9978703 SIGNOFF PASS,28.2,0.0,2.3,2809,0,0,6332
 flat-6,b3bcc22,flat timing on release-5's databases (PASS),25.0,0.0,0.4,n/a,n/a,n/a,n/a
 rg-rec-5,9978703,partition: recorded run on release-4's trim variant (SIGNOFF PASS; repeated after the pending rows were dropped),19.1,0.0,0.4,1182,0,0,3494
+rg-rec-6,da57154,partition: release 1.0's clean make signoff (release-6) on its trim variant; recorded run SIGNOFF PASS,19.1,0.0,0.4,1182,0,0,3494
+top-trim-6,da57154,top: 6_final of the trim variant in release 1.0's clean make signoff (base routed in 17 min 27 s; the ECO rounds' detailed routing 15 min 47 s and 15 min 7 s on 12 threads); recorded run top-rec-6 SIGNOFF PASS,28.2,0.0,2.3,2809,0,0,6332
+flat-7,da57154,flat timing on release-6's databases (PASS),25.0,0.0,0.4,n/a,n/a,n/a,n/a

@@ -12,67 +12,67 @@ scan with clock gating.
 
 ![Routed top: the four partitions at the west, the top's queues and schedulers at the east](runs/xbar_top_routed.png)
 
-*Signal wires of the routed top (top-trim-5: release-5's second ECO round on the routed top); the partitions are drawn as their abstracts.*
+*Signal wires of the routed top (top-trim-6, the second ECO round of release 1.0); the partitions are drawn as their abstracts.*
 
-**Status: both levels signed off by their recorded runs; no release made.**
-The top was rebuilt from synthesis with fixed buffer chains from the
-partitions' reset, test and BIST pins along their channels to the corridor
-(release-5, runs/release_rebuild.rst), on the partition of release-4, a
-clean rebuild from a fresh clone. Both recorded runs were made at 9978703 on
-these databases:
+**Status: release 1.0 (tag `v1.0`), both levels signed off.** One
+`make signoff THREADS=12` from a fresh clone at da57154 (release-6) built
+both levels to GDS with their ECO rounds in 2 h 46 min and ended with:
 
-- The partition: **rg-rec-5** (build/signoff/xbar_rowgroup at 9978703),
-  SIGNOFF PASS, 28 checks passed (setup +19.1 ps, hold +0.4 ps).
-- The top: **top-rec-5** (build/signoff/xbar_top at 9978703, on the top's
-  second ECO round, top-trim-5), SIGNOFF PASS, 29 checks passed (setup
-  +28.2 ps, hold +2.3 ps, every pin within its slew limit).
-- The own checks on the same databases pass: scan shift at both levels,
-  flat timing (flat-6: setup +25.0 ps at SS, hold +0.4 ps at FF), IR over
-  both levels (VDD 1.67%, VSS 1.83% at 1.25 x peak, against 3%) and the cell
-  mix.
+- The partition: **rg-rec-6** (build/signoff/xbar_rowgroup), SIGNOFF PASS,
+  28 checks passed (setup +19.1 ps, hold +0.4 ps).
+- The top: **top-rec-6** (build/signoff/xbar_top, on the top's second ECO
+  round, top-trim-6), SIGNOFF PASS, 29 checks passed (setup +28.2 ps, hold
+  +2.3 ps, every pin within its slew limit).
+- The own checks: scan shift at both levels, flat timing (flat-7: setup
+  +25.0 ps at SS, hold +0.4 ps at FF), IR over both levels (VDD 1.67%, VSS
+  1.83% at 1.25 x peak, against 3%) and the cell mix, all passing.
 
-The build that these runs judged was made by `make` in one clone in several
-calls (runs/release_rebuild.rst), not by one
-`make signoff` from a clean checkout, so release 1.0 has not been made (open
-items). The RTL changed after its first freeze (ddf7aa6) for three closure
-fixes, each named by the report or test that asked for it (doc/plan.rst).
-Figures come from the runs named in the table, and the records in `runs/`
-hold the tool's own lines.
+`signoff run --release` then passed at both levels on the same databases
+(rg-rel-6 and top-rel-6), the exit criteria passed on the routed netlists,
+and `make handoff` built and read back every view (handoff-6). The tag
+`v1.0` is the commit after da57154 that adds only this README, the
+integration notes and the records in `runs/`; no build stage or sign-off
+run reads those files. Every figure equals that of release-5, the earlier
+build of the same sources in several calls (runs/release_rebuild.rst). The
+RTL changed after its first freeze (ddf7aa6) for three closure fixes, each
+named by the report or test that asked for it (doc/plan.rst). One defect
+was found after the release build, in the top's reset of the partitions
+when `trst_n` cuts a BIST select short (open items).
 
 ## Targets and results
 
-Runs: the recorded sign-off runs at 9978703, the partition's on release-4's second ECO round (**rg-rec-5**: build/signoff/xbar_rowgroup) and the top's on release-5's second ECO round, top-trim-5 (**top-rec-5**: build/signoff/xbar_top); the own checks name theirs. Rows marked top-trim-1, top-rec or place/cts stages are from earlier runs (runs/runs.csv) and were not run again.
+Runs: release 1.0's build (release-6, `make signoff` from a fresh clone at da57154), with the partition's recorded run on its second ECO round (**rg-rec-6**: build/signoff/xbar_rowgroup) and the top's on its second ECO round, top-trim-6 (**top-rec-6**: build/signoff/xbar_top); the own checks name theirs. Rows marked top-trim-1, top-rec or place/cts stages are from earlier runs (runs/runs.csv) and were not run again.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) on RTL, on the routed top netlist with the partitions as RTL, and on the routed top with the four routed partition netlists, in four draws of power-up values | bench `workload`; gatesim in rg-rec-5 and top-rec-5; `make exit-criteria` on top-trim-5 with the release-4 partition, lowest output 99.33% (runs/release_rebuild.rst) | met |
-| Latency, header in to header out, no contention | at most 14 cycles | 10 on RTL, on the routed top netlist (partitions as RTL) and on the routed top with the routed partitions, largest and smallest of 832 packets | bench `latency`; gatesim in rg-rec-5 and top-rec-5; `make exit-criteria` on top-trim-5 with the release-4 partition | met |
+| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output) on RTL, on the routed top netlist with the partitions as RTL, and on the routed top with the four routed partition netlists, in four draws of power-up values | bench `workload`; gatesim in rg-rec-6 and top-rec-6; `make exit-criteria` on top-trim-6 with the release-6 partition, lowest output 99.33% (runs/release_rebuild.rst) | met |
+| Latency, header in to header out, no contention | at most 14 cycles | 10 on RTL, on the routed top netlist (partitions as RTL) and on the routed top with the routed partitions, largest and smallest of 832 packets | bench `latency`; gatesim in rg-rec-6 and top-rec-6; `make exit-criteria` on top-trim-6 with the release-6 partition | met |
 | Credit loop, top queue read to partition counter | at most 4 cycles | 3 | `make credit-loop` | met |
 | Occupancy with mixed packet sizes | reported | 63.9% (average), 45.0% lowest output | bench `mixed` | head-of-line limit, see the plan |
-| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, on the routed netlist of each level and on both together | bench `mbist`; gatesim in rg-rec-5 and top-rec-5; `make exit-criteria` on top-trim-5 with the release-4 partition | met |
-| Gate-level bench | passes | partition 24 of 24, top 24 of 24 (synthesized and routed netlists, four draws of power-up values; at the top the partitions run as RTL) | rg-rec-5, top-rec-5 | met |
-| Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | top-rec-5 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | top-rec-5 | met |
-| Partition cells | about 21,000 (ceiling 42,000) | 20,803 at synthesis, 24,713 routed | rg-rec-5, `make cell-mix` on release-5 | met |
-| Top cells | about 37,000 at synthesis by the plan (ceiling 34,000) | 40,448 at synthesis, 49,394 routed (2,809 hold buffers); table by unit in the plan (top-rec) | top-rec-5, `make cell-mix` on top-trim-5 | over the ceiling, listed in the plan |
-| Setup at SS, partition | slack at least 0 | +19.1 ps, extracted, 5% OCV, every mode | rg-rec-5 | met |
-| Hold at SS and FF, partition | slack at least 0 | +0.4 ps at FF | rg-rec-5 | met |
-| Setup at SS, top | slack at least 0 | +28.2 ps, extracted, 5% OCV, every mode (`out7_ready` into the egress skid buffer); top-rec-4 had -120.5 ps on the BIST nets into `u_rowgroup0` | top-rec-5 | met |
-| Hold at SS and FF, top | slack at least 0 | +2.3 ps at FF, +17.3 ps at SS | top-rec-5 | met |
-| Flat timing across both levels, every mode, SS and FF | slack at least 0 | setup +25.0 ps at SS (func, capture, mbist), shift +575.2 ps; hold +0.4 ps at FF and +17.3 ps at SS; every driver annotated; flat-5 on release-4 had -144.0 ps | `make flat-timing` on release-5's databases (flat-6) | met |
-| Slew and clock limits, partition | Liberty's and the SDC's | every pin within its limit; clock slew and port skew met | rg-rec-5 | met |
-| Slew and clock limits, top | Liberty's and the SDC's | every pin within its limit, worst `u_rowgroup0/scan_in[3]` 199.2 ps at SS (158 pins over before the first ECO round, 3 before the second); clock slew and port skew met | top-rec-5 | met |
-| Routing, DRC, LVS, grid | no fault | router 0 violations at both levels, also after the ECO rounds; DRC, LVS, routing, grid and placement pass at both levels (the top's DRC on 178 of its 888 windows, as the command samples them) | rg-rec-5, top-rec-5 | met |
-| Partition abstract at the top | the LEF the top was built with | the same: the abstract's obstructions cover the outline, so placed and routed partitions give one view | top-rec-5 (`macros`) | met |
-| Hold buffers (R12) | reported | partition 1,182 (42 at register-file inputs); top 2,809 (205 at register-file inputs; 2,793 after the clock tree) | `make cell-mix` on release-5 (trim variants; top-trim-5) | reported |
+| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, on the routed netlist of each level and on both together | bench `mbist`; gatesim in rg-rec-6 and top-rec-6; `make exit-criteria` on top-trim-6 with the release-6 partition | met |
+| Gate-level bench | passes | partition 24 of 24, top 24 of 24 (synthesized and routed netlists, four draws of power-up values; at the top the partitions run as RTL) | rg-rec-6, top-rec-6 | met |
+| Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | top-rec-6 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; partition 27 of 30, 18 of 20 | top-rec-6, rg-rec-6 | met |
+| Partition cells | about 21,000 (ceiling 42,000) | 20,803 at synthesis, 24,713 routed | rg-rec-6, `make cell-mix` on release-6 | met |
+| Top cells | about 37,000 at synthesis by the plan (ceiling 34,000) | 40,448 at synthesis, 49,394 routed (2,809 hold buffers); table by unit in the plan (top-rec) | top-rec-6, `make cell-mix` on top-trim-6 | over the ceiling, listed in the plan |
+| Setup at SS, partition | slack at least 0 | +19.1 ps, extracted, 5% OCV, every mode | rg-rec-6 | met |
+| Hold at SS and FF, partition | slack at least 0 | +0.4 ps at FF | rg-rec-6 | met |
+| Setup at SS, top | slack at least 0 | +28.2 ps, extracted, 5% OCV, every mode (`out7_ready` into the egress skid buffer); top-rec-4 had -120.5 ps on the BIST nets into `u_rowgroup0` | top-rec-6 | met |
+| Hold at SS and FF, top | slack at least 0 | +2.3 ps at FF, +17.3 ps at SS | top-rec-6 | met |
+| Flat timing across both levels, every mode, SS and FF | slack at least 0 | setup +25.0 ps at SS (func, capture, mbist), shift +575.2 ps; hold +0.4 ps at FF and +17.3 ps at SS; every driver annotated; flat-5 on release-4 had -144.0 ps | `make flat-timing` on release-6's databases (flat-7) | met |
+| Slew and clock limits, partition | Liberty's and the SDC's | every pin within its limit; clock slew and port skew met | rg-rec-6 | met |
+| Slew and clock limits, top | Liberty's and the SDC's | every pin within its limit, worst `u_rowgroup0/scan_in[3]` 199.2 ps at SS (158 pins over before the first ECO round, 3 before the second); clock slew and port skew met | top-rec-6 | met |
+| Routing, DRC, LVS, grid | no fault | router 0 violations at both levels, also after the ECO rounds; DRC, LVS, routing, grid and placement pass at both levels (the top's DRC on 178 of its 888 windows, as the command samples them) | rg-rec-6, top-rec-6 | met |
+| Partition abstract at the top | the LEF the top was built with | the same: the abstract's obstructions cover the outline, so placed and routed partitions give one view | top-rec-6 (`macros`) | met |
+| Hold buffers (R12) | reported | partition 1,182 (42 at register-file inputs); top 2,809 (205 at register-file inputs; 2,793 after the clock tree) | `make cell-mix` on release-6 (trim variants; top-trim-6) | reported |
 | Partition start utilization | 52% | 52.7% | place-5 | met |
 | Channels between partitions | at most 10 um | 6.276 um | top-place-3 | met |
-| Outline | partition at most 10,225 um2, top at most 87,150 um2 | 10,220 um2; 87,145 um2 | rg-rec-5, top-rec-5 (`goals`) | met |
-| SLVT share of cells | at most 32% | partition 15.3%, top 8.8% | `make cell-mix` on release-5 | met |
-| Routing layers | partition M1 to M6, top M1 to M7 | as limited; supply to M8 and M9 | `routing` in rg-rec-5 and top-rec-5 | met |
-| Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition; 14 at the top | trim-1, top-trim-1; 62 chains of the top with four partition copies in release-5 | met |
-| Scan shift through every chain | passes | partition 3,914 flops in 12 chains; top with four partition copies 22,028 flops in 62 chains | `make scan-shift-rowgroup` and `make scan-shift-top` on release-5 | met |
-| Static IR drop at 1.25 x peak, both levels, at the bumps | at most 3% per rail | VDD 1.67%, VSS 1.83% (the levels' worst drops added; at 1.0 x peak the partition drops 0.49% and 0.50% of its 1.4% share, the top 0.84% and 0.97% of its 1.0%); estimates, since the register files count 2.5 mW each | `make ir-report` on rg-rec-5 and top-rec-5; `ir` in both | met |
+| Outline | partition at most 10,225 um2, top at most 87,150 um2 | 10,220 um2; 87,145 um2 | rg-rec-6, top-rec-6 (`goals`) | met |
+| SLVT share of cells | at most 32% | partition 15.3%, top 8.8% | `make cell-mix` on release-6 | met |
+| Routing layers | partition M1 to M6, top M1 to M7 | as limited; supply to M8 and M9 | `routing` in rg-rec-6 and top-rec-6 | met |
+| Scan chains | in partition, at most 500 flops | 12 of 326 to 327 per partition; 14 at the top | trim-1, top-trim-1; 62 chains of the top with four partition copies in release-6 | met |
+| Scan shift through every chain | passes | partition 3,914 flops in 12 chains; top with four partition copies 22,028 flops in 62 chains | `make scan-shift-rowgroup` and `make scan-shift-top` on release-6 | met |
+| Static IR drop at 1.25 x peak, both levels, at the bumps | at most 3% per rail | VDD 1.67%, VSS 1.83% (the levels' worst drops added; at 1.0 x peak the partition drops 0.49% and 0.50% of its 1.4% share, the top 0.84% and 0.97% of its 1.0%); estimates, since the register files count 2.5 mW each | `make ir-report` on rg-rec-6 and top-rec-6; `ir` in both | met |
 | Die | about 1.5 : 1 | 367.7 x 237 um (1.55) | top-place-3 | met |
 
 ## Using the repository
@@ -114,20 +114,20 @@ well, so a `make signoff` that stopped goes on from the stage it was in.
 No check of either level's recorded run fails, so `signoff/pending` is gone.
 What stays open or thin:
 
-- Release 1.0 has not been made. Its bar is one `make signoff` from a clean
-  checkout at the release commit, then `signoff run --release` at both
-  levels. The databases that rg-rec-5 and top-rec-5 judged were built by
-  `make` in one clone: the partition from a fresh clone at b96b5d8 (release-4,
-  in four calls, each after a flow fault that the call found was fixed), and
-  the top again from synthesis at b3bcc22 (release-5, `make final-top` and
-  `make signoff`, whose top run failed only on the pending rows, which were
-  then dropped and both runs repeated by `signoff run` at 9978703). No clean
-  build was run at 9978703 or later. `signoff run --release` on these same
-  databases, into folders of their own, ends SIGNOFF PASS at both levels
-  (runs/release_rebuild.rst); that is a check of these databases, not the
-  release.
-- Thin margins: hold is +0.4 ps in the partition (rg-rec-5) and in flat
-  timing at FF (flat-6), +2.3 ps at the top; the worst slew at the top is
+- A BIST select that `trst_n` clears within about two `clk` cycles of the
+  `tck` edge that set it reaches the partitions as a core reset of one or
+  two cycles, while `fabric_ready` stays high, because the top lowers ready
+  only in the third cycle of the partitions' reset. The partitions then
+  drop their queued words and grant their full credit again to senders that
+  still hold credit. The interface allows `trst_n` at any time and says that
+  the core restarts as after `rst_n`. A simulation of full traffic on the
+  RTL of v1.0 with `trst_n` falling 0.8 ns or 1.5 ns after that edge fails
+  (a wrong word on out0, a sender holding 65 word credits); 2.5 ns gives the
+  three-cycle reset and passes. The bench of v1.0 has no run of this case,
+  and the layout of v1.0 has the defect. Until a rebuild, `trst_n` must stay
+  high for at least three `clk` cycles after a `tck` edge that sets select.
+- Thin margins: hold is +0.4 ps in the partition (rg-rec-6) and in flat
+  timing at FF (flat-7), +2.3 ps at the top; the worst slew at the top is
   199.2 ps against 200 ps, on `u_rowgroup0/scan_in[3]`. The partitions' scan
   pins are not chained along their channels like their control pins: their
   nets from the scan ports on the die's south edge still go round the
@@ -147,9 +147,9 @@ What stays open or thin:
   had not shown.
 - Detailed routing no longer takes most of the build time: without the clock
   trees' non-default rule the partition routes in 8 minutes and each of its
-  ECO rounds in 2, the top in 16 (release-4) and 21 minutes (release-5)
-  (runs/route_time.rst, runs/release_rebuild.rst). The top's M5 strap
-  pairs, the other suspect, were not changed.
+  ECO rounds in 2, the top in 17 minutes and each of its ECO rounds in 15 to
+  16 (release-6, 12 threads; runs/route_time.rst, runs/release_rebuild.rst).
+  The top's M5 strap pairs, the other suspect, were not changed.
 - Insertion delay is about 580 ps at SS at both levels: the partitions' own
   trees take 277 ps, the trunk to their pins 208 ps, and the top's registers
   are delayed to match. It was not reduced.
@@ -163,10 +163,10 @@ What stays open or thin:
   latest arrival at its corner (doc/constraints.rst). Sign-off times the
   views with the standard 5% derate; only flat timing sees the earliest
   arrival.
-- Three mutants of the default draw survive (3, 12 and 91), so the mutant
-  check catches 28 of 30 and 19 of 20 (`signoff run --only mutants` at
-  0558fce; CI runs the same check on every landing). None
-  changes what the specification defines at a port.
+- Three mutants of the top's default draw survive (3, 12 and 91), so its
+  mutant check catches 28 of 30 and 19 of 20 (top-rec-6; CI runs the same
+  check on every landing). None changes what the specification defines at a
+  port.
   - 3 ends the drain of partition 0's BIST engine after 8 cycles instead of
     16. Only the time at which its done bit reaches MBIST_STATUS moves, by
     8 `clk` cycles, and the interface's Memory BIST section gives a run only
@@ -182,6 +182,30 @@ What stays open or thin:
   word taken without a returned credit, is caught by the starvation run. The
   long packets took 76% of that link while the short packets' egress paused
   at random.
+- The partition's own draw catches 27 of 30 and 18 of 20 (rg-rec-6). Mutant
+  6 loses a descriptor credit when two returns meet on a credit bit that
+  already has credit waiting, and the bench of v1.0 does not make them meet.
+  The four other survivors change nothing that legal traffic brings to a
+  port:
+  - 3 clears bit 10 of the real word count that a close writes into a
+    queued descriptor of input 1, queue 6. A close reaches a queued
+    descriptor only before its packet starts, and until then no word of the
+    packet has left its 64-word queue, so the sender's word credit stops the
+    packet long before word 1,024.
+  - 7 inverts the clock of the closed flag and real word count of entry 0
+    in one descriptor FIFO, so the entry is written half a cycle early. Only
+    a packet start reads it. A push cannot meet a start on one entry, since
+    the FIFO is then empty or full, and a start in the cycle of its own
+    close gets the same flag and count one cycle later from the link
+    scheduler's close register.
+  - 93 keeps link 0's two read-stage valid bits through a core reset. A
+    reset from `rst_n` lasts at least three cycles and nothing issues after
+    its first, so both bits are clear when it ends. Only the defect above,
+    a BIST select cut short by `trst_n`, gives a shorter reset.
+  - 97 leaves the BIST engine's address at its last value when `rst_n` or
+    select stops the engine. The address is read only while the engine
+    runs, and every run starts by loading address 0. In between it reaches
+    only the macros' address registers, with read and write enables low.
 - The four-state check (`make xcheck`) runs Icarus on a copy of one partition
   file with seven variable selects rewritten, because Icarus cannot read them.
 - The scan shift simulation checks each chain's length and the total, not the
@@ -190,10 +214,10 @@ What stays open or thin:
   cycle it is sent. The RTL takes it one cycle later and relies on the stored
   word count lagging by a cycle. The bench's early-last cases pass, and no
   model of the RTL's own timing exists.
-- `make handoff` built and read back every view of both levels on the
-  databases of rg-rec-5 and top-rec-5 (handoff-5, at 9978703,
-  runs/release_rebuild.rst). It is not a release set, since no release has
-  been made.
+- The hand-off set of v1.0 is handoff-6, built by `make handoff` from the
+  databases of rg-rec-6 and top-rec-6, with every view read back
+  (runs/release_rebuild.rst). It is not committed, and it rebuilds from the
+  tag.
 
 ## Documents
 
