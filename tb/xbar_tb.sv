@@ -1407,6 +1407,12 @@ module xbar_tb;
     wait_cycles(40);
     check_error_counters();
 
+    // Drops straight behind a one-word packet on every queue of every input
+    for (int shift = 0; shift < PORTS; shift++) drops_behind(shift, 12);
+    check_credit_returned();
+    wait_cycles(40);
+    check_error_counters();
+
     // Every descriptor of every queue in use: packets cut short after a few words while the outputs stop
     for (int port = 0; port < PORTS; port++) ready_held_low[port] = 1'b1;
     set_traffic(8'hFF, 8'hFF, LENGTH_EARLY_LAST, MIN_LENGTH, 1'b0);
@@ -1474,6 +1480,23 @@ module xbar_tb;
     for (int port = 0; port < PORTS; port++) begin
       if (drops_first) send(short_packet[port]);
       else repeat (drops) send(dropped_packet(port, (port + shift) % PORTS, 1));
+    end
+    drain(2000);
+  endtask
+
+  // On every input at once: a one-word packet to queue shift + input, with drops one-word dropped packets
+  // on the same queue right behind it. Its descriptor returns when it starts on its link, inside the run
+  // of returns for the drops, so that two returns meet on one credit bit that already has credit waiting.
+  task automatic drops_behind(int shift, int drops);
+    packet short_packet;
+    for (int port = 0; port < PORTS; port++) begin
+      short_packet = data_packet(port, (port + shift) % PORTS, MIN_LENGTH);
+      while (short_packet.words.size() > 1) short_packet.words.pop_back();
+      short_packet.classify();
+      send(short_packet);
+      repeat (drops) send(dropped_packet(port, (port + shift) % PORTS, 1));
+      case_counts[port][KIND_SHORT]++;
+      case_counts[port][KIND_DROPPED] += drops;
     end
     drain(2000);
   endtask
