@@ -133,6 +133,8 @@ module xbar_top (
   logic                        bist_select_tck;
   logic                        bist_start_tck;
   logic                        bist_select_sync;
+  logic [1:0]                  bist_select_hold_q;   // select in the last two cycles
+  logic                        bist_select_held;
   logic                        bist_start_sync;
   logic [4:0]                  bist_done;
   logic [4:0]                  bist_fail;
@@ -198,12 +200,17 @@ module xbar_top (
   // The partitions register these once more at their boundary. Their reset
   // lasts at least three cycles, even for a short rst_n pulse, so that ready
   // can be low only while their ingress drops words and no credit leaves.
+  // Select is held for three cycles as well, because trst_n can clear it one
+  // cycle after it was synchronized.
+  assign bist_select_held = bist_select_sync | (|bist_select_hold_q);
+
   always_ff @(posedge clk) begin
     rst_n_hold_q <= rst_n_sync;
+    bist_select_hold_q <= {bist_select_hold_q[0], bist_select_sync};
     rowgroup_rst_n_q <= rst_n_sync & rst_n_hold_q;
-    rowgroup_mbist_en_q <= bist_select_sync;
+    rowgroup_mbist_en_q <= bist_select_held;
     rowgroup_mbist_start_q <= bist_start_sync;
-    core_reset_q <= ~rst_n_sync | bist_select_sync;
+    core_reset_q <= ~rst_n_sync | bist_select_held;
     partition_reset_q <= rowgroup_reset;
     credit_reset_q <= partition_reset_q;
   end
