@@ -58,7 +58,8 @@ Bench runs are named by their ``+test=`` argument.
        in reset and ``fabric_ready`` is low. On its fall the core restarts as
        after ``rst_n``.
      - ``mbist`` run: entry and exit in mid-traffic, ``rst_n`` alone and
-       ``trst_n`` alone during BIST
+       ``trst_n`` alone during BIST. ``reset`` run: select cleared by
+       ``trst_n`` 0.1 to 3.85 ns after it was set, under traffic
      - Met on RTL.
    * - R6
      - Senders cannot see the fabric's reset, so a re-grant overflows the

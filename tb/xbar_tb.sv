@@ -57,6 +57,8 @@ module xbar_tb;
   bit            ready_before;       // fabric_ready at the previous edge
   longint        ready_rise_cycle;
   longint        ready_fall_cycle;
+  realtime       ready_rise_time;
+  realtime       ready_fall_time;
   int            ready_falls;
   register_model registers;
 
@@ -600,6 +602,7 @@ module xbar_tb;
     if (checks_on && fabric_ready !== 1'b0 && fabric_ready !== 1'b1) fail("fabric_ready is unknown");
     if (ready && !ready_before) begin
       ready_rise_cycle = cycle;
+      ready_rise_time = $realtime;
       last_progress = cycle;
       for (int port = 0; port < PORTS; port++) begin
         first_allowed[port] = 0;
@@ -628,6 +631,7 @@ module xbar_tb;
     end
     if (!ready && ready_before) begin
       ready_fall_cycle = cycle;
+      ready_fall_time = $realtime;
       ready_falls++;
       reset_window = 1'b0;
       forget_traffic();
@@ -1726,11 +1730,67 @@ module xbar_tb;
     wait_cycles(300);
     drain(40000);
     check_credit_returned();
+
+    // BIST select cut short by trst_n, from before the first clk edge to four cycles after the setting
+    // tck edge, in quarter-cycle steps so that trst_n falls in every quarter of a clk cycle
+    for (int step = 0; step < 16; step++) cut_select(period_ns * (0.1 + 0.25 * step), 32'h5E1E_C700 + 32'(step));
+
     foreach (first_checked[index]) begin
       if (first_checked[index] != null && first_checked[index].egress >= 0 && first_checked[index].last_out == 0) begin
         fail($sformatf("the first packet from in%0d after a reset never left", first_checked[index].source));
       end
     end
+  endtask
+
+  // Select and its clear reach clk through two synchronizer flops, up to three cycles after the tck edge
+  // or trst_n, and ready then falls and rises as for rst_n: within 7 cycles of the setting edge, and 3 to
+  // 11 cycles after trst_n. A select shorter than one and a half cycles may be missed, and the core then
+  // goes on untouched.
+  task automatic cut_select(real delay, logic [31:0] mark);
+    logic [63:0] captured;
+    logic [31:0] value;
+    int          falls;
+    bit          restarted;
+    real         fall_cycles;
+    real         rise_cycles;
+    set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b0, 20);
+    access(ADDRESS_SCRATCH, mark, 1'b1, 3, value);
+    tap_ir(IR_MBIST_CTRL);
+    falls = ready_falls;
+    reset_window = 1'b1;
+    u_tap.cut_delay = delay;
+    tap(u_tap.REQUEST_CUT, 64'd1, 2, captured);
+    if (captured[1:0] !== ctrl_written) fail($sformatf("MBIST_CTRL captured %b, expected %b as last written", captured[1:0], ctrl_written));
+    ctrl_written = 2'b00;
+    wait_cycles(20);
+    reset_window = 1'b0;
+
+    // Ready
+    restarted = ready_falls != falls;
+    fall_cycles = (ready_fall_time - u_tap.load_time) / period_ns;
+    rise_cycles = (ready_rise_time - u_tap.cut_time) / period_ns;
+    $display("reset: trst_n %0.2f ns after select was set at %0.1f ns, fabric_ready fell %0d times", delay, u_tap.load_time, ready_falls - falls);
+    if (ready_falls - falls > 1) begin
+      fail($sformatf("fabric_ready fell %0d times for one BIST select cut short by trst_n", ready_falls - falls));
+    end else if (!restarted && delay >= 1.5 * period_ns) begin
+      fail($sformatf("fabric_ready stayed high when trst_n cleared BIST select %0.2f ns after the tck edge that set it", delay));
+    end else if (restarted) begin
+      if (fall_cycles > 7.0) fail($sformatf("fabric_ready fell %0.1f cycles after the tck edge that set BIST select, expected within 7", fall_cycles));
+      if (fabric_ready !== 1'b1 || rise_cycles < 3.0 || rise_cycles > 11.0) begin
+        fail($sformatf("fabric_ready rose %0.1f cycles after trst_n cleared BIST select, expected 3 to 11", rise_cycles));
+      end
+    end
+
+    // Restart as after rst_n, or no trace of select at all
+    wait_cycles(150);
+    if (restarted) check_first_headers(8'hFF);
+    access(ADDRESS_SCRATCH, 0, 1'b0, 3, value);
+    if (value !== (restarted ? 32'd0 : mark)) begin
+      fail($sformatf("SCRATCH is %08h after BIST select was cut short %s, expected %08h", value,
+                     restarted ? "and the core restarted" : "with no restart", restarted ? 32'd0 : mark));
+    end
+    drain();
+    check_credit_returned();
   endtask
 
   task automatic enter_mbist();

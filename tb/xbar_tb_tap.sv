@@ -29,6 +29,8 @@ module xbar_tb_tap (
   int         errors;
   realtime    update_time;      // rising edge that entered the last Update-DR
   realtime    capture_time;     // rising edge that left the last Capture-DR
+  realtime    load_time;        // rising edge that left Update-DR in the last cut
+  realtime    cut_time;         // fall of trst_n in the last cut
 
   // Requests from the bench, served by one process
   localparam int REQUEST_NONE   = 0;
@@ -38,12 +40,14 @@ module xbar_tb_tap (
   localparam int REQUEST_SAMPLE = 4;      // capture and shift the low bits, ending in Update-DR
   localparam int REQUEST_IDLE   = 5;
   localparam int REQUEST_TRST   = 6;      // trst_n alone, then a data scan in the first tck cycle after it
+  localparam int REQUEST_CUT    = 7;      // a data scan, then trst_n cut_delay after the edge that loads it
 
   int          request;
   logic [63:0] request_data;
   int          request_length;
   int          request_pause;     // shift bit after which IR and DR scans pass through Pause, or -1
   logic [63:0] result;
+  real         cut_delay;
 
   initial begin
     state = TEST_LOGIC_RESET;
@@ -82,6 +86,18 @@ module xbar_tb_tap (
           @(posedge tck);
           state = RUN_TEST_IDLE;
           scan_dr(request_data, request_length, -1, result);
+        end
+        REQUEST_CUT: begin
+          scan_dr(request_data, request_length, -1, result);
+          load_time = $realtime;
+          #(cut_delay);
+          trst_n = 1'b0;
+          cut_time = $realtime;
+          state = TEST_LOGIC_RESET;
+          repeat (2) @(negedge tck);
+          trst_n = 1'b1;
+          @(posedge tck);
+          state = RUN_TEST_IDLE;
         end
         default: ;
       endcase
