@@ -376,7 +376,9 @@ while ``fabric_ready`` stays high. The partitions then drop their queued
 words and grant their full credit again to senders that still hold credit,
 so words are lost and credit counts go wrong. In v1.0 the chip must keep
 ``trst_n`` high for at least three ``clk`` cycles after a ``tck`` edge that
-sets select. Other uses of ``trst_n`` are not affected.
+sets select. Other uses of ``trst_n`` are not affected. The RTL after v1.0
+holds select for three cycles and removes the rule, but no layout has been
+built from it.
 
 =================================================  ==============================================  ==================
 Item                                               Figure                                          Run

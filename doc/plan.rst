@@ -394,6 +394,13 @@ Three top-level changes followed, each for a miss of the first full runs:
 - 8e90ac9: the top has 14 scan chains of its own, since it then held 6,372
   flops.
 
+After release 1.0 one more top-level change followed:
+
+- 01902e4: BIST select is held for three cycles before it reaches the
+  partitions and the top's core reset (the ``reset`` run, which cuts select
+  short with ``trst_n``, failed on the earlier RTL with senders holding 65
+  word credits). No layout has been built from it yet.
+
 The partition's RTL is unchanged since ddf7aa6. The bench covers 100% of lines
 and 99.7% of branches, and CI holds both at 90% or more. The partition's
 routed runs are built from ddf7aa6 and the top's (top-route-2) from 8e90ac9.

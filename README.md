@@ -37,7 +37,29 @@ build of the same sources in several calls (runs/release_rebuild.rst). The
 RTL changed after its first freeze (ddf7aa6) for three closure fixes, each
 named by the report or test that asked for it (doc/plan.rst). One defect
 was found after the release build, in the top's reset of the partitions
-when `trst_n` cuts a BIST select short (open items).
+when `trst_n` cuts a BIST select short.
+
+**Since v1.0** main holds one RTL fix of the top and two bench additions,
+which no layout has been built from yet. The figures in the table are
+v1.0's.
+
+- 01902e4: the top holds BIST select for three cycles before it reaches the
+  partitions and the top's core reset, so a select that `trst_n` cuts short
+  restarts the core as after `rst_n`.
+- f63cc61: the `reset` run cuts select short with `trst_n` at 16 delays,
+  0.1 to 3.85 ns after the `tck` edge that sets it, under traffic, and
+  checks each restart as after `rst_n`. On v1.0's RTL it fails at the first
+  cut that reaches `clk` (0.35 ns: wrong words at the egress, senders
+  holding 65 word credits); with the fix it passes.
+- 7fab705: the `malformed` run queues dropped packets straight behind a
+  one-word packet on every queue, which catches the partition's mutant 6
+  (28 of 30 and 18 of 20 in the partition's draw; the top's draw is
+  unchanged at 28 of 30 and 19 of 20, `signoff run --only
+  bench,coverage,mutants` at both levels).
+
+The gate-level runs of v1.0's netlists would fail the new `reset` run, so
+the next release needs a rebuild of the top from synthesis; the partition's
+sources are unchanged.
 
 ## Targets and results
 
@@ -124,8 +146,9 @@ What stays open or thin:
   RTL of v1.0 with `trst_n` falling 0.8 ns or 1.5 ns after that edge fails
   (a wrong word on out0, a sender holding 65 word credits); 2.5 ns gives the
   three-cycle reset and passes. The bench of v1.0 has no run of this case,
-  and the layout of v1.0 has the defect. Until a rebuild, `trst_n` must stay
-  high for at least three `clk` cycles after a `tck` edge that sets select.
+  and the layout of v1.0 has the defect. With v1.0, `trst_n` must stay high
+  for at least three `clk` cycles after a `tck` edge that sets select. The
+  RTL on main is fixed (Since v1.0, above) but not yet built.
 - Thin margins: hold is +0.4 ps in the partition (rg-rec-6) and in flat
   timing at FF (flat-7), +2.3 ps at the top; the worst slew at the top is
   199.2 ps against 200 ps, on `u_rowgroup0/scan_in[3]`. The partitions' scan
@@ -184,9 +207,9 @@ What stays open or thin:
   at random.
 - The partition's own draw catches 27 of 30 and 18 of 20 (rg-rec-6). Mutant
   6 loses a descriptor credit when two returns meet on a credit bit that
-  already has credit waiting, and the bench of v1.0 does not make them meet.
-  The four other survivors change nothing that legal traffic brings to a
-  port:
+  already has credit waiting. The bench of v1.0 does not make them meet, and
+  the `malformed` run on main catches it. The four other survivors change
+  nothing that legal traffic brings to a port:
   - 3 clears bit 10 of the real word count that a close writes into a
     queued descriptor of input 1, queue 6. A close reaches a queued
     descriptor only before its packet starts, and until then no word of the
@@ -201,7 +224,8 @@ What stays open or thin:
   - 93 keeps link 0's two read-stage valid bits through a core reset. A
     reset from `rst_n` lasts at least three cycles and nothing issues after
     its first, so both bits are clear when it ends. Only the defect above,
-    a BIST select cut short by `trst_n`, gives a shorter reset.
+    a BIST select cut short by `trst_n`, gave a shorter reset, and with the
+    fix on main a select also lasts three cycles.
   - 97 leaves the BIST engine's address at its last value when `rst_n` or
     select stops the engine. The address is read only while the engine
     runs, and every run starts by loading address 0. In between it reaches
