@@ -798,7 +798,10 @@ hand-off set), pass at both levels:
 
 Release 1.0 is tagged ``v1.0`` on the commit that adds these records to
 da57154. It changes only README.md, doc/integration.rst and files in
-``runs/``, which no build stage and no sign-off run reads.
+``runs/``, which no build stage and no sign-off run reads. ``make signoff
+THREADS=4`` at the tag, in the same build folder, redid no flow stage and
+neither recorded run (both ``report.json`` files kept their times); only
+the own checks, which always run, ran again and passed, in 11 minutes.
 
 One defect was found after this build, while the partition's surviving
 mutants were analysed: a BIST select that ``trst_n`` clears within about two
