@@ -47,3 +47,4 @@ rg-rec-5,9978703,partition: recorded run on release-4's trim variant (SIGNOFF PA
 rg-rec-6,da57154,partition: release 1.0's clean make signoff (release-6) on its trim variant; recorded run SIGNOFF PASS,19.1,0.0,0.4,1182,0,0,3494
 top-trim-6,da57154,top: 6_final of the trim variant in release 1.0's clean make signoff (base routed in 17 min 27 s; the ECO rounds' detailed routing 15 min 47 s and 15 min 7 s on 12 threads); recorded run top-rec-6 SIGNOFF PASS,28.2,0.0,2.3,2809,0,0,6332
 flat-7,da57154,flat timing on release-6's databases (PASS),25.0,0.0,0.4,n/a,n/a,n/a,n/a
+post-1.0-grt,09115fe,top: 5_1_grt with the BIST select fix on release-6's partition (scratch build; not routed); 3871 hold buffers after the clock tree (release-6: 2793) and 117 nets routed round a partition; flow-mode slack after the tree -120.7 ps on the phantom scan_en paths (release-6: -108.4),n/a,n/a,8.6,3871,0,n/a,n/a

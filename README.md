@@ -59,7 +59,13 @@ v1.0's.
 
 The gate-level runs of v1.0's netlists would fail the new `reset` run, so
 the next release needs a rebuild of the top from synthesis; the partition's
-sources are unchanged.
+sources are unchanged. The top was taken through global routing once at
+09115fe on v1.0's partition (post-1.0-grt, runs/runs.csv): no overflow and
+543,317 um of wire, but 3,871 hold buffers after the clock tree against
+2,793 in release-6. Synthesis and placement moved, and the extra buffers sit
+on the link paths from partitions 0, 2 and 3 into the top's queue rows
+(`g_row[0]`, `g_row[3]` and `g_row[2]` gained 148, 125 and 36 buffered
+loads). It was not routed.
 
 ## Targets and results
 
