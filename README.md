@@ -39,9 +39,9 @@ named by the report or test that asked for it (doc/plan.rst). One defect
 was found after the release build, in the top's reset of the partitions
 when `trst_n` cuts a BIST select short.
 
-**Since v1.0** main holds one RTL fix of the top and two bench additions,
-which no layout has been built from yet. The figures in the table are
-v1.0's.
+**Since v1.0** (ae89285) main holds one RTL fix of the top and two bench
+additions, which no layout has been built from yet. The figures in the
+table are v1.0's.
 
 - 01902e4: the top holds BIST select for three cycles before it reaches the
   partitions and the top's core reset, so a select that `trst_n` cuts short
