@@ -78,26 +78,15 @@ module xbar_tb_tap (
         REQUEST_IDLE: idle(request_length);
         REQUEST_TRST: begin
           @(negedge tck);
-          trst_n = 1'b0;
-          state = TEST_LOGIC_RESET;
-          repeat (2) @(negedge tck);
-          trst_n = 1'b1;
-          tms = 1'b0;
-          @(posedge tck);
-          state = RUN_TEST_IDLE;
+          pulse_trst();
           scan_dr(request_data, request_length, -1, result);
         end
         REQUEST_CUT: begin
           scan_dr(request_data, request_length, -1, result);
           load_time = $realtime;
           #(cut_delay);
-          trst_n = 1'b0;
           cut_time = $realtime;
-          state = TEST_LOGIC_RESET;
-          repeat (2) @(negedge tck);
-          trst_n = 1'b1;
-          @(posedge tck);
-          state = RUN_TEST_IDLE;
+          pulse_trst();
         end
         default: ;
       endcase
@@ -127,6 +116,17 @@ module xbar_tb_tap (
   endfunction
 
   // One tck cycle; tdo must be low outside the shift states
+  // trst_n low for two tck cycles, then Run-Test/Idle
+  task automatic pulse_trst();
+    trst_n = 1'b0;
+    state = TEST_LOGIC_RESET;
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+    tms = 1'b0;
+    @(posedge tck);
+    state = RUN_TEST_IDLE;
+  endtask
+
   task automatic step(input bit select, input bit data, output bit seen);
     @(negedge tck);
     tms <= select;
