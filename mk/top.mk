@@ -238,3 +238,15 @@ ir-report:
 ir-report-selftest:
 	python3 flow/power/ir_report.py --level partition tests/cases/ir_report/good --level top tests/cases/ir_report/good
 	! python3 flow/power/ir_report.py --level partition tests/cases/ir_report/bad --level top tests/cases/ir_report/good
+
+# IR BY REGION
+# The top's bands south and north of its outer pad rows, against the rest of its region
+.PHONY: ir-regions ir-regions-selftest
+IR_TOP_RUN ?= top-rec
+ir-regions:
+	python3 flow/power/ir_regions.py $(IR_TOP) --run $(IR_TOP_RUN) --out $(BUILD)/power/ir_regions.txt
+
+ir-regions-selftest:
+	python3 flow/power/ir_regions.py tests/cases/ir_regions/good --run good
+	! python3 flow/power/ir_regions.py tests/cases/ir_regions/bad --run bad
+	python3 flow/power/ir_regions.py tests/cases/ir_regions/bad --run bad | grep -q "line 6 is not a voltage row"
