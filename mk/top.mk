@@ -250,3 +250,25 @@ ir-regions-selftest:
 	python3 flow/power/ir_regions.py tests/cases/ir_regions/good --run good
 	! python3 flow/power/ir_regions.py tests/cases/ir_regions/bad --run bad
 	python3 flow/power/ir_regions.py tests/cases/ir_regions/bad --run bad | grep -q "line 6 is not a voltage row"
+
+# IR WITH THE PARTITIONS' CURRENT SPREAD
+# The top's grid solved twice, each partition's current at one node and spread over its M8 pins
+IR_SPREAD_ODB    ?= $(TOP_FINAL_RESULTS)/6_final.odb
+IR_SPREAD_SPEF   ?= $(TOP_FINAL_RESULTS)/6_final.spef
+IR_SPREAD_SDC    ?= $(TOP_FINAL_RESULTS)/6_final.sdc
+IR_SPREAD_REPORT ?= $(BUILD)/signoff/xbar_rowgroup/report.json
+IR_SPREAD_OUT    ?= $(BUILD)/power/ir_spread
+IR_SPREAD_RUN    ?= ir-spread
+.PHONY: ir-spread ir-spread-selftest
+ir-spread:
+	python3 flow/power/bump_map.py --out $(IR_SPREAD_OUT) > /dev/null
+	python3 flow/power/ir_spread.py --odb $(IR_SPREAD_ODB) --spef $(IR_SPREAD_SPEF) --sdc $(IR_SPREAD_SDC) \
+	  --bump-map $(IR_SPREAD_OUT)/bump_map.csv --partition-report $(IR_SPREAD_REPORT) \
+	  --run $(IR_SPREAD_RUN) --out $(IR_SPREAD_OUT)
+
+# A partition report without its power must stop the run before any solve
+ir-spread-selftest:
+	! python3 flow/power/ir_spread.py --odb none --spef none --sdc none --bump-map none \
+	  --partition-report tests/cases/ir_spread/report.json --run selftest --out none
+	python3 flow/power/ir_spread.py --odb none --spef none --sdc none --bump-map none \
+	  --partition-report tests/cases/ir_spread/report.json --run selftest --out none | grep -q "no power_mw figure"
