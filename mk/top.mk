@@ -259,12 +259,13 @@ IR_SPREAD_SDC    ?= $(TOP_FINAL_RESULTS)/6_final.sdc
 IR_SPREAD_REPORT ?= $(BUILD)/signoff/xbar_rowgroup/report.json
 IR_SPREAD_OUT    ?= $(BUILD)/power/ir_spread
 IR_SPREAD_RUN    ?= ir-spread
+IR_SPREAD_RECORDED_RUN ?= top-rec
 .PHONY: ir-spread ir-spread-selftest
 ir-spread:
 	python3 flow/power/bump_map.py --out $(IR_SPREAD_OUT) > /dev/null
 	python3 flow/power/ir_spread.py --odb $(IR_SPREAD_ODB) --spef $(IR_SPREAD_SPEF) --sdc $(IR_SPREAD_SDC) \
 	  --bump-map $(IR_SPREAD_OUT)/bump_map.csv --partition-report $(IR_SPREAD_REPORT) \
-	  --run $(IR_SPREAD_RUN) --out $(IR_SPREAD_OUT)
+	  --recorded $(IR_TOP) --recorded-run $(IR_SPREAD_RECORDED_RUN) --run $(IR_SPREAD_RUN) --out $(IR_SPREAD_OUT)
 
 # A partition report without its power must stop the run before any solve
 ir-spread-selftest:

@@ -18,6 +18,7 @@ RAILS = ("VDD", "VSS")
 VT_TAGS = ("RVT", "LVT", "SLVT")
 LIB_GROUPS = ("AO_{}_TT_nldm_211120.lib.gz", "INVBUF_{}_TT_nldm_220122.lib.gz", "OA_{}_TT_nldm_211120.lib.gz",
               "SEQ_{}_TT_nldm_220123.lib", "SIMPLE_{}_TT_nldm_211120.lib.gz")
+FILLERS = ("FILLER", "TAP")
 PARTITIONS = ("u_rowgroup0", "u_rowgroup1", "u_rowgroup2", "u_rowgroup3")
 TOP_WEST_UM = 251.69
 # A square of the partition's M8 strap width, one for each rail
@@ -115,10 +116,11 @@ def solve(args, power_mw, mode, rail, folder):
 
 
 # READING A VOLTAGE FILE
-def worst(path, rail, mode):
-    """Worst drop of the top's cells, of the partitions' current nodes and of both, as (mV, instance, x, y)."""
+def drops(path, rail):
+    """Drop in mV, x and y of every instance node in an analyze_power_grid voltage file."""
+    if not Path(path).is_file():
+        fail(f"no voltage file {path}")
     found = {}
-    partition_rows = 0
     with open(path, newline="") as stream:
         for number, row in enumerate(csv.DictReader(stream), start=2):
             try:
@@ -126,19 +128,50 @@ def worst(path, rail, mode):
                 instance = row["Instance"].replace("\\", "")
             except (KeyError, TypeError, ValueError, AttributeError):
                 fail(f"{path} line {number} is not a voltage row: {row}")
-            drop = 1e3 * (SUPPLY_V - volts if rail == "VDD" else volts)
-            partition = instance in PARTITIONS or instance.startswith("sink_u_rowgroup")
-            partition_rows += partition
-            groups = ["all", "partitions" if partition else "top cells"]
-            if not partition and x >= TOP_WEST_UM:
-                groups.append("top region")
-            for group in groups:
-                if group not in found or drop > found[group][0]:
-                    found[group] = (drop, instance, x, y)
+            found[instance] = (1e3 * (SUPPLY_V - volts if rail == "VDD" else volts), x, y)
+    if not found:
+        fail(f"{path} has no voltage rows")
+    return found
+
+
+def rank(drop, instance):
+    # Fillers share the rail node of the cells beside them, so on a tie name a working cell
+    return round(drop, 4), not instance.startswith(FILLERS)
+
+
+def worst(nodes, mode):
+    """Worst drop of the top's cells, of the partitions' current nodes and of both, as (mV, instance, x, y)."""
+    found = {}
+    partition_rows = 0
+    for instance, (drop, x, y) in nodes.items():
+        partition = instance in PARTITIONS or instance.startswith("sink_u_rowgroup")
+        partition_rows += partition
+        groups = ["all", "partitions" if partition else "top cells"]
+        if not partition and x >= TOP_WEST_UM:
+            groups.append("top region")
+        for group in groups:
+            if group not in found or rank(drop, instance) > rank(*found[group][:2]):
+                found[group] = (drop, instance, x, y)
     expected = len(PARTITIONS) if mode == "lumped" else 1000
     if partition_rows < expected:
-        fail(f"{path} holds {partition_rows} partition nodes in {mode}, expected at least {expected}")
+        fail(f"{partition_rows} partition nodes in {mode}, expected at least {expected}")
     return found
+
+
+def estimate(recorded, lumped, spread):
+    """A recorded run's worst cell with the change that spreading makes at each cell added to it.
+
+    The grid is linear, so the change does not depend on the cells' own power."""
+    best = None
+    for instance, (drop, x, y) in recorded.items():
+        if instance in PARTITIONS:
+            continue
+        if instance not in lumped or instance not in spread:
+            fail(f"{instance} of the recorded run is missing from this run")
+        moved = drop + spread[instance][0] - lumped[instance][0]
+        if best is None or rank(moved, instance) > rank(*best[:2]):
+            best = (moved, instance, x, y)
+    return best
 
 
 # REPORT
@@ -152,6 +185,8 @@ def main():
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--macro-mw", type=float, default=2.5)
     parser.add_argument("--pitch-um", type=float, default=2.7)
+    parser.add_argument("--recorded", help="a recorded run's ir folder, to carry the change over to its figures")
+    parser.add_argument("--recorded-run", default="the recorded run")
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True, help="the run's folder")
     args = parser.parse_args()
@@ -165,15 +200,27 @@ def main():
         nets = {row.get("net") for row in csv.DictReader(stream)}
     if not set(RAILS) <= nets:
         fail(f"{args.bump_map} has no pads of {', '.join(sorted(set(RAILS) - nets))}")
+    for rail in RAILS if args.recorded else ():
+        if not (Path(args.recorded) / f"{rail}.voltage.csv").is_file():
+            fail(f"no voltage file {rail}.voltage.csv in {args.recorded}")
 
     lines = [f"Static drop of the top in {args.run}, {SUPPLY_V:g} V supply, partitions at {power_mw:.2f} mW each,",
              f"register files at {args.macro_mw:g} mW each, standard cells at STA's own activity", "",
              f"{'mode':7} {'rail':5} {'group':11} {'drop (mV)':>10}  worst instance and location (um)"]
+    nodes = {}
     for mode in MODES:
         for rail in RAILS:
-            path = solve(args, power_mw, mode, rail, Path(args.out) / mode)
-            for group, (drop, instance, x, y) in sorted(worst(path, rail, mode).items()):
+            nodes[mode, rail] = drops(solve(args, power_mw, mode, rail, Path(args.out) / mode), rail)
+            for group, (drop, instance, x, y) in sorted(worst(nodes[mode, rail], mode).items()):
                 lines.append(f"{mode:7} {rail:5} {group:11} {drop:10.2f}  {instance} ({x:g}, {y:g})")
+    if args.recorded:
+        lines += ["", f"{args.recorded_run} with the change from lumped to spread of {args.run} at each cell",
+                  f"{'rail':5} {'recorded':>9} {'spread':>9}  worst instance and location (um)"]
+        for rail in RAILS:
+            recorded = drops(Path(args.recorded) / f"{rail}.voltage.csv", rail)
+            moved, instance, x, y = estimate(recorded, nodes["lumped", rail], nodes["spread", rail])
+            top = max(((drop, name) for name, (drop, _, _) in recorded.items()), key=lambda item: rank(*item))
+            lines.append(f"{rail:5} {top[0]:9.2f} {moved:9.2f}  {instance} ({x:g}, {y:g})")
     text = "\n".join(lines) + "\n"
     (Path(args.out) / "ir_spread.txt").write_text(text)
     print(text, end="")
