@@ -191,16 +191,20 @@ Bench runs are named by their ``+test=`` argument.
        outer feed columns the drop is 2.35 to 3.70 mV where the lumped node
        shows 0.19 to 1.13 mV.
      - serious
-     - The top's model is sign-off's own, which treats each partition as it
-       treats any hardened block, and we cannot change it. Sign-off measured
-       5.92 mV at worst at the top (ir_top_3), so the claim that the top
-       cannot pass does not hold for the tool's figure. The under-report at
-       the outer feed columns stands. The review's fix, which spreads each
-       partition's current over its M8 pin nodes or runs the top's IR flat
-       and takes the voltage at the partition's feed points as the boundary
-       between the levels, is not done.
-     - ir_top_3 (the tool's figure), none for the outer feed columns
-     - Open.
+     - The top's sign-off model is the tool's own, which treats each
+       partition as it treats any hardened block, and we cannot change it.
+       Our own analysis solves the top's grid again with each partition's
+       current spread over its M8 straps by sink instances, beside the
+       lumped model at the same power, and carries the change over to the
+       recorded run cell by cell. The under-report at the outer feed columns
+       is confirmed, 2 to 3 mV, but the top keeps its share. A flat analysis
+       was not run.
+     - ir-spread-1 (``make ir-spread`` on top-rec-6's database), top-rec-6
+       (the tool's figure)
+     - Met at 1.0 times peak with the current spread (estimate): the top
+       reads 6.39 mV (VDD) and 6.82 mV (VSS) against 7.0 mV, where top-rec-6
+       reads 5.89 and 6.79 mV. The partitions' M8 reads at most 4.54 mV, at
+       their east ends.
    * - P2
      - No bumps lie over the top's region south of y = 42 um or north of
        y = 208 um, so in each column the rail without a pad in the outer row
@@ -209,12 +213,14 @@ Bench runs are named by their ``+test=`` argument.
        against 7.0 mV, and the VDD pad at (309.4, 50) carries 37.6 mA where
        the average is 21 mA.
      - serious
-     - None. Sign-off measured the top at 0.81% (VDD) and 0.85% (VSS)
-       against 1.0% (ir_top_3). The worst place is a macro near the pad row
-       at y = 50 um, 1.1 mV inside the share. Bump rows moved to the channel
-       centres (five rows, y = 25.3 + 50k um) were not evaluated.
-     - ir_top_3
-     - Open.
+     - None. The bands were read apart from the rest of the top's region in
+       the voltage files of the recorded run, and the solver puts them below
+       the rest on both rails. Bump rows moved to the channel centres (five
+       rows, y = 25.3 + 50k um) were not evaluated.
+     - ir-regions-1 (``make ir-regions`` on top-rec-6)
+     - Met at 1.0 times peak: south 4.98 mV (VDD) and 5.36 mV (VSS), north
+       5.53 mV and 4.97 mV, against 7.0 mV and against 5.89 mV and 6.79 mV
+       in the rest of the region.
    * - P3
      - BIST issues one operation every other cycle, 0.5 per cycle per macro.
        With minimum-size packets at a 50 Gb/s line rate an input sends 0.88

@@ -251,9 +251,10 @@ along the partition's M8 pins, which the partition's analysis counts as
 well. That stretch is therefore counted at both levels. The single node
 also draws none of the partition's current at its ends, so the top's figure
 can under-report the drop at the partition's outer feed columns (Design
-review, row P1). Sign-off models every hardened block this way, and neither
-a flat analysis nor a spread of the partition's current over its M8 pin
-nodes has been run.
+review, row P1). Sign-off models every hardened block this way. Our own
+analysis with each partition's current spread over its M8 straps puts the
+top at about 6.39 mV (VDD) and 6.82 mV (VSS) on the power of top-rec-6,
+within its share (ir-spread-1). A flat analysis has not been run.
 
 ``flow/power/ir_report.py`` reads the voltage files of both levels
 (sign-off's ``ir`` folders, or its own solution of a database at a given

@@ -164,3 +164,138 @@ On the final databases
    access rate, so it stays within the analysed power.
 
    PASS
+
+
+The top's outer bands and the partitions' spread current: ir-regions-1 and ir-spread-1
+---------------------------------------------------------------------------------------
+
+The design review left two questions about the top's analysis open (rows P1
+and P2). Both runs below are our own analyses on release 1.0's databases and
+the top's recorded sign-off run, top-rec-6. Neither changes a database or a
+grid, and neither is part of ``make signoff``. All figures are at 1.0 times
+peak and rest on 2.5 mW for each register file, so they are estimates.
+
+Outer bands (ir-regions-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No pad row lies south of y = 42 um or north of y = 208 um, so in those bands
+of the top's region one rail comes along M9 from one side only. We read the
+voltage files of top-rec-6 by region with ``flow/power/ir_regions.py``
+(commit fc9ffa7) and solved nothing again:
+
+.. code-block:: text
+
+   make ir-regions IR_TOP=<release-6 build>/signoff/xbar_top/ir IR_TOP_RUN=top-rec-6
+
+   rail  region      drop (mV)   share  worst instance and location (um)
+   VDD   south            4.98     71%  output3430 (366.687, 37.8)
+   VDD   north            5.53     79%  g_row[2].g_link[0].g_queue[0].u_queue.read_address_q[0]$_DFF_P_ (314.901, 208.98)
+   VDD   elsewhere        5.89     84%  clkbuf_6_34__f_clk (264.168, 159.3)
+   VSS   south            5.36     77%  place11388 (315.765, 36.45)
+   VSS   north            4.97     71%  clkbuf_leaf_215_clk (252.774, 210.87)
+   VSS   elsewhere        6.79     97%  clkbuf_1_1_0_clk (311.688, 151.47)
+
+The share is of the top's 7.0 mV. Both bands stay below the rest of the
+region on both rails, and their worst places lie at their inner edges, next
+to the pad rows at y = 50 and 200 um. Toward the die's edges the drop falls,
+to 3.8 mV within 10 um of the south and north edges on both rails (top-rec-6,
+binned in 10 um strips). The review's mesh model gave 10.35 mV (VDD) and
+8.50 mV (VSS) for these bands, and the solver does not confirm it.
+
+Spread partition current (ir-spread-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's solver gives each instance one node, joins it to every pin shape
+of the instance through 1 mOhm, and draws the instance's whole current at
+it. For a partition that node stands at its centre (x = 126.861 um), and its
+42 M8 straps of a rail meet there. ``flow/power/ir_spread.tcl`` (commit
+02455d1, driven by ``flow/power/ir_spread.py`` and ``make ir-spread``)
+solves the top's grid twice with the same powers:
+
+- lumped, as sign-off models a partition, with its power on the instance, and
+- spread, with the partition's M8 pins turned into wires of the net, the
+  partition's supply pins disconnected, and sink instances (0.48 um squares
+  on M8) every 2.7 um along each strap, 3,526 per partition on VDD and 3,612
+  on VSS, each drawing an equal share of the partition's power.
+
+The partition counts 31.22 mW, the power of its recorded run rg-rec-6. The
+register files count 2.5 mW each. The top's cells take their power from our
+own STA session (TT Liberty, the flow's parasitics of top-trim-6 and STA's
+default input activity), which gives 70.9 mW against 24.9 mW in top-rec-6
+with the workload's activity. The pads are fed as 16 um voltage sources at
+the bump map's positions (``-vsrc``), not at sign-off's feed points. So the
+run's own figures sit higher than top-rec-6, and the result is the change
+from lumped to spread. The grid is linear, so that change at a cell does not
+depend on the cells' power, and the script adds it to top-rec-6's voltages
+cell by cell.
+
+The first spread run also turned the abstract's M1, M2 and M6 pins (the
+ends of the partition's rails at its edges) into wires, and the solver
+stopped:
+
+.. code-block:: text
+
+   [WARNING PSM-0038] Unconnected shape on net VDD at (243.672um, 32.727um) - (243.690um, 32.745um), layer: M2.
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+Those ends touch the top's grid only through the instance's node, so the
+script now takes only the M8 pins. Then every shape is connected:
+
+.. code-block:: text
+
+   ir_spread: u_rowgroup0 VDD 41 straps, 3526 sinks
+   [INFO PSM-0040] All shapes on net VDD are connected.
+
+   mode    rail  group        drop (mV)  worst instance and location (um)
+   lumped  VDD   all               9.27  output3461 (367.227, 48.06)
+   lumped  VDD   partitions        5.43  u_rowgroup0 (126.861, 200.276)
+   lumped  VSS   all               8.77  place11390 (315.819, 47.25)
+   lumped  VSS   partitions        5.32  u_rowgroup3 (126.861, 50.216)
+   spread  VDD   all               9.32  output3461 (367.227, 48.06)
+   spread  VDD   partitions        4.54  sink_u_rowgroup0_VDD_1631 (233.022, 202.434)
+   spread  VSS   all               8.78  place11390 (315.819, 47.25)
+   spread  VSS   partitions        4.51  sink_u_rowgroup3_VSS_1890 (235.722, 49.786)
+
+   top-rec-6 with the change from lumped to spread of ir-spread-1 at each cell
+   rail   recorded    spread  worst instance and location (um)
+   VDD        5.89      6.39  clkbuf_6_0__f_clk (250.668, 48.06)
+   VSS        6.79      6.82  clkbuf_1_1_0_clk (311.688, 151.47)
+
+=====  ==================  ============================  ==========================================
+Rail   top-rec-6, lumped   top-rec-6, spread (estimate)  Worst place, spread (um)
+=====  ==================  ============================  ==========================================
+VDD    5.89 mV, 0.84%      6.39 mV, 0.91%                ``clkbuf_6_0__f_clk`` (250.668, 48.06)
+VSS    6.79 mV, 0.97%      6.82 mV, 0.97%                ``clkbuf_1_1_0_clk`` (311.688, 151.47)
+=====  ==================  ============================  ==========================================
+
+- The top stays within its 1.0% with the current spread. The worst VDD
+  place moves from the west side of the top's region (264.168, 159.3) to a
+  clock buffer in the corridor beside the east end of ``u_rowgroup3``, which
+  gains 0.5 mV. VSS keeps its place in the top's region.
+- On the partitions' M8 the drop is near zero under the pads, up to 3.4 mV
+  midway between pads of one rail, and worst at the partitions' east ends,
+  26 um from the last pad edge: 3.5 to 4.5 mV on both rails. The lumped
+  nodes read 0.9 to 5.4 mV, so at the outer feed columns of the bands whose
+  node lies near a pad (``u_rowgroup1`` and ``u_rowgroup3`` on VDD,
+  ``u_rowgroup0`` and ``u_rowgroup2`` on VSS) the lumped model read 2 to
+  3 mV too little, as the review found.
+- Cell by cell in ir-spread-1, spreading raises the drop by up to 2.2 mV in
+  the south and north margins beside the outer partitions and lowers it by
+  up to 1.4 mV in the west margin. We take the second to come from the
+  abstract's rail ends at the partition's west edge, which the lumped node
+  joins to the top's rails in the margin.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The spread is even along every strap. The partition's own current map
+  (its macros in one row, its logic around them) was not carried up, and the
+  sink pitch of 2.7 um was not varied.
+- The spread figures for top-rec-6 are an estimate built from the change in
+  ir-spread-1, whose feeds and cell powers differ from sign-off's. No run of
+  sign-off's own model with spread current exists, since it cannot make one.
+- The top's analysis still counts the partition's M8 from each pad to the
+  strap points, which the partition's analysis counts as well, so the sum
+  over the levels keeps that double count. A flat analysis was not run.
+- Only 1.0 times peak was solved. Bump rows at the channel centres were not
+  evaluated.
