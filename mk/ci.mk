@@ -16,7 +16,8 @@ ci-function:
 # OWN CHECKS
 ci-own:
 	python3 -m pytest -q tests
-	$(MAKE) --no-print-directory xcheck credit-loop ir-report-selftest flat-timing-selftest
+	$(MAKE) --no-print-directory xcheck credit-loop ir-report-selftest ir-regions-selftest ir-spread-selftest \
+	  flat-timing-selftest
 
 # LAYOUT
 ci-layout: ci-place ci-check-selftest ci-scan early-rowgroup early-top-synth
