@@ -8,11 +8,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lead $::env(MACRO_CLOCK_LEAD_PS)
 
-# A level's own trunk for its hardened blocks, hung on the built tree first
-if {[info exists ::env(CLOCK_TRUNK_TCL)] && $::env(CLOCK_TRUNK_TCL) ne ""} {
-  source $::env(CLOCK_TRUNK_TCL)
-}
-
 # Taps are the outputs of tree buffers that no other clock gate feeds
 proc ungated {buffer} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -208,6 +203,13 @@ if {[info exists ::env(CLOCK_SINK_REACH_UM)] && $::env(CLOCK_SINK_REACH_UM) ne "
   if {$copies} {
     estimate_parasitics -placement
   }
+}
+
+# A level's own trunk for its hardened blocks, hung once the macro gates and the far
+# sinks load the tree: hung before them, the top's registers came 40 ps after the
+# partitions' at SS (post-1.0-grt).
+if {[info exists ::env(CLOCK_TRUNK_TCL)] && $::env(CLOCK_TRUNK_TCL) ne ""} {
+  source $::env(CLOCK_TRUNK_TCL)
 }
 
 # SCAN CHAIN ORDER BY CLOCK ARRIVAL
