@@ -48,3 +48,9 @@ rg-rec-6,da57154,partition: release 1.0's clean make signoff (release-6) on its 
 top-trim-6,da57154,top: 6_final of the trim variant in release 1.0's clean make signoff (base routed in 17 min 27 s; the ECO rounds' detailed routing 15 min 47 s and 15 min 7 s on 12 threads); recorded run top-rec-6 SIGNOFF PASS,28.2,0.0,2.3,2809,0,0,6332
 flat-7,da57154,flat timing on release-6's databases (PASS),25.0,0.0,0.4,n/a,n/a,n/a,n/a
 post-1.0-grt,09115fe,top: 5_1_grt with the BIST select fix on release-6's partition (scratch build; not routed); 3871 hold buffers after the clock tree (release-6: 2793) and 117 nets routed round a partition; flow-mode slack after the tree -120.7 ps on the phantom scan_en paths (release-6: -108.4),n/a,n/a,8.6,3871,0,n/a,n/a
+top-cts-t1,fc9ffa7,top: 4_cts trial from post-1.0-grt's placement with a 2-stage partition trunk (scratch change; trunk 224.3 ps against 213.4); not kept,-131.1,n/a,n/a,3636,n/a,n/a,n/a
+top-cts-t2,fc9ffa7,top: 4_cts trial from post-1.0-grt's placement with the trunk hung after the macro gates and far sinks and 4 re-measured macro tap rounds (scratch change); rounds not kept,-96.1,n/a,n/a,2783,n/a,n/a,n/a
+top-cts-t3,fc9ffa7,top: 4_cts trial as top-cts-t2 with the trunk target half-way to the link capture registers (scratch change; the target matched 1 register by a name fault and the run equals t2); decides nothing,n/a,n/a,n/a,2783,n/a,n/a,n/a
+top-cts-t4,fc9ffa7,top: 4_cts trial from post-1.0-grt's placement with the trunk hung after the macro gates and far sinks only (the change of 9ac6fbc); 7 delay stages,-73.8,n/a,8.6,1923,n/a,n/a,n/a
+ir-regions-1,fc9ffa7,IR by region (make ir-regions) on top-rec-6's voltage files: worst drop per rail in the top's outer bands (south VDD 4.98 / VSS 5.36 mV; north 5.53 / 4.97; rest 5.89 / 6.79; share 7.0),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+ir-spread-1,02455d1,IR spread (make ir-spread) on top-rec-6: the partitions' current spread over their M8 pins; top VDD 5.89 to 6.39 mV and VSS 6.79 to 6.82 mV against 7.0 (estimate; own power figures),n/a,n/a,n/a,n/a,n/a,n/a,n/a

@@ -140,3 +140,92 @@ leave its registers about 30 ps after its mean clock at FF, and the trunk and th
 top's tree share only the port's wire, so the 5% derates count on both whole
 branches. The register-file clock leads still spread from -145 to +63 ps
 (median +6.6 ps) against the planned 50 ps.
+
+After 1.0: where the trunk is hung (top-cts-t1 to top-cts-t4)
+-------------------------------------------------------------
+
+Four trials rebuilt the top's clock tree and its repair (``do-cts``, 4
+threads each) from the placement of post-1.0-grt (09115fe, the BIST select
+fix on release-6's partition views), whose tree had given 3,871 hold buffers
+and -120.7 ps of flow-mode setup slack. Each ran in a scratch clone of main
+at fc9ffa7 with one uncommitted change. The scratch builds and their logs
+were kept on the machine of that session only and were lost with it; the
+figures below were read off the logs and the databases while they existed.
+
+What the tree of post-1.0-grt showed, read at SS and FF on its clock tree
+database before any change:
+
+- The clock port's driver model (BUFx2 with a 159 ps slew) costs 65 to 75 ps
+  at SS before the first buffer. The trunk takes 55 ps at its root, 40 at
+  each pair driver, 34 at each channel driver and 58 at the buffer under
+  each pin, so the partitions' clock pins see about 265 ps; a partition's
+  own tree then adds 296.6 ps at SS (180.2 ps at FF, the views' mean). The
+  top's registers are delayed to match by 8 to 9 delay stages of about
+  24.7 ps, under 3 wire repeaters of about 80 ps in all and a tree of 6
+  levels of about 300 ps.
+- ``partition_trunk_tap.tcl`` balanced the top's mean register arrival
+  against the partitions' before ``clock_eco.tcl`` hung the 64 register-file
+  clock gates and the far-sink copies on the tree. Those loads then slowed
+  the top's tree by about 40 ps: the tap step saw the top's mean at 590.3 ps
+  at SS, the final tree gave 631.7 ps against the partitions' 594.3 ps (at
+  FF 360.3 against 349.0).
+- The link capture registers (``write_data_q`` of the ``g_row`` queues) come
+  28 to 40 ps after the top's mean at FF (374 to 397 ps against the
+  partitions' 349 ps), and most hold buffers sit on the paths from the
+  partitions' link outputs into them.
+
+A what-if on the same database, with the hold buffers taken out and the
+partitions' clock pins delayed by BUFx4 stages, counted the hold misses at
+FF that the repair would have to pad (not a flow run; the delay stages were
+not kept):
+
+==========================  ==================  ================  ======================
+Partition clock delayed by  Link hold misses    Link hold TNS     Misses into partition
+                            at FF               (ns)              inputs
+==========================  ==================  ================  ======================
+0 ps                        1,182               -20.9             0
+26 ps                       635                 -8.7              2
+41 ps                       485                 n/a               163 (-0.34 ns)
+56 ps                       n/a                 n/a               560
+==========================  ==================  ================  ======================
+
+About 431 of the misses that remain at 41 ps end on register-file inputs
+(``u_macro``), which the macro clock leads, not the partitions' clock, set.
+Setup at SS did not get worse with the shift.
+
+==================  ===========================================  ============  ==============
+Run                 Change (scratch)                             Hold buffers  Flow-mode
+                                                                 after repair  setup (ps)
+==================  ===========================================  ============  ==============
+post-1.0-grt        none (09115fe)                               3,871         -120.7
+top-cts-t1          trunk of 2 stages: the root drives 4         3,636         -131.1
+                    channel buffers, each its 127 um channel
+top-cts-t2          trunk hung after the macro gates and far     2,783         -96.1
+                    sinks, with 4 re-measured macro tap rounds
+top-cts-t3          as t2, the trunk's target half-way between   2,783         n/a
+                    the top's mean and the link capture mean
+top-cts-t4          trunk hung after the macro gates and far     1,923         -73.8
+                    sinks only (committed as 9ac6fbc)
+==================  ===========================================  ============  ==============
+
+- top-cts-t1: the trunk of 2 stages took 224.3 ps (spread 6.2 ps) against
+  213.4 ps for the 4-stage trunk, so the trunk's stage count is not what
+  makes it slow; at SS each stage drives 50 to 127 um of M5 and M6 on the
+  estimate (19.3 and 11.9 ohm/um). Insertion delay was not reduced; a wider
+  rule or M7 for the trunk was not tried.
+- top-cts-t2: balanced at FF (top's mean 346.5 ps against the partitions'
+  349.0) with the link capture registers at 365 to 374 ps. The extra tap
+  rounds moved 102 macro gates and left the macro clock leads where they
+  were (-116 to +98 ps against the 50 ps target; release-6 -64 to +94), so
+  they were dropped: with ``MACRO_CLOCK_TAP_REACH_UM`` 40 only leaf-level
+  buffers lie near the macros. One gate, for example, hung on a leaf at
+  648 ps, and its ICGx4 into the macro's 25 fF ``rclk`` pin took 88 ps more,
+  so the macro clock came at 739 ps against its registers' 631 ps.
+- top-cts-t3: the midpoint target matched only one link capture register,
+  because its list of names was taken from the database while the arrival
+  table was keyed by the timer's pin names; the run is the same as t2 and
+  decides nothing.
+- top-cts-t4: 7 delay stages ahead of the top's tree, the top's mean 587.3 ps
+  at the tap, 1,923 hold buffers, worst flow-mode setup -73.8 ps and hold
+  +8.61 ps after the repair. Why the extra tap rounds of t2 cost 860 more
+  hold buffers than t4 was not found.
