@@ -15,9 +15,11 @@ export PRE_CTS_TCL            = $(FLOW_LIB_DIR)/macro_clock_gates.tcl
 export POST_CTS_TCL           = $(FLOW_LIB_DIR)/clock_eco.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+# A level may set other buffers after this file: CTS_ARGS reads both when it is exported.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF           = BUFx12_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -root_buf BUFx12_ASAP7_75t_L \
+                                -root_buf $(CTS_ROOT_BUF) \
                                 -buf_list {$(CTS_BUF_LIST)}
 export MACRO_CLOCK_LEAD_PS    = 50
 export MACRO_CLOCK_GATE       = ICGx4_ASAP7_75t_R

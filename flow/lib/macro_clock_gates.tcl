@@ -27,6 +27,36 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "macro_clock_gates.tcl: [llength $::macro_clock_gates] macro clock gates off the tree"
 
+# REGISTER CLOCK GATES
+# With REGISTER_CLOCK_GATE set, every other clock gate becomes that cell and drives its
+# flops itself: the tree builder leaves its output net alone instead of building a
+# subtree for a dozen flops. set_cts_config -skip_nets, given these nets by name, still
+# let the builder take them (rg-cts-t1), so the nets go to the builder's own skip list.
+if {[info exists ::env(REGISTER_CLOCK_GATE)] && $::env(REGISTER_CLOCK_GATE) ne ""} {
+  set master [[ord::get_db] findMaster $::env(REGISTER_CLOCK_GATE)]
+  if {$master eq "NULL"} {
+    error "macro_clock_gates.tcl: no cell $::env(REGISTER_CLOCK_GATE)"
+  }
+  set macro_gates {}
+  foreach entry $::macro_clock_gates {
+    lappend macro_gates [lindex $entry 0]
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $macro_gates} {
+      continue
+    }
+    $inst swapMaster $master
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      error "macro_clock_gates.tcl: register clock gate [$inst getName] has no GCLK net"
+    }
+    cts::set_skip_clock_nets [$output getNet]
+    incr count
+  }
+  puts "macro_clock_gates.tcl: $count register clock gates as $::env(REGISTER_CLOCK_GATE), driving their flops without a subtree"
+}
+
 # Registers whose outputs reach a macro pin through buffers and inverters
 proc macro_pin_registers {macro pins} {
   set registers {}

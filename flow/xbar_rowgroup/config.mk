@@ -82,6 +82,17 @@ export SCAN_REORDER_TCL       = $(SCAN_DIR)/reorder.tcl
 # violations involved a clock net, mostly M1 and M2 spacing at the rails, and every
 # pass swept the whole block (runs/route_time.rst).
 export CTS_ARGS += -apply_ndr none
+# The partition's own insertion delay sets the whole block's, since the top delays its
+# registers to meet the partitions' (runs/rowgroup_cts.rst, rg-cts-t1 to t4). The tree
+# builder gave each register clock gate a tree of two BUFx12 for its 11 to 13 flops,
+# about 55 ps, and then delayed the ungated registers by two buffers to match. So each
+# register gate drives its flops itself, as ICGx3 (ICGx2 gave 97 ps of slew at SS), and
+# the tree is of SLVT buffers. Mean register arrival at SS on the placement estimate:
+# 303 ps with LVT buffers and subtrees, 258 with ICGx3 and no subtrees, 214 with SLVT
+# buffers and ICGx2 and no subtrees.
+export REGISTER_CLOCK_GATE = ICGx3_ASAP7_75t_L
+export CTS_BUF_LIST        = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUF        = BUFx12_ASAP7_75t_SL
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ROWGROUP_DIR)/global_route.tcl
