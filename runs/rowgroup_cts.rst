@@ -104,3 +104,58 @@ What fails or was not checked
   will move with real wires.
 - The VSS rail failure on the south edge (Row-group partition through
   placement, What fails) is unchanged.
+
+Insertion delay: register gate subtrees and buffer threshold (rg-cts-t1 to t4)
+-------------------------------------------------------------------------------
+
+The partition's mean register arrival sets the whole block's insertion delay,
+since the top's trunk and tree are delayed to meet it. Four trials rebuilt the
+partition's tree and its repair (``make rowgroup-cts``, 3 threads) from the
+placement of a first start of release 1.1's build at 9ac6fbc, whose partition
+sources equal release-6's. Each ran in a scratch clone with a scratch pre-CTS
+script; the mean arrivals are the SDC's mean over the registers on the
+placement estimate, read from each ``4_cts.odb`` with both corners loaded.
+
+The tree of that start (the baseline) reached a gated flop and an ungated one
+at SS like this:
+
+.. code-block:: text
+
+   gated:   clk 28.5, clkbuf_0_clk 72.0, clkbuf_1_0_0_clk 115.3, delaybuf_11_clk 162.5,
+            clkbuf_2_1__f_clk 208.7, clkbuf_leaf_9_clk 254.1, ICGx1 GCLK 287.3,
+            clkbuf_0_..status_clk 317.1, clkbuf_1_0__f_..status_clk 343.6 -> closed_q/CLK 344.4
+   ungated: clk 21.6, delaybuf_12_clk 54.2, delaybuf_13_clk 77.2, clkbuf_regs_0_clk 103.9,
+            then 6 levels of BUFx12 and BUFx8 (fanouts 5, 4, 2, 14, 12) -> in_last_q/CLK 282.2
+
+The tree builder gives each of the 160 register clock gates (ICGx1, RVT, 11
+to 13 flops each) a subtree of two BUFx12 of about 55 ps, and then delays the
+ungated registers by two buffers (about 56 ps) to match.
+
+=========  ==============================================  ============  ============  ============  ==========  ============
+Run        Change (scratch)                                Mean SS (ps)  Mean FF (ps)  Hold buffers  Setup (ps)  Gate slew SS
+=========  ==============================================  ============  ============  ============  ==========  ============
+baseline   none (9ac6fbc)                                  303.2         170.9         873           +100.4      30.6 ps
+rg-cts-t1  gates as ICGx2 (LVT), nets named to -skip_nets  276.9         157.9         701           +87.8       n/a
+rg-cts-t2  gates as ICGx2 (LVT), nets on the skip list     259.6         145.4         728           +85.0       96.9 ps
+rg-cts-t3  as t2, SLVT tree buffers                        214.2         128.6         677           +78.0       96.9 ps
+rg-cts-t4  gates as ICGx3 (LVT), nets on the skip list     257.5         144.5         741           +69.5       67.5 ps
+=========  ==============================================  ============  ============  ============  ==========  ============
+
+The columns after the means are the hold buffers, and the worst setup slack in
+the functional mode, after the repair, and the worst slew at a register
+clock gate's output at SS (the macro gates left out).
+
+- rg-cts-t1: the builder still built the 160 subtrees (160 ``CTS-0010``
+  lines for the gated nets), so ``-skip_nets`` with these names did not take;
+  the gain is the stronger gate's. t2 put the nets on the builder's skip list
+  by database object, and no ``CTS-0010`` line is left.
+- rg-cts-t2: an ICGx2 driving 12 flops with their wire reaches 96.9 ps of
+  slew at SS, over the flow's 90 ps clock-path limit, so t4 took ICGx3
+  (67.5 ps).
+- The setup and hold columns are the flow's functional-mode figures after the
+  repair on the placement estimate; the lower setup figures are still far
+  above the 0 ps target.
+
+fa6d22a takes t3's buffers with t4's gate (ICGx3 without a subtree, SLVT tree
+buffers); that combination was not run as a trial and is first built in
+release-7.

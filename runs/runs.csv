@@ -54,3 +54,7 @@ top-cts-t3,fc9ffa7,top: 4_cts trial as top-cts-t2 with the trunk target half-way
 top-cts-t4,fc9ffa7,top: 4_cts trial from post-1.0-grt's placement with the trunk hung after the macro gates and far sinks only (the change of 9ac6fbc); 7 delay stages,-73.8,n/a,8.6,1923,n/a,n/a,n/a
 ir-regions-1,fc9ffa7,IR by region (make ir-regions) on top-rec-6's voltage files: worst drop per rail in the top's outer bands (south VDD 4.98 / VSS 5.36 mV; north 5.53 / 4.97; rest 5.89 / 6.79; share 7.0),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 ir-spread-1,02455d1,IR spread (make ir-spread) on top-rec-6: the partitions' current spread over their M8 pins; top VDD 5.89 to 6.39 mV and VSS 6.79 to 6.82 mV against 7.0 (estimate; own power figures),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+rg-cts-t1,9ac6fbc,partition: 4_cts trial; register gates as ICGx2 (LVT) with their nets named to set_cts_config -skip_nets (did not take); mean register arrival 276.9 ps at SS (baseline 303.2),87.8,n/a,10.0,701,n/a,n/a,n/a
+rg-cts-t2,9ac6fbc,partition: 4_cts trial; register gates as ICGx2 (LVT) driving their flops without a subtree; mean 259.6 ps at SS; gate slew 96.9 ps,85.0,n/a,10.1,728,n/a,n/a,n/a
+rg-cts-t3,9ac6fbc,partition: 4_cts trial; as rg-cts-t2 with SLVT tree buffers; mean 214.2 ps at SS and 128.6 at FF,78.0,n/a,10.1,677,n/a,n/a,n/a
+rg-cts-t4,9ac6fbc,partition: 4_cts trial; register gates as ICGx3 (LVT) driving their flops without a subtree; mean 257.5 ps at SS; gate slew 67.5 ps,69.5,n/a,10.2,741,n/a,n/a,n/a
