@@ -84,13 +84,13 @@ export SCAN_REORDER_TCL       = $(SCAN_DIR)/reorder.tcl
 export CTS_ARGS += -apply_ndr none
 # The partition's own insertion delay sets the whole block's, since the top delays its
 # registers to meet the partitions' (runs/rowgroup_cts.rst, rg-cts-t1 to t4). The tree
-# builder gave each register clock gate a tree of two BUFx12 for its 11 to 13 flops,
-# about 55 ps, and then delayed the ungated registers by two buffers to match. So each
-# register gate drives its flops itself, as ICGx3 (ICGx2 gave 97 ps of slew at SS), and
-# the tree is of SLVT buffers. Mean register arrival at SS on the placement estimate:
-# 303 ps with LVT buffers and subtrees, 258 with ICGx3 and no subtrees, 214 with SLVT
-# buffers and ICGx2 and no subtrees.
-export REGISTER_CLOCK_GATE = ICGx3_ASAP7_75t_L
+# is of SLVT buffers: mean register arrival at SS on the placement estimate 303 ps with
+# LVT buffers (rg-cts-t3 took 45 ps off with SLVT). The register clock gates keep the
+# subtree that the tree builder gives each (REGISTER_CLOCK_GATE unset): driving their
+# flops themselves as ICGx3 (rg-cts-t4) took 46 ps off on the estimate, but once routed
+# 22 of the 160 gates were over the ECO's 55 ps clock slew target at TT, the ECO's
+# clones of them reached their flops with up to 98 ps of slew at FF, and hold missed by
+# 15.4 ps on a scan link (release-7, second start).
 export CTS_BUF_LIST        = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUF        = BUFx12_ASAP7_75t_SL
 
