@@ -139,6 +139,7 @@ rg-cts-t1  gates as ICGx2 (LVT), nets named to -skip_nets  276.9         157.9  
 rg-cts-t2  gates as ICGx2 (LVT), nets on the skip list     259.6         145.4         728           +85.0       96.9 ps
 rg-cts-t3  as t2, SLVT tree buffers                        214.2         128.6         677           +78.0       96.9 ps
 rg-cts-t4  gates as ICGx3 (LVT), nets on the skip list     257.5         144.5         741           +69.5       67.5 ps
+rg-cts-t5  SLVT tree buffers only                          263.7         160.3         770           +82.6       31.1 ps
 =========  ==============================================  ============  ============  ============  ==========  ============
 
 The columns after the means are the hold buffers, and the worst setup slack in
@@ -156,6 +157,28 @@ clock gate's output at SS (the macro gates left out).
   repair on the placement estimate; the lower setup figures are still far
   above the 0 ps target.
 
-fa6d22a takes t3's buffers with t4's gate (ICGx3 without a subtree, SLVT tree
-buffers); that combination was not run as a trial and is first built in
-release-7.
+fa6d22a took t3's buffers with t4's gate, a combination not run as a trial.
+Its first full build (release-7's second start, from an empty folder) gave a
+mean register arrival of 212.1 ps at SS and 127.7 ps at FF at the clock tree,
+695 hold buffers and +73.2 ps of setup after the repair. Routed, it failed:
+
+- sign-off's extraction of the routed base variant put 22 of the 160 gates
+  over the first ECO round's 55 ps clock slew target at TT, and the round
+  split each gate's flops with a clone of the gate (``eco_clock_clone_*``);
+- sign-off's extraction of that round read hold -15.4 ps at FF on 4
+  endpoints, all scan links between descriptor entries whose capture clock
+  came from a clone, for example
+
+.. code-block:: text
+
+   11   22.8   45.1   28.7  157.0 ^ eco_clock_clone_21/GCLK (ICGx3_ASAP7_75t_L)
+                97.9   30.1  187.2 ^ g_input[1].g_queue[7].u_desc_fifo.g_entry[4].words_q[9]$_DFF_P_/CLK
+                             -15.4   slack (VIOLATED)
+
+  a 30 ps wire to the flop with 97.9 ps of slew at FF. The partition's second
+  round repairs no hold, so the build was stopped there.
+
+e5843ee keeps the gates' subtrees and takes only t5's SLVT tree buffers
+(REGISTER_CLOCK_GATE stays in ``macro_clock_gates.tcl``, unset). A gate that
+drives its flops itself would need its flops placed as a cluster, which
+placement does not do; that was not tried.
