@@ -240,6 +240,20 @@ dict for {name net} $nets {
 }
 puts "eco.tcl: [dict size $nets] nets to route again"
 global_route -end_incremental
+# ECO_REROUTE_ALL: every signal net loses its wires and the router routes the block again
+# from the global route's guides, as in the top's rounds (flow/lib/eco_targeted.tcl).
+# release-7's third start stopped the incremental router with DRT-1231 on the SI pin of
+# a flop that the round did not touch.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco.tcl: every signal net is routed again ($cleared nets lose their wires)"
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 
 # FILL AND SUPPLY
