@@ -82,7 +82,7 @@ ROWGROUP_ECO_CORNERS  = CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FI
 # stopped on an untouched pin with DRT-1231 (release-7), as the top's did in release-4.
 # The second round then repairs hold too, as the top's does, since its routes are new.
 ROWGROUP_ECO_ARGS     = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45 ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN_PS=5 \
-                        ECO_REROUTE_ALL=1
+                        ECO_REROUTE_ALL=1 ECO_PORT_DELAY_BUFFER=BUFx2_ASAP7_75t_L
 
 # The rounds are file targets, so that make signoff taken up again redoes only a round
 # whose database, extraction or scripts changed

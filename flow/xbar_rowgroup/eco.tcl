@@ -92,6 +92,23 @@ dict for {pin corners} $pins {
   set driver [driver_of [sta::sta_to_db_pin $pin]]
   set input [expr {$driver eq {} ? {} : [input_of [$driver getInst]]}]
   set feeder [expr {$input eq {} ? {} : [driver_of $input]}]
+  # An early port register gets a buffer of its own ahead of its clock pin
+  # (ECO_PORT_DELAY_BUFFER): with SLVT tree buffers two gated port registers came
+  # 52.4 ps before the mean at SS (release-7)
+  if {$late < 0 && [info exists ::env(ECO_PORT_DELAY_BUFFER)] && $::env(ECO_PORT_DELAY_BUFFER) ne ""} {
+    set clock_net [get_nets -of_objects $pin]
+    dict set touched [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set name [format "eco_port_delay_%d" [dict size $moved]]
+    insert_buffer -buffer_cell $::env(ECO_PORT_DELAY_BUFFER) -net $clock_net -load_pins [list $pin] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] -buffer_name $name
+    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+    dict set moved $name 1
+    puts [format "eco.tcl: %s (%s) ahead of port register %s, %.1f ps before the mean at SS" \
+      $name $::env(ECO_PORT_DELAY_BUFFER) [get_full_name $pin] [expr {-$late * 1e12}]]
+    continue
+  }
   if {$late < 0 || $feeder eq {} || ![regexp {^BUF} [[[$feeder getInst] getMaster] getName]] ||
       [dict exists $moved [[$driver getInst] getName]]} {
     puts [format "eco.tcl: port register %s %.1f ps from the mean at SS, not mended" [get_full_name $pin] [expr {$late * 1e12}]]
@@ -187,7 +204,7 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 set before {}
 foreach inst [$block getInsts] {
-  if {[string match eco_clock_clone_* [$inst getName]]} {
+  if {[string match eco_clock_clone_* [$inst getName]] || [string match eco_port_delay_* [$inst getName]]} {
     continue
   }
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
