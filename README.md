@@ -121,6 +121,7 @@ needed only for `make model`.
 | `make final-top`, `make grt-top`, `make top-from-floorplan`, `make top-from-cts`, `make top-from-route` | the top to GDS or through global routing, or from its saved floorplan, clock tree or routed database |
 | `make rowgroup-route-trial`, `make top-route-trial` | global routing of a placed level, to judge a floorplan change |
 | `make scan-shift-rowgroup`, `make scan-shift-top`, `make flat-timing`, `make cell-mix`, `make ir-report`, `make cells-by-unit` | own checks on the final netlists (scan shift, flat timing, threshold-voltage mix and hold buffers, IR over both levels at 1.25 x peak) and the top's cells by unit |
+| `make ir-regions`, `make ir-spread` | the top's worst IR drop per rail in its bands beyond the outer pad rows, from a recorded run's voltage files; and the top's grid solved with each partition's current at one node and spread over its M8 pins, with the change carried over to the recorded run cell by cell (an estimate on the project's own power figures) |
 | `make exit-criteria` | the exit criteria's workload, latency and memory BIST runs on the routed top with the routed partition netlist in each of its four instances, in four power-up draws (Verilator, no delays) |
 | `make model` | the credit protocol models (Murphi), outside CI |
 | `make xcheck`, `make credit-loop` | four-state reset check in Icarus, and the credit loop bound |
@@ -183,10 +184,19 @@ What stays open or thin:
   trees take 277 ps, the trunk to their pins 208 ps, and the top's registers
   are delayed to match. It was not reduced.
 - The review of the power plan (design review, P1 and P2) found that the
-  top's IR analysis draws each partition's current at one node, which can
-  under-report the drop at the partitions' outer feed columns, and that no
-  pad covers the top's region south of 42 um or north of 208 um. Sign-off
-  measures the top within its share; neither point has a run of its own.
+  top's IR analysis draws each partition's current at one node, and that no
+  pad covers the top's region south of 42 um or north of 208 um. On
+  top-rec-6's voltage files the outer bands read 4.98 to 5.53 mV against the
+  rest of the region's 5.89 mV (VDD) and 6.79 mV (VSS) (ir-regions-1). With
+  each partition's current spread over its M8 pins the top would read
+  6.39 mV and 6.82 mV against its 7.0 mV share, and the partitions' outer M8
+  columns 2 to 3 mV more than the lumped node shows (ir-spread-1). Both are
+  the project's own estimates; the second uses its own power figures (70.9 mW
+  against sign-off's 24.9 mW for the top), a uniform spread and one strap
+  pitch, and no flat analysis of both levels was run. Over both levels the
+  spread would put VDD at about 1.76% at 1.25 x peak (`make ir-report`'s
+  11.68 mV plus 1.25 times the 0.50 mV change, 12.31 mV of 0.7 V) against
+  its 1.67%, still under 3%. Neither run was repeated on release-7.
 - The top's ECO repairs hold on the partition's views with a flow-only derate
   of 0.9025 on their early arcs, because a view's clock-to-output arc is the
   latest arrival at its corner (doc/constraints.rst). Sign-off times the
