@@ -808,3 +808,73 @@ mutants were analysed: a BIST select that ``trst_n`` clears within about two
 ``clk`` cycles of the ``tck`` edge that set it resets the partitions for one
 or two cycles while ``fabric_ready`` stays high. The bench of v1.0 has no
 run of this case, and v1.0's layout has it (README, open items).
+
+Release 1.1 build (release-7), in progress
+==========================================
+
+release-7 is the build of main after v1.0: the top's BIST select fix
+(01902e4), the top's trunk hung after the macro clock gates (9ac6fbc), and
+the partition's clock tree work below. It runs in a fresh clone with
+``make signoff THREADS=12``; the clone was pulled forward at each fix below,
+and each start after the first emptied its build folder.
+
+======  ==========  ======================================================  ================================================
+Start   Commit      Partition clock tree                                    How it ended
+======  ==========  ======================================================  ================================================
+1       9ac6fbc     as release-6 (LVT buffers)                              stopped in the partition's second ECO round once
+                                                                            the trials rg-cts-t1 to t4 (on this start's
+                                                                            placement) showed what the tree's delay is made
+                                                                            of (runs/rowgroup_cts.rst)
+2       fa6d22a     SLVT buffers; register gates as ICGx3 without subtrees  stopped after the first ECO round: hold -15.4 ps
+                                                                            at FF on 4 scan links behind the round's gate
+                                                                            clones (release-7-rg-2 in runs/runs.csv)
+3       e5843ee     SLVT buffers; gates keep their subtrees                 first ECO round stopped by the router (below)
+======  ==========  ======================================================  ================================================
+
+The third start's partition: 770 hold buffers after the tree and 248 more
+at global routing (release-6: 873 and 309), detailed routing in 686 s on 12
+threads (0 violations), then the first ECO round's incremental router
+stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_group\[1\].u_link_scheduler.slot_words_q\[4\]$_DFFE_PP_/SI does not have access point
+   Error: eco.tcl, 243 DRT-1231
+
+The flop was not one of the round's 93 new or resized cells. 592c02a gives
+the partition's rounds the top's full reroute (``ECO_REROUTE_ALL``), and
+5e554bb a clock buffer of its own for each port register that comes more
+than 45 ps before the mean at SS: the round found five, 47.1 to 52.4 ps
+early, and the old round mends only late ones (sign-off's limit is 50 ps).
+``make signoff`` then went on from the first ECO round:
+
+.. code-block:: text
+
+   eco.tcl: eco_port_delay_0 (BUFx2_ASAP7_75t_L) ahead of port register g_input[0].g_queue[7].u_desc_fifo.g_entry[0].closed_q$_DFF_P_/CLK, 52.4 ps before the mean at SS
+   eco.tcl: 98 new or resized cells
+   eco.tcl: every signal net is routed again (24680 nets lose their wires)
+   eco: sign-off's extraction, before, functional mode
+   worst slack max 21.8
+   worst slack min -5.0
+   eco: after setup and hold, on the extraction (new nets without wire)
+   worst slack min 3.2
+   eco: 83 new or resized cells, 0 flavour swaps in place
+   eco: every signal net is routed again (24772 nets lose their wires)
+
+The partition's recorded run on that second round (rg-rec-7a) failed on
+hold alone:
+
+.. code-block:: text
+
+   FAIL  slack        68 of 72 items passed, 71 s
+         fail hold/func/FF: -0.000289 ns (at least 0), g_input[1].g_queue[7].u_desc_fifo.g_entry[4].words_q[3]$_DFF_P_/QN
+           to g_group[3].u_link_scheduler.slot_words_q[14]$_DFFE_PP_/D; 1 of 8643 endpoints miss, by 0.000289 ns in all
+   PASS  ir           2 of 2 items passed, 368 s
+   SIGNOFF FAIL xbar_rowgroup (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup was +22.5 ps (rg-rec-6: +19.1), the port skew 44.6 ps, the clock
+slew 43.9 ps, sign-off's mean register arrival 298.5 ps at SS (it counts the
+input's driving cell), 24,530 placed cells and IR 0.52%. The second round
+had repaired hold with a 3 ps margin and then routed every net again, which
+lost 3.5 ps on this path; b33e557 gives it an 8 ps margin, and the second
+round ran again from the same first round.

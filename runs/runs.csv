@@ -60,3 +60,4 @@ rg-cts-t3,9ac6fbc,partition: 4_cts trial; as rg-cts-t2 with SLVT tree buffers; m
 rg-cts-t4,9ac6fbc,partition: 4_cts trial; register gates as ICGx3 (LVT) driving their flops without a subtree; mean 257.5 ps at SS; gate slew 67.5 ps,69.5,n/a,10.2,741,n/a,n/a,n/a
 rg-cts-t5,9ac6fbc,partition: 4_cts trial; SLVT tree buffers only (the change of e5843ee); mean register arrival 263.7 ps at SS (baseline 303.2) and 160.3 at FF,82.6,n/a,10.0,770,n/a,n/a,n/a
 release-7-rg-2,fa6d22a,partition: second start of release 1.1's build with ICGx3 register gates without subtrees and SLVT tree buffers; mean 212.1 ps at SS at the tree; first ECO round cloned 22 gates for clock slew; its extraction read hold -15.4 ps at FF on 4 scan links; stopped,13.3,0.0,-15.4,695,0,n/a,n/a
+rg-rec-7a,5e554bb,partition: recorded run on release-7's second ECO round (hold margin 3 ps; both rounds route every net again); SIGNOFF FAIL on hold alone (1 of 8643 endpoints at FF),22.5,0.0,-0.3,n/a,0,0,3474
