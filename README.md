@@ -39,9 +39,10 @@ named by the report or test that asked for it (doc/plan.rst). One defect
 was found after the release build, in the top's reset of the partitions
 when `trst_n` cuts a BIST select short.
 
-**Since v1.0** (ae89285) main holds one RTL fix of the top and two bench
-additions, which no layout has been built from yet. The figures in the
-table are v1.0's.
+**Since v1.0** (ae89285) main holds one RTL fix of the top, two bench
+additions and clock tree and ECO changes of the flow. The figures in the
+table are v1.0's; the build of main (release-7, runs/release_rebuild.rst)
+was not finished.
 
 - 01902e4: the top holds BIST select for three cycles before it reaches the
   partitions and the top's core reset, so a select that `trst_n` cuts short
@@ -56,16 +57,21 @@ table are v1.0's.
   (28 of 30 and 18 of 20 in the partition's draw; the top's draw is
   unchanged at 28 of 30 and 19 of 20, `signoff run --only
   bench,coverage,mutants` at both levels).
+- 9ac6fbc: the top's partition trunk is balanced after the register-file
+  clock gates and far-sink copies load the tree. From post-1.0-grt's
+  placement the top's tree then needed 1,923 hold buffers instead of 3,871
+  (top-cts-t4, runs/xbar_top_cts.rst).
+- e5843ee: the partition's tree is built of SLVT buffers. On the same
+  placement its mean register arrival at SS fell from 303.2 to 263.7 ps on
+  the placement estimate, with 770 hold buffers instead of 873 after the
+  tree (rg-cts-t5, runs/rowgroup_cts.rst).
+- 592c02a, 5e554bb, b33e557: the partition's ECO rounds route every net
+  again, as the top's do, after the incremental router stopped with
+  DRT-1231; a port register more than 45 ps early gets a clock buffer of its
+  own; the second round repairs hold with an 8 ps margin.
 
 The gate-level runs of v1.0's netlists would fail the new `reset` run, so
-the next release needs a rebuild of the top from synthesis; the partition's
-sources are unchanged. The top was taken through global routing once at
-09115fe on v1.0's partition (post-1.0-grt, runs/runs.csv): no overflow and
-543,317 um of wire, but 3,871 hold buffers after the clock tree against
-2,793 in release-6. Synthesis and placement moved, and the extra buffers sit
-on the link paths from partitions 0, 2 and 3 into the top's queue rows
-(`g_row[0]`, `g_row[3]` and `g_row[2]` gained 148, 125 and 36 buffered
-loads). It was not routed.
+the next release needs the top rebuilt from synthesis.
 
 ## Targets and results
 
