@@ -878,3 +878,36 @@ input's driving cell), 24,530 placed cells and IR 0.52%. The second round
 had repaired hold with a 3 ps margin and then routed every net again, which
 lost 3.5 ps on this path; b33e557 gives it an 8 ps margin, and the second
 round ran again from the same first round.
+
+The second round at b33e557 (``make rowgroup-trim THREADS=12``, 08:10 to
+08:22) read hold +8.1 ps on its estimate before routing every net again
+(94 new or resized cells). The partition's recorded run on it, rg-rec-7
+(``make signoff-rowgroup THREADS=3``, beside the top's flow), passes:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 515 s
+   PASS  clocks       20 of 20 items passed, 853 s
+   PASS  gatesim      24 of 24 items passed, 888 s
+   PASS  mutants      2 of 2 items passed, 985 s
+   SIGNOFF PASS xbar_rowgroup: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================================  ===============  ===============
+Figure                                      rg-rec-6         rg-rec-7
+==========================================  ===============  ===============
+setup at SS                                 +19.1 ps         +25.6 ps
+hold at FF                                  +0.4 ps          +4.9 ps
+placed cells                                24,713           24,541
+hold buffers (``hold`` prefix)              1,182            1,040
+mean register arrival in the views, SS      296.6 ps         257.1 ps
+same at TT and FF                           222.0, 180.2 ps  200.5, 170.0 ps
+port skew, clock slew (sign-off)            n/a              45.1 ps, 43.1 ps
+IR drop at 1.0 x peak                       0.49%            0.51%
+power                                       31.2 mW          31.8 mW
+mutants caught                              27 of 30, 18/20  28 of 30, 18/20
+==========================================  ===============  ===============
+
+The views' mean is the partition's own tree from an ideal edge at its pin;
+sign-off's figure (297.2 ps at SS in rg-rec-7) also counts the input's
+driving cell. rg-rec-6's report was lost with the earlier machine, so its
+sign-off figures other than those in runs/signoff.csv are not known.

@@ -61,3 +61,4 @@ rg-cts-t4,9ac6fbc,partition: 4_cts trial; register gates as ICGx3 (LVT) driving 
 rg-cts-t5,9ac6fbc,partition: 4_cts trial; SLVT tree buffers only (the change of e5843ee); mean register arrival 263.7 ps at SS (baseline 303.2) and 160.3 at FF,82.6,n/a,10.0,770,n/a,n/a,n/a
 release-7-rg-2,fa6d22a,partition: second start of release 1.1's build with ICGx3 register gates without subtrees and SLVT tree buffers; mean 212.1 ps at SS at the tree; first ECO round cloned 22 gates for clock slew; its extraction read hold -15.4 ps at FF on 4 scan links; stopped,13.3,0.0,-15.4,695,0,n/a,n/a
 rg-rec-7a,5e554bb,partition: recorded run on release-7's second ECO round (hold margin 3 ps; both rounds route every net again); SIGNOFF FAIL on hold alone (1 of 8643 endpoints at FF),22.5,0.0,-0.3,n/a,0,0,3474
+rg-rec-7,b33e557,partition: recorded run on release-7's second ECO round (SLVT clock tree; both rounds route every net again; hold margin 8 ps in the second); SIGNOFF PASS; views' mean register arrival 257.1 ps at SS (release-6: 296.6),25.6,0.0,4.9,1040,0,0,3476
