@@ -62,3 +62,5 @@ rg-cts-t5,9ac6fbc,partition: 4_cts trial; SLVT tree buffers only (the change of 
 release-7-rg-2,fa6d22a,partition: second start of release 1.1's build with ICGx3 register gates without subtrees and SLVT tree buffers; mean 212.1 ps at SS at the tree; first ECO round cloned 22 gates for clock slew; its extraction read hold -15.4 ps at FF on 4 scan links; stopped,13.3,0.0,-15.4,695,0,n/a,n/a
 rg-rec-7a,5e554bb,partition: recorded run on release-7's second ECO round (hold margin 3 ps; both rounds route every net again); SIGNOFF FAIL on hold alone (1 of 8643 endpoints at FF),22.5,0.0,-0.3,n/a,0,0,3474
 rg-rec-7,b33e557,partition: recorded run on release-7's second ECO round (SLVT clock tree; both rounds route every net again; hold margin 8 ps in the second); SIGNOFF PASS; views' mean register arrival 257.1 ps at SS (release-6: 296.6),25.6,0.0,4.9,1040,0,0,3476
+top-trim-7,b33e557,top: 6_final of the trim variant in release-7 on rg-rec-7's views (5 delay stages ahead of the top's tree; 1203 hold buffers after the tree; base routed in 17 min 7 s on 12 threads; both ECO rounds route every net again),23.5,0.0,2.4,1293,0,0,n/a
+top-rec-7a,b33e557,top: recorded run on top-trim-7; SIGNOFF FAIL on the VSS drop alone (1.0053% against 1.0%: 7.04 mV at clkbuf_1_1_0_clk); 28 checks passed,23.5,0.0,2.4,1293,0,0,n/a
