@@ -41,8 +41,13 @@ when `trst_n` cuts a BIST select short.
 
 **Since v1.0** (ae89285) main holds one RTL fix of the top, two bench
 additions and clock tree and ECO changes of the flow. The figures in the
-table are v1.0's; the build of main (release-7, runs/release_rebuild.rst)
-was not finished.
+table are v1.0's. The build of main at b33e557 (release-7,
+runs/release_rebuild.rst) is not a release: the partition's recorded run
+**rg-rec-7** ends SIGNOFF PASS (setup +25.6 ps, hold +4.9 ps), and the top's,
+**top-rec-7a**, ends SIGNOFF FAIL on one item, the top's VSS drop of 1.0053%
+(7.04 mV at `clkbuf_1_1_0_clk`) against its 1.0% share, with the other 28
+checks passing (setup +23.5 ps, hold +2.4 ps). The own checks, exit
+criteria, hand-off set and release bars were not run on it.
 
 - 01902e4: the top holds BIST select for three cycles before it reaches the
   partitions and the top's core reset, so a select that `trst_n` cuts short
@@ -186,9 +191,15 @@ What stays open or thin:
   ECO rounds in 2, the top in 17 minutes and each of its ECO rounds in 15 to
   16 (release-6, 12 threads; runs/route_time.rst, runs/release_rebuild.rst).
   The top's M5 strap pairs, the other suspect, were not changed.
-- Insertion delay is about 580 ps at SS at both levels: the partitions' own
-  trees take 277 ps, the trunk to their pins 208 ps, and the top's registers
-  are delayed to match. It was not reduced.
+- Insertion delay is about 580 ps at SS in v1.0: the partitions' own trees
+  take 277 ps, the trunk to their pins 208 ps, and the top's registers are
+  delayed to match. On main the partition's tree of SLVT buffers brings its
+  views' mean to 257.1 ps (296.6 in v1.0) and the top needs 5 delay stages
+  instead of 8 to 9; the top's hold buffers fall from 2,809 to 1,293
+  (release-7). A trunk of 2 stages was slower (top-cts-t1), and register
+  clock gates driving their flops without subtrees missed hold after
+  routing (rg-cts-t4, release-7's second start). An upper-metal trunk and
+  SLVT buffers in the top's tree and trunk were not tried.
 - The review of the power plan (design review, P1 and P2) found that the
   top's IR analysis draws each partition's current at one node, and that no
   pad covers the top's region south of 42 um or north of 208 um. On
