@@ -383,14 +383,7 @@ global_route -end_incremental
 # an untouched net; a second detailed_route in the same session, with that net's wires
 # removed, started from the stopped run's 1,831 violations and kept them all 64 passes.
 if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "eco: every signal net is routed again ($cleared nets lose their wires)"
+  puts "eco: every signal net is routed again ([clear_signal_wires $block] nets lose their wires)"
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 

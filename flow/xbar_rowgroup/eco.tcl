@@ -97,13 +97,14 @@ dict for {pin corners} $pins {
   # 52.4 ps before the mean at SS (release-7)
   if {$late < 0 && [info exists ::env(ECO_PORT_DELAY_BUFFER)] && $::env(ECO_PORT_DELAY_BUFFER) ne ""} {
     set clock_net [get_nets -of_objects $pin]
-    dict set touched [[[sta::sta_to_db_pin $pin] getNet] getName] 1
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set touched [[$iterm getNet] getName] 1
+    set box [[$iterm getInst] getBBox]
     set dbu [$block getDbUnitsPerMicron]
     set name [format "eco_port_delay_%d" [dict size $moved]]
     insert_buffer -buffer_cell $::env(ECO_PORT_DELAY_BUFFER) -net $clock_net -load_pins [list $pin] \
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] -buffer_name $name
-    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+    [$iterm getNet] setSigType CLOCK
     dict set moved $name 1
     puts [format "eco.tcl: %s (%s) ahead of port register %s, %.1f ps before the mean at SS" \
       $name $::env(ECO_PORT_DELAY_BUFFER) [get_full_name $pin] [expr {-$late * 1e12}]]
@@ -262,14 +263,7 @@ global_route -end_incremental
 # release-7's third start stopped the incremental router with DRT-1231 on the SI pin of
 # a flop that the round did not touch.
 if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "eco.tcl: every signal net is routed again ($cleared nets lose their wires)"
+  puts "eco.tcl: every signal net is routed again ([clear_signal_wires $block] nets lose their wires)"
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 
