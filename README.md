@@ -149,6 +149,20 @@ adds the configuration and each stage's hook scripts. The ECO rounds, the
 extractions between them and the recorded sign-off runs are file targets as
 well, so a `make signoff` that stopped goes on from the stage it was in.
 
+## Pending
+
+Items that fail or are unmet in the newest build of main (release-7 at b33e557):
+
+| Item | Figure | Reason |
+|---|---|---|
+| Top `ir` drop/VSS (top-rec-7a) | 1.0053%, 7.04 mV at `clkbuf_1_1_0_clk` (311.688, 150.39) against 1.0% | not yet read; the first ECO round moved 2,131 cells to SLVT (v1.0: 1,806), and the top's tree moved; the top is to be rebuilt from its ECO stage once the cause is known |
+| Own checks, exit criteria, hand-off set, release bars on release-7 | not run | the session ended after the top's recorded run |
+| Insertion delay (review R12, clock tree class) | partition views 257.1 ps at SS (v1.0 296.6); top sign-off mean 541.6 ps | reduced at the partition's tree drivers only; an upper-metal trunk and SLVT buffers in the top's tree and trunk were not tried |
+
+Since b33e557, f9033bf moved the ECO rounds' full reroute into one proc of
+`flow/lib/odb_procs.tcl` with the same behaviour; being an input of the ECO
+rounds, it makes the next `make signoff` redo them at both levels.
+
 ## Open items
 
 No check of either level's recorded run fails, so `signoff/pending` is gone.
