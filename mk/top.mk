@@ -42,7 +42,8 @@ $(ROWGROUP_VIEW_STAMP): FORCE
 .PHONY: FORCE
 FORCE:
 
-$(ROWGROUP_VIEWS) &: $(wildcard $(ROWGROUP_SOURCE_ODB)) $(ROWGROUP_VIEW_STAMP) flow/xbar_top/abstract.tcl flow/xbar_rowgroup/xbar_rowgroup.sdc
+$(ROWGROUP_VIEWS) &: $(wildcard $(ROWGROUP_SOURCE_ODB)) $(ROWGROUP_VIEW_STAMP) flow/xbar_top/abstract.tcl flow/xbar_top/view_check_derates.py \
+                      flow/xbar_rowgroup/xbar_rowgroup.sdc
 	test -f $(ROWGROUP_SOURCE_ODB) || $(MAKE) rowgroup-place
 	for entry in $(ROWGROUP_VIEW_CORNERS); do \
 	  corner=$${entry%:*}; name=$${entry#*:}; \

@@ -6,9 +6,9 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "flow" / "xbar_top" / "view_check_derates.py"
 
 
-def check_arc(kind, rise, fall):
+def check_arc(kind, rise, fall, clock="clk"):
     return f"""      timing() {{
-        related_pin : "clk";
+        related_pin : "{clock}";
         timing_type : {kind}_rising;
         rise_constraint(scalar) {{
           values("{rise}");
@@ -75,7 +75,7 @@ def test_fails_on_an_arc_that_does_not_follow_its_slack(tmp_path):
     rows[4] = ("b", "rise", "hold", -27.0, -30.0)
     result = run(tmp_path, rows)
     assert result.returncode != 0
-    assert "hold arcs do not follow their worst slacks" in result.stderr
+    assert "hold arcs to clk do not follow their worst slacks" in result.stderr
     assert not (tmp_path / "out.lib").exists()
 
 
@@ -118,3 +118,26 @@ def test_fails_on_an_unparsed_line(tmp_path):
     result = run(tmp_path, GOOD + [("a", "rise", "hold", "x", "1")])
     assert result.returncode != 0
     assert "unparsed" in result.stderr
+
+
+# A second clock with its own uncertainty and period: each clock's arcs follow their
+# slacks with a constant of their own
+TWO_CLOCKS = LIB.replace('pin("b") {\n      direction : input;\n' + check_arc("hold", "20.00000", "21.00000"),
+                         'pin("b") {\n      direction : input;\n' + check_arc("hold", "20.00000", "21.00000", "tck"), 1)
+TWO_CLOCKS = TWO_CLOCKS.replace(check_arc("setup", "15.00000", "16.00000"), check_arc("setup", "15.00000", "16.00000", "tck"), 1)
+TCK = [("b", "rise", "hold", -30.0, -32.0), ("b", "fall", "hold", -31.0, -31.5),
+       ("b", "rise", "setup", 39955.0, 39953.0), ("b", "fall", "setup", 39954.0, 39950.0)]
+
+
+def test_takes_each_clocks_arcs_apart(tmp_path):
+    result = run(tmp_path, GOOD[:4] + TCK, TWO_CLOCKS)
+    assert result.returncode == 0, result.stderr
+    assert 'values("22.00000")' in (tmp_path / "out.lib").read_text()
+
+
+def test_fails_on_a_second_clocks_arc_that_does_not_follow_its_slack(tmp_path):
+    rows = GOOD[:4] + TCK
+    rows[5] = ("b", "fall", "hold", -32.0, -33.0)
+    result = run(tmp_path, rows, TWO_CLOCKS)
+    assert result.returncode != 0
+    assert "hold arcs to tck do not follow their worst slacks" in result.stderr

@@ -13,8 +13,8 @@ derates added, and lists them (ps):
     port <TAB> rise|fall <TAB> hold|setup <TAB> underated slack <TAB> derated slack
 
 Each arc of the model must equal its worst underated slack's constraint: arc + slack is
-then one constant for every hold arc (the hold uncertainty, negated) and one for every
-setup arc (the period less the setup uncertainty). The script stops if it is not, if
+then one constant for every hold arc of one clock (its hold uncertainty, negated) and one
+for every setup arc of one clock (its period less its setup uncertainty). The script stops if it is not, if
 an arc has no slack or a slack no arc, or if the derates made a slack better; it then
 adds the underated slack less the derated one to each arc and rewrites the view.
 
@@ -31,6 +31,8 @@ CHECK = re.compile(r'^\s*timing_type\s*:\s*(hold|setup)_rising\s*;\s*$')
 CONSTRAINT = re.compile(r'^\s*(rise|fall)_constraint\(scalar\)\s*\{\s*$')
 VALUE = re.compile(r'^(\s*values\(")([-+0-9.eE]+)("\);\s*)$')
 TIMING_TYPE = re.compile(r'^\s*timing_type\s*:')
+TIMING = re.compile(r'^\s*timing\(\)\s*\{\s*$')
+RELATED = re.compile(r'^\s*related_pin\s*:\s*"([^"]+)"\s*;\s*$')
 
 
 class ViewError(Exception):
@@ -61,13 +63,20 @@ def read_slacks(path):
 
 
 def find_arcs(lines):
-    """Returns {(pin, edge, check): (line index, value)} for the scalar check arcs."""
+    """Returns {(pin, edge, check): (line index, value, clock pin)} for the scalar check arcs."""
     arcs = {}
-    pin = check = edge = None
+    pin = check = edge = related = None
     for index, line in enumerate(lines):
         match = PIN.match(line)
         if match:
-            pin, check, edge = match.group(2), None, None
+            pin, check, edge, related = match.group(2), None, None, None
+            continue
+        if TIMING.match(line):
+            check, edge, related = None, None, None
+            continue
+        match = RELATED.match(line)
+        if match:
+            related = match.group(1)
             continue
         match = CHECK.match(line)
         if match:
@@ -88,10 +97,12 @@ def find_arcs(lines):
         if match and edge is not None:
             if pin is None:
                 raise ViewError(f"line {index + 1}: a {check} arc outside any pin")
+            if related is None:
+                raise ViewError(f"line {index + 1}: a {check} arc of {pin} names no clock pin ahead of its value")
             key = (pin, edge, check)
             if key in arcs:
                 raise ViewError(f"line {index + 1}: {' '.join(key)} has two arcs")
-            arcs[key] = (index, float(match.group(2)))
+            arcs[key] = (index, float(match.group(2)), related)
             edge = None
     return arcs
 
@@ -112,11 +123,13 @@ def correct(lines, slacks):
         keys = sorted(key for key in arcs if key[2] == check)
         if not keys:
             raise ViewError(f"the view has no {check} arc")
-        sums = [arcs[key][1] + slacks[key][0] for key in keys]
-        if max(sums) - min(sums) > TOLERANCE_PS:
-            worst = max(keys, key=lambda key: abs(arcs[key][1] + slacks[key][0] - sums[0]))
-            raise ViewError(f"{check} arcs do not follow their worst slacks: arc plus slack runs from"
-                            f" {min(sums):.3f} to {max(sums):.3f} ps ({' '.join(worst)})")
+        for clock in sorted({arcs[key][2] for key in keys}):
+            group = [key for key in keys if arcs[key][2] == clock]
+            sums = [arcs[key][1] + slacks[key][0] for key in group]
+            if max(sums) - min(sums) > TOLERANCE_PS:
+                worst = max(group, key=lambda key: abs(arcs[key][1] + slacks[key][0] - sums[0]))
+                raise ViewError(f"{check} arcs to {clock} do not follow their worst slacks: arc plus slack runs"
+                                f" from {min(sums):.3f} to {max(sums):.3f} ps ({' '.join(worst)})")
         corrections = []
         for key in keys:
             underated, derated = slacks[key]
@@ -126,7 +139,7 @@ def correct(lines, slacks):
         if max(corrections) <= TOLERANCE_PS:
             raise ViewError(f"the derates changed no {check} slack: were they set?")
         for key, correction in zip(keys, corrections):
-            index, value = arcs[key]
+            index, value, _ = arcs[key]
             match = VALUE.match(lines[index])
             lines[index] = f"{match.group(1)}{value + correction:.5f}{match.group(3)}"
         summary[check] = (len(keys), min(corrections), max(corrections))
