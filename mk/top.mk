@@ -187,7 +187,10 @@ $(TOP_TRIM_RESULTS)/6_final.gds: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADE
 	  $(TOP_ECO_CORNERS)
 	$(TOP_TRIM_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &:
+# The top's own flow, which reads the partition's views from synthesis on: new views
+# send it back there (before, only the ECO rounds that name the views were redone, on a
+# top built with the old ones)
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &: $(ROWGROUP_VIEWS) $(ROWGROUP_GDS_VIEW)
 	$(MAKE) --no-print-directory final-top
 
 # Sign-off's extraction of a variant, one SPEF a corner, which the next round repairs on
