@@ -329,6 +329,24 @@ sign-off that flat timing found (flat-3). Each session also writes the
 partition's mean register clock arrival at its corner, which the top's clock
 trunk is balanced to.
 
+``write_timing_model`` ignores ``set_timing_derate``, so an input's setup and
+hold arcs, as it writes them, hold the partition's clock and data paths
+underated, and no derate of the top reaches a check arc. In release-8 the top's
+sign-off read +9.0 ps of hold at ``in4_data[44]`` into ``u_rowgroup2`` where
+flat timing read -3.0 ps (flat-8): inside the partition the capture clock path
+(180 ps at FF) is 5% late and the data path (59 ps) 5% early. The view session
+(``flow/xbar_top/abstract.tcl``) therefore finds each input's worst slack for
+each data edge and check, launched at the ideal clock edge, once with the
+view's constraints and once with the partition's own derates (the SDC read
+again without ``ROWGROUP_VIEW``, its driving cell and load held out).
+``flow/xbar_top/view_check_derates.py`` checks that every arc equals its worst
+underated slack's constraint (arc plus slack is one constant for each check and
+clock) and adds the underated slack less the derated one to the arc. On
+release-8's partition that added 10.6 to 14.2 ps to the hold arcs at FF and
+16.8 to 23.1 ps at SS, and the top read with the corrected fast view gave
+-3.05 ps at ``in4_data[44]``, as flat timing did. The view's clock-to-output
+arcs are left as written: the top derates them like any cell's.
+
 A view's clock-to-output arc is the latest arrival at its corner. The earliest,
 which hold at the top depends on, is about 5% less (252.6 ps in the FF view
 against 242.7 ps of earliest arrival at ``error0[1]`` with 1.4 fF, the

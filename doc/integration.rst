@@ -51,9 +51,16 @@ Timing reports  ``block/timing/``                       sign-off's worst setup a
 
 - A Liberty view is written with only its own corner loaded, because with
   several corners loaded every view gets the slow clock-to-output. The views
-  carry no driving cell, output load or derate, so the chip applies its own.
+  carry no driving cell or output load, and no derate on their delay arcs, so
+  the chip applies its own.
   ``write_timing_model`` would count a driving cell into every input arc and
   an output load into every output arc, on top of the arc's own load table.
+- The partition's setup and hold arcs carry its own derates (5% late on the
+  capture clock path, 5% early on the data path at hold, and the reverse at
+  setup), which ``write_timing_model`` leaves out; they are added after it by
+  ``flow/xbar_top/view_check_derates.py``. The top's views keep the arcs as
+  ``write_timing_model`` writes them, without the top's derates: the chip must
+  allow for them at the top's inputs.
 - A view's clock-to-output arc is the latest arrival at its corner. The
   earliest, which hold in the chip depends on, is about 5% less, so a hold
   check on the view should derate it by a further 5% (the top's own flow does

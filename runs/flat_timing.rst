@@ -4,7 +4,42 @@ Flat timing across both levels
 Flat timing links the top and the four partition copies from their sign-off
 runs' netlists, reads each level's extraction (the partition's once for each
 copy, with ``read_spef -path``) and times the top's SDC in one sta session for
-each mode and corner. Four runs are recorded here.
+each mode and corner. Four runs are recorded here; later ones are in the
+release records (runs/release_rebuild.rst).
+
+The flat-8 disagreement traced (view-derate-1)
+----------------------------------------------
+
+flat-8 (release-8, runs/release_rebuild.rst) missed hold at FF by 3.0 ps
+(TNS -27.7 ps) on ``in4_*`` into ``u_rowgroup2``'s input registers, where the
+top's sign-off run top-rec-8 read +9.0 ps on the same path
+(``in4_data[44]``). Probe view-derate-1, sta and OpenROAD sessions by hand on
+release-8's sign-off databases and extractions (not a sign-off run):
+
+- The top's session with the views, on the same path: the partition's clock
+  pin is reached at 163.5 ps in both sessions, and the FF view's hold arc at
+  ``in0_data[44]`` (fall) is 125.9 ps.
+- The partition alone with its view SDC: the capture register
+  ``in_data_q[44]`` is clocked at 180.4 ps from the pin and the data path is
+  59.8 ps; clock + hold - data gives the view's arc.
+- Flat: the same register is clocked 191.7 ps after the pin, with the same
+  slews at every stage. The difference is the derates, which the top's SDC
+  sets: 5% late on the capture clock path inside the partition (+9 ps) and 5%
+  early on its data path (-3 ps).
+- ``write_timing_model`` writes the same view with and without
+  ``set_timing_derate`` (the two files are identical), so no check arc of the
+  view carries them, and the top derates only delay arcs.
+- For every input of the partition at FF, the model's hold arc plus the
+  worst underated slack is -8.000 ps and the setup arc plus slack 970.000 ps
+  (the uncertainty, and the period less it), so each arc is its worst path's
+  constraint. The derated slacks are worse by 10.6 to 14.2 ps at hold and
+  10.5 to 14.5 ps at setup (16.8 to 23.1 and 16.6 to 23.8 ps at SS).
+- The top's session with an FF view corrected by those differences reads hold
+  WHS -3.05 ps and TNS -25.4 ps, against flat-8's -3.0 and -27.7 ps, and at SS
+  setup WNS 15.7 ps as before.
+
+The views now carry the correction (flow/xbar_top/view_check_derates.py, doc
+constraints, "Views for the top").
 
 flat-4
 ------

@@ -77,3 +77,4 @@ exit-8,d04ca0e,"exit criteria on top-trim-8 with release-8's partition netlist i
 handoff-8,d04ca0e,"hand-off set of release-8 (make handoff): every view read back; top 47495 instances setup 15.7 ps at slow, hold 3.3 ps at fast; partition hold 2.0 ps at fast in the read-back session",15.7,n/a,3.3,n/a,n/a,n/a,n/a
 rg-rel-8,d04ca0e,"partition: signoff run --release on rg-rec-8's database; SIGNOFF PASS, 29 checks",25.6,0.0,4.9,1040,0,0,3476
 top-rel-8,d04ca0e,"top: signoff run --release on top-rec-8's database; SIGNOFF PASS, 30 checks",15.7,0.0,3.9,1067,0,0,n/a
+view-derate-1,f286b16,"probe on release-8 databases: top read with the FF view whose check arcs carry the partition derates; hold -3.05 ps TNS -25.4 ps (flat-8 -3.0/-27.7); not a sign-off run",15.7,n/a,-3.1,n/a,n/a,n/a,n/a
