@@ -32,6 +32,32 @@ proc ungated {buffer} {
   return 0
 }
 
+# The port that a clock net comes from through buffers and inverters, or {} if a gate or
+# another cell lies between
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq {} || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return {}
+    }
+    set input {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq {} || $input eq "NULL"} {
+      return {}
+    }
+    set net $input
+  }
+  return {}
+}
+
 # Buffers of a level's own trunk (MACRO_CLOCK_TAP_EXCLUDE, a pattern) are no taps
 set tap_exclude [expr {[info exists ::env(MACRO_CLOCK_TAP_EXCLUDE)] && $::env(MACRO_CLOCK_TAP_EXCLUDE) ne "" ?
                        $::env(MACRO_CLOCK_TAP_EXCLUDE) : "\0"}]
@@ -63,7 +89,7 @@ foreach tap $taps {
   set arrival [clock_arrival "[$buffer getName]/Y"]
   if {$arrival ne {}} {
     set box [$buffer getBBox]
-    lappend tap_arrivals [list $net $arrival [$box xMin] [$box yMin]]
+    lappend tap_arrivals [list $net $arrival [$box xMin] [$box yMin] [clock_root $net]]
   }
 }
 
@@ -72,13 +98,19 @@ foreach tap $taps {
 # is far slower than the estimate and loads the tap's own branch.
 set tap_reach [expr {[info exists ::env(MACRO_CLOCK_TAP_REACH_UM)] && $::env(MACRO_CLOCK_TAP_REACH_UM) ne "" ?
                      $::env(MACRO_CLOCK_TAP_REACH_UM) : 1e9}]
-proc best_tap {tap_arrivals gate target gate_delay dbu reach} {
+# Only a tap of the gate's own clock serves: at the top, release-9's first build hung
+# two queues' register-file gates on leaves of the tck tree, whose arrival the estimate
+# took for the nearest to their target.
+proc best_tap {tap_arrivals gate target gate_delay dbu reach root} {
   set gate_x [[$gate getBBox] xMin]
   set gate_y [[$gate getBBox] yMin]
   set choice {}
   set near {}
   foreach tap $tap_arrivals {
-    lassign $tap net arrival x y
+    lassign $tap net arrival x y tap_root
+    if {$tap_root ne $root} {
+      continue
+    }
     # About 0.5 ps a micron of clock wire at the slow corner
     set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
     set error [expr {abs($arrival + $gate_delay + 0.5 * $distance - $target)}]
@@ -92,6 +124,9 @@ proc best_tap {tap_arrivals gate target gate_delay dbu reach} {
   if {$near ne {}} {
     set choice $near
   }
+  if {$choice eq {}} {
+    error "clock_eco.tcl: no tap of clock $root for [$gate getName]"
+  }
   return [lrange $choice 1 end]
 }
 
@@ -99,6 +134,11 @@ set gates {}
 foreach entry $::macro_clock_gates {
   lassign $entry gate_name clock_name macro pin
   set gate [$block findInst $gate_name]
+  set clock_net [$block findNet $clock_name]
+  set root [expr {$clock_net eq "NULL" ? {} : [clock_root $clock_net]}]
+  if {$root eq {}} {
+    error "clock_eco.tcl: $gate_name was clocked by $clock_name, which no clock port drives through buffers"
+  }
   set pins [expr {$pin eq "rclk" ? {ren_in raddr_in} : {wen_in waddr_in wdata_in}}]
   set arrivals {}
   foreach register [macro_pin_registers $macro $pins] {
@@ -112,19 +152,19 @@ foreach entry $::macro_clock_gates {
   }
   set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set target [expr {$registers - $lead}]
-  lassign [best_tap $tap_arrivals $gate $target 25.0 $dbu $tap_reach] net arrival distance
+  lassign [best_tap $tap_arrivals $gate $target 25.0 $dbu $tap_reach $root] net arrival distance
   [$gate findITerm CLK] connect $net
-  lappend gates [list $gate $macro $pin $registers $target $arrival $distance]
+  lappend gates [list $gate $macro $pin $registers $target $arrival $distance $root]
 }
 
 estimate_parasitics -placement
 set moved 0
 foreach entry $gates {
-  lassign $entry gate macro pin registers target arrival distance
+  lassign $entry gate macro pin registers target arrival distance root
   set measured [clock_arrival "$macro/$pin"]
   if {abs($measured - $target) > 10.0} {
     set gate_delay [expr {$measured - $arrival - 0.5 * $distance}]
-    lassign [best_tap $tap_arrivals $gate $target $gate_delay $dbu $tap_reach] net
+    lassign [best_tap $tap_arrivals $gate $target $gate_delay $dbu $tap_reach $root] net
     set clock [$gate findITerm CLK]
     $clock disconnect
     $clock connect $net
