@@ -135,8 +135,12 @@ TOP_ECO_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_ORFS))
 TOP_ECO_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/xbar_top-base/parasitics
 # Every ECO session loads the three corners, with the partition's typical view
 TOP_ECO_CORNERS   = CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIB) $(VIEWS_DIR)/xbar_rowgroup_TT.lib'
+# Buffers along long routes are BUFx6f SLVT in both rounds, since a round does not time
+# them again: release-8's second round and release-9's first put BUFx4 LVT chains on
+# fabric_ready's net towards the credit outputs (-27.2 ps at sign-off in top-rec-8a,
+# -56.3 ps at in0_pkt_credit[1] on release-9's first round, about 50 ps a buffer)
 TOP_ECO_ARGS      = ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_SETUP_MARGIN_PS=12 ECO_HOLD_MARGIN_PS=3 ECO_SLEW_MARGIN=50 ECO_CAP_MARGIN=30 ECO_MAX_WIRE_UM=40 \
-                    ECO_ROUTE_STEP_UM=50 ECO_ROUTE_BUFFER=BUFx4_ASAP7_75t_L ECO_REROUTE_ALL=1
+                    ECO_ROUTE_STEP_UM=50 ECO_ROUTE_BUFFER=BUFx6f_ASAP7_75t_SL ECO_REROUTE_ALL=1
 
 # The rounds are file targets, so that make signoff taken up again redoes only a round
 # whose database, extraction, views or scripts changed
@@ -161,15 +165,12 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER
 
 # The ECO's second round on the eco variant, from sign-off's extraction of it, writes
 # the trim variant. Its new buffers take the prefix trim, so no name of the first round
-# is made again. Its buffers along long routes are BUFx6f SLVT: in release-8 the round
-# put three BUFx4 LVT on the 184 um net from fabric_ready towards the credit outputs,
-# which it does not time again, and sign-off then read -27.2 ps on 33 of them; on that
-# extraction BUFx6f SLVT in their place took 67 ps off the path (BUFx4 SLVT 26 ps).
+# is made again. On release-8's extraction BUFx6f SLVT route buffers in place of its three
+# BUFx4 LVT on the 184 um net from fabric_ready took 67 ps off the path (BUFx4 SLVT 26 ps).
 TOP_TRIM_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/trim
 TOP_TRIM_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=trim,$(TOP_ORFS))
 TOP_TRIM_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/xbar_top-eco/parasitics
-TOP_TRIM_ARGS     = $(filter-out ECO_ROUTE_BUFFER=%,$(TOP_ECO_ARGS)) ECO_ROUTE_BUFFER=BUFx6f_ASAP7_75t_SL \
-                    ECO_NAME_PREFIX=trim
+TOP_TRIM_ARGS     = $(TOP_ECO_ARGS) ECO_NAME_PREFIX=trim
 
 top-trim: $(TOP_TRIM_RESULTS)/6_final.gds
 
