@@ -78,3 +78,5 @@ handoff-8,d04ca0e,"hand-off set of release-8 (make handoff): every view read bac
 rg-rel-8,d04ca0e,"partition: signoff run --release on rg-rec-8's database; SIGNOFF PASS, 29 checks",25.6,0.0,4.9,1040,0,0,3476
 top-rel-8,d04ca0e,"top: signoff run --release on top-rec-8's database; SIGNOFF PASS, 30 checks",15.7,0.0,3.9,1067,0,0,n/a
 view-derate-1,f286b16,"probe on release-8 databases: top read with the FF view whose check arcs carry the partition derates; hold -3.05 ps TNS -25.4 ps (flat-8 -3.0/-27.7); not a sign-off run",15.7,n/a,-3.1,n/a,n/a,n/a,n/a
+top-rec-9,27a123b,"top: recorded run on release-9's second ECO round (views with derated check arcs); SIGNOFF FAIL: crossings, equiv, gatesim, rtl (4 register-file clock gates on the tck tree), power and ir not run (workload fails); slack, drc, lvs, routing pass",2.6,0.0,2.0,2057,0,0,n/a
+flat-9,27a123b,"flat timing on top-rec-9 and rg-rec-8 (make flat-timing): PASS, hold +1.5 ps at FF (top-rec-9 +2.0), setup +2.6 ps at SS; the judged top has 4 gates on the tck tree",2.6,0.0,1.5,n/a,n/a,n/a,n/a

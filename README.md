@@ -14,11 +14,14 @@ scan with clock gating.
 
 *Signal wires of the routed top (top-trim-8, the second ECO round of release-8); the partitions are drawn as their abstracts.*
 
-**Status: release 1.1 (tag `v1.1`), both levels signed off; one own check,
-flat timing, misses hold by 3.0 ps (Pending).** A fresh clone of main was
+**Status: release 1.1 (tag `v1.1`) is the newest signed-off build: both
+levels sign off, and one own check, flat timing, misses hold by 3.0 ps
+(Pending). Main after v1.1 holds the cause and fix of that miss, built once
+(release-9, below) and not signed off.** A fresh clone of main was
 built at d04ca0e with `make signoff THREADS=12` and the steps named in
-runs/release_rebuild.rst (release-8). Later commits change only the README,
-the documents and the run records. The build ended with:
+runs/release_rebuild.rst (release-8). The commits after it up to v1.1
+(20d039c) change only the README, the documents and the run records. The
+build ended with:
 
 - The partition: **rg-rec-8** (build/signoff/xbar_rowgroup), SIGNOFF PASS,
   28 checks passed (setup +25.6 ps, hold +4.9 ps). Its views are byte for
@@ -41,7 +44,28 @@ The top's first recorded run of this build, top-rec-8a, failed setup by
 second ECO round had put on that net's route caused it. d04ca0e gives that
 round BUFx6f SLVT route buffers, and the round ran again.
 
-**Since v1.0** (ae89285), main holds the following:
+**After v1.1** (20d039c), main holds the following. Release-9 built the top
+again from the partition's views on, at 27a123b (runs/release_rebuild.rst,
+"Build of main after v1.1"):
+
+- f286b16, 998b32c: the partition's views carry its derates in their setup
+  and hold arcs. `write_timing_model` ignores `set_timing_derate`, so the
+  top had read +9.0 ps of hold at `in4_data[44]` where flat timing read
+  -3.0 ps (flat-8; traced in runs/flat_timing.rst, view-derate-1). On
+  release-9 flat timing passes, **flat-9: hold +1.5 ps at FF** against the
+  top's +2.0 ps, setup +2.6 ps at SS.
+- 27a123b: new views send the top's own flow back to synthesis.
+- **top-rec-9 fails** crossings, equivalence, gate-level simulation and the
+  RTL comparison, and power and IR could not run, since their workload fails
+  on the netlist; its timing, DRC, LVS and routing pass. `clock_eco.tcl`
+  had hung four register-file clock gates (`g_row[0].g_link[3]`'s two
+  queues) on leaves of the `tck` tree. 330ca86 takes only taps of a gate's
+  own clock. 2e150c6 gives the top's first ECO round the BUFx6f SLVT route
+  buffers of its second, after four BUFx4 LVT on `fabric_ready`'s net cost
+  about 50 ps each in release-9. **Neither is built yet**; the figures below
+  are release-8's.
+
+**Since v1.0** (ae89285), v1.1 holds the following:
 
 - 01902e4: the top holds BIST select for three cycles before it reaches the
   partitions and the top's core reset. A select that `trst_n` cuts short
@@ -145,17 +169,21 @@ well, so a `make signoff` that stopped goes on from the stage it was in.
 
 ## Pending
 
-These items fail or are unmet in the newest build of main (release-8, at d04ca0e):
+These items fail or are unmet in the newest signed-off build (release-8, at
+d04ca0e, tag `v1.1`) or in the newest build of main (release-9, at 27a123b):
 
 | Item | Figure | Reason |
 |---|---|---|
-| Flat timing, hold at FF (own check, flat-8) | -3.0 ps, TNS -27.7 ps, from the `in4_*` ports into the input registers of `u_rowgroup2` | Both levels pass on their own: the top reads hold +3.9 ps on these paths through the partition's view, and the partition +4.9 ps against its own mean. Flat, with the partition's tree in place, those registers come 3 ps later against the top's mean at FF. The top's trunk balances the two means at SS only. No ECO round was run for these paths. A hold margin at the top's input ports of at least the 4 to 6 ps that flat analysis takes from a block's hold was not given |
+| Flat timing, hold at FF (own check, flat-8, v1.1) | -3.0 ps, TNS -27.7 ps, from the `in4_*` ports into the input registers of `u_rowgroup2` | The partition's views had check arcs without the partition's derates (`write_timing_model` ignores them), so the top's sign-off read these paths 12 ps too well (+3.9 ps). Main's views carry the derates (f286b16); on release-9 flat timing passes at +1.5 ps (flat-9), but release-9's top does not sign off (next row) |
+| Top sign-off of main's newest build (top-rec-9) | crossings, equiv, gatesim and rtl fail, and power and ir could not run (their workload fails); 4 of 64 register-file clock gates on the `tck` tree | `clock_eco.tcl` took its taps from every clock's tree. 330ca86 takes only taps of the gate's own clock; not yet built, so main has no signed-off build |
 | Insertion delay (review R12, clock tree class) | sign-off's mean register arrival at SS: top 508.4 ps (release-7 541.6), partition views 257.1 ps (v1.0 296.6) | reduced by the trees' drivers (SLVT at both levels) and where the trunk is hung; an upper-metal or wider-rule trunk was not tried |
 
 ## Open items
 
-No check of either level's recorded run fails, so there is no `signoff/pending`.
-Open or thin items:
+No check of release-8's recorded runs fails, so there is no `signoff/pending`.
+The six checks that fail in release-9's top (top-rec-9) come from a flow
+defect whose fix (330ca86) is committed and not yet built; they are listed
+under Pending and not waived. Open or thin items:
 
 - A BIST select that `trst_n` clears within about two `clk` cycles of the
   `tck` edge that set it reaches the partitions as a core reset of one or
@@ -171,7 +199,10 @@ Open or thin items:
   for at least three `clk` cycles after a `tck` edge that sets select. The
   RTL on main is fixed (Since v1.0, above), and release-8 is built from it.
 - Thin margins: hold is +4.9 ps in the partition (rg-rec-8) and +3.9 ps at
-  the top (top-rec-8), and flat timing misses by 3.0 ps (Pending). The
+  the top (top-rec-8), and flat timing misses by 3.0 ps (Pending). In
+  release-9 the top's setup was +2.6 ps and its hold +2.0 ps, with 2,057
+  hold buffers at the top (release-8: 1,067). Where the new ones stand was
+  not traced. The
   worst slew at the top is 198.5 ps against 200 ps, on `scan_out[33]`. The
   top's port skew is 28.3 ps against 30 ps. The partitions' scan
   pins are not chained along their channels like their control pins: their
@@ -179,6 +210,9 @@ Open or thin items:
   partitions (61 of the 120 nets that global routing routes round a
   partition end on a scan pin or port), and only the ECO rounds buffer them
   along their routes.
+- The top's own hand-off views (`make handoff`) keep the setup and hold
+  arcs that `write_timing_model` writes, without the top's derates; the
+  partition's views carry the partition's (doc/integration.rst).
 - Top setup is bound by the ready inputs (`out*_ready`, 450 ps outside):
   +15.7 ps at SS in top-rec-8, after the first ECO round moved 1,239 cells
   to SLVT. Before that round, sign-off's extraction of the routed top read
