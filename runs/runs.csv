@@ -80,3 +80,4 @@ top-rel-8,d04ca0e,"top: signoff run --release on top-rec-8's database; SIGNOFF P
 view-derate-1,f286b16,"probe on release-8 databases: top read with the FF view whose check arcs carry the partition derates; hold -3.05 ps TNS -25.4 ps (flat-8 -3.0/-27.7); not a sign-off run",15.7,n/a,-3.1,n/a,n/a,n/a,n/a
 top-rec-9,27a123b,"top: recorded run on release-9's second ECO round (views with derated check arcs); SIGNOFF FAIL: crossings, equiv, gatesim, rtl (4 register-file clock gates on the tck tree), power and ir not run (workload fails); slack, drc, lvs, routing pass",2.6,0.0,2.0,2057,0,0,n/a
 flat-9,27a123b,"flat timing on top-rec-9 and rg-rec-8 (make flat-timing): PASS, hold +1.5 ps at FF (top-rec-9 +2.0), setup +2.6 ps at SS; the judged top has 4 gates on the tck tree",2.6,0.0,1.5,n/a,n/a,n/a,n/a
+cts-taps-1,2e150c6,"probe: the top's tree stage alone (do-4_1_cts) on release-9's placement with 330ca86; all 64 register-file clock gates on clk taps (release-9: 60 clk, 4 tck); 1873 hold buffers; not a sign-off run",n/a,n/a,n/a,1873,n/a,n/a,n/a

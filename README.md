@@ -62,8 +62,9 @@ again from the partition's views on, at 27a123b (runs/release_rebuild.rst,
   queues) on leaves of the `tck` tree. 330ca86 takes only taps of a gate's
   own clock. 2e150c6 gives the top's first ECO round the BUFx6f SLVT route
   buffers of its second, after four BUFx4 LVT on `fabric_ready`'s net cost
-  about 50 ps each in release-9. **Neither is built yet**; the figures below
-  are release-8's.
+  about 50 ps each in release-9. **Neither is built yet**: only the top's
+  tree stage was run with 330ca86, on release-9's placement, and hung all 64
+  gates on `clk` (probe cts-taps-1). The figures below are release-8's.
 
 **Since v1.0** (ae89285), v1.1 holds the following:
 
