@@ -68,6 +68,17 @@ rowgroup-final: $(ROWGROUP_INPUTS)
 	$(call orfs_final,$(ROWGROUP_ORFS),$(ROWGROUP_RESULTS),$(ROWGROUP_LOGS))
 	@python3 flow/lib/report_stage.py $(ROWGROUP_LOGS) 6_
 
+# ECO ROUND ARGUMENTS
+# Each round's arguments stand in a stamp file that is written only when they change, and
+# the round names it, so that new arguments redo the round in a kept build folder (they
+# were no make input before: a changed round had to be deleted by hand).
+# $(eval $(call eco_args_stamp,<stamp file>,<arguments>))
+define eco_args_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@echo '$(strip $(2))' | cmp -s - $$@ || echo '$(strip $(2))' > $$@
+endef
+
 # ECO ON THE ROUTED PARTITION
 # flow/xbar_rowgroup/eco.tcl mends sign-off's slew and clock misses on the base variant's
 # routed database and writes the eco variant's 6_1_fill.odb; the final report and the
@@ -89,11 +100,13 @@ ROWGROUP_ECO_ARGS     = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45 ECO_SLEW_MARGIN
 # The rounds are file targets, so that make signoff taken up again redoes only a round
 # whose database, extraction or scripts changed
 ROWGROUP_ECO_SCRIPTS  := flow/lib/odb_procs.tcl flow/xbar_rowgroup/eco.tcl flow/xbar_rowgroup/xbar_rowgroup.sdc
+ROWGROUP_ECO_STAMP    := $(ROWGROUP_WORK)/eco_args/eco
+$(eval $(call eco_args_stamp,$(ROWGROUP_ECO_STAMP),$(ROWGROUP_ECO_ARGS)))
 
 rowgroup-eco: $(ROWGROUP_ECO_RESULTS)/6_final.gds
 
 $(ROWGROUP_ECO_RESULTS)/6_final.gds: $(ROWGROUP_INPUTS) $(ROWGROUP_RESULTS)/6_final.gds $(ROWGROUP_ECO_SPEF_DIR)/SS.spef \
-                                     $(ROWGROUP_ECO_SCRIPTS)
+                                     $(ROWGROUP_ECO_SCRIPTS) $(ROWGROUP_ECO_STAMP)
 	mkdir -p $(ROWGROUP_ECO_RESULTS)
 	cp $(ROWGROUP_RESULTS)/6_final.odb $(ROWGROUP_ECO_RESULTS)/eco_input.odb
 	cp $(ROWGROUP_RESULTS)/6_final.sdc $(ROWGROUP_ECO_RESULTS)/eco_input.sdc
@@ -114,11 +127,13 @@ ROWGROUP_TRIM_SCRIPTS  = flow/lib/odb_procs.tcl flow/lib/eco_procs.tcl flow/lib/
                          flow/lib/route_paths.py flow/xbar_rowgroup/xbar_rowgroup.sdc
 ROWGROUP_TRIM_ARGS     = ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_SLEW_MARGIN=60 ECO_CAP_MARGIN=40 ECO_MAX_WIRE_UM=25 \
                          ECO_HOLD_MARGIN_PS=8 ECO_REROUTE_ALL=1
+ROWGROUP_TRIM_STAMP    := $(ROWGROUP_WORK)/eco_args/trim
+$(eval $(call eco_args_stamp,$(ROWGROUP_TRIM_STAMP),$(ROWGROUP_TRIM_ARGS)))
 
 rowgroup-trim: $(ROWGROUP_TRIM_RESULTS)/6_final.gds
 
 $(ROWGROUP_TRIM_RESULTS)/6_final.gds: $(ROWGROUP_INPUTS) $(ROWGROUP_ECO_RESULTS)/6_final.gds $(ROWGROUP_TRIM_SPEF_DIR)/SS.spef \
-                                      $(ROWGROUP_TRIM_SCRIPTS)
+                                      $(ROWGROUP_TRIM_SCRIPTS) $(ROWGROUP_TRIM_STAMP)
 	mkdir -p $(ROWGROUP_TRIM_RESULTS)
 	cp $(ROWGROUP_ECO_RESULTS)/6_final.odb $(ROWGROUP_TRIM_RESULTS)/eco_input.odb
 	cp $(ROWGROUP_ECO_RESULTS)/6_final.sdc $(ROWGROUP_TRIM_RESULTS)/eco_input.sdc

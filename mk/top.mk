@@ -146,11 +146,13 @@ TOP_ECO_ARGS      = ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_SETUP_MARGIN_PS=12 E
 # whose database, extraction, views or scripts changed
 TOP_ECO_SCRIPTS := flow/lib/odb_procs.tcl flow/lib/eco_procs.tcl flow/lib/eco_targeted.tcl flow/lib/eco_flavour.tcl \
                    flow/lib/route_paths.py flow/xbar_top/xbar_top.sdc
+TOP_ECO_STAMP   := $(TOP_WORK)/eco_args/eco
+$(eval $(call eco_args_stamp,$(TOP_ECO_STAMP),$(TOP_ECO_ARGS)))
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER) $(ROWGROUP_GDS_VIEW) $(TOP_RESULTS)/6_final.gds \
-                                $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SCRIPTS)
+                                $(TOP_ECO_SPEF_DIR)/SS.spef $(TOP_ECO_SCRIPTS) $(TOP_ECO_STAMP)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_input.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_input.sdc
@@ -171,11 +173,13 @@ TOP_TRIM_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/trim
 TOP_TRIM_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=trim,$(TOP_ORFS))
 TOP_TRIM_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/xbar_top-eco/parasitics
 TOP_TRIM_ARGS     = $(TOP_ECO_ARGS) ECO_NAME_PREFIX=trim
+TOP_TRIM_STAMP   := $(TOP_WORK)/eco_args/trim
+$(eval $(call eco_args_stamp,$(TOP_TRIM_STAMP),$(TOP_TRIM_ARGS)))
 
 top-trim: $(TOP_TRIM_RESULTS)/6_final.gds
 
 $(TOP_TRIM_RESULTS)/6_final.gds: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER) $(ROWGROUP_GDS_VIEW) $(TOP_ECO_RESULTS)/6_final.gds \
-                                 $(TOP_TRIM_SPEF_DIR)/SS.spef $(TOP_ECO_SCRIPTS)
+                                 $(TOP_TRIM_SPEF_DIR)/SS.spef $(TOP_ECO_SCRIPTS) $(TOP_TRIM_STAMP)
 	mkdir -p $(TOP_TRIM_RESULTS)
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TRIM_RESULTS)/eco_input.odb
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_TRIM_RESULTS)/eco_input.sdc
