@@ -54,7 +54,9 @@ again from the partition's views on, at 27a123b (runs/release_rebuild.rst,
   -3.0 ps (flat-8; traced in runs/flat_timing.rst, view-derate-1). On
   release-9 flat timing passes, **flat-9: hold +1.5 ps at FF** against the
   top's +2.0 ps, setup +2.6 ps at SS.
-- 27a123b: new views send the top's own flow back to synthesis.
+- 27a123b: new views send the top's own flow back to synthesis. 449ba5f:
+  the ECO rounds' arguments are make inputs (stamp files), so changed
+  arguments redo a round in a kept build folder.
 - **top-rec-9 fails** crossings, equivalence, gate-level simulation and the
   RTL comparison, and power and IR could not run, since their workload fails
   on the netlist; its timing, DRC, LVS and routing pass. `clock_eco.tcl`
