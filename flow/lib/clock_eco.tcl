@@ -8,34 +8,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lead $::env(MACRO_CLOCK_LEAD_PS)
 
-# Taps are the outputs of tree buffers that no other clock gate feeds
-proc ungated {buffer} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set input {}
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input [$iterm getNet]
-      }
+# The input net of a buffer or inverter, or {}
+proc cell_input {inst} {
+  set input {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
     }
-    if {$input eq {} || $input eq "NULL"} {
-      return 0
-    }
-    if {[llength [$input getBTerms]]} {
-      return 1
-    }
-    set driver [net_driver $input]
-    if {$driver eq {} || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set buffer [$driver getInst]
   }
-  return 0
+  return [expr {$input eq "NULL" ? {} : $input}]
 }
 
 # The port that a clock net comes from through buffers and inverters, or {} if a gate or
-# another cell lies between
+# another cell lies between (or 32 cells do)
 proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
+  for {set depth 0} {$depth < 32} {incr depth} {
     set ports [$net getBTerms]
     if {[llength $ports]} {
       return [[lindex $ports 0] getName]
@@ -44,16 +31,10 @@ proc clock_root {net} {
     if {$driver eq {} || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
       return {}
     }
-    set input {}
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq {} || $input eq "NULL"} {
+    set net [cell_input [$driver getInst]]
+    if {$net eq {}} {
       return {}
     }
-    set net $input
   }
   return {}
 }
@@ -70,10 +51,16 @@ foreach net [$block getNets] {
   if {$driver eq {}} {
     continue
   }
+  # Taps are the outputs of tree buffers that no clock gate feeds: their input comes from
+  # a clock port through buffers and inverters alone
   set buffer [$driver getInst]
-  if {[regexp {^BUF} [[$buffer getMaster] getName]] && ![string match $tap_exclude [$buffer getName]] &&
-      [ungated $buffer]} {
-    lappend taps [list $net $buffer]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]] || [string match $tap_exclude [$buffer getName]]} {
+    continue
+  }
+  set input [cell_input $buffer]
+  set root [expr {$input eq {} ? {} : [clock_root $input]}]
+  if {$root ne {}} {
+    lappend taps [list $net $buffer $root]
   }
 }
 if {![llength $taps]} {
@@ -85,11 +72,11 @@ if {![llength $taps]} {
 estimate_parasitics -placement
 set tap_arrivals {}
 foreach tap $taps {
-  lassign $tap net buffer
+  lassign $tap net buffer root
   set arrival [clock_arrival "[$buffer getName]/Y"]
   if {$arrival ne {}} {
     set box [$buffer getBBox]
-    lappend tap_arrivals [list $net $arrival [$box xMin] [$box yMin] [clock_root $net]]
+    lappend tap_arrivals [list $net $arrival [$box xMin] [$box yMin] $root]
   }
 }
 
