@@ -98,7 +98,8 @@ $(HANDOFF_TOP_COPIES) &: $(HANDOFF_TOP)/SOURCES
 
 # One session a corner, as for the partition's views; the partition is read through its
 # hand-off views
-$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_TOP)/SOURCES $(HANDOFF_ROWGROUP_VIEWS) flow/handoff/top_views.tcl flow/xbar_top/xbar_top.sdc
+$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_TOP)/SOURCES $(HANDOFF_ROWGROUP_VIEWS) flow/handoff/top_views.tcl flow/lib/view_sdc.tcl \
+                         flow/xbar_top/xbar_top.sdc
 	mkdir -p $(HANDOFF_CHECKS)
 	for entry in $(HANDOFF_CORNERS); do \
 	  corner=$${entry%:*}; name=$${entry#*:}; \

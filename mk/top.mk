@@ -43,7 +43,7 @@ $(ROWGROUP_VIEW_STAMP): FORCE
 FORCE:
 
 $(ROWGROUP_VIEWS) &: $(wildcard $(ROWGROUP_SOURCE_ODB)) $(ROWGROUP_VIEW_STAMP) flow/xbar_top/abstract.tcl flow/xbar_top/view_check_derates.py \
-                      flow/xbar_rowgroup/xbar_rowgroup.sdc
+                      flow/lib/view_sdc.tcl flow/xbar_rowgroup/xbar_rowgroup.sdc
 	test -f $(ROWGROUP_SOURCE_ODB) || $(MAKE) rowgroup-place
 	for entry in $(ROWGROUP_VIEW_CORNERS); do \
 	  corner=$${entry%:*}; name=$${entry#*:}; \

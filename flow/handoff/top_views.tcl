@@ -5,20 +5,11 @@ read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 
 # The top's SDC has no view form, so its driving cells, output loads and derates are
-# left out while it is read: the timing model would count the driver into every input
-# arc and the load into every output arc, and the chip applies its own derates to the
-# view. The global commands are imports of the sta ones, and only renaming the imports
-# themselves takes the SDC's calls.
-foreach command {set_driving_cell set_load} {
-  rename ::$command ::flow_$command
-  proc ::$command {args} {}
-}
+# left out while it is read (view_sdc.tcl), and the chip applies its own derates to the
+# view.
 set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-foreach command {set_driving_cell set_load} {
-  rename ::$command {}
-  rename ::flow_$command ::$command
-}
+source $::env(FLOW_LIB_DIR)/view_sdc.tcl
+source_sdc_without_drivers $::env(FLOW_SDC)
 unset_timing_derate
 
 # MEAN REGISTER CLOCK ARRIVAL

@@ -88,15 +88,8 @@ set view_lib $view
 # The project's SDC again in its own form, its derates included; its drivers and loads
 # stay out, as in the view
 unset ::env(ROWGROUP_VIEW)
-foreach command {set_driving_cell set_load} {
-  rename $command view_held_$command
-  proc $command {args} {}
-}
-source $::env(FLOW_SDC)
-foreach command {set_driving_cell set_load} {
-  rename $command {}
-  rename view_held_$command $command
-}
+source $::env(FLOW_LIB_DIR)/view_sdc.tcl
+source_sdc_without_drivers $::env(FLOW_SDC)
 view_ideal_inputs $view_inputs
 set view_derated [view_worst_slacks $view_inputs]
 
