@@ -14,9 +14,10 @@ derates added, and lists them (ps):
 
 Each arc of the model must equal its worst underated slack's constraint: arc + slack is
 then one constant for every hold arc of one clock (its hold uncertainty, negated) and one
-for every setup arc of one clock (its period less its setup uncertainty). The script stops if it is not, if
-an arc has no slack or a slack no arc, or if the derates made a slack better; it then
-adds the underated slack less the derated one to each arc and rewrites the view.
+for every setup arc of one clock (its period less its setup uncertainty). The script
+stops if it is not, if an arc has no slack or a slack no arc, or if the derates made a
+slack better; it then adds the underated slack less the derated one to each arc and
+rewrites the view.
 
     view_check_derates.py --lib VIEW.lib --slacks SLACKS.tsv [--out OUT.lib] [--report R]
 """
