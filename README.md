@@ -66,7 +66,8 @@ again from the partition's views on, at 27a123b (runs/release_rebuild.rst,
   buffers of its second, after four BUFx4 LVT on `fabric_ready`'s net cost
   about 50 ps each in release-9. **Neither is built yet**: only the top's
   tree stage was run with 330ca86, on release-9's placement, and hung all 64
-  gates on `clk` (probe cts-taps-1). The figures below are release-8's.
+  gates on `clk` (probe cts-taps-1). Release-9's routed top is pictured in
+  runs/xbar_top_routed_release9.png. The figures below are release-8's.
 
 **Since v1.0** (ae89285), v1.1 holds the following:
 
