@@ -180,7 +180,7 @@ d04ca0e, tag `v1.1`) or in the newest build of main (release-9, at 27a123b):
 |---|---|---|
 | Flat timing, hold at FF (own check, flat-8, v1.1) | -3.0 ps, TNS -27.7 ps, from the `in4_*` ports into the input registers of `u_rowgroup2` | The partition's views had check arcs without the partition's derates (`write_timing_model` ignores them), so the top's sign-off read these paths 12 ps too well (+3.9 ps). Main's views carry the derates (f286b16); on release-9 flat timing passes at +1.5 ps (flat-9), but release-9's top does not sign off (next row) |
 | Top sign-off of main's newest build (top-rec-9) | crossings, equiv, gatesim and rtl fail, and power and ir could not run (their workload fails); 4 of 64 register-file clock gates on the `tck` tree | `clock_eco.tcl` took its taps from every clock's tree. 330ca86 takes only taps of the gate's own clock; not yet built, so main has no signed-off build |
-| Top cells (specification's ceiling) | 40,222 at synthesis and 47,459 routed (release-8), against a ceiling of 34,000; release-9 48,528 routed | The first synthesis gave 37,149 cells, and the three-word egress skid buffers and the masked credit ports added more; the plan's table by unit says where they stand (doc/plan.rst, "Cells of the top"). No unit was made smaller |
+| Top cells (specification's ceiling) | 40,222 at synthesis and 47,459 routed (release-8), against a ceiling of 34,000; release-9 48,528 routed | The first synthesis gave 37,149 cells, and the three-word egress skid buffers and the masked credit ports added more; the plan's table by unit says where they stand (doc/plan.rst, "Cells of the top"). The count has not been brought under the ceiling |
 | Insertion delay (review R12, clock tree class) | sign-off's mean register arrival at SS: top 508.4 ps (release-7 541.6), partition views 257.1 ps (v1.0 296.6) | reduced by the trees' drivers (SLVT at both levels) and where the trunk is hung; an upper-metal or wider-rule trunk was not tried |
 
 ## Open items
