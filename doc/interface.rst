@@ -100,13 +100,15 @@ returns that coincide on one bit are sent in successive cycles.
 Grant after reset
 ~~~~~~~~~~~~~~~~~
 
-The fabric owes each queue its full credit when it leaves reset. Starting at
-least two cycles after ``fabric_ready`` rises, and only in cycles in which
-``in{p}_sender_ready`` is high, it sends 64 pulses on each bit of
-``in{p}_credit`` and ``DESC_ENTRIES`` pulses on each bit of
-``in{p}_pkt_credit``. A sender raises ``in{p}_sender_ready`` when it is out of
-its own reset and counting, at any time before or after ``fabric_ready``
-rises, and keeps it high while it runs. A sender that is reset while the
+The fabric owes each queue its full credit when it leaves reset: 64 pulses
+on each bit of ``in{p}_credit`` and ``DESC_ENTRIES`` pulses on each bit of
+``in{p}_pkt_credit``. Its first pulse comes three cycles after
+``fabric_ready`` rises, or two cycles after ``in{p}_sender_ready`` rises if
+that is later, and each bit then pulses in every cycle in which
+``in{p}_sender_ready`` is high until the queue's credit has been sent. A
+sender raises ``in{p}_sender_ready`` when it is out of its own reset and
+counting, at any time before or after ``fabric_ready`` rises, and keeps it
+high while it runs. A sender that is reset while the
 fabric runs loses the credit that it held, so resetting a sender in traffic
 also requires ``rst_n``.
 
@@ -117,7 +119,8 @@ When credit returns
 Event                                  Credit returned on charge index q
 =====================================  =====================================================
 a stored word reaches the top queue    one word credit, in the cycle after the top registers it
-a packet starts on its link            one descriptor credit
+a packet starts on its link            one descriptor credit, in the cycle before its header
+                                       leaves on the link, at the earliest
 a word that the fabric drops           one word credit at once (within 4 cycles)
 a dropped packet                       one descriptor credit at once (within 4 cycles)
 a filler word (see below)              none
@@ -143,14 +146,14 @@ Case                                   Outcome                                  
 outside 64 to 9,216
 ``in{p}_last`` on word k < W           the k words are forwarded, followed by       kind 1
                                        W - k filler words of zero data
-words after word W, up to ``last``     dropped                                      kind 2
+words after word W, up to ``last``     dropped, counted from word W, which arrives  kind 2
+                                       without ``in{p}_last``
 ``in{p}_last`` on word W with          forwarded unchanged                          kind 2
 ``in{p}_bytes`` not ``(L-1) mod 8``
 =====================================  ===========================================  ========
 
-A header with ``in{p}_last`` high is a packet of one word (k = 1). A packet
-that is dropped or forwarded with filler counts once, whatever else is wrong
-with it.
+A header with ``in{p}_last`` high is a packet of one word (k = 1). A
+malformed packet counts once, whatever else is wrong with it.
 
 Egress
 ------
@@ -163,7 +166,8 @@ that a reset drops them. ``out{o}_ready`` may change in any cycle.
 Each packet leaves whole and unchanged, header first, and its last word has
 ``out{o}_last`` high and ``out{o}_bytes`` equal to ``(L - 1) mod 8``. Every
 other word has ``out{o}_bytes`` equal to 7. Packets from one input to one
-output leave in the order in which they entered. Packets from different
+output leave in the order in which they entered. An answer keeps its place
+among the packets from its input to its reply port. Packets from different
 inputs to one output are not interleaved, and their order is free.
 
 Each output shares its time among the row groups, and each partition link
@@ -185,6 +189,15 @@ share of cycles in which each output moves a word, every        at least 95%
 input at full rate with 64-byte packets to uniform random
 destinations
 =============================================================  =============
+
+In the peak workload each input keeps eight packets queued, draws each
+packet's destination independently and uniformly, and sends next the oldest
+queued packet whose queue has credit for it. The share is taken over at least
+100,000 cycles once the queues have filled.
+
+No contention means that no other packet uses the packet's link or its
+output. Configuration answers meet the same bound, from the command header in
+to the answer header out.
 
 With long packets the share is lower, because an ingress stream carries one
 packet at a time and blocks behind it. The plan derives this limit.
@@ -265,11 +278,15 @@ of all zeros and all ones:
 1. Set select. The core is then held in reset, and ``fabric_ready`` falls.
 2. Set start (rising from 0). Every engine clears its done and fail bits and
    runs. One macro operation is issued every other cycle, so a run takes
-   about 2,600 ``clk`` cycles.
+   about 2,600 ``clk`` cycles. Start acts only when it rises while select is
+   set, so select must be set in an update before the one that sets start.
+   Setting both in one update can reach an engine as start first, and it
+   then never runs.
 3. Read MBIST_STATUS until all five done bits are set. A set fail bit marks
    an engine that read a wrong word.
 4. Clear select. The core restarts exactly as after ``rst_n``: queues are
-   empty, credit is granted again, and the registers are cleared.
+   empty, credit is granted again, and the registers are cleared. Clearing
+   select also clears done and fail.
 
 Status crosses into ``tck`` through synchronizers, so it lags by up to three
 ``tck`` cycles.
@@ -287,10 +304,16 @@ Event                      Outcome
                            select is set), and the credit grant follows.
 ``trst_n`` low             The TAP goes to Test-Logic-Reset, the instruction becomes IDCODE,
                            and select and start clear. Traffic goes on. If select was set, the
-                           core restarts as after ``rst_n``.
-BIST select set            As ``rst_n`` low, except that the engines run on start.
-BIST select cleared        As ``rst_n`` rising.
+                           core restarts as after ``rst_n``. A select that ``trst_n`` clears
+                           less than two ``clk`` cycles after its update may be missed.
+BIST select set            ``fabric_ready`` falls within 8 ``clk`` cycles of the ``tck`` edge
+                           that updates MBIST_CTRL, otherwise as ``rst_n`` low, except that
+                           the engines run on start.
+BIST select cleared        As ``rst_n`` rising, counted from the ``tck`` edge that updates
+                           MBIST_CTRL.
 =========================  ====================================================================
+
+The cycle counts hold with ``test_mode`` low.
 
 ``trst_n`` must be low at power-on. No port accepts a transfer while the logic
 behind it is in reset: ingress words are ignored while ``fabric_ready`` is
