@@ -34,8 +34,27 @@ module fakeregfile_128x64 (
     return 1'b0;
   endfunction
 
+  // CLOCK GATING
+  // In the bench's runs (+test=) scan_en is low, so a clock edge must come with its
+  // port's enable; the scan shift simulation passes no +test=. The first edge of each
+  // clock is not judged, because the gate's latch and the enable register (or a
+  // netlist's copy of it) power up at arbitrary values.
+  bit gate_check;
+  bit write_clocked;
+  bit read_clocked;
+
+  initial begin
+    gate_check = $test$plusargs("test=");
+    write_clocked = 1'b0;
+    read_clocked = 1'b0;
+  end
+
   // WRITE PORT
   always @(posedge wclk) begin
+    if (gate_check && write_clocked && wen_in === 1'b0) begin
+      $error("%m: write clock edge with wen_in low");
+    end
+    write_clocked <= 1'b1;
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
@@ -43,6 +62,10 @@ module fakeregfile_128x64 (
 
   // READ PORT
   always @(posedge rclk) begin
+    if (gate_check && read_clocked && ren_in === 1'b0) begin
+      $error("%m: read clock edge with ren_in low");
+    end
+    read_clocked <= 1'b1;
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
       if (fault_on && raddr_in == 7'd17) begin
