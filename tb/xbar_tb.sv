@@ -13,11 +13,24 @@ module xbar_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The TAP clock is free-running and out of phase with clk
+  // The TAP clock is free-running and out of phase with clk. IEEE 1149.1 lets tck stop
+  // low, so a sequence may lengthen one low phase to place the next rising edge.
+  real  tck_stretch_ns;
+
   initial begin
     tck = 1'b0;
+    tck_stretch_ns = 0.0;
     #7.3;
-    forever #20.0 tck = ~tck;
+    forever begin
+      #20.0;
+      if (tck_stretch_ns > 0.0) begin
+        #(tck_stretch_ns);
+        tck_stretch_ns = 0.0;
+      end
+      tck = 1'b1;
+      #20.0;
+      tck = 1'b0;
+    end
   end
 
   // DESIGN PORTS, declared and connected by the shared file
@@ -46,6 +59,11 @@ module xbar_tb;
   localparam int FLOW_PACKETS = 12;          // back-to-back packets of each lone flow
   localparam int SHARE_SETTLE = 300;
   localparam int SHARE_WINDOW = 2000;
+
+  // March C- on 128 words is 1,280 operations. At one every other cycle the last comes 2,558 cycles
+  // after the first, so no engine can be done within that many cycles of start.
+  localparam longint MARCH_SPAN = 2 * (10 * 128 - 1);
+  localparam longint ENGINE_SPREAD = 4;      // cycles between status samples at the first done bit
 
   string         test_name;
   longint        cycle;
@@ -872,9 +890,9 @@ module xbar_tb;
     if (length == 4 && captured[3:0] !== 4'b0001) fail($sformatf("Capture-IR gave %b, expected 0001", captured[3:0]));
   endtask
 
-  task automatic tap_write_ctrl(logic [1:0] value);
+  task automatic tap_write_ctrl(logic [1:0] value, bit load_ir = 1'b1);
     logic [63:0] captured;
-    tap_ir(IR_MBIST_CTRL);
+    if (load_ir) tap_ir(IR_MBIST_CTRL);
     tap(u_tap.REQUEST_DR, 64'(value), 2, captured);
     if (captured[1:0] !== ctrl_written) fail($sformatf("MBIST_CTRL captured %b, expected %b as last written", captured[1:0], ctrl_written));
     ctrl_written = value;
@@ -895,20 +913,112 @@ module xbar_tb;
     if (captured[31:0] !== IDCODE) fail($sformatf("IDCODE read %08h after trst_n, expected %08h", captured[31:0], IDCODE));
   endtask
 
-  // Run the engines after select is set; returns the status and the clk cycles from start to done
-  task automatic run_mbist(output logic [9:0] status, output int cycles_low, output int cycles_high);
+  // Rising clk edges up to a time that is not one of them
+  function automatic longint clk_rises_by(realtime at);
+    return longint'($floor(at / period_ns + 0.5));
+  endfunction
+
+  // The partitions are copies of one block under one select and start
+  function automatic void check_partitions_alike(logic [3:0] done, longint sampled);
+    if (done !== 4'b0000 && done !== 4'b1111) begin
+      fail($sformatf("MBIST_STATUS done bits of the partitions read %b, sampled %0d clk cycles after start", done, sampled));
+    end
+  endfunction
+
+  // Done bits as sampled by a tck edge placed in mid-cycle after clk rise number 'rise'. That edge
+  // ends a lengthened low phase, so the call must come at least 70 ns ahead of it.
+  task automatic tap_sample_at(longint rise, output logic [4:0] done);
+    logic [63:0] captured;
+    realtime at;
+    at = rise * period_ns;
+    if ($realtime > at - 70.0) fail($sformatf("status sample at %0.1f ns asked for at %0.1f ns", at, $realtime));
+    else #(at - 70.0 - $realtime);
+    fork
+      tap(u_tap.REQUEST_SAMPLE, 64'd0, 5, captured);
+      begin
+        @(negedge tck);
+        tck_stretch_ns = at - 20.0 - $realtime;
+      end
+    join
+    if (u_tap.select_time < at - 0.001 || u_tap.select_time > at + 0.001) fail($sformatf("status sampled at %0.3f ns, placed at %0.3f ns", u_tap.select_time, at));
+    done = captured[4:0];
+  endtask
+
+  // Start the engines again with select held: start falls and rises. Returns the clk cycle count at
+  // the tck edge that loads start.
+  task automatic restart_mbist(output longint start_cycle);
+    tap_write_ctrl(2'b01);
+    tap_write_ctrl(2'b11, 1'b0);
+    start_cycle = cycle;
+  endtask
+
+  // Each further run of the engines is sampled once, halving the cycles between the last sample
+  // without a done bit and the first with one, down to ENGINE_SPREAD. Every sample must find the four
+  // partitions alike. The top's engine lacks the partitions' boundary registers and may lead them.
+  task automatic check_engines_together(longint clear_rise, longint done_rise);
+    logic [4:0] done;
+    longint     start_cycle;
+    longint     middle;
+    bit         clear_seen;
+    int         runs;
+    clear_seen = 1'b1;
+    runs = 0;
+    if (done_rise < 0) begin
+      fail("no memory BIST sample saw a done bit");
+      return;
+    end
+    if (clear_rise < MARCH_SPAN) begin
+      clear_rise = MARCH_SPAN;
+      clear_seen = 1'b0;
+    end
+    while (done_rise - clear_rise > ENGINE_SPREAD || !clear_seen) begin
+      middle = done_rise - clear_rise > ENGINE_SPREAD ? (clear_rise + done_rise) / 2 : clear_rise;
+      restart_mbist(start_cycle);
+      tap_ir(IR_MBIST_STATUS);
+      tap_sample_at(start_cycle + 1 + middle, done);
+      runs++;
+      check_partitions_alike(done[3:0], middle);
+      $display("mbist: run %0d sampled %0d clk cycles after start, done bits %b", runs, middle, done);
+      if (done === 5'b00000) begin
+        clear_rise = middle;
+        clear_seen = 1'b1;
+      end else if (middle <= MARCH_SPAN) begin
+        fail($sformatf("MBIST_STATUS done bits %b %0d clk cycles after start, within the %0d cycles of 1,280 operations",
+                       done, middle, MARCH_SPAN));
+        return;
+      end else begin
+        done_rise = middle;
+      end
+    end
+    $display("mbist: first done bit after %0d and by %0d clk cycles from start, %0d more runs sampled", clear_rise, done_rise, runs);
+  endtask
+
+  // Run the engines after select is set; returns the status and the clk cycles from start to done.
+  // The last sample with no done bit and the first with one are given in clk rises after the first
+  // rise that can take start.
+  task automatic run_mbist(output logic [9:0] status, output int cycles_low, output int cycles_high,
+                           output longint clear_rise, output longint done_rise);
     logic [63:0] sample;
     realtime previous;
     realtime start_time;
+    longint start_cycle;
+    longint sampled;
     int polls = 0;
     tap_write_ctrl(2'b11);
     start_time = u_tap.update_time;
+    start_cycle = cycle;
+    clear_rise = 0;
+    done_rise = -1;
     previous = start_time;
     tap_ir(IR_MBIST_STATUS);
     do begin
       previous = u_tap.capture_time;
       tap(u_tap.REQUEST_SAMPLE, 64'd0, 5, sample);
       polls++;
+      sampled = clk_rises_by(u_tap.select_time) - start_cycle - 1;
+      check_partitions_alike(sample[3:0], sampled);
+      if (sample[4:0] === 5'b00000) clear_rise = sampled;
+      else if (done_rise < 0) done_rise = sampled;
     end while (sample[4:0] !== 5'b11111 && polls < 60);
     tap(u_tap.REQUEST_IDLE, 64'd0, 1, sample);
     cycles_high = int'((u_tap.capture_time - start_time) / period_ns);
@@ -1823,6 +1933,8 @@ module xbar_tb;
     logic [31:0] value;
     int          cycles_low;
     int          cycles_high;
+    longint      clear_rise;
+    longint      done_rise;
     int          waited;
     fault_group = -1;
     want_fail = '0;
@@ -1848,7 +1960,7 @@ module xbar_tb;
 
     // Entry and exit in mid-traffic
     enter_mbist();
-    run_mbist(status, cycles_low, cycles_high);
+    run_mbist(status, cycles_low, cycles_high, clear_rise, done_rise);
     $display("mbist: all engines done between %0d and %0d clk cycles after start, status %b", cycles_low, cycles_high, status);
     $display("FIGURE mbist_cycles %0d", cycles_high);
     check_mbist(status, want_fail);
@@ -1877,8 +1989,11 @@ module xbar_tb;
     tap_status(status);
     if (status[4:0] !== 5'b00000) fail($sformatf("MBIST_STATUS done %b after rst_n stopped the engines, expected 00000", status[4:0]));
     tap_write_ctrl(2'b01);
-    run_mbist(status, cycles_low, cycles_high);
+    run_mbist(status, cycles_low, cycles_high, clear_rise, done_rise);
     check_mbist(status, want_fail);
+
+    // The engines finish together
+    check_engines_together(clear_rise, done_rise);
     leave_mbist();
     wait_cycles(1000);
 

@@ -29,6 +29,7 @@ module xbar_tb_tap (
   int         errors;
   realtime    update_time;      // rising edge that entered the last Update-DR
   realtime    capture_time;     // rising edge that left the last Capture-DR
+  realtime    select_time;      // rising edge that entered the last Select-DR-Scan
   realtime    load_time;        // rising edge that left Update-DR in the last cut
   realtime    cut_time;         // fall of trst_n in the last cut
 
@@ -140,6 +141,7 @@ module xbar_tb_tap (
     if (state == CAPTURE_DR) capture_time = $realtime;
     state = trst_n ? next_state(state, select) : TEST_LOGIC_RESET;
     if (state == UPDATE_DR) update_time = $realtime;
+    if (state == SELECT_DR) select_time = $realtime;
   endtask
 
   task automatic reset_state();
