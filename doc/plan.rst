@@ -154,7 +154,8 @@ group g is outputs 2g and 2g+1.
   by deficit round robin on word counts, which weights the share by bytes to
   within one word. It keeps one credit counter per top queue (128 words) and
   checks, decrements and increments it in one cycle, so words leave
-  back-to-back and packets follow each other with no idle cycle.
+  back-to-back and packets follow each other with no idle cycle, except while
+  the link waits for a top queue as described below.
 - A packet starts only when its top queue's credit covers the smaller of W
   and 128 (review finding R2). A short packet therefore never holds the link
   half sent. When a queue's turn comes and its packet lacks that credit, the
@@ -162,6 +163,19 @@ group g is outputs 2g and 2g+1.
   top queue until the reserved one has started, while the link's other top
   queue is still served. Without the reservation, short packets that refill
   the top queue would starve a packet of 1,016 bytes or more forever.
+- Each top queue's slot is filled from the two inputs in turn, and the link
+  shares its time between the two slots. A side is charged for the words it
+  was given only while the other side is backlogged, so an idle side earns no
+  credit. An input counts as backlogged on a top queue while its FIFO head is
+  valid or its packet for that queue is on the link. A packet longer than the
+  queue memory leaves the FIFO empty until its sender has written the rest, so
+  the slot waits for the favoured input's next header while that input still
+  sends. A top queue counts as backlogged on the link while its packet is
+  ready to start, or lacks credit although the top queue holds no more than
+  the 16 words in flight. A packet of more than 112 words waits so for about
+  seven cycles after each packet of its queue. When that queue is favoured,
+  the link waits for it, idle for at most 15 cycles, and a queue whose wait
+  ran out counts as idle until it starts again.
 - A word's ingress credit pulse is delayed through as many flops as the link
   has stages, so the sender gets it in the cycle after the top registers the
   word (R3). A descriptor credit returns when the packet starts.

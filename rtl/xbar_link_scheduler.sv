@@ -34,11 +34,14 @@ module xbar_link_scheduler (
 );
 
   localparam logic [7:0] TOP_QUEUE_WORDS = 8'd128;
+  localparam logic [7:0] DRAINED_CREDIT = 8'd112;   // the top queue holds at most its words in flight
+  localparam logic [3:0] HOLD_CYCLES = 4'd15;       // longest idle wait of the link for one sel
 
   // TOP QUEUE CREDIT
   logic [1:0][7:0]        credit_q;
   logic [1:0]             credit_left_q;   // the credit is not zero
   logic [1:0]             credit_covers_q; // credit covers the slot's need
+  logic [1:0]             credit_high_q;   // credit is at least DRAINED_CREDIT
 
   // QUEUE CONTENTS
   logic [1:0][1:0][6:0]   stored_q;        // words written and not yet read
@@ -47,18 +50,22 @@ module xbar_link_scheduler (
 
   // WAITING PACKETS, ONE SLOT PER TOP QUEUE
   logic [1:0]             slot_valid_q;
+  logic [1:0]             start_open_q;    // the slot is valid and its start not held
   logic [1:0]             slot_input_q;
   logic [1:0][10:0]       slot_words_q;
   logic [1:0][7:0]        slot_need_q;     // min(W, 128)
   logic [1:0][11:0]       input_balance_q; // words granted to input 0 minus input 1
   logic [1:0]             input_favour_q;  // input 1 goes next when both wait
   logic [1:0]             filled_q;
-  logic [1:0]             filled_both_q;
+  logic [1:0]             filled_both_q;   // the other input was backlogged at the fill
   logic [11:0]            sel_balance_q;   // words started on sel 0 minus sel 1
   logic                   sel_favour_q;    // sel 1 goes next when both are ready
   logic                   started_q;
   logic                   started_sel_q;
-  logic                   started_both_q;
+  logic                   started_both_q;  // the other sel was backlogged at the start
+  logic [1:0]             held_q;          // starts of this sel wait for the favoured one
+  logic [3:0]             hold_count_q;
+  logic [1:0]             hold_spent_q;    // its wait ran out, until it starts a packet
   logic [11:0]            sel_charged;
 
   // PACKET ON THE LINK
@@ -88,6 +95,11 @@ module xbar_link_scheduler (
   logic [1:0][10:0]       fill_words;
   logic [1:0][1:0][7:0]   fill_need;       // [input][sel]
   logic [1:0]             start_ready;
+  logic [1:0]             start_allowed;
+  logic [1:0]             slot_valid_next;
+  logic [1:0]             held_next;
+  logic [1:0]             refill_wait;     // the slot waits only for the top queue's last words
+  logic                   hold_expired;
   logic [11:0]            sel_raised;
   logic [11:0]            sel_lowered;
   logic                   start;
@@ -112,17 +124,19 @@ module xbar_link_scheduler (
   // CREDIT CHECKS
   for (genvar s = 0; s < 2; s++) begin : g_credit_check
     assign start_ready[s] = slot_valid_q[s] & credit_covers_q[s];
+    assign refill_wait[s] = slot_valid_q[s] & ~credit_covers_q[s] & credit_high_q[s] & ~hold_spent_q[s];
   end
 
   // ISSUE
   // A packet starts only in a cycle with no packet on the link, which the
   // last word of the previous one leaves, so packets follow back to back.
-  assign start = ~active_q & (|start_ready);
+  assign start_allowed = start_open_q & credit_covers_q;
+  assign start = ~active_q & (|start_allowed);
   always_comb begin
-    if (&start_ready) begin
+    if (&start_allowed) begin
       start_sel = sel_favour_q;
     end else begin
-      start_sel = start_ready[1];
+      start_sel = start_allowed[1];
     end
   end
   assign start_input = slot_input_q[start_sel];
@@ -182,9 +196,11 @@ module xbar_link_scheduler (
         credit_q[s] <= TOP_QUEUE_WORDS;
         credit_left_q[s] <= 1'b1;
         credit_covers_q[s] <= 1'b0;
+        credit_high_q[s] <= 1'b1;
       end else begin
         credit_q[s] <= take_credit[s] ? credit_taken : credit_kept;
         credit_left_q[s] <= take_credit[s] ? left_taken : left_kept;
+        credit_high_q[s] <= (credit_q[s] >= DRAINED_CREDIT);
         if (fill[s]) begin
           credit_covers_q[s] <= fill_covers[fill_input[s]];
         end else begin
@@ -229,23 +245,36 @@ module xbar_link_scheduler (
   // two inputs. A packet that waits in its slot for credit reserves the top
   // queue, while the other slot keeps the link busy.
   //
-  // The balances count words served to one side minus the other. A side with
-  // nothing queued earns no credit, so a lone side's charge stops at zero, but
-  // a debt is kept: a sender of long packets leaves its FIFO empty between
-  // packets and must not have its last packet forgiven.
+  // The balances count words served to one side minus the other. A side
+  // that is not backlogged earns no credit, so a charge made while it is
+  // idle moves the balance toward zero and stops there.
+  //
+  // An input counts as backlogged on a top queue while its FIFO head is
+  // valid or its packet for that queue is on the link. A packet longer than
+  // the queue memory leaves the FIFO empty until its sender has written the
+  // rest of it, so while the favoured input still sends, the slot waits for
+  // its next header rather than take the other input's. The link is busy
+  // with the favoured input's packet meanwhile.
   //
   // A balance is charged in the cycle after its decision, from the slot
   // registers. Fills of one slot are at least two cycles apart and starts at
   // least nine, so the next decision always sees the charge.
   for (genvar s = 0; s < 2; s++) begin : g_fill
-    logic        both;
+    logic [1:0]  sending;
+    logic [1:0]  backlogged;
+    logic        favoured_sends;
     logic [11:0] raised;
     logic [11:0] lowered;
     logic [11:0] charged;
 
-    assign both = head_valid[0][s] & head_valid[1][s];
-    assign fill[s] = ~slot_valid_q[s] & (head_valid[0][s] | head_valid[1][s]);
-    assign fill_input[s] = both ? input_favour_q[s] : head_valid[1][s];
+    for (genvar i = 0; i < 2; i++) begin : g_backlog
+      assign sending[i] = active_q & (active_input_q == i[0]) & (active_sel_q == s[0]);
+      assign backlogged[i] = head_valid[i][s] | sending[i];
+    end
+    assign favoured_sends = input_favour_q[s] ? ~head_valid[1][s] & sending[1] : ~head_valid[0][s] & sending[0];
+    assign fill[s] = ~slot_valid_q[s] & (head_valid[0][s] | head_valid[1][s]) & ~favoured_sends;
+    assign slot_valid_next[s] = fill[s] | (slot_valid_q[s] & ~(start & (start_sel == s[0])));
+    assign fill_input[s] = (head_valid[0][s] & head_valid[1][s]) ? input_favour_q[s] : head_valid[1][s];
     assign fill_words[s] = head_words[fill_input[s]][s];
     for (genvar i = 0; i < 2; i++) begin : g_need
       assign fill_need[i][s] = (head_words[i][s][10:7] != 4'd0) ? TOP_QUEUE_WORDS : head_words[i][s][7:0];
@@ -269,11 +298,7 @@ module xbar_link_scheduler (
         input_favour_q[s] <= 1'b0;
       end else begin
         filled_q[s] <= fill[s];
-        if (fill[s]) begin
-          slot_valid_q[s] <= 1'b1;
-        end else if (start && start_sel == s[0]) begin
-          slot_valid_q[s] <= 1'b0;
-        end
+        slot_valid_q[s] <= slot_valid_next[s];
         if (filled_q[s]) begin
           input_balance_q[s] <= charged;
           input_favour_q[s] <= ~charged[11] & (charged != 12'd0);
@@ -282,7 +307,7 @@ module xbar_link_scheduler (
     end
 
     always_ff @(posedge clk) begin
-      filled_both_q[s] <= both;
+      filled_both_q[s] <= &backlogged;
       if (fill[s]) begin
         slot_input_q[s] <= fill_input[s];
         slot_words_q[s] <= fill_words[s];
@@ -292,8 +317,15 @@ module xbar_link_scheduler (
   end
 
   // LINK SHARE BETWEEN THE TWO TOP QUEUES
-  // Same rule, where a side counts while its slot is ready to start. The
-  // slot still holds the started packet's word count in the next cycle.
+  // Same rule, where a sel counts as backlogged while its slot is ready to
+  // start, or while its packet lacks credit although its top queue holds no
+  // more than the words in flight. A packet of more than 112 words needs so
+  // much credit that it waits about seven cycles after the previous packet
+  // of its sel. When the favoured sel waits so, the link stays idle for it, at
+  // most HOLD_CYCLES cycles. A sel whose wait ran out counts as idle until it
+  // starts again, so an output that has stopped costs its link one such wait.
+  // The slot still holds the started packet's word count in the cycle after
+  // the start.
   assign sel_raised = sel_balance_q + {1'b0, slot_words_q[0]};
   assign sel_lowered = sel_balance_q - {1'b0, slot_words_q[1]};
   always_comb begin
@@ -320,7 +352,39 @@ module xbar_link_scheduler (
 
   always_ff @(posedge clk) begin
     started_sel_q <= start_sel;
-    started_both_q <= &start_ready;
+    started_both_q <= &(start_ready | refill_wait);
+  end
+
+  // The hold is formed a cycle ahead and merged with the slot's valid flag
+  // in start_open_q, so the start decision keeps its depth. The favour moves
+  // only in the cycle after a start, while the link is busy, so a hold
+  // formed a cycle ahead names the right sel.
+  assign hold_expired = (|held_q) & ~active_q & (hold_count_q == HOLD_CYCLES - 4'd1);
+  assign held_next[0] = sel_favour_q & refill_wait[1] & ~hold_expired;
+  assign held_next[1] = ~sel_favour_q & refill_wait[0] & ~hold_expired;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      held_q <= 2'b00;
+      start_open_q <= 2'b00;
+      hold_count_q <= 4'd0;
+      hold_spent_q <= 2'b00;
+    end else begin
+      held_q <= held_next;
+      start_open_q <= slot_valid_next & ~held_next;
+      if (!(|held_q) || active_q || hold_expired) begin
+        hold_count_q <= 4'd0;
+      end else begin
+        hold_count_q <= hold_count_q + 4'd1;
+      end
+      for (int sel = 0; sel < 2; sel++) begin
+        if (start && start_sel == sel[0]) begin
+          hold_spent_q[sel] <= 1'b0;
+        end else if (hold_expired && sel_favour_q == sel[0]) begin
+          hold_spent_q[sel] <= 1'b1;
+        end
+      end
+    end
   end
 
   // CLOSE EVENTS
@@ -413,6 +477,9 @@ module xbar_link_scheduler (
 
   // CHECKS
   late_charge: assert property (@(posedge clk) disable iff (core_reset) !(started_q && start));
+  hold_one_sel: assert property (@(posedge clk) disable iff (core_reset) !(&held_q));
+  hold_bound: assert property (@(posedge clk) disable iff (core_reset) hold_count_q < HOLD_CYCLES);
+  start_open: assert property (@(posedge clk) disable iff (core_reset) start_open_q == (slot_valid_q & ~held_q));
   for (genvar s = 0; s < 2; s++) begin : g_check
     late_fill_charge: assert property (@(posedge clk) disable iff (core_reset) !(filled_q[s] && fill[s]));
     credit_bound: assert property (@(posedge clk) disable iff (core_reset) credit_q[s] <= TOP_QUEUE_WORDS);
