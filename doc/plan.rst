@@ -190,8 +190,14 @@ Top
 - Output scheduler o serves its four top queues by deficit round robin whose
   deficit may go negative, charged when the header is read, so the top needs
   no descriptor FIFO. It reads the next header in the cycle after the last
-  word of the current packet. Each read returns one link credit to the
-  partition.
+  word of the current packet, unless it waits for the queue that it served
+  last. A packet of more than about 120 words starts on its link only once the
+  top queue has drained, so a queue whose sender keeps it supplied is still
+  empty for about seven cycles after such a packet. The queue served last
+  therefore counts as backlogged for 12 cycles after its last word. In that
+  window it is raised with the filled queues when the deficits are
+  replenished, and while its deficit is positive the output waits for its
+  next header. Each read returns one link credit to the partition.
 - The egress register has a skid buffer of three words. A fall of
   ``out{o}_ready`` finds two reads already issued (R9), and the egress frees
   a read slot only in the cycle after a word leaves, so ``out{o}_ready``

@@ -17,6 +17,8 @@ module xbar_output_scheduler (
   output logic [2:0]       arrival_bytes
 );
 
+  localparam logic [3:0] REFILL_CYCLES = 4'd12;  // longest wait for the queue served last
+
   logic [3:0]       filled_q;
   logic [3:0][7:0]  read_count_q;       // words read per queue, modulo 256
   logic [3:0][7:0]  read_count_next;
@@ -28,6 +30,10 @@ module xbar_output_scheduler (
   logic [3:0]       positive_q;
   logic [3:0]       deficit_positive;
   logic [3:0]       turn_q;             // one-hot, the queue served last
+  logic             refill_q;           // the queue served last may still be refilling
+  logic [3:0]       refill_count_q;
+  logic             keep_q;             // it keeps the turn while it refills
+  logic [3:0]       pass_turn_q;        // turn_q, or none while keep_q is set
 
   logic             in_packet_q;
   logic [1:0]       current_q;
@@ -57,7 +63,7 @@ module xbar_output_scheduler (
   logic             raise_q;
   logic [1:0]       raise_index_q;
   logic [11:0]      raise_amount_q;
-  logic [3:0]       raise_mask_q;       // the other queues filled at the choice
+  logic [3:0]       raise_mask_q;       // the other queues backlogged at the choice
   logic [11:0]      raised_deficit;
 
   logic [3:0]       eligible;
@@ -72,13 +78,24 @@ module xbar_output_scheduler (
   logic             issue_last;
   logic [2:0]       issue_bytes;
   logic             replenish;
+  logic             packet_end;
   logic [11:0]      charged_deficit;
 
   // PACKET CHOICE
   // A queue keeps its turn while its deficit stays positive. When no filled
   // queue is positive, the next filled queue takes the turn and the deficit
-  // of every filled queue is raised by the amount that brings it to one.
+  // of every backlogged queue is raised by the amount that brings it to one.
   // Deficits then stay within one largest packet of zero either way.
+  //
+  // A queue is backlogged while it is filled, and the queue served last also
+  // for REFILL_CYCLES after its last word is read. A packet of more than
+  // about 120 words starts on its link only once this top queue has drained,
+  // so a sender that keeps the queue supplied still leaves it empty for about
+  // seven cycles after each such packet. Within the window the queue served
+  // last is raised with the others, and while its deficit is positive the
+  // output waits for it instead of passing the turn on. After the window it
+  // counts as idle, so a queue whose sender stopped carries at most the
+  // deficit it had.
   assign eligible = filled_q & positive_q;
   assign any_positive = |eligible;
 
@@ -102,7 +119,7 @@ module xbar_output_scheduler (
         if (turn_q[start] && !blocked_positive) begin
           pick_positive[k] = eligible[k];
         end
-        if (turn_q[start] && !blocked_filled) begin
+        if (pass_turn_q[start] && !blocked_filled) begin
           pick_filled[k] = filled_q[k];
         end
       end
@@ -113,13 +130,14 @@ module xbar_output_scheduler (
   assign pick = {pick_onehot[3] | pick_onehot[2], pick_onehot[3] | pick_onehot[1]};
 
   // READ ISSUE
-  assign header_issue = ~in_packet_q & (|filled_q) & room;
+  assign header_issue = ~in_packet_q & room & (any_positive | ((|filled_q) & ~keep_q));
   assign payload_issue = in_packet_q & filled_q[current_q] & room;
   assign read_issued = header_issue | payload_issue;
   assign issue_queue = in_packet_q ? current_q : pick;
   assign issue_last = in_packet_q & length_known_q & (word_index_q == last_index_q);
   assign issue_bytes = issue_last ? bytes_last_q : 3'd7;
   assign replenish = header_issue & ~any_positive;
+  assign packet_end = payload_issue & issue_last;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -238,9 +256,35 @@ module xbar_output_scheduler (
     end
   end
 
+  // REFILL WINDOW
+  // The deficits have settled by the last word of a packet, so positive_q
+  // already tells whether the queue served last keeps its turn. The turn for
+  // a replenish is held in a register of its own, cleared while the output
+  // waits, so that the wait adds no logic to the read decision.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      refill_q <= 1'b0;
+      refill_count_q <= 4'd0;
+      keep_q <= 1'b0;
+      pass_turn_q <= 4'b0001;
+    end else if (packet_end) begin
+      refill_q <= 1'b1;
+      refill_count_q <= REFILL_CYCLES;
+      keep_q <= |(turn_q & positive_q);
+      pass_turn_q <= (|(turn_q & positive_q)) ? 4'b0000 : turn_q;
+    end else if (header_issue || refill_count_q == 4'd1) begin
+      refill_q <= 1'b0;
+      refill_count_q <= 4'd0;
+      keep_q <= 1'b0;
+      pass_turn_q <= header_issue ? pick_onehot : turn_q;
+    end else if (refill_q) begin
+      refill_count_q <= refill_count_q - 4'd1;
+    end
+  end
+
   // DEFICIT
   // The chosen queue is set to one the cycle after the header read, and the
-  // other filled queues are raised by the same amount one at a time in the
+  // other backlogged queues are raised by the same amount one at a time in the
   // next four cycles, through one adder. The charge comes four cycles after
   // the header read and the sign flags settle two cycles later. The next
   // header read is at least nine cycles after the last, so the steps never
@@ -253,7 +297,7 @@ module xbar_output_scheduler (
       served_deficit_q <= deficit_q[current_q];
     end
     if (replenish) begin
-      raise_mask_q <= filled_q & ~pick_onehot;
+      raise_mask_q <= (filled_q | (turn_q & {4{refill_q}})) & ~pick_onehot;
     end
     if (lift_q) begin
       raise_amount_q <= 12'd1 - deficit_q[current_q];
@@ -328,6 +372,10 @@ module xbar_output_scheduler (
       end
       assert ((turn_q & (turn_q - 4'd1)) == 4'd0)
         else $error("turn held by more than one queue");
+      assert (pass_turn_q == (keep_q ? 4'b0000 : turn_q))
+        else $error("turn for a replenish disagrees with the turn");
+      assert (!keep_q || (refill_q && !in_packet_q && positive_q[current_q]))
+        else $error("output waits outside the refill window of a positive queue");
       assert (!decode_q || (length_q >= 14'd64 && length_q <= 14'd9216))
         else $error("packet length %0d out of range at the top", length_q);
       assert (!(raise_q && raise_mask_q[raise_index_q] && raise_index_q == current_q))
