@@ -21,7 +21,8 @@ module xbar_config_unit #(
   logic             outstanding_q;     // a word of the owner is taken and not yet answered
   logic             final_q;
   logic [7:0]       header_request;
-  logic [2:0]       first_requester;
+  logic [7:0]       request_after;     // header requests above the last owner
+  logic [2:0]       next_owner;
   logic             take;
   logic [63:0]      taken_word;
 
@@ -44,17 +45,29 @@ module xbar_config_unit #(
 
   // OWNERSHIP
   // A packet is owned from its header to its last word, so the commands of
-  // two packets never interleave. The lowest-numbered output wins a tie.
+  // two packets never interleave. Waiting outputs are served in round robin
+  // from the last owner, so an output waits for at most seven packets of the
+  // others, however many packets each of them holds.
   assign header_request = request & request_header;
 
   always_comb begin
-    first_requester = 3'd0;
-    for (int o = 7; o >= 0; o--) begin
-      if (header_request[o]) begin
-        first_requester = 3'(o);
-      end
+    for (int o = 0; o < 8; o++) begin
+      request_after[o] = header_request[o] & (3'(o) > owner_q);
     end
   end
+
+  // Lowest set bit, as a tree of halves rather than a chain of eight
+  function automatic logic [2:0] lowest_index(logic [7:0] requests);
+    logic [3:0] half;
+    logic [1:0] quarter;
+    lowest_index[2] = requests[3:0] == 4'd0;
+    half = lowest_index[2] ? requests[7:4] : requests[3:0];
+    lowest_index[1] = half[1:0] == 2'd0;
+    quarter = lowest_index[1] ? half[3:2] : half[1:0];
+    lowest_index[0] = ~quarter[0];
+  endfunction
+
+  assign next_owner = (request_after != 8'd0) ? lowest_index(request_after) : lowest_index(header_request);
 
   // The owner releases its header on the grant, so only command words are
   // taken. An output keeps its request up until the answer has reached its
@@ -71,13 +84,13 @@ module xbar_config_unit #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       owner_valid_q <= 1'b0;
-      owner_q <= 3'd0;
+      owner_q <= 3'd7;                 // output 0 first after a reset
       outstanding_q <= 1'b0;
       final_q <= 1'b0;
     end else if (!owner_valid_q) begin
       if (header_request != 8'd0) begin
         owner_valid_q <= 1'b1;
-        owner_q <= first_requester;
+        owner_q <= next_owner;
       end
     end else if (take) begin
       outstanding_q <= 1'b1;
