@@ -78,7 +78,10 @@ module xbar_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The update registers load on the falling edge of tck in their Update
+  // state, as IEEE 1149.1 gives, so paths into and out of them have half a
+  // tck period.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_q <= IDCODE;
     end else if (state_q == TEST_LOGIC_RESET) begin
@@ -110,8 +113,13 @@ module xbar_tap (
   end
 
   // BIST CONTROL
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Test-Logic-Reset clears select and start whether trst_n or tms led there,
+  // so a board without trst_n can release the core from BIST.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      bist_select <= 1'b0;
+      bist_start <= 1'b0;
+    end else if (state_q == TEST_LOGIC_RESET) begin
       bist_select <= 1'b0;
       bist_start <= 1'b0;
     end else if (state_q == UPDATE_DR && instruction_q == MBIST_CTRL) begin
