@@ -121,8 +121,8 @@ module xbar_top (
   localparam int DESC_ENTRIES = 5;    // default of xbar_rowgroup, reported in PARAMETERS
 
   logic                        rst_n_sync;
-  logic                        rst_n_hold_q;
-  logic                        rowgroup_rst_n_q;
+  logic                        rowgroup_rst_n_q;     // the one register that samples rst_n_sync
+  logic [1:0]                  rst_n_hold_q;         // rowgroup_rst_n_q in the last two cycles
   logic                        rowgroup_mbist_en_q;
   logic                        rowgroup_mbist_start_q;
   logic                        core_reset_q;
@@ -197,20 +197,24 @@ module xbar_top (
     .rst_n_sync (rst_n_sync)
   );
 
-  // The partitions register these once more at their boundary. Their reset
-  // lasts at least three cycles, even for a short rst_n pulse, so that ready
-  // can be low only while their ingress drops words and no credit leaves.
+  // Only rowgroup_rst_n_q samples rst_n_sync, since flops that sample its
+  // asynchronous fall can resolve it apart, and every core reset follows it.
+  // Once low it stays low for at least three cycles, so that a pulse that
+  // clears the synchronizer for a single edge still lowers ready. The
+  // partitions and the top's core reset each take it through one more
+  // register, so the top also drops the error pulses of words that the
+  // partitions took before their reset.
   // Select is held for three cycles as well, because trst_n can clear it one
   // cycle after it was synchronized.
   assign bist_select_held = bist_select_sync | (|bist_select_hold_q);
 
   always_ff @(posedge clk) begin
-    rst_n_hold_q <= rst_n_sync;
+    rowgroup_rst_n_q <= rst_n_sync & (rowgroup_rst_n_q | ~(|rst_n_hold_q));
+    rst_n_hold_q <= {rst_n_hold_q[0], rowgroup_rst_n_q};
     bist_select_hold_q <= {bist_select_hold_q[0], bist_select_sync};
-    rowgroup_rst_n_q <= rst_n_sync & rst_n_hold_q;
     rowgroup_mbist_en_q <= bist_select_held;
     rowgroup_mbist_start_q <= bist_start_sync;
-    core_reset_q <= ~rst_n_sync | bist_select_held;
+    core_reset_q <= ~rowgroup_rst_n_q | bist_select_held;
     partition_reset_q <= rowgroup_reset;
     credit_reset_q <= partition_reset_q;
   end
