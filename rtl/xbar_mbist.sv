@@ -18,6 +18,7 @@ module xbar_mbist #(
 );
 
   localparam int LAST_ELEMENT = 5;
+  localparam int FAIL_LEAD    = 4;    // cycles from the final fail to done
 
   logic       start_q;
   logic       running;
@@ -90,11 +91,16 @@ module xbar_mbist #(
         end
       end
     end else if (draining) begin
+      // Done and fail cross into tck through separate synchronizers, each
+      // path bounded to one clk cycle. Fail therefore settles FAIL_LEAD cycles
+      // before done rises, so a capture that shows done shows the final fail.
       drain_count <= drain_count + 4'd1;
+      if (drain_count == 4'(15 - FAIL_LEAD)) begin
+        fail <= |macro_fail;
+      end
       if (drain_count == 4'd15) begin
         draining <= 1'b0;
         done <= 1'b1;
-        fail <= |macro_fail;
       end
     end
   end
@@ -116,6 +122,11 @@ module xbar_mbist #(
       bist_address <= address;
       bist_data <= op_data;
     end
+  end
+
+  // ASSERTIONS
+  for (genvar k = 1; k <= FAIL_LEAD; k++) begin : g_fail_lead
+    fail_settled: assert property (@(posedge clk) disable iff (!rst_n || !enable) !(done && !$past(done)) || fail == $past(fail, k));
   end
 
 endmodule
