@@ -282,6 +282,7 @@ module xbar_tb;
       started[port] = 1'b0;
       return;
     end
+    if (workload_sender(port)) return;
     if (!generate_on[port] || dest_mask[port] == 0) return;
 
     if (deck[port].size() == 0) begin
@@ -1027,15 +1028,53 @@ module xbar_tb;
     tap_status(status);
   endtask
 
+  // PEAK WORKLOAD
+  localparam int BACKLOG_PACKETS = 8;
+  localparam int FILL_CYCLES = 10000;
+  localparam int WORKLOAD_WINDOW = 100000;
+
+  bit    backlog_on;
+  packet backlog [PORTS][$];
+
+  // The workload owns every sender while it runs. An input without credit for any of its eight packets
+  // stays idle.
+  function automatic bit workload_sender(int port);
+    if (!backlog_on) return 1'b0;
+    while (backlog[port].size() < BACKLOG_PACKETS) begin
+      backlog[port].push_back(data_packet(port, int'($urandom % PORTS), MIN_LENGTH));
+    end
+    foreach (backlog[port][index]) begin
+      if (can_start(port, backlog[port][index].charge, backlog[port][index].total)) begin
+        current[port] = backlog[port][index];
+        backlog[port].delete(index);
+        next_index[port] = 0;
+        started[port] = 1'b0;
+        return 1'b1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // TESTS
   task automatic test_workload();
     real occupancy;
-    set_traffic(8'hFF, 8'hFF, LENGTH_FIXED);
-    wait_cycles(600);
+    int seed;
+    int window;
+    window = WORKLOAD_WINDOW;
+    void'($value$plusargs("window=%d", window));
+    if ($value$plusargs("seed=%d", seed)) $display("workload: seed %0d", seed);
+    backlog_on = 1'b1;
+
+    // The packets held in the fabric rise for about 10,000 cycles and then level off
+    wait_cycles(FILL_CYCLES);
     open_window();
-    wait_cycles(4000);
+    wait_cycles(window);
     window_on = 1'b0;
+    backlog_on = 1'b0;
+    for (int port = 0; port < PORTS; port++) backlog[port].delete();
+
     occupancy = lowest_occupancy();
+    $display("workload: %0d cycles of fill, then a window of %0d cycles", FILL_CYCLES, window_cycles);
     print_occupancy("workload");
     for (int port = 0; port < PORTS; port++) $display("OCCUPANCY out%0d %0.2f%%", port, share(moved[port], window_cycles));
     $display("FIGURE occupancy_pct %0.2f", occupancy);
