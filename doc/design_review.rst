@@ -26,7 +26,7 @@ Bench runs are named by their ``+test=`` argument.
        packets. A mixed-size run reports ``mixed_occupancy_pct`` and the plan
        states its cause.
      - ``workload`` (asserts 95%), ``mixed`` (reports the figure)
-     - Met: 99.33% on the peak workload on RTL, and the workload run's 95% assertion passes on both routed netlists (rowgroup-gatesim-1, top-gatesim-1); mixed sizes 63.9% (reported).
+     - Met on RTL: over seeds 1 to 16, each of 150,000 cycles, a seed's lowest output is 95.79% to 98.11%. The run passes on the synthesized partition netlist in four draws of power-up values. No routed netlist has run this workload. Mixed sizes 63.9% (reported).
    * - R2
      - A link that starts a packet on partial credit stalls half sent and
        blocks its second output (output 1 at 25%).
@@ -49,7 +49,7 @@ Bench runs are named by their ``+test=`` argument.
      - ``DESC_ENTRIES`` is chosen only among values at which the workload
        run reaches 95%.
      - ``workload`` at the chosen value, trial synthesis record in runs/
-     - Met: 5 entries, workload 99.33%.
+     - Met on RTL: 5 entries, lowest output 95.79% over seeds 1 to 16. Every count from 4 to 8 entries stays above 95% on seeds 1 to 8.
    * - R5
      - BIST select not locked out from traffic or reset: stale pointers after
        ``trst_n`` alone, credit granted into macros that BIST owns.

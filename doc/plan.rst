@@ -256,24 +256,30 @@ plan sets ``DESC_ENTRIES`` after trial synthesis: nearest 21,000 cells per
 partition among the values at which the workload run still reaches 95%
 (review finding R4). Each entry costs 950 to 1,900 cells.
 
-=======  ======  =============================
-Entries  Cells   Workload occupancy (lowest)
-=======  ======  =============================
-4        19,002  99.55%
-5        20,811  99.55%
-6        21,812  99.55%
-7        22,765  99.55%
-8        24,630  99.78%
-=======  ======  =============================
+=======  ======  ==================================
+Entries  Cells   Workload, lowest output per seed
+=======  ======  ==================================
+4        19,002  96.50% to 97.79%
+5        20,811  95.79% to 98.11%
+6        21,812  96.77% to 97.59%
+7        22,765  96.73% to 98.05%
+8        24,630  96.73% to 98.05%
+=======  ======  ==================================
 
-The cell counts are the partition flow's syntheses at commit ddf7aa6, and the
-occupancies are the workload run on the RTL at each value.
+The cell counts are the partition flow's syntheses at commit ddf7aa6. The
+occupancies are the workload run on the RTL with ``DESC_ENTRIES`` set to each
+value, for seeds 1 to 8. Each seed's figure is the share of cycles in which
+its lowest output moved a word, over 150,000 cycles after 10,000 cycles of
+fill.
 
-Five entries come nearest 21,000, and the workload run keeps 99.5% there,
-because under uniform load a queue seldom holds more than a few packets. We
-set ``DESC_ENTRIES`` = 5. A queue then holds at most five minimum-size
-packets (45 of its 64 words), which costs throughput only when one output is
-congested and its queues back up.
+Five entries come nearest 21,000, and every seed stays above 95% there. We
+set ``DESC_ENTRIES`` = 5. Over seeds 1 to 16 at 5 entries, a seed's lowest
+output lies between 95.79% (seed 8) and 98.11% (seed 4). The figures differ
+more from seed to seed than from one entry count to the next. Seven and eight
+entries give the same figures, since a sender that waits for a packet's whole
+credit never has more than seven 9-word packets in a 64-word queue. A queue
+with five entries holds at most five minimum-size packets (45 of its 64
+words).
 
 Throughput with long packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
