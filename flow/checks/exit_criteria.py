@@ -11,6 +11,8 @@ from pathlib import Path
 from gate_models import ModelError, cell_library, read_netlists
 
 OCCUPANCY_MIN = 95.0
+WINDOW_MIN = 100000
+WORKLOAD_SEEDS = [1, 2, 3]
 LATENCY_MAX = 14
 PARTITIONS = 4
 MACROS = 64
@@ -20,7 +22,7 @@ PORTS = 8
 # then five done bits, engine 4 being the top's
 MBIST_STATUS = {"": "0000011111", "u_rowgroup2": "0010011111", "dut": "1111111111"}
 RUNS = {
-    "workload": ["+test=workload"],
+    **{f"workload,seed={seed}": ["+test=workload", f"+seed={seed}", f"+window={WINDOW_MIN}"] for seed in WORKLOAD_SEEDS},
     "latency": ["+test=latency"],
     "mbist": ["+test=mbist"],
     "mbist,sram_fault=u_rowgroup2": ["+test=mbist", "+sram_fault=u_rowgroup2"],
@@ -35,6 +37,7 @@ DRAWS = {
 BENCH = ["xbar_tb_pkg.sv", "xbar_tb_tap.sv", "xbar_tb.sv"]
 
 OCCUPANCY = re.compile(r"^OCCUPANCY out(\d+) (\d+\.\d+)%$", re.M)
+WINDOW = re.compile(r"^workload: \d+ cycles of fill, then a window of (\d+) cycles$", re.M)
 LATENCY = re.compile(r"^LATENCY header in to header out: (\d+) cycles \((largest|smallest) of (\d+) packets\)$", re.M)
 MBIST = re.compile(r"^mbist: all engines done between (\d+) and (\d+) clk cycles after start, status ([01]{10})$", re.M)
 
@@ -141,12 +144,18 @@ def judge(run, timeout):
     problems += [line for line in text.splitlines() if line.startswith("ERROR")][:3]
 
     # WORKLOAD
-    if run["name"] == "workload":
+    if run["name"].startswith("workload"):
         shares = {int(port): float(share) for port, share in OCCUPANCY.findall(text)}
         if sorted(shares) != list(range(PORTS)):
             problems.append(f"OCCUPANCY lines for {len(shares)} of {PORTS} outputs")
+        windows = [int(cycles) for cycles in WINDOW.findall(text)]
+        if len(windows) != 1:
+            problems.append(f"{len(windows)} workload window lines, expected 1")
+        elif windows[0] < WINDOW_MIN:
+            problems.append(f"window of {windows[0]} cycles, under {WINDOW_MIN}")
         if shares:
             figures.append("OCCUPANCY " + " ".join(f"out{port} {share:.2f}%" for port, share in sorted(shares.items())))
+            run["lowest"] = min((share, port) for port, share in shares.items())
         low = [f"out{port} {share:.2f}%" for port, share in shares.items() if share < OCCUPANCY_MIN]
         if low:
             problems.append(f"occupancy under {OCCUPANCY_MIN:.0f}% at {', '.join(low)}")
@@ -226,6 +235,14 @@ def main():
         summary.append(line)
 
     # SUMMARY
+    workloads = [run for run in results if "lowest" in run]
+    if workloads:
+        run = min(workloads, key=lambda item: item["lowest"])
+        share, port = run["lowest"]
+        line = (f"lowest output {share:.2f}% (out{port}, {run['name']} {run['draw']}) over {len(workloads)} workload runs "
+                f"of {WINDOW_MIN} cycles or more")
+        print(f"exit_criteria: {line}")
+        summary.append(line)
     verdict = "EXIT CRITERIA FAIL" if failures else "EXIT CRITERIA PASS"
     summary.append(f"{len(results) - failures} of {len(results)} runs pass")
     (args.out / "summary.txt").write_text("\n".join(summary + [verdict]) + "\n")

@@ -29,7 +29,7 @@ if $check --top-netlist "$top" --partition-netlist "$work/xbar_rowgroup.v" --out
 fi
 grep "^exit_criteria: [a-z_=,0-9]* ones \|^exit_criteria: compiled" "$work/check.log"
 missed=0
-for run in workload latency mbist mbist,sram_fault=u_rowgroup2; do
+for run in workload,seed=1 workload,seed=2 workload,seed=3 latency mbist mbist,sram_fault=u_rowgroup2; do
   if ! grep -q "^exit_criteria: $run ones FAIL" "$work/check.log"; then
     echo "exit-criteria-selftest: the $run run did not fail"
     missed=$((missed + 1))
