@@ -59,12 +59,10 @@ module xbar_config_unit #(
   // Lowest set bit, as a tree of halves rather than a chain of eight
   function automatic logic [2:0] lowest_index(logic [7:0] requests);
     logic [3:0] half;
-    logic [1:0] quarter;
     lowest_index[2] = requests[3:0] == 4'd0;
     half = lowest_index[2] ? requests[7:4] : requests[3:0];
     lowest_index[1] = half[1:0] == 2'd0;
-    quarter = lowest_index[1] ? half[3:2] : half[1:0];
-    lowest_index[0] = ~quarter[0];
+    lowest_index[0] = lowest_index[1] ? ~half[2] : ~half[0];
   endfunction
 
   assign next_owner = (request_after != 8'd0) ? lowest_index(request_after) : lowest_index(header_request);
