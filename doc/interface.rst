@@ -173,7 +173,11 @@ inputs to one output are not interleaved, and their order is free.
 Each output shares its time among the row groups, and each partition link
 among its queues, by byte-weighted round robin. Over a period in which two
 queues stay backlogged, each receives between 40% and 60% of the bytes that
-they share, whatever their packet sizes.
+they share, whatever their packet sizes. A queue stays backlogged while its
+sender keeps the next packet for that output queued and sends each word as
+soon as its credit allows. To keep the share of a queue whose packets need
+most of a top queue, an output can idle for up to 12 cycles and a link for
+up to 15 while that queue refills.
 
 While ``fabric_ready`` is low, ``out{o}_valid`` is low, and the egress MAC
 drops any packet that it has open.
@@ -224,9 +228,10 @@ a read that follows a write in the same packet returns the written value.
 Filler words of a short configuration packet are reads of address 0.
 
 The unit serves one packet at a time. When it is free and several outputs
-hold a configuration packet at the head of their next queue, the
-lowest-numbered output is served first. The others wait, and their egress
-ports idle, until the unit is free again.
+hold a configuration packet at the head of their next queue, it serves them
+in round robin, starting from the output after the one that it served last
+(output 0 first after a reset). An output therefore waits for at most seven
+packets of the others, and its egress port idles meanwhile.
 
 Registers
 ~~~~~~~~~
@@ -254,15 +259,16 @@ Test access port
 The TAP follows IEEE 1149.1: its state machine moves on the rising edge of
 ``tck``, ``tdi`` and ``tms`` are sampled there, and ``tdo`` changes on the
 falling edge. ``tdo`` is valid in Shift-IR and Shift-DR and low otherwise.
-The instruction register is 4 bits long. Capture-IR loads 0001, and
-Test-Logic-Reset loads ``IDCODE``.
+The instruction register is 4 bits long and is loaded on the falling edge of
+``tck`` in Update-IR. Capture-IR loads 0001, and Test-Logic-Reset loads
+``IDCODE``.
 
 ============  ========  ====  =================================================
 Instruction   Code      Bits  Data register
 ============  ========  ====  =================================================
 IDCODE        0010      32    0x15842001 (version 1, part 0x5842, bit 0 high)
-MBIST_CTRL    1000      2     bit 0: select, bit 1: start; loaded at Update-DR,
-                              captured as it stands
+MBIST_CTRL    1000      2     bit 0: select, bit 1: start; loaded on the falling
+                              edge of ``tck`` in Update-DR, captured as it stands
 MBIST_STATUS  1001      10    bits 4:0: done, bits 9:5: fail; bit k for
                               partition k, bit 4 for the top; read only
 BYPASS        1111      1     all other codes select BYPASS too
@@ -283,7 +289,9 @@ of all zeros and all ones:
    Setting both in one update can reach an engine as start first, and it
    then never runs.
 3. Read MBIST_STATUS until all five done bits are set. A set fail bit marks
-   an engine that read a wrong word.
+   an engine that read a wrong word. An engine's fail bit is final four
+   ``clk`` cycles before its done bit rises, so a capture that shows an
+   engine done shows its final fail bit.
 4. Clear select. The core restarts exactly as after ``rst_n``: queues are
    empty, credit is granted again, and the registers are cleared. Clearing
    select also clears done and fail.
@@ -302,10 +310,11 @@ Event                      Outcome
                            is cleared, a running BIST engine stops, and the TAP is unchanged.
 ``rst_n`` rises            ``fabric_ready`` rises between 3 and 8 cycles later (unless BIST
                            select is set), and the credit grant follows.
-``trst_n`` low             The TAP goes to Test-Logic-Reset, the instruction becomes IDCODE,
-                           and select and start clear. Traffic goes on. If select was set, the
-                           core restarts as after ``rst_n``. A select that ``trst_n`` clears
-                           less than two ``clk`` cycles after its update may be missed.
+Test-Logic-Reset          Reached by ``trst_n`` low or by five ``tck`` cycles with ``tms``
+                           high. The instruction becomes IDCODE, and select and start clear.
+                           Traffic goes on. If select was set, the core restarts as after
+                           ``rst_n``. A select that is cleared so less than two ``clk``
+                           cycles after its update may be missed.
 BIST select set            ``fabric_ready`` falls within 8 ``clk`` cycles of the ``tck`` edge
                            that updates MBIST_CTRL, otherwise as ``rst_n`` low, except that
                            the engines run on start.
@@ -313,7 +322,9 @@ BIST select cleared        As ``rst_n`` rising, counted from the ``tck`` edge th
                            MBIST_CTRL.
 =========================  ====================================================================
 
-The cycle counts hold with ``test_mode`` low.
+The cycle counts hold with ``test_mode`` low. A low pulse of ``rst_n`` of any
+width that clears the reset synchronizer acts as the table gives, and the
+core's reset then lasts at least three cycles.
 
 ``trst_n`` must be low at power-on. No port accepts a transfer while the logic
 behind it is in reset: ingress words are ignored while ``fabric_ready`` is

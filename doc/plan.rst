@@ -427,8 +427,29 @@ After release 1.0 one more top-level change followed:
 - 01902e4: BIST select is held for three cycles before it reaches the
   partitions and the top's core reset (the ``reset`` run, which cuts select
   short with ``trst_n``, failed on the earlier RTL with senders holding 65
-  word credits). No layout has been built from it yet.
+  word credits). Release 1.1 is built from it.
 
-The partition's RTL is unchanged since ddf7aa6. The bench covers 100% of lines
-and 99.7% of branches, and CI holds both at 90% or more. The partition's
-routed runs are built from ddf7aa6 and the top's (top-route-2) from 8e90ac9.
+After release 1.1, changes at both levels followed, each for a defect seen at
+the ports and each with a bench check that fails on the RTL before it:
+
+- 6e38eaf (partition) and abe4e74 (top): a queue that waits for the start
+  rule keeps its byte share. The link scheduler counts an input as
+  backlogged while its packet is on the link, and holds the link for at most
+  15 cycles for a top queue that refills. The output scheduler keeps the
+  claim of the queue served last for 12 cycles. A 1,017-byte stream against a
+  9,216-byte stream got 10% of the bytes before and 49.6% to 49.9% after.
+- 7f8197c and df8e8d4 (top): the configuration unit serves waiting outputs
+  in round robin from the last owner, so a flood of configuration packets for
+  one output no longer stops the others.
+- 0199de4 (top): the TAP loads its instruction and MBIST_CTRL on the falling
+  edge of ``tck`` in the Update states, and Test-Logic-Reset clears BIST
+  select and start however it is reached.
+- 6402998 (top): one register samples the synchronized reset, and every core
+  reset follows it for at least three cycles, so a runt on ``rst_n`` lowers
+  ``fabric_ready`` and leaves no error count or double credit behind.
+- e6b682c (partition and top): a BIST engine's fail bit is final four cycles
+  before its done bit rises, so a status capture that shows done shows the
+  final fail.
+
+The bench covers 100% of lines and 99.7% of branches, and CI holds both at
+90% or more.
