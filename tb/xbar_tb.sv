@@ -59,6 +59,8 @@ module xbar_tb;
   localparam int FLOW_PACKETS = 12;          // back-to-back packets of each lone flow
   localparam int SHARE_SETTLE = 300;
   localparam int SHARE_WINDOW = 2000;
+  localparam int LONG_SHARE_SETTLE = 2000;
+  localparam int LONG_SHARE_WINDOW = 12000;   // about five rounds of 9,216 bytes a side
 
   // March C- on 128 words is 1,280 operations. At one every other cycle the last comes 2,558 cycles
   // after the first, so no engine can be done within that many cycles of start.
@@ -1246,6 +1248,9 @@ module xbar_tb;
     for (int port = 0; port < PORTS; port++) ready_permille[port] = 1000;
     drain();
     check_credit_returned();
+
+    long_share_phase(0);
+    long_share_phase(1);
   endtask
 
   // Two queues that stay backlogged each get 40% to 60% of the bytes they share; the window's edges may
@@ -1342,6 +1347,54 @@ module xbar_tb;
                   first, second, largest);
     end
     $display("link phase %0d%s:%s", phase, mark, line);
+  endtask
+
+  // Packets of 129 words or more start only on an empty top queue, so a queue of 1,017-byte or 500-byte
+  // packets against one of 9,216-byte packets is often empty or not ready when a scheduler decides. Each
+  // phase runs three pairs at once on separate outputs and links: two row groups on one output, the two
+  // top queues of one link, and the two inputs of one top queue.
+  task automatic long_share_phase(int phase);
+    int first_port [3];
+    int second_port [3];
+    int first_output [3];
+    int second_output [3];
+    int first_length [3];
+    string line;
+    stop_traffic();
+    if (phase == 0) begin
+      first_port = '{0, 4, 6};
+      second_port = '{2, 5, 7};
+      first_output = '{3, 4, 6};
+      second_output = '{3, 5, 6};
+      first_length = '{1017, 1017, 500};
+    end else begin
+      first_port = '{4, 2, 0};
+      second_port = '{6, 3, 1};
+      first_output = '{6, 2, 0};
+      second_output = '{6, 3, 0};
+      first_length = '{500, 1017, 1017};
+    end
+    for (int pair = 0; pair < 3; pair++) begin
+      set_traffic(8'(1 << first_port[pair]), 8'(1 << first_output[pair]), LENGTH_FIXED, first_length[pair], 1'b0);
+      set_traffic(8'(1 << second_port[pair]), 8'(1 << second_output[pair]), LENGTH_FIXED, MAX_LENGTH, 1'b0);
+    end
+    wait_cycles(LONG_SHARE_SETTLE);
+    open_window();
+    wait_cycles(LONG_SHARE_WINDOW);
+    window_on = 1'b0;
+
+    line = "";
+    for (int pair = 0; pair < 3; pair++) begin
+      longint first = bytes_from[first_port[pair]][first_output[pair]];
+      longint second = bytes_from[second_port[pair]][second_output[pair]];
+      line = {line, pair > 0 ? "," : "", $sformatf(" in%0d %0.1f%% against in%0d", first_port[pair], share(first, first + second), second_port[pair])};
+      check_share($sformatf("in%0d to out%0d (%0d bytes) and in%0d to out%0d (%0d bytes)", first_port[pair], first_output[pair],
+                            first_length[pair], second_port[pair], second_output[pair], MAX_LENGTH),
+                  first, second, 8 * words_of(MAX_LENGTH));
+    end
+    $display("long share phase %0d:%s", phase, line);
+    drain();
+    check_credit_returned();
   endtask
 
   task automatic test_ready();
