@@ -61,6 +61,9 @@ module xbar_tb;
   localparam int SHARE_WINDOW = 2000;
   localparam int LONG_SHARE_SETTLE = 2000;
   localparam int LONG_SHARE_WINDOW = 12000;   // about five rounds of 9,216 bytes a side
+  localparam int CONFIG_FLOOD_LEAD = 1000;
+  localparam int CONFIG_FLOOD_CYCLES = 8000;
+  localparam int CONFIG_TURN = 16;            // from one packet's last answer word to the next packet's header
 
   // March C- on 128 words is 1,280 operations. At one every other cycle the last comes 2,558 cycles
   // after the first, so no engine can be done within that many cycles of start.
@@ -1817,6 +1820,105 @@ module xbar_tb;
     wait_cycles(2500);
     drain();
     check_credit_returned();
+
+    config_flood();
+  endtask
+
+  // Reads whose answers the register model knows, for the flood
+  function automatic packet flood_packet(int port, int reply, int count);
+    logic [63:0] commands[$];
+    logic [15:0] choices[4] = '{ADDRESS_ID, ADDRESS_SCRATCH, ADDRESS_PARAMETERS, error_address(port, KIND_DROPPED)};
+    for (int index = 0; index < count; index++) commands.push_back(command(choices[$urandom % 4]));
+    return config_packet(port, reply, commands);
+  endfunction
+
+  // Inputs 0 to 5 keep two configuration packets each queued for out2, so out2 always holds another one when the
+  // unit frees. In the middle of it in7 sends one configuration packet answered on out4, behind in6's data to
+  // out4. The unit serves one packet at a time and turns to the waiting outputs in round robin, so an output
+  // with a configuration packet at its head waits for at most seven packets, one of each other output. Each
+  // lasts no longer than the longest answer of the flood, from its header out to its last word, plus the turn
+  // between two packets.
+  task automatic config_flood();
+    packet       lone;
+    packet       pk;
+    packet       flood[$];
+    logic [63:0] commands[$];
+    int          watched[2] = '{2, 4};
+    longint      seen_words [PORTS];
+    longint      seen_cycle [PORTS];
+    longint      gap_most [PORTS];
+    longint      turns [$];
+    longint      service_most;
+    longint      turn_most;
+    longint      bound;
+    longint      flood_end;
+    int          waiting;
+
+    for (int port = 0; port < PORTS; port++) begin
+      seen_words[port] = words_out[port];
+      seen_cycle[port] = cycle;
+      gap_most[port] = 0;
+    end
+    for (int step = 0; step < CONFIG_FLOOD_LEAD + CONFIG_FLOOD_CYCLES; step++) begin
+      for (int port = 0; port < 6; port++) begin
+        while (offers[port].size() < 2) begin
+          pk = flood_packet(port, 2, 40 + int'($urandom % 80));
+          flood.push_back(pk);
+          send(pk);
+        end
+      end
+      while (offers[6].size() < 2) send(data_packet(6, 4, MIN_LENGTH + int'($urandom % 200)));
+      if (step == CONFIG_FLOOD_LEAD) begin
+        repeat (8) commands.push_back(command(ADDRESS_ID));
+        lone = config_packet(7, 4, commands);
+        send(lone);
+      end
+      wait_cycles(1);
+
+      foreach (watched[index]) begin
+        int port = watched[index];
+        waiting = 0;
+        for (int source = 0; source < PORTS; source++) waiting += expected[source][port].size();
+        if (words_out[port] != seen_words[port] || waiting == 0) begin
+          seen_words[port] = words_out[port];
+          seen_cycle[port] = cycle;
+        end else if (cycle - seen_cycle[port] > gap_most[port]) begin
+          gap_most[port] = cycle - seen_cycle[port];
+        end
+      end
+    end
+    flood_end = cycle;
+    for (int port = 0; port < 6; port++) offers[port].delete();
+    offers[6].delete();
+    wait_left(lone, 40000);
+    drain(40000);
+    check_credit_returned();
+
+    // Bound from the flood's own answers on out2
+    service_most = 0;
+    turn_most = 0;
+    foreach (flood[index]) begin
+      if (flood[index].last_out != 0 && flood[index].last_out - flood[index].header_out > service_most) begin
+        service_most = flood[index].last_out - flood[index].header_out;
+      end
+      if (flood[index].header_out != 0) turns.push_back(flood[index].header_out);
+    end
+    turns.sort();
+    for (int index = 1; index < turns.size(); index++) begin
+      if (turns[index] - turns[index - 1] > turn_most) turn_most = turns[index] - turns[index - 1];
+    end
+    bound = 7 * (service_most + CONFIG_TURN) + LATENCY_MAX;
+    $display("config flood: answers on out2 take at most %0d cycles, %0d between headers; bound %0d; longest stop out2 %0d, out4 %0d; in7's answer left out4 at %0d, flood ended at %0d",
+             service_most, turn_most, bound, gap_most[2], gap_most[4], lone.header_out, flood_end);
+    foreach (watched[index]) begin
+      int port = watched[index];
+      if (gap_most[port] > bound) begin
+        fail($sformatf("out%0d moved no word for %0d cycles while it held packets in the configuration flood, bound %0d", port, gap_most[port], bound));
+      end
+    end
+    if (lone.header_out == 0 || lone.header_out > flood_end) begin
+      fail($sformatf("in7's configuration packet for out4 was answered at cycle %0d, after the flood for out2 ended at %0d", lone.header_out, flood_end));
+    end
   endtask
 
   task automatic wait_mid_packet(int port, int words, int limit = 20000);
