@@ -2201,6 +2201,75 @@ module xbar_tb;
     wait_cycles(1500);
     drain(40000);
     check_credit_returned();
+
+    update_cut();
+    logic_reset();
+  endtask
+
+  // MBIST_CTRL is loaded on the falling edge of tck in Update-DR, so trst_n 10 ns after that edge clears a
+  // select that was set, and the core restarts as after rst_n. Ready falls within 7 cycles of that edge and
+  // rises 3 to 11 cycles after trst_n, as for a select cut short after the rising edge.
+  task automatic update_cut();
+    logic [63:0] captured;
+    logic [31:0] value;
+    int          falls;
+    real         fall_cycles;
+    real         rise_cycles;
+    set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b0, 20);
+    access(ADDRESS_SCRATCH, 32'h0DD5_0C07, 1'b1, 3, value);
+    tap_ir(IR_MBIST_CTRL);
+    falls = ready_falls;
+    reset_window = 1'b1;
+    u_tap.cut_delay = 10.0;
+    u_tap.cut_length = 100.0;
+    tap(u_tap.REQUEST_UPDATE_CUT, 64'd1, 2, captured);
+    if (captured[1:0] !== ctrl_written) fail($sformatf("MBIST_CTRL captured %b, expected %b as last written", captured[1:0], ctrl_written));
+    ctrl_written = 2'b00;
+    wait_cycles(20);
+    reset_window = 1'b0;
+
+    fall_cycles = (ready_fall_time - u_tap.update_fall_time) / period_ns;
+    rise_cycles = (ready_rise_time - u_tap.cut_time) / period_ns;
+    $display("mbist: trst_n 10 ns after the falling tck edge in Update-DR at %0.1f ns, fabric_ready fell %0d times",
+             u_tap.update_fall_time, ready_falls - falls);
+    if (ready_falls - falls != 1) begin
+      fail($sformatf("fabric_ready fell %0d times when trst_n fell 10 ns after the falling tck edge in Update-DR that sets BIST select, expected once",
+                     ready_falls - falls));
+    end else begin
+      if (fall_cycles > 7.0) fail($sformatf("fabric_ready fell %0.1f cycles after the falling tck edge in Update-DR, expected within 7", fall_cycles));
+      if (fabric_ready !== 1'b1 || rise_cycles < 3.0 || rise_cycles > 11.0) begin
+        fail($sformatf("fabric_ready rose %0.1f cycles after trst_n cleared BIST select, expected 3 to 11", rise_cycles));
+      end
+    end
+
+    wait_cycles(150);
+    check_first_headers(8'hFF);
+    access(ADDRESS_SCRATCH, 0, 1'b0, 3, value);
+    if (value !== 0) fail($sformatf("SCRATCH is %08h after BIST select was cut short in Update-DR, expected 0", value));
+    drain();
+    check_credit_returned();
+  endtask
+
+  // Five tms ones reach Test-Logic-Reset from any state, and clear select and start as trst_n does
+  task automatic logic_reset();
+    logic [63:0] captured;
+    int          waited;
+    set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b0, 20);
+    wait_cycles(200);
+    enter_mbist();
+    tap(u_tap.REQUEST_LOGIC_RESET, 64'd0, 0, captured);
+    tap(u_tap.REQUEST_DR, 64'd0, 32, captured);
+    if (captured[31:0] !== IDCODE) fail($sformatf("IDCODE read %08h after five tms ones, expected %08h", captured[31:0], IDCODE));
+    wait_ready(1'b1, 400, waited);
+    if (fabric_ready !== 1'b1) fail("fabric_ready stayed low after five tms ones took the TAP to Test-Logic-Reset with BIST select set");
+    tap_ir(IR_MBIST_CTRL);
+    tap(u_tap.REQUEST_DR, 64'd0, 2, captured);
+    if (captured[1:0] !== 2'b00) fail($sformatf("MBIST_CTRL captured %b after Test-Logic-Reset, expected 00", captured[1:0]));
+    ctrl_written = 2'b00;
+    wait_cycles(150);
+    check_first_headers(8'hFF);
+    drain();
+    check_credit_returned();
   endtask
 
   // MAIN SEQUENCE

@@ -32,6 +32,7 @@ module xbar_tb_tap (
   realtime    select_time;      // rising edge that entered the last Select-DR-Scan
   realtime    load_time;        // rising edge that left Update-DR in the last cut
   realtime    cut_time;         // fall of trst_n in the last cut
+  realtime    update_fall_time; // falling edge inside Update-DR in the last update cut
 
   // Requests from the bench, served by one process
   localparam int REQUEST_NONE   = 0;
@@ -42,6 +43,8 @@ module xbar_tb_tap (
   localparam int REQUEST_IDLE   = 5;
   localparam int REQUEST_TRST   = 6;      // trst_n alone, then a data scan in the first tck cycle after it
   localparam int REQUEST_CUT    = 7;      // a data scan, then trst_n cut_delay after the edge that loads it
+  localparam int REQUEST_UPDATE_CUT = 8;  // a data scan, then trst_n cut_delay after the falling edge in Update-DR
+  localparam int REQUEST_LOGIC_RESET = 9; // five tms ones, then Run-Test-Idle
 
   int          request;
   logic [63:0] request_data;
@@ -49,6 +52,7 @@ module xbar_tb_tap (
   int          request_pause;     // shift bit after which IR and DR scans pass through Pause, or -1
   logic [63:0] result;
   real         cut_delay;
+  real         cut_length;        // trst_n low time in an update cut
 
   initial begin
     state = TEST_LOGIC_RESET;
@@ -89,6 +93,19 @@ module xbar_tb_tap (
           cut_time = $realtime;
           pulse_trst();
         end
+        REQUEST_UPDATE_CUT: begin
+          scan_dr_to_update(request_data, request_length, -1, result);
+          @(negedge tck);
+          update_fall_time = $realtime;
+          #(cut_delay);
+          cut_time = $realtime;
+          trst_n = 1'b0;
+          state = TEST_LOGIC_RESET;
+          #(cut_length);
+          trst_n = 1'b1;
+          idle(1);
+        end
+        REQUEST_LOGIC_RESET: reset_state();
         default: ;
       endcase
       request = REQUEST_NONE;
@@ -180,6 +197,13 @@ module xbar_tb_tap (
 
   task automatic scan_dr(input logic [63:0] data, input int length, input int pause_at, output logic [63:0] captured);
     bit seen;
+    scan_dr_to_update(data, length, pause_at, captured);
+    step(1'b0, 1'b0, seen);
+  endtask
+
+  // Ends in Update-DR, after the rising edge that entered it
+  task automatic scan_dr_to_update(input logic [63:0] data, input int length, input int pause_at, output logic [63:0] captured);
+    bit seen;
     captured = '0;
     if (state == TEST_LOGIC_RESET) step(1'b0, 1'b0, seen);
     step(1'b1, 1'b0, seen);
@@ -191,7 +215,6 @@ module xbar_tb_tap (
       if (index == pause_at) pause_shift(index == length - 1);
     end
     step(1'b1, 1'b0, seen);
-    step(1'b0, 1'b0, seen);
   endtask
 
   // Capture and shift out only the low bits, then loop back to Capture-DR through Update-DR
