@@ -2044,6 +2044,84 @@ module xbar_tb;
         fail($sformatf("the first packet from in%0d after a reset never left", first_checked[index].source));
       end
     end
+
+    runt_error_count();
+    single_edge_reset();
+  endtask
+
+  // A 100 ps rst_n pulse 600 ps before an edge, which no edge sees low, then a one-word packet with dest 12 on
+  // in2 at the next edge while fabric_ready is still high. The reset drops the packet and clears the counters,
+  // so its error must not be counted after the restart.
+  task automatic runt_error_count();
+    packet       pk;
+    logic [31:0] value;
+    int          waited;
+    int          rise;
+    wait_cycles(100);
+    pk = new(2);
+    pk.words.push_back(make_header(12, MIN_LENGTH, 0, 2, serial[2]));
+    serial[2]++;
+    pk.classify();
+
+    @(posedge clk);
+    #(period_ns * 0.4);
+    reset_window = 1'b1;
+    rst_n = 1'b0;
+    #(period_ns * 0.1);
+    rst_n = 1'b1;
+    send(pk);
+    wait_ready(1'b0, 20, waited);
+    if (fabric_ready !== 1'b0 || waited > 4) fail($sformatf("fabric_ready fell %0d cycles after a 100 ps rst_n pulse, expected within 4", waited));
+    if (pk.header_in == 0) fail("in2's packet with dest 12 was not taken before fabric_ready fell");
+    wait_ready(1'b1, 40, rise);
+    if (fabric_ready !== 1'b1 || waited + rise < 3 || waited + rise > 8) begin
+      fail($sformatf("fabric_ready rose %0d cycles after a 100 ps rst_n pulse, expected 3 to 8", waited + rise));
+    end
+
+    wait_cycles(40);
+    access(error_address(2, KIND_DROPPED), 0, 1'b0, 5, value);
+    $display("reset: in2 kind 0 error count %0d after a 100 ps rst_n pulse that dropped its packet", value);
+    if (value !== 0) fail($sformatf("ERROR_COUNT of in2 kind 0 reads %0d after the 100 ps rst_n pulse that dropped in2's packet, expected 0", value));
+  endtask
+
+  // The synchronized reset low at one edge only, as after a runt that clears only the synchronizer's second
+  // stage. test_mode hands rst_n straight through the synchronizer, so raising it for the second edge of a
+  // short pulse gives that case at the ports. The reset must still lower fabric_ready and restart the core as
+  // after rst_n, and the credit grant must not come twice, which sample_credit checks against each queue's 64
+  // words.
+  task automatic single_edge_reset();
+    logic [31:0] value;
+    int          waited;
+    int          rise;
+    set_traffic(8'hFF, 8'hFF, LENGTH_SHORT, MIN_LENGTH, 1'b0, 20);
+    access(ADDRESS_SCRATCH, 32'h0E06_E001, 1'b1, 6, value);
+    wait_cycles(300);
+
+    reset_window = 1'b1;
+    #(period_ns / 10.0);
+    rst_n = 1'b0;
+    #(period_ns / 5.0);
+    rst_n = 1'b1;
+    wait_cycles(1);
+    test_mode = 1'b1;
+    wait_cycles(1);
+    test_mode = 1'b0;
+    wait_ready(1'b0, 2, waited);
+    if (fabric_ready !== 1'b0) begin
+      fail("fabric_ready stayed high after a reset that the synchronizer held low at one clk edge, expected to fall within 4 cycles");
+    end else begin
+      wait_ready(1'b1, 40, rise);
+      if (fabric_ready !== 1'b1 || 2 + waited + rise < 3 || 2 + waited + rise > 8) begin
+        fail($sformatf("fabric_ready rose %0d cycles after a reset held low at one clk edge, expected 3 to 8", 2 + waited + rise));
+      end
+    end
+
+    wait_cycles(150);
+    check_first_headers(8'hFF);
+    access(ADDRESS_SCRATCH, 0, 1'b0, 6, value);
+    if (value !== 0) fail($sformatf("SCRATCH is %08h after a reset held low at one clk edge, expected 0", value));
+    drain();
+    check_credit_returned();
   endtask
 
   // Select and its clear reach clk through two synchronizer flops, up to three cycles after the tck edge
