@@ -64,6 +64,7 @@ module xbar_tb;
   localparam int CONFIG_FLOOD_LEAD = 1000;
   localparam int CONFIG_FLOOD_CYCLES = 8000;
   localparam int CONFIG_TURN = 16;            // from one packet's last answer word to the next packet's header
+  localparam int BIST_FAIL_LEAD = 4;
 
   // March C- on 128 words is 1,280 operations. At one every other cycle the last comes 2,558 cycles
   // after the first, so no engine can be done within that many cycles of start.
@@ -2226,6 +2227,9 @@ module xbar_tb;
         ports[2 * fault_group +: 2] = 2'b00;
       end
     end
+    fork
+      alone_bist(fault_group == 2);
+    join_none
     set_traffic(ports, 8'hFF, LENGTH_SOME_LONG, MIN_LENGTH, 1'b0, 10);
     if (ports != 0) access(ADDRESS_SCRATCH, 32'h0BAD_CAFE, 1'b1, 1, value);
     wait_cycles(1000);
@@ -2350,6 +2354,112 @@ module xbar_tb;
     check_credit_returned();
   endtask
 
+  // BIST STATUS AT A PARTITION'S PORTS
+  // Done and fail of an engine cross into tck through separate synchronizers, so fail must reach its final value
+  // BIST_FAIL_LEAD cycles before done rises. Only a partition's own ports show the two apart, and dut's are inside
+  // it, so the bench runs an engine in a partition of its own. Its name holds u_rowgroup2, so that
+  // +sram_fault=u_rowgroup2 makes its macros fail as well.
+  logic alone_on;
+  logic alone_clock;
+  logic alone_rst_n;
+  logic alone_mbist_en;
+  logic alone_mbist_start;
+  logic alone_mbist_done;
+  logic alone_mbist_fail;
+  logic alone_done_before;
+  logic alone_fail_before;
+  int   alone_fail_steady;      // cycles that mbist_fail has held its value
+  bit   alone_finished;
+
+  assign alone_clock = clk & alone_on;
+
+  xbar_rowgroup u_rowgroup2_alone (
+    .clk              (alone_clock),
+    .rst_n            (alone_rst_n),
+    .in0_valid        (1'b0),
+    .in0_data         (64'd0),
+    .in0_bytes        (3'd0),
+    .in0_last         (1'b0),
+    .in0_sender_ready (1'b0),
+    .in0_credit       (),
+    .in0_pkt_credit   (),
+    .in1_valid        (1'b0),
+    .in1_data         (64'd0),
+    .in1_bytes        (3'd0),
+    .in1_last         (1'b0),
+    .in1_sender_ready (1'b0),
+    .in1_credit       (),
+    .in1_pkt_credit   (),
+    .lnk0_valid       (),
+    .lnk0_sel         (),
+    .lnk0_data        (),
+    .lnk0_credit      (2'b00),
+    .lnk1_valid       (),
+    .lnk1_sel         (),
+    .lnk1_data        (),
+    .lnk1_credit      (2'b00),
+    .lnk2_valid       (),
+    .lnk2_sel         (),
+    .lnk2_data        (),
+    .lnk2_credit      (2'b00),
+    .lnk3_valid       (),
+    .lnk3_sel         (),
+    .lnk3_data        (),
+    .lnk3_credit      (2'b00),
+    .error0           (),
+    .error1           (),
+    .mbist_en         (alone_mbist_en),
+    .mbist_start      (alone_mbist_start),
+    .mbist_done       (alone_mbist_done),
+    .mbist_fail       (alone_mbist_fail),
+    .scan_en          (1'b0),
+    .scan_in          (12'd0),
+    .scan_out         ()
+  );
+
+  initial begin
+    alone_on = 1'b0;
+    alone_rst_n = 1'b1;
+    alone_mbist_en = 1'b0;
+    alone_mbist_start = 1'b0;
+    alone_finished = 1'b0;
+  end
+
+  always @(posedge alone_clock) begin
+    alone_fail_steady = alone_mbist_fail === alone_fail_before ? alone_fail_steady + 1 : 0;
+    if (alone_rst_n && alone_mbist_done === 1'b1 && alone_done_before === 1'b0 && alone_fail_steady < BIST_FAIL_LEAD) begin
+      fail($sformatf("u_rowgroup2_alone: mbist_fail held its value %0d cycles when mbist_done rose, expected at least %0d",
+                     alone_fail_steady, BIST_FAIL_LEAD));
+    end
+    alone_fail_before = alone_mbist_fail;
+    alone_done_before = alone_mbist_done;
+  end
+
+  task automatic alone_bist(bit want_fail);
+    int waited;
+    alone_on = 1'b1;
+    alone_rst_n = 1'b0;
+    wait_cycles(4);
+    alone_rst_n = 1'b1;
+    alone_mbist_en = 1'b1;
+    wait_cycles(4);
+    alone_mbist_start = 1'b1;
+    waited = 0;
+    while (alone_mbist_done !== 1'b1 && waited < 3380) begin
+      wait_cycles(1);
+      waited++;
+    end
+    $display("mbist: u_rowgroup2_alone done after %0d cycles, fail %b", waited, alone_mbist_fail);
+    if (alone_mbist_done !== 1'b1) fail($sformatf("u_rowgroup2_alone: mbist_done not set %0d cycles after start", waited));
+    else if (alone_mbist_fail !== want_fail) fail($sformatf("u_rowgroup2_alone: mbist_fail is %b, expected %b", alone_mbist_fail, want_fail));
+    wait_cycles(BIST_FAIL_LEAD);
+    alone_mbist_start = 1'b0;
+    alone_mbist_en = 1'b0;
+    wait_cycles(4);
+    alone_on = 1'b0;
+    alone_finished = 1'b1;
+  endtask
+
   // MAIN SEQUENCE
   // Each test runs in a process of its own, which keeps the bench's compiled processes small
   bit powered;
@@ -2467,6 +2577,7 @@ module xbar_tb;
     wait (powered);
     if (test_name == "mbist") begin
       test_mbist();
+      wait (alone_finished);
       finished = 1'b1;
     end
   end
