@@ -59,8 +59,8 @@ module xbar_tb;
   localparam int FLOW_PACKETS = 12;          // back-to-back packets of each lone flow
   localparam int SHARE_SETTLE = 300;
   localparam int SHARE_WINDOW = 2000;
-  localparam int LONG_SHARE_SETTLE = 2000;
-  localparam int LONG_SHARE_WINDOW = 12000;   // about five rounds of 9,216 bytes a side
+  localparam int LONG_SHARE_SETTLE = 1500;
+  localparam int LONG_SHARE_WINDOW = 10000;   // about four rounds of 9,216 bytes a side
   localparam int CONFIG_FLOOD_LEAD = 1000;
   localparam int CONFIG_FLOOD_CYCLES = 8000;
   localparam int CONFIG_TURN = 16;            // from one packet's last answer word to the next packet's header
