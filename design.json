@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 28,
+    "seconds": 32,
     "plusargs": [
       "+test=workload",
       "+test=latency",

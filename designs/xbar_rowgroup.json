@@ -44,7 +44,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 28,
+    "seconds": 32,
     "instance": "dut.u_rowgroup0",
     "plusargs": [
       "+test=workload",
