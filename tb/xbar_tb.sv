@@ -952,11 +952,11 @@ module xbar_tb;
   endtask
 
   // Start the engines again with select held: start falls and rises. Returns the clk cycle count at
-  // the tck edge that loads start.
+  // the tck edge that loads start, the falling edge in Update-DR.
   task automatic restart_mbist(output longint start_cycle);
     tap_write_ctrl(2'b01);
     tap_write_ctrl(2'b11, 1'b0);
-    start_cycle = cycle;
+    start_cycle = clk_rises_by(u_tap.update_fall_time);
   endtask
 
   // Each further run of the engines is sampled once, halving the cycles between the last sample
@@ -1739,9 +1739,9 @@ module xbar_tb;
     end
     check_error_counters();
 
-    // Three packets wait while the unit is busy: the lowest-numbered output goes first
+    // Three packets wait while the unit is busy for out3: round robin serves out5, out1, out2
     repeat (250) commands.push_back(command(ADDRESS_ID));
-    busy = config_packet(0, 7, commands);
+    busy = config_packet(0, 3, commands);
     send(busy);
     while (busy.header_in == 0) wait_cycles(1);
     wait_cycles(20);
@@ -1760,13 +1760,13 @@ module xbar_tb;
     wait_left(late);
     wait_left(middle);
     wait_left(early);
-    $display("config: unit busy for out7 from %0d to %0d; answers for out1 at %0d, out2 at %0d, out5 at %0d",
+    $display("config: unit busy for out3 from %0d to %0d; answers for out1 at %0d, out2 at %0d, out5 at %0d",
              busy.header_out, busy.last_out, early.header_out, middle.header_out, late.header_out);
     if (!(early.header_in < busy.last_out && middle.header_in < busy.last_out && late.header_in < busy.last_out)) begin
       fail("the three packets did not meet at the busy unit");
     end
-    if (!(busy.header_out < early.header_out && early.header_out < middle.header_out && middle.header_out < late.header_out)) begin
-      fail("waiting configuration packets were not served lowest-numbered output first");
+    if (!(busy.header_out < late.header_out && late.header_out < early.header_out && early.header_out < middle.header_out)) begin
+      fail("waiting configuration packets were not served in round robin from out3");
     end
 
     // An error count written while errors of that kind arrive

@@ -30,9 +30,9 @@ module xbar_tb_tap (
   realtime    update_time;      // rising edge that entered the last Update-DR
   realtime    capture_time;     // rising edge that left the last Capture-DR
   realtime    select_time;      // rising edge that entered the last Select-DR-Scan
-  realtime    load_time;        // rising edge that left Update-DR in the last cut
+  realtime    load_time;        // falling edge in Update-DR that loaded the last cut's scan
   realtime    cut_time;         // fall of trst_n in the last cut
-  realtime    update_fall_time; // falling edge inside Update-DR in the last update cut
+  realtime    update_fall_time; // falling edge inside the last Update-DR
 
   // Requests from the bench, served by one process
   localparam int REQUEST_NONE   = 0;
@@ -87,7 +87,9 @@ module xbar_tb_tap (
           scan_dr(request_data, request_length, -1, result);
         end
         REQUEST_CUT: begin
-          scan_dr(request_data, request_length, -1, result);
+          scan_dr_to_update(request_data, request_length, -1, result);
+          @(negedge tck);
+          update_fall_time = $realtime;
           load_time = $realtime;
           #(cut_delay);
           cut_time = $realtime;
@@ -147,6 +149,7 @@ module xbar_tb_tap (
 
   task automatic step(input bit select, input bit data, output bit seen);
     @(negedge tck);
+    if (state == UPDATE_DR) update_fall_time = $realtime;
     tms <= select;
     tdi <= data;
     @(posedge tck);
