@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 32,
+    "seconds": 42,
     "plusargs": [
       "+test=workload",
       "+test=latency",

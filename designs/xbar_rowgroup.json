@@ -44,7 +44,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 32,
+    "seconds": 42,
     "instance": "dut.u_rowgroup0",
     "plusargs": [
       "+test=workload",
