@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 42,
+    "seconds": 45,
     "plusargs": [
       "+test=workload",
       "+test=latency",

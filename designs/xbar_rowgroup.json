@@ -44,7 +44,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 42,
+    "seconds": 45,
     "instance": "dut.u_rowgroup0",
     "plusargs": [
       "+test=workload",

@@ -61,6 +61,13 @@ module xbar_tb;
   localparam int SHARE_WINDOW = 2000;
   localparam int LONG_SHARE_SETTLE = 1500;
   localparam int LONG_SHARE_WINDOW = 10000;   // about four rounds of 9,216 bytes a side
+  localparam int HOLD_SHORT_LENGTH = 1017;    // 129 words, one more than a top queue holds
+  localparam int HOLD_LONG_LENGTH = 4608;
+  localparam int HOLD_LINK_IDLE = 15;         // cycles a link may idle for a refilling top queue
+  localparam int HOLD_STOP_LEFT = 8;          // words of the stopped packet still to leave at the stop
+  localparam int HOLD_STOP_CYCLES = 200;
+  localparam int HOLD_ROUNDS = 3;
+  localparam int HOLD_LIMIT = 20000;
   localparam int CONFIG_FLOOD_LEAD = 1000;
   localparam int CONFIG_FLOOD_CYCLES = 8000;
   localparam int CONFIG_TURN = 16;            // from one packet's last answer word to the next packet's header
@@ -1255,6 +1262,9 @@ module xbar_tb;
 
     long_share_phase(0);
     long_share_phase(1);
+
+    for (int phase = 0; phase < 4; phase++) hold_phase(phase);
+    check_credit_returned();
   endtask
 
   // Two queues that stay backlogged each get 40% to 60% of the bytes they share; the window's edges may
@@ -1399,6 +1409,165 @@ module xbar_tb;
     $display("long share phase %0d:%s", phase, line);
     drain();
     check_credit_returned();
+  endtask
+
+  // Steps of a row group in a hold phase
+  localparam int HOLD_AFTER_LONG = 0;
+  localparam int HOLD_TAIL = 1;
+  localparam int HOLD_STOPPED = 2;
+  localparam int HOLD_RELEASED = 3;
+  localparam int HOLD_MEASURE = 4;
+  localparam int HOLD_DONE = 5;
+
+  // Each row group sends 129-word packets from input 2k and 577-word packets from input 2k+1 to the two
+  // outputs of one link, so the short side needs most of its top queue for every packet and the link
+  // idles while that queue refills. The short side's output is stopped after a long packet, while that
+  // side is owed bytes, with a few words of its packet still queued. The link may then idle at most 15
+  // cycles before it carries the long side, and after the release the two sides must share the bytes
+  // again over three rounds that each end with a long packet. Over four phases row group 0 stops either
+  // output of links 1 and 3, and the others take the links that the rotation gives them.
+  task automatic hold_phase(int phase);
+    int     link [PORTS / 2];
+    int     short_output [PORTS / 2];
+    int     long_output [PORTS / 2];
+    int     step [PORTS / 2];
+    int     rounds [PORTS / 2];
+    longint long_packets [PORTS / 2];
+    longint long_words [PORTS / 2];
+    longint stop_cycle [PORTS / 2];
+    longint last_link_word [PORTS / 2];
+    longint last_long_word [PORTS / 2];
+    longint longest_idle [PORTS / 2];
+    longint longest_wait [PORTS / 2];
+    longint short_bytes [PORTS / 2];
+    longint long_bytes [PORTS / 2];
+    int     side;
+    int     short_port;
+    int     long_port;
+    int     waited;
+    int     wait_bound;
+    bit     running;
+    bit     long_ended;
+    bit     link_word;
+    packet  tail;
+    string  line;
+
+    stop_traffic();
+    for (int group = 0; group < PORTS / 2; group++) begin
+      link[group] = (group + 1 + 2 * (phase % 2)) % 4;
+      side = (phase / 2 + group) % 2;
+      short_output[group] = 2 * link[group] + side;
+      long_output[group] = 2 * link[group] + 1 - side;
+      set_traffic(8'(1 << (2 * group)), 8'(1 << short_output[group]), LENGTH_FIXED, HOLD_SHORT_LENGTH, 1'b0);
+      set_traffic(8'(2 << (2 * group)), 8'(1 << long_output[group]), LENGTH_FIXED, HOLD_LONG_LENGTH, 1'b0);
+      step[group] = HOLD_AFTER_LONG;
+      rounds[group] = 0;
+      long_packets[group] = packets_out[long_output[group]];
+      last_link_word[group] = cycle;
+      longest_idle[group] = 0;
+      longest_wait[group] = 0;
+    end
+    open_window();
+
+    // A word credit comes back in the cycle after the top registers the word, so the credit pulses of
+    // the two queues repeat the link's words with a fixed delay
+    waited = 0;
+    running = 1'b1;
+    while (running && waited < HOLD_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+      running = 1'b0;
+      for (int group = 0; group < PORTS / 2; group++) begin
+        short_port = 2 * group;
+        long_port = 2 * group + 1;
+        link_word = in_credit[short_port][short_output[group]] | in_credit[long_port][long_output[group]];
+        long_ended = packets_out[long_output[group]] != long_packets[group];
+        long_packets[group] = packets_out[long_output[group]];
+
+        if (link_word) begin
+          if (step[group] >= HOLD_STOPPED && step[group] < HOLD_DONE && cycle - last_link_word[group] - 1 > longest_idle[group]) begin
+            longest_idle[group] = cycle - last_link_word[group] - 1;
+          end
+          last_link_word[group] = cycle;
+        end
+
+        case (step[group])
+          HOLD_AFTER_LONG: if (long_ended) step[group] = HOLD_TAIL;
+          HOLD_TAIL: begin
+            tail = open_packet[short_output[group]];
+            if (tail != null && tail.source == short_port && tail.total - open_index[short_output[group]] <= HOLD_STOP_LEFT) begin
+              ready_held_low[short_output[group]] = 1'b1;
+              stop_cycle[group] = cycle;
+              last_long_word[group] = cycle;
+              long_words[group] = words_out[long_output[group]];
+              step[group] = HOLD_STOPPED;
+            end
+          end
+          HOLD_STOPPED: begin
+            if (words_out[long_output[group]] != long_words[group] || cycle - stop_cycle[group] >= HOLD_STOP_CYCLES) begin
+              if (cycle - last_long_word[group] - 1 > longest_wait[group]) longest_wait[group] = cycle - last_long_word[group] - 1;
+              last_long_word[group] = cycle;
+            end
+            long_words[group] = words_out[long_output[group]];
+            if (cycle - stop_cycle[group] >= HOLD_STOP_CYCLES) begin
+              ready_held_low[short_output[group]] = 1'b0;
+              step[group] = HOLD_RELEASED;
+            end
+          end
+          HOLD_RELEASED: begin
+            if (long_ended) begin
+              short_bytes[group] = bytes_from[short_port][short_output[group]];
+              long_bytes[group] = bytes_from[long_port][long_output[group]];
+              step[group] = HOLD_MEASURE;
+            end
+          end
+          HOLD_MEASURE: begin
+            if (long_ended) rounds[group]++;
+            if (rounds[group] == HOLD_ROUNDS) begin
+              short_bytes[group] = bytes_from[short_port][short_output[group]] - short_bytes[group];
+              long_bytes[group] = bytes_from[long_port][long_output[group]] - long_bytes[group];
+              step[group] = HOLD_DONE;
+            end
+          end
+          default: ;
+        endcase
+        if (step[group] != HOLD_DONE) running = 1'b1;
+      end
+    end
+    window_on = 1'b0;
+
+    // The link may still carry the last words of the stopped packet, then idles for its queue, and the
+    // long packet's first word then crosses the fabric in at most the latency bound
+    wait_bound = HOLD_STOP_LEFT + HOLD_LINK_IDLE + LATENCY_MAX;
+    line = "";
+    for (int group = 0; group < PORTS / 2; group++) begin
+      short_port = 2 * group;
+      long_port = 2 * group + 1;
+      ready_held_low[short_output[group]] = 1'b0;
+      line = {line, group > 0 ? "," : "", $sformatf(" link %0d of row group %0d out%0d stopped, idle %0d, out%0d waited %0d, in%0d %0.1f%%",
+                                                  link[group], group, short_output[group], longest_idle[group], long_output[group],
+                                                  longest_wait[group], short_port, share(short_bytes[group], short_bytes[group] + long_bytes[group]))};
+      if (step[group] != HOLD_DONE) begin
+        fail($sformatf("hold phase %0d: row group %0d still at step %0d after %0d cycles", phase, group, step[group], waited));
+        continue;
+      end
+      if (longest_idle[group] > HOLD_LINK_IDLE) begin
+        fail($sformatf("link %0d of row group %0d idled %0d cycles between words with in%0d and in%0d backlogged, above %0d",
+                       link[group], group, longest_idle[group], short_port, long_port, HOLD_LINK_IDLE));
+      end
+      if (longest_wait[group] > wait_bound) begin
+        fail($sformatf("out%0d moved no word for %0d cycles while out%0d was stopped, above %0d",
+                       long_output[group], longest_wait[group], short_output[group], wait_bound));
+      end
+
+      // A stopped queue is owed nothing once it runs again, so the first round favours the long side
+      // and the tolerance is one long packet
+      check_share($sformatf("in%0d to out%0d (%0d bytes) and in%0d to out%0d (%0d bytes) after out%0d was stopped", short_port, short_output[group],
+                            HOLD_SHORT_LENGTH, long_port, long_output[group], HOLD_LONG_LENGTH, short_output[group]),
+                  short_bytes[group], long_bytes[group], 8 * words_of(HOLD_LONG_LENGTH));
+    end
+    $display("hold phase %0d:%s", phase, line);
+    drain();
   endtask
 
   task automatic test_ready();
