@@ -81,3 +81,5 @@ view-derate-1,f286b16,"probe on release-8 databases: top read with the FF view w
 top-rec-9,27a123b,"top: recorded run on release-9's second ECO round (views with derated check arcs); SIGNOFF FAIL: crossings, equiv, gatesim, rtl (4 register-file clock gates on the tck tree), power and ir not run (workload fails); slack, drc, lvs, routing pass",2.6,0.0,2.0,2057,0,0,n/a
 flat-9,27a123b,"flat timing on top-rec-9 and rg-rec-8 (make flat-timing): PASS, hold +1.5 ps at FF (top-rec-9 +2.0), setup +2.6 ps at SS; the judged top has 4 gates on the tck tree",2.6,0.0,1.5,n/a,n/a,n/a,n/a
 cts-taps-1,2e150c6,"probe: the top's tree stage alone (do-4_1_cts) on release-9's placement with 330ca86; all 64 register-file clock gates on clk taps (release-9: 60 clk, 4 tck); 1873 hold buffers; not a sign-off run",n/a,n/a,n/a,1873,n/a,n/a,n/a
+rg-rec-11,c7661a1,"partition: recorded run on release-11's second ECO round (RTL fixes at both levels, new workload); SIGNOFF PASS, 28 checks; IR 0.65%; mutants 28/30 19/20",54.9,0.0,5.0,n/a,0,0,3477
+top-rec-11,c7661a1,"top: recorded run on release-11's second ECO round, read before it finished: electrical fails (2 slew pins, 204.3 and 200.6 ps at SS), gatesim fails (mbist runs, bench's stand-alone partition not reset); slack, bench, coverage, equiv, crossings, lvs, power pass; 3188 hold buffers after the tree",n/a,n/a,n/a,3188,0,n/a,n/a

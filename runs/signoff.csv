@@ -1,25 +1,25 @@
 name,figure,value
 xbar_rowgroup,bench_blocking_occupancy_pct,74.25
-xbar_rowgroup,bench_long_packet_max_cycles,1811
-xbar_rowgroup,bench_long_share_pct,46.04
+xbar_rowgroup,bench_long_packet_max_cycles,1766
+xbar_rowgroup,bench_long_share_pct,50
 xbar_rowgroup,bench_max_latency_cycles,10
 xbar_rowgroup,bench_mbist_cycles,2720
-xbar_rowgroup,bench_mixed_lowest_occupancy_pct,44.96
-xbar_rowgroup,bench_mixed_occupancy_pct,63.87
-xbar_rowgroup,bench_occupancy_pct,99.33
-xbar_rowgroup,bench_shared_link_out1_pct,79.69
-xbar_rowgroup,cell_area_um2,3475.58
+xbar_rowgroup,bench_mixed_lowest_occupancy_pct,43.23
+xbar_rowgroup,bench_mixed_occupancy_pct,63
+xbar_rowgroup,bench_occupancy_pct,96.82
+xbar_rowgroup,bench_shared_link_out1_pct,76.68
+xbar_rowgroup,cell_area_um2,3477.33
 xbar_rowgroup,core_area_um2,10094
 xbar_rowgroup,die_area_um2,10220.2
 xbar_rowgroup,excepted_endpoints,0
 xbar_rowgroup,exceptions,4
-xbar_rowgroup,hold_slack_ns,0.004852
+xbar_rowgroup,hold_slack_ns,0.005019
 xbar_rowgroup,period_ns,1
-xbar_rowgroup,power_mw,31.8029
-xbar_rowgroup,setup_slack_ns,0.025565
-xbar_rowgroup,synth_cells,20803
-xbar_rowgroup,timed_endpoints,35836
-xbar_rowgroup,wire_length_um,212003
+xbar_rowgroup,power_mw,31.859
+xbar_rowgroup,setup_slack_ns,0.054932
+xbar_rowgroup,synth_cells,20962
+xbar_rowgroup,timed_endpoints,36220
+xbar_rowgroup,wire_length_um,199420
 xbar_top,bench_blocking_occupancy_pct,74.25
 xbar_top,bench_long_packet_max_cycles,1811
 xbar_top,bench_long_share_pct,46.04

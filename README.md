@@ -14,60 +14,70 @@ scan with clock gating.
 
 *Signal wires of the routed top (top-trim-8, the second ECO round of release-8); the partitions are drawn as their abstracts.*
 
-**Status: release 1.1 (tag `v1.1`) is the newest signed-off build: both
-levels sign off, and one own check, flat timing, misses hold by 3.0 ps
-(Pending). Main after v1.1 holds the cause and fix of that miss, built once
-(release-9, below) and not signed off.** A fresh clone of main was
-built at d04ca0e with `make signoff THREADS=12` and the steps named in
-runs/release_rebuild.rst (release-8). The commits after it up to v1.1
-(20d039c) change only the README, the documents and the run records. The
-build ended with:
+**Status: release 1.1 (tag `v1.1`) is the newest signed-off build. Main
+(c7661a1) holds RTL fixes at both levels and the new peak workload, and was
+built once (release-11): the partition signs off, and the top's recorded run
+fails two checks (Pending).** A fresh clone of main at c7661a1 was built with
+`make rowgroup-trim THREADS=8`, `make rowgroup-views`, `make top-trim
+THREADS=12` and `make signoff THREADS=11`:
 
-- The partition: **rg-rec-8** (build/signoff/xbar_rowgroup), SIGNOFF PASS,
-  28 checks passed (setup +25.6 ps, hold +4.9 ps). Its views are byte for
-  byte those of release-7.
-- The top: **top-rec-8** (build/signoff/xbar_top, on the top's second ECO
-  round, top-trim-8), SIGNOFF PASS, 29 checks passed (setup +15.7 ps, hold
-  +3.9 ps, VSS drop 6.02 mV and VDD 5.90 mV against 7.0 mV).
-- The own checks: scan shift at both levels, IR over both levels (VDD
-  1.69%, VSS 1.72% at 1.25 x peak, against 3%) and the cell mix pass.
-  **Flat timing (flat-8) fails**: hold -3.0 ps at FF (TNS -27.7 ps), on
-  paths from the top's `in4_*` input ports into the input registers of
-  `u_rowgroup2`. Setup is +15.7 ps at SS and every driver is annotated.
-- `signoff run --release` passes at both levels on the same databases
-  (rg-rel-8, top-rel-8). The exit criteria pass on the routed netlists
-  (exit-8: 20 of 20 runs). `make handoff` built every view and read each
-  one back (handoff-8).
+- The partition: **rg-rec-11**, SIGNOFF PASS, 28 checks passed (setup
+  +54.9 ps at SS, hold +5.0 ps at FF, IR 0.65% against its 1.4% share,
+  mutants 28 of 30 and 19 of 20, coverage 100% of lines and branches).
+- The top: **top-rec-11** (on the top's second ECO round) had, when this was
+  written, passed slack, bench, coverage, equivalence, crossings, LVS, power,
+  clocks and SDC, and **failed** electrical (two pins over the 200 ps slew
+  limit at SS: `place12760/A` 204.3 ps and `u_rowgroup1/scan_in[11]`
+  200.6 ps) and gatesim (the three `mbist` runs on both netlists from seed 2
+  and all ones). Its remaining checks, the own checks and the exit criteria
+  on the routed netlists had not finished. The top took 3,188 hold buffers
+  after its clock tree (release-8: 1,024), most at register-file inputs; the
+  register-file clocks came up to 125 ps after their registers. That was
+  not traced further.
+- The gatesim failure is in the bench, not the netlist: the `mbist` runs'
+  stand-alone partition (`u_rowgroup2_alone`, which checks that fail is
+  final before done at a partition's ports) idles with `rst_n` high, so from
+  random power-up values its RTL credit assertion fires before any reset.
+  The bench must reset it first.
 
-The top's first recorded run of this build, top-rec-8a, failed setup by
-27.2 ps on `fabric_ready` into the credit outputs. Three LVT buffers that the
-second ECO round had put on that net's route caused it. d04ca0e gives that
-round BUFx6f SLVT route buffers, and the round ran again.
+**Since v1.1** (20d039c), main holds the following. Release-11 is built
+from it (runs/release_rebuild.rst, "Release-11").
 
-**After v1.1** (20d039c), main holds the following. Release-9 built the top
-again from the partition's views on, at 27a123b (runs/release_rebuild.rst,
-"Build of main after v1.1"):
-
-- f286b16, 998b32c: the partition's views carry its derates in their setup
-  and hold arcs. `write_timing_model` ignores `set_timing_derate`, so the
+- RTL, each change with a bench check that fails on the RTL before it:
+  - 6e38eaf, abe4e74: byte-weighted round robin keeps the share of a queue
+    that waits for the start rule. A 1,017-byte stream against a 9,216-byte
+    stream got 10% of the bytes before and 49.6% to 49.9% after. The link
+    idles up to 15 cycles, and an output up to 12, for a queue that refills
+    (interface, Egress). Checked by the `starvation` run's share and hold
+    phases.
+  - 7f8197c, df8e8d4: the configuration unit serves waiting outputs in round
+    robin. A flood of configuration packets for out2 had stopped out4 for
+    the whole flood (`config` run).
+  - 0199de4: the TAP loads its instruction and MBIST_CTRL on the falling
+    edge of `tck` in the Update states, and Test-Logic-Reset reached by
+    `tms` clears BIST select and start (`mbist` run).
+  - 6402998: one register samples the synchronized reset, and every core
+    reset lasts at least three cycles, so a runt on `rst_n` lowers
+    `fabric_ready` and leaves no error count or second credit grant
+    (`reset` run).
+  - e6b682c: a BIST engine's fail bit is final four cycles before its done
+    bit, so a status capture that shows done shows the final fail (`mbist`
+    runs, at a partition's ports).
+- Bench: the `workload` run sends the peak workload as the interface
+  defines it, with independent uniform destinations, eight packets queued
+  per input and the oldest with credit sent next, and takes the share over
+  100,000 cycles after 10,000 of fill (runs/workload.rst). The exit
+  criteria run it with seeds 1 to 3. Top mutants 3 and 12 are caught by the
+  `mbist` run's engine timing and by the register-file model, which fails a
+  clock edge that comes without its port's enable.
+- Flow: the partition's views carry its derates in their setup and hold arcs
+  (f286b16, 998b32c; `write_timing_model` ignores `set_timing_derate`, so the
   top had read +9.0 ps of hold at `in4_data[44]` where flat timing read
-  -3.0 ps (flat-8; traced in runs/flat_timing.rst, view-derate-1). On
-  release-9 flat timing passes, **flat-9: hold +1.5 ps at FF** against the
-  top's +2.0 ps, setup +2.6 ps at SS.
-- 27a123b: new views send the top's own flow back to synthesis. 449ba5f:
-  the ECO rounds' arguments are make inputs (stamp files), so changed
-  arguments redo a round in a kept build folder.
-- **top-rec-9 fails** crossings, equivalence, gate-level simulation and the
-  RTL comparison, and power and IR could not run, since their workload fails
-  on the netlist; its timing, DRC, LVS and routing pass. `clock_eco.tcl`
-  had hung four register-file clock gates (`g_row[0].g_link[3]`'s two
-  queues) on leaves of the `tck` tree. 330ca86 takes only taps of a gate's
-  own clock. 2e150c6 gives the top's first ECO round the BUFx6f SLVT route
-  buffers of its second, after four BUFx4 LVT on `fabric_ready`'s net cost
-  about 50 ps each in release-9. **Neither is built yet**: only the top's
-  tree stage was run with 330ca86, on release-9's placement, and hung all 64
-  gates on `clk` (probe cts-taps-1). Release-9's routed top is pictured in
-  runs/xbar_top_routed_release9.png. The figures below are release-8's.
+  -3.0 ps, view-derate-1). `clock_eco.tcl` takes only taps of a register
+  file gate's own clock (330ca86; release-9 had hung four gates on the `tck`
+  tree). The top's first ECO round buffers long routes with BUFx6f SLVT
+  (2e150c6). New views send the top's flow back to synthesis (27a123b), and
+  the ECO rounds' arguments are make inputs (449ba5f).
 
 **Since v1.0** (ae89285), v1.1 holds the following:
 
@@ -102,14 +112,14 @@ again from the partition's views on, at 27a123b (runs/release_rebuild.rst,
 
 ## Targets and results
 
-Runs: release-8, a fresh clone of main built at d04ca0e (runs/release_rebuild.rst). The partition's recorded run is on its second ECO round (**rg-rec-8**: build/signoff/xbar_rowgroup), and the top's is on its second ECO round, top-trim-8 (**top-rec-8**: build/signoff/xbar_top). The own checks name their runs. Rows marked place, top-place or credit-loop come from earlier runs (runs/runs.csv) and were not run again.
+Runs: release-8, a fresh clone of main built at d04ca0e (runs/release_rebuild.rst), unless a row names release-11 (c7661a1). The partition's recorded run is on its second ECO round (**rg-rec-8**: build/signoff/xbar_rowgroup), and the top's is on its second ECO round, top-trim-8 (**top-rec-8**: build/signoff/xbar_top). The own checks name their runs. Rows marked place, top-place or credit-loop come from earlier runs (runs/runs.csv) and were not run again.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Output occupancy, peak workload (64-byte packets) | at least 95% | 99.33% (lowest output), on RTL, on the routed top netlist with the partitions as RTL, and on the routed top with the four routed partition netlists, in four draws of power-up values | bench `workload`; gatesim in rg-rec-8 and top-rec-8; `make exit-criteria` on top-trim-8 with release-8's partition (exit-8) | met |
-| Latency, header in to header out, no contention | at most 14 cycles | 10, on RTL, on the routed top netlist (partitions as RTL) and on the routed top with the routed partitions, largest and smallest of 832 packets | bench `latency`; gatesim in rg-rec-8 and top-rec-8; exit-8 | met |
+| Output occupancy, peak workload (64-byte packets, independent uniform destinations, 100,000-cycle window) | at least 95% | 95.79% to 98.11% by seed, lowest 95.79% (seed 8), on RTL over seeds 1 to 16 of 150,000 cycles (runs/workload.rst); 96.82% in the bench's own run, passed on the routed partition netlist in four draws (rg-rec-11); 95.89% to 96.27% on the synthesized netlists of both levels (seeds 1 to 3). Release-8's 99.33% came from a smoother load over 4,000 cycles | bench `workload`; rg-rec-11; `make exit-criteria` not finished on release-11's routed netlists | met on RTL and the routed partition; routed top not judged |
+| Latency, header in to header out, no contention | at most 14 cycles | 10 to 11, depending on the cycle in which the header arrives (10 in each of the bench's 832 packets), on RTL, on the routed top netlist (partitions as RTL) and on the routed top with the routed partitions, largest and smallest of 832 packets | bench `latency`; gatesim in rg-rec-8 and top-rec-8; exit-8 | met |
 | Credit loop, top queue read to partition counter | at most 4 cycles | 3 | `make credit-loop` | met |
-| Occupancy with mixed packet sizes | reported | 63.9% on average, 45.0% at the lowest output | bench `mixed` | head-of-line limit, see the plan |
+| Occupancy with mixed packet sizes (half the packets of 64 bytes, a quarter of 65 to 1,518 and a quarter of 1,519 to 9,216 bytes, uniform within each range, the rest as in the peak workload, over 20,000 cycles) | reported | 63.0% on average, 43.2% at the lowest output (rg-rec-11); release-8 63.9% and 45.0% | bench `mixed` | head-of-line limit, see the plan |
 | Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, on the routed netlist of each level and on both together | bench `mbist`; gatesim in rg-rec-8 and top-rec-8; exit-8 | met |
 | Gate-level bench | passes | partition 24 of 24, top 24 of 24 (synthesized and routed netlists, four draws of power-up values; at the top the partitions run as RTL) | rg-rec-8, top-rec-8 | met |
 | Bench coverage | 90% of lines and branches | 100% lines, 99.7% branches | top-rec-8 | met |
@@ -174,12 +184,14 @@ well, so a `make signoff` that stopped goes on from the stage it was in.
 ## Pending
 
 These items fail or are unmet in the newest signed-off build (release-8, at
-d04ca0e, tag `v1.1`) or in the newest build of main (release-9, at 27a123b):
+d04ca0e, tag `v1.1`) or in the newest build of main (release-11, at
+c7661a1):
 
 | Item | Figure | Reason |
 |---|---|---|
-| Flat timing, hold at FF (own check, flat-8, v1.1) | -3.0 ps, TNS -27.7 ps, from the `in4_*` ports into the input registers of `u_rowgroup2` | The partition's views had check arcs without the partition's derates (`write_timing_model` ignores them), so the top's sign-off read these paths 12 ps too well (+3.9 ps). Main's views carry the derates (f286b16); on release-9 flat timing passes at +1.5 ps (flat-9), but release-9's top does not sign off (next row) |
-| Top sign-off of main's newest build (top-rec-9) | crossings, equiv, gatesim and rtl fail, and power and ir could not run (their workload fails); 4 of 64 register-file clock gates on the `tck` tree | `clock_eco.tcl` took its taps from every clock's tree. 330ca86 takes only taps of the gate's own clock; not yet built, so main has no signed-off build |
+| Flat timing, hold at FF (own check, flat-8, v1.1) | -3.0 ps, TNS -27.7 ps, from the `in4_*` ports into the input registers of `u_rowgroup2` | The partition's views had check arcs without the partition's derates. Main's views carry them (f286b16); flat timing passed on release-9 (+1.5 ps, flat-9) and was not finished on release-11 |
+| Top slew at SS (top-rec-11, electrical) | `place12760/A` 204.3 ps and `u_rowgroup1/scan_in[11]` 200.6 ps against 200 ps | two pins after the second ECO round; the ECO rounds do not time their route buffers again, and the partitions' scan pins are not chained along their channels |
+| Top gate-level bench (top-rec-11, gatesim) | the three `mbist` runs fail from seed 2 and all ones, on both netlists | the bench's stand-alone partition (`u_rowgroup2_alone`) is not reset before its RTL credit assertion is judged; a bench fix, not yet made |
 | Top cells (specification's ceiling) | 40,222 at synthesis and 47,459 routed (release-8), against a ceiling of 34,000; release-9 48,528 routed | The first synthesis gave 37,149 cells, and the three-word egress skid buffers and the masked credit ports added more; the plan's table by unit says where they stand (doc/plan.rst, "Cells of the top"). The count has not been brought under the ceiling |
 | Insertion delay (review R12, clock tree class) | sign-off's mean register arrival at SS: top 508.4 ps (release-7 541.6), partition views 257.1 ps (v1.0 296.6) | reduced by the trees' drivers (SLVT at both levels) and where the trunk is hung; an upper-metal or wider-rule trunk was not tried |
 
