@@ -34,11 +34,10 @@ THREADS=12` and `make signoff THREADS=11`:
   after its clock tree (release-8: 1,024), most at register-file inputs; the
   register-file clocks came up to 125 ps after their registers. That was
   not traced further.
-- The gatesim failures name the bench's stand-alone partition in the `mbist`
-  runs (`u_rowgroup2_alone`, which checks that fail is
-  final before done at a partition's ports) idles with `rst_n` high, so from
-  random power-up values its RTL credit assertion can fire before any
-  reset. A reset of that instance is the likely fix; it is not made.
+- The gatesim failures name the bench's stand-alone partition in the
+  `mbist` runs (`u_rowgroup2_alone`, which checks that fail is final before
+  done at a partition's ports). It idles with `rst_n` high, so from random
+  power-up values its RTL credit assertion can fire before any reset. A reset of that instance is the likely fix; it is not made.
 
 **Since v1.1** (20d039c), main holds the following. Release-11 is built
 from it (runs/release_rebuild.rst, "Release-11").
@@ -191,7 +190,7 @@ c7661a1):
 |---|---|---|
 | Flat timing, hold at FF (own check, flat-8, v1.1) | -3.0 ps, TNS -27.7 ps, from the `in4_*` ports into the input registers of `u_rowgroup2` | The partition's views had check arcs without the partition's derates. Main's views carry them (f286b16); flat timing passed on release-9 (+1.5 ps, flat-9) and was not finished on release-11 |
 | Top slew at SS (top-rec-11, electrical) | `place12760/A` 204.3 ps and `u_rowgroup1/scan_in[11]` 200.6 ps against 200 ps | two pins after the second ECO round; the ECO rounds do not time their route buffers again, and the partitions' scan pins are not chained along their channels |
-| Top gate-level bench (top-rec-11, gatesim) | the three `mbist` runs fail from seed 2 and all ones, on both netlists | the bench's stand-alone partition (`u_rowgroup2_alone`) is not reset before its RTL credit assertion is judged; a bench fix, not yet made |
+| Top gate-level bench (top-rec-11, gatesim) | the three `mbist` runs fail from seed 2 and all ones, on both netlists | the bench's stand-alone partition (`u_rowgroup2_alone`) is not reset before its RTL credit assertion is judged, the likely cause; no fix made |
 | Release-11's remaining checks | not run or not finished: top-rec-11's later checks, scan shift, flat timing, IR over both levels, cell mix, exit criteria on the routed netlists, hand-off set, release bars | the session ended while top-rec-11 ran; release-8's figures stand in the table above for these rows |
 | Top cells (specification's ceiling) | 40,222 at synthesis and 47,459 routed (release-8), against a ceiling of 34,000; release-9 48,528 routed | The first synthesis gave 37,149 cells, and the three-word egress skid buffers and the masked credit ports added more; the plan's table by unit says where they stand (doc/plan.rst, "Cells of the top"). The count has not been brought under the ceiling |
 | Insertion delay (review R12, clock tree class) | sign-off's mean register arrival at SS: top 508.4 ps (release-7 541.6), partition views 257.1 ps (v1.0 296.6) | reduced by the trees' drivers (SLVT at both levels) and where the trunk is hung; an upper-metal or wider-rule trunk was not tried |
