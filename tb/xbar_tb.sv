@@ -803,6 +803,11 @@ module xbar_tb;
     if (fabric_ready !== 1'b1 || waited < 3 || waited > 8) fail($sformatf("fabric_ready rose %0d cycles after rst_n, expected 3 to 8", waited));
   endtask
 
+  // The stand-alone partition's clock enable and reset (BIST STATUS AT A PARTITION'S PORTS)
+  logic alone_on;
+  logic alone_clock;
+  logic alone_rst_n;
+
   task automatic power_on();
     int waited;
     logic [63:0] captured;
@@ -818,6 +823,12 @@ module xbar_tb;
     rst_n = 1'b1;
     #(period_ns / 10.0);
     rst_n = 1'b0;
+    // The stand-alone partition of the BIST status check is reset with the design and
+    // its clock then stopped, so that no register of it holds a power-up value when its
+    // clock starts again with assertions on (release-11's gate-level mbist runs fired its
+    // credit bound at that first edge)
+    alone_rst_n = 1'b0;
+    alone_on = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -839,6 +850,7 @@ module xbar_tb;
     rst_n = 1'b1;
     wait_ready(1'b1, 40, waited);
     if (fabric_ready !== 1'b1 || waited < 3 || waited > 8) fail($sformatf("fabric_ready rose %0d cycles after rst_n, expected 3 to 8", waited));
+    alone_on = 1'b0;
     last_progress = cycle;
   endtask
 
@@ -2528,9 +2540,6 @@ module xbar_tb;
   // BIST_FAIL_LEAD cycles before done rises. Only a partition's own ports show the two apart, and dut's are inside
   // it, so the bench runs an engine in a partition of its own. Its name holds u_rowgroup2, so that
   // +sram_fault=u_rowgroup2 makes its macros fail as well.
-  logic alone_on;
-  logic alone_clock;
-  logic alone_rst_n;
   logic alone_mbist_en;
   logic alone_mbist_start;
   logic alone_mbist_done;
