@@ -17,7 +17,7 @@ $(ROWGROUP_RECORD): $(ROWGROUP_TRIM_RESULTS)/6_final.gds $(SIGNOFF_SOURCES)
 # levels check wants the GDS that the partition's own run judged (release-4's first top run
 # failed levels on an older copy).
 .SECONDEXPANSION:
-$(TOP_RECORD): $$(TOP_TRIM_RESULTS)/6_final.gds $(ROWGROUP_RECORD) $$(ROWGROUP_VIEWS) $$(ROWGROUP_GDS_VIEW) $(SIGNOFF_SOURCES)
+$(TOP_RECORD): $$(TOP_GUARD_RESULTS)/6_final.gds $(ROWGROUP_RECORD) $$(ROWGROUP_VIEWS) $$(ROWGROUP_GDS_VIEW) $(SIGNOFF_SOURCES)
 	signoff run signoff/xbar_top.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/xbar_top
 
 # ORFS is called first at each level, since its stages keep their own dates

@@ -4,8 +4,8 @@ TOP_WORK     := $(abspath $(BUILD))/xbar_top
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/xbar_top/base
 TOP_LOGS     := $(TOP_WORK)/logs/asap7/xbar_top/base
 TOP_PLACED   := $(TOP_RESULTS)/3_place.odb
-# The final database: the ECO's last round (make top-trim, make top-eco) once there is one
-TOP_FINAL_VARIANT ?= $(firstword $(foreach variant,trim eco,$(if $(wildcard $(TOP_WORK)/results/asap7/xbar_top/$(variant)/6_final.odb),$(variant))) base)
+# The final database: the ECO's last round (make top-guard, make top-trim, make top-eco) once there is one
+TOP_FINAL_VARIANT ?= $(firstword $(foreach variant,guard trim eco,$(if $(wildcard $(TOP_WORK)/results/asap7/xbar_top/$(variant)/6_final.odb),$(variant))) base)
 TOP_FINAL_RESULTS  = $(TOP_WORK)/results/asap7/xbar_top/$(TOP_FINAL_VARIANT)
 VIEWS_DIR    := $(ROWGROUP_WORK)/views
 TOP_ORFS      = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/xbar_top/config.mk) \
@@ -25,7 +25,7 @@ ROWGROUP_VIEWS := $(VIEWS_DIR)/xbar_rowgroup.lef $(VIEWS_DIR)/xbar_rowgroup_SS.l
 
 .PHONY: rowgroup-abstract rowgroup-views synth-top floorplan-top place-top cts-top grt-top route-top final-top \
         top-route-trial top-from-floorplan top-from-cts top-from-route early-top bump-map top-clean \
-        top-image top-final-image cell-mix ir-report ir-report-selftest top-eco top-trim
+        top-image top-final-image cell-mix ir-report ir-report-selftest top-eco top-trim top-guard
 
 # PARTITION VIEWS
 # One session a corner: with several loaded, the fast view gets the slow clock-to-output
@@ -191,6 +191,39 @@ $(TOP_TRIM_RESULTS)/6_final.gds: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADE
 	$(TOP_TRIM_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_flavour.tcl) RUN_LOG_NAME_STEM=6_eco_flavour \
 	  $(TOP_ECO_CORNERS)
 	$(TOP_TRIM_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# THIRD ROUND: SLEW GUARD BAND
+# Each of the first two rounds routes every signal net again, and release-11's second
+# round, which had mended the two pins over the limit in its input, left two others at
+# 204.3 and 200.6 ps (place12760/A behind u_rowgroup1/scan_out[9], and
+# u_rowgroup1/scan_in[11] on a 37 fF route from a BUFx12f SLVT), where its input had
+# had them under it. The third round, on sign-off's extraction of the trim variant,
+# repairs every pin within ECO_SLEW_GUARD_PS of the 200 ps limit as well (eco_guard.sdc
+# lowers the limit in its own sessions only), and routes only the nets that it touches
+# again, so that no other net moves. It writes the guard variant, which sign-off reads.
+TOP_GUARD_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/guard
+TOP_GUARD_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=guard,$(TOP_ORFS))
+TOP_GUARD_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/xbar_top-trim/parasitics
+TOP_GUARD_SDC     := flow/xbar_top/eco_guard.sdc
+TOP_GUARD_ARGS     = $(filter-out ECO_REROUTE_ALL=%,$(TOP_ECO_ARGS)) ECO_NAME_PREFIX=guard ECO_SLEW_GUARD_PS=10
+TOP_GUARD_STAMP   := $(TOP_WORK)/eco_args/guard
+$(eval $(call eco_args_stamp,$(TOP_GUARD_STAMP),$(TOP_GUARD_ARGS)))
+
+top-guard: $(TOP_GUARD_RESULTS)/6_final.gds
+
+$(TOP_GUARD_RESULTS)/6_final.gds: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER) $(ROWGROUP_GDS_VIEW) $(TOP_TRIM_RESULTS)/6_final.gds \
+                                  $(TOP_GUARD_SPEF_DIR)/SS.spef $(TOP_ECO_SCRIPTS) $(TOP_GUARD_SDC) $(TOP_GUARD_STAMP)
+	mkdir -p $(TOP_GUARD_RESULTS)
+	cp $(TOP_TRIM_RESULTS)/6_final.odb $(TOP_GUARD_RESULTS)/eco_input.odb
+	cp $(TOP_TRIM_RESULTS)/6_final.sdc $(TOP_GUARD_RESULTS)/eco_input.sdc
+	cp $(TOP_TRIM_RESULTS)/6_final.def $(TOP_GUARD_RESULTS)/eco_input.def
+	cp $(TOP_TRIM_RESULTS)/5_route.sdc $(TOP_GUARD_RESULTS)/5_route.sdc
+	$(TOP_GUARD_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_targeted.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  $(TOP_ECO_CORNERS) FLOW_SDC=$(abspath $(TOP_GUARD_SDC)) \
+	  ECO_SPEF_DIR=$(TOP_GUARD_SPEF_DIR) $(TOP_GUARD_ARGS)
+	$(TOP_GUARD_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_flavour.tcl) RUN_LOG_NAME_STEM=6_eco_flavour \
+	  $(TOP_ECO_CORNERS) FLOW_SDC=$(abspath $(TOP_GUARD_SDC)) $(TOP_GUARD_ARGS)
+	$(TOP_GUARD_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # The top's own flow, which reads the partition's views from synthesis on: new views
 # send it back there (before, only the ECO rounds that name the views were redone, on a

@@ -2,7 +2,7 @@ include = ["signoff/xbar_top.limits.toml", "signoff/xbar_top_sources.toml"]
 design = "design.json"
 
 [vars]
-variant = "trim"
+variant = "guard"
 
 # MACROS
 # The register file's Liberty view is the run-time copy without clock-pin energy, as at the partition
@@ -33,7 +33,7 @@ reason = "the flow swaps every flop for an SDFH scan flop before placement and s
 # LAYOUT
 [files]
 synth = "build/xbar_top/results/asap7/xbar_top/base/1_2_yosys.v"
-# The routed database after the ECO's second round (make top-trim); -D variant=eco or base reads the ones before it
+# The routed database after the ECO's third round (make top-guard); -D variant=trim, eco or base reads the ones before it
 odb = "build/xbar_top/results/asap7/xbar_top/$variant/6_final.odb"
 gds = "build/xbar_top/results/asap7/xbar_top/$variant/6_final.gds"
 
