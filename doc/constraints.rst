@@ -305,6 +305,19 @@ variant, which sign-off reads. Its new buffers are named with the prefix
 again. In top-trim-1 it buffered the two nets that the first round's reroute
 had lengthened, along their new routes.
 
+A third round at the top (``make top-guard``) runs on the ``trim`` variant with
+sign-off's extraction of it and writes the ``guard`` variant, which sign-off
+reads. Both earlier rounds route every signal net again
+(``ECO_REROUTE_ALL``), and each such reroute moved nets that its input had
+under the limit: release-11's second round mended its two targets and left
+``place12760/A`` at 204.3 ps (14 ps over its value in the round's input) and
+``u_rowgroup1/scan_in[11]`` at 200.6 ps (2.7 ps over). The third round
+therefore lowers the design's slew limit by ``ECO_SLEW_GUARD_PS`` (10 ps) in
+its own sessions only (``flow/xbar_top/eco_guard.sdc``), so that it repairs
+every pin within that band of the limit as well as those over it, and it
+routes again only the nets it touches. Its other settings are the top's
+rounds'. Sign-off and the views read ``flow/xbar_top/xbar_top.sdc``.
+
 Note that OpenROAD sources a script line by line, so a script must not be
 edited while a run is reading it.
 
