@@ -57,16 +57,28 @@ module xbar_tb;
   localparam int LONG_BOUND = 4000;
   localparam int EGRESS_WORDS = 4;
   localparam int FLOW_PACKETS = 12;          // back-to-back packets of each lone flow
+  localparam int OWED_LENGTH = 1500;         // the other input's packet ahead of a lone flow
   localparam int SHARE_SETTLE = 300;
   localparam int SHARE_WINDOW = 2000;
   localparam int LONG_SHARE_SETTLE = 1500;
   localparam int LONG_SHARE_WINDOW = 10000;   // about four rounds of 9,216 bytes a side
+  localparam int OUTPUT_SHARE_LONG = 4608;
+  localparam int OUTPUT_SHARE_SETTLE = 1000;
+  localparam int OUTPUT_SHARE_WINDOW = 5000;
   localparam int HOLD_SHORT_LENGTH = 1017;    // 129 words, one more than a top queue holds
   localparam int HOLD_LONG_LENGTH = 4608;
   localparam int HOLD_LINK_IDLE = 15;         // cycles a link may idle for a refilling top queue
+  localparam int OUTPUT_REFILL_IDLE = 12;     // and an output
   localparam int HOLD_STOP_LEFT = 8;          // words of the stopped packet still to leave at the stop
   localparam int HOLD_STOP_CYCLES = 200;
   localparam int HOLD_ROUNDS = 3;
+  localparam int HOLD_PHASES = 8;             // every link of every row group, with the short side on each output
+  localparam int HOLD_STEADY_ROUNDS = 2;
+  localparam int HOLD_REFILL_GAP = 13;        // link idle sought for each refill, two under the limit
+  localparam int HOLD_PAUSE_LEAD = 4;         // words of a short packet still to cross the link when its egress pauses
+  localparam int HOLD_PAUSE_MAX = 12;
+  localparam int STOP_OTHER_LENGTH = 600;     // 76 words, which start without a drained top queue
+  localparam int STOP_WINDOW = 300;
   localparam int HOLD_LIMIT = 20000;
   localparam int CONFIG_FLOOD_LEAD = 1000;
   localparam int CONFIG_FLOOD_CYCLES = 8000;
@@ -1127,6 +1139,7 @@ module xbar_tb;
     // output and the two inputs of a row group use different links, so no packet meets another on a link
     // or an output. Over the rounds every input reaches every output.
     for (int round = 0; round < PORTS; round++) begin
+      owe_lone_flows(round);
       for (int port = 0; port < PORTS; port++) begin
         for (int index = 0; index < FLOW_PACKETS; index++) begin
           pk = data_packet(port, lone_output(port, round), index % 2 ? MIN_LENGTH : MIN_LENGTH + int'($urandom % 200));
@@ -1145,6 +1158,21 @@ module xbar_tb;
     end
     if (latency_max > LATENCY_MAX) fail($sformatf("largest latency %0d cycles is above %0d", latency_max, LATENCY_MAX));
     check_credit_returned();
+  endtask
+
+  // Each input of a row group sends a short packet beside a long one of the other input to the output
+  // of its next lone flow, so the flow starts while its input is owed bytes on that top queue. Its next
+  // packet is then always waiting when one ends, and the packets must still follow back to back.
+  task automatic owe_lone_flows(int round);
+    int target;
+    for (int side = 0; side < 2; side++) begin
+      for (int group = 0; group < PORTS / 2; group++) begin
+        target = lone_output(2 * group + side, round);
+        send(data_packet(2 * group + 1 - side, target, OWED_LENGTH));
+        send(data_packet(2 * group + side, target, MIN_LENGTH));
+      end
+      drain();
+    end
   endtask
 
   // Output of an input in a round of lone flows. In even rounds input 2k+1 goes two outputs further than
@@ -1274,8 +1302,12 @@ module xbar_tb;
 
     long_share_phase(0);
     long_share_phase(1);
+    output_share_phase(0);
+    output_share_phase(1);
 
-    for (int phase = 0; phase < 4; phase++) hold_phase(phase);
+    for (int phase = 0; phase < HOLD_PHASES; phase++) hold_phase(phase);
+    check_credit_returned();
+    for (int phase = 0; phase < HOLD_PHASES; phase++) stop_phase(phase);
     check_credit_returned();
   endtask
 
@@ -1423,21 +1455,67 @@ module xbar_tb;
     check_credit_returned();
   endtask
 
+  // Every output takes 1,017-byte packets from one row group against 4,608-byte packets from the next,
+  // so each output scheduler keeps the share of a top queue that is often empty when it decides. The
+  // two phases load the even and then the odd outputs, each input on one output.
+  task automatic output_share_phase(int phase);
+    int short_port [PORTS / 2];
+    int long_port [PORTS / 2];
+    int target [PORTS / 2];
+    string line;
+    stop_traffic();
+    for (int group = 0; group < PORTS / 2; group++) begin
+      target[group] = 2 * group + phase;
+      short_port[group] = 2 * group + phase;
+      long_port[group] = 2 * ((group + 1) % (PORTS / 2)) + 1 - phase;
+      set_traffic(8'(1 << short_port[group]), 8'(1 << target[group]), LENGTH_FIXED, HOLD_SHORT_LENGTH, 1'b0);
+      set_traffic(8'(1 << long_port[group]), 8'(1 << target[group]), LENGTH_FIXED, OUTPUT_SHARE_LONG, 1'b0);
+    end
+    wait_cycles(OUTPUT_SHARE_SETTLE);
+    open_window();
+    wait_cycles(OUTPUT_SHARE_WINDOW);
+    window_on = 1'b0;
+
+    line = "";
+    for (int group = 0; group < PORTS / 2; group++) begin
+      longint first = bytes_from[short_port[group]][target[group]];
+      longint second = bytes_from[long_port[group]][target[group]];
+      line = {line, group > 0 ? "," : "", $sformatf(" out%0d in%0d %0.1f%% against in%0d, idle %0d", target[group], short_port[group],
+                                                  share(first, first + second), long_port[group], longest_gap[target[group]] - 1)};
+      if (longest_gap[target[group]] - 1 > OUTPUT_REFILL_IDLE) begin
+        fail($sformatf("out%0d moved no word for %0d cycles with in%0d and in%0d backlogged, above %0d", target[group],
+                       longest_gap[target[group]] - 1, short_port[group], long_port[group], OUTPUT_REFILL_IDLE));
+      end
+      check_share($sformatf("in%0d (%0d bytes) and in%0d (%0d bytes) on out%0d", short_port[group], HOLD_SHORT_LENGTH,
+                            long_port[group], OUTPUT_SHARE_LONG, target[group]),
+                  first, second, 8 * words_of(OUTPUT_SHARE_LONG));
+    end
+    $display("output share phase %0d:%s", phase, line);
+    drain();
+    check_credit_returned();
+  endtask
+
+  int hold_pause [PORTS / 2] = '{default: 0};   // egress pause of each row group's short side, kept from phase to phase
+
   // Steps of a row group in a hold phase
   localparam int HOLD_AFTER_LONG = 0;
-  localparam int HOLD_TAIL = 1;
-  localparam int HOLD_STOPPED = 2;
-  localparam int HOLD_RELEASED = 3;
-  localparam int HOLD_MEASURE = 4;
-  localparam int HOLD_DONE = 5;
+  localparam int HOLD_STEADY = 1;
+  localparam int HOLD_TAIL = 2;
+  localparam int HOLD_STOPPED = 3;
+  localparam int HOLD_RELEASED = 4;
+  localparam int HOLD_MEASURE = 5;
+  localparam int HOLD_DONE = 6;
 
   // Each row group sends 129-word packets from input 2k and 577-word packets from input 2k+1 to the two
   // outputs of one link, so the short side needs most of its top queue for every packet and the link
-  // idles while that queue refills. The short side's output is stopped after a long packet, while that
-  // side is owed bytes, with a few words of its packet still queued. The link may then idle at most 15
-  // cycles before it carries the long side, and after the release the two sides must share the bytes
-  // again over three rounds that each end with a long packet. Over four phases row group 0 stops either
-  // output of links 1 and 3, and the others take the links that the rotation gives them.
+  // idles while that queue refills. The two sides first share the bytes over two rounds, while the
+  // short side's egress pauses near the end of each packet for as long as makes the link wait 13 cycles
+  // for the refill. The pause is tuned from one wait to the next. The short side's output is then
+  // stopped after a long packet, while that side is owed bytes, with a few words of its packet still
+  // queued. The link may then idle at most 15 cycles before it carries the long side,
+  // and after the release the two sides must share the bytes again over three rounds that each end with
+  // a long packet. Over eight phases every row group takes each of its links with the short side on
+  // either output. The stop comes only in the first four, which give each row group every link once.
   task automatic hold_phase(int phase);
     int     link [PORTS / 2];
     int     short_output [PORTS / 2];
@@ -1453,6 +1531,18 @@ module xbar_tb;
     longint longest_wait [PORTS / 2];
     longint short_bytes [PORTS / 2];
     longint long_bytes [PORTS / 2];
+    longint steady_short [PORTS / 2];
+    longint steady_long [PORTS / 2];
+    int     steady_rounds [PORTS / 2];
+    longint short_words [PORTS / 2];
+    longint short_end [PORTS / 2];
+    bit     gap_open [PORTS / 2];
+    longint pause_end [PORTS / 2];
+    int     refill_gaps [PORTS / 2];
+    int     refill_hits [PORTS / 2];
+    int     gap;
+    int     short_total;
+    bit     with_stop;
     int     side;
     int     short_port;
     int     long_port;
@@ -1466,8 +1556,8 @@ module xbar_tb;
 
     stop_traffic();
     for (int group = 0; group < PORTS / 2; group++) begin
-      link[group] = (group + 1 + 2 * (phase % 2)) % 4;
-      side = (phase / 2 + group) % 2;
+      link[group] = (group + phase) % 4;
+      side = (phase / 4 + group) % 2;
       short_output[group] = 2 * link[group] + side;
       long_output[group] = 2 * link[group] + 1 - side;
       set_traffic(8'(1 << (2 * group)), 8'(1 << short_output[group]), LENGTH_FIXED, HOLD_SHORT_LENGTH, 1'b0);
@@ -1478,7 +1568,15 @@ module xbar_tb;
       last_link_word[group] = cycle;
       longest_idle[group] = 0;
       longest_wait[group] = 0;
+      steady_rounds[group] = 0;
+      short_words[group] = 0;
+      gap_open[group] = 1'b0;
+      pause_end[group] = 0;
+      refill_gaps[group] = 0;
+      refill_hits[group] = 0;
     end
+    short_total = words_of(HOLD_SHORT_LENGTH);
+    with_stop = phase < HOLD_PHASES / 2;
     open_window();
 
     // A word credit comes back in the cycle after the top registers the word, so the credit pulses of
@@ -1496,6 +1594,32 @@ module xbar_tb;
         long_ended = packets_out[long_output[group]] != long_packets[group];
         long_packets[group] = packets_out[long_output[group]];
 
+        // Egress pause of the short side, tuned on each wait that ends with a short packet
+        if (step[group] <= HOLD_STEADY) begin
+          if (gap_open[group] && link_word) begin
+            gap_open[group] = 1'b0;
+            if (in_credit[short_port][short_output[group]]) begin
+              gap = int'(cycle - short_end[group] - 1);
+              hold_pause[group] += HOLD_REFILL_GAP - gap;
+              if (hold_pause[group] < 0) hold_pause[group] = 0;
+              if (hold_pause[group] > HOLD_PAUSE_MAX) hold_pause[group] = HOLD_PAUSE_MAX;
+              if (step[group] == HOLD_STEADY) begin
+                refill_gaps[group]++;
+                if (gap == HOLD_REFILL_GAP) refill_hits[group]++;
+              end
+            end
+          end
+          if (in_credit[short_port][short_output[group]]) begin
+            short_words[group]++;
+            if (short_words[group] % short_total == short_total - HOLD_PAUSE_LEAD) pause_end[group] = cycle + hold_pause[group];
+            if (short_words[group] % short_total == 0) begin
+              short_end[group] = cycle;
+              gap_open[group] = 1'b1;
+            end
+          end
+          ready_held_low[short_output[group]] = cycle < pause_end[group];
+        end
+
         if (link_word) begin
           if (step[group] >= HOLD_STOPPED && step[group] < HOLD_DONE && cycle - last_link_word[group] - 1 > longest_idle[group]) begin
             longest_idle[group] = cycle - last_link_word[group] - 1;
@@ -1504,7 +1628,22 @@ module xbar_tb;
         end
 
         case (step[group])
-          HOLD_AFTER_LONG: if (long_ended) step[group] = HOLD_TAIL;
+          HOLD_AFTER_LONG: begin
+            if (long_ended) begin
+              steady_short[group] = bytes_from[short_port][short_output[group]];
+              steady_long[group] = bytes_from[long_port][long_output[group]];
+              step[group] = HOLD_STEADY;
+            end
+          end
+          HOLD_STEADY: begin
+            if (long_ended) steady_rounds[group]++;
+            if (steady_rounds[group] == HOLD_STEADY_ROUNDS) begin
+              steady_short[group] = bytes_from[short_port][short_output[group]] - steady_short[group];
+              steady_long[group] = bytes_from[long_port][long_output[group]] - steady_long[group];
+              ready_held_low[short_output[group]] = 1'b0;
+              step[group] = with_stop ? HOLD_TAIL : HOLD_DONE;
+            end
+          end
           HOLD_TAIL: begin
             tail = open_packet[short_output[group]];
             if (tail != null && tail.source == short_port && tail.total - open_index[short_output[group]] <= HOLD_STOP_LEFT) begin
@@ -1556,13 +1695,26 @@ module xbar_tb;
       short_port = 2 * group;
       long_port = 2 * group + 1;
       ready_held_low[short_output[group]] = 1'b0;
-      line = {line, group > 0 ? "," : "", $sformatf(" link %0d of row group %0d out%0d stopped, idle %0d, out%0d waited %0d, in%0d %0.1f%%",
-                                                  link[group], group, short_output[group], longest_idle[group], long_output[group],
-                                                  longest_wait[group], short_port, share(short_bytes[group], short_bytes[group] + long_bytes[group]))};
+      line = {line, group > 0 ? "," : "", $sformatf(" link %0d of row group %0d in%0d %0.1f%% (%0d of %0d waits of %0d)",
+                                                  link[group], group, short_port, share(steady_short[group], steady_short[group] + steady_long[group]),
+                                                  refill_hits[group], refill_gaps[group], HOLD_REFILL_GAP)};
+      if (with_stop) begin
+        line = {line, $sformatf(", out%0d stopped, idle %0d, out%0d waited %0d, in%0d %0.1f%%", short_output[group], longest_idle[group],
+                                long_output[group], longest_wait[group], short_port, share(short_bytes[group], short_bytes[group] + long_bytes[group]))};
+      end
       if (step[group] != HOLD_DONE) begin
         fail($sformatf("hold phase %0d: row group %0d still at step %0d after %0d cycles", phase, group, step[group], waited));
         continue;
       end
+      // The rounds begin and end with a long packet, so only short packets are cut at the edges
+      check_share($sformatf("in%0d to out%0d (%0d bytes) and in%0d to out%0d (%0d bytes) over %0d rounds with %0d-cycle waits", short_port,
+                            short_output[group], HOLD_SHORT_LENGTH, long_port, long_output[group], HOLD_LONG_LENGTH, HOLD_STEADY_ROUNDS,
+                            HOLD_REFILL_GAP),
+                  steady_short[group], steady_long[group], 8 * words_of(HOLD_SHORT_LENGTH));
+      if (refill_hits[group] == 0) begin
+        fail($sformatf("hold phase %0d: no wait of link %0d of row group %0d lasted %0d cycles", phase, link[group], group, HOLD_REFILL_GAP));
+      end
+      if (!with_stop) continue;
       if (longest_idle[group] > HOLD_LINK_IDLE) begin
         fail($sformatf("link %0d of row group %0d idled %0d cycles between words with in%0d and in%0d backlogged, above %0d",
                        link[group], group, longest_idle[group], short_port, long_port, HOLD_LINK_IDLE));
@@ -1579,6 +1731,87 @@ module xbar_tb;
                   short_bytes[group], long_bytes[group], 8 * words_of(HOLD_LONG_LENGTH));
     end
     $display("hold phase %0d:%s", phase, line);
+    drain();
+  endtask
+
+  // Each row group sends 1,017-byte packets from input 2k and 600-byte packets from input 2k+1 to the two
+  // outputs of one link, and the output of the 1,017-byte side is stopped with a few words of its packet
+  // still queued. Its next packet then waits for a refill that cannot come, so the link may idle for it
+  // once, for at most 15 cycles, however many packets of the other side follow. The rotation is that of
+  // the hold phases.
+  task automatic stop_phase(int phase);
+    int     link [PORTS / 2];
+    int     short_output [PORTS / 2];
+    int     other_output [PORTS / 2];
+    bit     stopped [PORTS / 2];
+    bit     released [PORTS / 2];
+    longint stop_cycle [PORTS / 2];
+    longint idle [PORTS / 2];
+    longint other_packets [PORTS / 2];
+    int     side;
+    int     short_port;
+    int     other_port;
+    int     waited;
+    bit     running;
+    packet  tail;
+    string  line;
+
+    stop_traffic();
+    for (int group = 0; group < PORTS / 2; group++) begin
+      link[group] = (group + phase) % 4;
+      side = (phase / 4 + group) % 2;
+      short_output[group] = 2 * link[group] + side;
+      other_output[group] = 2 * link[group] + 1 - side;
+      set_traffic(8'(1 << (2 * group)), 8'(1 << short_output[group]), LENGTH_FIXED, HOLD_SHORT_LENGTH, 1'b0);
+      set_traffic(8'(2 << (2 * group)), 8'(1 << other_output[group]), LENGTH_FIXED, STOP_OTHER_LENGTH, 1'b0);
+      stopped[group] = 1'b0;
+      released[group] = 1'b0;
+      idle[group] = 0;
+    end
+
+    // Link words are seen as their credit pulses, as in the hold phases
+    waited = 0;
+    running = 1'b1;
+    while (running && waited < HOLD_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+      running = 1'b0;
+      for (int group = 0; group < PORTS / 2; group++) begin
+        short_port = 2 * group;
+        other_port = 2 * group + 1;
+        if (!stopped[group]) begin
+          tail = open_packet[short_output[group]];
+          if (tail != null && tail.source == short_port && tail.total - open_index[short_output[group]] <= HOLD_STOP_LEFT) begin
+            ready_held_low[short_output[group]] = 1'b1;
+            stop_cycle[group] = cycle;
+            other_packets[group] = packets_out[other_output[group]];
+            stopped[group] = 1'b1;
+          end
+        end else if (!released[group]) begin
+          if (!in_credit[short_port][short_output[group]] && !in_credit[other_port][other_output[group]]) idle[group]++;
+          if (cycle - stop_cycle[group] >= STOP_WINDOW) begin
+            ready_held_low[short_output[group]] = 1'b0;
+            other_packets[group] = packets_out[other_output[group]] - other_packets[group];
+            released[group] = 1'b1;
+          end
+        end
+        if (!released[group]) running = 1'b1;
+      end
+    end
+
+    line = "";
+    for (int group = 0; group < PORTS / 2; group++) begin
+      ready_held_low[short_output[group]] = 1'b0;
+      line = {line, group > 0 ? "," : "", $sformatf(" link %0d of row group %0d out%0d stopped, idle %0d, out%0d %0d packets",
+                                                  link[group], group, short_output[group], idle[group], other_output[group], other_packets[group])};
+      if (!released[group]) begin
+        fail($sformatf("stop phase %0d: row group %0d never stopped out%0d", phase, group, short_output[group]));
+      end else if (idle[group] > HOLD_LINK_IDLE) begin
+        fail($sformatf("link %0d of row group %0d idled %0d cycles in %0d while out%0d was stopped and in%0d backlogged, above %0d",
+                       link[group], group, idle[group], STOP_WINDOW, short_output[group], 2 * group + 1, HOLD_LINK_IDLE));
+      end
+    end
+    $display("stop phase %0d:%s", phase, line);
     drain();
   endtask
 
