@@ -321,6 +321,41 @@ under Pending and not waived. Open or thin items:
     select stops the engine. The address is read only while the engine
     runs, and every run starts by loading address 0. In between it reaches
     only the macros' address registers, with read and write enables low.
+- Release-11's draws left six survivors at the top (24, 27, 28, 91, 95 and
+  97) and three at the partition (3, 7 and 92). Each was applied by hand to
+  a scratch copy of the RTL, in the one instance that the draw names and
+  without the RTL's assertions, as in the mutant netlist. The bench at
+  f0ecee7 passes all 12 runs with each of them. The bench now catches the
+  five that a port can show, and passes on the RTL at both levels:
+  - 24 lets link 1 of partition 3 start a packet for output 3 while output
+    2's queue, which is owed bytes, refills. 97 counts a wait of link 0 of
+    partition 1 that ends after 13 cycles as one that ran out, so the link
+    does not wait for that queue the next time. The hold phases
+    now take every link of every partition with the short side on either
+    output. They tune the short side's egress pause so that each refill
+    keeps the link idle for 13 cycles, and check the share over two rounds
+    (24: "in6 to out2 ... took 18.2%", 97: "in2 to out1 ... took 18.2%").
+  - 27 makes link 1 of partition 1 take input 1's next descriptor for
+    output 2 only when that input's packet on the link has ended, while
+    input 1 is owed bytes, so its packets leave a cycle apart. The lone flows of
+    the `latency` run now start while their input is owed bytes on its top
+    queue ("largest latency 21 cycles is above 14").
+  - 28 never lets a wait of link 2 of partition 2 run out, so the link
+    waits again after every packet of the other output while one output is
+    stopped. New stop phases bound the link's idle time while one output
+    stops to one wait of 15 cycles ("idled 45 cycles in 300"). The mutant's
+    copy for either output fails.
+  - 95 inverts the next value of output 7's refill flag, which then
+    toggles from cycle to cycle while the output waits. New output share
+    phases load every output from two partitions, and on out7 the 1,017-byte
+    packets got 18.0% of the bytes.
+  - 91 is argued above. 92 keeps link 0's read-stage valid bits of
+    partition 0 through a core reset, as 93 of release-8's draw did, and the
+    same argument holds.
+
+  The `starvation` run grows from about 106,000 to 150,000 cycles, so the
+  bench's runs take about 56 s together at each level instead of 50 s, by
+  cycle count (sign-off read 64 s and 57 s on a loaded host).
 - The four-state check (`make xcheck`) runs Icarus on a copy of one partition
   file with seven variable selects rewritten, because Icarus cannot read them.
 - The scan shift simulation checks each chain's length and the total, not the
