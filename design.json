@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 45,
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=latency",

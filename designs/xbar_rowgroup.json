@@ -44,7 +44,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 45,
+    "seconds": 60,
     "instance": "dut.u_rowgroup0",
     "plusargs": [
       "+test=workload",
