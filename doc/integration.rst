@@ -10,22 +10,24 @@ the whole block. What is seen at the ports and registers is specified in the
 interface note (Feltwort-XBAR interface), and the structure behind it in the
 plan (Feltwort-XBAR plan).
 
-This note describes release 1.0 (tag ``v1.0``). Both levels were built by one
-``make signoff`` from a clean checkout (release-6) and are signed off by its
-recorded sign-off runs (rg-rec-6 and top-rec-6, SIGNOFF PASS), and both pass
-the release bars (rg-rel-6 and top-rel-6). One defect found after the build
-is listed under Known limits and open items, with the rule that avoids it. Every figure names the run that
-made it, and the records in ``runs/`` hold the tools' own lines.
+This note describes release 1.2 (tag ``v1.2``). Both levels come from
+release-12 and are signed off by its recorded sign-off runs (rg-rec-13 and
+top-rec-13, SIGNOFF PASS), and both pass the release bars (rg-rel-13 and
+top-rel-13). A defect of release 1.0 is listed under Known limits and open
+items, with the rule that avoids it there. Every figure names the run that
+made it, and the records in ``runs/`` hold the tools' own lines. Figures of
+earlier releases that were not measured again name their runs.
 
 Views
 -----
 
 ``make handoff`` builds the hand-off set in ``build/handoff`` from the final
 databases and the recorded sign-off runs, and reads every view back once.
-The set of record is handoff-6 (the record "Release 1.0 (release-6)"),
-which takes the partition from release-6's second ECO round and the top
-from top-trim-6, with their recorded sign-off runs rg-rec-6 and top-rec-6. Earlier sets (handoff-1 and handoff-3) are named where a figure
-below still comes from them.
+The set of record is handoff-12 (the record "Release 1.2 (release-12)"),
+which takes the partition from release-12's second ECO round and the top
+from its third (the guard variant), with their recorded sign-off runs
+rg-rec-13 and top-rec-13. Earlier sets (handoff-1, handoff-3, handoff-6 and
+handoff-8) are named where a figure below still comes from them.
 
 ==============  ======================================  ================================================
 View            Files                                   How it is made
@@ -144,15 +146,16 @@ register arrival equals the partitions' (plan, Clock structure).
 Corner  Top, mean register arrival        Partition, mean register arrival
         (ps from the block's ``clk``)     (ps from its own ``clk`` pin)
 ======  ================================  ==================================
-SS      437.7                             257.1
-TT      341.8                             200.5
-FF      290.2                             170.0
+SS      417.8                             240.1
+TT      326.5                             185.7
+FF      277.6                             156.1
 ======  ================================  ==================================
 
-Both columns are the ``mean_clock_ps`` files of handoff-8 (top-trim-8 and
-release-8's second ECO round of the partition; release 1.0's handoff-6 gave
-532.3, 401.9 and 328.6 ps for the top and 296.6, 222.0 and 180.2 ps for the
-partition), written with the Liberty views from an ideal edge at the pin. Sign-off's own figure for the
+Both columns are the ``mean_clock_ps`` files of handoff-12 (release-12's
+guard variant of the top and second ECO round of the partition; release
+1.1's handoff-8 gave 437.7, 341.8 and 290.2 ps for the top and 257.1, 200.5
+and 170.0 ps for the partition, and release 1.0's handoff-6 532.3, 401.9 and
+328.6 ps and 296.6, 222.0 and 180.2 ps), written with the Liberty views from an ideal edge at the pin. Sign-off's own figure for the
 top (591.8 ps at SS in top-whole-1) also counts the BUFx2 that the block's
 SDC puts on every input, the clock included. Every port budget in the
 ``clk`` domain counts from the top's mean register arrival. A chip register
@@ -160,7 +163,7 @@ that sends to the block or takes from it must therefore be clocked at that
 instant, and the chip's tree must reach the block's ``clk`` pin that much
 earlier than its own registers. The top's Liberty views give the spread
 around the mean as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``clk`` (310.2 and 500.0 ps at SS for a rising edge, handoff-8).
+``clk`` (307.2 and 524.3 ps at SS for a rising edge, handoff-12).
 
 ``tck`` runs at 25 MHz, asynchronous to ``clk``. The BIST select, start and
 status cross between the two through two-flop synchronizers, and the SDC
@@ -373,13 +376,13 @@ it is, and the bump array and the top follow it:
 Known limits and open items
 ---------------------------
 
-Both levels are signed off in release-8, a clean build of main at d04ca0e:
-the partition by rg-rec-8 (setup +25.6 ps, hold +4.9 ps) and the top by
-top-rec-8 (setup +15.7 ps, hold +3.9 ps), both SIGNOFF PASS. Release 1.0
-(rg-rec-6, top-rec-6) was signed off too. Flat timing of release-8 misses
-hold at FF by 3.0 ps at the top's ``in4_*`` inputs (below). The rows below
-are thin margins, open rows of the design review, and runs that have not
-been made.
+Both levels are signed off in release-12, the build of main's RTL at
+c7661a1 with the top's third ECO round: the partition by rg-rec-13 (setup
++54.9 ps, hold +5.0 ps) and the top by top-rec-13 (setup +37.4 ps, hold
++1.8 ps), both SIGNOFF PASS. Releases 1.0 and 1.1 (release-6 and release-8)
+were signed off too. Flat timing of release-12 passes, with +1.3 ps of hold
+at FF (below). The rows below are thin margins, open rows of the design
+review, and runs that have not been made.
 
 One functional defect was found after the release build. If ``trst_n``
 falls within about two ``clk`` cycles of the ``tck`` edge that sets BIST
@@ -395,31 +398,31 @@ it.
 =================================================  ==============================================  ==================
 Item                                               Figure                                          Run
 =================================================  ==============================================  ==================
-Data slew at SS, top                               198.5 ps, ``scan_out[33]`` (at most 200)        top-rec-8
-Hold, partition alone                              +4.9 ps at FF                                   rg-rec-8
-Hold, flat, top inputs into ``u_rowgroup2``        -3.0 ps at FF (TNS -27.7 ps): the chip must     flat-8
-                                                   hold ``in4_*`` 3 ps longer than the budget
-Top cells                                          40,222 at synthesis and 47,459 routed (1,067    top-trim-8
-                                                   hold buffers), against a ceiling of 34,000
+Data slew at SS, partition                         199.9 ps, ``place5182/A`` (at most 200)         rg-rec-13
+Hold, partition alone                              +5.0 ps at FF                                   rg-rec-13
+Hold, flat, ``in7_sender_ready`` into              +1.3 ps at FF                                   flat-12
+``u_rowgroup3``
+Top cells                                          40,772 at synthesis and 49,982 routed (3,272    cell mix,
+                                                   hold buffers), against a ceiling of 34,000      release-12
 IR at the partitions' outer feed columns, as the   not analysed                                    none
 top sees them
 IR in the top's region beyond the outer pad rows   within the share in sign-off, over it in the    ir_top_3
                                                    review's mesh model
 =================================================  ==============================================  ==================
 
-- The routed top (top-trim-8) with the routed partition netlist (release-8's
-  trim variant) in each of its four instances passes the exit criteria's
+- The routed top (release-12's guard variant) with the routed partition
+  netlist in each of its four instances passes the exit criteria's
   workload, latency and memory BIST runs in four draws of power-up values,
-  without delays (``make exit-criteria``, exit-8; lowest output occupancy
-  99.33%, latency 10 cycles).
-- Flat timing of both levels in one session (flat-8), with the partitions'
-  own cells and wires in place of their views, passes setup in every mode
-  and corner (+15.7 ps at SS). It misses hold at FF by 3.0 ps on paths from
-  the ``in4_*`` ports into ``u_rowgroup2``'s input registers. Release 1.0's
-  flat-7 read +0.4 ps.
-- The partition's views are written from release-8's second ECO round
-  (trim variant). Its mean register arrival in the view session is 257.1 ps
-  at SS, 200.5 ps at TT and 170.0 ps at FF. The top of release-8 was built
+  without delays (``make exit-criteria``, exit-13; lowest output occupancy
+  95.50% over 100,000 cycles of the peak workload, latency 10 cycles).
+- Flat timing of both levels in one session (flat-12), with the partitions'
+  own cells and wires in place of their views, passes in every mode and
+  corner (setup +37.4 ps at SS, hold +1.3 ps at FF). Release 1.1's flat-8
+  had missed hold at FF by 3.0 ps, because the views' check arcs then
+  lacked the partition's derates.
+- The partition's views are written from release-12's second ECO round
+  (trim variant). Its mean register arrival in the view session is 240.1 ps
+  at SS, 185.7 ps at TT and 156.1 ps at FF. The top of release-12 was built
   and balanced on these views.
 - The register files have no power model. Every IR figure uses the 2.5 mW a
   macro of the requirements and is an estimate.

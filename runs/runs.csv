@@ -83,3 +83,17 @@ flat-9,27a123b,"flat timing on top-rec-9 and rg-rec-8 (make flat-timing): PASS, 
 cts-taps-1,2e150c6,"probe: the top's tree stage alone (do-4_1_cts) on release-9's placement with 330ca86; all 64 register-file clock gates on clk taps (release-9: 60 clk, 4 tck); 1873 hold buffers; not a sign-off run",n/a,n/a,n/a,1873,n/a,n/a,n/a
 rg-rec-11,c7661a1,"partition: recorded run on release-11's second ECO round (RTL fixes at both levels, new workload); SIGNOFF PASS, 28 checks; IR 0.65%; mutants 28/30 19/20",54.9,0.0,5.0,n/a,0,0,3477
 top-rec-11,c7661a1,"top: recorded run on release-11's second ECO round, read before it finished: electrical fails (2 slew pins, 204.3 and 200.6 ps at SS), gatesim fails (mbist runs, bench's stand-alone partition not reset); slack, bench, coverage, equiv, crossings, lvs, power pass; 3188 hold buffers after the tree",n/a,n/a,n/a,3188,0,n/a,n/a
+rg-rec-12,d4859dc,"partition: recorded run on release-11's second ECO round with the bench of 8e62c5a; SIGNOFF PASS, 28 checks; figures as rg-rec-11",54.9,0.0,5.0,914,0,0,3477
+top-guard-12,d4859dc,"top: third ECO round on top-trim-11 (make top-guard; slew limit 190 ps in its own sessions, only touched nets routed again): 26 pins on 13 nets, 10 nets buffered along their routes with 23 buffers, 9 hold buffers; router 0 violations in 11 min",37.4,0.0,1.8,3272,0,0,n/a
+top-rec-12,d4859dc,"top: recorded run on top-guard-12 with the bench of 8e62c5a; SIGNOFF PASS, 29 checks; worst slew 189.8 ps; mutants 27/30 17/20",37.4,0.0,1.8,3272,0,0,n/a
+scan-12,d4859dc,"scan shift on release-12's final netlists: partition 3962 flops in 12 chains, top 22303 flops in 62 chains; PASS",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+flat-12,d4859dc,"flat timing on rg-rec-12 and top-rec-12 databases (make flat-timing): PASS, setup +37.4 ps at SS, hold +1.3 ps at FF, +23.1 ps at SS; every driver annotated",37.4,0.0,1.3,n/a,n/a,n/a,n/a
+ir-report-12,d4859dc,"IR over both levels at 1.25 x peak on rg-rec-12 and top-rec-12: VDD 1.89%, VSS 1.63% against 3%",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+cell-mix-12,d4859dc,"cell mix of release-12: partition 24527 cells, SLVT 17.4%, 914 hold buffers; top 49982 cells, SLVT 13.8%, 3272 hold buffers (644 at register-file inputs)",n/a,n/a,n/a,3272,n/a,n/a,n/a
+exit-12,d4859dc,"exit criteria on top-guard-12 with release-11's partition netlist in each instance, bench of 8e62c5a: 28 of 28 runs pass; lowest output 95.50% (out2, seed 1), latency 10 cycles, memory BIST 2360 to 2720 cycles with faults found",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+rg-rec-13,6297981,"partition: recorded run on release-11's second ECO round with the bench of 8fbcdc5; SIGNOFF PASS, 28 checks; IR 0.65%; mutants 28/30 19/20",54.9,0.0,5.0,914,0,0,3477
+rg-rel-13,6297981,"partition: signoff run --release on rg-rec-13's database; SIGNOFF PASS, 29 checks",54.9,0.0,5.0,914,0,0,3477
+exit-13,6297981,"exit criteria as exit-12 with the bench of 8fbcdc5: 28 of 28 runs pass; lowest output 95.50%, latency 10 cycles",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top-rec-13,6297981,"top: recorded run on top-guard-12 with the bench of 8fbcdc5; SIGNOFF PASS, 29 checks; worst slew 189.8 ps; port skew 27.8 ps; IR VDD 0.86% VSS 0.89%; mutants 30/30 19/20",37.4,0.0,1.8,3272,0,0,n/a
+handoff-12,6297981,"hand-off set of release-12 (make handoff) from rg-rec-13 and top-rec-13: every view read back; top 50018 instances setup 37.4 ps at slow, hold 1.7 ps at fast; partition hold 5.0 ps at fast",37.4,n/a,1.7,n/a,n/a,n/a,n/a
+top-rel-13,6297981,"top: signoff run --release on top-rec-13's database; SIGNOFF PASS, 30 checks",37.4,0.0,1.8,3272,0,0,n/a

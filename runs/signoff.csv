@@ -21,24 +21,24 @@ xbar_rowgroup,synth_cells,20962
 xbar_rowgroup,timed_endpoints,36220
 xbar_rowgroup,wire_length_um,199420
 xbar_top,bench_blocking_occupancy_pct,74.25
-xbar_top,bench_long_packet_max_cycles,1811
-xbar_top,bench_long_share_pct,46.04
+xbar_top,bench_long_packet_max_cycles,1766
+xbar_top,bench_long_share_pct,50
 xbar_top,bench_max_latency_cycles,10
 xbar_top,bench_mbist_cycles,2720
-xbar_top,bench_mixed_lowest_occupancy_pct,44.96
-xbar_top,bench_mixed_occupancy_pct,63.87
-xbar_top,bench_occupancy_pct,99.33
-xbar_top,bench_shared_link_out1_pct,79.69
-xbar_top,cell_area_um2,6178.01
+xbar_top,bench_mixed_lowest_occupancy_pct,43.23
+xbar_top,bench_mixed_occupancy_pct,63
+xbar_top,bench_occupancy_pct,96.82
+xbar_top,bench_shared_link_out1_pct,76.68
+xbar_top,cell_area_um2,6417.69
 xbar_top,core_area_um2,86763.8
 xbar_top,die_area_um2,87144.9
-xbar_top,excepted_endpoints,684
+xbar_top,excepted_endpoints,676
 xbar_top,exceptions,15
-xbar_top,hold_slack_ns,0.003931
+xbar_top,hold_slack_ns,0.001841
 xbar_top,max_delays_ns,11
 xbar_top,period_ns,1
-xbar_top,power_mw,238.031
-xbar_top,setup_slack_ns,0.015688
-xbar_top,synth_cells,40222
-xbar_top,timed_endpoints,67121
-xbar_top,wire_length_um,455801
+xbar_top,power_mw,239.603
+xbar_top,setup_slack_ns,0.037433
+xbar_top,synth_cells,40772
+xbar_top,timed_endpoints,67767
+xbar_top,wire_length_um,461788
