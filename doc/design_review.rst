@@ -26,7 +26,7 @@ Bench runs are named by their ``+test=`` argument.
        packets. A mixed-size run reports ``mixed_occupancy_pct`` and the plan
        states its cause.
      - ``workload`` (asserts 95%), ``mixed`` (reports the figure)
-     - Met on RTL: over seeds 1 to 16, each of 150,000 cycles, a seed's lowest output is 95.79% to 98.11%. The run passes on the synthesized partition netlist in four draws of power-up values. No routed netlist has run this workload. Mixed sizes 63.9% (reported).
+     - Met on RTL: over seeds 1 to 16, each of 150,000 cycles, a seed's lowest output is 95.79% to 98.11%. Met on the routed top with the routed partition netlist in each instance (exit-13): seeds 1 to 3 over 100,000 cycles, four draws of power-up values each, lowest output 95.50%. The bench's own run gives 96.82% on RTL and on every netlist of both levels (rg-rec-13, top-rec-13). Mixed sizes 63.0% (reported).
    * - R2
      - A link that starts a packet on partial credit stalls half sent and
        blocks its second output (output 1 at 25%).

@@ -274,7 +274,9 @@ fill.
 
 Five entries come nearest 21,000, and every seed stays above 95% there. We
 set ``DESC_ENTRIES`` = 5. Over seeds 1 to 16 at 5 entries, a seed's lowest
-output lies between 95.79% (seed 8) and 98.11% (seed 4). The figures differ
+output lies between 95.79% (seed 8) and 98.11% (seed 4). On the routed top
+with the routed partition netlists, seeds 1 to 3 over 100,000 cycles give
+95.50% at the lowest output (exit-13). The figures differ
 more from seed to seed than from one entry count to the next. Seven and eight
 entries give the same figures, since a sender that waits for a packet's whole
 credit never has more than seven 9-word packets in a 64-word queue. A queue
@@ -451,5 +453,5 @@ the ports and each with a bench check that fails on the RTL before it:
   before its done bit rises, so a status capture that shows done shows the
   final fail.
 
-The bench covers 100% of lines and 99.7% of branches, and CI holds both at
-90% or more.
+The bench covers 100% of lines and branches at both levels (rg-rec-13,
+top-rec-13), and CI holds both at 90% or more.
