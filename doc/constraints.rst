@@ -282,7 +282,8 @@ runs on the ``eco`` variant with sign-off's extraction of it and writes the
   about half of them. A clock sink over the limit gets a buffer halfway between
   its driver and itself.
 - A two-pin target net longer than 50 um along its routed wires (top only)
-  gets a chain of buffers on that route, one every 50 um or less. The route
+  gets a chain of buffers (BUFx6f, SLVT) on that route, one every 50 um or
+  less. The route
   comes from the input database's DEF (``flow/lib/route_paths.py``). At the
   top these nets run from the south edge round the partitions to their pins,
   and ``repair_design`` put its buffers on the straight line over the

@@ -13,10 +13,9 @@ plan (Feltwort-XBAR plan).
 This note describes release 1.2 (tag ``v1.2``). Both levels come from
 release-12 and are signed off by its recorded sign-off runs (rg-rec-13 and
 top-rec-13, SIGNOFF PASS), and both pass the release bars (rg-rel-13 and
-top-rel-13). A defect of release 1.0 is listed under Known limits and open
-items, with the rule that avoids it there. Every figure names the run that
-made it, and the records in ``runs/`` hold the tools' own lines. Figures of
-earlier releases that were not measured again name their runs.
+top-rel-13). Every figure names the run that made it, and the records in
+``runs/`` hold the tools' own lines. Figures of earlier releases that were
+not measured again name their runs.
 
 Views
 -----
@@ -79,14 +78,6 @@ Timing reports  ``block/timing/``                       sign-off's worst setup a
   OpenROAD (the same pins in both, the outline equal to the die), the netlist
   with each corner's SPEF and every mode's SDC into OpenROAD's timer, and the
   GDS into KLayout.
-
-The RTL has changed since top-route-1 was built: the egress skid buffer is
-three words deep, the ingress credit outputs are held low while
-``fabric_ready`` is low, and the top has 14 scan chains of its own instead
-of 12. The top is being rebuilt with it on the routed partition's views.
-Once that top has its sign-off run, ``make handoff`` with its defaults
-builds the set from it. Until then the set's top has the earlier RTL and 60
-scan ports.
 
 Outline and pins
 ----------------
@@ -379,21 +370,9 @@ Known limits and open items
 Both levels are signed off in release-12, the build of main's RTL at
 c7661a1 with the top's third ECO round: the partition by rg-rec-13 (setup
 +54.9 ps, hold +5.0 ps) and the top by top-rec-13 (setup +37.4 ps, hold
-+1.8 ps), both SIGNOFF PASS. Releases 1.0 and 1.1 (release-6 and release-8)
-were signed off too. Flat timing of release-12 passes, with +1.3 ps of hold
-at FF (below). The rows below are thin margins, open rows of the design
-review, and runs that have not been made.
-
-One functional defect was found after the release build. If ``trst_n``
-falls within about two ``clk`` cycles of the ``tck`` edge that sets BIST
-select, select reaches the partitions as a core reset of one or two cycles,
-while ``fabric_ready`` stays high. The partitions then drop their queued
-words and grant their full credit again to senders that still hold credit,
-so words are lost and credit counts go wrong. In v1.0 the chip must keep
-``trst_n`` high for at least three ``clk`` cycles after a ``tck`` edge that
-sets select. Other uses of ``trst_n`` are not affected. The RTL after v1.0
-holds select for three cycles and removes the rule. Release-8 is built from
-it.
++1.8 ps), both SIGNOFF PASS. Flat timing of release-12 passes, with +1.3 ps
+of hold at FF (below). The rows below are thin margins, open rows of the
+design review, and runs that have not been made.
 
 =================================================  ==============================================  ==================
 Item                                               Figure                                          Run
@@ -417,9 +396,7 @@ IR in the top's region beyond the outer pad rows   within the share in sign-off,
   95.50% over 100,000 cycles of the peak workload, latency 10 cycles).
 - Flat timing of both levels in one session (flat-12), with the partitions'
   own cells and wires in place of their views, passes in every mode and
-  corner (setup +37.4 ps at SS, hold +1.3 ps at FF). Release 1.1's flat-8
-  had missed hold at FF by 3.0 ps, because the views' check arcs then
-  lacked the partition's derates.
+  corner (setup +37.4 ps at SS, hold +1.3 ps at FF).
 - The partition's views are written from release-12's second ECO round
   (trim variant). Its mean register arrival in the view session is 240.1 ps
   at SS, 185.7 ps at TT and 156.1 ps at FF. The top of release-12 was built

@@ -319,9 +319,10 @@ Clock structure
   the partitions and feeds each partition's ``clk`` pin at the middle of its
   south edge, and the top's slices.
 - Macro clock pins are taken off the tree before clock tree synthesis and
-  hung on the register tree afterwards, at a tap that arrives about 50 ps
-  ahead of the registers that drive the macro inputs. That meets the macros'
-  hold requirement without padding buffers on their 80 timed inputs each (R12).
+  hung on the register tree afterwards, at a tap of their own clock
+  (``clk``, never ``tck``) that arrives about 50 ps ahead of the registers
+  that drive the macro inputs. That meets the macros' hold requirement
+  without padding buffers on their 80 timed inputs each (R12).
 - Clock wires use the resistance of M5 and M6, and the trunk uses BUFx12
   class buffers. At both levels the trees, the trunk and its delay stages
   are SLVT buffers (e5843ee, 968687c). At the top each clock buffer stands
@@ -412,46 +413,9 @@ RTL freeze
 ----------
 
 The RTL was frozen in commit ddf7aa6. A later RTL change must name its
-reason (a report, a review finding or a failing test) in its commit message.
-Three top-level changes followed, each for a miss of the first full runs:
-
-- 6318cdd: the egress frees a read slot only after the word leaves, with a
-  three-word skid buffer, so that ``out{o}_ready`` no longer reaches the
-  output scheduler (top-whole-1 missed setup by 9.5 ps on that path).
-- 8aa124f: the ingress credit ports are masked with ``fabric_ready``
-  (gate-level simulation of the synthesized top, seed 3, saw power-up credit
-  pulses).
-- 8e90ac9: the top has 14 scan chains of its own, since it then held 6,372
-  flops.
-
-After release 1.0 one more top-level change followed:
-
-- 01902e4: BIST select is held for three cycles before it reaches the
-  partitions and the top's core reset (the ``reset`` run, which cuts select
-  short with ``trst_n``, failed on the earlier RTL with senders holding 65
-  word credits). Release 1.1 is built from it.
-
-After release 1.1, changes at both levels followed, each for a defect seen at
-the ports and each with a bench check that fails on the RTL before it:
-
-- 6e38eaf (partition) and abe4e74 (top): a queue that waits for the start
-  rule keeps its byte share. The link scheduler counts an input as
-  backlogged while its packet is on the link, and holds the link for at most
-  15 cycles for a top queue that refills. The output scheduler keeps the
-  claim of the queue served last for 12 cycles. A 1,017-byte stream against a
-  9,216-byte stream got 10% of the bytes before and 49.6% to 49.9% after.
-- 7f8197c and df8e8d4 (top): the configuration unit serves waiting outputs
-  in round robin from the last owner, so a flood of configuration packets for
-  one output no longer stops the others.
-- 0199de4 (top): the TAP loads its instruction and MBIST_CTRL on the falling
-  edge of ``tck`` in the Update states, and Test-Logic-Reset clears BIST
-  select and start however it is reached.
-- 6402998 (top): one register samples the synchronized reset, and every core
-  reset follows it for at least three cycles, so a runt on ``rst_n`` lowers
-  ``fabric_ready`` and leaves no error count or double credit behind.
-- e6b682c (partition and top): a BIST engine's fail bit is final four cycles
-  before its done bit rises, so a status capture that shows done shows the
-  final fail.
+reason (a report, a review finding or a failing test) in its commit message,
+and a change for a defect seen at the ports comes with a bench check that
+fails on the RTL before it.
 
 The bench covers 100% of lines and branches at both levels (rg-rec-13,
 top-rec-13), and CI holds both at 90% or more.

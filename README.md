@@ -37,94 +37,14 @@ THREADS=8`, the top's third ECO round. Its recorded runs were made at
 Figures, runs and commands are in runs/release_rebuild.rst, "Release 1.2
 (release-12)".
 
-**Since v1.1** (20d039c), v1.2 holds the following.
+Releases, each with its run record in runs/release_rebuild.rst:
 
-- RTL, each change with a bench check that fails on the RTL before it:
-  - 6e38eaf, abe4e74: byte-weighted round robin keeps the share of a queue
-    that waits for the start rule. A 1,017-byte stream against a 9,216-byte
-    stream got 10% of the bytes before and 49.6% to 49.9% after. The link
-    idles up to 15 cycles, and an output up to 12, for a queue that refills
-    (interface, Egress). Checked by the `starvation` run's share, hold and
-    stop phases.
-  - 7f8197c, df8e8d4: the configuration unit serves waiting outputs in round
-    robin. A flood of configuration packets for out2 had stopped out4 for
-    the whole flood (`config` run).
-  - 0199de4: the TAP loads its instruction and MBIST_CTRL on the falling
-    edge of `tck` in the Update states, and Test-Logic-Reset reached by
-    `tms` clears BIST select and start (`mbist` run).
-  - 6402998: one register samples the synchronized reset, and every core
-    reset lasts at least three cycles, so a runt on `rst_n` lowers
-    `fabric_ready` and leaves no error count or second credit grant
-    (`reset` run).
-  - e6b682c: a BIST engine's fail bit is final four cycles before its done
-    bit, so a status capture that shows done shows the final fail (`mbist`
-    runs, at a partition's ports).
-- Bench:
-  - The `workload` run sends the peak workload as the interface defines it,
-    with independent uniform destinations, eight packets queued per input
-    and the oldest with credit sent next, and takes the share over 100,000
-    cycles after 10,000 of fill (runs/workload.rst). The exit criteria run
-    it with seeds 1 to 3.
-  - 8e62c5a: the stand-alone partition of the BIST status check is reset
-    with the design at power-on. Release-11's gate-level `mbist` runs had
-    fired its RTL credit bound at the first edge of its clock, from random
-    power-up values (top-rec-11).
-  - 8fbcdc5: the `latency` run's lone flows start while their input is owed
-    bytes, output share phases load every output from two partitions, hold
-    phases take every link with 13-cycle refill waits, and stop phases bound
-    a link's idle time while one of its outputs is stopped. They catch the
-    top's survivors 24, 27, 28, 95 and 97 of release-11's draw. Top mutants
-    3 and 12 are caught by the `mbist` run's engine timing and by the
-    register-file model, which fails a clock edge that comes without its
-    port's enable.
-- Flow:
-  - d4859dc: a third ECO round at the top (`make top-guard`) repairs every
-    pin within 10 ps of the 200 ps slew limit on sign-off's extraction of the
-    second round, and routes again only the nets it touches. Release-11's
-    second round had routed every net again and left two pins at 204.3 and
-    200.6 ps (top-rec-11). The guard round buffered 10 nets along their
-    routes with 23 buffers, added 9 hold buffers, and its router ended with
-    0 violations.
-  - The partition's views carry its derates in their setup and hold arcs
-    (f286b16, 998b32c). `write_timing_model` ignores `set_timing_derate`, so
-    the top had read +9.0 ps of hold at `in4_data[44]` where flat timing
-    read -3.0 ps (view-derate-1).
-  - `clock_eco.tcl` takes only taps of a register file gate's own clock
-    (330ca86; release-9 had hung four gates on the `tck` tree). The top's
-    ECO rounds buffer long routes with BUFx6f SLVT (2e150c6). New views send
-    the top's flow back to synthesis (27a123b), and the ECO rounds'
-    arguments are make inputs (449ba5f).
-
-**Since v1.0** (ae89285), v1.1 held the following:
-
-- 01902e4: the top holds BIST select for three cycles before it reaches the
-  partitions and the top's core reset. A select that `trst_n` cuts short
-  now restarts the core as after `rst_n`. v1.0's layout has the defect
-  (Open items). Release-8 is the first layout built with the fix.
-- f63cc61: the `reset` run cuts select short with `trst_n` at 16 delays,
-  0.1 to 3.85 ns after the `tck` edge that sets it, under traffic. It
-  checks each restart as after `rst_n`. On v1.0's RTL it fails at the first
-  cut that reaches `clk`; with the fix it passes.
-- 7fab705: the `malformed` run catches the partition's mutant 6 (28 of 30
-  and 18 of 20).
-- Clock trees:
-  - e5843ee: the partition's tree is of SLVT buffers. The views' mean
-    register arrival fell from 296.6 to 257.1 ps at SS.
-  - 9ac6fbc: the top's trunk is balanced after the register-file clock
-    gates load the tree.
-  - 968687c: the top's tree, trunk and delay stages are of SLVT buffers
-    (top-cts-t5). Sign-off's mean register arrival at the top is 508.4 ps
-    at SS, against 541.6 in release-7.
-  - Hold buffers: top 1,067 (v1.0: 2,809), partition 1,040 (v1.0: 1,182).
-- a7aa969: at the top, every clock buffer or inverter stands within 0.6 um
-  of both rails' supply stacks. Release-7 had missed the top's VSS share by
-  0.04 mV at a tree buffer 1.9 um from its stack (ir-stacks-1 in
-  runs/ir_drop.rst).
-- ECO rounds:
-  - 592c02a, 5e554bb, b33e557: both partition rounds route every net again.
-    A port register more than 45 ps early gets its own clock buffer. The
-    partition's second round repairs hold with an 8 ps margin.
-  - d04ca0e: the top's second round buffers long routes with BUFx6f SLVT.
+- `v1.2` (00cf2c2): release-12, signed off by rg-rec-13 and top-rec-13
+  ("Release 1.2 (release-12)").
+- `v1.1` (20d039c): release-8, signed off by rg-rec-8 and top-rec-8
+  ("Release 1.1 build (release-8)").
+- `v1.0` (ae89285): release-6, signed off by rg-rec-6 and top-rec-6
+  ("Release 1.0 (release-6)").
 
 ## Targets and results
 
@@ -250,12 +170,11 @@ Open or thin items of release-12:
   top-rec-6) left the top under its share, and the spread would have put
   VDD about 0.09 points higher over both levels. Neither was run again on a
   later release, and no flat analysis of both levels was run.
-- Insertion delay (Pending) was about 580 ps at SS in v1.0. The partitions'
-  own trees took 277 ps, the trunk to their pins 208 ps, and the top's
-  registers were delayed to match. The SLVT trees and trunk of v1.1 brought
-  the top's hold buffers down to 1,067, and release-12 is back over 3,000
-  (above). A trunk of 2 stages was slower (top-cts-t1). An upper-metal or
-  wider-rule trunk was not tried.
+- Insertion delay (Pending): the top's registers are delayed to match the
+  partitions' own trees (mean register arrival 240.1 ps at SS in the views)
+  and the trunk to their pins, so the top's port registers arrive 491.1 ps
+  after the clock pin on average at SS (top-rec-13). A trunk of 2 stages was
+  slower (top-cts-t1). An upper-metal or wider-rule trunk was not tried.
 - The link holds for a refilling queue exactly as long as the interface
   allows (15 cycles against a bound of 15). The byte-weighted round robin
   also forgets what a stopped queue is owed, so the first round after the
@@ -271,36 +190,12 @@ Open or thin items of release-12:
   at the window's edges, about 28.5% for that window, so the margin is
   thinner than in the other share checks, and a longer window was not
   tried.
-- The top's draw catches 30 of 30 and 19 of 20 (top-rec-13;
-  CI runs the same check on every landing). Release-11's draw had left six
-  survivors (24, 27, 28, 91, 95 and 97). Each was applied by hand to a
-  scratch copy of the RTL, in the one instance that the draw names and
-  without the RTL's assertions, as in the mutant netlist, and the bench at
-  f0ecee7 passed all 12 runs with each of them. The bench of 8fbcdc5
-  catches the five that a port can show:
-  - 24 lets link 1 of partition 3 start a packet for output 3 while output
-    2's queue, which is owed bytes, refills. 97 counts a wait of link 0 of
-    partition 1 that ends after 13 cycles as one that ran out, so the link
-    does not wait for that queue the next time. The hold phases take every
-    link with the short side on either output, tune the short side's egress
-    pause so that each refill keeps the link idle for 13 cycles, and check
-    the share over two rounds (both mutants: 18.2% of the bytes).
-  - 27 makes link 1 of partition 1 take input 1's next descriptor for
-    output 2 only when that input's packet on the link has ended, so its
-    packets leave a cycle apart. The `latency` run's lone flows now start
-    while their input is owed bytes on its top queue (21 cycles against 14).
-  - 28 never lets a wait of link 2 of partition 2 run out, so the link
-    waits again after every packet of the other output while one output is
-    stopped. The stop phases bound that idle time to one wait of 15 cycles
-    (45 cycles in 300 on the mutant).
-  - 95 inverts the next value of output 7's refill flag, which then toggles
-    while the output waits. The output share phases load every output from
-    two partitions, and on out7 the 1,017-byte packets got 18.0% of the
-    bytes.
-  - 91 updates an output's deficit flags in every cycle but the settle
-    cycle. The flags are read only at a header read and at a packet's end,
-    the earliest end comes 8 cycles after its header read, and by then the
-    mutant's flags hold the settled values too. No port can show it.
+- The top's draw catches 30 of 30 and 19 of 20 (top-rec-13; CI runs the
+  same check on every landing). Its survivor, 91, changes nothing that a
+  port can show: it updates an output's deficit flags in every cycle but the
+  settle cycle. The flags are read only at a header read and at a packet's
+  end, the earliest end comes 8 cycles after its header read, and by then
+  the mutant's flags hold the settled values too.
 - The partition's draw catches 28 of 30 and 19 of 20 (rg-rec-13). Its three
   survivors change nothing that legal traffic brings to a port:
   - 3 clears bit 10 of the real word count that a close writes into a
@@ -326,11 +221,6 @@ Open or thin items of release-12:
   cycle it is sent. The RTL takes it one cycle later and relies on the stored
   word count lagging by a cycle. The bench's early-last cases pass, and no
   model of the RTL's own timing exists.
-- v1.0's layout has a defect that v1.1 mended (01902e4): a BIST select that
-  `trst_n` clears within about two `clk` cycles of the `tck` edge that set
-  it reaches the partitions as a core reset of one or two cycles, while
-  `fabric_ready` stays high. With v1.0, `trst_n` must stay high for at least
-  three `clk` cycles after a `tck` edge that sets select.
 - The hand-off set of release 1.2 is handoff-12, built by `make handoff` from
   the databases of rg-rec-13 and top-rec-13, with every view read back
   (runs/release_rebuild.rst). It is not committed, and it rebuilds from the
