@@ -283,8 +283,7 @@ runs on the ``eco`` variant with sign-off's extraction of it and writes the
   its driver and itself.
 - A two-pin target net longer than 50 um along its routed wires (top only)
   gets a chain of buffers (BUFx6f, SLVT) on that route, one every 50 um or
-  less. The route
-  comes from the input database's DEF (``flow/lib/route_paths.py``). At the
+  less. The route comes from the input database's DEF (``flow/lib/route_paths.py``). At the
   top these nets run from the south edge round the partitions to their pins,
   and ``repair_design`` put its buffers on the straight line over the
   partitions, which legalisation then scattered into the channels

@@ -143,11 +143,9 @@ FF      277.6                             156.1
 ======  ================================  ==================================
 
 Both columns are the ``mean_clock_ps`` files of handoff-12 (release-12's
-guard variant of the top and second ECO round of the partition; release
-1.1's handoff-8 gave 437.7, 341.8 and 290.2 ps for the top and 257.1, 200.5
-and 170.0 ps for the partition, and release 1.0's handoff-6 532.3, 401.9 and
-328.6 ps and 296.6, 222.0 and 180.2 ps), written with the Liberty views from an ideal edge at the pin. Sign-off's own figure for the
-top (591.8 ps at SS in top-whole-1) also counts the BUFx2 that the block's
+guard variant of the top and second ECO round of the partition), written
+with the Liberty views from an ideal edge at the pin. Sign-off's own figure
+for the top (591.8 ps at SS in top-whole-1) also counts the BUFx2 that the block's
 SDC puts on every input, the clock included. Every port budget in the
 ``clk`` domain counts from the top's mean register arrival. A chip register
 that sends to the block or takes from it must therefore be clocked at that

@@ -276,9 +276,9 @@ Five entries come nearest 21,000, and every seed stays above 95% there. We
 set ``DESC_ENTRIES`` = 5. Over seeds 1 to 16 at 5 entries, a seed's lowest
 output lies between 95.79% (seed 8) and 98.11% (seed 4). On the routed top
 with the routed partition netlists, seeds 1 to 3 over 100,000 cycles give
-95.50% at the lowest output (exit-13). The figures differ
-more from seed to seed than from one entry count to the next. Seven and eight
-entries give the same figures, since a sender that waits for a packet's whole
+95.50% at the lowest output (exit-13). The figures differ more from seed to
+seed than from one entry count to the next. Seven and eight entries give the
+same figures, since a sender that waits for a packet's whole
 credit never has more than seven 9-word packets in a 64-word queue. A queue
 with five entries holds at most five minimum-size packets (45 of its 64
 words).

@@ -34,10 +34,8 @@ THREADS=8`, the top's third ECO round. Its recorded runs were made at
   The exit criteria pass on the routed netlists (exit-13, 28 of 28 runs,
   lowest output 95.50%). The hand-off set is handoff-12.
 
-Figures, runs and commands are in runs/release_rebuild.rst, "Release 1.2
-(release-12)".
-
-Releases, each with its run record in runs/release_rebuild.rst:
+Releases, each with its figures, runs and commands in
+runs/release_rebuild.rst:
 
 - `v1.2` (00cf2c2): release-12, signed off by rg-rec-13 and top-rec-13
   ("Release 1.2 (release-12)").
@@ -130,7 +128,7 @@ No check of release-12's recorded runs fails, so there is no
 | Item | Figure | Reason |
 |---|---|---|
 | Top cells (specification's ceiling) | 40,772 at synthesis and 49,982 routed (release-12), against a ceiling of 34,000 | The first synthesis gave 37,149 cells, and the three-word egress skid buffers and the masked credit ports added more; the plan's table by unit says where they stand (doc/plan.rst, "Cells of the top"). The count has not been brought under the ceiling |
-| Insertion delay (review R12, clock tree class) | the partition views' mean register arrival at SS 240.1 ps (v1.0 296.6); the top's port registers' mean arrival at SS 491.1 ps (clocks check, top-rec-13) | reduced by the trees' drivers (SLVT at both levels) and where the trunk is hung; an upper-metal or wider-rule trunk was not tried |
+| Insertion delay (review R12, clock tree class) | the partition views' mean register arrival at SS 240.1 ps; the top's port registers' mean arrival at SS 491.1 ps (clocks check, top-rec-13) | the top's registers are delayed to match the partitions' own trees and the trunk to their pins; reduced by the trees' drivers (SLVT at both levels) and where the trunk is hung; a trunk of 2 stages was slower (top-cts-t1); an upper-metal or wider-rule trunk was not tried |
 
 ## Open items
 
@@ -170,11 +168,6 @@ Open or thin items of release-12:
   top-rec-6) left the top under its share, and the spread would have put
   VDD about 0.09 points higher over both levels. Neither was run again on a
   later release, and no flat analysis of both levels was run.
-- Insertion delay (Pending): the top's registers are delayed to match the
-  partitions' own trees (mean register arrival 240.1 ps at SS in the views)
-  and the trunk to their pins, so the top's port registers arrive 491.1 ps
-  after the clock pin on average at SS (top-rec-13). A trunk of 2 stages was
-  slower (top-cts-t1). An upper-metal or wider-rule trunk was not tried.
 - The link holds for a refilling queue exactly as long as the interface
   allows (15 cycles against a bound of 15). The byte-weighted round robin
   also forgets what a stopped queue is owed, so the first round after the
