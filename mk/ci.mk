@@ -17,7 +17,7 @@ ci-function:
 ci-own:
 	python3 -m pytest -q tests
 	$(MAKE) --no-print-directory xcheck credit-loop ir-report-selftest ir-regions-selftest ir-spread-selftest \
-	  flat-timing-selftest
+	  flat-timing-selftest clock-slew-selftest
 
 # LAYOUT
 ci-layout: ci-place ci-check-selftest ci-scan early-rowgroup early-top-synth

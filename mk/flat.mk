@@ -23,7 +23,7 @@ FLAT_SESSION = FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_REPORT=$(s
   sta -no_init -no_splash -threads $(THREADS) -exit flow/checks/flat_timing.tcl > $(strip $(3)).log 2>&1
 
 # A new recorded run of either level rewrites its report.json, and the sessions are redone
-$(FLAT_OUT)/%.txt: flow/checks/flat_timing.tcl flow/xbar_top/xbar_top.sdc $(MACRO_LIB) \
+$(FLAT_OUT)/%.txt: flow/checks/flat_timing.tcl flow/checks/sta_session.tcl flow/xbar_top/xbar_top.sdc $$(MACRO_LIB) \
                    $(FLAT_TOP_RUN)/report.json $(FLAT_BLOCK_RUN)/report.json
 	@mkdir -p $(@D)
 	rm -f $@
@@ -116,7 +116,7 @@ FLAT_SELFTEST_SESSION = $(call FLAT_SESSION,func,FF,$(FLAT_SELFTEST)/$(1).txt,$(
   $(FLAT_SELFTEST)/$(2),$(FLAT_SELFTEST)/top.v,$(FLAT_SELFTEST)/top.spef, \
   $(FLAT_SELFTEST)/partition.v,$(FLAT_SELFTEST)/$(3))
 
-flat-timing-selftest: $(addprefix $(FLAT_SELFTEST)/,$(FLAT_FIXTURES)) flow/checks/flat_timing.tcl $(MACRO_LIB)
+flat-timing-selftest: $(addprefix $(FLAT_SELFTEST)/,$(FLAT_FIXTURES)) flow/checks/flat_timing.tcl flow/checks/sta_session.tcl $$(MACRO_LIB)
 	rm -f $(FLAT_SELFTEST)/*_SS.txt $(FLAT_SELFTEST)/*_FF.txt $(FLAT_SELFTEST)/good.txt $(FLAT_SELFTEST)/wrong_*.txt
 
 # Sessions

@@ -28,7 +28,7 @@ signoff-top: final-top
 	$(MAKE) --no-print-directory $(TOP_RECORD)
 
 own-checks:
-	$(MAKE) --no-print-directory scan-shift-rowgroup scan-shift-top flat-timing ir-report cell-mix
+	$(MAKE) --no-print-directory scan-shift-rowgroup scan-shift-top flat-timing clock-slew ir-report cell-mix
 
 signoff:
 	$(MAKE) --no-print-directory signoff-rowgroup
