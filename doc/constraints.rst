@@ -104,6 +104,19 @@ Data transitions are held to 200 ps and clock transitions to 90 ps at every
 corner. The clock limit at the slow corner is what keeps the clock pins under
 60 ps at the typical corner. Fanout is held to 32.
 
+The clock limit covers every pin of the clock network: the register, clock
+gate and macro clock pins, and the inputs and outputs of the tree's buffers
+and gates. OpenSTA applies ``set_max_transition -clock_path`` only to ideal
+clocks, so once the clocks are propagated ``report_check_types`` holds their
+pins to the 200 ps, and so does the sign-off command's electrical check. An
+own check, ``make clock-slew`` (``flow/checks/clock_slew.tcl``), reads each
+level's sign-off netlist and extraction in every mode at SS, TT and FF and
+lists each clock pin over the SDC's clock-path limit; ``make
+clock-slew-selftest`` shows it failing on a long clock wire and on an SDC
+without that limit. The ECO rounds read the same pins against a bar of 80 ps
+(``ECO_CLOCK_PATH_SLEW_PS``) and split a wire that is over it with a buffer
+halfway along.
+
 Floorplan
 ---------
 
@@ -159,11 +172,16 @@ Clock
 -----
 
 Clock wires are estimated on M5 and M6, and the tree is built of BUFx4 to
-BUFx12 with a BUFx12 root, all SLVT at both levels. The sixteen gates that clock the register files
-are taken off the clock net before the tree is built, and sized up from the
-RTL's ICGx1 to ICGx4, because ICGx1 drives the macro's 25 fF clock pin with a
-380 ps slew at the slow corner. After the tree each is put on the tree net
-whose arrival brings its macro pin 50 ps ahead of the mean arrival at the registers that drive that macro's pins. The macro's 50 ps input
+BUFx12 with a BUFx12 root, all SLVT at both levels. Global routing keeps
+clock nets on M4 to M6 (``set_routing_layers -clock``), whose resistance a
+micron is about half of M2's and M3's, so that the routed wires are close to
+the estimate. The sixteen gates that clock the register files are taken off
+the clock net before the tree is built, and sized up from the RTL's ICGx1 to
+ICGx8DC SLVT: ICGx1 drives the macro's clock pin and its wire with a 380 ps
+slew at the slow corner, and ICGx4 RVT still with 143 ps, over the clock
+limit. After the tree each is put on the tree net within 40 um whose arrival
+brings its macro pin closest to 50 ps ahead of the mean arrival at the
+registers that drive that macro's pins. The macro's 50 ps input
 hold is then met by the registers' clock to output, so those pins need no hold
 buffers, and the read path gains the 50 ps.
 
@@ -247,9 +265,10 @@ Its thresholds sit a little inside sign-off's bars:
 - A port register more than 45 ps after the mean register arrival at SS has
   its clock driver (leaf buffer or clock gate) moved one level up the tree,
   past the buffer that feeds it; a buffer left without loads is removed.
-- Register clock pins over 55 ps of slew at TT move, per driver, to a copy of
-  that driver placed at their centroid (a clock gate's copy takes the same
-  enables). Sizing the drivers up did not serve: the slew comes from the wire
+- Register clock pins over 55 ps of slew at TT, and the clock network's other
+  inputs (gates, macros, tree buffers) over 80 ps at any corner, move, per
+  driver, to a copy of that driver placed at their centroid (a clock gate's
+  copy takes the same enables). Sizing the drivers up did not serve: the slew comes from the wire
   to a far sink (24.8 ps of wire delay to ``g_group[3].u_link_scheduler.active_q``).
 - ``repair_design`` with a 25% slew and 20% capacitance margin on placement
   parasitics, then ``repair_timing -hold`` with 5 ps of margin, since the
@@ -279,8 +298,9 @@ runs on the ``eco`` variant with sign-off's extraction of it and writes the
   wire-length bound reach these nets only (60% of slew and 25 um in the
   partition, 50% and 40 um at the top). The placement estimate puts these nets
   far under their extraction, and with the flow's own margins it repaired only
-  about half of them. A clock sink over the limit gets a buffer halfway between
-  its driver and itself.
+  about half of them. A clock sink over the limit, or over the clock-path bar
+  of 80 ps at any corner, gets a buffer halfway between its driver and itself,
+  ahead of the hold repair.
 - A two-pin target net longer than 50 um along its routed wires (top only)
   gets a chain of buffers (BUFx6f, SLVT) on that route, one every 50 um or
   less. The route comes from the input database's DEF (``flow/lib/route_paths.py``). At the

@@ -323,10 +323,19 @@ Clock structure
   (``clk``, never ``tck``) that arrives about 50 ps ahead of the registers
   that drive the macro inputs. That meets the macros' hold requirement
   without padding buffers on their 80 timed inputs each (R12).
-- Clock wires use the resistance of M5 and M6, and the trunk uses BUFx12
-  class buffers. At both levels the trees, the trunk and its delay stages
-  are SLVT buffers (e5843ee, 968687c). At the top each clock buffer stands
-  within 0.6 um of its rails' supply stacks (power grid document).
+- Clock wires use the resistance of M5 and M6, and the router keeps clock
+  nets on M4 and above (M4 to M6 in the partition, M4 to M7 at the top), so
+  that the routed wires are those that the trees were built for. The trunk
+  uses BUFx12 class buffers. At both levels the trees, the trunk and its
+  delay stages are SLVT buffers (e5843ee, 968687c). At the top each clock
+  buffer stands within 0.6 um of its rails' supply stacks (power grid
+  document).
+- Every clock pin, including the clock gates', the macros' and the tree
+  buffers' inputs, is held to the SDC's clock-path limit of 90 ps at every
+  corner. OpenSTA, and with it the sign-off command's electrical check, holds
+  a propagated clock's pins only to the design-wide 200 ps, so an own check
+  reads them (``make clock-slew``), and the ECO rounds repair against a bar
+  of 80 ps.
 - The partitions' clock pins have a trunk of their own, drawn before the
   top's tree is built: an H of 11 BUFx12 buffers from a root in the corridor
   at the partitions' mid-height, through a driver for each pair, one where
@@ -334,7 +343,8 @@ Clock structure
   the same wire length from the root. The tree builder never sees the pins:
   given them, it drove them across the partitions, which block every routing
   layer of the top (top-cts-3).
-- After the tree, the trunk hangs on the clock port, and a chain of buffers
+- After the tree, a buffer beside the clock port takes every load of the
+  port's net, the trunk hangs on that buffer's net, and a chain of buffers
   at the port delays the top's own tree until the top's mean register arrival
   equals the partitions' (pin arrival plus the partition's mean register
   arrival, written with its views). The top's registers are then balanced to

@@ -94,12 +94,12 @@ ROWGROUP_ECO_CORNERS  = CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FI
 # The second round then repairs hold too, as the top's does, since its routes are new:
 # with a 3 ps margin it read +3.2 ps before its reroute and -0.3 ps at FF after it
 # (release-7), so its margin is 8 ps.
-ROWGROUP_ECO_ARGS     = ECO_CLOCK_SLEW_PS=55 ECO_PORT_SKEW_PS=45 ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN_PS=5 \
+ROWGROUP_ECO_ARGS     = ECO_CLOCK_SLEW_PS=55 ECO_CLOCK_PATH_SLEW_PS=80 ECO_PORT_SKEW_PS=45 ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN_PS=5 \
                         ECO_REROUTE_ALL=1 ECO_PORT_DELAY_BUFFER=BUFx2_ASAP7_75t_L
 
 # The rounds are file targets, so that make signoff taken up again redoes only a round
 # whose database, extraction or scripts changed
-ROWGROUP_ECO_SCRIPTS  := flow/lib/odb_procs.tcl flow/xbar_rowgroup/eco.tcl flow/xbar_rowgroup/xbar_rowgroup.sdc
+ROWGROUP_ECO_SCRIPTS  := flow/lib/odb_procs.tcl flow/lib/eco_procs.tcl flow/xbar_rowgroup/eco.tcl flow/xbar_rowgroup/xbar_rowgroup.sdc
 ROWGROUP_ECO_STAMP    := $(ROWGROUP_WORK)/eco_args/eco
 $(eval $(call eco_args_stamp,$(ROWGROUP_ECO_STAMP),$(ROWGROUP_ECO_ARGS)))
 
@@ -125,7 +125,7 @@ ROWGROUP_TRIM_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=trim,$(ROWGROUP_
 ROWGROUP_TRIM_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/xbar_rowgroup-eco/parasitics
 ROWGROUP_TRIM_SCRIPTS  = flow/lib/odb_procs.tcl flow/lib/eco_procs.tcl flow/lib/eco_targeted.tcl flow/lib/eco_flavour.tcl \
                          flow/lib/route_paths.py flow/xbar_rowgroup/xbar_rowgroup.sdc
-ROWGROUP_TRIM_ARGS     = ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_SLEW_MARGIN=60 ECO_CAP_MARGIN=40 ECO_MAX_WIRE_UM=25 \
+ROWGROUP_TRIM_ARGS     = ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_CLOCK_PATH_SLEW_PS=80 ECO_SLEW_MARGIN=60 ECO_CAP_MARGIN=40 ECO_MAX_WIRE_UM=25 \
                          ECO_HOLD_MARGIN_PS=8 ECO_REROUTE_ALL=1
 ROWGROUP_TRIM_STAMP    := $(ROWGROUP_WORK)/eco_args/trim
 $(eval $(call eco_args_stamp,$(ROWGROUP_TRIM_STAMP),$(ROWGROUP_TRIM_ARGS)))

@@ -139,7 +139,7 @@ TOP_ECO_CORNERS   = CORNERS='slow typ fast' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)
 # them again: release-8's second round and release-9's first put BUFx4 LVT chains on
 # fabric_ready's net towards the credit outputs (-27.2 ps at sign-off in top-rec-8a,
 # -56.3 ps at in0_pkt_credit[1] on release-9's first round, about 50 ps a buffer)
-TOP_ECO_ARGS      = ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_SETUP_MARGIN_PS=12 ECO_HOLD_MARGIN_PS=3 ECO_SLEW_MARGIN=50 ECO_CAP_MARGIN=30 ECO_MAX_WIRE_UM=40 \
+TOP_ECO_ARGS      = ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_CLOCK_PATH_SLEW_PS=80 ECO_SETUP_MARGIN_PS=12 ECO_HOLD_MARGIN_PS=3 ECO_SLEW_MARGIN=50 ECO_CAP_MARGIN=30 ECO_MAX_WIRE_UM=40 \
                     ECO_ROUTE_STEP_UM=50 ECO_ROUTE_BUFFER=BUFx6f_ASAP7_75t_SL ECO_REROUTE_ALL=1
 
 # The rounds are file targets, so that make signoff taken up again redoes only a round

@@ -22,6 +22,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -root_buf $(CTS_ROOT_BUF) \
                                 -buf_list {$(CTS_BUF_LIST)}
 export MACRO_CLOCK_LEAD_PS    = 50
-export MACRO_CLOCK_GATE       = ICGx4_ASAP7_75t_R
+# The register files' gates drive the macro's clock pin and its wire, about 39 fF: an
+# ICGx4 RVT reached 143 ps of slew there at SS, over the SDC's 90 ps clock-path limit;
+# the ICGx8DC SLVT gives about 52 ps at that load (its Liberty table at SS).
+export MACRO_CLOCK_GATE       = ICGx8DC_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0

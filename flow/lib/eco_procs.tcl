@@ -29,3 +29,31 @@ proc swap_to_slvt {inst} {
   replace_cell [get_full_name $inst] $master
   return $master
 }
+
+# CLOCK-PATH SLEW
+# report_check_types holds the pins of a propagated clock to the design-wide transition
+# limit only (OpenSTA applies set_max_transition -clock_path to ideal clocks), so a round
+# reads the clock network's input pins itself. Returns {iterm slew} for each instance input
+# on a clock net whose slew at the worst loaded corner is over limit_ps (in ps).
+proc clock_path_slews {limit_ps} {
+  set found {}
+  foreach net [sta::find_all_clk_nets] {
+    set timing_net [get_nets -quiet [$net getName]]
+    if {![llength $timing_net]} {
+      error "clock_path_slews: no timing net for [$net getName]"
+    }
+    foreach pin [get_pins -quiet -of_objects $timing_net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit_ps} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL"} {
+          lappend found [list $iterm $slew]
+        }
+      }
+    }
+  }
+  return $found
+}

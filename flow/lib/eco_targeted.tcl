@@ -136,16 +136,13 @@ set violators [dict keys [eco_violators electrical -max_slew -max_capacitance]]
 set targets [nets_of $violators]
 puts "eco: [llength $violators] pins or ports over a slew or capacitance limit, on [llength $targets] nets"
 
-# HOLD
-if {[info exists ::env(ECO_HOLD_MARGIN_PS)]} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
-}
-eco_state "after setup and hold, on the extraction (new nets without wire)"
-
 # SLEW ON CLOCK NETS
 # repair_design leaves clock nets alone. A clock sink over the limit gets a buffer
 # halfway between its driver and itself, which splits the wire that causes the slew
-# and costs about as much delay as it saves on that wire.
+# and costs about as much delay as it saves on that wire. The sinks are those over a
+# limit that report_check_types holds them to, and (ECO_CLOCK_PATH_SLEW_PS set) those
+# over that clock-path bar, which sits inside the SDC's. The buffers go in ahead of the
+# hold repair, which then sees the clocks that they shift.
 set clock_targets {}
 foreach name $violators {
   set pin [get_pins -quiet $name]
@@ -158,11 +155,32 @@ foreach name $violators {
     dict lappend clock_targets [$net getName] $iterm
   }
 }
+if {[info exists ::env(ECO_CLOCK_PATH_SLEW_PS)]} {
+  set clock_path_over [clock_path_slews $::env(ECO_CLOCK_PATH_SLEW_PS)]
+  foreach entry $clock_path_over {
+    lassign $entry iterm slew
+    set name [[$iterm getNet] getName]
+    if {![dict exists $clock_targets $name] || $iterm ni [dict get $clock_targets $name]} {
+      dict lappend clock_targets $name $iterm
+    }
+    puts [format "eco: clock pin %s %.1f ps, over the clock-path bar of %s ps" [$iterm getName] $slew \
+      $::env(ECO_CLOCK_PATH_SLEW_PS)]
+  }
+  puts "eco: [llength $clock_path_over] clock pins over the clock-path bar"
+}
 set dbu [$block getDbUnitsPerMicron]
 set split 0
 dict for {name sinks} $clock_targets {
   set net [$block findNet $name]
-  set from [[[net_driver $net] getInst] getBBox]
+  # A clock port's net is driven from the port's pin
+  set driver [net_driver $net]
+  if {$driver ne {}} {
+    set from [[$driver getInst] getBBox]
+  } elseif {[llength [$net getBTerms]]} {
+    set from [[lindex [$net getBTerms] 0] getBBox]
+  } else {
+    error "eco: clock net $name has no driver"
+  }
   set x 0
   set y 0
   set loads {}
@@ -181,6 +199,12 @@ dict for {name sinks} $clock_targets {
   puts [format "eco: clock net %s, %d sinks over the limit, buffer at (%.1f, %.1f)" $name [llength $sinks] $x $y]
   set targets [lsearch -all -inline -not -exact $targets $name]
 }
+
+# HOLD
+if {[info exists ::env(ECO_HOLD_MARGIN_PS)]} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+}
+eco_state "after setup and hold, on the extraction (new nets without wire)"
 
 # LONG NETS ALONG THEIR ROUTES
 # A two-pin target net longer than ECO_ROUTE_STEP_UM along its routed wires gets a chain

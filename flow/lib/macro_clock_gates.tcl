@@ -18,7 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set gate [$driver getInst]
     # ICGx1 drives the macro's 25 fF clock pin with a 380 ps slew at SS; the stronger
-    # gate has the same pins and function.
+    # gate (MACRO_CLOCK_GATE) has the same pins and function.
     $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
     set clock [$gate findITerm CLK]
     lappend ::macro_clock_gates [list [$gate getName] [[$clock getNet] getName] [$inst getName] $pin]

@@ -93,6 +93,10 @@ export CTS_ARGS += -apply_ndr none
 # 15.4 ps on a scan link (release-7, second start).
 export CTS_BUF_LIST        = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUF        = BUFx12_ASAP7_75t_SL
+# A register-file gate hangs on a tap within this distance where there is one. Without
+# a bound the tap could lie anywhere in the block, and on 027bc21's build the wire to a
+# read gate's clock pin had 117 ps of slew at TT, over the SDC's 90 ps clock-path limit.
+export MACRO_CLOCK_TAP_REACH_UM = 40
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ROWGROUP_DIR)/global_route.tcl

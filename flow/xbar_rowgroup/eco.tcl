@@ -4,6 +4,7 @@
 # sign-off's bars.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB_DIR)/odb_procs.tcl
+source $::env(FLOW_LIB_DIR)/eco_procs.tcl
 load_design eco_input.odb eco_input.sdc
 set block [ord::get_db_block]
 
@@ -136,12 +137,31 @@ dict for {pin corners} $pins {
 }
 
 # CLOCK SLEW
-# The sinks of a driver that are over the bar at the typical corner move to a copy of
-# that driver (buffer, or clock gate with the same enables) placed at their centroid.
+# The sinks of a driver that are over the bar at the typical corner, and (with
+# ECO_CLOCK_PATH_SLEW_PS set) the clock network's other inputs over that clock-path bar
+# at any corner, move to a copy of that driver (buffer, or clock gate with the same
+# enables) placed at their centroid.
+proc clock_sinks_over {limit} {
+  set found [clock_slews $limit]
+  if {[info exists ::env(ECO_CLOCK_PATH_SLEW_PS)]} {
+    set seen {}
+    foreach entry $found {
+      dict set seen [[lindex $entry 0] getName] 1
+    }
+    foreach entry [clock_path_slews $::env(ECO_CLOCK_PATH_SLEW_PS)] {
+      if {![dict exists $seen [[lindex $entry 0] getName]]} {
+        puts [format "eco.tcl: clock pin %s %.1f ps, over the clock-path bar of %s ps" \
+          [[lindex $entry 0] getName] [lindex $entry 1] $::env(ECO_CLOCK_PATH_SLEW_PS)]
+        lappend found [list [lindex $entry 0] [expr {[lindex $entry 1] * 1e-12}]]
+      }
+    }
+  }
+  return $found
+}
 set clones 0
 for {set round 1} {$round <= 2} {incr round} {
   set groups {}
-  foreach entry [clock_slews $clock_slew_limit] {
+  foreach entry [clock_sinks_over $clock_slew_limit] {
     lassign $entry iterm slew
     set driver [driver_of $iterm]
     if {$driver eq {}} {
@@ -191,9 +211,9 @@ for {set round 1} {$round <= 2} {incr round} {
     incr clones
   }
 }
-foreach entry [clock_slews $clock_slew_limit] {
+foreach entry [clock_sinks_over $clock_slew_limit] {
   lassign $entry iterm slew
-  puts [format "eco.tcl: still over at TT: %s %.1f ps (new nets without wire)" [$iterm getName] [expr {$slew * 1e12}]]
+  puts [format "eco.tcl: still over: %s %.1f ps (new nets without wire)" [$iterm getName] [expr {$slew * 1e12}]]
 }
 
 # DATA SLEWS

@@ -40,8 +40,28 @@ proc top_mean {} {
   return [sta::time_sta_ui [dict get $means slow]]
 }
 
-# The clock port's net, from which the trunk's own delay is measured
-set port_net [[$block findBTerm clk] getNet]
+# CLOCK PORT BUFFER
+# Every load of the clock port's net moves behind a buffer beside the port, so that the
+# port's driver (the SDC's BUFx2) drives one short wire. The trunk's root stands in the
+# corridor about 120 um north of the port, and on 027bc21's build, with the root on the
+# port's net, its input had 168 ps of slew at SS and the first delay stage's 156 ps, over
+# the SDC's 90 ps clock-path limit.
+set port_bterm [$block findBTerm clk]
+set port_box [$port_bterm getBBox]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PARTITION_TRUNK_BUFFER)] clock_port_buffer]
+$port_buffer setLocation [expr {[$port_box xMin] - 2000}] [expr {[$port_box yMax] + 1000}]
+$port_buffer setPlacementStatus PLACED
+set buffered_net [odb::dbNet_create $block clock_port_buffer_net]
+$buffered_net setSigType CLOCK
+foreach iterm [[$port_bterm getNet] getITerms] {
+  $iterm disconnect
+  $iterm connect $buffered_net
+}
+[$port_buffer findITerm A] connect [$port_bterm getNet]
+[$port_buffer findITerm Y] connect $buffered_net
+
+# The port buffer's net, from which the trunk's own delay is measured
+set port_net $buffered_net
 $root_input connect $port_net
 estimate_parasitics -placement
 set partition_pins {}
@@ -75,7 +95,6 @@ if {$wanted < $port_arrival} {
       lappend loads $iterm
     }
   }
-  set port_box [[$block findBTerm clk] getBBox]
   proc delay_chain {stages loads port_net port_box} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::env(PARTITION_TRUNK_BUFFER)]
