@@ -151,8 +151,17 @@ export CLOCK_SINK_REACH_UM          = 50
 export CLOCK_STACK_REACH_UM         = 0.6
 export SKIP_REPORT_METRICS    = 1
 
-# pre_cts.tcl sources the trunk script; clock_eco.tcl the stack script
-STAGE_CTS_INPUTS = $(TOP_DIR)/partition_trunk.tcl $(FLOW_LIB_DIR)/clock_supply_stacks.tcl
+# Before the trunk is hung, clock inputs over this bar on the placement estimate get a
+# buffer halfway along their wire (clock_slew_repair.tcl): the built tree had inputs up
+# to 126 ps at SS on the estimate, over the SDC's 90 ps clock-path limit, and on the
+# partition the extraction read about 15 ps over the estimate (64 and 79 ps).
+export CLOCK_SLEW_REPAIR_PS     = 65
+export CLOCK_SLEW_REPAIR_BUFFER = BUFx12_ASAP7_75t_SL
+
+# pre_cts.tcl sources the trunk script; clock_eco.tcl the stack script; the trunk
+# script the slew repair
+STAGE_CTS_INPUTS = $(TOP_DIR)/partition_trunk.tcl $(FLOW_LIB_DIR)/clock_supply_stacks.tcl \
+                   $(TOP_DIR)/clock_slew_repair.tcl $(FLOW_LIB_DIR)/eco_procs.tcl
 
 include $(FLOW_LIB_DIR)/stage_inputs.mk
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL)

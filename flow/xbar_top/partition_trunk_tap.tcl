@@ -11,10 +11,14 @@ if {$root eq "NULL"} {
   error "partition_trunk_tap.tcl: no trunk (partition_trunk.tcl runs before the tree)"
 }
 set root_input [$root findITerm A]
+set ::partition_trunk_feed_master [[ord::get_db] findMaster $::env(PARTITION_TRUNK_BUFFER)]
 
 # Propagated clocks and the mean-arrival helpers of the SDC
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+
+# The tree's clock-path slews, before the trunk is balanced to it
+source [file join [file dirname [info script]] clock_slew_repair.tcl]
 
 # The partition's mean register arrival at the slow corner, written with its views
 set stream [open $::env(PARTITION_MEAN_CLOCK_FILE)]
@@ -40,28 +44,25 @@ proc top_mean {} {
   return [sta::time_sta_ui [dict get $means slow]]
 }
 
-# CLOCK PORT BUFFER
-# Every load of the clock port's net moves behind a buffer beside the port, so that the
-# port's driver (the SDC's BUFx2) drives one short wire. The trunk's root stands in the
-# corridor about 120 um north of the port, and on 027bc21's build, with the root on the
-# port's net, its input had 168 ps of slew at SS and the first delay stage's 156 ps, over
-# the SDC's 90 ps clock-path limit.
-set port_bterm [$block findBTerm clk]
-set port_box [$port_bterm getBBox]
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PARTITION_TRUNK_BUFFER)] clock_port_buffer]
-$port_buffer setLocation [expr {[$port_box xMin] - 2000}] [expr {[$port_box yMax] + 1000}]
-$port_buffer setPlacementStatus PLACED
-set buffered_net [odb::dbNet_create $block clock_port_buffer_net]
-$buffered_net setSigType CLOCK
-foreach iterm [[$port_bterm getNet] getITerms] {
-  $iterm disconnect
-  $iterm connect $buffered_net
-}
-[$port_buffer findITerm A] connect [$port_bterm getNet]
-[$port_buffer findITerm Y] connect $buffered_net
+# TRUNK FEED
+# The trunk's root stands in the corridor about 120 um north of the clock port. A buffer
+# beside the port (partition_clock_feed) drives that wire, so that the port's driver
+# (the SDC's BUFx2) drives short wires only: on 027bc21's build, with the root itself on
+# the port's net, its input had 168 ps of slew at SS and the first delay stage's 156 ps,
+# over the SDC's 90 ps clock-path limit. The feed is the trunk's first stage, and the
+# trunk's delay is measured from its input.
+set port_box [[$block findBTerm clk] getBBox]
+set feed [odb::dbInst_create $block $::partition_trunk_feed_master partition_clock_feed]
+$feed setLocation [expr {[$port_box xMin] - 2000}] [expr {[$port_box yMax] + 1000}]
+$feed setPlacementStatus PLACED
+set feed_net [odb::dbNet_create $block partition_clock_feed_net]
+$feed_net setSigType CLOCK
+[$feed findITerm Y] connect $feed_net
+$root_input connect $feed_net
+set root_input [$feed findITerm A]
 
-# The port buffer's net, from which the trunk's own delay is measured
-set port_net $buffered_net
+# The clock port's net, from which the trunk's own delay is measured
+set port_net [[$block findBTerm clk] getNet]
 $root_input connect $port_net
 estimate_parasitics -placement
 set partition_pins {}
@@ -74,7 +75,7 @@ set trunk {}
 foreach pin $partition_pins {
   lappend trunk [rising_arrival $pin]
 }
-set port_arrival [rising_arrival [$root getName]/A]
+set port_arrival [rising_arrival [$feed getName]/A]
 set trunk_delay [expr {[tcl::mathop::+ {*}$trunk] / [llength $trunk] - $port_arrival}]
 set trunk_spread [expr {[tcl::mathfunc::max {*}$trunk] - [tcl::mathfunc::min {*}$trunk]}]
 
@@ -91,7 +92,7 @@ if {$wanted < $port_arrival} {
   # length comes from the delay of one stage, measured, and is measured again once.
   set loads {}
   foreach iterm [$port_net getITerms] {
-    if {[$iterm getInst] ne $root} {
+    if {[$iterm getInst] ne $feed} {
       lappend loads $iterm
     }
   }
@@ -168,6 +169,10 @@ foreach net [$block getNets] {
 lassign $choice error net arrival distance
 $root_input disconnect
 $root_input connect $net
+# On a tree buffer's net the feed stands beside the trunk's root instead
+if {$net ne $port_net} {
+  $feed setLocation [expr {$root_x - 2000}] $root_y
+}
 estimate_parasitics -placement
 set top_mean [top_mean]
 
