@@ -14,7 +14,7 @@ CSLEW_SESSIONS = $(foreach mode,$(CSLEW_MODES),$(foreach corner,$(CSLEW_CORNERS)
 
 CSLEW_SESSION = CSLEW_MODE=$(strip $(1)) CSLEW_CORNER=$(strip $(2)) CSLEW_REPORT=$(strip $(3)) \
   CSLEW_DESIGN=$(strip $(4)) CSLEW_NETLIST=$(strip $(5)) CSLEW_SPEF=$(strip $(6)) CSLEW_SDC=$(strip $(7)) \
-  CSLEW_LIBS='$(strip $(8))' \
+  CSLEW_LIBS="$(strip $(8))" \
   sta -no_init -no_splash -threads 1 -exit flow/checks/clock_slew.tcl > $(strip $(3)).log 2>&1
 
 CSLEW_SCRIPTS := flow/checks/clock_slew.tcl flow/checks/sta_session.tcl
