@@ -113,9 +113,12 @@ own check, ``make clock-slew`` (``flow/checks/clock_slew.tcl``), reads each
 level's sign-off netlist and extraction in every mode at SS, TT and FF and
 lists each clock pin over the SDC's clock-path limit; ``make
 clock-slew-selftest`` shows it failing on a long clock wire and on an SDC
-without that limit. The ECO rounds read the same pins against a bar of 80 ps
-(``ECO_CLOCK_PATH_SLEW_PS``) and split a wire that is over it with a buffer
-halfway along.
+without that limit. At the top, before the trunk is hung, clock inputs over 65 ps on the
+placement estimate get a buffer for each group of at most four, halfway to
+their driver (``flow/xbar_top/clock_slew_repair.tcl``). The ECO rounds read
+the clock pins on the extraction against a bar of 80 ps
+(``ECO_CLOCK_PATH_SLEW_PS``) and put the sinks of each net that is over it
+behind one buffer halfway to their driver.
 
 Floorplan
 ---------
@@ -299,8 +302,8 @@ runs on the ``eco`` variant with sign-off's extraction of it and writes the
   partition, 50% and 40 um at the top). The placement estimate puts these nets
   far under their extraction, and with the flow's own margins it repaired only
   about half of them. A clock sink over the limit, or over the clock-path bar
-  of 80 ps at any corner, gets a buffer halfway between its driver and itself,
-  ahead of the hold repair.
+  of 80 ps at any corner, gets a buffer halfway between its driver and
+  itself, one for the sinks of each net, ahead of the hold repair.
 - A two-pin target net longer than 50 um along its routed wires (top only)
   gets a chain of buffers (BUFx6f, SLVT) on that route, one every 50 um or
   less. The route comes from the input database's DEF (``flow/lib/route_paths.py``). At the

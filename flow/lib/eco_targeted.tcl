@@ -139,8 +139,7 @@ puts "eco: [llength $violators] pins or ports over a slew or capacitance limit, 
 # SLEW ON CLOCK NETS
 # repair_design leaves clock nets alone. A clock sink over the limit gets a buffer
 # halfway between its driver and itself, which splits the wire that causes the slew
-# and costs about as much delay as it saves on that wire; sinks go in groups of four
-# at most, each with its own buffer. The sinks are those over a
+# and costs about as much delay as it saves on that wire. The sinks are those over a
 # limit that report_check_types holds them to, and (ECO_CLOCK_PATH_SLEW_PS set) those
 # over that clock-path bar, which sits inside the SDC's. The buffers go in ahead of the
 # hold repair, which then sees the clocks that they shift.
@@ -169,42 +168,6 @@ if {[info exists ::env(ECO_CLOCK_PATH_SLEW_PS)]} {
   }
   puts "eco: [llength $clock_path_over] clock pins over the clock-path bar"
 }
-# Groups of at most size sinks, so that no split buffer takes the load that it relieves:
-# the sink farthest from the driver's box with its nearest neighbours, until none is left.
-# (The same grouping as flow/xbar_top/clock_slew_repair.tcl, which the top's tree stage reads.)
-proc clock_sink_groups {sinks from size} {
-  set groups {}
-  set left {}
-  foreach sink $sinks {
-    set box [[$sink getInst] getBBox]
-    lappend left [list $sink [$box xMin] [$box yMin]]
-  }
-  while {[llength $left]} {
-    set far {}
-    set far_distance -1
-    foreach entry $left {
-      set distance [expr {abs([lindex $entry 1] - [$from xMin]) + abs([lindex $entry 2] - [$from yMin])}]
-      if {$distance > $far_distance} {
-        set far $entry
-        set far_distance $distance
-      }
-    }
-    set near {}
-    foreach entry $left {
-      lappend near [list [expr {abs([lindex $entry 1] - [lindex $far 1]) + abs([lindex $entry 2] - [lindex $far 2])}] $entry]
-    }
-    set near [lrange [lsort -integer -index 0 $near] 0 [expr {$size - 1}]]
-    set group {}
-    foreach item $near {
-      lappend group [lindex $item 1 0]
-      set index [lsearch -exact $left [lindex $item 1]]
-      set left [lreplace $left $index $index]
-    }
-    lappend groups $group
-  }
-  return $groups
-}
-
 set dbu [$block getDbUnitsPerMicron]
 set split 0
 dict for {name sinks} $clock_targets {
@@ -218,24 +181,22 @@ dict for {name sinks} $clock_targets {
   } else {
     error "eco: clock net $name has no driver"
   }
-  foreach group [clock_sink_groups $sinks $from 4] {
-    set x 0
-    set y 0
-    set loads {}
-    foreach sink $group {
-      set box [[$sink getInst] getBBox]
-      incr x [$box xMin]
-      incr y [$box yMin]
-      lappend loads [get_pins [$sink getName]]
-    }
-    set x [expr {($x / [llength $group] + [$from xMin]) / 2.0 / $dbu}]
-    set y [expr {($y / [llength $group] + [$from yMin]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets $name] -load_pins $loads \
-      -location [list $x $y] -buffer_name ${prefix}_clock_split_$split
-    [[lindex $group 0] getNet] setSigType CLOCK
-    incr split
-    puts [format "eco: clock net %s, %d sinks over the limit, buffer at (%.1f, %.1f)" $name [llength $group] $x $y]
+  set x 0
+  set y 0
+  set loads {}
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+    lappend loads [get_pins [$sink getName]]
   }
+  set x [expr {($x / [llength $sinks] + [$from xMin]) / 2.0 / $dbu}]
+  set y [expr {($y / [llength $sinks] + [$from yMin]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets $name] -load_pins $loads \
+    -location [list $x $y] -buffer_name ${prefix}_clock_split_$split
+  [[lindex $sinks 0] getNet] setSigType CLOCK
+  incr split
+  puts [format "eco: clock net %s, %d sinks over the limit, buffer at (%.1f, %.1f)" $name [llength $sinks] $x $y]
   set targets [lsearch -all -inline -not -exact $targets $name]
 }
 
