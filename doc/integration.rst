@@ -127,11 +127,13 @@ Clock
 -----
 
 ``clk`` enters on the south edge at x = 247.7 um, beside the corridor east
-of the partitions. A chain of buffers at the port feeds two trees: an H
+of the partitions. Two trees start at the port: through a feed buffer, an H
 trunk of BUFx12 buffers in the corridor that reaches every partition's
-``clk`` pin (the middle of its south edge) over the same wire length, and
-the top's own tree. The chain delays the top's tree until the top's mean
-register arrival equals the partitions' (plan, Clock structure).
+``clk`` pin (the middle of its south edge) over the same wire length, and,
+through a chain of buffers, the top's own tree. The chain delays the top's
+tree until the top's mean register arrival equals the partitions' (plan,
+Clock structure). Every clock pin at both levels is held to 90 ps of slew at
+each corner (constraints note, Design rules).
 
 ======  ================================  ==================================
 Corner  Top, mean register arrival        Partition, mean register arrival

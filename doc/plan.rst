@@ -334,8 +334,10 @@ Clock structure
   buffers' inputs, is held to the SDC's clock-path limit of 90 ps at every
   corner. OpenSTA, and with it the sign-off command's electrical check, holds
   a propagated clock's pins only to the design-wide 200 ps, so an own check
-  reads them (``make clock-slew``), and the ECO rounds repair against a bar
-  of 80 ps.
+  reads them (``make clock-slew``). At the top, before the trunk is hung,
+  clock inputs over 65 ps on the placement estimate move, in groups of at
+  most four, behind a buffer halfway to their driver; the ECO rounds repair
+  against a bar of 80 ps on the extraction.
 - The partitions' clock pins have a trunk of their own, drawn before the
   top's tree is built: an H of 11 BUFx12 buffers from a root in the corridor
   at the partitions' mid-height, through a driver for each pair, one where
@@ -343,9 +345,9 @@ Clock structure
   the same wire length from the root. The tree builder never sees the pins:
   given them, it drove them across the partitions, which block every routing
   layer of the top (top-cts-3).
-- After the tree, a buffer beside the clock port takes every load of the
-  port's net, the trunk hangs on that buffer's net, and a chain of buffers
-  at the port delays the top's own tree until the top's mean register arrival
+- After the tree, the trunk hangs on the clock port through a feed buffer
+  beside the port, which drives the wire north to the trunk's root, and a
+  chain of buffers at the port delays the top's own tree until the top's mean register arrival
   equals the partitions' (pin arrival plus the partition's mean register
   arrival, written with its views). The top's registers are then balanced to
   the partitions' registers on average, not to their latest.

@@ -97,3 +97,21 @@ exit-13,6297981,"exit criteria as exit-12 with the bench of 8fbcdc5: 28 of 28 ru
 top-rec-13,6297981,"top: recorded run on top-guard-12 with the bench of 8fbcdc5; SIGNOFF PASS, 29 checks; worst slew 189.8 ps; port skew 27.8 ps; IR VDD 0.86% VSS 0.89%; mutants 30/30 19/20",37.4,0.0,1.8,3272,0,0,n/a
 handoff-12,6297981,"hand-off set of release-12 (make handoff) from rg-rec-13 and top-rec-13: every view read back; top 50018 instances setup 37.4 ps at slow, hold 1.7 ps at fast; partition hold 5.0 ps at fast",37.4,n/a,1.7,n/a,n/a,n/a,n/a
 top-rel-13,6297981,"top: signoff run --release on top-rec-13's database; SIGNOFF PASS, 30 checks",37.4,0.0,1.8,3272,0,0,n/a
+rg-route-13,0ab651d,"partition: release-13 from an empty build folder (ICGx8DC SLVT register-file gates on taps within 40 um, clock nets on M4 to M6); 775 hold buffers after the tree, 280 at global routing; detailed routing 18 min 21 s on 8 threads, 28 passes",n/a,n/a,n/a,1055,0,0,n/a
+clock-slew-base-13,0ab651d,"partition: make clock-slew on sign-off's extraction of the routed base variant, before the ECO rounds: 0 of 6537 clock pins over 90 ps; worst 78.7 ps at SS, 63.3 ps at TT, 61.1 ps at FF",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+rg-rec-14,0ab651d,"partition: recorded run on release-13's second ECO round (make signoff-rowgroup); SIGNOFF PASS, 28 checks; worst slew 199.2 ps; IR 0.68%; mutants 28/30 19/20",60.6,0.0,4.9,n/a,0,0,3497
+rg-rel-14,0ab651d,"partition: signoff run --release on rg-rec-14's database; SIGNOFF PASS, 29 checks",60.6,0.0,4.9,n/a,0,0,3497
+clock-slew-13,0ab651d,"partition: make clock-slew-rowgroup on rg-rec-14, four modes at SS, TT and FF: 0 of 6537 clock pins over 90 ps; worst 78.6 ps at SS, 63.3 ps at TT, 61.1 ps at FF; PASS",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+clock-slew-top-base-13,d12abf2,"top: make clock-slew on sign-off's extraction of the routed base variant: 13 of 9876 clock pins over 90 ps at SS (worst clkbuf_leaf_147_clk/A 97.4 ps), 9 at TT, 12 at FF",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top-eco-13,d12abf2,"top: first ECO round on release-13's base variant: 1525 SLVT swaps, 16 clock pins over the 80 ps bar on 2 nets split, 92 nets buffered along their routes; router 0 violations in 16 min 17 s on 14 threads",n/a,n/a,n/a,n/a,0,0,n/a
+clock-slew-top-eco-13,d12abf2,"top: make clock-slew on sign-off's extraction of the eco variant: 0 of 9880 clock pins over 90 ps; worst 75.3 ps at SS, 71.4 ps at TT, 72.5 ps at FF",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top-route-13,d12abf2,"top: release-13 on rg-rec-14's views (feed buffer at the clock port, tree-stage clock-slew repair with 33 buffers, clock nets on M4 to M7); 9 delay stages, 3100 hold buffers after the tree; no global-route overflow; detailed routing 27 min 25 s on 11 threads, 19 passes",n/a,n/a,n/a,3100,0,0,n/a
+top-trim-13,d12abf2,"top: second ECO round on the eco variant: 0 clock pins over the 80 ps bar, 2 scan nets buffered along their routes; router 0 violations",n/a,n/a,n/a,n/a,0,0,n/a
+top-guard-13,d12abf2,"top: third ECO round on sign-off's extraction of the trim variant: 11 hold buffers, 22 new or resized cells; stopped in detailed routing (DRT-1231 at g_output[5].u_output_scheduler.deficit_q[7]/SE), not run again",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top-rec-14,80c245b,"top: recorded run on release-13's trim variant (-D variant=trim); SIGNOFF FAIL, 28 checks passed, slack failed: hold -3.7 ps at FF on one register-file write-data input; worst slew 196.9 ps; IR VDD 0.94% VSS 0.98%; mutants 30/30 19/20",29.2,0.0,-3.7,3624,0,0,6489
+clock-slew-top-13,80c245b,"top: make clock-slew-top on top-rec-14, four modes at SS, TT and FF: 0 of 9880 clock pins over 90 ps; worst 75.4 ps at SS, 71.4 ps at TT, 72.7 ps at FF; PASS",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+flat-13,80c245b,"flat timing on rg-rec-14 and top-rec-14 databases (make flat-timing): FAIL, setup +29.2 ps at SS, hold -3.7 ps at FF (the top's one endpoint), +18.2 ps at SS; every driver annotated",29.2,0.0,-3.7,n/a,n/a,n/a,n/a
+scan-13,80c245b,"scan shift on release-13's final netlists: partition 3962 flops in 12 chains, top 22303 flops in 62 chains; PASS",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+cell-mix-13,80c245b,"cell mix of release-13: partition 24691 cells, SLVT 17.4%, 1058 hold buffers; top 50356 cells, SLVT 12.5%, 3624 hold buffers (528 at register-file inputs)",n/a,n/a,n/a,3624,n/a,n/a,n/a
+ir-report-13,80c245b,"IR over both levels at 1.25 x peak on rg-rec-14 and top-rec-14: VDD 2.03%, VSS 1.74% against 3%",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+exit-14,80c245b,"exit criteria on top-trim-13 with release-13's partition netlist in each instance: 28 of 28 runs pass; lowest output 95.50% (out2, seed 1), latency 10 cycles, memory BIST 2360 to 2720 cycles",n/a,n/a,n/a,n/a,n/a,n/a,n/a

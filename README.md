@@ -12,27 +12,36 @@ scan with clock gating.
 
 ![Routed top: the four partitions at the west, the top's queues and schedulers at the east](runs/xbar_top_routed.png)
 
-*Signal wires of the routed top (release-12, after the third ECO round, top-guard-12); the partitions are drawn as their abstracts.*
+*Signal wires of the routed top (release-13, after the second ECO round, top-trim-13); the partitions are drawn as their abstracts.*
 
-**Status: release 1.2 (tag `v1.2`) is signed off.** Release-12 is the
-layout of main's RTL at c7661a1 (release-11's build folder, a fresh clone
-built with `make rowgroup-trim THREADS=8`, `make rowgroup-views` and `make
-top-trim THREADS=12`), taken up again at d4859dc with `make top-guard
-THREADS=8`, the top's third ECO round. Its recorded runs were made at
-6297981 with `signoff run --record`, after the bench's last change:
+**Status: the partition of main (release-13) is signed off; the top of main
+is not, since one hold item at FF fails by 3.7 ps. Every clock pin of both
+levels is under the SDC's 90 ps clock-path limit. Release 1.2 (tag `v1.2`)
+is the last release signed off at both levels.**
 
-- The partition: **rg-rec-13**, SIGNOFF PASS, 28 checks passed (setup
-  +54.9 ps at SS, hold +5.0 ps at FF, IR 0.65% against its 1.4% share,
-  coverage 100% of lines and branches).
-- The top: **top-rec-13**, SIGNOFF PASS, 29 checks passed (setup +37.4 ps at
-  SS, hold +1.8 ps at FF, worst slew 189.8 ps against 200 ps, IR 0.89%
-  against its 1.0% share, coverage 100% of lines and branches).
-- The release bars (`signoff run --release`) pass at both levels (rg-rel-13,
-  top-rel-13). The own checks pass on the same databases: scan shift at both
-  levels, flat timing across both levels (hold +1.3 ps at FF, flat-12), IR
-  over both levels at 1.25 x peak (VDD 1.89%, VSS 1.63%) and the cell mix.
-  The exit criteria pass on the routed netlists (exit-13, 28 of 28 runs,
-  lowest output 95.50%). The hand-off set is handoff-12.
+Release-13 is the layout of main's RTL with the clock changes that hold every
+clock pin to the SDC's 90 ps clock-path limit (0ab651d, d12abf2), built from
+an empty build folder (runs/release_rebuild.rst, "Release-13: clock-path
+slew"). The sign-off command does not judge that limit: its electrical check
+holds a propagated clock's pins to the design-wide 200 ps only, so `make
+clock-slew` stands in (Open items).
+
+- The partition: **rg-rec-14**, SIGNOFF PASS, 28 checks passed (setup
+  +60.6 ps at SS, hold +4.9 ps at FF, IR 0.68% against its 1.4% share,
+  coverage 100% of lines and branches). Every clock pin is under 90 ps in
+  every mode and corner, worst 78.6 ps at SS (clock-slew-13). Scan shift
+  passes (scan-13).
+- The top: **top-rec-14**, on its second ECO round (`-D variant=trim`),
+  SIGNOFF FAIL, 28 checks passed and one failed: hold at FF in each mode,
+  -3.7 ps on one of 16,192 endpoints, a register file's write-data input
+  (Pending). Setup +29.2 ps at SS, worst slew 196.9 ps against 200 ps, IR
+  0.98% against its 1.0% share, coverage 100% of lines and branches. Every
+  clock pin is under 90 ps in every mode and corner, worst 75.4 ps at SS
+  (clock-slew-top-13). The third ECO round, which repairs such a hold miss,
+  stopped in its detailed routing on a pin without access point
+  (DRT-1231) and was not run again. Scan shift passes (scan-13), and the
+  exit criteria pass on the routed netlists (exit-14, 28 of 28 runs, lowest
+  output 95.50%).
 
 Releases, each with its figures, runs and commands in
 runs/release_rebuild.rst:
@@ -44,45 +53,52 @@ runs/release_rebuild.rst:
 - `v1.0` (ae89285): release-6, signed off by rg-rec-6 and top-rec-6
   ("Release 1.0 (release-6)").
 
+The tagged releases were signed off before the clock-path check existed and
+were not checked against it; their clock trees lack the changes of 0ab651d
+and d12abf2. Release-13 is not tagged.
+
 ## Targets and results
 
-Runs: release-12 (runs/release_rebuild.rst, "Release 1.2 (release-12)").
-The partition's recorded run is on its second ECO round (**rg-rec-13**:
-build/signoff/xbar_rowgroup) and the top's on its third (**top-rec-13**:
-build/signoff/xbar_top). The own checks name their runs. Rows marked place,
-top-place or credit-loop come from earlier runs (runs/runs.csv) and were not
-run again.
+Runs: release-13 (runs/release_rebuild.rst, "Release-13: clock-path
+slew"), built at 0ab651d (partition) and d12abf2 (top). The partition's
+recorded run is on its second ECO round (**rg-rec-14**:
+build/signoff/xbar_rowgroup) and the top's on its second (**top-rec-14**:
+build/signoff/xbar_top, `-D variant=trim`). The own checks name their runs.
+Rows marked place, top-place or credit-loop come from earlier runs
+(runs/runs.csv) and were not run again.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Output occupancy, peak workload (64-byte packets, independent uniform destinations, 100,000-cycle window) | at least 95% | 96.82% in the bench's own run (both recorded runs, on RTL and on every netlist in four draws); on the routed top with the routed partition netlists, seeds 1 to 3 in four draws each, lowest 95.50% (out2, seed 1); on RTL over seeds 1 to 16 of 150,000 cycles, 95.79% to 98.11% (runs/workload.rst) | bench `workload`; rg-rec-13, top-rec-13; exit-13 | met |
-| Latency, header in to header out, no contention | at most 14 cycles | 10 to 11, depending on the cycle in which the header arrives (10 in each of the bench's 832 packets), on RTL, on both levels' netlists and on the routed top with the routed partitions | bench `latency`; gatesim in rg-rec-13 and top-rec-13; exit-13 | met |
+| Output occupancy, peak workload (64-byte packets, independent uniform destinations, 100,000-cycle window) | at least 95% | 96.82% in the bench's own run (both recorded runs, on RTL and on every netlist in four draws); on the routed top (second ECO round) with the routed partition netlists, seeds 1 to 3 in four draws each, lowest 95.50% (out2, seed 1); on RTL over seeds 1 to 16 of 150,000 cycles, 95.79% to 98.11% (runs/workload.rst) | bench `workload`; rg-rec-14, top-rec-14; exit-14 | met |
+| Latency, header in to header out, no contention | at most 14 cycles | 10 to 11, depending on the cycle in which the header arrives (10 in each of the bench's 832 packets), on RTL, on both levels' netlists and on the routed top with the routed partitions | bench `latency`; gatesim in rg-rec-14 and top-rec-14; exit-14 | met |
 | Credit loop, top queue read to partition counter | at most 4 cycles | 3 | `make credit-loop` | met |
-| Occupancy with mixed packet sizes (half the packets of 64 bytes, a quarter of 65 to 1,518 and a quarter of 1,519 to 9,216 bytes, uniform within each range, the rest as in the peak workload, over 20,000 cycles) | reported | 63.0% on average, 43.2% at the lowest output | bench `mixed`, top-rec-13 | head-of-line limit, see the plan |
-| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, on the routed netlist of each level and on both together | bench `mbist`; gatesim in rg-rec-13 and top-rec-13; exit-13 | met |
-| Gate-level bench | passes | partition 24 of 24, top 24 of 24 (synthesized and routed netlists, four draws of power-up values; at the top the partitions run as RTL) | rg-rec-13, top-rec-13 | met |
-| Bench coverage | 90% of lines and branches | 100% of lines and branches at both levels (top 745 lines and 385 branches, partition 339 and 166) | rg-rec-13, top-rec-13 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30, 19 of 20; partition 28 of 30, 19 of 20 (survivors argued under Open items) | top-rec-13, rg-rec-13 | met |
-| Partition cells | about 21,000 (ceiling 42,000) | 20,962 at synthesis, 24,527 routed | rg-rec-13, cell mix on release-12 | met |
-| Top cells | about 37,000 at synthesis by the plan (ceiling 34,000) | 40,772 at synthesis, 49,982 routed (3,272 hold buffers) | top-rec-13, cell mix on release-12 | over the ceiling (Pending) |
-| Setup at SS, partition | slack at least 0 | +54.9 ps, extracted, 5% OCV, every mode (`error1[0]` output) | rg-rec-13 | met |
-| Hold at SS and FF, partition | slack at least 0 | +5.0 ps at FF, +27.3 ps at SS | rg-rec-13 | met |
-| Setup at SS, top | slack at least 0 | +37.4 ps, extracted, 5% OCV, every mode (`out1_ready` into the egress configuration word) | top-rec-13 | met |
-| Hold at SS and FF, top | slack at least 0 | +1.8 ps at FF (`in7_sender_ready` to `u_rowgroup3/in1_sender_ready`), +23.1 ps at SS | top-rec-13 | met |
-| Flat timing across both levels, every mode, SS and FF | slack at least 0 | setup +37.4 ps at SS (func, capture, mbist), shift +629.2 ps; hold +1.3 ps at FF, +23.1 ps at SS; every driver annotated | `make flat-timing` on release-12's databases (flat-12) | met |
-| Slew and clock limits, partition | Liberty's and the SDC's | every pin within its limit, worst `place5182/A` 199.9 ps at SS against 200; clock slew 31.7 ps; port skew 28.9 ps against 50 | rg-rec-13 | met |
-| Slew and clock limits, top | Liberty's and the SDC's | every pin within its limit, worst `_56551_/B` 189.8 ps at SS against 200; clock slew 29.6 ps; port skew 27.8 ps against 50 | top-rec-13 | met |
-| Routing, DRC, LVS, grid | no fault | router 0 violations at both levels, after the ECO rounds as well; DRC, LVS, routing, grid and placement pass at both levels (the top's DRC ran on 178 of its 888 windows, the partition's on 36 of 120, as the command samples them) | rg-rec-13, top-rec-13 | met |
-| Partition abstract at the top | the LEF the top was built with | the same: the abstract's obstructions cover the outline, so placed and routed partitions give one view | top-rec-13 (`macros`) | met |
-| Hold buffers (R12) | reported | partition 914 (5 at register-file inputs); top 3,272 (644 at register-file inputs, on 443 of their 4,608) | cell mix on release-12 | reported |
+| Occupancy with mixed packet sizes (half the packets of 64 bytes, a quarter of 65 to 1,518 and a quarter of 1,519 to 9,216 bytes, uniform within each range, the rest as in the peak workload, over 20,000 cycles) | reported | 63.0% on average, 43.2% at the lowest output | bench `mixed`, top-rec-14 | head-of-line limit, see the plan |
+| Memory BIST through the TAP, all 64 macros | passes | passes, fault detected, 2,720 cycles at most, on the routed netlist of each level and on both together | bench `mbist`; gatesim in rg-rec-14 and top-rec-14; exit-14 | met |
+| Gate-level bench | passes | partition 24 of 24, top 24 of 24 (synthesized and routed netlists, four draws of power-up values; at the top the partitions run as RTL) | rg-rec-14, top-rec-14 | met |
+| Bench coverage | 90% of lines and branches | 100% of lines and branches at both levels (top 745 lines and 385 branches, partition 339 and 166) | rg-rec-14, top-rec-14 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 30 of 30, 19 of 20; partition 28 of 30, 19 of 20 (survivors argued under Open items) | top-rec-14, rg-rec-14 | met |
+| Partition cells | about 21,000 (ceiling 42,000) | 20,962 at synthesis, 24,691 routed | rg-rec-14, cell mix on release-13 | met |
+| Top cells | about 37,000 at synthesis by the plan (ceiling 34,000) | 40,772 at synthesis, 50,356 routed (3,624 hold buffers) | top-rec-14, cell mix on release-13 | over the ceiling (Pending) |
+| Setup at SS, partition | slack at least 0 | +60.6 ps, extracted, 5% OCV, every mode (a descriptor FIFO's clock-gate enable) | rg-rec-14 | met |
+| Hold at SS and FF, partition | slack at least 0 | +4.9 ps at FF, +29.9 ps at SS | rg-rec-14 | met |
+| Setup at SS, top | slack at least 0 | +29.2 ps, extracted, 5% OCV, every mode (`out3_ready` into an egress skid register) | top-rec-14 | met |
+| Hold at SS and FF, top | slack at least 0 | -3.7 ps at FF on one endpoint (`write_data_q[24]` of row 1, link 0, queue 1 into its register file's `wdata_in[24]`), +18.2 ps at SS | top-rec-14 | missed (Pending) |
+| Flat timing across both levels, every mode, SS and FF | slack at least 0 | setup +29.2 ps at SS (func, capture, mbist), shift +612.6 ps; hold -3.7 ps at FF (the top's one endpoint), +18.2 ps at SS; every driver annotated | `make flat-timing` on rg-rec-14 and top-rec-14 (flat-13) | missed (Pending) |
+| Slew and clock limits, partition | Liberty's and the SDC's | every pin within the 200 ps data limit, worst `_23260_/B` 199.2 ps at SS; register clock pins 35.8 ps at TT against 60; port skew 28.2 ps against 50 | rg-rec-14 | met |
+| Clock-path slew, partition | the SDC's 90 ps on every clock pin, every mode, SS, TT and FF | none over; worst 78.6 ps at SS (a tree buffer's input behind a descriptor FIFO's gate), 63.3 ps at TT, 61.1 ps at FF | `make clock-slew` on rg-rec-14 (clock-slew-13) | met |
+| Slew and clock limits, top | Liberty's and the SDC's | every pin within the 200 ps data limit, worst `_45263_/B` 196.9 ps at SS; register clock pins 36.4 ps at TT against 60; port skew 37.4 ps against 50 | top-rec-14 | met |
+| Clock-path slew, top | the SDC's 90 ps on every clock pin, every mode, SS, TT and FF | none over; worst 75.4 ps at SS (a register-file gate's clock input), 71.4 ps at TT (a trunk pin buffer's input), 72.7 ps at FF | `make clock-slew` on top-rec-14 (clock-slew-top-13) | met |
+| Routing, DRC, LVS, grid | no fault | router 0 violations at both levels, after the ECO rounds as well; DRC, LVS, routing, grid and placement pass at both levels (the top's DRC ran on 178 of its 888 windows, the partition's on 36 of 120, as the command samples them) | rg-rec-14, top-rec-14 | met |
+| Partition abstract at the top | the LEF the top was built with | the same: the abstract's obstructions cover the outline, so placed and routed partitions give one view | top-rec-14 (`macros`) | met |
+| Hold buffers (R12) | reported | partition 1,058 (11 at register-file inputs); top 3,624 (528 at register-file inputs, on 379 of their 4,608) | cell mix on release-13 | reported |
 | Partition start utilization | 52% | 52.7% | place-5 | met |
 | Channels between partitions | at most 10 um | 6.276 um | top-place-3 | met |
-| Outline | partition at most 10,225 um2, top at most 87,150 um2 | 10,220 um2; 87,145 um2 | rg-rec-13, top-rec-13 (`goals`) | met |
-| SLVT share of cells | at most 32% | partition 17.4%, top 13.8% | cell mix on release-12 | met |
-| Routing layers | partition M1 to M6, top M1 to M7 | as limited; supply on M8 and M9 | `routing` in rg-rec-13 and top-rec-13 | met |
-| Scan chains | in partition, at most 500 flops | 12 of 330 to 331 flops per partition; 14 of 461 to 462 at the top | release-12's netlists (scan shift) | met |
-| Scan shift through every chain | passes | partition 3,962 flops in 12 chains; top with four partition copies, 22,303 flops in 62 chains | `make scan-shift-rowgroup` and `make scan-shift-top` on release-12 | met |
-| Static IR drop at 1.25 x peak, both levels, at the bumps | at most 3% per rail | VDD 1.89%, VSS 1.63% (the levels' worst drops added). At 1.0 x peak the partition drops 0.65% and 0.42% of its 1.4% share, and the top 0.86% and 0.89% of its 1.0%. These are estimates, since each register file counts 2.5 mW | `make ir-report` on rg-rec-13 and top-rec-13 (ir-report-12); `ir` in both | met |
+| Outline | partition at most 10,225 um2, top at most 87,150 um2 | 10,220 um2; 87,145 um2 | rg-rec-14, top-rec-14 (`goals`) | met |
+| SLVT share of cells | at most 32% | partition 17.4%, top 12.5% | cell mix on release-13 | met |
+| Routing layers | partition M1 to M6, top M1 to M7 | as limited; supply on M8 and M9 | `routing` in rg-rec-14 and top-rec-14 | met |
+| Scan chains | in partition, at most 500 flops | 12 of 330 to 331 flops per partition; 14 of 461 to 462 at the top | release-13's netlists (scan shift) | met |
+| Scan shift through every chain | passes | partition 3,962 flops in 12 chains; top with four partition copies, 22,303 flops in 62 chains | `make scan-shift-rowgroup` and `make scan-shift-top` on release-13 (scan-13) | met |
+| Static IR drop at 1.25 x peak, both levels, at the bumps | at most 3% per rail | VDD 2.03%, VSS 1.74% (the levels' worst drops added). At 1.0 x peak the partition drops 0.68% and 0.42% of its 1.4% share, and the top 0.94% and 0.98% of its 1.0%. These are estimates, since each register file counts 2.5 mW | `make ir-report` on rg-rec-14 and top-rec-14 (ir-report-13); `ir` in both | met |
 | Die | about 1.5 : 1 | 367.7 x 237 um (1.55) | top-place-3 | met |
 
 ## Using the repository
@@ -96,13 +112,13 @@ needed only for `make model`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the model's tests and own checks' self-tests, the partition through global placement with its floorplan, scan and scan shift checks, and the early sign-off of both levels |
-| `make signoff` | both levels to GDS with their ECO rounds, the partition's and then the top's recorded sign-off run, then the scan shift, flat timing, IR and cell-mix checks |
+| `make signoff` | both levels to GDS with their ECO rounds, the partition's and then the top's recorded sign-off run, then the scan shift, flat timing, clock-path slew, IR and cell-mix checks |
 | `make rowgroup-final`, `make rowgroup-views` | the partition to GDS, and its hand-off views (LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC, mean clock arrival per corner) |
 | `make handoff` | the hand-off set in `build/handoff` from the final databases and the recorded sign-off runs: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF per corner and SDC per mode of both levels, each read back once, with the bump map, the grid description and the IR and timing reports |
 | `make rowgroup-eco`, `make rowgroup-trim`, `make top-eco`, `make top-trim`, `make top-guard` | the ECO rounds on the routed databases: the partition's first round (`eco` variant) and its targeted second round (`trim`), and the top's three targeted rounds (`eco`, `trim`, and `guard`, which also repairs pins within 10 ps of the slew limit); sign-off, the views and the own checks read the last one |
 | `make final-top`, `make grt-top`, `make top-from-floorplan`, `make top-from-cts`, `make top-from-route` | the top to GDS or through global routing, or from its saved floorplan, clock tree or routed database |
 | `make rowgroup-route-trial`, `make top-route-trial` | global routing of a placed level, to judge a floorplan change |
-| `make scan-shift-rowgroup`, `make scan-shift-top`, `make flat-timing`, `make cell-mix`, `make ir-report`, `make cells-by-unit` | own checks on the final netlists (scan shift, flat timing, threshold-voltage mix and hold buffers, IR over both levels at 1.25 x peak) and the top's cells by unit |
+| `make scan-shift-rowgroup`, `make scan-shift-top`, `make flat-timing`, `make clock-slew`, `make cell-mix`, `make ir-report`, `make cells-by-unit` | own checks on the final netlists (scan shift, flat timing, every clock pin against the SDC's clock-path limit in every mode at SS, TT and FF, threshold-voltage mix and hold buffers, IR over both levels at 1.25 x peak) and the top's cells by unit |
 | `make ir-regions`, `make ir-spread` | the top's worst IR drop per rail in its bands beyond the outer pad rows, from a recorded run's voltage files; and the top's grid solved with each partition's current at one node and spread over its M8 pins, with the change carried over to the recorded run cell by cell (an estimate on the project's own power figures) |
 | `make exit-criteria` | the exit criteria's workload, latency and memory BIST runs on the routed top with the routed partition netlist in each of its four instances, in four power-up draws (Verilator, no delays) |
 | `make model` | the credit protocol models (Murphi), outside CI |
@@ -122,37 +138,56 @@ well, so a `make signoff` that stopped goes on from the stage it was in.
 
 ## Pending
 
-No check of release-12's recorded runs fails, so there is no
-`signoff/pending`. These items are unmet or only reported:
+One check of release-13's recorded runs fails (the top's hold at FF); it has
+no row in `signoff/pending`, since the top is not signed off. These items are
+unmet or only reported:
 
 | Item | Figure | Reason |
 |---|---|---|
-| Top cells (specification's ceiling) | 40,772 at synthesis and 49,982 routed (release-12), against a ceiling of 34,000 | The first synthesis gave 37,149 cells, and the three-word egress skid buffers and the masked credit ports added more; the plan's table by unit says where they stand (doc/plan.rst, "Cells of the top"). The count has not been brought under the ceiling |
-| Insertion delay (review R12, clock tree class) | the partition views' mean register arrival at SS 240.1 ps; the top's port registers' mean arrival at SS 491.1 ps (clocks check, top-rec-13) | the top's registers are delayed to match the partitions' own trees and the trunk to their pins; reduced by the trees' drivers (SLVT at both levels) and where the trunk is hung; a trunk of 2 stages was slower (top-cts-t1); an upper-metal or wider-rule trunk was not tried |
+| Top hold at FF (`xbar_top:slack:hold/MODE/FF`, each mode) | -3.7 ps at one of 16,192 endpoints: `g_row[1].g_link[0].g_queue[1].u_queue.write_data_q[24]` into its register file's `wdata_in[24]` (top-rec-14, on the second ECO round); flat timing reads the same (flat-13) | the third ECO round (`make top-guard`), which repairs hold on sign-off's extraction of the second (11 hold buffers in this run), stopped in its incremental detailed routing on a pin without an access point (DRT-1231 at `g_output[5].u_output_scheduler.deficit_q[7]`/SE) and was not run again; the first two rounds route every net again, which avoids that stop |
+| Top cells (specification's ceiling) | 40,772 at synthesis and 50,356 routed (release-13), against a ceiling of 34,000 | The first synthesis gave 37,149 cells, and the three-word egress skid buffers and the masked credit ports added more; the plan's table by unit says where they stand (doc/plan.rst, "Cells of the top"). The count has not been brought under the ceiling |
+| Insertion delay (review R12, clock tree class) | the partition views' mean register arrival at SS 231.5 ps; the top's port registers' mean arrival at SS 488.3 ps (clocks check, top-rec-14) | the top's registers are delayed to match the partitions' own trees and the trunk to their pins; reduced by the trees' drivers (SLVT at both levels) and where the trunk is hung; a trunk of 2 stages was slower (top-cts-t1); an upper-metal or wider-rule trunk was not tried |
 
 ## Open items
 
-Open or thin items of release-12:
+Open or thin items of release-13:
 
-- Thin margins. Hold at the top is +1.8 ps at FF (top-rec-13) and +1.3 ps
-  in flat timing (flat-12), on the feedthrough from `in7_sender_ready` to
-  `u_rowgroup3/in1_sender_ready`. The partition's worst slew is 199.9 ps
-  against 200 ps (`place5182/A`).
-- Hold buffers at the top rose from 1,067 (release-8) to 3,272, 644 of them
-  at register-file inputs. The top's tree stage alone added 3,188. Its log
-  gives register-file clock leads from +79 down to -125 ps, so most of the
-  new buffers sit at register-file inputs. The cause was not traced.
+- tool: the sign-off command does not judge the SDC's clock-path limit
+  (`set_max_transition 90 -clock_path`). Its electrical check holds every pin
+  to Liberty's and the SDC's design-wide limits, and OpenSTA holds the pins of
+  a propagated clock only to the design-wide 200 ps, since it applies a
+  clock-path limit to ideal clocks. So its electrical items
+  (`xbar_rowgroup:electrical:slew/MODE/CORNER` and
+  `xbar_top:electrical:slew/MODE/CORNER`) pass clock pins over 90 ps. The
+  own check `make clock-slew` reads every clock pin of each level on
+  sign-off's netlist and extraction in the four modes at SS, TT and FF, and
+  stands in for them: none over at either level on release-13 (clock-slew-13,
+  clock-slew-top-13). This is a limit of the command, not of the design, so it
+  has no row in signoff/pending.
+
+- Thin margins. Hold in the partition is +4.9 ps at FF (rg-rec-14), and its
+  worst slew is 199.2 ps against 200 ps (`_23260_/B`); the top's worst slew
+  is 196.9 ps (`_45263_/B`, top-rec-14).
+- Hold buffers at the top rose from 1,067 (release-8) to 3,624 (release-13),
+  528 of them at register-file inputs. The top's tree stage alone added
+  3,100. Its log gives register-file clock leads from +55.1 down to
+  -111.2 ps, so many of the buffers sit at register-file inputs. The cause was
+  not traced.
+- The top's tree-stage slew repair (33 buffers in release-13) and the ECO's
+  clock splits add stages to some branches of the tree; their effect on skew
+  and hold was not measured apart from the rest.
 - The top's first two ECO rounds route every signal net again from the
   global route's guides (`ECO_REROUTE_ALL`), because the incremental router
   had stopped on a pin of an untouched net (DRT-1231, release-4) and a
   second router call in the same session did not recover. A full reroute
   moves every wire, so such a round's fixes are judged only by the next
   extraction: release-11's second round left two pins over the slew limit
-  that its input had under it. The third round routes only what it touches,
-  and in release-12 it ended with 0 violations in 11 minutes. It does not
-  time its route buffers again either.
+  that its input had under it. The third round routes only what it touches;
+  in release-12 it ended with 0 violations in 11 minutes, and in release-13
+  it stopped on DRT-1231 (Pending). It does not time its route buffers again
+  either.
 - Top setup is bound by the ready inputs (`out*_ready`, 450 ps outside):
-  +37.4 ps at SS in top-rec-13.
+  +29.2 ps at SS in top-rec-14.
 - The top's own hand-off views (`make handoff`) keep the setup and hold
   arcs that `write_timing_model` writes, without the top's derates; the
   partition's views carry the partition's (doc/integration.rst).
@@ -183,13 +218,13 @@ Open or thin items of release-12:
   at the window's edges, about 28.5% for that window, so the margin is
   thinner than in the other share checks, and a longer window was not
   tried.
-- The top's draw catches 30 of 30 and 19 of 20 (top-rec-13; CI runs the
+- The top's draw catches 30 of 30 and 19 of 20 (top-rec-14; CI runs the
   same check on every landing). Its survivor, 91, changes nothing that a
   port can show: it updates an output's deficit flags in every cycle but the
   settle cycle. The flags are read only at a header read and at a packet's
   end, the earliest end comes 8 cycles after its header read, and by then
   the mutant's flags hold the settled values too.
-- The partition's draw catches 28 of 30 and 19 of 20 (rg-rec-13). Its three
+- The partition's draw catches 28 of 30 and 19 of 20 (rg-rec-14). Its three
   survivors change nothing that legal traffic brings to a port:
   - 3 clears bit 10 of the real word count that a close writes into a
     queued descriptor of input 1, queue 6. A close reaches a queued
@@ -214,11 +249,15 @@ Open or thin items of release-12:
   cycle it is sent. The RTL takes it one cycle later and relies on the stored
   word count lagging by a cycle. The bench's early-last cases pass, and no
   model of the RTL's own timing exists.
-- The hand-off set of release 1.2 is handoff-12, built by `make handoff` from
-  the databases of rg-rec-13 and top-rec-13, with every view read back
-  (runs/release_rebuild.rst). It is not committed, and it rebuilds from the
-  tag `v1.2` (v1.1's, handoff-8, from `v1.1`; v1.0's, handoff-6, from
-  `v1.0`).
+- No hand-off set of release-13 was built, and the integration notes'
+  clock arrivals are handoff-12's. The hand-off set of release 1.2 is
+  handoff-12, built by `make handoff` from the databases of rg-rec-13 and
+  top-rec-13, with every view read back (runs/release_rebuild.rst). It is
+  not committed, and it rebuilds from the tag `v1.2` (v1.1's, handoff-8,
+  from `v1.1`; v1.0's, handoff-6, from `v1.0`).
+- Release-13 was built in several calls (runs/release_rebuild.rst), not by
+  one `make signoff`; its release bars (`signoff run --release`) ran on the
+  partition only (rg-rel-14, SIGNOFF PASS).
 
 ## Documents
 
