@@ -127,13 +127,14 @@ Clock
 -----
 
 ``clk`` enters on the south edge at x = 247.7 um, beside the corridor east
-of the partitions. Two trees start at the port: through a feed buffer, an H
+of the partitions. A chain of buffers at the port feeds two trees: an H
 trunk of BUFx12 buffers in the corridor that reaches every partition's
-``clk`` pin (the middle of its south edge) over the same wire length, and,
-through a chain of buffers, the top's own tree. The chain delays the top's
-tree until the top's mean register arrival equals the partitions' (plan,
-Clock structure). Every clock pin at both levels is held to 90 ps of slew at
-each corner (constraints note, Design rules).
+``clk`` pin (the middle of its south edge) over the same wire length, and
+the top's own tree. The chain delays the top's tree until the top's mean
+register arrival equals the partitions' (plan, Clock structure). The block's
+SDC limits every clock pin to 90 ps of slew (constraints note, Design
+rules); release 1.2's clock network misses that limit at both levels, in
+every mode and at every corner (Known limits and open items).
 
 ======  ================================  ==================================
 Corner  Top, mean register arrival        Partition, mean register arrival
@@ -372,7 +373,7 @@ c7661a1 with the top's third ECO round: the partition by rg-rec-13 (setup
 +54.9 ps, hold +5.0 ps) and the top by top-rec-13 (setup +37.4 ps, hold
 +1.8 ps), both SIGNOFF PASS. Flat timing of release-12 passes, with +1.3 ps
 of hold at FF (below). The rows below are thin margins, open rows of the
-design review, and runs that have not been made.
+design review, runs that have not been made, and the clock-path misses.
 
 =================================================  ==============================================  ==================
 Item                                               Figure                                          Run
@@ -387,7 +388,23 @@ IR at the partitions' outer feed columns, as the   not analysed                 
 top sees them
 IR in the top's region beyond the outer pad rows   within the share in sign-off, over it in the    ir_top_3
                                                    review's mesh model
+Clock-path slew, partition                         over the SDC's 90 ps on 21 clock pins in func   clock-slew-12
+(``xbar_rowgroup:electrical:slew/MODE/CORNER``)    at SS, worst ``g_group[2].g_input[1].u_sram.
+                                                   u_write_gate.u_icg/GCLK`` 143.4 ps; on 3 at TT
+                                                   and 2 at FF, worst a read gate's CLK at 117.2
+                                                   and 116.8 ps; shift reads as func at SS
+Clock-path slew, top                               over the SDC's 90 ps on 105 clock pins in func  clock-slew-top-12
+(``xbar_top:electrical:slew/MODE/CORNER``)         at SS, worst ``partition_clock_root/A``
+                                                   168.2 ps; on 38 at TT and 39 at FF, worst
+                                                   ``clkbuf_leaf_202_clk/A`` at 131.8 and
+                                                   134.8 ps; shift reads as func at SS
 =================================================  ==============================================  ==================
+
+The clock-path rows come from ``make clock-slew`` on release-12's layout,
+rebuilt from a clean checkout of 027bc21, whose flow, RTL and constraints
+are release 1.2's. The sign-off command passes them, since it holds a
+propagated clock's pins to the design-wide 200 ps only, so release 1.2's
+SIGNOFF PASS does not cover the clock-path limit.
 
 - The routed top (release-12's guard variant) with the routed partition
   netlist in each of its four instances passes the exit criteria's

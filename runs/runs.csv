@@ -115,3 +115,5 @@ scan-13,80c245b,"scan shift on release-13's final netlists: partition 3962 flops
 cell-mix-13,80c245b,"cell mix of release-13: partition 24691 cells, SLVT 17.4%, 1058 hold buffers; top 50356 cells, SLVT 12.5%, 3624 hold buffers (528 at register-file inputs)",n/a,n/a,n/a,3624,n/a,n/a,n/a
 ir-report-13,80c245b,"IR over both levels at 1.25 x peak on rg-rec-14 and top-rec-14: VDD 2.03%, VSS 1.74% against 3%",n/a,n/a,n/a,n/a,n/a,n/a,n/a
 exit-14,80c245b,"exit criteria on top-trim-13 with release-13's partition netlist in each instance: 28 of 28 runs pass; lowest output 95.50% (out2, seed 1), latency 10 cycles, memory BIST 2360 to 2720 cycles",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+clock-slew-12,027bc21,"partition: make clock-slew on release-12's layout rebuilt from a clean checkout of 027bc21 (v1.2's flow, RTL and constraints): FAIL, in func 21 clock pins over 90 ps at SS (worst g_group[2].g_input[1].u_sram.u_write_gate.u_icg/GCLK 143.4 ps), 3 at TT and 2 at FF (worst a read gate's CLK 117.2 and 116.8 ps); shift as func at SS",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+clock-slew-top-12,027bc21,"top: make clock-slew on the same rebuild of release-12: FAIL, in func 105 clock pins over 90 ps at SS (worst partition_clock_root/A 168.2 ps), 38 at TT and 39 at FF (worst clkbuf_leaf_202_clk/A 131.8 and 134.8 ps); shift as func at SS",n/a,n/a,n/a,n/a,n/a,n/a,n/a

@@ -17,7 +17,8 @@ scan with clock gating.
 **Status: the partition of main (release-13) is signed off; the top of main
 is not, since one hold item at FF fails by 3.7 ps. Every clock pin of both
 levels is under the SDC's 90 ps clock-path limit. Release 1.2 (tag `v1.2`)
-is the last release signed off at both levels.**
+is the last release signed off at both levels; its layout misses the SDC's
+clock-path limit at both levels (Open items).**
 
 Release-13 is the layout of main's RTL with the clock changes that hold every
 clock pin to the SDC's 90 ps clock-path limit (0ab651d, d12abf2), built from
@@ -47,15 +48,16 @@ Releases, each with its figures, runs and commands in
 runs/release_rebuild.rst:
 
 - `v1.2` (00cf2c2): release-12, signed off by rg-rec-13 and top-rec-13
-  ("Release 1.2 (release-12)").
+  ("Release 1.2 (release-12)"). Its layout misses the SDC's clock-path
+  limit at both levels, in every mode and at every corner (Open items).
 - `v1.1` (20d039c): release-8, signed off by rg-rec-8 and top-rec-8
   ("Release 1.1 build (release-8)").
 - `v1.0` (ae89285): release-6, signed off by rg-rec-6 and top-rec-6
   ("Release 1.0 (release-6)").
 
-The tagged releases were signed off before the clock-path check existed and
-were not checked against it; their clock trees lack the changes of 0ab651d
-and d12abf2. Release-13 is not tagged.
+The tagged releases were signed off before the clock-path check existed;
+their clock trees lack the changes of 0ab651d and d12abf2. v1.1 and v1.0
+were not measured against the limit. Release-13 is not tagged.
 
 ## Targets and results
 
@@ -164,6 +166,21 @@ Open or thin items of release-13:
   stands in for them: none over at either level on release-13 (clock-slew-13,
   clock-slew-top-13). This is a limit of the command, not of the design, so it
   has no row in signoff/pending.
+- Release 1.2's layout misses the SDC's clock-path limit at both levels, in
+  every mode and at every corner. `make clock-slew` on release-12's layout,
+  rebuilt from a clean checkout of 027bc21 (whose flow, RTL and constraints
+  are `v1.2`'s), read (clock-slew-12, clock-slew-top-12):
+  - `xbar_rowgroup:electrical:slew/MODE/CORNER`: in func at SS 21 pins over
+    90 ps, worst `g_group[2].g_input[1].u_sram.u_write_gate.u_icg/GCLK`
+    143.4 ps; at TT 3 pins and at FF 2, worst a read gate's CLK at 117.2 and
+    116.8 ps. Shift reads as func at SS.
+  - `xbar_top:electrical:slew/MODE/CORNER`: in func at SS 105 pins over,
+    worst `partition_clock_root/A` 168.2 ps; at TT 38 pins and at FF 39,
+    worst `clkbuf_leaf_202_clk/A` at 131.8 and 134.8 ps. Shift reads as func
+    at SS.
+
+  The sign-off command passed these items, as the row above explains, so
+  `v1.2`'s SIGNOFF PASS does not cover the clock-path limit.
 
 - Thin margins. Hold in the partition is +4.9 ps at FF (rg-rec-14), and its
   worst slew is 199.2 ps against 200 ps (`_23260_/B`); the top's worst slew
