@@ -201,24 +201,33 @@ $(TOP_TRIM_RESULTS)/6_final.gds: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADE
 # repairs every pin within ECO_SLEW_GUARD_PS of the 200 ps limit as well (eco_guard.sdc
 # lowers the limit in its own sessions only), and routes only the nets that it touches
 # again, so that no other net moves. It writes the guard variant, which sign-off reads.
+# Since every other net keeps its wires, its detailed routing can stop with DRT-1231 (a
+# pin without access point) on a net that it did not touch; the round then starts again
+# with that net's wires removed from its input (flow/lib/eco_access_retry.sh,
+# flow/lib/eco_unroute.tcl), up to TOP_GUARD_STARTS starts in all. The first two rounds
+# route every net again, so no pin keeps an old wire there.
 TOP_GUARD_RESULTS := $(TOP_WORK)/results/asap7/xbar_top/guard
 TOP_GUARD_ORFS     = $(subst FLOW_VARIANT=base,FLOW_VARIANT=guard,$(TOP_ORFS))
 TOP_GUARD_SPEF_DIR ?= $(abspath $(SIGNOFF_OUT))/xbar_top-trim/parasitics
 TOP_GUARD_SDC     := flow/xbar_top/eco_guard.sdc
 TOP_GUARD_ARGS     = $(filter-out ECO_REROUTE_ALL=%,$(TOP_ECO_ARGS)) ECO_NAME_PREFIX=guard ECO_SLEW_GUARD_PS=10
 TOP_GUARD_STAMP   := $(TOP_WORK)/eco_args/guard
+TOP_GUARD_STARTS  := 4
+TOP_GUARD_SCRIPTS := $(TOP_ECO_SCRIPTS) flow/lib/eco_access_retry.sh flow/lib/eco_unroute.tcl
 $(eval $(call eco_args_stamp,$(TOP_GUARD_STAMP),$(TOP_GUARD_ARGS)))
 
 top-guard: $(TOP_GUARD_RESULTS)/6_final.gds
 
 $(TOP_GUARD_RESULTS)/6_final.gds: $(MACRO_LIB) $(ROWGROUP_VIEWS) $(ROWGROUP_HEADER) $(ROWGROUP_GDS_VIEW) $(TOP_TRIM_RESULTS)/6_final.gds \
-                                  $(TOP_GUARD_SPEF_DIR)/SS.spef $(TOP_ECO_SCRIPTS) $(TOP_GUARD_SDC) $(TOP_GUARD_STAMP)
+                                  $(TOP_GUARD_SPEF_DIR)/SS.spef $(TOP_GUARD_SCRIPTS) $(TOP_GUARD_SDC) $(TOP_GUARD_STAMP)
 	mkdir -p $(TOP_GUARD_RESULTS)
 	cp $(TOP_TRIM_RESULTS)/6_final.odb $(TOP_GUARD_RESULTS)/eco_input.odb
 	cp $(TOP_TRIM_RESULTS)/6_final.sdc $(TOP_GUARD_RESULTS)/eco_input.sdc
 	cp $(TOP_TRIM_RESULTS)/6_final.def $(TOP_GUARD_RESULTS)/eco_input.def
 	cp $(TOP_TRIM_RESULTS)/5_route.sdc $(TOP_GUARD_RESULTS)/5_route.sdc
-	$(TOP_GUARD_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_targeted.tcl) RUN_LOG_NAME_STEM=6_eco \
+	flow/lib/eco_access_retry.sh $(TOP_WORK)/logs/asap7/xbar_top/guard/6_eco.log $(TOP_GUARD_RESULTS)/eco_input.odb \
+	    $(TOP_GUARD_RESULTS)/eco_access_pins.txt $(TOP_GUARD_STARTS) -- \
+	  $(TOP_GUARD_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_targeted.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  $(TOP_ECO_CORNERS) FLOW_SDC=$(abspath $(TOP_GUARD_SDC)) \
 	  ECO_SPEF_DIR=$(TOP_GUARD_SPEF_DIR) $(TOP_GUARD_ARGS)
 	$(TOP_GUARD_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_flavour.tcl) RUN_LOG_NAME_STEM=6_eco_flavour \
