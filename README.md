@@ -140,9 +140,9 @@ well, so a `make signoff` that stopped goes on from the stage it was in.
 
 ## Pending
 
-One check of release-13's recorded runs fails (the top's hold at FF); it has
-no row in `signoff/pending`, since the top is not signed off. These items are
-unmet or only reported:
+One check of release-13's recorded runs fails (the top's hold at FF), and so
+does flat timing on the same endpoint; both stand in `signoff/pending` with
+their figures. These items are unmet or only reported:
 
 | Item | Figure | Reason |
 |---|---|---|
