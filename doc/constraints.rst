@@ -341,6 +341,13 @@ every pin within that band of the limit as well as those over it, and it
 routes again only the nets it touches. Its other settings are the top's
 rounds'. Sign-off and the views read ``flow/xbar_top/xbar_top.sdc``.
 
+Since every other net keeps its wires, the third round's detailed routing can
+stop with DRT-1231 (a pin without access point) on a net that the round did
+not touch. ``flow/lib/eco_access_retry.sh`` then lists the stop's pins,
+``flow/lib/eco_unroute.tcl`` removes their nets' wires from the round's
+input database, and the round starts again, at most four times in all; any
+other stop fails the round.
+
 Note that OpenROAD sources a script line by line, so a script must not be
 edited while a run is reading it.
 

@@ -117,3 +117,18 @@ ir-report-13,80c245b,"IR over both levels at 1.25 x peak on rg-rec-14 and top-re
 exit-14,80c245b,"exit criteria on top-trim-13 with release-13's partition netlist in each instance: 28 of 28 runs pass; lowest output 95.50% (out2, seed 1), latency 10 cycles, memory BIST 2360 to 2720 cycles",n/a,n/a,n/a,n/a,n/a,n/a,n/a
 clock-slew-12,027bc21,"partition: make clock-slew on release-12's layout rebuilt from a clean checkout of 027bc21 (v1.2's flow, RTL and constraints): FAIL, in func 21 clock pins over 90 ps at SS (worst g_group[2].g_input[1].u_sram.u_write_gate.u_icg/GCLK 143.4 ps), 3 at TT and 2 at FF (worst a read gate's CLK 117.2 and 116.8 ps); shift as func at SS",n/a,n/a,n/a,n/a,n/a,n/a,n/a
 clock-slew-top-12,027bc21,"top: make clock-slew on the same rebuild of release-12: FAIL, in func 105 clock pins over 90 ps at SS (worst partition_clock_root/A 168.2 ps), 38 at TT and 39 at FF (worst clkbuf_leaf_202_clk/A 131.8 and 134.8 ps); shift as func at SS",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top-guard-14-probe,2b13ee6,"top: probe of the third ECO round with uncommitted changes on 2b13ee6 that also routed the nets of every cell within 1 um of the round's changed cells and their abutting chains (329 more nets, 368 in all): stopped with DRT-1231 on the same pin (g_output[5].u_output_scheduler.deficit_q[7]/SE, net net14182, not among them); not committed",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top-guard-14,4b06218,"top: third ECO round on sign-off's extraction of release-13's trim variant (make top-guard THREADS=12): start 1 stopped with DRT-1231 on deficit_q[7]/SE; eco_unroute.tcl removed net14182's wires; start 2 put in 12 hold buffers (-3.7 to +3.0 ps at FF on the extraction), 23 new cells, 41 nets routed again, router 132 then 6 then 0 violations",n/a,n/a,n/a,n/a,0,0,n/a
+rg-rec-15,c825178,"partition: recorded run again on release-13's second ECO round (rg-rec-14's database); SIGNOFF PASS, 28 checks; worst slew 199.2 ps; IR 0.68%; mutants 28/30 19/20",60.6,0.0,4.9,n/a,0,0,3497
+rg-rel-15,c825178,"partition: signoff run --release on rg-rec-15's database; SIGNOFF PASS, 29 checks",60.6,0.0,4.9,n/a,0,0,3497
+top-rec-15,c825178,"top: recorded run on release-13's third ECO round (guard variant of top-guard-14); SIGNOFF PASS, 29 checks; hold +3.0 ps at FF (wdata_in[50] of row 0 link 0 queue 1), +18.2 ps at SS; worst slew 189.4 ps; port skew 37.4 ps; IR VDD 0.94% VSS 0.98%; mutants 30/30 19/20",30.3,0.0,3.0,3636,0,0,6491
+scan-14,c825178,"scan shift on release-13's final netlists (make own-checks): partition 3962 flops in 12 chains, top with four partition copies 22303 flops in 62 chains; PASS",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+flat-14,c825178,"flat timing on rg-rec-15 and top-rec-15 databases (make flat-timing): PASS, setup +30.3 ps at SS, hold +3.0 ps at FF, +18.2 ps at SS, shift +612.6 ps setup; every driver annotated",30.3,0.0,3.0,n/a,n/a,n/a,n/a
+clock-slew-14,c825178,"partition: make clock-slew-rowgroup on rg-rec-15, four modes at SS, TT and FF: 0 of 6537 clock pins over 90 ps; worst 78.6 ps at SS, 63.3 ps at TT, 61.1 ps at FF; PASS",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+clock-slew-top-14,c825178,"top: make clock-slew-top on top-rec-15, four modes at SS, TT and FF: 0 of 9880 clock pins over 90 ps; worst 75.4 ps at SS, 71.4 ps at TT, 72.7 ps at FF; PASS",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+cell-mix-14,c825178,"cell mix of release-13 with the third round: partition 24691 cells, SLVT 17.4%, 1058 hold buffers; top 50379 cells, SLVT 12.5%, 3636 hold buffers (528 at register-file inputs)",n/a,n/a,n/a,3636,n/a,n/a,n/a
+ir-report-14,c825178,"IR over both levels at 1.25 x peak on rg-rec-15 and top-rec-15: VDD 2.03%, VSS 1.74% against 3%",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+exit-15,c825178,"exit criteria on top-guard-14 with release-13's partition netlist in each instance: 28 of 28 runs pass; lowest output 95.50% (out2, seed 1), latency 10 cycles, memory BIST 2360 to 2720 cycles",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+handoff-13,c825178,"hand-off set of release-13 (make handoff) from rg-rec-15 and top-rec-15: every view read back; top 50415 instances setup 30.3 ps at slow, hold 3.0 ps at fast; partition hold 4.9 ps at fast; mean clock arrival at SS top 472.0 ps, partition 231.5 ps",30.3,n/a,3.0,n/a,n/a,n/a,n/a
+electrical-base-13,c825178,"top: signoff run --only parasitics,electrical on release-13's routed base variant (signoff 1.6d): slew items fail on data pins (144 over 200 ps at SS, worst scan_out[16] 674.1 ps) and list no clock pin, where make clock-slew read 13 clock pins over 90 ps at SS (clock-slew-top-base-13)",n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top-rel-15,c825178,"top: signoff run --release on top-rec-15's database; SIGNOFF PASS, 30 checks",30.3,0.0,3.0,3636,0,0,6491

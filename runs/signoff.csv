@@ -29,16 +29,16 @@ xbar_top,bench_mixed_lowest_occupancy_pct,43.23
 xbar_top,bench_mixed_occupancy_pct,63
 xbar_top,bench_occupancy_pct,96.82
 xbar_top,bench_shared_link_out1_pct,76.68
-xbar_top,cell_area_um2,6488.84
+xbar_top,cell_area_um2,6491.21
 xbar_top,core_area_um2,86763.8
 xbar_top,die_area_um2,87144.9
 xbar_top,excepted_endpoints,676
 xbar_top,exceptions,15
-xbar_top,hold_slack_ns,-0.003699
+xbar_top,hold_slack_ns,0.003012
 xbar_top,max_delays_ns,11
 xbar_top,period_ns,1
-xbar_top,power_mw,240.493
-xbar_top,setup_slack_ns,0.029212
+xbar_top,power_mw,240.496
+xbar_top,setup_slack_ns,0.030255
 xbar_top,synth_cells,40772
 xbar_top,timed_endpoints,67767
-xbar_top,wire_length_um,463219
+xbar_top,wire_length_um,463153
