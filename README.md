@@ -215,7 +215,9 @@ Open or thin items of release-13:
   starts). In release-13 it took two starts (top-guard-14). The cause of the
   router's stop was not found: routing the nets of every cell within 1 um
   of the round's changed cells again as well did not prevent it, and the
-  stopped pin's net was not among them. The restart does not time the round again
+  stopped pin's net was not among them (top-guard-14-probe). That probe's
+  change is kept as `runs/probes/neighbour_nets.patch`, outside the build
+  and CI; the layout does not use it, and it applies at 2b13ee6. The restart does not time the round again
   either, nor its route buffers.
 - Top setup is bound by the ready inputs (`out*_ready`, 450 ps outside):
   +30.3 ps at SS in top-rec-15.
