@@ -40,10 +40,10 @@ items).
   worst slew 189.4 ps against 200 ps, IR 0.98% against its 1.0% share,
   coverage 100% of lines and branches); release bars top-rel-15, SIGNOFF
   PASS, 30 checks. Every clock pin is under 90 ps in every mode and corner,
-  worst 75.4 ps at SS (clock-slew-top-14). The third round's first start stopped in detailed
-  routing on a pin without access point (DRT-1231) of a net that it had not
-  touched; the round started again with that net unrouted
-  (`flow/lib/eco_access_retry.sh`) and routed with 0 violations.
+  worst 75.4 ps at SS (clock-slew-top-14). The third round's first start
+  stopped in detailed routing on a pin without access point (DRT-1231) of a
+  net that it had not touched; the round started again with that net
+  unrouted (`flow/lib/eco_access_retry.sh`) and routed with 0 violations.
 - Both levels: flat timing passes (flat-14, hold +3.0 ps at FF), scan
   shift passes (scan-14), the exit criteria pass on the routed netlists
   (exit-15, 28 of 28 runs, lowest output 95.50%), and the hand-off set was
