@@ -148,12 +148,14 @@ well, so a `make signoff` that stopped goes on from the stage it was in.
 ## Pending
 
 No check of release-13's recorded runs fails, and `signoff/pending` is
-empty. These items are unmet or only reported:
+empty. These items are unmet, only reported, or judged by an own check
+where the command cannot:
 
 | Item | Figure | Reason |
 |---|---|---|
 | Top cells (specification's ceiling) | 40,772 at synthesis and 50,379 routed (release-13, cell-mix-14), against a ceiling of 34,000 | The first synthesis gave 37,149 cells, and the three-word egress skid buffers and the masked credit ports added more; the plan's table by unit says where they stand (doc/plan.rst, "Cells of the top"). The count has not been brought under the ceiling |
 | Insertion delay (review R12, clock tree class) | the partition views' mean register arrival at SS 231.5 ps; the top's port registers' mean arrival at SS 488.3 ps (clocks check, top-rec-15) | the top's registers are delayed to match the partitions' own trees and the trunk to their pins; reduced by the trees' drivers (SLVT at both levels) and where the trunk is hung; a trunk of 2 stages was slower (top-cts-t1); an upper-metal or wider-rule trunk was not tried |
+| Clock-path slew as judged by the sign-off command (`xbar_rowgroup:electrical:slew/MODE/CORNER`, `xbar_top:electrical:slew/MODE/CORNER`) | the SDC's 90 ps `-clock_path` limit: 0 of 6,537 partition and 0 of 9,880 top clock pins over, worst 78.6 and 75.4 ps at SS, by the own check (clock-slew-14, clock-slew-top-14) | tool: signoff 1.6d holds a propagated clock's pins to the design-wide 200 ps only, so its slew items pass clock pins over 90 ps (electrical-base-13 listed none where the own check found 13); `make clock-slew` stands in (Open items) |
 
 ## Open items
 
